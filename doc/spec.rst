@@ -1,0 +1,811 @@
+Lowland-SLRX specification
+==========================
+
+Lowland-SLRX is the sidelink slot receiver of a V2X modem. It takes the
+frequency-domain samples of each slot from the FFT, writes them to a resource
+grid, estimates the 2x2 channel from the PSSCH DMRS, equalizes one or two
+layers with MMSE weights and sends max-log LLRs to the decoder cluster. It also
+equalizes and demaps the single-layer QPSK control channel (PSCCH), detects
+feedback-channel (PSFCH) sequences by correlation and logs sensing
+measurements. The block is one flat ASAP7 hard macro clocked at 1.0 GHz, with
+about 50,000 placed cells and nine SRAM macros. Ports, registers and record
+formats are given in the Lowland-SLRX interface specification. The reference
+model in ``model/`` follows this document bit for bit, and every output of the
+block is bit-exact to it.
+
+Slot format
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - subcarrier spacing
+     - 60 kHz
+   * - slot
+     - 0.25 ms, 14 OFDM symbols, 250,000 core cycles
+   * - bandwidth
+     - 24 resource blocks, 288 subcarriers, 144 subcarrier pairs
+   * - receive antennas
+     - 2
+   * - PSSCH
+     - 1 or 2 layers, QPSK, 16QAM, 64QAM or 256QAM, 2 to 4 DMRS symbols
+   * - PSCCH
+     - 1 layer, QPSK, 2 or 3 symbols
+   * - resource elements
+     - 8,064 a slot over both antennas
+
+Subcarrier pair p holds subcarriers 2p and 2p+1. A resource block holds 12
+subcarriers, so RB r covers pairs 6r to 6r+5.
+
+The symbols of a slot have these roles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - symbol
+     - role
+   * - 0
+     - AGC copy of symbol 1, written to the grid and never read
+   * - 1 to 12
+     - PSSCH, PSCCH and DMRS, in a slot without PSFCH
+   * - 1 to 9
+     - PSSCH, PSCCH and DMRS, in a slot with PSFCH
+   * - 10
+     - guard, in a slot with PSFCH
+   * - 11, 12
+     - PSFCH (11 is the AGC copy of 12), in a slot with PSFCH
+   * - 13
+     - guard
+
+A slot carries PSFCH when the PSFCH period of the resource pool is not zero
+and the slot number is a multiple of it (interface specification, register
+PSFCH_CONFIG).
+
+The resource pool has NUM_SUBCH subchannels of SUBCH_SIZE resource blocks
+each, starting at RB 0. Subchannel c covers RBs c x SUBCH_SIZE to
+(c+1) x SUBCH_SIZE - 1. The PSCCH of a transmission lies in the first
+PSCCH_RBS resource blocks of the first subchannel of its PSSCH allocation, in
+symbols 1 to PSCCH_SYMBOLS (2 or 3). Those resource elements carry no PSSCH
+data.
+
+The DMRS symbols depend on the DMRS count of the decode result and on whether
+the slot carries PSFCH. DMRS symbols carry no PSSCH data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - DMRS count
+     - slot without PSFCH
+     - slot with PSFCH
+   * - 2
+     - 4, 10
+     - 4, 8
+   * - 3
+     - 4, 7, 10
+     - 4, 6, 8
+   * - 4
+     - 4, 6, 8, 10
+     - 4, 5, 7, 8
+
+The data symbols of a PSSCH are the symbols 1 to 12 (1 to 9 with PSFCH) that
+are not DMRS symbols. Within a data symbol the data resource elements are all
+subcarriers of the allocation, except those of the PSCCH in symbols 1 to
+PSCCH_SYMBOLS.
+
+Units
+-----
+
+The data flow runs from west to east across the short axis of the block. Cell
+counts are synthesis estimates from the plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+     - macros
+   * - ingest
+     - ``slrx_ingest``
+     - sample port, 8-beat skid buffer, grid write address, symbol validity,
+       RSSI power per subchannel
+     -
+   * - grid
+     - ``slrx_grid``
+     - four SRAM wrappers, write priority, read arbitration for the grid
+       loader, the estimator and the PSFCH detector
+     - 4 x fakeram7_2048x39
+   * - estimator
+     - ``slrx_estimator``
+     - Gold sequence with jump-ahead, DMRS descrambling, FD-OCC despreading,
+       least-squares estimate, frequency interpolation, DMRS power
+     -
+   * - estimate store
+     - ``slrx_est_store``
+     - four SRAM wrappers, estimator write port, loader read port
+     - 4 x fakeram_256x128
+   * - equalizer core
+     - ``slrx_eq_core``
+     - sequencer, register file, NUM_CMAC complex multiply-accumulate units,
+       reciprocal unit, estimate loader, grid loader
+     -
+   * - demapper
+     - ``slrx_demapper``
+     - SINR scaling, max-log LLRs, 6-bit saturation
+     -
+   * - LLR port
+     - ``slrx_llr_port``
+     - packing, output buffer, 48-bit stream
+     -
+   * - control
+     - ``slrx_control``
+     - decode-result port, job queue, slot context, PSCCH schedule, drop rules
+     -
+   * - PSFCH detector
+     - ``slrx_psfch``
+     - base-sequence correlation, cyclic-shift search, energy threshold
+     -
+   * - sensing
+     - ``slrx_sensing``
+     - RSRP, RSSI and PSFCH records, history ring, record port
+     - 1 x fakeram7_256x32
+   * - configuration
+     - ``slrx_config``
+     - register port, register bank, counters, clock-domain crossings
+     -
+
+The sizing parameter is NUM_CMAC on the top module ``slrx``, accepted from 1
+to 3. The register file has 2 x NUM_CMAC + 3 read ports and NUM_CMAC + 3 write
+ports. The value chosen after the first synthesis, and the reason, are stated
+in the section Sizing.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - words used
+     - organization
+   * - resource grid
+     - fakeram7_2048x39, 4
+     - 2,016 of 2,048
+     - one SRAM for each receive antenna and subcarrier parity
+   * - channel estimates
+     - fakeram_256x128, 4
+     - 144 for PSSCH, up to 72 for PSCCH
+     - SRAM d holds DMRS symbol d of the current PSSCH job, and PSCCH
+       symbol d of the current PSCCH job
+   * - history ring
+     - fakeram7_256x32, 1
+     - 256
+     - circular buffer of 32-bit records
+
+Grid SRAM ``u_ram(2a + q)`` holds antenna a and subcarrier parity q. The word
+of subcarrier k in symbol s is at address s x 144 + floor(k / 2). I is in bits
+15:0 and Q in bits 31:16. Bits 38:32 are written as zero and never read.
+
+Estimate SRAM words 0 to 143 hold the PSSCH estimate of pair p at address p,
+with h00 in bits 31:0, h01 in 63:32, h10 in 95:64 and h11 in 127:96. Entry
+h(r,t) belongs to receive antenna r and layer t, with I in the low and Q in
+the high 16 bits. Words 144 to 215 hold PSCCH estimates. The PSCCH pairs of
+all candidates of a slot are numbered j = 0, 1, ... in candidate order and
+then pair order, and pair j is stored in word 144 + floor(j / 2), even j in
+bits 63:0 and odd j in bits 127:64, with h0 in the low and h1 in the high 32
+bits of each half. The macro has no write mask, so the estimator holds the
+even pair and writes both together.
+
+The kit's fakeram Verilog ORs a write into the old word, and its Liberty is
+typical only. Every wrapper is simulated with the project's own model of the
+macro (``tb/models``), which stores the written word and returns the old word
+on a read, one cycle after the address. SRAM timing is derated by 10%, and
+figures that rest on these views are estimates.
+
+Ingest and grid
+---------------
+
+One sample beat carries subcarrier k of symbol s for both antennas. Beats of a
+symbol arrive in subcarrier order from 0 to 287, and smp_tlast marks beat 287.
+The symbol and slot number are taken from smp_tuser on the first beat of a
+symbol. Each accepted beat goes through an 8-beat skid buffer and is written to
+the two grid SRAMs of its parity. Grid writes have priority over every read,
+so the sample port is never stalled by a reader. smp_tready is low only while
+the core is in reset or the skid buffer is full.
+
+For every symbol position s the grid keeps a state: the slot number that last
+wrote it, a complete flag set by its smp_tlast and a valid flag. The first
+beat of a symbol sets the slot number and clears complete. A symbol becomes
+invalid when:
+
+* its beat count at smp_tlast is not 288, or beat 288 arrives without
+  smp_tlast (later beats up to smp_tlast are discarded),
+* its symbol number is 14 or more (its beats up to smp_tlast are discarded),
+* it is the symbol in progress at a core reset. After a core reset every
+  position is invalid, and the ingest discards beats up to and including the
+  first smp_tlast, because the beat count within that symbol is lost. That
+  discarded symbol counts as one symbol error, made after the reset.
+
+Each invalid symbol adds one to the counter SYMBOL_ERRORS.
+
+Readers request one half-pair: a parity q and a word address. A grant reads
+both antennas' SRAMs of that parity, and the two words arrive one cycle later.
+The ingest writes one parity in a cycle, so the other parity is free for a
+read in every cycle, and a pair is read in two cycles whatever the sample
+rate. When several readers request the same parity, the grid loader wins, then
+the estimator, then the PSFCH detector. A read in the cycle after the write of
+the same word returns the new word.
+
+Jobs and control
+----------------
+
+A decode result accepted on the decode port (interface specification) becomes
+a PSSCH job. When PSCCH_ENABLE is set, the completion of symbol PSCCH_SYMBOLS
+of a slot (its smp_tlast) creates one PSCCH job for that slot, which covers
+the PSCCH candidates of all NUM_SUBCH subchannels. Jobs wait in a four-entry
+queue and run one at a time in arrival order. dec_ready is low while three or
+more jobs wait, so that a PSCCH job always finds room, while the core is in
+reset, and from a core reset until the core has taken its first configuration.
+A PSCCH job and a decode result in one cycle enter the queue in that order. A
+PSCCH job that finds the queue full is dropped and counted.
+
+A decode result is rejected, counted in DROPPED_JOBS and produces no LLRs when
+the DMRS count field is 3, the subchannel count is zero, or the allocation
+reaches past subchannel NUM_SUBCH - 1.
+
+A job reads symbol s of slot n from the grid. Before each read of a symbol the
+job checks the symbol's state:
+
+* valid, complete and holding slot n: the read goes ahead,
+* valid and holding slot n - 1 (modulo 64), or holding slot n and not yet
+  complete: the job waits,
+* otherwise (invalid, or holding any other slot): the job is dropped.
+
+A dropped job adds one to DROPPED_JOBS. If the equalizer has produced no LLR
+of the job, the job sends nothing. Otherwise the packet in progress is
+completed at full length with zero LLRs, the error bit of llr_tuser set on
+every beat from the first one that holds a zero-filled LLR, and llr_tlast on
+the last. Packets of the job that have not started are not sent. Which beat is
+the first zero-filled one depends on timing. The DMRS symbols are read at the start of a job, and each data
+symbol is checked again before the grid loader reads each pair of it, because
+the FFT overwrites symbol s of slot n with symbol s of slot n + 1 about one
+slot later.
+
+Without contention, a job completes when its decode result is accepted at
+least 5,000 cycles before the first beat of symbol 1 of slot n + 1, because
+estimation takes at most 1,200 cycles and one data symbol at most 3,500.
+
+The core takes a new configuration (section Configuration and crossings)
+only between jobs.
+
+Estimator
+---------
+
+DMRS sequence
+~~~~~~~~~~~~~
+
+The DMRS of symbol l in slot n uses the length-31 Gold sequence c(i) of the NR
+physical layer, with Nc = 1600, x1 started at 1 and x2 started at
+
+    c_init = (2^17 x (14 n + l + 1) x (2 N_ID + 1) + 2 N_ID) mod 2^31
+
+where N_ID is the decode result's N_ID for the PSSCH and PSCCH_ID for the
+PSCCH. The DMRS value of sequence index m is the unnormalized QPSK point
+s(m) = (1 - 2 c(2m)) + j (1 - 2 c(2m + 1)). Descrambling multiplies a sample
+y by conj(s), which needs only additions:
+
+    z = y conj(s) = (yI sI + yQ sQ) + j (yQ sI - yI sQ)
+
+The hardware reaches the state of index m by a jump-ahead of 1600 + 2m steps
+from c_init, computed as GF(2) matrix products, and then steps the registers
+two bits a subcarrier group.
+
+PSSCH estimate
+~~~~~~~~~~~~~~
+
+PSSCH DMRS occupies the even subcarriers of a DMRS symbol, in CDM group 0.
+Subcarrier 2p carries sequence index p. Layers 0 and 1 share each pair of DMRS
+resource elements at subcarriers 4g and 4g + 2 with the cover codes (+1, +1)
+and (+1, -1). For each antenna r and each group g of the allocation, with
+z0 and z1 the descrambled samples of subcarriers 4g and 4g + 2:
+
+    e(r,0) = R(z0 + z1, 2)
+    e(r,1) = R(z0 - z1, 2)
+
+R(x, s) is round half up, floor((x + 2^(s-1)) / 2^s), applied to the real and
+imaginary parts apart. With a transmitted DMRS of unit power, e is the channel
+divided by the square root of 2. A single-layer job uses e(r,0) and writes
+zero for h(r,1).
+
+Frequency interpolation gives pair 2g the estimate of group g, and pair
+2g + 1 the value R(e_g + e_(g+1), 1), or e_g at the top group of the
+allocation. Results are 16-bit, saturated.
+
+The first data symbol of a job is its lowest data symbol that carries PSSCH
+data. It has none when the PSCCH covers the whole allocation. The estimator
+starts at the first pair that carries PSSCH data in the first data symbol, works upward through the allocation pair group by
+pair group and then wraps to the groups below. For each group it estimates
+first the two DMRS symbols that the first data symbol uses (section Equalizer
+program) and then the other DMRS symbols in ascending order. It writes each
+pair to the estimate store and tells the equalizer which pairs are done.
+
+DMRS power for RSRP is
+
+    S = sum of floor((zI^2 + zQ^2) / 2^8)
+
+over both antennas and every DMRS resource element of the allocation in the
+first DMRS symbol of the job. It is reported in an RSRP record when RSRP is
+enabled.
+
+PSCCH estimate
+~~~~~~~~~~~~~~
+
+PSCCH DMRS occupies subcarriers 4g + 1 of the PSCCH resource blocks in every
+PSCCH symbol, with sequence index g. The other three subcarriers of each group
+carry PSCCH data. For each PSCCH symbol, antenna and group:
+
+    e(r) = R(z, 1)
+
+Pair 2g takes e_g, and pair 2g + 1 takes R(e_g + e_(g+1), 1), or e_g at the
+top group of the candidate. Each PSCCH symbol is estimated on its own, with no
+time interpolation.
+
+Equalizer core
+--------------
+
+Register file and units
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Complex operands come only from the register file, 24 entries of 32 bits,
+each one complex 16-bit value (real part in bits 15:0). A read takes one cycle
+from a registered address to the consumer's operand register. Every write port
+is driven from a register, and a read of an entry that a port writes in the
+same cycle returns the new value. Real values use the real part and have a
+zero imaginary part.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - read
+     - write
+   * - CMAC n
+     - operands a and b
+     - result
+   * - reciprocal
+     - input
+     - result
+   * - demapper
+     - equalized symbol, SINR
+     -
+   * - estimate loader
+     -
+     - H entries from the estimate store
+   * - grid loader
+     -
+     - received samples y
+
+A CMAC starts one operation a cycle on 16-bit operands into a 40-bit complex
+accumulator and writes a 16-bit result. Its result is registered 3 cycles
+after the operand register. An operation either starts a new accumulation or
+adds to the one in progress, and its product is one of a x b, a x conj(b),
+a x k, where k is an immediate from the sequencer, or the immediate term
+described for the Gram matrix. The narrowing of an accumulator A at shift s
+is
+
+    N(A, s) = sat16(R(A, s))          for s > 0
+    N(A, s) = sat16(A x 2^(-s))       for s <= 0
+
+with saturation to -32768 and 32767, on the real and imaginary parts apart.
+
+The reciprocal unit takes a 16-bit input d and returns a mantissa r and a
+shift n with 1/d = r x 2^(n - 29), after 5 cycles, one result a cycle:
+
+1. If d <= 0, the result is r = 32767, n = 15.
+2. Otherwise n is the left shift that brings x = d x 2^n into 2^14 to 2^15 - 1.
+3. The seed is F(i) = floor(2^31 / (2^15 + 2^9 i + 2^8) + 1/2) for
+   i = bits 13 to 8 of x, a 64-entry table (65028 at i = 0, 32897 at i = 63).
+4. One Newton step: t = R(2^31 - x F, 15), then r = min(R(F t, 16), 32767).
+
+Equalizer program
+~~~~~~~~~~~~~~~~~
+
+The sequencer runs one fixed program for each subcarrier pair of each data
+symbol. PSSCH and PSCCH use the same program. For a single layer, and for the
+PSCCH, the layer-1 channel entries are zero, and the program then gives the
+single-layer MMSE result.
+
+The inputs are the two DMRS estimates Ha and Hb (entries h(r,t)), the
+time-interpolation weights wa and wb, the samples y0(r) and y1(r) of
+subcarriers 2p and 2p + 1, and the noise variance, given by NV_MANT (15 bits)
+and NV_SHIFT (4 bits) as sigma2 = NV_MANT x 2^NV_SHIFT. The noise variance is
+referred to the estimates, so it is the noise variance of the samples divided
+by 2, in LSB squared.
+
+For a data symbol l the DMRS pair (a, b) is the first two DMRS symbols when l
+lies before the first, the last two when l lies after the last, and otherwise
+the two that enclose l. The weights are in Q3.12:
+
+    wb = floor(4096 (l - a) / (b - a) + 1/2),  wa = 4096 - wb
+
+For the PSCCH, a and b are both the PSCCH symbol being equalized, wa = 4096
+and wb = 0.
+
+In the steps below, a value with one subscript per antenna or layer is
+computed for every index. H and the other complex values are 16-bit after
+narrowing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - value
+     - CMAC operations
+     - reciprocals
+   * - 1 time interpolation
+     - H(r,t) = N(wa Ha(r,t) + wb Hb(r,t), 12)
+     - 8
+     -
+   * - 2 Gram matrix with noise
+     - G00 = N(abs(H00)^2 + abs(H10)^2 + sigma2, 17 - 2e),
+       G11 = N(abs(H01)^2 + abs(H11)^2 + sigma2, 17 - 2e),
+       G01 = N(conj(H00) H01 + conj(H10) H11, 17 - 2e)
+     - 8
+     -
+   * - 3 determinant
+     - det = N(G00 G11 - abs(G01)^2, 13), then (rd, nd) = recip(det)
+     - 2
+     - 1
+   * - 4 adj(G) H^H
+     - A(0,r) = N(G11 conj(H(r,0)) - G01 conj(H(r,1)), 15 - e),
+       A(1,r) = N(G00 conj(H(r,1)) - conj(G01) conj(H(r,0)), 15 - e)
+     - 8
+     -
+   * - 5 scaling by the reciprocal
+     - W(t,r) = N(rd A(t,r), 16 - nd)
+     - 4
+     -
+   * - 6 equalization
+     - x(c,t) = N(W(t,0) yc(0) + W(t,1) yc(1), 16 - e), for subcarriers c = 0, 1
+     - 8
+     -
+   * - 7 SINR
+     - P0 = N(NV_MANT G11, 15), P1 = N(NV_MANT G00, 15),
+       (rt, nt) = recip(Pt),
+       Dt = N(det rt, 2e + 6 - nt + NV_SHIFT)
+     - 4
+     - 2
+   * - total
+     -
+     - 42
+     - 3
+
+Every accumulation is exact in 40 bits, so the order of its terms does not
+matter. The pair exponent e follows the interpolated channel: with m the
+largest magnitude of the 16 real and imaginary parts of H(r,t) (32768 for
+-32768), e is the largest k from 0 to 7 with m x 2^k <= 32768 (7 when m is
+zero). It keeps the Gram matrix and the determinant of a weak transmitter at
+full precision, and steps 4 and 6 remove it again, so the equalized symbol
+keeps its true scale. Because the estimates are the channel divided by the
+square root of 2, the equalized symbol x is the transmitted symbol times the
+square root of 2, times the MMSE gain, in Q3.12.
+
+Dt is D = det(G) / (sigma2 Gt't'), where t' is the other layer, in Q8.8. For
+MMSE the post-equalization SINR of layer t is D - 1, and the equalized symbol
+is the transmitted one scaled by (D - 1) / D, which the demapper takes out.
+
+A pair whose det is zero or negative has a zero determinant. Its LLRs are all
+zero, and it adds one to ZERO_DET_PAIRS. With a zero noise variance, a rank-1
+channel and every single-layer job give zero determinants.
+
+Schedule and throughput
+~~~~~~~~~~~~~~~~~~~~~~~
+
+One pair's steps form a dependent chain of about 26 cycles, longer than its
+21 cycles of CMAC issue at NUM_CMAC = 2, so the program overlaps two pairs.
+The schedule, the register allocation within the 24 entries and the program
+listing are generated by ``rtl/gen/eq_program.py`` and given in the section
+Program listing. A pair starts only when its samples and estimates are in the
+register file. The grid loader fetches the next pair's samples while the
+current pair runs, so a grid write delays the loader and not the CMACs.
+
+The limit for one full-band two-layer data symbol is 7,000 / NUM_CMAC cycles.
+
+Demapper
+--------
+
+For each data resource element (subcarrier c of the pair that carries data)
+and each layer t of the job, the demapper takes the equalized symbol
+x = x(c,t) and Dt, and forms
+
+    PI = R(Dt xI, 8),  PQ = R(Dt xQ, 8)
+    Q = R(A_mod max(Dt - 256, 0), 8)
+
+with the constellation unit A_mod of 4096 (QPSK), 1832 (16QAM), 894 (64QAM)
+or 444 (256QAM). For M bits per dimension (1 for QPSK to 4 for 256QAM), and
+for each of P = PI and P = PQ:
+
+    t0 = P
+    tk = 2^(M - k) Q - abs(t(k-1)),   k = 1 to M - 1
+
+These are exact integers. Each LLR is sat6(R(tk, LLR_SHIFT)), saturated to
+-32 to 31, with R(x, 0) = x. A positive LLR favours bit 0. The LLRs of one
+resource element are emitted in the order tI0, tQ0, tI1, tQ1 and so on, which
+is the bit order b0, b1, b2, ... of the NR modulation mapper.
+
+A pair with a zero determinant gives zero LLRs. The PSCCH demodulation
+reference resource element (subcarrier 4g + 1) gives none.
+
+LLR order and packing
+~~~~~~~~~~~~~~~~~~~~~
+
+A PSSCH job's LLRs run over its data symbols in ascending order, within a
+symbol over the data subcarriers in ascending order, and within a subcarrier
+layer 0 then layer 1. A PSCCH job sends one packet for each candidate in
+candidate order, over the PSCCH symbols in order and the data subcarriers of
+the candidate in ascending order. LLRs are packed eight to a beat in order,
+LLR j of a beat in bits 6j + 5 to 6j of llr_tdata. The last beat of a packet
+is filled with zero LLRs and carries llr_tlast.
+
+PSFCH detector
+--------------
+
+In a slot with PSFCH, when symbol 12 is complete, the detector examines every
+resource block whose bit is set in PSFCH_RB. For RB b and antenna r it
+descrambles the 12 samples y(n) of subcarriers 12b + n with the base sequence
+s(n), taken from the phases
+
+    phi = -3, 1, -3, -3, -3, 3, -3, -1, 1, 1, 1, -3
+
+as s = 1 + j for phi = 1, -1 + j for 3, 1 - j for -1 and -1 - j for -3, and
+correlates against each cyclic shift cs from 0 to 11:
+
+    C(r,cs) = R(sum over n of z(n) w((cs n) mod 12), 14)
+    w(k) = round(16384 cos(2 pi k / 12)) - j round(16384 sin(2 pi k / 12))
+    E(cs) = sum over r of (CI^2 + CQ^2)
+
+The values of w are 16384, 14189, 8192 and 0 in magnitude. The strongest
+shift (the lowest on a tie) is detected when its energy is at least
+PSFCH_THRESHOLD x 2^20, and then a PSFCH record is written. Records follow in
+ascending RB order.
+
+Sensing
+-------
+
+RSSI. Every beat written to the grid in symbols 1 to 12 adds
+floor((I0^2 + Q0^2 + I1^2 + Q1^2) / 2^16) to the 32-bit sum of its subchannel.
+Subcarriers outside the pool add nothing. The sums are cleared by the first
+beat of symbol 1, and at the completion of symbol 12 one RSSI record for each
+subchannel 0 to NUM_SUBCH - 1 is written, when RSSI is enabled.
+
+RSRP. After the estimator has finished a PSSCH job, one RSRP record with the
+job's source identity and the DMRS power S is written, when RSRP is enabled.
+
+Records are written to the history ring, from which the record port sends them
+in order. When the ring holds 256 unsent records, a new record is dropped and
+adds one to DROPPED_RECORDS. Records of one kind leave in the order stated
+above. The order between kinds follows their completion times and is free.
+
+Configuration and crossings
+---------------------------
+
+The configuration bank lives in the cfg_clk domain and is written over the
+register port. The core works from its own copy. The two domains exchange
+only these signals, each through a two-stage synchronizer (``slrx_sync``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - direction
+     - use
+   * - offer toggle
+     - cfg to core
+     - a new offered copy of the bank is held stable
+   * - taken toggle
+     - core to cfg
+     - the core has copied the offered bank
+   * - need level
+     - core to cfg
+     - the core holds no configuration since its reset
+   * - status toggle
+     - core to cfg
+     - a held status word is ready
+   * - status acknowledge toggle
+     - cfg to core
+     - the status word has been added to the counters
+   * - core reset level
+     - core to cfg
+     - the core is in reset
+   * - configuration reset level
+     - cfg to core
+     - the configuration domain is in reset
+
+A register write sets a pending flag. When the flag is set, or the need level
+is high, and no offer is outstanding (offer toggle equal to taken toggle), the
+bank is copied into the offered registers, the offer toggle changes and the
+flag clears. The offered registers then stay unchanged until the taken toggle
+returns, and later writes wait for the next offer. The core copies the offered
+registers when it sees a new offer toggle and no job is running, and then
+returns the taken toggle. The offered registers are held data, qualified by
+the synchronized offer toggle.
+
+Status counts events in the core (dropped jobs, zero-determinant pairs,
+symbol errors, dropped records) as 8-bit increments. When no status word is
+outstanding and an increment is not zero, the core copies the increments into
+a held status word, clears them and changes the status toggle. The
+configuration side adds the held word to its 16-bit counters on the
+synchronized toggle and returns the acknowledge toggle. Events in the meantime
+merge into the next word, and an increment saturates at 255.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - func
+     - shift
+     - logic
+   * - clk
+     - clk
+     - 1.0 ns
+     - 10 ns
+     - datapath, SRAMs, sample, decode, LLR and record ports
+   * - cfg_clk
+     - cfg_clk
+     - 4.0 ns
+     - 10 ns
+     - register port, register bank
+
+The two clocks are asynchronous. Each domain has its own active-low reset,
+rst_n for clk and cfg_rst_n for cfg_clk. Each reset input passes through a
+two-stage synchronizer (``slrx_reset_sync``) that synchronizes both its
+assertion and its release, and the one registered reset drives the logic of
+the domain and gates its ready and acknowledge outputs. Both therefore change
+at a clock edge, and a neighbour that samples a ready output sees a clean
+level. A transfer accepted at the edge where the synchronized reset asserts is
+accepted before the logic is in reset, and the reset then clears it. From the
+next edge on, no port of the domain accepts a transfer until the synchronized
+reset is released. ASAP7 scan flip-flops have no asynchronous reset, so every
+register uses the synchronized reset synchronously. A reset needs two edges of
+its clock to take effect.
+
+Each clock gate wrapper (``slrx_clock_gate``, an ICGx1 cell) opens its gate
+while its domain's synchronized reset is asserted, so that gated registers see
+reset edges, and while scan_en is high.
+
+A core reset alone leaves the configuration domain running. The core loses its
+configuration copy, its jobs and its status increments, marks every grid
+symbol invalid and raises the need level, and the configuration side answers
+with a new offer of the whole bank. Until the core has taken it, dec_ready is
+low and no PSCCH job is created. The counters on the configuration side are
+kept, and increments not yet sent are lost.
+
+A configuration reset alone leaves the core running. The bank, the offered
+registers and the counters return to their reset values. The core sees the
+configuration reset level, keeps its current configuration copy, and aligns
+its taken and status toggles with the reset configuration side. It works from
+that copy until software writes the bank again, so register reads return reset
+values while the core still uses the old setting. Status increments made while
+the configuration domain is in reset are kept in the core and sent once it is
+out of reset.
+
+Two modes are timed. In func, scan_en and scan_mode are 0. In shift, both are
+1, the tester drives clk and cfg_clk at 100 MHz, every clock gate is open and
+the reset synchronizers are bypassed, so each domain's reset follows its input
+directly.
+
+Scan
+----
+
+The block is fully scanned. The flow replaces every flip-flop with an SDFHx1
+scan flip-flop and stitches 16 chains by location (scan_in[15:0],
+scan_out[15:0]). Chain 15 holds the cfg_clk flip-flops, and chains 0 to 14
+hold the clk flip-flops in balanced lengths. No chain ends on a synchronizer's
+first stage. In the RTL, scan_out is tied low and scan_in is unused, and the
+sign-off configuration lists both as inserted ports.
+
+Turnaround
+----------
+
+The turnaround is measured from the cycle in which a decode result is accepted
+to the cycle in which the first PSSCH LLR beat is valid. It assumes that the
+DMRS symbols and the first data symbol are already in the grid, the LLR port
+is ready and no other job is queued. The first LLR belongs to the first pair
+that carries PSSCH data in the first data symbol, which lies above the PSCCH.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - decode fields registered, job started
+     - 1
+   * - Gold sequence jump-ahead to the first pair, with the first grid read
+     - 6
+   * - descrambling, despreading, LS, frequency interpolation of the first pair
+     - 3
+   * - estimate written and forwarded to the estimate loader
+     - 2
+   * - one loader port writes 8 H entries, interpolation starting on the first
+     - 8
+   * - time interpolation, Gram matrix and determinant
+     - 13
+   * - reciprocal read and result, with adj(G) H^H and A y alongside
+     - 7
+   * - scaling and equalization of the first subcarrier
+     - 4
+   * - demapper and output register
+     - 4
+   * - total
+     - 48
+
+The limit is 64 cycles, so 16 remain. A stage added later is paid from that
+margin, and this table is kept current with the measured figure.
+
+Floorplan
+---------
+
+Macros take 19,517 um2. About 50,000 placed cells with SDFHx1 scan flip-flops
+are about 7,000 um2, and tap cells and hold buffers add about 500 um2. At 52%
+utilization, counted as cells, taps and macros over the core, the core is
+about 51,700 um2. The die is 116 x 464 um with the core inset by 2 um, a core
+of 112 x 460 um (51,520 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - x (um)
+     - y (um)
+     - orientation
+   * - G0, G1
+     - 2.00 to 22.33
+     - 2.0 to 168.6, 170.6 to 337.2
+     - MY
+   * - G2, G3
+     - 33.33 to 53.66
+     - 2.0 to 168.6, 170.6 to 337.2
+     - R0
+   * - E0 to E3
+     - 67.66 to 84.38
+     - 2.0 to 344.0, 84 um each with 2 um between
+     - MY
+   * - history ring
+     - north region, beside the sensing unit
+     -
+     - pins facing the sensing logic
+
+The grid SRAMs stand in two columns of two, the west column mirrored so that
+both columns' pins face the 11 um grid channel between them, which holds the
+ingest and grid port logic. The sample bus crosses the west column on M5 to
+M7. The estimator band lies east of the grid. The estimate SRAMs stand in one
+column, mirrored so that their pins face the equalizer band. In that band the
+loaders sit beside the estimate pins, the register file sits at mid-height
+with the CMACs north and south of it and the reciprocal unit beside it, and
+the demapper sits against the east edge by the LLR pins. The north region,
+above y = 346 um, holds the configuration domain, control, the PSFCH detector
+and the sensing unit with its ring SRAM. Macros keep a 2 um halo, and a
+pin-side channel leaves room for about five hold buffers on each SRAM input.
+The ASAP7 tap script puts a tap cell at both ends of every row segment, so the
+narrow rows of the grid channel and the estimator band are tapped.
+
+West and east pins use M4 and M6, north pins M5 and M7. The power grid has M1
+and M2 follow-pin rails, M5 vertical and M6 horizontal straps (M5 also across
+every SRAM to its M4 supply pins), and M8 horizontal and M9 vertical straps.
+The M9 straps are the block's supply pins. Signals use M1 to M7. The static
+drop limit of 3% a rail is judged with the macro power figures of the
+specification's limits (3 mW per 2048x39, 2 mW per 256x128 and 0.5 mW per
+256x32 macro) added to the workload's power.
+
+The core clock is one tree from the east edge, with the SRAM clock pins hung
+on the register tree. Its wires are estimated on M5 and M6. The flow reads the
+SDC again after the tree is built, so that port budgets count from the mean
+arrival at the port registers. LVT is the base threshold, and SLVT is used
+only on paths that still miss after placement, at most 25% of cells.
