@@ -320,9 +320,9 @@ imaginary parts apart. With a transmitted DMRS of unit power, e is the channel
 divided by the square root of 2. A single-layer job uses e(r,0) and writes
 zero for h(r,1).
 
-Frequency interpolation gives pair 2g the estimate of group g, and pair
-2g + 1 the value R(e_g + e_(g+1), 1), or e_g at the top group of the
-allocation. Results are 16-bit, saturated.
+The group estimates e are saturated to 16 bits. Frequency interpolation
+then gives pair 2g the estimate of group g, and pair 2g + 1 the value
+R(e_g + e_(g+1), 1), or e_g at the top group of the allocation.
 
 The first data symbol of a job is its lowest data symbol that carries PSSCH
 data. It has none when the PSCCH covers the whole allocation. The estimator
@@ -337,7 +337,8 @@ DMRS power for RSRP is
     S = sum of floor((zI^2 + zQ^2) / 2^8)
 
 over both antennas and every DMRS resource element of the allocation in the
-first DMRS symbol of the job. It is reported in an RSRP record when RSRP is
+first DMRS symbol of the job. It is reported in an RSRP record when the
+estimator has finished, even if the job is dropped later, when RSRP is
 enabled.
 
 PSCCH estimate
@@ -456,7 +457,7 @@ narrowing.
      - 8
      -
    * - 3 determinant
-     - det = N(G00 G11 - abs(G01)^2, 13), then (rd, nd) = recip(det)
+     - det = N(F, sd) with F = G00 G11 - abs(G01)^2, then (rd, nd) = recip(det)
      - 2
      - 1
    * - 4 adj(G) H^H
@@ -465,17 +466,17 @@ narrowing.
      - 8
      -
    * - 5 scaling by the reciprocal
-     - W(t,r) = N(rd A(t,r), 16 - nd)
+     - W(t,r) = N(rd A(t,r), 5 + sd - nd)
      - 4
      -
    * - 6 equalization
-     - x(c,t) = N(W(t,0) yc(0) + W(t,1) yc(1), 16 - e), for subcarriers c = 0, 1
+     - x(c,t) = N(W(t,0) yc(0) + W(t,1) yc(1), 14 - e), for subcarriers c = 0, 1
      - 8
      -
    * - 7 SINR
      - P0 = N(NV_MANT G11, 15), P1 = N(NV_MANT G00, 15),
        (rt, nt) = recip(Pt),
-       Dt = N(det rt, 2e + 6 - nt + NV_SHIFT)
+       Dt = N(det rt, 2e + 19 - sd - nt + NV_SHIFT)
      - 4
      - 2
    * - total
@@ -485,21 +486,38 @@ narrowing.
 
 Every accumulation is exact in 40 bits, so the order of its terms does not
 matter. The pair exponent e follows the interpolated channel: with m the
-largest magnitude of the 16 real and imaginary parts of H(r,t) (32768 for
+largest magnitude of the 8 real and imaginary parts of H(r,t) (32768 for
 -32768), e is the largest k from 0 to 7 with m x 2^k <= 32768 (7 when m is
-zero). It keeps the Gram matrix and the determinant of a weak transmitter at
-full precision, and steps 4 and 6 remove it again, so the equalized symbol
-keeps its true scale. Because the estimates are the channel divided by the
-square root of 2, the equalized symbol x is the transmitted symbol times the
-square root of 2, times the MMSE gain, in Q3.12.
+zero). It keeps the Gram matrix of a weak transmitter at full precision, and
+steps 4 and 6 remove it again, so the equalized symbol keeps its true scale.
+
+The determinant is narrowed at its own shift sd, chosen from the accumulator:
+sd = max(0, bitlength(F) - 15) for F > 0, so that det keeps 15 significant
+bits however weak or ill-conditioned the channel is. F <= 0 gives det = 0. The
+sequencer keeps sd with the pair, and steps 5 and 7 remove it. The weights W
+keep two bits of headroom above the weight of a well-conditioned channel,
+because an ill-conditioned Gram matrix raises them.
+
+A single-layer job and the PSCCH run the same program with the layer-1
+channel entries zero and with G11 replaced by the constant 16384. G11 cancels
+in W(0,r) and D0, which then give the single-layer MMSE weights and SINR,
+while the determinant keeps its precision. Without the constant, G11 would be
+the narrowed noise variance alone, a few LSB at high SNR, and the determinant
+would vanish.
+
+Because the estimates are the channel divided by the square root of 2, the
+equalized symbol x is the transmitted symbol times the square root of 2,
+times the MMSE gain, in Q3.12.
 
 Dt is D = det(G) / (sigma2 Gt't'), where t' is the other layer, in Q8.8. For
 MMSE the post-equalization SINR of layer t is D - 1, and the equalized symbol
 is the transmitted one scaled by (D - 1) / D, which the demapper takes out.
 
-A pair whose det is zero or negative has a zero determinant. Its LLRs are all
-zero, and it adds one to ZERO_DET_PAIRS. With a zero noise variance, a rank-1
-channel and every single-layer job give zero determinants.
+A pair whose F is zero or negative has a zero determinant. Its LLRs are all
+zero, and it adds one to ZERO_DET_PAIRS once each time the program runs for
+it. With a zero noise variance, a rank-1 two-layer channel gives a zero
+determinant. A single-layer job with a zero noise variance has D0 at its
+saturated value, so its LLRs saturate.
 
 Schedule and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,301 @@
+Lowland-SLRX verification
+=========================
+
+The top-level testbench drives the block from generated cases and checks
+every output against the reference model in ``model/slrx_model.py``. The
+model follows the Lowland-SLRX specification bit for bit. A case holds the
+sample beats, the steps that the testbench executes in order and every
+expected LLR beat, record and final counter value. The testbench compares LLR
+beats exactly and records exactly within each kind, and it reads the counters
+with register reads at the points that the case chooses.
+
+Every run starts with a guard symbol (symbol 13 of slot 63), because the
+ingest discards the first symbol after a core reset. The run then clears the
+four counters, writes the configuration bank and checks that STATUS reads
+zero before any traffic.
+
+Runs
+----
+
+Specification sections are those of the Lowland-SLRX specification (S) and
+the Lowland-SLRX interface specification (I). Findings are numbered as in the
+Lowland-SLRX design review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 28 12
+
+   * - run
+     - what it exercises
+     - specification rules
+     - findings
+   * - workload
+     - Three slots of one full-band (24 RBs, two 12-RB subchannels) two-layer
+       256QAM PSSCH with 2, 3 and 4 DMRS symbols, a 10-RB 3-symbol PSCCH,
+       RSSI and RSRP records and, in slot 6, a PSFCH slot with five enabled
+       RBs of which three carry a sequence. The decode result follows the
+       last symbol of the slot, so data symbols run back to back, and the
+       last beat of every data symbol is marked. It gives
+       ``FIGURE symbol_cycles`` and the activity for power analysis.
+     - S Equalizer program, Schedule and throughput, Demapper, PSFCH
+       detector, Sensing
+     - R4, R10, D2
+   * - turnaround
+     - A full-band two-layer 64QAM job behind a 12-RB 3-symbol PSCCH at the
+       bottom of the allocation. The decode result is sent when symbols 0 to
+       10 are in the grid and the slot's PSCCH job has finished, and it is
+       marked. Symbols 11 to 13 follow while the job runs. It gives
+       ``FIGURE turnaround_cycles``.
+     - S Turnaround, Estimator (start pair and order)
+     - R3, R11
+   * - pscch
+     - A 20-RB PSCCH in a 20-RB subchannel (120 pairs a symbol), then, after
+       a pool change, two 12-RB 3-symbol candidates (144 pairs a symbol) and
+       two PSSCH jobs, one of them 6 dB weaker.
+     - S PSCCH estimate, Memories, LLR order and packing
+     - R1
+   * - weak
+     - Two two-layer 16QAM transmitters 26 dB apart in one slot. Then a rank-1
+       channel with NOISE_VAR zero and no noise, whose 1,320 data pairs all
+       have a zero determinant and zero LLRs.
+     - S Equalizer program (pair exponent, zero determinant)
+     - R2
+   * - formats
+     - QPSK, 16QAM and 64QAM with one and two layers and 2, 3 and 4 DMRS
+       symbols, a PSFCH slot with one weak and two strong sequences, a pool
+       of 24 one-RB subchannels with a job at subchannel 23 and one over 23
+       subchannels, full-scale samples that clip at the port and samples of
+       about 32 LSB.
+     - S Slot format, Estimator, Equalizer program, Demapper, Sensing
+     - R2, R10, D3
+   * - core_reset
+     - A core reset 100 beats into symbol 6 after eight register writes. The
+       rest of the symbol is discarded and counted. A second reset between
+       symbols is followed in the next cycle by a decode result, whose job is
+       dropped because every grid position is invalid, and by register reads.
+       The next symbol is discarded, and a later slot is bit-exact with the
+       programmed noise variance.
+     - S Ingest and grid, Clocks, resets and modes, Configuration and
+       crossings
+     - R5, R8, D5
+   * - cfg_reset
+     - A configuration reset 3,000 cycles into a job, with register reads
+       from the first cycle after it. The running job and the next slot use
+       the core's copy, and register reads return reset values. After the bank
+       is written again, a third job uses the new setting. Two writes to
+       NOISE_VAR and one to LLR_SCALE are made while that job runs, and the
+       job keeps its setting while the fourth job uses the last values.
+     - S Configuration and crossings, I Outcomes where requests meet
+     - R5, D1
+   * - drops
+     - Two decode results rejected in consecutive cycles (DMRS field 3 and an
+       allocation past the pool), DROPPED_JOBS read as 2. Then a job waits
+       for symbol 11 of its slot while the LLR port is stalled, and the next
+       slot overwrites it. The job's packet is completed with zero LLRs and
+       the error bit, and a job of the next slot is bit-exact.
+     - S Jobs and control, I Decode results, I Outcomes where requests meet
+     - R6, D4
+   * - backpressure
+     - LLR stalls of 1 to 2,500 cycles during a job. Then the record port is
+       stalled while twelve slots of 24 one-RB subchannels write 288 RSSI
+       records, so 32 are dropped and counted.
+     - I LLRs, I Sensing records, S Sensing
+     - R6
+   * - symbols
+     - A short DMRS symbol (200 beats), a long DMRS symbol (300 beats) and a
+       DMRS symbol sent with number 14, each counted in SYMBOL_ERRORS. Each
+       job that needs one is dropped. The third waits until slot 0 writes
+       position 7, which also checks the slot wrap from 63 to 0.
+     - S Ingest and grid, Jobs and control
+     - R8
+
+The marked figures are compared with the specification's limits by the
+sign-off configuration. Every run checks the outputs from the first cycle
+after reset (R7). Findings R9 and R12 are covered by the floorplan checks,
+not by these runs.
+
+Case format
+-----------
+
+Each run reads ``tests/cases/NAME/``. Every file is ``$readmemh`` text whose
+first line is the comment ``// generated by model/gen_cases.py, do not edit``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - width
+     - content
+   * - ``meta.hex``
+     - 32
+     - steps, sample beats, LLR beats, RSRP, RSSI and PSFCH records, final
+       DROPPED_JOBS, ZERO_DET_PAIRS, SYMBOL_ERRORS, DROPPED_RECORDS
+       (0xFFFFFFFF when not predicted), watchdog limit in clk cycles
+   * - ``samples.hex``
+     - 74
+     - {smp_tuser, smp_tdata} of each beat in sending order
+   * - ``steps.hex``
+     - 128
+     - {op[7:0], a[23:0], b[31:0], c[63:0]}
+   * - ``llr.hex``
+     - 58
+     - {mark, llr_tlast, llr_tuser, llr_tdata} of each expected beat
+   * - ``rsrp.hex``, ``rssi.hex``, ``psfch.hex``
+     - 32
+     - expected records of each kind in order
+
+.. list-table::
+   :header-rows: 1
+
+   * - op
+     - step
+     - fields
+   * - 0x01
+     - SYMBOL
+     - a beats from beat index b, smp_tlast on the last (none when c[1] is
+       set)
+   * - 0x02
+     - DECODE
+     - c is the decode result, a[0] marks the turnaround start
+   * - 0x03
+     - CSR_WRITE
+     - register a[7:0] gets b
+   * - 0x04
+     - CSR_CHECK
+     - register a[7:0] must equal b under mask c[31:0]
+   * - 0x05
+     - WAIT_LLR
+     - wait for b LLR beats in total
+   * - 0x06
+     - CORE_RESET
+     - rst_n low for a cycles at c[7:0] ps after a clk edge (0 is
+       mid-cycle), when b[0] is set starting b[31:8] beats into the next
+       SYMBOL step
+   * - 0x07
+     - CFG_RESET
+     - cfg_rst_n low for a cfg_clk cycles
+   * - 0x08
+     - WAIT
+     - a clk cycles
+   * - 0x09
+     - LLR_STALL
+     - llr_tready low for the next a cycles, alongside later steps
+   * - 0x0A
+     - REC_STALL
+     - rec_tready low for the next a cycles, alongside later steps
+   * - 0x0B
+     - WAIT_RECORDS
+     - wait for b records in total
+
+The mark bit is set on the beat that holds the last LLR of each data symbol of
+a full-band two-layer PSSCH job, in the workload run only. A packet whose
+expected beats all carry the error bit is dropped in mid-packet. Its expected
+data are the LLRs produced before the drop followed by zeros, and the
+testbench accepts the expected data with the error bit clear up to any beat
+and zero data with the error bit set from that beat on.
+
+Generation
+----------
+
+``python3 model/gen_cases.py`` rewrites every run, and
+``python3 model/gen_cases.py NAME ...`` rewrites the named ones. It uses
+numpy and fixed seeds, so the output is reproducible. The channel simulator
+(``model/channel.py``) draws 2x2 Rayleigh channels with three taps at 0, 3 and
+7 samples of a 512-point FFT, NR QAM data, DMRS from the same Gold sequence
+and cover codes as the model, PSCCH DMRS on subcarriers 4g + 1, PSFCH base
+sequences with a cyclic shift, and complex Gaussian noise, and rounds and
+clips the samples to 16 bits. Unless a run says otherwise, each layer is
+received at an RMS amplitude of 2,048 LSB, and NOISE_VAR holds half of the
+sample noise variance.
+
+A run keeps the core ahead of the sample port by construction. The decode
+result of a slot is sent after the symbols that its job reads, and no symbol
+of the next slot is sent before every LLR of the slot has been received
+(WAIT_LLR), so a job is dropped only where the run means it. Configuration
+writes are made between jobs and followed by a 200-cycle wait and a STATUS
+check. Counters are read after a 400-cycle wait. Each symbol is followed by
+a wait of 600 cycles, or 4,200 cycles in the workload run.
+
+The cases take 3.6 MB. The runs hold about 560,000 cycles of symbols and waits
+together, plus the equalizer time of 31,998 pair programs, about 700,000
+cycles at 22 cycles a pair. The watchdog limit in ``meta.hex`` is twice the
+run's length counted at 60 cycles a pair, plus 20,000 cycles.
+
+Sanity check
+------------
+
+``python3 model/check_decisions.py`` sends one slot for each modulation and
+layer count through the channel simulator and the model and compares the sign
+of every PSSCH LLR with the transmitted bit (a zero LLR counts as an error).
+At 40 dB SNR over a fixed, well-conditioned 2x2 channel every decision must be
+correct. It also prints the bit error rate at 20 dB over the Rayleigh
+channels and, for comparison, that of a floating-point MMSE equalizer with the
+true channel on the same samples. It exits with status 1 when a high-SNR
+decision is wrong. A demapper with inverted signs makes every decision of the
+two-layer QPSK row wrong.
+
+The last run (seed 7) gave these results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - modulation
+     - wrong decisions at 40 dB
+     - BER at 20 dB, model
+     - BER at 20 dB, floating point
+   * - 1
+     - QPSK
+     - 5,184 of 5,184
+     - 0.0000
+     - 0.0000
+   * - 1
+     - 16QAM
+     - 10,368 of 10,368
+     - 0.0026
+     - 0.0004
+   * - 1
+     - 64QAM
+     - 15,552 of 15,552
+     - 0.0451
+     - 0.0273
+   * - 1
+     - 256QAM
+     - 20,736 of 20,736
+     - 0.1289
+     - 0.0856
+   * - 2
+     - QPSK
+     - 0 of 10,368
+     - 0.0165
+     - 0.0002
+   * - 2
+     - 16QAM
+     - 0 of 20,736
+     - 0.0450
+     - 0.0158
+   * - 2
+     - 64QAM
+     - 0 of 31,104
+     - 0.1192
+     - 0.0675
+   * - 2
+     - 256QAM
+     - 0 of 41,472
+     - 0.1707
+     - 0.1149
+   * - 1
+     - PSCCH QPSK
+     - 360 of 360
+     -
+     -
+
+The check fails. Every single-layer pair, PSSCH or PSCCH, has a zero
+determinant at 40 dB, because G11 holds only the noise term, which narrows to
+zero at the shift 17 - 2e. Single-layer errors already grow above about 24 dB
+(64QAM: 0.6% at 24 dB, 5% at 30 dB, 19% at 33 dB), where G11 narrows to a few
+LSB. In a two-layer QPSK slot at 20 dB over the Rayleigh channels, 266 of
+1,296 pairs have a weight that saturates at 16 bits (those whose Gram matrix
+has a condition number above about 25), and 8% of the equalized values are off
+by more than 30% from a floating-point MMSE on the same estimates. These rules are open against the specification, and
+the cases follow the specification as written.
