@@ -250,7 +250,10 @@ queue and run one at a time in arrival order. dec_ready is low while three or
 more jobs wait, so that a PSCCH job always finds room, while the core is in
 reset, and from a core reset until the core has taken its first configuration.
 A PSCCH job and a decode result in one cycle enter the queue in that order. A
-PSCCH job that finds the queue full is dropped and counted.
+PSCCH job that finds the queue full is dropped and counted. Up to three drops
+can meet in one cycle (a rejected decode result, a PSCCH job that finds the
+queue full and a job drop). They are counted one a cycle, and dec_ready stays
+low while any of them waits to be counted.
 
 A decode result is rejected, counted in DROPPED_JOBS and produces no LLRs when
 the DMRS count field is 3, the subchannel count is zero, or the allocation
@@ -659,6 +662,52 @@ configuration side adds the held word to its 16-bit counters on the
 synchronized toggle and returns the acknowledge toggle. Events in the meantime
 merge into the next word, and an increment saturates at 255.
 
+The offered registers have no reset. They change only when an offer is made,
+so a reset of either domain can never change them while the core copies them.
+The outcome of each case in which a reset or a write meets a transfer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - register write, no offer outstanding
+     - the bank changes at the acknowledge edge, the pending flag is set, and
+       two cfg_clk cycles later the bank is copied into the offered registers
+       and the offer toggle changes
+   * - register write while an offer is outstanding
+     - the bank changes at once, the pending flag stays set, and the next
+       offer follows when the taken toggle returns
+   * - offer arrives while a job runs
+     - the core waits for core_idle, copies the offered registers in one
+       cycle, pulses core_config_take and returns the taken toggle
+   * - core reset, no offer outstanding
+     - the copy clears, need rises and the taken toggle follows the offer
+       toggle without a copy. The configuration side sees need and offers
+       the whole bank, which the core copies once it is idle
+   * - core reset while an offer is outstanding
+     - the offer is treated as taken without a copy, and need brings a new
+       offer of the whole bank. CONFIG_PENDING stays high until the core
+       holds it
+   * - core reset while a status word is outstanding
+     - the held word and the status toggle are kept until the acknowledge
+       returns, so the word is counted. Increments not yet held are lost
+   * - configuration reset, no transfer outstanding
+     - the bank, counters, offer and acknowledge toggles reset. The core
+       keeps its copy, and its taken and status toggles go to 0 while it
+       sees the reset level and for one cycle after
+   * - configuration reset while an offer is outstanding
+     - the core drops the offer and keeps its copy. The offered registers
+       keep the old bank, because they change only with a new offer
+   * - configuration reset while a status word is outstanding
+     - the core drops the held word. The counters restart from zero, and
+       increments made during the reset are held and sent after it
+   * - both resets together
+     - every toggle is 0, need is high, and the first offer after release
+       carries the reset bank
+   * - counter write and status word in one cycle
+     - the counter becomes the word's increment
+
 Clocks, resets and modes
 ------------------------
 
@@ -705,8 +754,8 @@ with a new offer of the whole bank. Until the core has taken it, dec_ready is
 low and no PSCCH job is created. The counters on the configuration side are
 kept, and increments not yet sent are lost.
 
-A configuration reset alone leaves the core running. The bank, the offered
-registers and the counters return to their reset values. The core sees the
+A configuration reset alone leaves the core running. The bank and the
+counters return to their reset values. The core sees the
 configuration reset level, keeps its current configuration copy, and aligns
 its taken and status toggles with the reset configuration side. It works from
 that copy until software writes the bank again, so register reads return reset

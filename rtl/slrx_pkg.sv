@@ -144,7 +144,7 @@ package slrx_pkg;
     count = dmrs_count(dmrs_code);
     lower = 0;
     if (symbol > dmrs_symbol(psfch_slot, dmrs_code, 2'(count - 3'd1))) begin
-      lower = count - 2;
+      lower = int'(count) - 2;
     end else begin
       for (int d = 0; d < 3; d++) begin
         if (d + 1 < count && symbol > dmrs_symbol(psfch_slot, dmrs_code, d[1:0])) begin

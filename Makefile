@@ -1,0 +1,66 @@
+PYTHON ?= python3
+VERILATOR ?= verilator
+THREADS ?= 4
+
+DESIGN_JSON = design.json
+design_value = $(shell $(PYTHON) -c 'import json; value = json.load(open("$(DESIGN_JSON)"))$(1); print(" ".join(value) if isinstance(value, list) else value)')
+
+RTL = $(call design_value,["files"])
+BENCH_TOP = $(call design_value,["bench"]["top"])
+BENCH_FILES = $(call design_value,["bench"]["files"])
+CLOCK_PERIOD = $(call design_value,["clocks"][0]["period_ns"])
+MODELS = $(wildcard tb/models/*.sv)
+
+.PHONY: all lint bench check-design check-early ci clean
+all: lint bench
+
+lint:
+	$(VERILATOR) --lint-only -Wall --top-module slrx rtl/slrx.vlt $(RTL) -y tb/models +libext+.sv
+
+# bench outside sign-off, with the project's own sram and clock gate models
+BENCH_DIR = build/bench
+BENCH_BIN = $(BENCH_DIR)/obj/V$(BENCH_TOP)
+
+$(BENCH_BIN): $(RTL) $(BENCH_FILES) $(MODELS) $(DESIGN_JSON)
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
+		--timescale 1ns/1ps --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj \
+		$(RTL) $(MODELS) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 || { tail -n 20 $(BENCH_DIR)/build.log; exit 1; }
+
+$(BENCH_BIN): | $(BENCH_DIR)
+$(BENCH_DIR):
+	mkdir -p $@
+
+# a run passes when its last line, verilator's own notes aside, is BENCH PASS and no line says BENCH FAIL
+bench: $(BENCH_BIN)
+	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' | { \
+		status=0; \
+		while read -r args; do \
+			name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
+			$(BENCH_BIN) +verilator+quiet $$args +period_ns=$(CLOCK_PERIOD) > "$(BENCH_DIR)/$$name.log" 2>&1; \
+			last=$$(grep -v -e '^- ' -e '^[[:space:]]*$$' "$(BENCH_DIR)/$$name.log" | tail -n 1); \
+			if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$(BENCH_DIR)/$$name.log"; then \
+				echo "$$name: pass"; \
+			else \
+				echo "$$name: FAIL ($(BENCH_DIR)/$$name.log)"; status=1; \
+			fi; \
+		done; \
+		exit $$status; \
+	}
+
+check-design:
+	signoff run signoff/slrx.toml -j $(THREADS) --only lock,design,bench --out build/signoff/design
+
+check-early: build/flow/place.odb
+	signoff run signoff/slrx.toml -j $(THREADS) --early build/flow/place.odb --out build/signoff/early
+
+ci: lint check-design
+
+clean:
+	rm -rf build/bench build/signoff
+
+-include flow/flow.mk
+
+# the flow runs in ci up to global placement, when its rules are present
+ifneq ($(wildcard flow/flow.mk),)
+ci: flow-check check-early
+endif

@@ -1,0 +1,413 @@
+module slrx_eq_sequencer
+  import slrx_pkg::*;
+  import slrx_eq_pkg::*;
+  import slrx_eq_program_pkg::*;
+#(
+  parameter int NUM_CMAC = 2,
+  localparam int NUM_READ = 2 * NUM_CMAC + 3,
+  localparam int SAMPLE_BUFFERS = program_sample_buffers(NUM_CMAC),
+  localparam int BUFFER_WIDTH = SAMPLE_BUFFERS > 1 ? $clog2(SAMPLE_BUFFERS) : 1
+) (
+  input logic clk,
+  input logic rst,
+
+  input logic [14:0] nv_mant,
+  input logic [3:0] nv_shift,
+
+  input logic run,
+  input logic pair_ready,
+  input pair_info_t pair_info,
+  input logic [BUFFER_WIDTH-1:0] pair_buffer,
+  input logic group_space,
+  output logic pair_start,
+  output logic busy,
+
+  output logic [NUM_READ-1:0] read_enable,
+  output logic [NUM_READ-1:0][4:0] read_address,
+
+  output logic [NUM_CMAC-1:0] cmac_valid,
+  output logic [NUM_CMAC-1:0][2:0] cmac_mode,
+  output logic [NUM_CMAC-1:0] cmac_negate,
+  output logic [NUM_CMAC-1:0] cmac_start,
+  output logic [NUM_CMAC-1:0] cmac_last,
+  output logic [NUM_CMAC-1:0] cmac_use_immediate,
+  output logic [NUM_CMAC-1:0][15:0] cmac_immediate,
+  output logic [NUM_CMAC-1:0][4:0] cmac_dest,
+  output logic [NUM_CMAC-1:0][1:0] cmac_slot,
+  output logic [NUM_CMAC-1:0] cmac_e_update,
+  output logic [NUM_CMAC-1:0] cmac_normalize,
+  output logic [NUM_CMAC-1:0] cmac_single_constant,
+  output logic [NUM_CMAC-1:0][6:0] cmac_shift,
+
+  input logic [NUM_CMAC-1:0] cmac_result_valid,
+  input logic [NUM_CMAC-1:0][31:0] cmac_result_data,
+  input logic [NUM_CMAC-1:0][1:0] cmac_result_slot,
+  input logic [NUM_CMAC-1:0] cmac_result_e_update,
+  input logic [NUM_CMAC-1:0] cmac_result_normalize,
+  input logic [NUM_CMAC-1:0][4:0] cmac_result_sd,
+
+  output logic recip_valid,
+  output logic [4:0] recip_dest,
+  output logic [1:0] recip_kind,
+  output logic [1:0] recip_slot,
+
+  input logic recip_result_valid,
+  input logic [3:0] recip_result_shift,
+  input logic recip_result_nonpositive,
+  input logic [1:0] recip_result_kind,
+  input logic [1:0] recip_result_slot,
+
+  output logic estimate_valid,
+  output logic [2:0] estimate_entry,
+  output logic [4:0] estimate_dest,
+  output logic estimate_release,
+
+  output logic sample_valid,
+  output logic [1:0] sample_entry,
+  output logic [4:0] sample_dest,
+  output logic [BUFFER_WIDTH-1:0] sample_buffer,
+  output logic sample_release,
+
+  output logic demap_valid,
+  output logic demap_zero,
+  output logic demap_first,
+  output logic demap_last,
+  output logic [1:0] demap_modulation,
+  output logic [3:0] demap_tag,
+  output logic demap_kind,
+
+  output logic event_zero_det
+);
+
+  localparam int II = program_ii(NUM_CMAC);
+  localparam int SLOTS = program_slots(NUM_CMAC);
+  localparam int ROWS = program_rows(NUM_CMAC);
+  localparam int LENGTH = program_length(NUM_CMAC);
+  localparam int SLOT_WIDTH = SLOTS > 2 ? 2 : 1;
+
+  logic [6:0] row;
+  logic [SLOTS-1:0] slot_active;
+  logic [SLOTS-1:0] live;
+  logic [SLOTS-1:0] boundary;
+  logic [SLOTS-1:0] slot_end;
+  logic start_now;
+
+  cmac_op_t rom_cmac [NUM_CMAC];
+  recip_op_t rom_recip;
+  estimate_op_t rom_estimate;
+  sample_op_t rom_sample;
+  demap_op_t rom_demap;
+
+  typedef struct packed {
+    logic [1:0] slot;
+    logic signed [6:0] shift_base;
+    logic signed [2:0] shift_e;
+    logic shift_nd;
+    logic shift_nt;
+    logic nt_layer;
+    logic shift_nv;
+    logic signed [1:0] shift_sd;
+  } shift_op_t;
+
+  cmac_op_t issue_cmac [NUM_CMAC];
+  shift_op_t operand_cmac [NUM_CMAC];
+  sample_op_t issue_sample;
+  logic issue_demap_valid;
+  logic [SLOT_WIDTH-1:0] issue_demap_slot;
+  logic [1:0] issue_demap_index;
+  logic issue_estimate_valid;
+  logic [2:0] issue_estimate_entry;
+  logic [4:0] issue_estimate_dest;
+  logic issue_estimate_last;
+  logic issue_recip_valid;
+  logic [1:0] issue_recip_slot;
+  logic [1:0] issue_recip_kind;
+  logic [4:0] issue_recip_dest;
+
+  pair_info_t context_info [SLOTS];
+  logic [BUFFER_WIDTH-1:0] context_buffer [SLOTS];
+  logic [2:0] context_e [SLOTS];
+  logic [3:0] context_nd [SLOTS];
+  logic [4:0] context_sd [SLOTS];
+  logic [3:0] context_nt0 [SLOTS];
+  logic [3:0] context_nt1 [SLOTS];
+  logic context_zero [SLOTS];
+
+  logic [2:0] e_candidate [SLOTS];
+  logic [3:0] demap_enables;
+
+  slrx_eq_program #(
+    .NUM_CMAC(NUM_CMAC)
+  ) u_program (
+    .row(row),
+    .cmac_op(rom_cmac),
+    .recip_op(rom_recip),
+    .estimate_op(rom_estimate),
+    .sample_op(rom_sample),
+    .demap_op(rom_demap)
+  );
+
+  // pair exponent of one 16-bit part: largest k up to 7 with abs(v) 2^k <= 32768
+  function automatic logic [2:0] part_exponent(logic signed [15:0] value);
+    logic [15:0] magnitude;
+    logic [2:0] exponent;
+    magnitude = value[15] ? 16'(-value) : 16'(value);
+    exponent = 3'd7;
+    for (int k = 7; k >= 0; k--) begin
+      if (magnitude > (16'd32768 >> k)) begin
+        exponent = 3'(k - 1);
+      end
+    end
+    return exponent;
+  endfunction
+
+  // slot boundaries and starts
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      boundary[slot] = row == 7'(slot * II);
+      slot_end[slot] = row == 7'((slot * II + LENGTH - 1) % ROWS);
+    end
+    start_now = 1'b0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (boundary[slot] && !slot_active[slot] && run && pair_ready && group_space) begin
+        start_now = 1'b1;
+      end
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      live[slot] = slot_active[slot] || (start_now && boundary[slot]);
+    end
+  end
+
+  assign pair_start = start_now;
+  assign busy = |slot_active || issue_demap_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row <= '0;
+      slot_active <= '0;
+    end else begin
+      // hold at a boundary while no pair is in flight
+      if (|live || !(|boundary)) begin
+        row <= row == 7'(ROWS - 1) ? 7'd0 : row + 7'd1;
+      end
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (start_now && boundary[slot]) begin
+          slot_active[slot] <= 1'b1;
+        end else if (slot_end[slot]) begin
+          slot_active[slot] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // register file read addresses, registered inside the register file
+  always_comb begin
+    read_enable = '0;
+    read_address = '0;
+    for (int unit = 0; unit < NUM_CMAC; unit++) begin
+      read_enable[2 * unit] = rom_cmac[unit].valid && live[rom_cmac[unit].slot[SLOT_WIDTH-1:0]];
+      read_address[2 * unit] = rom_cmac[unit].read_a;
+      read_enable[2 * unit + 1] = read_enable[2 * unit] && rom_cmac[unit].immediate == IMMEDIATE_NONE;
+      read_address[2 * unit + 1] = rom_cmac[unit].read_b;
+    end
+    read_enable[2 * NUM_CMAC] = rom_recip.valid && live[rom_recip.slot[SLOT_WIDTH-1:0]];
+    read_address[2 * NUM_CMAC] = rom_recip.read;
+    read_enable[2 * NUM_CMAC + 1] = rom_demap.valid && live[rom_demap.slot[SLOT_WIDTH-1:0]];
+    read_address[2 * NUM_CMAC + 1] = rom_demap.read_x;
+    read_enable[2 * NUM_CMAC + 2] = read_enable[2 * NUM_CMAC + 1];
+    read_address[2 * NUM_CMAC + 2] = rom_demap.read_d;
+  end
+
+  // issue register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int unit = 0; unit < NUM_CMAC; unit++) begin
+        issue_cmac[unit] <= '0;
+        operand_cmac[unit] <= '0;
+      end
+      issue_sample <= '0;
+      issue_demap_valid <= 1'b0;
+      issue_demap_slot <= '0;
+      issue_demap_index <= '0;
+      issue_estimate_valid <= 1'b0;
+      issue_estimate_entry <= '0;
+      issue_estimate_dest <= '0;
+      issue_estimate_last <= 1'b0;
+      issue_recip_valid <= 1'b0;
+      issue_recip_slot <= '0;
+      issue_recip_kind <= '0;
+      issue_recip_dest <= '0;
+    end else begin
+      for (int unit = 0; unit < NUM_CMAC; unit++) begin
+        issue_cmac[unit] <= rom_cmac[unit];
+        issue_cmac[unit].valid <= rom_cmac[unit].valid && live[rom_cmac[unit].slot[SLOT_WIDTH-1:0]];
+        operand_cmac[unit].slot <= issue_cmac[unit].slot;
+        operand_cmac[unit].shift_base <= issue_cmac[unit].shift_base;
+        operand_cmac[unit].shift_e <= issue_cmac[unit].shift_e;
+        operand_cmac[unit].shift_nd <= issue_cmac[unit].shift_nd;
+        operand_cmac[unit].shift_nt <= issue_cmac[unit].shift_nt;
+        operand_cmac[unit].nt_layer <= issue_cmac[unit].nt_layer;
+        operand_cmac[unit].shift_nv <= issue_cmac[unit].shift_nv;
+        operand_cmac[unit].shift_sd <= issue_cmac[unit].shift_sd;
+      end
+      issue_sample <= rom_sample;
+      issue_sample.valid <= rom_sample.valid && live[rom_sample.slot[SLOT_WIDTH-1:0]];
+      issue_demap_valid <= rom_demap.valid && live[rom_demap.slot[SLOT_WIDTH-1:0]];
+      issue_demap_slot <= rom_demap.slot[SLOT_WIDTH-1:0];
+      issue_demap_index <= {rom_demap.subcarrier, rom_demap.layer};
+      issue_estimate_valid <= rom_estimate.valid && live[rom_estimate.slot[SLOT_WIDTH-1:0]];
+      issue_estimate_entry <= rom_estimate.entry;
+      issue_estimate_dest <= rom_estimate.dest;
+      issue_estimate_last <= rom_estimate.last;
+      issue_recip_valid <= rom_recip.valid && live[rom_recip.slot[SLOT_WIDTH-1:0]];
+      issue_recip_slot <= rom_recip.slot;
+      issue_recip_kind <= rom_recip.kind;
+      issue_recip_dest <= rom_recip.dest;
+    end
+  end
+
+  // cmac controls
+  always_comb begin
+    for (int unit = 0; unit < NUM_CMAC; unit++) begin
+      cmac_valid[unit] = issue_cmac[unit].valid;
+      cmac_mode[unit] = issue_cmac[unit].mode;
+      cmac_negate[unit] = issue_cmac[unit].negate;
+      cmac_start[unit] = issue_cmac[unit].start;
+      cmac_last[unit] = issue_cmac[unit].last;
+      cmac_use_immediate[unit] = issue_cmac[unit].immediate != IMMEDIATE_NONE;
+      cmac_dest[unit] = issue_cmac[unit].dest;
+      cmac_slot[unit] = issue_cmac[unit].slot;
+      cmac_e_update[unit] = issue_cmac[unit].e_update;
+      cmac_normalize[unit] = issue_cmac[unit].normalize;
+      cmac_single_constant[unit] = issue_cmac[unit].single_constant
+                                   && !context_info[issue_cmac[unit].slot[SLOT_WIDTH-1:0]].two_layers;
+      case (issue_cmac[unit].immediate)
+        IMMEDIATE_WA: cmac_immediate[unit] = context_info[issue_cmac[unit].slot[SLOT_WIDTH-1:0]].weight_a;
+        IMMEDIATE_WB: cmac_immediate[unit] = context_info[issue_cmac[unit].slot[SLOT_WIDTH-1:0]].weight_b;
+        default: cmac_immediate[unit] = {1'b0, nv_mant};
+      endcase
+    end
+  end
+
+  // narrowing shift, from the pair terms as they stand one cycle after issue
+  always_comb begin
+    for (int unit = 0; unit < NUM_CMAC; unit++) begin
+      shift_op_t op;
+      logic signed [7:0] shift;
+      op = operand_cmac[unit];
+      shift = 8'(op.shift_base);
+      shift = shift + 8'(op.shift_e) * $signed({5'd0, context_e[op.slot[SLOT_WIDTH-1:0]]});
+      if (op.shift_nd) begin
+        shift = shift - $signed({4'd0, context_nd[op.slot[SLOT_WIDTH-1:0]]});
+      end
+      if (op.shift_nt) begin
+        shift = shift - $signed({4'd0, op.nt_layer ? context_nt1[op.slot[SLOT_WIDTH-1:0]] : context_nt0[op.slot[SLOT_WIDTH-1:0]]});
+      end
+      if (op.shift_nv) begin
+        shift = shift + $signed({4'd0, nv_shift});
+      end
+      shift = shift + 8'(op.shift_sd) * $signed({3'd0, context_sd[op.slot[SLOT_WIDTH-1:0]]});
+      // every accumulator that reaches this is below 2^31, so a larger shift gives the same zero
+      if (shift > 8'sd32) begin
+        shift = 8'sd32;
+      end
+      cmac_shift[unit] = 7'(shift);
+    end
+  end
+
+  assign recip_valid = issue_recip_valid;
+  assign recip_dest = issue_recip_dest;
+  assign recip_kind = issue_recip_kind;
+  assign recip_slot = issue_recip_slot;
+
+  assign estimate_valid = issue_estimate_valid;
+  assign estimate_entry = issue_estimate_entry;
+  assign estimate_dest = issue_estimate_dest;
+  assign estimate_release = issue_estimate_valid && issue_estimate_last;
+
+  assign sample_valid = issue_sample.valid;
+  assign sample_entry = issue_sample.entry;
+  assign sample_dest = issue_sample.dest;
+  assign sample_buffer = context_buffer[issue_sample.slot[SLOT_WIDTH-1:0]];
+  assign sample_release = issue_sample.valid && issue_sample.last;
+
+  // demapper groups: subcarrier 2p layer 0, layer 1, then subcarrier 2p+1
+  always_comb begin
+    logic [3:0] below;
+    logic [3:0] above;
+    demap_enables[0] = context_info[issue_demap_slot[SLOT_WIDTH-1:0]].subcarrier0;
+    demap_enables[1] = context_info[issue_demap_slot[SLOT_WIDTH-1:0]].subcarrier0 && context_info[issue_demap_slot[SLOT_WIDTH-1:0]].two_layers;
+    demap_enables[2] = context_info[issue_demap_slot[SLOT_WIDTH-1:0]].subcarrier1;
+    demap_enables[3] = context_info[issue_demap_slot[SLOT_WIDTH-1:0]].subcarrier1 && context_info[issue_demap_slot[SLOT_WIDTH-1:0]].two_layers;
+    below = 4'((5'd1 << issue_demap_index) - 5'd1);
+    above = ~below & ~(4'd1 << issue_demap_index);
+    demap_valid = issue_demap_valid && demap_enables[issue_demap_index];
+    demap_zero = context_zero[issue_demap_slot[SLOT_WIDTH-1:0]];
+    demap_first = context_info[issue_demap_slot[SLOT_WIDTH-1:0]].packet_first && !(|(demap_enables & below));
+    demap_last = context_info[issue_demap_slot[SLOT_WIDTH-1:0]].packet_last && !(|(demap_enables & above));
+    demap_modulation = context_info[issue_demap_slot[SLOT_WIDTH-1:0]].modulation;
+    demap_tag = context_info[issue_demap_slot[SLOT_WIDTH-1:0]].tag;
+    demap_kind = context_info[issue_demap_slot[SLOT_WIDTH-1:0]].kind;
+  end
+
+  // pair context
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      e_candidate[slot] = context_e[slot];
+      for (int unit = 0; unit < NUM_CMAC; unit++) begin
+        if (cmac_result_valid[unit] && cmac_result_e_update[unit] && cmac_result_slot[unit] == 2'(slot)) begin
+          if (part_exponent(cmac_result_data[unit][15:0]) < e_candidate[slot]) begin
+            e_candidate[slot] = part_exponent(cmac_result_data[unit][15:0]);
+          end
+          if (part_exponent(cmac_result_data[unit][31:16]) < e_candidate[slot]) begin
+            e_candidate[slot] = part_exponent(cmac_result_data[unit][31:16]);
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      event_zero_det <= 1'b0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        context_info[slot] <= '0;
+        context_buffer[slot] <= '0;
+        context_e[slot] <= 3'd7;
+        context_nd[slot] <= '0;
+        context_sd[slot] <= '0;
+        context_nt0[slot] <= '0;
+        context_nt1[slot] <= '0;
+        context_zero[slot] <= 1'b0;
+      end
+    end else begin
+      event_zero_det <= recip_result_valid && recip_result_kind == RECIP_DET && recip_result_nonpositive;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (start_now && boundary[slot]) begin
+          context_info[slot] <= pair_info;
+          context_buffer[slot] <= pair_buffer;
+          context_e[slot] <= 3'd7;
+          context_zero[slot] <= 1'b0;
+        end else begin
+          context_e[slot] <= e_candidate[slot];
+        end
+        for (int unit = 0; unit < NUM_CMAC; unit++) begin
+          if (cmac_result_valid[unit] && cmac_result_normalize[unit] && cmac_result_slot[unit] == 2'(slot)) begin
+            context_sd[slot] <= cmac_result_sd[unit];
+          end
+        end
+        if (recip_result_valid && recip_result_slot == 2'(slot)) begin
+          case (recip_result_kind)
+            RECIP_DET: begin
+              context_nd[slot] <= recip_result_shift;
+              context_zero[slot] <= recip_result_nonpositive;
+            end
+            RECIP_P0: context_nt0[slot] <= recip_result_shift;
+            default: context_nt1[slot] <= recip_result_shift;
+          endcase
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,677 @@
+module slrx_estimator
+  import slrx_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+  input  logic scan_en,
+  input  config_t core_config,
+  input  job_t job,
+  input  logic job_start,
+  input  logic job_abort,
+  output logic est_busy,
+  output logic est_done,
+  output logic est_drop,
+  input  symbol_state_t [13:0] symbol_state,
+  output logic read_req,
+  output logic read_parity,
+  output logic [10:0] read_addr,
+  input  logic read_grant,
+  input  logic read_valid,
+  input  logic [31:0] read_data0,
+  input  logic [31:0] read_data1,
+  output logic store_write,
+  output logic [1:0] store_sel,
+  output logic [7:0] store_addr,
+  output logic [127:0] store_data,
+  output logic [7:0] estimate_progress,
+  output logic rsrp_valid,
+  output logic [31:0] rsrp_record,
+  input  logic rsrp_ready
+);
+
+  typedef enum logic [2:0] {
+    STATE_IDLE,
+    STATE_PREPARE,
+    STATE_CHECK,
+    STATE_RUN,
+    STATE_DRAIN
+  } state_t;
+
+  // what a grid read leads to
+  typedef struct packed {
+    logic [1:0] slot;
+    logic upper;
+    logic write;
+    logic repeat_write;
+    logic [7:0] addr;
+    logic progress;
+    logic final_write;
+  } write_tag_t;
+
+  typedef struct packed {
+    logic [1:0] position;
+    logic pair_end;
+    logic unit_end;
+    logic group_step;
+    logic rsrp;
+    write_tag_t write;
+  } tag_t;
+
+  // round half up by shift, then saturate to 16 bits
+  function automatic logic [15:0] narrow(logic signed [18:0] value, int shift);
+    logic signed [18:0] rounded;
+    rounded = (value + (19'sd1 <<< (shift - 1))) >>> shift;
+    if (rounded > 19'sd32767) begin
+      return 16'h7fff;
+    end
+    if (rounded < -19'sd32768) begin
+      return 16'h8000;
+    end
+    return rounded[15:0];
+  endfunction
+
+  function automatic logic [31:0] midpoint(logic [31:0] a, logic [31:0] b);
+    return {16'((17'($signed(a[31:16])) + 17'($signed(b[31:16])) + 17'sd1) >>> 1),
+            16'((17'($signed(a[15:0])) + 17'($signed(b[15:0])) + 17'sd1) >>> 1)};
+  endfunction
+
+  state_t state;
+  logic is_pscch;
+  logic layer_two;
+
+  // job setup, two cycles from job_start
+  logic setup_clk;
+  logic [4:0] alloc_rb_first;
+  logic [4:0] alloc_rb_count;
+  logic covers_pscch;
+  logic [13:0] needed_symbols;
+  logic [2:0] slot_count;
+  logic [3:0][1:0] slot_sel;
+  logic [3:0][10:0] slot_base;
+  logic [6:0] first_group;
+  logic [5:0] first_offset;
+  logic [6:0] start_group;
+  logic [7:0] start_pair;
+  logic [4:0] pscch_rb_count;
+  logic [6:0] pscch_group_count;
+  logic [3:0][3:0] slot_symbol;
+
+  logic [13:0] needed_next;
+  logic [3:0] first_symbol;
+  logic [1:0] first_index;
+  logic [2:0] count_next;
+  logic [3:0][1:0] order_next;
+  logic [3:0][3:0] symbol_next;
+  logic [4:0] start_rb;
+
+  always_comb begin
+    needed_next = 14'd0;
+    if (job.kind == JOB_PSCCH) begin
+      for (int s = 1; s <= 3; s++) begin
+        if (4'(s) <= pscch_last_symbol(core_config)) begin
+          needed_next[s] = 1'b1;
+        end
+      end
+    end else begin
+      for (int d = 0; d < 4; d++) begin
+        if (3'(d) < dmrs_count(job.dmrs_code)) begin
+          needed_next[dmrs_symbol(job.psfch_slot, job.dmrs_code, 2'(d))] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    logic [13:0] mask;
+    int position;
+    mask = data_symbol_mask(job.psfch_slot, job.dmrs_code);
+    position = 2;
+    symbol_next = '0;
+    first_symbol = 4'd0;
+    for (int s = 12; s >= 1; s--) begin
+      if (mask[s] && (4'(s) > pscch_last_symbol(core_config) || covers_pscch)) begin
+        first_symbol = 4'(s);
+      end
+    end
+
+    // the pair of dmrs symbols around the first data symbol, or the nearest pair
+    first_index = 2'd0;
+    for (int d = 1; d < 3; d++) begin
+      if (3'(d) + 3'd1 < dmrs_count(job.dmrs_code) && first_symbol > dmrs_symbol(job.psfch_slot, job.dmrs_code, 2'(d))) begin
+        first_index = 2'(d);
+      end
+    end
+
+    order_next = '0;
+    if (is_pscch) begin
+      count_next = core_config.pscch_symbols ? 3'd3 : 3'd2;
+      for (int q = 0; q < 4; q++) begin
+        order_next[q] = 2'(q);
+      end
+    end else begin
+      count_next = dmrs_count(job.dmrs_code);
+      order_next[0] = first_index;
+      order_next[1] = first_index + 2'd1;
+      for (int d = 0; d < 4; d++) begin
+        if (3'(d) < count_next && 2'(d) != first_index && 2'(d) != first_index + 2'd1) begin
+          order_next[position[1:0]] = 2'(d);
+          position = position + 1;
+        end
+      end
+    end
+
+    for (int q = 0; q < 4; q++) begin
+      if (is_pscch) begin
+        symbol_next[q] = 4'(q + 1);
+      end else begin
+        symbol_next[q] = dmrs_symbol(job.psfch_slot, job.dmrs_code, order_next[q]);
+      end
+    end
+
+    start_rb = alloc_rb_first;
+    if (first_symbol <= pscch_last_symbol(core_config)) begin
+      start_rb = alloc_rb_first + core_config.pscch_rbs;
+    end
+  end
+
+  slrx_clock_gate u_setup_gate (
+    .clk(clk),
+    .enable(job_start | (state == STATE_PREPARE)),
+    .rst(rst),
+    .scan_en(scan_en),
+    .gated_clk(setup_clk)
+  );
+
+  // local copies of the job kind, because they steer most of the datapath
+  always_ff @(posedge setup_clk) begin
+    is_pscch <= job.kind == JOB_PSCCH;
+    layer_two <= job.layers && job.kind != JOB_PSCCH;
+    alloc_rb_first <= 5'(job.start_subch * core_config.subch_size);
+    alloc_rb_count <= 5'(job.num_subch * core_config.subch_size);
+    covers_pscch <= alloc_num_pairs(job, core_config) > pscch_num_pairs(core_config);
+    needed_symbols <= needed_next;
+    slot_count <= count_next;
+    slot_sel <= order_next;
+    slot_symbol <= symbol_next;
+    for (int q = 0; q < 4; q++) begin
+      slot_base[q] <= 11'(symbol_next[q]) * 11'd144;
+    end
+    first_group <= 7'(alloc_rb_first * 2'd3);
+    first_offset <= 6'({alloc_rb_first, 1'b0});
+    start_group <= 7'(start_rb * 2'd3);
+    start_pair <= 8'(start_rb * 3'd6);
+    pscch_rb_count <= core_config.pscch_rbs;
+    pscch_group_count <= 7'(core_config.pscch_rbs * 2'd3);
+  end
+
+  // symbol checks
+  logic [13:0] symbol_go;
+  logic [13:0] symbol_drop;
+  logic check_go;
+  logic check_drop;
+
+  always_comb begin
+    for (int s = 0; s < 14; s++) begin
+      symbol_go[s] = symbol_check(symbol_state[s], job.slot) == SYMBOL_GO;
+      symbol_drop[s] = symbol_check(symbol_state[s], job.slot) == SYMBOL_DROP;
+    end
+  end
+
+  assign check_go = (needed_symbols & ~symbol_go) == 14'd0;
+  assign check_drop = (needed_symbols & symbol_drop) != 14'd0;
+
+  // segments: the pssch pass from the first data pair, its wrap, and each pscch candidate
+  logic [6:0] segment_last;
+  logic [5:0] segment_offset;
+  logic segment_wrap;
+  logic segment_final;
+  logic segment_ready;
+  logic [4:0] candidate;
+  logic [4:0] candidate_rb;
+  logic [4:0] candidate_next;
+  logic [6:0] alloc_top_group;
+  logic empty_job;
+  logic jump_valid;
+  logic [1:0] jump_slot;
+
+  // read cursor: group, slot in processing order, read within the unit
+  logic [6:0] cursor_group;
+  logic [1:0] cursor_slot;
+  logic [1:0] cursor_position;
+  logic [7:0] cursor_word;
+  logic cursor_done;
+  logic cursor_preview;
+  logic group_repeat;
+  tag_t request_tag;
+  tag_t item_tag;
+  logic top_unit;
+  logic slot_last;
+  logic unit_last;
+  logic segment_end;
+  logic rsrp_item;
+  logic [2:0] power_wait;
+  logic load_request;
+  logic next_segment;
+
+  assign candidate_next = candidate_rb + core_config.subch_size;
+  assign alloc_top_group = 7'(alloc_rb_first) * 7'd3 + 7'(alloc_rb_count) * 7'd3 - 7'd1;
+  assign empty_job = is_pscch && (pscch_rb_count == 5'd0 || core_config.num_subch == 5'd0);
+
+  assign top_unit = cursor_group == segment_last && !segment_wrap;
+  assign slot_last = 3'(cursor_slot) == slot_count - 3'd1;
+  assign rsrp_item = !is_pscch && core_config.rsrp_enable && slot_sel[cursor_slot] == 2'd0 && !cursor_position[1] && !group_repeat;
+
+  always_comb begin
+    if (is_pscch) begin
+      unit_last = top_unit ? cursor_position == 2'd0 : cursor_position == 2'd1;
+    end else begin
+      unit_last = top_unit || cursor_preview ? cursor_position == 2'd1 : cursor_position == 2'd3;
+    end
+  end
+
+  assign segment_end = unit_last && slot_last && cursor_group == segment_last && !cursor_preview;
+
+  // the first pssch group is previewed, its even pair of every slot written first, then read again in full
+  always_comb begin
+    item_tag.position = cursor_position;
+    item_tag.pair_end = is_pscch || cursor_position[0];
+    item_tag.unit_end = unit_last && !cursor_preview;
+    item_tag.group_step = unit_last && slot_last && !cursor_preview;
+    item_tag.rsrp = rsrp_item;
+    item_tag.write.slot = cursor_slot;
+    item_tag.write.progress = slot_last && !segment_wrap;
+    item_tag.write.final_write = segment_end && segment_final;
+    if (is_pscch) begin
+      item_tag.write.upper = cursor_position[0];
+      item_tag.write.write = cursor_position[0] || top_unit;
+      item_tag.write.repeat_write = 1'b0;
+      item_tag.write.addr = 8'(PSCCH_STORE_BASE) + cursor_word;
+    end else begin
+      item_tag.write.upper = cursor_position[1];
+      item_tag.write.write = cursor_position[1] || !group_repeat;
+      item_tag.write.repeat_write = top_unit;
+      item_tag.write.addr = {cursor_group, cursor_position[1]};
+    end
+  end
+
+  // the dmrs power squarer takes one value a cycle, so a read pair of the first dmrs symbol is held until six cycles after the last one
+  assign load_request = state == STATE_RUN && segment_ready && !cursor_done
+                        && (!read_req || read_grant)
+                        && !(rsrp_item && !cursor_position[0] && power_wait != 3'd0);
+  assign next_segment = state == STATE_RUN && cursor_done && read_req && read_grant;
+
+  always_ff @(posedge clk) begin
+    if (rst || job_abort) begin
+      state <= STATE_IDLE;
+      est_drop <= 1'b0;
+      read_req <= 1'b0;
+      jump_valid <= 1'b0;
+      segment_ready <= 1'b0;
+      cursor_done <= 1'b0;
+      power_wait <= 3'd0;
+    end else begin
+      est_drop <= 1'b0;
+
+      if (read_req && read_grant && request_tag.rsrp && request_tag.position[0]) begin
+        power_wait <= 3'd5;
+      end else if (power_wait != 3'd0) begin
+        power_wait <= power_wait - 3'd1;
+      end
+
+      if (jump_valid) begin
+        segment_ready <= 1'b1;
+        if (3'(jump_slot) == slot_count - 3'd1) begin
+          jump_valid <= 1'b0;
+        end
+        jump_slot <= jump_slot + 2'd1;
+      end
+
+      if (load_request) begin
+        read_req <= 1'b1;
+        read_parity <= is_pscch;
+        read_addr <= slot_base[cursor_slot] + {3'd0, cursor_group, 1'b0}
+                     + (is_pscch ? {8'd0, cursor_position, 1'b0} : {9'd0, cursor_position});
+        request_tag <= item_tag;
+        cursor_position <= unit_last ? 2'd0 : cursor_position + 2'd1;
+        if (unit_last) begin
+          cursor_slot <= slot_last ? 2'd0 : cursor_slot + 2'd1;
+          if (slot_last && cursor_preview) begin
+            cursor_preview <= 1'b0;
+            group_repeat <= 1'b1;
+          end else if (slot_last) begin
+            cursor_group <= cursor_group + 7'd1;
+            cursor_word <= cursor_word + 8'd1;
+            group_repeat <= 1'b0;
+          end
+        end
+        if (segment_end) begin
+          cursor_done <= 1'b1;
+        end
+      end else if (read_grant) begin
+        read_req <= 1'b0;
+      end
+
+      case (state)
+        STATE_PREPARE: begin
+          state <= STATE_CHECK;
+          jump_valid <= 1'b1;
+          jump_slot <= 2'd0;
+          segment_ready <= 1'b0;
+          cursor_done <= 1'b0;
+          cursor_group <= is_pscch ? 7'd0 : 7'(start_rb * 2'd3);
+          cursor_slot <= 2'd0;
+          cursor_position <= 2'd0;
+          cursor_word <= 8'd0;
+          cursor_preview <= !is_pscch;
+          group_repeat <= 1'b0;
+          candidate <= 5'd0;
+          candidate_rb <= 5'd0;
+          segment_wrap <= 1'b0;
+          if (is_pscch) begin
+            segment_last <= 7'(core_config.pscch_rbs * 2'd3) - 7'd1;
+            segment_offset <= 6'd0;
+            segment_final <= core_config.num_subch == 5'd1;
+          end else begin
+            segment_last <= alloc_top_group;
+            segment_offset <= 6'({start_rb, 1'b0});
+            segment_final <= start_rb == alloc_rb_first;
+          end
+        end
+        STATE_CHECK: begin
+          if (check_drop) begin
+            state <= STATE_IDLE;
+            est_drop <= 1'b1;
+            jump_valid <= 1'b0;
+          end else if (check_go && empty_job) begin
+            state <= STATE_IDLE;
+          end else if (check_go) begin
+            state <= STATE_RUN;
+          end
+        end
+        STATE_RUN: begin
+          if (next_segment) begin
+            if (segment_final) begin
+              state <= STATE_DRAIN;
+            end
+            jump_valid <= !segment_final;
+            jump_slot <= 2'd0;
+            segment_ready <= 1'b0;
+            cursor_done <= 1'b0;
+            cursor_slot <= 2'd0;
+            cursor_position <= 2'd0;
+            cursor_preview <= 1'b0;
+            group_repeat <= 1'b0;
+            if (is_pscch) begin
+              candidate <= candidate + 5'd1;
+              candidate_rb <= candidate_next;
+              cursor_group <= 7'(candidate_next * 2'd3);
+              segment_last <= 7'(candidate_next * 2'd3) + pscch_group_count - 7'd1;
+              segment_offset <= 6'(candidate_next);
+              segment_final <= candidate + 5'd2 == core_config.num_subch;
+            end else begin
+              cursor_group <= first_group;
+              segment_last <= start_group - 7'd1;
+              segment_offset <= first_offset;
+              segment_wrap <= 1'b1;
+              segment_final <= 1'b1;
+            end
+          end
+        end
+        STATE_DRAIN: begin
+          if (est_done) begin
+            state <= STATE_IDLE;
+          end
+        end
+        default: begin
+        end
+      endcase
+
+      if (job_start) begin
+        state <= STATE_PREPARE;
+        read_req <= 1'b0;
+        jump_valid <= 1'b0;
+        segment_ready <= 1'b0;
+        power_wait <= 3'd0;
+      end
+    end
+  end
+
+  // gold sequence
+  logic y_valid;
+  tag_t y_tag;
+  logic [7:0] sequence_bits;
+
+  slrx_gold u_gold (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .slot(job.slot),
+    .n_id(job.n_id),
+    .jump_valid(jump_valid),
+    .jump_index(jump_slot),
+    .jump_symbol(slot_symbol[jump_slot]),
+    .jump_offset(segment_offset),
+    .step_valid(y_valid && y_tag.unit_end),
+    .step_index(y_tag.write.slot),
+    .step_group(y_tag.group_step),
+    .step_half(is_pscch),
+    .read_index(y_tag.write.slot),
+    .sequence_bits(sequence_bits)
+  );
+
+  // read data pipeline
+  logic pending_valid;
+  tag_t pending_tag;
+  logic z_valid;
+  logic z_pair_end;
+  write_tag_t z_tag;
+  logic e_valid;
+  write_tag_t e_tag;
+  logic data_clk;
+  logic hold_clk;
+  logic [31:0] y_antenna0;
+  logic [31:0] y_antenna1;
+  logic [71:0] z_value;
+  logic [71:0] z_first;
+  logic [71:0] z_next;
+  logic [127:0] e_value;
+  logic [127:0] e_next;
+  logic flush;
+
+  assign flush = rst || job_abort || job_start;
+
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      pending_valid <= 1'b0;
+      y_valid <= 1'b0;
+      z_valid <= 1'b0;
+      e_valid <= 1'b0;
+    end else begin
+      pending_valid <= read_req && read_grant;
+      y_valid <= pending_valid && read_valid;
+      z_valid <= y_valid;
+      e_valid <= z_valid && z_pair_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_tag <= request_tag;
+    y_tag <= pending_tag;
+    z_pair_end <= y_tag.pair_end;
+    z_tag <= y_tag.write;
+    e_tag <= z_tag;
+  end
+
+  // descrambling by conj(s), with s = (1 - 2 c(2m)) + j (1 - 2 c(2m + 1))
+  always_comb begin
+    logic sign_real;
+    logic sign_imag;
+    logic signed [17:0] sample_real;
+    logic signed [17:0] sample_imag;
+    logic [63:0] samples;
+    samples = {y_antenna1, y_antenna0};
+    sign_real = sequence_bits[{y_tag.position, 1'b0}];
+    sign_imag = sequence_bits[{y_tag.position, 1'b1}];
+    for (int a = 0; a < 2; a++) begin
+      sample_real = 18'($signed(samples[32 * a +: 16]));
+      sample_imag = 18'($signed(samples[32 * a + 16 +: 16]));
+      z_next[36 * a +: 18] = (sign_real ? -sample_real : sample_real) + (sign_imag ? -sample_imag : sample_imag);
+      z_next[36 * a + 18 +: 18] = (sign_real ? -sample_imag : sample_imag) - (sign_imag ? -sample_real : sample_real);
+    end
+  end
+
+  // despreading and least squares, the pscch as R(z + z, 2)
+  always_comb begin
+    logic signed [18:0] first;
+    logic signed [18:0] second;
+    e_next = '0;
+    for (int a = 0; a < 2; a++) begin
+      for (int part = 0; part < 2; part++) begin
+        first = 19'($signed(is_pscch ? z_value[36 * a + 18 * part +: 18] : z_first[36 * a + 18 * part +: 18]));
+        second = 19'($signed(z_value[36 * a + 18 * part +: 18]));
+        e_next[64 * a + 16 * part +: 16] = narrow(first + second, 2);
+        if (layer_two) begin
+          e_next[64 * a + 32 + 16 * part +: 16] = narrow(first - second, 2);
+        end
+      end
+    end
+  end
+
+  slrx_clock_gate u_data_gate (
+    .clk(clk),
+    .enable(read_valid | y_valid | z_valid),
+    .rst(rst),
+    .scan_en(scan_en),
+    .gated_clk(data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    y_antenna0 <= read_data0;
+    y_antenna1 <= read_data1;
+    z_value <= z_next;
+    e_value <= e_next;
+  end
+
+  slrx_clock_gate u_hold_gate (
+    .clk(clk),
+    .enable(z_valid && !z_pair_end),
+    .rst(rst),
+    .scan_en(scan_en),
+    .gated_clk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    z_first <= z_value;
+  end
+
+  // estimate of the lower group, kept for the interpolated pair
+  logic lower_clk;
+  logic [127:0] lower_value;
+
+  slrx_clock_gate u_lower_gate (
+    .clk(clk),
+    .enable(e_valid && !e_tag.upper),
+    .rst(rst),
+    .scan_en(scan_en),
+    .gated_clk(lower_clk)
+  );
+
+  always_ff @(posedge lower_clk) begin
+    lower_value <= e_value;
+  end
+
+  logic [127:0] word_next;
+
+  always_comb begin
+    logic [127:0] middle;
+    for (int lane = 0; lane < 4; lane++) begin
+      middle[32 * lane +: 32] = midpoint(lower_value[32 * lane +: 32], e_value[32 * lane +: 32]);
+    end
+    if (is_pscch) begin
+      word_next = e_tag.upper ? {middle[64 +: 32], middle[0 +: 32], lower_value[64 +: 32], lower_value[0 +: 32]}
+                              : {e_value[64 +: 32], e_value[0 +: 32], e_value[64 +: 32], e_value[0 +: 32]};
+    end else begin
+      word_next = e_tag.upper ? middle : e_value;
+    end
+  end
+
+  // store writes
+  logic word_clk;
+  logic repeat_pending;
+  logic write_progress;
+  logic write_final;
+  logic [7:0] progress_next;
+
+  slrx_clock_gate u_word_gate (
+    .clk(clk),
+    .enable(e_valid && e_tag.write),
+    .rst(rst),
+    .scan_en(scan_en),
+    .gated_clk(word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    store_data <= word_next;
+    store_sel <= slot_sel[e_tag.slot];
+    write_progress <= e_tag.progress;
+    write_final <= e_tag.final_write;
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      store_write <= 1'b0;
+      repeat_pending <= 1'b0;
+    end else begin
+      store_write <= (e_valid && e_tag.write) || repeat_pending;
+      repeat_pending <= e_valid && e_tag.write && e_tag.repeat_write;
+    end
+    if (e_valid) begin
+      store_addr <= e_tag.addr;
+    end else if (repeat_pending) begin
+      store_addr <= store_addr + 8'd1;
+    end
+  end
+
+  always_comb begin
+    if (is_pscch) begin
+      progress_next = {store_addr[6:0] - 7'(PSCCH_STORE_BASE), 1'b0} + 8'd2;
+    end else begin
+      progress_next = store_addr - start_pair + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      est_done <= 1'b0;
+      estimate_progress <= 8'd0;
+    end else begin
+      est_done <= (store_write && write_final && !repeat_pending) || (state == STATE_CHECK && check_go && !check_drop && empty_job);
+      if (store_write && write_progress) begin
+        estimate_progress <= progress_next;
+      end
+    end
+  end
+
+  // dmrs power of the first dmrs symbol
+  logic power_busy;
+
+  slrx_dmrs_power u_power (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .clear(job_start),
+    .cancel(job_abort && state != STATE_IDLE),
+    .sample_valid(y_valid && y_tag.rsrp),
+    .sample0(y_antenna0),
+    .sample1(y_antenna1),
+    .finish(est_done && !is_pscch && core_config.rsrp_enable),
+    .source(job.source),
+    .busy(power_busy),
+    .rsrp_valid(rsrp_valid),
+    .rsrp_record(rsrp_record),
+    .rsrp_ready(rsrp_ready)
+  );
+
+  assign est_busy = state != STATE_IDLE || power_busy;
+
+endmodule

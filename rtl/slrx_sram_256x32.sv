@@ -1,0 +1,19 @@
+module slrx_sram_256x32 (
+  input logic clk,
+  input logic enable,
+  input logic write,
+  input logic [7:0] addr,
+  input logic [31:0] write_data,
+  output logic [31:0] read_data
+);
+
+  fakeram7_256x32 u_macro (
+    .rd_out(read_data),
+    .addr_in(addr),
+    .we_in(write),
+    .wd_in(write_data),
+    .clk(clk),
+    .ce_in(enable)
+  );
+
+endmodule
