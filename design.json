@@ -7,6 +7,7 @@
     "rtl/slrx_gold_jump_pkg.sv",
     "rtl/slrx.sv",
     "rtl/slrx_clock_gate.sv",
+    "rtl/slrx_booth_multiplier.sv",
     "rtl/slrx_cmac.sv",
     "rtl/slrx_config.sv",
     "rtl/slrx_config_bank.sv",

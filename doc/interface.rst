@@ -199,6 +199,22 @@ Ports
      - north
      - scan chain outputs
 
+Resets at the ports
+-------------------
+
+Each reset input is synchronized in its own domain, so its effect at the
+ports follows clock edges. Counting the rising edges of the domain's clock
+after the reset input falls, a transfer can still be accepted at the second
+edge, and from the third edge on smp_tready, dec_ready, rec_tready and
+csr_ack are low. llr_tvalid and rec_tvalid are low from the fourth edge, so a
+beat presented before that may still be transferred at the third. After the
+reset input rises, the third edge is the first at which a transfer can be
+accepted: smp_tready is high and a register request is taken there.
+dec_ready rises only when the core holds a configuration again, which takes
+a configuration offer over the crossing and has no fixed bound in core
+cycles. A core reset empties the history ring, so records not yet sent are
+lost, and it cuts the LLR packet in progress without completing it.
+
 Streaming transfers
 -------------------
 
@@ -303,7 +319,8 @@ PSSCH job or one PSCCH candidate, and llr_tlast marks its last beat.
    * - 1
      - 0 for PSSCH, 1 for PSCCH
    * - 2
-     - error, the LLRs of this beat are zero because the job was dropped
+     - error, the job was dropped and this beat holds zero-filled LLRs (the
+       first such beat may start with LLRs of the job)
    * - 3
      - zero
    * - 7:4

@@ -241,9 +241,10 @@ def run_workload():
                 slot.psfch(rb, shift, multipath_channel(rng))
         case.send_slot(slot)
         case.decode(decode)
-        case.wait_llr()
-        case.wait_records()
 
+    # the next slot streams in while each job runs, so grid writes meet the loaders' reads
+    case.wait_llr()
+    case.wait_records()
     case.check_counters()
     case.finish()
     return case

@@ -53,30 +53,30 @@ module slrx_cmac (
   logic product_valid;
   logic product_start;
   logic product_last;
-  logic product_sigma2;
-  logic [3:0] product_negate;
+  logic signed [39:0] constant_re;
+  logic signed [39:0] constant_im;
   logic [4:0] product_dest;
   logic [1:0] product_slot;
   logic product_e_update;
   logic product_normalize;
   logic product_single_constant;
   logic signed [6:0] product_shift;
-  logic [39:0] product_round;
-  logic signed [23:0] rr_low;
-  logic signed [23:0] rr_high;
-  logic signed [23:0] ii_low;
-  logic signed [23:0] ii_high;
-  logic signed [23:0] ir_low;
-  logic signed [23:0] ir_high;
-  logic signed [23:0] ri_low;
-  logic signed [23:0] ri_high;
+  logic [39:0] round;
+  logic [3:0] negate;
+  logic sigma2_mode;
+  logic [39:0] re_sum;
+  logic [39:0] re_carry;
+  logic [39:0] im_sum;
+  logic [39:0] im_carry;
+  logic [39:0] re_merged_sum;
+  logic [39:0] re_merged_carry;
+  logic [39:0] im_merged_sum;
+  logic [39:0] im_merged_carry;
+  logic [3:0][39:0] product_sum;
+  logic [3:0][39:0] product_carry;
 
-  logic signed [39:0] term_rr;
-  logic signed [39:0] term_ii;
-  logic signed [39:0] term_ir;
-  logic signed [39:0] term_ri;
-  logic signed [39:0] sum_re;
-  logic signed [39:0] sum_im;
+  logic signed [39:0] base_re;
+  logic signed [39:0] base_im;
 
   logic narrow_valid;
   logic [4:0] narrow_dest;
@@ -140,84 +140,117 @@ module slrx_cmac (
     end
   end
 
-  // half products, each 16 x 8 bits
+  // negate flags of rr, ii, ir and ri, and the constant added with them
+  always_comb begin
+    sigma2_mode = operand_mode == PRODUCT_SIGMA2;
+    case (operand_mode)
+      PRODUCT_A_CONJ_B: negate = {operand_negate, operand_negate, operand_negate, !operand_negate};
+      PRODUCT_CONJ_AB: negate = {operand_negate, !operand_negate, !operand_negate, !operand_negate};
+      default: negate = {operand_negate, !operand_negate, operand_negate, operand_negate};
+    endcase
+    if (sigma2_mode) begin
+      negate = '0;
+    end
+  end
+
+  // products rr, ii, ir and ri in carry-save form
+  slrx_booth_multiplier u_rr (
+    .a(a_re),
+    .b(b_re),
+    .sum(product_sum[3]),
+    .carry(product_carry[3])
+  );
+
+  slrx_booth_multiplier u_ii (
+    .a(a_im),
+    .b(b_im),
+    .sum(product_sum[2]),
+    .carry(product_carry[2])
+  );
+
+  slrx_booth_multiplier u_ir (
+    .a(a_im),
+    .b(b_re),
+    .sum(product_sum[1]),
+    .carry(product_carry[1])
+  );
+
+  slrx_booth_multiplier u_ri (
+    .a(a_re),
+    .b(b_im),
+    .sum(product_sum[0]),
+    .carry(product_carry[0])
+  );
+
+  // a negated product enters as both rows inverted, and its two missing ones join the constant
+  function automatic logic [79:0] merge(logic [39:0] w, logic [39:0] x, logic [39:0] y, logic [39:0] z);
+    logic [39:0] first_sum;
+    logic [39:0] first_carry;
+    first_sum = w ^ x ^ y;
+    first_carry = ((w & x) | (w & y) | (x & y)) << 1;
+    return {first_sum ^ first_carry ^ z, ((first_sum & first_carry) | (first_sum & z) | (first_carry & z)) << 1};
+  endfunction
+
+  always_comb begin
+    logic [39:0] mask_rr;
+    logic [39:0] mask_ii;
+    logic [39:0] mask_ir;
+    logic [39:0] mask_ri;
+    mask_rr = {40{negate[3]}};
+    mask_ii = {40{negate[2]}};
+    mask_ir = {40{negate[1]}};
+    mask_ri = {40{negate[0]}};
+    {re_merged_sum, re_merged_carry} = merge(product_sum[3] ^ mask_rr, product_carry[3] ^ mask_rr,
+                                             product_sum[2] ^ mask_ii, product_carry[2] ^ mask_ii);
+    {im_merged_sum, im_merged_carry} = merge(product_sum[1] ^ mask_ir, product_carry[1] ^ mask_ir,
+                                             product_sum[0] ^ mask_ri, product_carry[0] ^ mask_ri);
+  end
+
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       product_valid <= 1'b0;
       product_start <= 1'b0;
       product_last <= 1'b0;
-      product_sigma2 <= 1'b0;
-      product_negate <= '0;
       product_dest <= '0;
       product_slot <= '0;
       product_e_update <= 1'b0;
       product_normalize <= 1'b0;
       product_single_constant <= 1'b0;
       product_shift <= '0;
-      product_round <= '0;
-      rr_low <= '0;
-      rr_high <= '0;
-      ii_low <= '0;
-      ii_high <= '0;
-      ir_low <= '0;
-      ir_high <= '0;
-      ri_low <= '0;
-      ri_high <= '0;
+      constant_re <= '0;
+      constant_im <= '0;
+      re_sum <= '0;
+      re_carry <= '0;
+      im_sum <= '0;
+      im_carry <= '0;
     end else begin
       product_valid <= operand_valid;
       product_start <= operand_start;
       product_last <= operand_last;
-      product_sigma2 <= operand_mode == PRODUCT_SIGMA2;
       product_dest <= operand_dest;
       product_slot <= operand_slot;
       product_e_update <= operand_e_update;
       product_normalize <= operand_normalize;
       product_single_constant <= operand_single_constant;
       product_shift <= operand_shift;
-      product_round <= '0;
-      if (operand_last && operand_shift > 7'sd0) begin
-        product_round <= 40'd1 << (operand_shift - 7'sd1);
-      end
-      // negate flags of rr, ii, ir, ri
-      case (operand_mode)
-        PRODUCT_A_CONJ_B: product_negate <= {operand_negate, operand_negate, operand_negate, !operand_negate};
-        PRODUCT_CONJ_AB: product_negate <= {operand_negate, !operand_negate, !operand_negate, !operand_negate};
-        default: product_negate <= {operand_negate, !operand_negate, operand_negate, operand_negate};
-      endcase
-      rr_low <= 24'(a_re * $signed({1'b0, b_re[7:0]}));
-      rr_high <= 24'(a_re * $signed(b_re[15:8]));
-      ii_low <= 24'(a_im * $signed({1'b0, b_im[7:0]}));
-      ii_high <= 24'(a_im * $signed(b_im[15:8]));
-      ir_low <= 24'(a_im * $signed({1'b0, b_re[7:0]}));
-      ir_high <= 24'(a_im * $signed(b_re[15:8]));
-      ri_low <= 24'(a_re * $signed({1'b0, b_im[7:0]}));
-      ri_high <= 24'(a_re * $signed(b_im[15:8]));
+      constant_re <= (sigma2_mode ? 40'(sigma2) : 40'sd0)
+                     + 40'sd2 * $signed({38'd0, 2'(negate[3]) + 2'(negate[2])});
+      constant_im <= 40'sd2 * $signed({38'd0, 2'(negate[1]) + 2'(negate[0])});
+      re_sum <= sigma2_mode ? '0 : re_merged_sum;
+      re_carry <= sigma2_mode ? '0 : re_merged_carry;
+      im_sum <= sigma2_mode ? '0 : im_merged_sum;
+      im_carry <= sigma2_mode ? '0 : im_merged_carry;
     end
   end
 
-  // accumulate
+  // accumulate as one carry-save sum; the rounding bit of the narrowing shift
+  // joins here, because the shift itself arrives only in the cycle before
   always_comb begin
-    term_rr = 40'(rr_low) + (40'(rr_high) <<< 8);
-    term_ii = 40'(ii_low) + (40'(ii_high) <<< 8);
-    term_ir = 40'(ir_low) + (40'(ir_high) <<< 8);
-    term_ri = 40'(ri_low) + (40'(ri_high) <<< 8);
-    if (product_negate[3]) begin
-      term_rr = -term_rr;
-    end
-    if (product_negate[2]) begin
-      term_ii = -term_ii;
-    end
-    if (product_negate[1]) begin
-      term_ir = -term_ir;
-    end
-    if (product_negate[0]) begin
-      term_ri = -term_ri;
-    end
-    sum_re = term_rr + term_ii;
-    sum_im = term_ir + term_ri;
-    if (product_sigma2) begin
-      sum_re = 40'(sigma2);
-      sum_im = '0;
+    base_re = product_start ? 40'sd0 : accumulator_re;
+    base_im = product_start ? 40'sd0 : accumulator_im;
+    round = '0;
+    if (product_last && product_shift > 7'sd0) begin
+      round = 40'd1 << (product_shift - 7'sd1);
     end
   end
 
@@ -234,8 +267,8 @@ module slrx_cmac (
       narrow_shift <= '0;
     end else begin
       if (product_valid) begin
-        accumulator_re <= (product_start ? 40'sd0 : accumulator_re) + sum_re + $signed(product_round);
-        accumulator_im <= (product_start ? 40'sd0 : accumulator_im) + sum_im + $signed(product_round);
+        accumulator_re <= base_re + constant_re + $signed(round) + $signed(re_sum) + $signed(re_carry);
+        accumulator_im <= base_im + constant_im + $signed(round) + $signed(im_sum) + $signed(im_carry);
       end
       narrow_valid <= product_valid && product_last;
       narrow_dest <= product_dest;

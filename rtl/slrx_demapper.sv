@@ -53,10 +53,14 @@ module slrx_demapper
   logic signed [15:0] x_im;
   logic signed [15:0] scale;
 
-  logic signed [23:0] re_low;
-  logic signed [23:0] re_high;
-  logic signed [23:0] im_low;
-  logic signed [23:0] im_high;
+  logic [31:0] re_sum;
+  logic [31:0] re_carry;
+  logic [31:0] im_sum;
+  logic [31:0] im_carry;
+  logic [31:0] re_product_sum;
+  logic [31:0] re_product_carry;
+  logic [31:0] im_product_sum;
+  logic [31:0] im_product_carry;
   logic [15:0] margin;
 
   logic signed [25:0] p_re;
@@ -150,19 +154,37 @@ module slrx_demapper
     end
   end
 
-  // products by D, split at bit 8 of x
+  // products by D in carry-save form
+  slrx_booth_multiplier #(
+    .WIDTH(32)
+  ) u_re (
+    .a(scale),
+    .b(x_re),
+    .sum(re_product_sum),
+    .carry(re_product_carry)
+  );
+
+  slrx_booth_multiplier #(
+    .WIDTH(32)
+  ) u_im (
+    .a(scale),
+    .b(x_im),
+    .sum(im_product_sum),
+    .carry(im_product_carry)
+  );
+
   always_ff @(posedge gated_clk) begin
     if (rst) begin
-      re_low <= '0;
-      re_high <= '0;
-      im_low <= '0;
-      im_high <= '0;
+      re_sum <= '0;
+      re_carry <= '0;
+      im_sum <= '0;
+      im_carry <= '0;
       margin <= '0;
     end else begin
-      re_low <= 24'(scale * $signed({1'b0, x_re[7:0]}));
-      re_high <= 24'(scale * $signed(x_re[15:8]));
-      im_low <= 24'(scale * $signed({1'b0, x_im[7:0]}));
-      im_high <= 24'(scale * $signed(x_im[15:8]));
+      re_sum <= re_product_sum;
+      re_carry <= re_product_carry;
+      im_sum <= im_product_sum;
+      im_carry <= im_product_carry;
       margin <= scale > 16'sd256 ? 16'(scale - 16'sd256) : 16'd0;
     end
   end
@@ -183,8 +205,8 @@ module slrx_demapper
       p_im <= '0;
       q_unit <= '0;
     end else begin
-      p_re <= 26'((40'(re_low) + (40'(re_high) <<< 8) + 40'sd128) >>> 8);
-      p_im <= 26'((40'(im_low) + (40'(im_high) <<< 8) + 40'sd128) >>> 8);
+      p_re <= 26'($signed(re_sum + re_carry + 32'd128) >>> 8);
+      p_im <= 26'($signed(im_sum + im_carry + 32'd128) >>> 8);
       q_unit <= 26'((q_product + 29'd128) >> 8);
     end
   end

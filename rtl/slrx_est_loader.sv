@@ -42,15 +42,23 @@ module slrx_est_loader (
 
   buffer_state_t state;
   logic waiting;
+  logic capture;
+  logic early_start;
   logic layout_pscch;
   logic layout_half;
   logic layout_two_layers;
   logic [7:0][31:0] buffer;
   logic [3:0][31:0] word_a;
   logic [3:0][31:0] word_b;
+  logic [7:0][31:0] incoming;
 
-  // a pair may start in the cycle its words arrive
-  assign fetch_done = state == BUFFER_FULL || (state == BUFFER_LOADING && load_valid && waiting);
+  assign incoming = {word_b, word_a};
+
+  // a pair may start in the cycle of the grant, because the words arrive in the
+  // next cycle, before its first write
+  assign capture = state == BUFFER_LOADING && load_valid && waiting;
+  assign fetch_done = state == BUFFER_FULL
+                      || (state == BUFFER_LOADING && !early_start && (capture || (load_req && load_grant)));
   assign idle = !load_req && !waiting;
 
   // entries h00, h01, h10, h11 of each word, layer 1 zero for one layer
@@ -76,6 +84,7 @@ module slrx_est_loader (
     if (rst) begin
       state <= BUFFER_EMPTY;
       waiting <= 1'b0;
+      early_start <= 1'b0;
       load_req <= 1'b0;
       load_addr <= '0;
       load_sel_a <= '0;
@@ -103,9 +112,13 @@ module slrx_est_loader (
           end
         end
         BUFFER_LOADING: begin
-          if (load_valid && waiting) begin
-            state <= pair_start ? BUFFER_IN_USE : BUFFER_FULL;
-            buffer <= {word_b, word_a};
+          if (pair_start) begin
+            early_start <= 1'b1;
+          end
+          if (capture) begin
+            state <= pair_start || early_start ? BUFFER_IN_USE : BUFFER_FULL;
+            early_start <= 1'b0;
+            buffer <= incoming;
           end
         end
         BUFFER_FULL: begin
@@ -120,7 +133,7 @@ module slrx_est_loader (
         end
       endcase
       // a flush drops the fetched pair, and a request still open is withdrawn
-      if (flush) begin
+      if (flush && !early_start) begin
         load_req <= 1'b0;
         if (state != BUFFER_IN_USE) begin
           state <= BUFFER_EMPTY;
@@ -138,7 +151,7 @@ module slrx_est_loader (
     end else begin
       write_valid <= write_request;
       write_address <= write_request_dest;
-      write_data <= buffer[write_entry];
+      write_data <= capture ? incoming[write_entry] : buffer[write_entry];
     end
   end
 

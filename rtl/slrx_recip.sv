@@ -49,7 +49,6 @@ module slrx_recip (
   logic [15:0] seed_3;
   logic signed [26:0] seed_delta_4;
   logic [15:0] seed_4;
-  logic [31:0] x_seed;
   logic signed [32:0] newton_error;
   logic [15:0] refined;
   logic [15:0] mantissa;
@@ -163,8 +162,7 @@ module slrx_recip (
   // newton step, with t = R(2^31 - x F, 15) kept as 32768 + delta so that the
   // second product is only 16 x 10 bits (delta stays within -252 to 254)
   always_comb begin
-    x_seed = 32'(product_low_2) + (32'(product_high_2) << 8);
-    newton_error = 33'sd1073758208 - $signed({1'b0, x_seed});
+    newton_error = 33'sd1073758208 - $signed({10'd0, product_low_2}) - $signed({2'd0, product_high_2, 8'd0});
     refined = 16'(((32'(seed_4) << 15) + 32'(seed_delta_4) + 32'd32768) >> 16);
     mantissa = refined > 16'd32767 ? 16'd32767 : refined;
   end
