@@ -32,6 +32,8 @@ OP_WAIT_RECORDS = 0x0B
 UNPREDICTED = 0xFFFFFFFF
 AMPLITUDE = 2048.0
 SYMBOL_GAP = 4200
+# slower than one data symbol at NUM_CMAC = 1 (6,048 cycles), so that a job never loses a symbol to the next slot
+WORKLOAD_GAP = 6800
 SHORT_GAP = 600
 COUNTER_SETTLE = 400
 
@@ -239,7 +241,7 @@ def run_workload():
         if slot.psfch_slot:
             for rb, shift in ((2, 3), (9, 0), (17, 7)):
                 slot.psfch(rb, shift, multipath_channel(rng))
-        case.send_slot(slot)
+        case.send_slot(slot, gap=WORKLOAD_GAP)
         case.decode(decode)
 
     # the next slot streams in while each job runs, so grid writes meet the loaders' reads
