@@ -11,7 +11,7 @@ BENCH_FILES = $(call design_value,["bench"]["files"])
 CLOCK_PERIOD = $(call design_value,["clocks"][0]["period_ns"])
 MODELS = $(wildcard tb/models/*.sv)
 
-.PHONY: all lint bench check-design check-early ci clean
+.PHONY: all lint bench check-design check-function check-early ci clean
 all: lint bench
 
 lint:
@@ -50,10 +50,14 @@ bench: $(BENCH_BIN)
 check-design:
 	signoff run signoff/slrx.toml -j $(THREADS) --only lock,design,bench --out build/signoff/design
 
+# the bench passes, so ci also draws mutants and measures coverage
+check-function:
+	signoff run signoff/slrx.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
 check-early: build/flow/place.odb
 	signoff run signoff/slrx.toml -j $(THREADS) --early build/flow/place.odb --out build/signoff/early
 
-ci: lint check-design
+ci: lint check-function
 
 clean:
 	rm -rf build/bench build/signoff

@@ -161,6 +161,17 @@ to 3. The register file has 2 x NUM_CMAC + 3 read ports and NUM_CMAC + 3 write
 ports. The value chosen after the first synthesis, and the reason, are stated
 in the section Sizing.
 
+Sizing
+~~~~~~
+
+NUM_CMAC is 2. The first synthesis gave 93,989 cells at NUM_CMAC = 2, and
+about 82,000 are estimated at NUM_CMAC = 1, both well above the plan's
+estimate of 50,000 placed cells. NUM_CMAC = 1 would come nearer that estimate,
+but its equalizer issues the 38 operations between a pair's samples and its
+first LLR beat one a cycle, so the turnaround limit of 64 cycles cannot be met
+(84 cycles measured). NUM_CMAC = 2 is the smallest value that meets every
+target. The run record of the trial synthesis gives the unit counts.
+
 Memories
 --------
 

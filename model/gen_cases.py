@@ -268,11 +268,11 @@ def run_turnaround():
     slot = case.slot(1, noise_var)
     decode = DecodeResult(1, 0, 2, 2, QAM64, 0, n_id=0x3A0F, source=0x11, tag=0x5)
     slot.pssch(config, decode, multipath_channel(rng))
-    case.send_slot(slot, symbols=range(11), gap=SHORT_GAP)
+    # the turnaround limit holds without contention, so the whole slot is in the grid before the decode result
+    case.send_slot(slot, gap=SHORT_GAP)
     case.wait_llr()
     case.wait(500)
     case.decode(decode, turnaround=True)
-    case.send_slot(slot, symbols=range(11, 14), gap=SHORT_GAP)
 
     case.check_counters()
     case.finish()

@@ -61,7 +61,7 @@ module slrx_cmac (
   logic product_normalize;
   logic product_single_constant;
   logic signed [6:0] product_shift;
-  logic [39:0] round;
+  logic [31:0] product_round;
   logic [3:0] negate;
   logic sigma2_mode;
   logic [39:0] re_sum;
@@ -93,7 +93,8 @@ module slrx_cmac (
   logic [38:0] normal_value;
   logic [15:0] normal_floor;
   logic [16:0] normal_rounded;
-  logic signed [6:0] narrow_shift;
+  logic [5:0] narrow_amount;
+  logic [40:0] narrow_mask;
   logic signed [39:0] accumulator_re;
   logic signed [39:0] accumulator_im;
 
@@ -217,6 +218,7 @@ module slrx_cmac (
       product_normalize <= 1'b0;
       product_single_constant <= 1'b0;
       product_shift <= '0;
+      product_round <= '0;
       constant_re <= '0;
       constant_im <= '0;
       re_sum <= '0;
@@ -233,6 +235,10 @@ module slrx_cmac (
       product_normalize <= operand_normalize;
       product_single_constant <= operand_single_constant;
       product_shift <= operand_shift;
+      product_round <= '0;
+      if (operand_last && operand_shift > 7'sd0) begin
+        product_round <= 32'd1 << (operand_shift - 7'sd1);
+      end
       constant_re <= (sigma2_mode ? 40'(sigma2) : 40'sd0)
                      + 40'sd2 * $signed({38'd0, 2'(negate[3]) + 2'(negate[2])});
       constant_im <= 40'sd2 * $signed({38'd0, 2'(negate[1]) + 2'(negate[0])});
@@ -243,15 +249,10 @@ module slrx_cmac (
     end
   end
 
-  // accumulate as one carry-save sum; the rounding bit of the narrowing shift
-  // joins here, because the shift itself arrives only in the cycle before
+  // accumulate as one carry-save sum, with the rounding bit of the narrowing shift
   always_comb begin
     base_re = product_start ? 40'sd0 : accumulator_re;
     base_im = product_start ? 40'sd0 : accumulator_im;
-    round = '0;
-    if (product_last && product_shift > 7'sd0) begin
-      round = 40'd1 << (product_shift - 7'sd1);
-    end
   end
 
   always_ff @(posedge gated_clk) begin
@@ -264,11 +265,14 @@ module slrx_cmac (
       narrow_e_update <= 1'b0;
       narrow_normalize <= 1'b0;
       narrow_single_constant <= 1'b0;
-      narrow_shift <= '0;
+      narrow_amount <= '0;
+      narrow_mask <= '0;
     end else begin
       if (product_valid) begin
-        accumulator_re <= base_re + constant_re + $signed(round) + $signed(re_sum) + $signed(re_carry);
-        accumulator_im <= base_im + constant_im + $signed(round) + $signed(im_sum) + $signed(im_carry);
+        accumulator_re <= base_re + constant_re + $signed({8'd0, product_round}) + $signed(re_sum)
+                          + $signed(re_carry);
+        accumulator_im <= base_im + constant_im + $signed({8'd0, product_round}) + $signed(im_sum)
+                          + $signed(im_carry);
       end
       narrow_valid <= product_valid && product_last;
       narrow_dest <= product_dest;
@@ -276,9 +280,27 @@ module slrx_cmac (
       narrow_e_update <= product_e_update;
       narrow_normalize <= product_normalize;
       narrow_single_constant <= product_single_constant;
-      narrow_shift <= product_shift;
+      // shift s from -16 to 32 keeps bits s + 15 to s, and bits 39 to s + 15 must match the sign
+      narrow_amount <= 6'(product_shift + 7'sd16);
+      for (int index = 0; index < 41; index++) begin
+        narrow_mask[index] <= 7'(index) >= 7'(product_shift + 7'sd16);
+      end
     end
   end
+
+  // N(A, s) on the accumulator, with the rounding constant already added
+  function automatic logic [15:0] narrow(logic signed [39:0] value);
+    logic signed [55:0] widened;
+    logic [40:0] outside;
+    logic [15:0] kept;
+    widened = {value, 16'd0};
+    outside = widened[55:15] ^ {41{value[39]}};
+    kept = 16'(widened >>> narrow_amount);
+    if (|(outside & narrow_mask)) begin
+      return value[39] ? 16'h8000 : 16'h7fff;
+    end
+    return kept;
+  endfunction
 
   // determinant shift sd = max(0, bitlength(F) - 15), found one stage ahead of its narrowing
   always_comb begin
@@ -343,7 +365,7 @@ module slrx_cmac (
         result_dest <= narrow_dest;
         result_slot <= narrow_slot;
         result_e_update <= narrow_e_update && narrow_valid;
-        result_data <= {narrow(accumulator_im, narrow_shift), narrow(accumulator_re, narrow_shift)};
+        result_data <= {narrow(accumulator_im), narrow(accumulator_re)};
         if (narrow_single_constant) begin
           result_data <= {16'd0, 16'd16384};
         end

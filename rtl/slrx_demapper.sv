@@ -33,7 +33,7 @@ module slrx_demapper
   output logic group_kind
 );
 
-  localparam int STAGES = 6;
+  localparam int STAGES = 4;
 
   typedef struct packed {
     logic valid;
@@ -53,32 +53,30 @@ module slrx_demapper
   logic signed [15:0] x_im;
   logic signed [15:0] scale;
 
-  logic [31:0] re_sum;
-  logic [31:0] re_carry;
-  logic [31:0] im_sum;
-  logic [31:0] im_carry;
   logic [31:0] re_product_sum;
   logic [31:0] re_product_carry;
   logic [31:0] im_product_sum;
   logic [31:0] im_product_carry;
-  logic [15:0] margin;
+  logic [31:0] re_sum;
+  logic [31:0] re_carry;
+  logic [31:0] im_sum;
+  logic [31:0] im_carry;
+  logic signed [31:0] q_sum;
+  logic [19:0] q_unit;
 
   logic signed [25:0] p_re;
   logic signed [25:0] p_im;
-  logic signed [25:0] q_unit;
-  logic [28:0] q_product;
+  logic [25:0] q_1;
+  logic [6:0][25:0] breakpoint;
 
+  logic signed [25:0] p_re_4;
+  logic signed [25:0] p_im_4;
   logic signed [25:0] t1_re;
   logic signed [25:0] t1_im;
   logic signed [25:0] t2_re;
   logic signed [25:0] t2_im;
   logic signed [25:0] t3_re;
   logic signed [25:0] t3_im;
-  logic signed [25:0] q_3;
-  logic signed [25:0] q_4;
-  logic [1:0][5:0] llr_3;
-  logic [3:0][5:0] llr_4;
-  logic [5:0][5:0] llr_5;
 
   slrx_clock_gate u_gate (
     .clk(clk),
@@ -103,15 +101,33 @@ module slrx_demapper
     return floor_value[5:0] + {5'd0, round_bit};
   endfunction
 
-  function automatic logic signed [25:0] magnitude(logic signed [25:0] value);
-    return value[25] ? -value : value;
-  endfunction
-
-  // 2^(M - k) Q for the step k of modulation order M
-  function automatic logic signed [25:0] step_unit(logic signed [25:0] q, logic [1:0] modulation, int step);
-    int power;
-    power = int'(modulation) + 1 - step;
-    return power > 0 ? q <<< power : 26'sd0;
+  // The recursion tk = 2^(M-k) Q - abs(t(k-1)) is unrolled on a = abs(P), so t1 to t3 come
+  // from one adder each on the breakpoints of a. Every candidate is c - a or a - c with c a
+  // multiple of Q, and the signs of t1 and t2 pick the one that the recursion reaches. The
+  // adders take -a as x + cx and a as ~x + !cx, so that no negation comes before them.
+  function automatic logic [77:0] unrolled(logic signed [25:0] p, logic [6:0][25:0] k);
+    logic [25:0] x;
+    logic [25:0] cx;
+    logic [25:0] cy;
+    logic signed [25:0] t1;
+    logic signed [25:0] t2_low;
+    logic signed [25:0] t2_high;
+    logic signed [25:0] t2;
+    logic signed [25:0] t3;
+    x = p[25] ? p : ~p;
+    cx = 26'(!p[25]);
+    cy = 26'(p[25]);
+    t1 = k[0] + x + cx;
+    t2_low = ~x + k[1] + cy;
+    t2_high = k[2] + x + cx;
+    t2 = t1[25] ? t2_high : t2_low;
+    case ({t1[25], t2[25]})
+      2'b00: t3 = k[3] + x + cx;
+      2'b01: t3 = ~x + k[4] + cy;
+      2'b10: t3 = ~x + k[5] + cy;
+      default: t3 = k[6] + x + cx;
+    endcase
+    return {t3, t2, t1};
   endfunction
 
   always_comb begin
@@ -173,72 +189,94 @@ module slrx_demapper
     .carry(im_product_carry)
   );
 
+  // Q = R(A max(D - 256, 0), 8) taken as R(A D, 8) - A, which is exact because 256 A is a
+  // multiple of 256 and negative exactly when D < 256
+  always_comb begin
+    logic signed [31:0] d;
+    d = 32'(scale);
+    case (meta[0].modulation)
+      2'd0: q_sum = (d <<< 12) - 32'sd1048448;
+      2'd1: q_sum = (d <<< 11) - (d <<< 8) + (d <<< 5) + (d <<< 3) - 32'sd468864;
+      2'd2: q_sum = (d <<< 10) - (d <<< 7) - (d <<< 1) - 32'sd228736;
+      default: q_sum = (d <<< 9) - (d <<< 6) - (d <<< 2) - 32'sd113536;
+    endcase
+    q_unit = q_sum[31] ? 20'd0 : q_sum[27:8];
+  end
+
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       re_sum <= '0;
       re_carry <= '0;
       im_sum <= '0;
       im_carry <= '0;
-      margin <= '0;
+      q_1 <= '0;
     end else begin
       re_sum <= re_product_sum;
       re_carry <= re_product_carry;
       im_sum <= im_product_sum;
       im_carry <= im_product_carry;
-      margin <= scale > 16'sd256 ? 16'(scale - 16'sd256) : 16'd0;
+      q_1 <= 26'(q_unit);
     end
   end
 
-  // PI, PQ and Q
-  always_comb begin
-    case (meta[1].modulation)
-      2'd0: q_product = 29'(margin) * 29'(constellation_unit(2'd0));
-      2'd1: q_product = 29'(margin) * 29'(constellation_unit(2'd1));
-      2'd2: q_product = 29'(margin) * 29'(constellation_unit(2'd2));
-      default: q_product = 29'(margin) * 29'(constellation_unit(2'd3));
-    endcase
-  end
-
+  // PI, PQ and the multiples of Q that the t adders take: k1 = 2^(M-1) Q for t1, -k1/2 and
+  // 3 k1/2 for t2, and 6Q, -2Q, -10Q and 14Q for t3 at 256QAM
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       p_re <= '0;
       p_im <= '0;
-      q_unit <= '0;
+      breakpoint <= '0;
     end else begin
+      logic [25:0] q_3;
+      logic [25:0] q_7;
+      logic [25:0] minus_q;
+      logic [25:0] minus_5q;
+      q_3 = q_1 + (q_1 << 1);
+      q_7 = (q_1 << 3) - q_1;
+      minus_q = -q_1;
+      minus_5q = -q_1 - (q_1 << 2);
       p_re <= 26'($signed(re_sum + re_carry + 32'd128) >>> 8);
       p_im <= 26'($signed(im_sum + im_carry + 32'd128) >>> 8);
-      q_unit <= 26'((q_product + 29'd128) >> 8);
+      case (meta[1].modulation)
+        2'd3: begin
+          breakpoint[0] <= q_1 << 3;
+          breakpoint[1] <= minus_q << 2;
+          breakpoint[2] <= q_3 << 2;
+        end
+        2'd2: begin
+          breakpoint[0] <= q_1 << 2;
+          breakpoint[1] <= minus_q << 1;
+          breakpoint[2] <= q_3 << 1;
+        end
+        default: begin
+          breakpoint[0] <= q_1 << 1;
+          breakpoint[1] <= minus_q;
+          breakpoint[2] <= q_3;
+        end
+      endcase
+      breakpoint[3] <= q_3 << 1;
+      breakpoint[4] <= minus_q << 1;
+      breakpoint[5] <= minus_5q << 1;
+      breakpoint[6] <= q_7 << 1;
     end
   end
 
-  // t recursion, one step a stage, each t rounded in the stage after it
+  // t1 to t3
   always_ff @(posedge gated_clk) begin
     if (rst) begin
+      p_re_4 <= '0;
+      p_im_4 <= '0;
       t1_re <= '0;
       t1_im <= '0;
       t2_re <= '0;
       t2_im <= '0;
       t3_re <= '0;
       t3_im <= '0;
-      q_3 <= '0;
-      q_4 <= '0;
-      llr_3 <= '0;
-      llr_4 <= '0;
-      llr_5 <= '0;
     end else begin
-      t1_re <= step_unit(q_unit, meta[2].modulation, 1) - magnitude(p_re);
-      t1_im <= step_unit(q_unit, meta[2].modulation, 1) - magnitude(p_im);
-      q_3 <= q_unit;
-      llr_3 <= {llr_of(p_im, llr_shift), llr_of(p_re, llr_shift)};
-
-      t2_re <= step_unit(q_3, meta[3].modulation, 2) - magnitude(t1_re);
-      t2_im <= step_unit(q_3, meta[3].modulation, 2) - magnitude(t1_im);
-      q_4 <= q_3;
-      llr_4 <= {llr_of(t1_im, llr_shift), llr_of(t1_re, llr_shift), llr_3};
-
-      t3_re <= step_unit(q_4, meta[4].modulation, 3) - magnitude(t2_re);
-      t3_im <= step_unit(q_4, meta[4].modulation, 3) - magnitude(t2_im);
-      llr_5 <= {llr_of(t2_im, llr_shift), llr_of(t2_re, llr_shift), llr_4};
+      p_re_4 <= p_re;
+      p_im_4 <= p_im;
+      {t3_re, t2_re, t1_re} <= unrolled(p_re, breakpoint);
+      {t3_im, t2_im, t1_im} <= unrolled(p_im, breakpoint);
     end
   end
 
@@ -255,20 +293,22 @@ module slrx_demapper
       group_kind <= 1'b0;
     end else begin
       logic [7:0][5:0] llrs;
-      llrs = {llr_of(t3_im, llr_shift), llr_of(t3_re, llr_shift), llr_5};
+      llrs = {llr_of(t3_im, llr_shift), llr_of(t3_re, llr_shift), llr_of(t2_im, llr_shift),
+              llr_of(t2_re, llr_shift), llr_of(t1_im, llr_shift), llr_of(t1_re, llr_shift),
+              llr_of(p_im_4, llr_shift), llr_of(p_re_4, llr_shift)};
       for (int index = 0; index < 8; index++) begin
-        if (meta[5].zero || index >= 2 * (int'(meta[5].modulation) + 1)) begin
+        if (meta[3].zero || index >= 2 * (int'(meta[3].modulation) + 1)) begin
           llrs[index] = '0;
         end
       end
-      group_valid <= meta[5].valid;
-      group_count <= 4'(2 * (int'(meta[5].modulation) + 1));
+      group_valid <= meta[3].valid;
+      group_count <= 4'(2 * (int'(meta[3].modulation) + 1));
       group_llrs <= llrs;
-      group_first <= meta[5].first;
-      group_last <= meta[5].last;
-      group_error <= meta[5].error;
-      group_tag <= meta[5].tag;
-      group_kind <= meta[5].kind;
+      group_first <= meta[3].first;
+      group_last <= meta[3].last;
+      group_error <= meta[3].error;
+      group_tag <= meta[3].tag;
+      group_kind <= meta[3].kind;
     end
   end
 

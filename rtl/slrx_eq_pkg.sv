@@ -16,6 +16,15 @@ package slrx_eq_pkg;
   localparam logic [1:0] IMMEDIATE_WB = 2'd2;
   localparam logic [1:0] IMMEDIATE_NV_MANT = 2'd3;
 
+  // narrowing shift sources, each a per-slot register in the sequencer
+  localparam logic [2:0] SHIFT_FIXED = 3'd0;
+  localparam logic [2:0] SHIFT_GRAM = 3'd1;
+  localparam logic [2:0] SHIFT_ADJUGATE = 3'd2;
+  localparam logic [2:0] SHIFT_EQUALIZE = 3'd3;
+  localparam logic [2:0] SHIFT_WEIGHT = 3'd4;
+  localparam logic [2:0] SHIFT_SINR0 = 3'd5;
+  localparam logic [2:0] SHIFT_SINR1 = 3'd6;
+
   // reciprocal results
   localparam logic [1:0] RECIP_DET = 2'd0;
   localparam logic [1:0] RECIP_P0 = 2'd1;
@@ -32,13 +41,8 @@ package slrx_eq_pkg;
     logic [4:0] read_a;
     logic [4:0] read_b;
     logic [4:0] dest;
-    logic signed [6:0] shift_base;
-    logic signed [2:0] shift_e;
-    logic shift_nd;
-    logic shift_nt;
-    logic nt_layer;
-    logic shift_nv;
-    logic signed [1:0] shift_sd;
+    logic [2:0] shift_source;
+    logic signed [6:0] shift_fixed;
     logic normalize;
     logic single_constant;
     logic e_update;
@@ -90,23 +94,5 @@ package slrx_eq_pkg;
     logic [3:0] tag;
     logic kind;
   } pair_info_t;
-
-  // narrowing of a 40-bit accumulator at shift s from -16 to 47, with the
-  // rounding constant already in the accumulator
-  function automatic logic signed [15:0] narrow(logic signed [39:0] value, logic signed [6:0] shift);
-    logic signed [55:0] widened;
-    logic signed [55:0] shifted;
-    logic [5:0] amount;
-    widened = {value, 16'd0};
-    amount = 6'(shift + 7'sd16);
-    shifted = widened >>> amount;
-    if (shifted > 56'sd32767) begin
-      return 16'sd32767;
-    end
-    if (shifted < -56'sd32768) begin
-      return -16'sd32768;
-    end
-    return shifted[15:0];
-  endfunction
 
 endpackage

@@ -3,9 +3,9 @@ package slrx_eq_program_pkg;
 
   function automatic int program_ii(int num_cmac);
     case (num_cmac)
-      1: return 42;
-      3: return 15;
-      default: return 21;
+      1: return 43;
+      3: return 14;
+      default: return 22;
     endcase
   endfunction
 
@@ -19,16 +19,16 @@ package slrx_eq_program_pkg;
 
   function automatic int program_rows(int num_cmac);
     case (num_cmac)
-      1: return 84;
-      3: return 60;
-      default: return 63;
+      1: return 86;
+      3: return 56;
+      default: return 66;
     endcase
   endfunction
 
   function automatic int program_length(int num_cmac);
     case (num_cmac)
-      1: return 78;
-      3: return 46;
+      1: return 49;
+      3: return 48;
       default: return 53;
     endcase
   endfunction
@@ -36,7 +36,7 @@ package slrx_eq_program_pkg;
   function automatic int program_sample_buffers(int num_cmac);
     case (num_cmac)
       1: return 2;
-      3: return 2;
+      3: return 3;
       default: return 2;
     endcase
   endfunction

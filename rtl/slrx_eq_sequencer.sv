@@ -100,13 +100,8 @@ module slrx_eq_sequencer
 
   typedef struct packed {
     logic [1:0] slot;
-    logic signed [6:0] shift_base;
-    logic signed [2:0] shift_e;
-    logic shift_nd;
-    logic shift_nt;
-    logic nt_layer;
-    logic shift_nv;
-    logic signed [1:0] shift_sd;
+    logic [2:0] shift_source;
+    logic signed [6:0] shift_fixed;
   } shift_op_t;
 
   cmac_op_t issue_cmac [NUM_CMAC];
@@ -132,8 +127,19 @@ module slrx_eq_sequencer
   logic [3:0] context_nt0 [SLOTS];
   logic [3:0] context_nt1 [SLOTS];
   logic context_zero [SLOTS];
+  logic signed [6:0] gram_shift [SLOTS];
+  logic signed [6:0] adjugate_shift [SLOTS];
+  logic signed [6:0] equalize_shift [SLOTS];
+  logic signed [6:0] weight_shift [SLOTS];
+  logic signed [6:0] sinr0_shift [SLOTS];
+  logic signed [6:0] sinr1_shift [SLOTS];
 
   logic [2:0] e_candidate [SLOTS];
+  logic [2:0] e_next [SLOTS];
+  logic [4:0] sd_next [SLOTS];
+  logic [3:0] nd_next [SLOTS];
+  logic [3:0] nt0_next [SLOTS];
+  logic [3:0] nt1_next [SLOTS];
   logic [3:0] demap_enables;
 
   slrx_eq_program #(
@@ -242,13 +248,8 @@ module slrx_eq_sequencer
         issue_cmac[unit] <= rom_cmac[unit];
         issue_cmac[unit].valid <= rom_cmac[unit].valid && live[rom_cmac[unit].slot[SLOT_WIDTH-1:0]];
         operand_cmac[unit].slot <= issue_cmac[unit].slot;
-        operand_cmac[unit].shift_base <= issue_cmac[unit].shift_base;
-        operand_cmac[unit].shift_e <= issue_cmac[unit].shift_e;
-        operand_cmac[unit].shift_nd <= issue_cmac[unit].shift_nd;
-        operand_cmac[unit].shift_nt <= issue_cmac[unit].shift_nt;
-        operand_cmac[unit].nt_layer <= issue_cmac[unit].nt_layer;
-        operand_cmac[unit].shift_nv <= issue_cmac[unit].shift_nv;
-        operand_cmac[unit].shift_sd <= issue_cmac[unit].shift_sd;
+        operand_cmac[unit].shift_source <= issue_cmac[unit].shift_source;
+        operand_cmac[unit].shift_fixed <= issue_cmac[unit].shift_fixed;
       end
       issue_sample <= rom_sample;
       issue_sample.valid <= rom_sample.valid && live[rom_sample.slot[SLOT_WIDTH-1:0]];
@@ -289,29 +290,20 @@ module slrx_eq_sequencer
     end
   end
 
-  // narrowing shift, from the pair terms as they stand one cycle after issue
+  // narrowing shift one cycle after issue, picked from the slot's own shift registers
   always_comb begin
     for (int unit = 0; unit < NUM_CMAC; unit++) begin
-      shift_op_t op;
-      logic signed [7:0] shift;
-      op = operand_cmac[unit];
-      shift = 8'(op.shift_base);
-      shift = shift + 8'(op.shift_e) * $signed({5'd0, context_e[op.slot[SLOT_WIDTH-1:0]]});
-      if (op.shift_nd) begin
-        shift = shift - $signed({4'd0, context_nd[op.slot[SLOT_WIDTH-1:0]]});
-      end
-      if (op.shift_nt) begin
-        shift = shift - $signed({4'd0, op.nt_layer ? context_nt1[op.slot[SLOT_WIDTH-1:0]] : context_nt0[op.slot[SLOT_WIDTH-1:0]]});
-      end
-      if (op.shift_nv) begin
-        shift = shift + $signed({4'd0, nv_shift});
-      end
-      shift = shift + 8'(op.shift_sd) * $signed({3'd0, context_sd[op.slot[SLOT_WIDTH-1:0]]});
-      // every accumulator that reaches this is below 2^31, so a larger shift gives the same zero
-      if (shift > 8'sd32) begin
-        shift = 8'sd32;
-      end
-      cmac_shift[unit] = 7'(shift);
+      logic [SLOT_WIDTH-1:0] slot;
+      slot = operand_cmac[unit].slot[SLOT_WIDTH-1:0];
+      case (operand_cmac[unit].shift_source)
+        SHIFT_GRAM: cmac_shift[unit] = gram_shift[slot];
+        SHIFT_ADJUGATE: cmac_shift[unit] = adjugate_shift[slot];
+        SHIFT_EQUALIZE: cmac_shift[unit] = equalize_shift[slot];
+        SHIFT_WEIGHT: cmac_shift[unit] = weight_shift[slot];
+        SHIFT_SINR0: cmac_shift[unit] = sinr0_shift[slot];
+        SHIFT_SINR1: cmac_shift[unit] = sinr1_shift[slot];
+        default: cmac_shift[unit] = operand_cmac[unit].shift_fixed;
+      endcase
     end
   end
 
@@ -367,6 +359,34 @@ module slrx_eq_sequencer
     end
   end
 
+  // next state of the pair terms, so that every shift register follows its terms in the same cycle
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      e_next[slot] = start_now && boundary[slot] ? 3'd7 : e_candidate[slot];
+      sd_next[slot] = context_sd[slot];
+      for (int unit = 0; unit < NUM_CMAC; unit++) begin
+        if (cmac_result_valid[unit] && cmac_result_normalize[unit] && cmac_result_slot[unit] == 2'(slot)) begin
+          sd_next[slot] = cmac_result_sd[unit];
+        end
+      end
+      nd_next[slot] = context_nd[slot];
+      nt0_next[slot] = context_nt0[slot];
+      nt1_next[slot] = context_nt1[slot];
+      if (recip_result_valid && recip_result_slot == 2'(slot)) begin
+        case (recip_result_kind)
+          RECIP_DET: nd_next[slot] = recip_result_shift;
+          RECIP_P0: nt0_next[slot] = recip_result_shift;
+          default: nt1_next[slot] = recip_result_shift;
+        endcase
+      end
+    end
+  end
+
+  // every accumulator that reaches a shift above 32 is below 2^31, so 32 gives the same zero
+  function automatic logic signed [6:0] shift_limit(logic signed [7:0] shift);
+    return shift > 8'sd32 ? 7'sd32 : 7'(shift);
+  endfunction
+
   always_ff @(posedge clk) begin
     if (rst) begin
       event_zero_det <= 1'b0;
@@ -379,6 +399,12 @@ module slrx_eq_sequencer
         context_nt0[slot] <= '0;
         context_nt1[slot] <= '0;
         context_zero[slot] <= 1'b0;
+        gram_shift[slot] <= '0;
+        adjugate_shift[slot] <= '0;
+        equalize_shift[slot] <= '0;
+        weight_shift[slot] <= '0;
+        sinr0_shift[slot] <= '0;
+        sinr1_shift[slot] <= '0;
       end
     end else begin
       event_zero_det <= recip_result_valid && recip_result_kind == RECIP_DET && recip_result_nonpositive;
@@ -386,26 +412,26 @@ module slrx_eq_sequencer
         if (start_now && boundary[slot]) begin
           context_info[slot] <= pair_info;
           context_buffer[slot] <= pair_buffer;
-          context_e[slot] <= 3'd7;
           context_zero[slot] <= 1'b0;
-        end else begin
-          context_e[slot] <= e_candidate[slot];
         end
-        for (int unit = 0; unit < NUM_CMAC; unit++) begin
-          if (cmac_result_valid[unit] && cmac_result_normalize[unit] && cmac_result_slot[unit] == 2'(slot)) begin
-            context_sd[slot] <= cmac_result_sd[unit];
-          end
+        if (recip_result_valid && recip_result_slot == 2'(slot) && recip_result_kind == RECIP_DET) begin
+          context_zero[slot] <= recip_result_nonpositive;
         end
-        if (recip_result_valid && recip_result_slot == 2'(slot)) begin
-          case (recip_result_kind)
-            RECIP_DET: begin
-              context_nd[slot] <= recip_result_shift;
-              context_zero[slot] <= recip_result_nonpositive;
-            end
-            RECIP_P0: context_nt0[slot] <= recip_result_shift;
-            default: context_nt1[slot] <= recip_result_shift;
-          endcase
-        end
+        context_e[slot] <= e_next[slot];
+        context_sd[slot] <= sd_next[slot];
+        context_nd[slot] <= nd_next[slot];
+        context_nt0[slot] <= nt0_next[slot];
+        context_nt1[slot] <= nt1_next[slot];
+
+        gram_shift[slot] <= 7'sd17 - 7'(2 * e_next[slot]);
+        adjugate_shift[slot] <= 7'sd15 - 7'(e_next[slot]);
+        equalize_shift[slot] <= 7'sd14 - 7'(e_next[slot]);
+        weight_shift[slot] <= shift_limit(8'sd5 + 8'(sd_next[slot]) - 8'(nd_next[slot]));
+        // e is final well before det or P is written, so its register serves here
+        sinr0_shift[slot] <= shift_limit(8'sd19 + 8'(2 * context_e[slot]) + 8'(nv_shift) - 8'(sd_next[slot])
+                                         - 8'(nt0_next[slot]));
+        sinr1_shift[slot] <= shift_limit(8'sd19 + 8'(2 * context_e[slot]) + 8'(nv_shift) - 8'(sd_next[slot])
+                                         - 8'(nt1_next[slot]));
       end
     end
   end

@@ -37,11 +37,11 @@ module slrx_estimator
     STATE_DRAIN
   } state_t;
 
-  // what a grid read leads to
+  // store writes of a read pair
   typedef struct packed {
     logic [1:0] slot;
-    logic upper;
-    logic write;
+    logic odd;
+    logic even;
     logic repeat_write;
     logic [7:0] addr;
     logic progress;
@@ -49,7 +49,7 @@ module slrx_estimator
   } write_tag_t;
 
   typedef struct packed {
-    logic [1:0] position;
+    logic position;
     logic pair_end;
     logic unit_end;
     logic group_step;
@@ -75,6 +75,44 @@ module slrx_estimator
             16'((17'($signed(a[15:0])) + 17'($signed(b[15:0])) + 17'sd1) >>> 1)};
   endfunction
 
+  // y conj(s) for both antennas, with s = (1 - 2 c(2m)) + j (1 - 2 c(2m + 1))
+  // a sign is applied as an inversion and a carry, which keeps each part to one three-input sum
+  function automatic logic [71:0] descramble(logic [63:0] samples, logic [1:0] bits);
+    logic [17:0] sample_real;
+    logic [17:0] sample_imag;
+    logic [71:0] result;
+    for (int a = 0; a < 2; a++) begin
+      sample_real = 18'($signed(samples[32 * a +: 16]));
+      sample_imag = 18'($signed(samples[32 * a + 16 +: 16]));
+      result[36 * a +: 18] = (sample_real ^ {18{bits[0]}}) + (sample_imag ^ {18{bits[1]}})
+                             + {16'd0, bits[0] & bits[1], bits[0] ^ bits[1]};
+      result[36 * a + 18 +: 18] = (sample_imag ^ {18{bits[0]}}) + (sample_real ^ {18{!bits[1]}})
+                                  + {16'd0, bits[0] & !bits[1], bits[0] ^ !bits[1]};
+    end
+    return result;
+  endfunction
+
+  // first of the two dmrs symbols around the first data symbol, or of the nearest pair
+  function automatic logic [1:0] first_pair_index(logic covers);
+    logic [13:0] mask;
+    logic [3:0] first_symbol;
+    logic [1:0] index;
+    mask = data_symbol_mask(job.psfch_slot, job.dmrs_code);
+    first_symbol = 4'd0;
+    for (int s = 12; s >= 1; s--) begin
+      if (mask[s] && (4'(s) > pscch_last_symbol(core_config) || covers)) begin
+        first_symbol = 4'(s);
+      end
+    end
+    index = 2'd0;
+    for (int d = 1; d < 3; d++) begin
+      if (3'(d) + 3'd1 < dmrs_count(job.dmrs_code) && first_symbol > dmrs_symbol(job.psfch_slot, job.dmrs_code, 2'(d))) begin
+        index = 2'(d);
+      end
+    end
+    return index;
+  endfunction
+
   state_t state;
   logic is_pscch;
   logic layer_two;
@@ -83,6 +121,7 @@ module slrx_estimator
   logic setup_clk;
   logic [4:0] alloc_rb_first;
   logic [4:0] alloc_rb_count;
+  logic [4:0] pscch_end_rb;
   logic covers_pscch;
   logic [13:0] needed_symbols;
   logic [2:0] slot_count;
@@ -95,14 +134,19 @@ module slrx_estimator
   logic [4:0] pscch_rb_count;
   logic [6:0] pscch_group_count;
   logic [3:0][3:0] slot_symbol;
+  logic [1:0][6:0] first_slot_base;
+  logic [1:0] first_slot_rsrp;
+  logic first_read_go;
 
   logic [13:0] needed_next;
-  logic [3:0] first_symbol;
+  logic [4:0] rb_first_next;
   logic [1:0] first_index;
   logic [2:0] count_next;
   logic [3:0][1:0] order_next;
   logic [3:0][3:0] symbol_next;
   logic [4:0] start_rb;
+
+  assign rb_first_next = 5'(job.start_subch * core_config.subch_size);
 
   always_comb begin
     needed_next = 14'd0;
@@ -121,32 +165,18 @@ module slrx_estimator
     end
   end
 
+  // dmrs processing order
   always_comb begin
-    logic [13:0] mask;
     int position;
-    mask = data_symbol_mask(job.psfch_slot, job.dmrs_code);
     position = 2;
-    symbol_next = '0;
-    first_symbol = 4'd0;
-    for (int s = 12; s >= 1; s--) begin
-      if (mask[s] && (4'(s) > pscch_last_symbol(core_config) || covers_pscch)) begin
-        first_symbol = 4'(s);
-      end
-    end
-
-    // the pair of dmrs symbols around the first data symbol, or the nearest pair
-    first_index = 2'd0;
-    for (int d = 1; d < 3; d++) begin
-      if (3'(d) + 3'd1 < dmrs_count(job.dmrs_code) && first_symbol > dmrs_symbol(job.psfch_slot, job.dmrs_code, 2'(d))) begin
-        first_index = 2'(d);
-      end
-    end
-
+    first_index = first_pair_index(covers_pscch);
     order_next = '0;
-    if (is_pscch) begin
+    symbol_next = '0;
+    if (job.kind == JOB_PSCCH) begin
       count_next = core_config.pscch_symbols ? 3'd3 : 3'd2;
       for (int q = 0; q < 4; q++) begin
         order_next[q] = 2'(q);
+        symbol_next[q] = 4'(q + 1);
       end
     end else begin
       count_next = dmrs_count(job.dmrs_code);
@@ -158,50 +188,10 @@ module slrx_estimator
           position = position + 1;
         end
       end
-    end
-
-    for (int q = 0; q < 4; q++) begin
-      if (is_pscch) begin
-        symbol_next[q] = 4'(q + 1);
-      end else begin
+      for (int q = 0; q < 4; q++) begin
         symbol_next[q] = dmrs_symbol(job.psfch_slot, job.dmrs_code, order_next[q]);
       end
     end
-
-    start_rb = alloc_rb_first;
-    if (first_symbol <= pscch_last_symbol(core_config)) begin
-      start_rb = alloc_rb_first + core_config.pscch_rbs;
-    end
-  end
-
-  slrx_clock_gate u_setup_gate (
-    .clk(clk),
-    .enable(job_start | (state == STATE_PREPARE)),
-    .rst(rst),
-    .scan_en(scan_en),
-    .gated_clk(setup_clk)
-  );
-
-  // local copies of the job kind, because they steer most of the datapath
-  always_ff @(posedge setup_clk) begin
-    is_pscch <= job.kind == JOB_PSCCH;
-    layer_two <= job.layers && job.kind != JOB_PSCCH;
-    alloc_rb_first <= 5'(job.start_subch * core_config.subch_size);
-    alloc_rb_count <= 5'(job.num_subch * core_config.subch_size);
-    covers_pscch <= alloc_num_pairs(job, core_config) > pscch_num_pairs(core_config);
-    needed_symbols <= needed_next;
-    slot_count <= count_next;
-    slot_sel <= order_next;
-    slot_symbol <= symbol_next;
-    for (int q = 0; q < 4; q++) begin
-      slot_base[q] <= 11'(symbol_next[q]) * 11'd144;
-    end
-    first_group <= 7'(alloc_rb_first * 2'd3);
-    first_offset <= 6'({alloc_rb_first, 1'b0});
-    start_group <= 7'(start_rb * 2'd3);
-    start_pair <= 8'(start_rb * 3'd6);
-    pscch_rb_count <= core_config.pscch_rbs;
-    pscch_group_count <= 7'(core_config.pscch_rbs * 2'd3);
   end
 
   // symbol checks
@@ -220,6 +210,47 @@ module slrx_estimator
   assign check_go = (needed_symbols & ~symbol_go) == 14'd0;
   assign check_drop = (needed_symbols & symbol_drop) != 14'd0;
 
+  // the first data symbol lies in the pscch symbols exactly when the allocation is wider than the pscch
+  assign start_rb = covers_pscch ? pscch_end_rb : alloc_rb_first;
+
+  slrx_clock_gate u_setup_gate (
+    .clk(clk),
+    .enable(job_start | (state == STATE_PREPARE)),
+    .rst(rst),
+    .scan_en(scan_en),
+    .gated_clk(setup_clk)
+  );
+
+  // local copies of the job kind, because they steer most of the datapath
+  always_ff @(posedge setup_clk) begin
+    is_pscch <= job.kind == JOB_PSCCH;
+    layer_two <= job.layers && job.kind != JOB_PSCCH;
+    alloc_rb_first <= rb_first_next;
+    alloc_rb_count <= 5'(job.num_subch * core_config.subch_size);
+    pscch_end_rb <= rb_first_next + core_config.pscch_rbs;
+    covers_pscch <= alloc_num_pairs(job, core_config) > pscch_num_pairs(core_config);
+    needed_symbols <= needed_next;
+    slot_count <= count_next;
+    slot_sel <= order_next;
+    slot_symbol <= symbol_next;
+    for (int q = 0; q < 4; q++) begin
+      slot_base[q] <= 11'(symbol_next[q]) * 11'd144;
+    end
+    first_group <= 7'(alloc_rb_first * 2'd3);
+    first_offset <= 6'({alloc_rb_first, 1'b0});
+    start_group <= 7'(start_rb * 2'd3);
+    start_pair <= 8'(start_rb * 3'd6);
+    pscch_rb_count <= core_config.pscch_rbs;
+    pscch_group_count <= 7'(core_config.pscch_rbs * 2'd3);
+    first_read_go <= (needed_next & ~symbol_go) == 14'd0;
+
+    // grid base over 16 and rsrp flag of slot 0, for either value of covers_pscch
+    for (int c = 0; c < 2; c++) begin
+      first_slot_base[c] <= 7'(dmrs_symbol(job.psfch_slot, job.dmrs_code, first_pair_index(1'(c))) * 4'd9);
+      first_slot_rsrp[c] <= first_pair_index(1'(c)) == 2'd0;
+    end
+  end
+
   // segments: the pssch pass from the first data pair, its wrap, and each pscch candidate
   logic [6:0] segment_last;
   logic [5:0] segment_offset;
@@ -237,19 +268,26 @@ module slrx_estimator
   // read cursor: group, slot in processing order, read within the unit
   logic [6:0] cursor_group;
   logic [1:0] cursor_slot;
-  logic [1:0] cursor_position;
+  logic cursor_position;
+  logic cursor_paired;
   logic [7:0] cursor_word;
   logic cursor_done;
-  logic cursor_preview;
-  logic group_repeat;
+  logic [1:0] next_slot;
+  logic next_position;
   tag_t request_tag;
   tag_t item_tag;
+  logic item_gap;
+  logic request_gap;
   logic top_unit;
+  logic tail_unit;
   logic slot_last;
   logic unit_last;
+  logic group_last;
   logic segment_end;
   logic rsrp_item;
   logic [2:0] power_wait;
+  logic first_read;
+  logic [10:0] first_read_addr;
   logic load_request;
   logic next_segment;
 
@@ -258,46 +296,78 @@ module slrx_estimator
   assign empty_job = is_pscch && (pscch_rb_count == 5'd0 || core_config.num_subch == 5'd0);
 
   assign top_unit = cursor_group == segment_last && !segment_wrap;
+  assign tail_unit = cursor_group == segment_last && segment_wrap;
   assign slot_last = 3'(cursor_slot) == slot_count - 3'd1;
-  assign rsrp_item = !is_pscch && core_config.rsrp_enable && slot_sel[cursor_slot] == 2'd0 && !cursor_position[1] && !group_repeat;
+  assign unit_last = is_pscch && top_unit ? !cursor_position : cursor_position;
+  assign group_last = unit_last && slot_last;
+  assign segment_end = group_last && cursor_group == segment_last;
+  assign rsrp_item = !is_pscch && core_config.rsrp_enable && slot_sel[cursor_slot] == 2'd0 && !tail_unit;
 
-  always_comb begin
-    if (is_pscch) begin
-      unit_last = top_unit ? cursor_position == 2'd0 : cursor_position == 2'd1;
-    end else begin
-      unit_last = top_unit || cursor_preview ? cursor_position == 2'd1 : cursor_position == 2'd3;
-    end
-  end
-
-  assign segment_end = unit_last && slot_last && cursor_group == segment_last && !cursor_preview;
-
-  // the first pssch group is previewed, its even pair of every slot written first, then read again in full
+  // each pssch group is read once per dmrs symbol and gives pair 2g and, with the group below, pair 2g - 1.
+  // The wrap ends by reading the start group again for the pair below it.
   always_comb begin
     item_tag.position = cursor_position;
-    item_tag.pair_end = is_pscch || cursor_position[0];
-    item_tag.unit_end = unit_last && !cursor_preview;
-    item_tag.group_step = unit_last && slot_last && !cursor_preview;
-    item_tag.rsrp = rsrp_item;
+    item_tag.pair_end = is_pscch || cursor_position;
+    item_tag.unit_end = unit_last;
+    item_tag.group_step = group_last;
+    item_tag.rsrp = first_read ? core_config.rsrp_enable && first_slot_rsrp[covers_pscch] : rsrp_item;
     item_tag.write.slot = cursor_slot;
-    item_tag.write.progress = slot_last && !segment_wrap;
     item_tag.write.final_write = segment_end && segment_final;
     if (is_pscch) begin
-      item_tag.write.upper = cursor_position[0];
-      item_tag.write.write = cursor_position[0] || top_unit;
+      item_tag.write.odd = cursor_position;
+      item_tag.write.even = top_unit && !cursor_position;
       item_tag.write.repeat_write = 1'b0;
       item_tag.write.addr = 8'(PSCCH_STORE_BASE) + cursor_word;
+      item_tag.write.progress = slot_last && !segment_wrap;
     end else begin
-      item_tag.write.upper = cursor_position[1];
-      item_tag.write.write = cursor_position[1] || !group_repeat;
+      item_tag.write.odd = !cursor_paired;
+      item_tag.write.even = !tail_unit;
       item_tag.write.repeat_write = top_unit;
-      item_tag.write.addr = {cursor_group, cursor_position[1]};
+      item_tag.write.addr = {cursor_group, 1'b0} - 8'(!cursor_paired);
+      item_tag.write.progress = cursor_slot == 2'd1 && !segment_wrap;
     end
   end
 
-  // the dmrs power squarer takes one value a cycle, so a read pair of the first dmrs symbol is held until six cycles after the last one
-  assign load_request = state == STATE_RUN && segment_ready && !cursor_done
-                        && (!read_req || read_grant)
-                        && !(rsrp_item && !cursor_position[0] && power_wait != 3'd0);
+  assign item_gap = !is_pscch && unit_last && (slot_last || top_unit);
+
+  // the first group of a segment interleaves two slots, because the second slot's gold state comes a cycle
+  // after the first one's and its pair would otherwise wait for it
+  always_comb begin
+    next_slot = cursor_slot;
+    next_position = !cursor_position;
+    if (is_pscch || !cursor_paired) begin
+      if (unit_last) begin
+        next_slot = slot_last ? 2'd0 : cursor_slot + 2'd1;
+        next_position = 1'b0;
+      end
+    end else if (!cursor_position) begin
+      if (cursor_slot[0]) begin
+        next_slot = cursor_slot - 2'd1;
+        next_position = 1'b1;
+      end else if (!slot_last) begin
+        next_slot = cursor_slot + 2'd1;
+        next_position = 1'b0;
+      end
+    end else if (!cursor_slot[0] && !slot_last) begin
+      next_slot = cursor_slot + 2'd1;
+      next_position = 1'b1;
+    end else begin
+      next_slot = slot_last ? 2'd0 : cursor_slot + 2'd1;
+      next_position = 1'b0;
+    end
+  end
+
+  // first pssch read from one-cycle setup values
+  assign first_read_addr = {first_slot_base[covers_pscch], 4'd0} + 11'(start_rb) * 11'd6;
+  assign first_read = state == STATE_PREPARE && !is_pscch && first_read_go;
+
+  // the dmrs power squarer takes one value a cycle, so a read pair of the first dmrs symbol is held until six
+  // cycles after the last one. Each group and each top unit ends with an idle read cycle, which leaves the
+  // loader a free cycle at the estimate store and gives the top pair room for its third write.
+  assign load_request = first_read
+                        || (state == STATE_RUN && segment_ready && !cursor_done
+                            && (!read_req || (read_grant && !request_gap))
+                            && !(rsrp_item && !cursor_position && power_wait != 3'd0));
   assign next_segment = state == STATE_RUN && cursor_done && read_req && read_grant;
 
   always_ff @(posedge clk) begin
@@ -312,7 +382,7 @@ module slrx_estimator
     end else begin
       est_drop <= 1'b0;
 
-      if (read_req && read_grant && request_tag.rsrp && request_tag.position[0]) begin
+      if (read_req && read_grant && request_tag.rsrp && request_tag.position) begin
         power_wait <= 3'd5;
       end else if (power_wait != 3'd0) begin
         power_wait <= power_wait - 3'd1;
@@ -329,20 +399,20 @@ module slrx_estimator
       if (load_request) begin
         read_req <= 1'b1;
         read_parity <= is_pscch;
-        read_addr <= slot_base[cursor_slot] + {3'd0, cursor_group, 1'b0}
-                     + (is_pscch ? {8'd0, cursor_position, 1'b0} : {9'd0, cursor_position});
+        if (first_read) begin
+          read_addr <= first_read_addr;
+        end else begin
+          read_addr <= slot_base[cursor_slot] + {3'd0, cursor_group, 1'b0}
+                       + (is_pscch ? {9'd0, cursor_position, 1'b0} : {10'd0, cursor_position});
+        end
         request_tag <= item_tag;
-        cursor_position <= unit_last ? 2'd0 : cursor_position + 2'd1;
-        if (unit_last) begin
-          cursor_slot <= slot_last ? 2'd0 : cursor_slot + 2'd1;
-          if (slot_last && cursor_preview) begin
-            cursor_preview <= 1'b0;
-            group_repeat <= 1'b1;
-          end else if (slot_last) begin
-            cursor_group <= cursor_group + 7'd1;
-            cursor_word <= cursor_word + 8'd1;
-            group_repeat <= 1'b0;
-          end
+        request_gap <= item_gap;
+        cursor_slot <= next_slot;
+        cursor_position <= next_position;
+        if (group_last) begin
+          cursor_group <= cursor_group + 7'd1;
+          cursor_word <= cursor_word + 8'd1;
+          cursor_paired <= 1'b0;
         end
         if (segment_end) begin
           cursor_done <= 1'b1;
@@ -353,17 +423,10 @@ module slrx_estimator
 
       case (state)
         STATE_PREPARE: begin
-          state <= STATE_CHECK;
           jump_valid <= 1'b1;
           jump_slot <= 2'd0;
-          segment_ready <= 1'b0;
-          cursor_done <= 1'b0;
+          segment_ready <= first_read;
           cursor_group <= is_pscch ? 7'd0 : 7'(start_rb * 2'd3);
-          cursor_slot <= 2'd0;
-          cursor_position <= 2'd0;
-          cursor_word <= 8'd0;
-          cursor_preview <= !is_pscch;
-          group_repeat <= 1'b0;
           candidate <= 5'd0;
           candidate_rb <= 5'd0;
           segment_wrap <= 1'b0;
@@ -376,6 +439,7 @@ module slrx_estimator
             segment_offset <= 6'({start_rb, 1'b0});
             segment_final <= start_rb == alloc_rb_first;
           end
+          state <= first_read ? STATE_RUN : STATE_CHECK;
         end
         STATE_CHECK: begin
           if (check_drop) begin
@@ -398,9 +462,8 @@ module slrx_estimator
             segment_ready <= 1'b0;
             cursor_done <= 1'b0;
             cursor_slot <= 2'd0;
-            cursor_position <= 2'd0;
-            cursor_preview <= 1'b0;
-            group_repeat <= 1'b0;
+            cursor_position <= 1'b0;
+            cursor_paired <= 1'b1;
             if (is_pscch) begin
               candidate <= candidate + 5'd1;
               candidate_rb <= candidate_next;
@@ -410,7 +473,7 @@ module slrx_estimator
               segment_final <= candidate + 5'd2 == core_config.num_subch;
             end else begin
               cursor_group <= first_group;
-              segment_last <= start_group - 7'd1;
+              segment_last <= start_group;
               segment_offset <= first_offset;
               segment_wrap <= 1'b1;
               segment_final <= 1'b1;
@@ -432,6 +495,11 @@ module slrx_estimator
         jump_valid <= 1'b0;
         segment_ready <= 1'b0;
         power_wait <= 3'd0;
+        cursor_done <= 1'b0;
+        cursor_slot <= 2'd0;
+        cursor_position <= 1'b0;
+        cursor_paired <= 1'b1;
+        cursor_word <= 8'd0;
       end
     end
   end
@@ -439,7 +507,7 @@ module slrx_estimator
   // gold sequence
   logic y_valid;
   tag_t y_tag;
-  logic [7:0] sequence_bits;
+  logic [3:0] sequence_bits;
 
   slrx_gold u_gold (
     .clk(clk),
@@ -463,17 +531,19 @@ module slrx_estimator
   logic pending_valid;
   tag_t pending_tag;
   logic z_valid;
-  logic z_pair_end;
   write_tag_t z_tag;
   logic e_valid;
   write_tag_t e_tag;
-  logic data_clk;
-  logic hold_clk;
+  logic sample_clk;
+  logic z_clk;
+  logic e_clk;
   logic [31:0] y_antenna0;
   logic [31:0] y_antenna1;
-  logic [71:0] z_value;
-  logic [71:0] z_first;
+  logic [1:0][63:0] first_sample;
+  logic [1:0] current_bits;
   logic [71:0] z_next;
+  logic [71:0] z_first;
+  logic [71:0] z_value;
   logic [127:0] e_value;
   logic [127:0] e_next;
   logic flush;
@@ -489,35 +559,68 @@ module slrx_estimator
     end else begin
       pending_valid <= read_req && read_grant;
       y_valid <= pending_valid && read_valid;
-      z_valid <= y_valid;
-      e_valid <= z_valid && z_pair_end;
+      z_valid <= y_valid && y_tag.pair_end;
+      e_valid <= z_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     pending_tag <= request_tag;
     y_tag <= pending_tag;
-    z_pair_end <= y_tag.pair_end;
     z_tag <= y_tag.write;
     e_tag <= z_tag;
   end
 
-  // descrambling by conj(s), with s = (1 - 2 c(2m)) + j (1 - 2 c(2m + 1))
-  always_comb begin
-    logic sign_real;
-    logic sign_imag;
-    logic signed [17:0] sample_real;
-    logic signed [17:0] sample_imag;
-    logic [63:0] samples;
-    samples = {y_antenna1, y_antenna0};
-    sign_real = sequence_bits[{y_tag.position, 1'b0}];
-    sign_imag = sequence_bits[{y_tag.position, 1'b1}];
-    for (int a = 0; a < 2; a++) begin
-      sample_real = 18'($signed(samples[32 * a +: 16]));
-      sample_imag = 18'($signed(samples[32 * a + 16 +: 16]));
-      z_next[36 * a +: 18] = (sign_real ? -sample_real : sample_real) + (sign_imag ? -sample_imag : sample_imag);
-      z_next[36 * a + 18 +: 18] = (sign_real ? -sample_imag : sample_imag) - (sign_imag ? -sample_real : sample_real);
+  slrx_clock_gate u_sample_gate (
+    .clk(clk),
+    .enable(read_valid),
+    .rst(rst),
+    .scan_en(scan_en),
+    .gated_clk(sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    y_antenna0 <= read_data0;
+    y_antenna1 <= read_data1;
+  end
+
+  // first word of a pair, per slot parity
+  for (genvar i = 0; i < 2; i++) begin : g_first
+    logic first_clk;
+
+    slrx_clock_gate u_gate (
+      .clk(clk),
+      .enable(y_valid && !y_tag.pair_end && y_tag.write.slot[0] == 1'(i)),
+      .rst(rst),
+      .scan_en(scan_en),
+      .gated_clk(first_clk)
+    );
+
+    logic [63:0] sample;
+
+    always_ff @(posedge first_clk) begin
+      sample <= {y_antenna1, y_antenna0};
     end
+
+    assign first_sample[i] = sample;
+  end
+
+  // descrambling, both words of a pair at once
+  slrx_clock_gate u_z_gate (
+    .clk(clk),
+    .enable(y_valid && y_tag.pair_end),
+    .rst(rst),
+    .scan_en(scan_en),
+    .gated_clk(z_clk)
+  );
+
+  assign current_bits = y_tag.position ? sequence_bits[3:2] : sequence_bits[1:0];
+  assign z_next = descramble({y_antenna1, y_antenna0}, current_bits);
+
+  // the pscch word goes to both halves, which keeps the job kind off the despreading adder
+  always_ff @(posedge z_clk) begin
+    z_first <= is_pscch ? z_next : descramble(first_sample[y_tag.write.slot[0]], sequence_bits[1:0]);
+    z_value <= z_next;
   end
 
   // despreading and least squares, the pscch as R(z + z, 2)
@@ -527,7 +630,7 @@ module slrx_estimator
     e_next = '0;
     for (int a = 0; a < 2; a++) begin
       for (int part = 0; part < 2; part++) begin
-        first = 19'($signed(is_pscch ? z_value[36 * a + 18 * part +: 18] : z_first[36 * a + 18 * part +: 18]));
+        first = 19'($signed(z_first[36 * a + 18 * part +: 18]));
         second = 19'($signed(z_value[36 * a + 18 * part +: 18]));
         e_next[64 * a + 16 * part +: 16] = narrow(first + second, 2);
         if (layer_two) begin
@@ -537,97 +640,127 @@ module slrx_estimator
     end
   end
 
-  slrx_clock_gate u_data_gate (
+  slrx_clock_gate u_e_gate (
     .clk(clk),
-    .enable(read_valid | y_valid | z_valid),
+    .enable(z_valid),
     .rst(rst),
     .scan_en(scan_en),
-    .gated_clk(data_clk)
+    .gated_clk(e_clk)
   );
 
-  always_ff @(posedge data_clk) begin
-    y_antenna0 <= read_data0;
-    y_antenna1 <= read_data1;
-    z_value <= z_next;
+  always_ff @(posedge e_clk) begin
     e_value <= e_next;
   end
 
-  slrx_clock_gate u_hold_gate (
-    .clk(clk),
-    .enable(z_valid && !z_pair_end),
-    .rst(rst),
-    .scan_en(scan_en),
-    .gated_clk(hold_clk)
-  );
+  // estimate of the group below, per slot, for the interpolated pair
+  logic [3:0][127:0] lower_value;
+  logic [3:0] lower_select;
 
-  always_ff @(posedge hold_clk) begin
-    z_first <= z_value;
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 4; q++) begin
+      lower_select[q] <= z_tag.slot == 2'(q);
+    end
   end
 
-  // estimate of the lower group, kept for the interpolated pair
-  logic lower_clk;
-  logic [127:0] lower_value;
+  for (genvar q = 0; q < 4; q++) begin : g_lower
+    logic lower_clk;
 
-  slrx_clock_gate u_lower_gate (
-    .clk(clk),
-    .enable(e_valid && !e_tag.upper),
-    .rst(rst),
-    .scan_en(scan_en),
-    .gated_clk(lower_clk)
-  );
+    slrx_clock_gate u_gate (
+      .clk(clk),
+      .enable(e_valid && e_tag.slot == 2'(q)),
+      .rst(rst),
+      .scan_en(scan_en),
+      .gated_clk(lower_clk)
+    );
 
-  always_ff @(posedge lower_clk) begin
-    lower_value <= e_value;
+    logic [127:0] value;
+
+    always_ff @(posedge lower_clk) begin
+      value <= e_value;
+    end
+
+    assign lower_value[q] = value;
   end
 
   logic [127:0] word_next;
 
   always_comb begin
+    logic [127:0] lower;
     logic [127:0] middle;
-    for (int lane = 0; lane < 4; lane++) begin
-      middle[32 * lane +: 32] = midpoint(lower_value[32 * lane +: 32], e_value[32 * lane +: 32]);
+    lower = '0;
+    for (int q = 0; q < 4; q++) begin
+      lower = lower | (lower_value[q] & {128{lower_select[q]}});
     end
-    if (is_pscch) begin
-      word_next = e_tag.upper ? {middle[64 +: 32], middle[0 +: 32], lower_value[64 +: 32], lower_value[0 +: 32]}
-                              : {e_value[64 +: 32], e_value[0 +: 32], e_value[64 +: 32], e_value[0 +: 32]};
+    for (int lane = 0; lane < 4; lane++) begin
+      middle[32 * lane +: 32] = midpoint(lower[32 * lane +: 32], e_value[32 * lane +: 32]);
+    end
+    if (!is_pscch) begin
+      word_next = middle;
+    end else if (e_tag.odd) begin
+      word_next = {middle[64 +: 32], middle[0 +: 32], lower[64 +: 32], lower[0 +: 32]};
     end else begin
-      word_next = e_tag.upper ? middle : e_value;
+      word_next = {e_value[64 +: 32], e_value[0 +: 32], e_value[64 +: 32], e_value[0 +: 32]};
     end
   end
 
   // store writes
+  // a pssch pair without an odd neighbour is written straight from despreading. Otherwise the odd pair goes
+  // first and the even pair and the top copy follow, which keeps estimate_progress from counting a pair
+  // before it is written.
   logic word_clk;
+  logic early_write;
+  logic late_write;
+  logic even_pending;
   logic repeat_pending;
+  logic write_repeat;
   logic write_progress;
   logic write_final;
   logic [7:0] progress_next;
 
+  assign early_write = z_valid && !is_pscch && z_tag.even && !z_tag.odd;
+  assign late_write = e_valid && (e_tag.odd || (is_pscch && e_tag.even));
+
   slrx_clock_gate u_word_gate (
     .clk(clk),
-    .enable(e_valid && e_tag.write),
+    .enable(early_write || late_write || even_pending),
     .rst(rst),
     .scan_en(scan_en),
     .gated_clk(word_clk)
   );
 
   always_ff @(posedge word_clk) begin
-    store_data <= word_next;
-    store_sel <= slot_sel[e_tag.slot];
-    write_progress <= e_tag.progress;
-    write_final <= e_tag.final_write;
+    if (early_write) begin
+      store_data <= e_next;
+      store_sel <= slot_sel[z_tag.slot];
+      write_repeat <= z_tag.repeat_write;
+      write_progress <= z_tag.progress;
+      write_final <= z_tag.final_write;
+    end else if (late_write) begin
+      store_data <= word_next;
+      store_sel <= slot_sel[e_tag.slot];
+      write_repeat <= e_tag.repeat_write;
+      write_progress <= e_tag.progress;
+      write_final <= e_tag.final_write;
+    end else begin
+      store_data <= e_value;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (flush) begin
       store_write <= 1'b0;
+      even_pending <= 1'b0;
       repeat_pending <= 1'b0;
     end else begin
-      store_write <= (e_valid && e_tag.write) || repeat_pending;
-      repeat_pending <= e_valid && e_tag.write && e_tag.repeat_write;
+      store_write <= early_write || late_write || even_pending || repeat_pending;
+      even_pending <= late_write && !is_pscch && e_tag.even;
+      repeat_pending <= (early_write && z_tag.repeat_write) || (even_pending && write_repeat);
     end
-    if (e_valid) begin
+    if (early_write) begin
+      store_addr <= z_tag.addr;
+    end else if (late_write) begin
       store_addr <= e_tag.addr;
-    end else if (repeat_pending) begin
+    end else if (even_pending || repeat_pending) begin
       store_addr <= store_addr + 8'd1;
     end
   end
@@ -645,7 +778,8 @@ module slrx_estimator
       est_done <= 1'b0;
       estimate_progress <= 8'd0;
     end else begin
-      est_done <= (store_write && write_final && !repeat_pending) || (state == STATE_CHECK && check_go && !check_drop && empty_job);
+      est_done <= (store_write && write_final && !even_pending && !repeat_pending)
+                  || (state == STATE_CHECK && check_go && !check_drop && empty_job);
       if (store_write && write_progress) begin
         estimate_progress <= progress_next;
       end

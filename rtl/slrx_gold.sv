@@ -15,7 +15,7 @@ module slrx_gold
   input  logic step_group,
   input  logic step_half,
   input  logic [1:0] read_index,
-  output logic [7:0] sequence_bits
+  output logic [3:0] sequence_bits
 );
 
   // slot part of c_init, (14 n + 1)(2 N_ID + 1) mod 2^14
@@ -175,17 +175,17 @@ module slrx_gold
     end
   end
 
-  logic [7:0] read_bits;
+  logic [3:0] read_bits;
 
   always_comb begin
     case (read_index)
-      2'd0: read_bits = x2_state[0][7:0];
-      2'd1: read_bits = x2_state[1][7:0];
-      2'd2: read_bits = x2_state[2][7:0];
-      default: read_bits = x2_state[3][7:0];
+      2'd0: read_bits = x2_state[0][3:0];
+      2'd1: read_bits = x2_state[1][3:0];
+      2'd2: read_bits = x2_state[2][3:0];
+      default: read_bits = x2_state[3][3:0];
     endcase
   end
 
-  assign sequence_bits = x1_state[7:0] ^ read_bits;
+  assign sequence_bits = x1_state[3:0] ^ read_bits;
 
 endmodule

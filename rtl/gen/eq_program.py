@@ -2,12 +2,14 @@
 """Equalizer program generator: the ROM, its constants and the listing."""
 
 import argparse
+import functools
 import itertools
 import pathlib
 import random
 import sys
 
 ENTRIES = 24
+MAX_SLOTS = 4
 II_LIMIT = {1: 47, 2: 22, 3: 15}
 
 # issue-to-write latencies, in cycles from the issue register
@@ -15,7 +17,15 @@ CMAC_LATENCY = 4
 RECIP_LATENCY = 6
 LOADER_LATENCY = 1
 
+# search effort for one initiation interval and deadline
+NODE_LIMIT = 100000
+SOLUTION_LIMIT = 50
+
+# a reservation circle longer than any pair, for the program of a pair that runs alone
+SOLO_CIRCLE = 256
+
 MODE_CODE = {"ab": 0, "a_conj_b": 1, "conj_ab": 2, "a_imm": 3, "sigma2": 4}
+SHIFT_SOURCE = {"fixed": 0, "gram": 1, "adjugate": 2, "equalize": 3, "weight": 4, "sinr0": 5, "sinr1": 6}
 IMMEDIATE_CODE = {None: 0, "wa": 1, "wb": 2, "nv_mant": 3}
 RECIP_KIND = {"rd": 0, "r0": 1, "r1": 2}
 
@@ -47,10 +57,11 @@ class Term:
 
 
 class Chain:
-    def __init__(self, value, terms, shift_base, shift_e=0, shift_nd=False,
+    def __init__(self, value, terms, shift_base, source="fixed", shift_e=0, shift_nd=False,
                  shift_nt=None, shift_nv=False, e_update=False, shift_sd=0, normalize=False,
                  single_constant=False):
         self.value = value
+        self.source = source
         self.shift_sd = shift_sd
         self.normalize = normalize
         self.single_constant = single_constant
@@ -100,30 +111,33 @@ def pair_program():
                                              Term("a_imm", f"Hb{r}{t}", immediate="wb")],
                                 12, e_update=True))
     chains.append(Chain("G00", [Term("a_conj_b", "H00", "H00"), Term("a_conj_b", "H10", "H10"),
-                                Term("sigma2")], 17, shift_e=-2))
+                                Term("sigma2")], 17, "gram", shift_e=-2))
     chains.append(Chain("G11", [Term("a_conj_b", "H01", "H01"), Term("a_conj_b", "H11", "H11"),
-                                Term("sigma2")], 17, shift_e=-2, single_constant=True))
+                                Term("sigma2")], 17, "gram", shift_e=-2, single_constant=True))
     chains.append(Chain("G01", [Term("a_conj_b", "H01", "H00"), Term("a_conj_b", "H11", "H10")],
-                        17, shift_e=-2))
+                        17, "gram", shift_e=-2))
     chains.append(Chain("det", [Term("ab", "G00", "G11"), Term("a_conj_b", "G01", "G01", negate=True)], 0,
                         normalize=True))
     for r in range(2):
         chains.append(Chain(f"A0{r}", [Term("a_conj_b", "G11", f"H{r}0"),
-                                       Term("a_conj_b", "G01", f"H{r}1", negate=True)], 15, shift_e=-1))
+                                       Term("a_conj_b", "G01", f"H{r}1", negate=True)], 15, "adjugate",
+                                 shift_e=-1))
         chains.append(Chain(f"A1{r}", [Term("a_conj_b", "G00", f"H{r}1"),
-                                       Term("conj_ab", "G01", f"H{r}0", negate=True)], 15, shift_e=-1))
+                                       Term("conj_ab", "G01", f"H{r}0", negate=True)], 15, "adjugate",
+                                 shift_e=-1))
     for t in range(2):
         for r in range(2):
-            chains.append(Chain(f"W{t}{r}", [Term("ab", f"A{t}{r}", "rd")], 5, shift_sd=1, shift_nd=True))
+            chains.append(Chain(f"W{t}{r}", [Term("ab", f"A{t}{r}", "rd")], 5, "weight", shift_sd=1,
+                                shift_nd=True))
     for c in range(2):
         for t in range(2):
             chains.append(Chain(f"x{c}{t}", [Term("ab", f"W{t}0", f"y{c}0"), Term("ab", f"W{t}1", f"y{c}1")],
-                                14, shift_e=-1))
+                                14, "equalize", shift_e=-1))
     chains.append(Chain("P0", [Term("a_imm", "G11", immediate="nv_mant")], 15))
     chains.append(Chain("P1", [Term("a_imm", "G00", immediate="nv_mant")], 15))
     for t in range(2):
-        chains.append(Chain(f"D{t}", [Term("ab", "det", f"r{t}")], 19, shift_e=2, shift_sd=-1, shift_nt=t,
-                            shift_nv=True))
+        chains.append(Chain(f"D{t}", [Term("ab", "det", f"r{t}")], 19, f"sinr{t}", shift_e=2, shift_sd=-1,
+                            shift_nt=t, shift_nv=True))
     recips = [("rd", "det"), ("r0", "P0"), ("r1", "P1")]
     estimates = [f"H{side}{r}{t}" for side in "ab" for r in range(2) for t in range(2)]
     samples = [f"y{c}{r}" for c in range(2) for r in range(2)]
@@ -144,224 +158,299 @@ class Schedule:
     pass
 
 
-def schedule_program(num_cmac, ii, jitter, rng=None, sample_buffers=2, critical_first=False):
-    chains, recips, estimates, samples, demaps = pair_program()
-    assert sum(len(chain.terms) for chain in chains) == 42
-    written = {}
-    table = {}
+@functools.lru_cache(maxsize=None)
+def packs(runs, singles, doubles, triples):
+    """Whether accumulations of one, two and three operations fit into free runs of CMAC cycles."""
+    if singles == 0 and doubles == 0 and triples == 0:
+        return True
+    if not runs:
+        return False
+    length, rest = runs[0], runs[1:]
+    for c in range(min(triples, length // 3), -1, -1):
+        for b in range(min(doubles, (length - 3 * c) // 2), -1, -1):
+            a = min(singles, length - 3 * c - 2 * b)
+            if packs(rest, singles - a, doubles - b, triples - c):
+                return True
+    return False
+
+
+def free_runs(mask, ii):
+    """Lengths of the runs of free cycles of one CMAC around the reservation circle."""
+    if mask == (1 << ii) - 1:
+        return []
+    if mask == 0:
+        return [ii]
+    start = next(k for k in range(ii) if mask >> k & 1)
+    runs = []
+    length = 0
+    for step in range(1, ii + 1):
+        if mask >> ((start + step) % ii) & 1:
+            if length:
+                runs.append(length)
+            length = 0
+        else:
+            length += 1
+    return runs
+
+
+class Search:
+    """Depth-first search for start times that meet a deadline for the first two groups.
+
+    Every value has a window of write times, the earliest from its inputs and the latest
+    from its readers and the deadline. The value with the narrowest window is placed next,
+    in each cycle and on each unit of that window in turn, and the windows are found again
+    after every placement. A placement is dropped when a window closes or when the free
+    CMAC cycles can no longer hold the accumulations still to be placed.
+    """
+
+    def __init__(self, num_cmac, ii, deadline, node_limit=NODE_LIMIT):
+        chains, recips, estimates, samples, demaps = pair_program()
+        self.chains, self.recips, self.estimates, self.samples, self.demaps = (chains, recips, estimates,
+                                                                               samples, demaps)
+        self.num_cmac = num_cmac
+        self.ii = ii
+        self.node_limit = node_limit
+        self.nodes = 0
+        self.chain_of = {chain.value: chain for chain in chains}
+        self.recip_of = dict(recips)
+        self.items = [chain.value for chain in chains] + [value for value, _ in recips]
+        self.options = {}
+        needs = {}
+        for chain in chains:
+            options = []
+            for order in itertools.permutations(range(len(chain.terms))):
+                last = len(order) - 1
+                reads = [(value, position) for position, index in enumerate(order)
+                         for value in chain.terms[index].reads() if value not in samples]
+                reads += [(value, last) for value in chain.shift_needs()]
+                options.append((order, reads))
+            self.options[chain.value] = options
+            needs[chain.value] = {value for _, reads in options for value, _ in reads}
+        for value, source in recips:
+            needs[value] = {source}
+        self.readers = {}
+        for name in self.items:
+            for value in needs[name]:
+                self.readers.setdefault(value, []).append(name)
+        self.last_position = {}
+        for name, options in self.options.items():
+            for _, reads in options:
+                for value, position in reads:
+                    key = (name, value)
+                    self.last_position[key] = max(self.last_position.get(key, 0), position)
+        self.load_order = ["Ha00", "Hb00", "Ha10", "Hb10", "Ha01", "Hb01", "Ha11", "Hb11"]
+        self.loaded = {name: time + LOADER_LATENCY for time, name in enumerate(self.load_order)}
+        # subcarrier 0 by the deadline, and the whole pair within one II of its first group
+        self.deadline = {"x00": deadline - 1, "D0": deadline - 1, "x01": deadline, "D1": deadline,
+                         "x10": deadline + ii - 3, "x11": deadline + ii - 2}
+        self.span = {}
+        for name in self.items:
+            if name in self.chain_of:
+                self.span[name] = len(self.chain_of[name].terms) - 1 + self.chain_of[name].latency
+            else:
+                self.span[name] = RECIP_LATENCY
+        order = []
+        seen = set(self.loaded)
+        pending = list(self.items)
+        while pending:
+            name = next(name for name in pending if needs[name] <= seen)
+            order.append(name)
+            seen.add(name)
+            pending.remove(name)
+        self.topological = order
+
+    def windows(self):
+        early = dict(self.loaded)
+        for name in self.topological:
+            if name in self.placed:
+                early[name] = self.placed[name][-1]
+            elif name in self.recip_of:
+                early[name] = early[self.recip_of[name]] + RECIP_LATENCY
+            else:
+                start = min(max([0] + [early[value] - position for value, position in reads])
+                            for _, reads in self.options[name])
+                early[name] = start + self.span[name]
+        late = {}
+        for name in reversed(self.topological):
+            if name in self.placed:
+                late[name] = self.placed[name][-1]
+                continue
+            limit = self.deadline.get(name, 1 << 20)
+            for reader in self.readers.get(name, []):
+                if reader in self.placed:
+                    place = self.placed[reader]
+                    if reader in self.recip_of:
+                        limit = min(limit, place[0])
+                    else:
+                        for value, position in place[2]:
+                            if value == name:
+                                limit = min(limit, place[0] + position)
+                elif reader in self.recip_of:
+                    limit = min(limit, late[reader] - RECIP_LATENCY)
+                else:
+                    limit = min(limit, late[reader] - self.span[reader] + self.last_position[(reader, name)])
+            late[name] = limit
+        return early, late
+
+    def consistent(self, early, late):
+        if any(early[name] > late[name] for name in self.items):
+            return False
+        for name, place in self.placed.items():
+            if name in self.recip_of:
+                if early[self.recip_of[name]] > place[0]:
+                    return False
+            elif any(early[value] > place[0] + position for value, position in place[2]):
+                return False
+        counts = [0, 0, 0, 0]
+        for name, chain in self.chain_of.items():
+            if name not in self.placed:
+                counts[len(chain.terms)] += 1
+        runs = []
+        for unit in range(self.num_cmac):
+            runs += free_runs(self.issue[unit], self.ii)
+        return packs(tuple(sorted(runs, reverse=True)), counts[1], counts[2], counts[3])
+
+    def run(self):
+        self.issue = [0] * self.num_cmac
+        self.write = [0] * self.num_cmac
+        self.recip_busy = 0
+        self.placed = {}
+        yield from self.step()
+
+    def step(self):
+        self.nodes += 1
+        if self.nodes > self.node_limit:
+            return
+        early, late = self.windows()
+        if not self.consistent(early, late):
+            return
+        pending = [name for name in self.items if name not in self.placed]
+        if not pending:
+            yield dict(self.placed)
+            return
+        name = min(pending, key=lambda item: (late[item] - early[item], early[item]))
+        first = early[name] - self.span[name]
+        last = late[name] - self.span[name]
+        ii = self.ii
+        if name in self.recip_of:
+            for time in range(first, last + 1):
+                bit = 1 << (time % ii)
+                if self.recip_busy & bit:
+                    continue
+                self.recip_busy |= bit
+                self.placed[name] = (time, time + RECIP_LATENCY)
+                yield from self.step()
+                del self.placed[name]
+                self.recip_busy &= ~bit
+                if self.nodes > self.node_limit:
+                    return
+            return
+        chain = self.chain_of[name]
+        count = len(chain.terms)
+        for time in range(first, last + 1):
+            issue = 0
+            for k in range(count):
+                issue |= 1 << ((time + k) % ii)
+            write = 1 << ((time + count - 1 + chain.latency) % ii)
+            tried = set()
+            for order, reads in self.options[name]:
+                key = tuple(sorted(reads))
+                if key in tried or any(early[value] > time + position for value, position in reads):
+                    continue
+                tried.add(key)
+                empty_tried = False
+                for unit in range(self.num_cmac):
+                    if self.issue[unit] & issue or self.write[unit] & write:
+                        continue
+                    # units that are still empty are alike
+                    if self.issue[unit] == 0:
+                        if empty_tried:
+                            continue
+                        empty_tried = True
+                    self.issue[unit] |= issue
+                    self.write[unit] |= write
+                    self.placed[name] = (time, unit, reads, order, time + count - 1 + chain.latency)
+                    yield from self.step()
+                    del self.placed[name]
+                    self.issue[unit] &= ~issue
+                    self.write[unit] &= ~write
+                    if self.nodes > self.node_limit:
+                        return
+
+
+def finish(search, placed, sample_buffers):
+    """The schedule of a complete placement, with its demapper reads and samples, or None."""
+    ii = search.ii
     sched = Schedule()
-    sched.num_cmac = num_cmac
+    sched.num_cmac = search.num_cmac
     sched.ii = ii
-    sched.chain_time = {}
-    sched.chain_order = {}
-    sched.chain_unit = {}
-    sched.recip_time = {}
-    sched.estimate_time = {}
-    sched.sample_time = {}
-    sched.demap_time = {}
-
-    def free(resource, time):
-        return (resource, time % ii) not in table
-
-    def fit(unit, start, count, latency):
-        # a cmac issues the accumulation in consecutive cycles and owns one result port
-        for candidate in range(start, start + ii):
-            if all(free(f"cmac{unit}", candidate + k) for k in range(count)) \
-                    and free(f"write{unit}", candidate + count - 1 + latency):
-                return candidate
-        return None
-
-    def take(resource, time):
-        assert free(resource, time)
-        table[(resource, time % ii)] = True
-
-    # estimate loader first, in the order the interpolation consumes it
-    order = ["Ha00", "Hb00", "Ha10", "Hb10", "Ha01", "Hb01", "Ha11", "Hb11"]
-    time = 0
-    for name in order:
-        while not free("est", time):
-            time += 1
-        take("est", time)
-        sched.estimate_time[name] = time
-        written[name] = time + LOADER_LATENCY
-        time += 1
-
-    # samples are placed later, as late as their readers allow
-    for name in samples:
-        written[name] = None
-
-    def ready(value):
-        return written.get(value)
-
-    # critical path to the demapper, earlier groups first
-    consumers = {}
-    for chain in chains:
-        for value in [value for term in chain.terms for value in term.reads()] + chain.shift_needs():
-            consumers.setdefault(value, []).append((chain.value, len(chain.terms) - 1 + chain.latency))
-    for value, source in recips:
-        consumers.setdefault(source, []).append((value, RECIP_LATENCY))
-    height = {}
-    for index, (c, t) in enumerate(demaps):
-        for value in (f"x{c}{t}", f"D{t}"):
-            height[value] = max(height.get(value, 0), len(demaps) - index)
-
-    def height_of(value):
-        if value not in height:
-            height[value] = max((latency + height_of(consumer) for consumer, latency in consumers.get(value, [])),
-                                default=0)
-        return height[value]
-
-    def chain_start(chain, time):
-        """A term order that lets the chain start at time, or None."""
-        for permutation in itertools.permutations(range(len(chain.terms))):
-            last = len(permutation) - 1
-            needs = [(value, position) for position, index in enumerate(permutation)
-                     for value in chain.terms[index].reads() if value not in samples]
-            needs += [(value, last) for value in chain.shift_needs()]
-            if all(written.get(value) is not None and written[value] <= time + position for value, position in needs):
-                return permutation
-        return None
-
-    pending = sorted(chains, key=lambda chain: -height_of(chain.value) - jitter.get(chain.value, 0))
-    pending_recips = sorted(recips, key=lambda item: -height_of(item[0]))
-
-    # the path to the first demapper read is placed first, each step as early as it fits
-    if critical_first:
-        first_values = {"x00", "D0"}
-        grown = True
-        while grown:
-            grown = False
-            for chain in chains:
-                if chain.value in first_values:
-                    for value in [v for term in chain.terms for v in term.reads()] + chain.shift_needs():
-                        if value not in first_values and value not in samples and value not in estimates:
-                            first_values.add(value)
-                            grown = True
-            for value, source in recips:
-                if value in first_values and source not in first_values:
-                    first_values.add(source)
-                    grown = True
-        critical = [chain for chain in pending if chain.value in first_values]
-        critical_recips = [item for item in pending_recips if item[0] in first_values]
-        while critical or critical_recips:
-            placed = False
-            for chain in critical:
-                needs = [value for term in chain.terms for value in term.reads() if value not in samples]
-                if any(written.get(value) is None for value in needs + chain.shift_needs()):
-                    continue
-                time = 0
-                while chain_start(chain, time) is None:
-                    time += 1
-                    if time > 4 * ii:
-                        return None
-                permutation = chain_start(chain, time)
-                options = [(fit(unit, time, len(permutation), chain.latency), unit) for unit in range(num_cmac)]
-                options = [option for option in options if option[0] is not None]
-                if not options:
-                    return None
-                start, unit = min(options)
-                permutation = chain_start(chain, start) or permutation
-                for k in range(len(permutation)):
-                    take(f"cmac{unit}", start + k)
-                sched.chain_time[chain.value] = start
-                sched.chain_unit[chain.value] = unit
-                sched.chain_order[chain.value] = permutation
-                take(f"write{unit}", start + len(permutation) - 1 + chain.latency)
-                written[chain.value] = start + len(permutation) - 1 + chain.latency
-                critical.remove(chain)
-                pending.remove(chain)
-                placed = True
-                break
-            for value, source in critical_recips:
-                if written.get(source) is None:
-                    continue
-                time = written[source]
-                while not free("recip", time):
-                    time += 1
-                take("recip", time)
-                sched.recip_time[value] = time
-                written[value] = time + RECIP_LATENCY
-                critical_recips.remove((value, source))
-                pending_recips.remove((value, source))
-                placed = True
-                break
-            if not placed:
-                return None
-
-    time = 0
-    while pending or pending_recips:
-        if time > 8 * ii + 100:
-            return None
-        units = list(range(num_cmac))
-        if rng is not None:
-            rng.shuffle(units)
-        for unit in units:
-            for chain in pending:
-                permutation = chain_start(chain, time)
-                if permutation is None or fit(unit, time, len(permutation), chain.latency) != time:
-                    continue
-                if rng is not None and rng.random() < 0.15:
-                    continue
-                for k in range(len(permutation)):
-                    take(f"cmac{unit}", time + k)
-                sched.chain_time[chain.value] = time
-                sched.chain_unit[chain.value] = unit
-                sched.chain_order[chain.value] = permutation
-                take(f"write{unit}", time + len(permutation) - 1 + chain.latency)
-                written[chain.value] = time + len(permutation) - 1 + chain.latency
-                pending.remove(chain)
-                break
-        for value, source in pending_recips:
-            if written.get(source) is not None and written[source] <= time and free("recip", time):
-                take("recip", time)
-                sched.recip_time[value] = time
-                written[value] = time + RECIP_LATENCY
-                pending_recips.remove((value, source))
-                break
-        time += 1
+    sched.chain_time, sched.chain_order, sched.chain_unit = {}, {}, {}
+    sched.recip_time, sched.sample_time, sched.demap_time = {}, {}, {}
+    sched.estimate_time = {name: time for time, name in enumerate(search.load_order)}
+    written = dict(search.loaded)
+    for name, place in placed.items():
+        written[name] = place[-1]
+        if name in search.recip_of:
+            sched.recip_time[name] = place[0]
+        else:
+            sched.chain_time[name] = place[0]
+            sched.chain_unit[name] = place[1]
+            sched.chain_order[name] = place[3]
 
     # demapper reads in output order, within one initiation interval
-    time = max(max(written[f"x{c}{t}"], written[f"D{t}"]) for c, t in [demaps[0]])
-    first_ready = time
-    for c, t in demaps:
+    busy = set()
+    time = 0
+    for c, t in search.demaps:
         time = max(time, written[f"x{c}{t}"], written[f"D{t}"])
-        while not free("demap", time):
+        while time % ii in busy:
             time += 1
-            if time > first_ready + 2 * ii:
-                return None
-        take("demap", time)
+        busy.add(time % ii)
         sched.demap_time[(c, t)] = time
         time += 1
-    first = sched.demap_time[demaps[0]]
-    if sched.demap_time[demaps[-1]] - first >= ii:
+    if sched.demap_time[search.demaps[-1]] - sched.demap_time[search.demaps[0]] >= ii:
         return None
 
-    # samples as late as possible before their first reader
-    readers = {name: [] for name in samples}
-    for chain in chains:
+    # samples as late as their first reader allows, and released one II before the
+    # buffer is needed again
+    readers = {name: [] for name in search.samples}
+    for chain in search.chains:
         for position, index in enumerate(sched.chain_order[chain.value]):
             for value in chain.terms[index].reads():
                 if value in readers:
                     readers[value].append(sched.chain_time[chain.value] + position)
-    # a sample buffer is held from its fetch, up to one II before the start, to its last write
     deadline = (sample_buffers - 1) * ii - 1
-    for name in sorted(samples, key=lambda item: -min(readers[item])):
+    busy = set()
+    for name in sorted(search.samples, key=lambda item: -min(readers[item])):
         time = min(min(readers[name]) - LOADER_LATENCY, deadline)
-        while not free("grid", time):
+        while time % ii in busy:
             time -= 1
         if time < 0:
             return None
-        take("grid", time)
+        busy.add(time % ii)
         sched.sample_time[name] = time
         written[name] = time + LOADER_LATENCY
 
     sched.written = written
-    sched.chains = chains
-    sched.recips = recips
-    sched.estimates = estimates
-    sched.samples = samples
-    sched.demaps = demaps
+    sched.chains, sched.recips, sched.estimates = search.chains, search.recips, search.estimates
+    sched.samples, sched.demaps = search.samples, search.demaps
     return sched
+
+
+def schedule_program(num_cmac, ii, deadline, node_limit=NODE_LIMIT):
+    """The first schedule of the search that also fits the register file, or None."""
+    search = Search(num_cmac, ii, deadline, node_limit)
+    for count, placed in enumerate(search.run()):
+        if count >= SOLUTION_LIMIT:
+            break
+        for sample_buffers in (2, 3):
+            sched = finish(search, placed, sample_buffers)
+            if sched is not None:
+                sched = allocate(sched)
+            if sched is not None:
+                sched.deadline = deadline
+                sched.nodes = search.nodes
+                return sched
+    return None
 
 
 def op_list(sched):
@@ -428,30 +517,98 @@ def allocate(sched):
     return sched
 
 
-def build(num_cmac, tries=200):
-    """Earliest first LLR, then smallest II, then shortest pair, over perturbed priorities."""
+def first_group_bound(num_cmac):
+    """The deadline that the dependences alone allow, without unit conflicts."""
+    search = Search(num_cmac, 1 << 10, 0)
+    search.placed = {}
+    early, _ = search.windows()
+    return max(early["x00"] + 1, early["D0"] + 1, early["x01"], early["D1"])
+
+
+def build(num_cmac):
+    """Earliest second group of subcarrier 0, then the smallest II."""
     lower = -(-42 // num_cmac)
-    names = [chain.value for chain in pair_program()[0]]
-    best = None
-    for ii in range(lower, II_LIMIT[num_cmac] + 1):
-        rng = random.Random(ii)
-        for attempt in range(tries):
-            jitter = {} if attempt == 0 else {name: rng.randrange(4) for name in names}
-            for sample_buffers in (2, 3):
-                sched = schedule_program(num_cmac, ii, jitter, None if attempt == 0 else rng, sample_buffers,
-                                         critical_first=attempt % 2 == 1)
-                if sched is not None:
-                    sched = allocate(sched)
-                if sched is not None:
+    bound = first_group_bound(num_cmac)
+    for deadline in range(bound, bound + 2 * II_LIMIT[num_cmac]):
+        for ii in range(lower, II_LIMIT[num_cmac] + 1):
+            sched = schedule_program(num_cmac, ii, deadline)
+            if sched is not None:
+                sched.bound = bound
+                sched.solo = solo_program(num_cmac, sched)
+                return sched
+    raise SystemExit(f"no schedule for NUM_CMAC = {num_cmac} within II {II_LIMIT[num_cmac]}")
+
+
+def unit_times(ops):
+    """Cycles of every unit and write port that a list of operations takes."""
+    uses = {}
+    for op in ops:
+        uses.setdefault(op["unit"], []).append(op["time"])
+        if op["kind"] == "cmac" and op["last"]:
+            uses.setdefault("write" + op["unit"][4:], []).append(op["time"] + op["chain"].latency)
+    return uses
+
+
+def place_solo(solo, sched):
+    """The delay after which a pair may start in the modulo program beside the solo pair, and
+    the solo pair's entries, which must be free before any modulo pair that starts that late
+    writes them."""
+    solo_uses = unit_times(solo.ops)
+    modulo_uses = unit_times(sched.ops)
+    delay = 1
+    for unit, times in solo_uses.items():
+        if unit in modulo_uses:
+            delay = max(delay, max(times) - min(modulo_uses[unit]) + 1)
+    first_write = {}
+    for (value, _), index in sched.entry.items():
+        first_write[index] = min(first_write.get(index, 1 << 20), sched.written[value])
+    last_read = {}
+    for op in solo.ops:
+        for value in op["reads"]:
+            last_read[value] = max(last_read.get(value, -1), op["time"])
+    arcs = sorted(((value, write, last_read[value]) for value, write in solo.written.items()),
+                  key=lambda arc: (-(arc[2] - arc[1]), arc[1]))
+    while delay < 4 * solo.length:
+        taken = [[] for _ in range(ENTRIES)]
+        entry = {}
+        for value, begin, end in arcs:
+            for index in range(ENTRIES):
+                if end < delay + first_write.get(index, 1 << 20) \
+                        and all(end < other[0] or begin > other[1] for other in taken[index]):
+                    taken[index].append((begin, end))
+                    entry[value] = index
                     break
-            if sched is None:
+            else:
+                break
+        if len(entry) == len(arcs):
+            solo.delay = delay
+            solo.entry = entry
+            solo.last_read = last_read
+            return True
+        delay += 1
+    return False
+
+
+def solo_program(num_cmac, sched):
+    """A program for a pair that starts while no other pair is in flight, or None when it would
+    not reach the first groups sooner than the modulo program."""
+    if sched.slots >= MAX_SLOTS:
+        return None
+    for deadline in range(sched.bound, sched.deadline):
+        search = Search(num_cmac, SOLO_CIRCLE, deadline)
+        for count, placed in enumerate(search.run()):
+            if count >= SOLUTION_LIMIT:
+                break
+            solo = finish(search, placed, 2)
+            if solo is None:
                 continue
-            key = (min(sched.demap_time.values()), ii, sched.sample_buffers, sched.length, sched.used)
-            if best is None or key < best[0]:
-                best = (key, sched)
-    if best is None:
-        raise SystemExit(f"no schedule for NUM_CMAC = {num_cmac} within II {II_LIMIT[num_cmac]}")
-    return best[1]
+            solo.ops = op_list(solo)
+            solo.length = max(op["time"] for op in solo.ops) + 1
+            solo.deadline = deadline
+            solo.slot = sched.slots
+            if place_solo(solo, sched):
+                return solo
+    return None
 
 
 def row_entries(sched):
@@ -466,37 +623,57 @@ def row_entries(sched):
 
 
 def simulate(sched, pairs=40, seed=1):
-    """Cycle model of the overlapped program: every read must see its own pair's value."""
+    """Cycle model of overlapped pairs that start at random: every read must see its own pair's
+    value, no unit or write port is taken twice in a cycle, and groups leave in pair order. A
+    pair that starts with nothing in flight runs the solo program when there is one."""
     rng = random.Random(seed)
     rows = row_entries(sched)
+    solo = sched.solo
+    solo_rows = [dict() for _ in range(solo.length)] if solo else []
+    for op in solo.ops if solo else []:
+        solo_rows[op["time"]][op["unit"]] = op
     storage = [None] * ENTRIES
     pending = []
     active = [None] * sched.slots
     age = [0] * sched.slots
+    solo_pair = None
+    solo_age = 0
     row = 0
     started = 0
     finished = 0
     cycle = 0
+    groups = []
     while finished < pairs:
         slot, offset = divmod(row, sched.ii)
-        if offset == 0 and active[slot] is None and started < pairs and rng.random() < 0.8:
+        idle = solo_pair is None and all(item is None for item in active)
+        want = started < pairs and rng.random() < 0.8
+        if solo and idle and want:
+            solo_pair = started
+            solo_age = 0
+            started += 1
+        elif offset == 0 and active[slot] is None and want and (solo_pair is None or solo_age >= solo.delay):
             active[slot] = started
             age[slot] = 0
             started += 1
+        issued = [(unit, op, active[op_slot], lambda value, op_slot=op_slot: sched.entry[(value, op_slot)])
+                  for unit, (op, op_slot) in rows[row].items() if active[op_slot] is not None]
+        if solo_pair is not None:
+            issued += [(unit, op, solo_pair, lambda value: solo.entry[value])
+                       for unit, op in solo_rows[solo_age].items()]
+        units = [unit for unit, _, _, _ in issued]
+        assert len(units) == len(set(units)), ("unit taken twice", cycle, units)
         writes_now = [item for item in pending if item[0] == cycle]
         pending = [item for item in pending if item[0] != cycle]
         targets = [item[1] for item in writes_now]
+        ports = [item[3] for item in writes_now]
         assert len(targets) == len(set(targets)), "two writes to one entry"
+        assert len(ports) == len(set(ports)), "two writes on one port"
         view = list(storage)
-        for _, index, tag in writes_now:
+        for _, index, tag, _ in writes_now:
             view[index] = tag
-        for unit, (op, op_slot) in rows[row].items():
-            pair = active[op_slot]
-            if pair is None:
-                continue
+        for unit, op, pair, entry_of in issued:
             for value in op["reads"]:
-                index = sched.entry[(value, op_slot)]
-                assert view[index] == (value, pair), (cycle, unit, value, pair, view[index])
+                assert view[entry_of(value)] == (value, pair), (cycle, unit, value, pair, view[entry_of(value)])
             if op["kind"] == "cmac" and op["last"]:
                 value, latency = op["chain"].value, op["chain"].latency
             elif op["kind"] == "recip":
@@ -504,8 +681,9 @@ def simulate(sched, pairs=40, seed=1):
             elif op["kind"] in ("est", "grid"):
                 value, latency = op["value"], LOADER_LATENCY
             else:
+                groups.append((pair, op["subcarrier"], op["layer"]))
                 continue
-            pending.append((cycle + latency, sched.entry[(value, op_slot)], (value, pair)))
+            pending.append((cycle + latency, entry_of(value), (value, pair), unit))
         storage = view
         for index in range(sched.slots):
             if active[index] is not None:
@@ -513,9 +691,15 @@ def simulate(sched, pairs=40, seed=1):
                 if age[index] == sched.length:
                     active[index] = None
                     finished += 1
+        if solo_pair is not None:
+            solo_age += 1
+            if solo_age == solo.length:
+                solo_pair = None
+                finished += 1
         if any(item is not None for item in active) or row % sched.ii != 0:
             row = (row + 1) % sched.rows
         cycle += 1
+    assert groups == sorted(groups), "groups out of order"
     return cycle
 
 
@@ -531,61 +715,59 @@ def pattern(fields):
     return "'{" + ", ".join(f"{name}: {value}" for name, value in fields) + ", default: '0}"
 
 
-def rom_case(sched, indent, units_name):
-    rows = row_entries(sched)
+def rom_case(sched, rows, entry_of, indent, prefix):
     lines = []
     pad = " " * indent
-    entry = sched.entry
     for row, units in enumerate(rows):
         if not units:
             continue
         lines.append(f"{pad}{field(row, 7)}: begin")
         for unit in sorted(units):
             op, slot = units[unit]
+
+            def entry(key):
+                return entry_of(key[0], key[1])
+
             fields = [("valid", "1'b1"), ("slot", field(slot, 2))]
             if op["kind"] == "cmac":
                 chain, term = op["chain"], op["term"]
-                target = f"{units_name}[{int(unit[4:])}]"
+                target = f"{prefix}cmac_op[{int(unit[4:])}]"
                 reads = term.reads()
                 fields += [("mode", field(MODE_CODE[term.mode], 3)), ("negate", f"1'b{int(term.negate)}"),
                            ("start", f"1'b{int(op['start'])}"), ("last", f"1'b{int(op['last'])}"),
                            ("immediate", field(IMMEDIATE_CODE[term.immediate], 2))]
                 if len(reads) > 0:
-                    fields.append(("read_a", field(entry[(reads[0], slot)], 5)))
+                    fields.append(("read_a", field(entry((reads[0], slot)), 5)))
                 if len(reads) > 1:
-                    fields.append(("read_b", field(entry[(reads[1], slot)], 5)))
+                    fields.append(("read_b", field(entry((reads[1], slot)), 5)))
                 if op["last"]:
-                    fields += [("dest", field(entry[(chain.value, slot)], 5)),
-                               ("shift_base", signed_field(chain.shift_base, 7)),
-                               ("shift_e", signed_field(chain.shift_e, 3)),
-                               ("shift_nd", f"1'b{int(chain.shift_nd)}"),
-                               ("shift_nt", f"1'b{int(chain.shift_nt is not None)}"),
-                               ("nt_layer", f"1'b{int(chain.shift_nt or 0)}"),
-                               ("shift_nv", f"1'b{int(chain.shift_nv)}"),
-                               ("shift_sd", signed_field(chain.shift_sd, 2)),
+                    fixed = chain.shift_base if chain.source == "fixed" else 0
+                    fields += [("dest", field(entry((chain.value, slot)), 5)),
+                               ("shift_source", field(SHIFT_SOURCE[chain.source], 3)),
+                               ("shift_fixed", signed_field(fixed, 7)),
                                ("normalize", f"1'b{int(chain.normalize)}"),
                                ("single_constant", f"1'b{int(chain.single_constant)}"),
                                ("e_update", f"1'b{int(chain.e_update)}")]
             elif op["kind"] == "recip":
-                target = "recip_op"
+                target = f"{prefix}recip_op"
                 fields += [("kind", field(RECIP_KIND[op["value"]], 2)),
-                           ("read", field(entry[(op["reads"][0], slot)], 5)),
-                           ("dest", field(entry[(op["value"], slot)], 5))]
+                           ("read", field(entry((op["reads"][0], slot)), 5)),
+                           ("dest", field(entry((op["value"], slot)), 5))]
             elif op["kind"] == "est":
-                target = "estimate_op"
+                target = f"{prefix}estimate_op"
                 last = op["time"] == max(sched.estimate_time.values())
                 fields += [("entry", field(estimate_entry(op["value"]), 3)),
-                           ("dest", field(entry[(op["value"], slot)], 5)), ("last", f"1'b{int(last)}")]
+                           ("dest", field(entry((op["value"], slot)), 5)), ("last", f"1'b{int(last)}")]
             elif op["kind"] == "grid":
-                target = "sample_op"
+                target = f"{prefix}sample_op"
                 last = op["time"] == max(sched.sample_time.values())
                 fields += [("entry", field(sample_entry(op["value"]), 2)),
-                           ("dest", field(entry[(op["value"], slot)], 5)), ("last", f"1'b{int(last)}")]
+                           ("dest", field(entry((op["value"], slot)), 5)), ("last", f"1'b{int(last)}")]
             else:
-                target = "demap_op"
+                target = f"{prefix}demap_op"
                 fields += [("subcarrier", f"1'b{op['subcarrier']}"), ("layer", f"1'b{op['layer']}"),
-                           ("read_x", field(entry[(op["reads"][0], slot)], 5)),
-                           ("read_d", field(entry[(op["reads"][1], slot)], 5))]
+                           ("read_x", field(entry((op["reads"][0], slot)), 5)),
+                           ("read_d", field(entry((op["reads"][1], slot)), 5))]
             lines.append(f"{pad}  {target} = {pattern(fields)};")
         lines.append(f"{pad}end")
     return lines
@@ -601,12 +783,19 @@ def write_package(schedules, path):
     lines = [HEADER, "package slrx_eq_program_pkg;", ""]
     for name, attribute in [("program_ii", "ii"), ("program_slots", "slots"),
                             ("program_rows", "rows"), ("program_length", "length"),
-                            ("program_sample_buffers", "sample_buffers")]:
+                            ("program_sample_buffers", "sample_buffers"), ("program_solo_length", "length"),
+                            ("program_solo_delay", "delay")]:
+
+        def value(sched):
+            if name.startswith("program_solo"):
+                return getattr(sched.solo, attribute) if sched.solo else 0
+            return getattr(sched, attribute)
+
         lines.append(f"  function automatic int {name}(int num_cmac);")
         lines.append("    case (num_cmac)")
         for num_cmac in (1, 3):
-            lines.append(f"      {num_cmac}: return {getattr(schedules[num_cmac], attribute)};")
-        lines.append(f"      default: return {getattr(schedules[2], attribute)};")
+            lines.append(f"      {num_cmac}: return {value(schedules[num_cmac])};")
+        lines.append(f"      default: return {value(schedules[2])};")
         lines.append("    endcase")
         lines.append("  endfunction")
         lines.append("")
@@ -618,29 +807,50 @@ def write_rom(schedules, path):
     lines = [HEADER, "module slrx_eq_program", "  import slrx_eq_pkg::*;",
              "#(", "  parameter int NUM_CMAC = 2", ") (",
              "  input logic [6:0] row,",
+             "  input logic [6:0] solo_row,",
              "  output cmac_op_t cmac_op [NUM_CMAC],",
              "  output recip_op_t recip_op,",
              "  output estimate_op_t estimate_op,",
              "  output sample_op_t sample_op,",
-             "  output demap_op_t demap_op",
+             "  output demap_op_t demap_op,",
+             "  output cmac_op_t solo_cmac_op [NUM_CMAC],",
+             "  output recip_op_t solo_recip_op,",
+             "  output estimate_op_t solo_estimate_op,",
+             "  output sample_op_t solo_sample_op,",
+             "  output demap_op_t solo_demap_op",
              ");", ""]
     for index, num_cmac in enumerate((1, 2, 3)):
         keyword = "if" if index == 0 else "end else if"
         lines.append(f"  {keyword} (NUM_CMAC == {num_cmac}) begin : g_cmac{num_cmac}")
-        lines.append("    always_comb begin")
-        lines.append(f"      for (int unit = 0; unit < {num_cmac}; unit++) begin")
-        lines.append("        cmac_op[unit] = '0;")
-        lines.append("      end")
-        lines.append("      recip_op = '0;")
-        lines.append("      estimate_op = '0;")
-        lines.append("      sample_op = '0;")
-        lines.append("      demap_op = '0;")
-        lines.append("      case (row)")
-        lines += rom_case(schedules[num_cmac], 8, "cmac_op")
-        lines.append("        default: begin")
-        lines.append("        end")
-        lines.append("      endcase")
-        lines.append("    end")
+        sched = schedules[num_cmac]
+        programs = [("", "row", row_entries(sched), lambda value, slot, sched=sched: sched.entry[(value, slot)])]
+        if sched.solo:
+            solo_rows = [dict() for _ in range(sched.solo.length)]
+            for op in sched.solo.ops:
+                solo_rows[op["time"]][op["unit"]] = (op, sched.solo.slot)
+            programs.append(("solo_", "solo_row", solo_rows,
+                             lambda value, slot, solo=sched.solo: solo.entry[value]))
+        for prefix, index, rows, entry_of in programs:
+            lines.append("    always_comb begin")
+            lines.append(f"      for (int unit = 0; unit < {num_cmac}; unit++) begin")
+            lines.append(f"        {prefix}cmac_op[unit] = '0;")
+            lines.append("      end")
+            for name in ("recip_op", "estimate_op", "sample_op", "demap_op"):
+                lines.append(f"      {prefix}{name} = '0;")
+            lines.append(f"      case ({index})")
+            lines += rom_case(sched.solo if prefix else sched, rows, entry_of, 8, prefix)
+            lines.append("        default: begin")
+            lines.append("        end")
+            lines.append("      endcase")
+            lines.append("    end")
+        if not sched.solo:
+            lines.append("    always_comb begin")
+            lines.append(f"      for (int unit = 0; unit < {num_cmac}; unit++) begin")
+            lines.append("        solo_cmac_op[unit] = '0;")
+            lines.append("      end")
+            for name in ("recip_op", "estimate_op", "sample_op", "demap_op"):
+                lines.append(f"      solo_{name} = '0;")
+            lines.append("    end")
     lines.append("  end")
     lines.append("")
     lines.append("endmodule")
@@ -662,12 +872,23 @@ def write_doc(schedules, path):
     out.append("boundary waits for the next one. While no pair is in flight the row counter")
     out.append("holds at a boundary, so the first pair of a job starts at once.")
     out.append("")
-    out.append("The schedule is chosen by a list scheduler over the dependency graph of the")
-    out.append("42 CMAC operations, 3 reciprocals, 12 loader writes and 4 demapper reads,")
-    out.append("with a modulo reservation table for the units. An accumulation occupies")
-    out.append("consecutive cycles of one CMAC, because each CMAC has one accumulator. The")
-    out.append("narrowing shift of an accumulation is needed with its last operation, so")
-    out.append("only that operation waits for the pair exponent e or a reciprocal shift.")
+    out.append("The schedule places the 42 CMAC operations, 3 reciprocals, 12 loader writes")
+    out.append("and 4 demapper reads of one pair in a modulo reservation table of II cycles.")
+    out.append("It is chosen for the turnaround. The two groups of subcarrier 0 (layer 0,")
+    out.append("then layer 1) fill the first LLR beat of a two-layer job at 64QAM and above,")
+    out.append("so the generator looks for the earliest demapper read of the layer 1 group,")
+    out.append("and then for the smallest II within the limit. For each deadline and II a")
+    out.append("depth-first search places one value at a time, the one with the narrowest")
+    out.append("window of write times, and drops a branch when a window closes or when the")
+    out.append("free CMAC cycles can no longer hold the remaining accumulations. Each search")
+    out.append(f"stops after {NODE_LIMIT} placements, so a deadline that it does not reach")
+    out.append("is not proven impossible.")
+    out.append("")
+    out.append("An accumulation occupies consecutive cycles of one CMAC, because each CMAC")
+    out.append("has one accumulator. The narrowing shift of an accumulation is needed one")
+    out.append("cycle after its last operation issues, so only that operation waits for the")
+    out.append("pair exponent e or a reciprocal shift. The estimate words are written in")
+    out.append("the first 8 cycles, in the order the time interpolation takes them.")
     out.append("Samples are written as late as their first reader allows, within the")
     out.append("number of sample buffers given below. Values are then packed into the 24")
     out.append("register file entries as arcs on a circle of SLOTS x II cycles. An entry is")
@@ -693,6 +914,8 @@ def write_doc(schedules, path):
     out.append("     - ROM rows")
     out.append("     - entries in use")
     out.append("     - first demapper read (cycle)")
+    out.append("     - layer 1 read of subcarrier 0 (cycle)")
+    out.append("     - bound without unit conflicts (cycle)")
     out.append("     - sample buffers")
     for num_cmac in (1, 2, 3):
         sched = schedules[num_cmac]
@@ -703,6 +926,8 @@ def write_doc(schedules, path):
         out.append(f"     - {sched.rows}")
         out.append(f"     - {sched.used} of {ENTRIES}")
         out.append(f"     - {min(sched.demap_time.values())}")
+        out.append(f"     - {sched.demap_time[(0, 1)]}")
+        out.append(f"     - {sched.bound}")
         out.append(f"     - {sched.sample_buffers}")
     out.append("")
     for num_cmac in (1, 2, 3):
@@ -770,6 +995,8 @@ def main():
         schedules[num_cmac] = sched
         print(f"NUM_CMAC {num_cmac}: II {sched.ii}, length {sched.length}, slots {sched.slots}, "
               f"entries {sched.used}, first demap {min(sched.demap_time.values())}, "
+              f"layer 1 demap {sched.demap_time[(0, 1)]} (bound {sched.bound}), "
+              f"solo {'none' if not sched.solo else f'layer 1 demap {sched.solo.demap_time[(0, 1)]}, length {sched.solo.length}, delay {sched.solo.delay}'}, "
               f"sample buffers {sched.sample_buffers}, "
               f"check {cycles} cycles")
     if arguments.summary:
