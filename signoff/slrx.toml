@@ -72,3 +72,40 @@ reason = "the offered bank changes only while offer and taken toggles agree, and
 scheme = "qualified"
 from = ["u_config.u_core.status_word"]
 reason = "the held status word changes only while status and acknowledge toggles agree, and the counters add it only on a new synchronized status toggle"
+
+# budgets in shift mode, where the tester keeps the functional interfaces' budgets
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "dec_*"
+modes = ["shift"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "llr_*"
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "rec_*"
+modes = ["shift"]
+input_ns = [0.0, 0.350]
+output_ns = [0.0, 0.350]
+
+[[timing.port]]
+name = "csr_*"
+modes = ["shift"]
+input_ns = [0.0, 1.600]
+output_ns = [0.0, 1.600]
+
+# test ports, timed against the tester in both modes
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]

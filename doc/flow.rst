@@ -1,0 +1,394 @@
+Lowland-SLRX physical flow
+==========================
+
+The block is built with OpenROAD-flow-scripts (ORFS) on the ASAP7 kit. The
+project keeps its settings in ``flow/config.mk`` and its own floorplan, power
+grid, pin, scan and repair steps as Tcl hooks in ``flow/``. The constraints
+are one SDC file, ``constraints/slrx.sdc``, read in the mode that the variable
+``SLRX_MODE`` names. ``flow/flow.mk`` runs the ORFS Makefile one stage at a
+time and copies each stage's database to ``build/flow``.
+
+Stages
+------
+
+Each target rebuilds its stage when the stage's scripts, the RTL, the
+configuration or the SDC are newer than its database, and the stages after it
+follow. ORFS writes its own results, logs and reports under
+``build/flow/results``, ``build/flow/logs`` and ``build/flow/reports``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - output
+     - project scripts
+   * - ``flow-synth``
+     - ``build/flow/synth.odb``
+     - ``flow/config.mk``, ``constraints/slrx.sdc``
+   * - ``flow-floorplan``
+     - ``build/flow/floorplan.odb``
+     - ``flow/scan_swap.tcl``, ``flow/macros.tcl``, ``flow/pdn.tcl``
+   * - ``flow-place``
+     - ``build/flow/place.odb``
+     - ``flow/pins.tcl``, ``flow/scan_stitch.tcl``, ``flow/place_repair.tcl``
+   * - ``flow-cts``
+     - ``build/flow/cts.odb``
+     - ``flow/pre_cts.tcl``, ``flow/post_cts.tcl``
+   * - ``flow-route``
+     - ``build/flow/route.odb``
+     -
+   * - ``flow-final``
+     - ``build/flow/final.odb``
+     - ``flow/final_report.tcl``
+   * - ``flow-check``
+     - pass or fail
+     - ``scripts/check_floorplan.tcl``
+   * - ``flow-check-bad``
+     - the check's failures on the bad cases
+     - ``tests/cases/floorplan/*.tcl``
+   * - ``flow-image``
+     - ``build/flow/place.png``
+     - ``flow/placement_image.tcl``
+
+The RTL file list is read from ``design.json``. ``DESIGN_JSON`` and
+``FLOW_THREADS`` (8 by default) may be set on the make command line.
+
+Synthesis
+---------
+
+Yosys reads the SystemVerilog through slang and maps flat at the slow (WC)
+corner. The adder map is left empty and the generic ABC pass inside ``synth``
+is skipped (``SYNTH_ARGS = -noabc``), so that ORFS's own ABC pass maps the
+arithmetic against the 1000 ps clock. That pass uses ORFS's area script
+(``ABC_AREA = 1``), which maps for delay in one pass. On the RTL it took 4
+minutes where the speed script took 7, and it gave fewer cells and less
+negative slack before placement. The program and seed tables are constant
+ROMs of up to 128 x 36 bits, which map to logic, so the memory size guard is
+raised to 8,192 bits.
+
+LVT is the base threshold. Synthesis and the floorplan repair may use LVT
+cells only, and repair from placement on may also use SLVT. RVT is loaded only
+because the SDC's port driver, BUFx2_ASAP7_75t_R, is an RVT cell. The platform
+overwrites ``DONT_USE_CELLS``, so ``flow/flow.mk`` gives it on the command line
+of each stage. It always holds the platform's list without the scan
+flip-flops, every RVT cell, and DFFHQx4 and DFFLQx4, which have no scan
+equivalent. Synthesis and the floorplan add the SDF cells and every SLVT cell.
+
+Timing is analysed in two corners, slow (SS, 0.63 V, 100 C) and fast (FF).
+The SRAM views are typical only and are read in both.
+
+Constraints
+-----------
+
+The SDC is in ps and fF. ``SLRX_MODE`` selects the mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clk
+     - cfg_clk
+     - scan_en
+     - scan_mode
+     - read by
+   * - func
+     - 1000 ps
+     - 4000 ps
+     - 0
+     - 0
+     - sign-off
+   * - shift
+     - 10000 ps
+     - 10000 ps
+     - 1
+     - 1
+     - sign-off
+   * - flow
+     - 1000 ps
+     - 4000 ps
+     - free
+     - 0
+     - the ORFS flow
+
+The flow mode leaves scan_en free, so that repair sees the scan paths and
+fixes their hold. Its setup from scan_en is false, because scan_en never
+switches at the core rate. Every other constraint is the same in all three
+modes.
+
+Port delays count from the mean clock arrival at the registers
+(``at_mean_arrival``), which is the ideal clock edge before the tree is built.
+The scan ports, which the specification gives no budget, are timed against
+the clock of their chain with 300 ps outside the block in both directions. The
+reset inputs are asynchronous. Each is bounded to 1000 ps, with no hold check,
+and the paths on which a reset gates a ready or acknowledge output
+combinationally (in shift mode, where the synchronizers are bypassed) are
+bounded to 1000 ps plus that port's budget. Crossings between clk and cfg_clk
+are bounded to 1000 ps in both directions, with no hold check. Every cell and
+net is derated by 5% early and late, and the SRAMs by 10%.
+
+Floorplan
+---------
+
+The die is 116 x 464 um. ORFS snaps the core, asked for with a 2 um inset, to
+the site grid (0.054 x 0.270 um), which gives a core from (2.052, 2.160) to
+(113.994, 461.970) um, 1,703 rows of 2,073 sites and 51,472 um2.
+
+The macro corners of the specification are snapped by ``flow/macros.tcl`` so
+that x lies on the site grid and y on a multiple of 2.16 um. That is the least
+common multiple of the row height (0.27 um) and the M4 track pitch (0.048 um),
+so each macro starts on a row boundary, and its M4 pins, which lie at
+0.012 + 0.048 k um inside the macro, fall on the M4 tracks. The script finds
+each macro by its master and the ``u_ramN`` or ``u_ring`` wrapper in its name,
+and stops if a macro is missing or left over.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - instance
+     - x (um)
+     - y (um)
+     - orientation
+   * - G0
+     - u_grid/u_ram0/u_macro
+     - 2.052 to 22.382
+     - 2.160 to 168.760
+     - MY
+   * - G1
+     - u_grid/u_ram1/u_macro
+     - 2.052 to 22.382
+     - 170.640 to 337.240
+     - MY
+   * - G2
+     - u_grid/u_ram2/u_macro
+     - 33.372 to 53.702
+     - 2.160 to 168.760
+     - R0
+   * - G3
+     - u_grid/u_ram3/u_macro
+     - 33.372 to 53.702
+     - 170.640 to 337.240
+     - R0
+   * - E0
+     - u_est_store/u_ram0/u_macro
+     - 67.662 to 84.382
+     - 2.160 to 86.160
+     - MY
+   * - E1
+     - u_est_store/u_ram1/u_macro
+     - 67.662 to 84.382
+     - 88.560 to 172.560
+     - MY
+   * - E2
+     - u_est_store/u_ram2/u_macro
+     - 67.662 to 84.382
+     - 174.960 to 258.960
+     - MY
+   * - E3
+     - u_est_store/u_ram3/u_macro
+     - 67.662 to 84.382
+     - 261.360 to 345.360
+     - MY
+   * - history ring
+     - u_sensing/u_ring/u_macro
+     - 27.972 to 36.332
+     - 419.040 to 461.040
+     - MY
+
+Snapping leaves 1.88 um between G0 and G1 and 2.40 um between the estimate
+SRAMs, against 2 um in the specification, and the top of E3 at 345.36 um. The
+grid channel is 10.99 um wide, the estimator band 13.96 um and the equalizer
+band 29.61 um. The history ring stands against the north edge of the core, in
+the sensing part of the north region, mirrored so that its pins face east into
+the sensing logic.
+
+The tap script cuts the rows 2 um around every macro (``MACRO_ROWS_HALO_X``
+and ``_Y``) and puts a tap cell at both ends of every row segment and every
+25 um along it, so the rows of the grid channel and the estimator band are
+tapped. Beyond the halo on each pin side, a soft blockage 1 um wide keeps
+global placement out and lets legalization use the strip for hold buffers.
+Five BUFx2 (0.073 um2 each) on every SRAM input need 19 um2 beside a grid SRAM
+(53 inputs), 51 um2 beside an estimate SRAM (139 inputs) and 16 um2 beside the
+ring (43 inputs), where the strips give 167, 84 and 42 um2.
+
+Pins
+----
+
+``flow/pins.tcl`` constrains each interface to a range of its edge, and the
+ORFS pin placer orders the pins after a first global placement. West and east
+pins use M4 and M6, north pins M5 and M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - range (um)
+   * - smp_*
+     - west
+     - y 150 to 250
+   * - dec_*
+     - east
+     - y 346 to 400
+   * - llr_*
+     - east
+     - y 178 to 226
+   * - clk, rst_n
+     - east
+     - y 228 to 236
+   * - csr_*, cfg_clk, cfg_rst_n
+     - north
+     - x 4 to 32
+   * - rec_*
+     - north
+     - x 38 to 62
+   * - scan_*
+     - north
+     - x 64 to 112
+
+Power grid
+----------
+
+``flow/pdn.tcl`` builds one grid for VDD and VSS. The M9 straps are the
+block's supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - spacing (um)
+     - pitch (um)
+     - offset (um)
+   * - M1, M2
+     - rails on the rows
+     - 0.018
+     -
+     - 0.54
+     - 0
+   * - M5
+     - vertical
+     - 0.12
+     - 0.072
+     - 5.4
+     - 0.3
+   * - M6
+     - horizontal
+     - 0.288
+     - 0.096
+     - 5.4
+     - 0.513
+   * - M8
+     - horizontal
+     - 1.6
+     - 2.0
+     - 21.6
+     - 4.0
+   * - M9
+     - vertical
+     - 1.6
+     - 2.0
+     - 21.6
+     - 4.0
+
+M2 connects to M5, and M5 to M6. M6 and M8 both run east-west and never
+cross, so M8 connects down to the M5 straps through stacked vias with pads on
+M6 and M7. pdngen's default via arrays above M5 break the cut spacing rules,
+so those connections use a cut pitch of 0.078 um (M5 to M8) and 0.114 um (M8
+to M9). The M5 straps run across every SRAM and connect to its M4 supply pins.
+The platform gives M8 and M9 no resistance, so ``flow/final_report.tcl`` sets
+them before the final report's drop analysis.
+
+Scan
+----
+
+``flow/scan_swap.tcl`` runs at the end of the floorplan step, after the
+floorplan's timing repair. It replaces every DFFHQN flip-flop with an SDFHx1
+of the same threshold under the same name, keeps D, CLK and QN on their nets
+and leaves SE and SI open. It stops on any other sequential cell than the
+SRAMs and the clock gates.
+
+``flow/scan_stitch.tcl`` runs after global placement. It takes each scan
+flip-flop's clock from the timer, splits the clk flip-flops into 15 slices of
+equal count from west to east, and puts the cfg_clk flip-flops in chain 15.
+Each chain runs south through the west half of its slice and back north
+through the east half, so it starts and ends near the north pins. If a chain
+would end on a synchronizer's first stage, which is a flip-flop fed through
+buffers and inverters only by an input port or a register of the other clock,
+the last other flip-flop is moved to the end. The tie cell that drove each
+scan output in the RTL is removed. The scan enable reaches the SE pins through
+a tree that follows the chains, a BUFx2 for every 24 flip-flops placed among
+them and a BUFx4 for every chain.
+
+SDFHx1 has only an inverted output, so every stage inverts. A bit shifted in
+at scan_in[k] leaves scan_out[k] after n edges inverted n times, where n is
+the chain's length. The stitch writes the chains to
+``build/flow/results/asap7/slrx/base/scan_chains.txt``, one line a chain with
+its number, its length and its flip-flops from scan_in to scan_out.
+
+Placement and repair
+--------------------
+
+Global placement is timing-driven at a target density of 0.60, with one
+timing reweighting at 25% overflow. At the default points (63% and 19%) the
+first ``repair_design`` ran for 9 minutes on the clumped placement. The
+routability mode is off, because it took 17 minutes of a 38-minute placement
+in a trial, and congestion is judged at global routing instead. ORFS buffers
+the ports and runs ``repair_design`` after global placement.
+``flow/place_repair.tcl`` repairs setup on the legal placement, for the worst
+5% of the violating endpoints, and places the changed cells again. Hold is
+repaired after the clock tree, with a margin of 20 ps. ORFS's metric reports
+are skipped (``SKIP_REPORT_METRICS``), which saves about two minutes a stage.
+
+Clock tree
+----------
+
+The core clock is one tree from its pin on the east edge, built of
+BUFx12_ASAP7_75t_L. ``flow/pre_cts.tcl`` estimates clock wires on M5 and M6,
+where the tree is routed, and takes the SRAM clock pins off the clock net, so
+that the tree builder does not give them a macro tree of their own clocked
+ahead of the flip-flops. After the tree, ``flow/post_cts.tcl`` connects each
+SRAM clock pin to the nearest leaf net of the same tree, sets
+``clock_tree_built``, reads the SDC again so that the port delays count from
+the mean clock arrival, and repairs setup and hold. ORFS's own repair after
+the tree is skipped (``SKIP_CTS_REPAIR_TIMING``).
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.tcl`` holds a placed database and the flow settings
+to this plan, and CI runs it after placement (``make flow-check``). It prints
+one line for every item and exits with 1 on any miss, or with 2 when it cannot
+run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - rule
+   * - die, core, shape
+     - the outline above, 4:1 with the long axis north-south
+   * - macro
+     - each of the nine at its place and orientation, fixed, and no other
+   * - halo
+     - no row and no cell within 2 um of a macro, and a soft blockage on every
+       pin side
+   * - utilization
+     - cells, taps and macros over the core, from 49% to 55%
+   * - pins
+     - every signal pin placed on its edge, range and layers
+   * - layers
+     - ``MAX_ROUTING_LAYER`` is M7 and no signal wire lies above it
+   * - supply
+     - the VDD and VSS grids end on M9, and their pins are on M9 alone
+   * - scan
+     - no plain flip-flop, 16 chains from scan_in[k] to scan_out[k], chain 15
+       on cfg_clk and the others on clk, core chains within one flip-flop of
+       each other in length, every scan flip-flop on a chain and no chain
+       ending on a synchronizer's first stage
+
+Each file in ``tests/cases/floorplan/`` damages a copy of the placed database
+in one way: an estimate SRAM moved, a grid SRAM unmirrored, a sample pin on
+the north edge and a chain cut. ``make flow-check-bad`` runs the check on each
+copy and fails unless the check exits with 1 on every one.

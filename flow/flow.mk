@@ -1,0 +1,92 @@
+# physical flow: make flow-synth, flow-floorplan, flow-place, flow-cts, flow-route, flow-final
+# each stage writes build/flow/<stage>.odb and restarts from the first stage whose inputs changed
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD = build/flow
+FLOW_THREADS ?= 8
+DESIGN_JSON ?= design.json
+FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/slrx/base
+FLOW_LOGS = $(FLOW_BUILD)/logs/asap7/slrx/base
+FLOW_REPORTS = $(FLOW_BUILD)/reports/asap7/slrx/base
+
+# the platform overwrites DONT_USE_CELLS, so it is given on the command line
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* *_ASAP7_75t_R
+FLOW_DONT_USE_EARLY = $(FLOW_DONT_USE) SDF* *_ASAP7_75t_SL
+
+FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/config.mk \
+	WORK_HOME=$(FLOW_BUILD) \
+	SLRX_DESIGN_JSON=$(DESIGN_JSON) \
+	NUM_CORES=$(FLOW_THREADS) \
+	OPENROAD_EXE=$(shell command -v openroad) \
+	OPENSTA_EXE=$(shell command -v sta) \
+	YOSYS_EXE=$(shell command -v yosys)
+
+FLOW_RTL = $(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
+FLOW_COMMON = flow/config.mk constraints/slrx.sdc
+
+.PHONY: flow-synth flow-floorplan flow-global flow-place flow-cts flow-route flow-final
+flow-synth: $(FLOW_BUILD)/synth.odb
+flow-floorplan: $(FLOW_BUILD)/floorplan.odb
+flow-global: $(FLOW_BUILD)/global.odb
+flow-place: $(FLOW_BUILD)/place.odb
+flow-cts: $(FLOW_BUILD)/cts.odb
+flow-route: $(FLOW_BUILD)/route.odb
+flow-final: $(FLOW_BUILD)/final.odb
+
+$(FLOW_BUILD)/synth.odb: $(FLOW_RTL) $(DESIGN_JSON) $(FLOW_COMMON)
+	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE_EARLY)" do-yosys-canonicalize do-yosys do-1_synth
+	cp $(FLOW_RESULTS)/1_synth.odb $@
+
+$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/synth.odb flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl $(FLOW_COMMON)
+	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE_EARLY)" do-floorplan
+	cp $(FLOW_RESULTS)/2_floorplan.odb $@
+
+# global placement with the scan chains, and a legal copy of it for the ci checks
+$(FLOW_BUILD)/global.odb: $(FLOW_BUILD)/floorplan.odb flow/pins.tcl flow/scan_stitch.tcl flow/legalize.tcl $(FLOW_COMMON)
+	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	SLRX_GLOBAL_DB=$(FLOW_RESULTS)/3_3_place_gp.odb SLRX_LEGAL_DB=$@ \
+		openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/legalize.tcl
+
+# repair and legalization continue from the global placement
+$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/global.odb flow/place_repair.tcl $(FLOW_COMMON)
+	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $(FLOW_RESULTS)/3_place.odb $@
+
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb flow/pre_cts.tcl flow/post_cts.tcl $(FLOW_COMMON)
+	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-cts
+	cp $(FLOW_RESULTS)/4_cts.odb $@
+
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/cts.odb $(FLOW_COMMON)
+	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-route
+	cp $(FLOW_RESULTS)/5_route.odb $@
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/route.odb flow/final_report.tcl $(FLOW_COMMON)
+	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-finish
+	cp $(FLOW_RESULTS)/6_final.odb $@
+
+# floorplan and scan plan check, run in ci on the global placement
+FLOW_CHECK_DB ?= $(FLOW_BUILD)/global.odb
+.PHONY: flow-check flow-check-bad
+flow-check: $(FLOW_CHECK_DB)
+	SLRX_CHECK_DB=$< openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# each bad case damages a copy of the placed database, and the check must fail on it
+FLOW_BAD_CASES = $(wildcard tests/cases/floorplan/*.tcl)
+flow-check-bad: $(FLOW_CHECK_DB)
+	@mkdir -p $(FLOW_BUILD)/bad
+	@for case in $(FLOW_BAD_CASES); do \
+		name=$$(basename $$case .tcl); \
+		log=$(FLOW_BUILD)/bad/$$name.log; \
+		SLRX_CHECK_DB=$< SLRX_DAMAGED_DB=$(FLOW_BUILD)/bad/$$name.odb openroad -no_init -no_splash -exit $$case > $$log 2>&1 || { echo "$$name: could not build the bad case"; exit 1; }; \
+		SLRX_CHECK_DB=$(FLOW_BUILD)/bad/$$name.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl >> $$log 2>&1; \
+		status=$$?; \
+		if [ $$status -ne 1 ]; then echo "$$name: the check gave $$status on a bad floorplan, not 1"; exit 1; fi; \
+		grep '^FAIL' $$log | sed "s/^/$$name: /"; \
+	done
+
+# placement picture
+.PHONY: flow-image
+flow-image: $(FLOW_BUILD)/place.png
+$(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb flow/placement_image.tcl
+	SLRX_IMAGE_DB=$< SLRX_IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/placement_image.tcl

@@ -1,0 +1,202 @@
+set block [ord::get_db_block]
+
+proc scan_location {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# south through the west half of a slice and back north through the east half, so a chain starts and ends near the north pins
+proc serpentine {flops} {
+  set by_x [lsort -integer -index 1 [lmap flop $flops {list $flop {*}[scan_location $flop]}]]
+  set half [expr {[llength $by_x] / 2}]
+  set down [lsort -integer -decreasing -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
+  set up [lsort -integer -increasing -index 2 [lrange $by_x $half end]]
+  lmap entry [concat $down $up] {lindex $entry 0}
+}
+
+# a synchronizer's first stage is fed, through buffers and inverters only, by an input port or a register of the other clock
+proc first_stage {flop domain_of} {
+  set net [[$flop findITerm D] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[dict exists $domain_of $inst]} {
+      return [expr {[dict get $domain_of $inst] ne [dict get $domain_of $flop]}]
+    }
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
+
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc output_net {block flop} {
+  set iterm [$flop findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$flop getName]_scan"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# the scan output ports are tied low in the rtl, through an output buffer after port buffering
+proc drive_scan_out {block name net} {
+  set bterm [$block findBTerm $name]
+  set old [$bterm getNet]
+  set driver ""
+  if {$old ne "NULL"} {
+    foreach iterm [$old getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+  }
+  if {$driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]]} {
+    set input [$driver findITerm A]
+    set tie_net [$input getNet]
+    $input disconnect
+    $input connect $net
+  } else {
+    set tie_net $old
+    $bterm disconnect
+    $bterm connect $net
+  }
+  if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0 && [llength [$tie_net getITerms]] == 1} {
+    set tie [[lindex [$tie_net getITerms] 0] getInst]
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $tie_net
+  }
+}
+
+# clock domains
+set domain_of {}
+foreach clock {clk cfg_clk} {
+  foreach register [all_registers -clock [get_clocks $clock] -edge_triggered] {
+    set inst [sta::sta_to_db_inst $register]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      dict set domain_of $inst $clock
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $domain_of $inst]} {
+    utl::error FLW 921 "scan flip-flop [$inst getName] is clocked by neither clk nor cfg_clk"
+  }
+}
+set core_flops [dict keys [dict filter $domain_of value clk]]
+set config_flops [dict keys [dict filter $domain_of value cfg_clk]]
+
+# chains 0 to 14 from equal slices of the clk flip-flops, west to east, and chain 15 from the cfg_clk ones
+set core_chains 15
+set by_x [lsort -integer -index 1 [lmap flop $core_flops {list $flop {*}[scan_location $flop]}]]
+set chains {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set first [expr {$chain * [llength $by_x] / $core_chains}]
+  set last [expr {($chain + 1) * [llength $by_x] / $core_chains - 1}]
+  lappend chains [serpentine [lmap entry [lrange $by_x $first $last] {lindex $entry 0}]]
+}
+lappend chains [serpentine $config_flops]
+
+# no chain ends on a synchronizer's first stage, because the scan output would then load it
+set ordered {}
+foreach flops $chains {
+  set end [expr {[llength $flops] - 1}]
+  while {$end >= 0 && [first_stage [lindex $flops $end] $domain_of]} {
+    incr end -1
+  }
+  if {$end < 0} {
+    utl::error FLW 922 "a scan chain holds only synchronizer first stages"
+  }
+  set tail [lindex $flops $end]
+  lappend ordered [concat [lreplace $flops $end $end] [list $tail]]
+}
+
+# scan enable tree along the chains: a BUFx2 for every 24 flip-flops and a BUFx4 for every chain
+proc centroid {insts} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    lassign [scan_location $inst] ix iy
+    incr x $ix
+    incr y $iy
+  }
+  list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
+}
+
+proc enable_buffer {block master name location loads} {
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  [$buffer findITerm Y] connect $net
+  foreach load $loads {
+    $load connect $net
+  }
+  return $buffer
+}
+
+set db [ord::get_db]
+set leaf_master [$db findMaster BUFx2_ASAP7_75t_L]
+set chain_master [$db findMaster BUFx4_ASAP7_75t_L]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set port_loads [$scan_enable getITerms]
+if {[llength $port_loads] == 1 && [regexp {^BUF} [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+  set scan_enable [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+}
+set chain 0
+foreach flops $ordered {
+  set leaves {}
+  for {set first 0} {$first < [llength $flops]} {incr first 24} {
+    set group [lrange $flops $first [expr {$first + 23}]]
+    set name "scan_enable_${chain}_[llength $leaves]"
+    set loads [lmap flop $group {$flop findITerm SE}]
+    lappend leaves [enable_buffer $block $leaf_master $name [centroid $group] $loads]
+  }
+  set root [enable_buffer $block $chain_master "scan_enable_$chain" [centroid $leaves] [lmap leaf $leaves {$leaf findITerm A}]]
+  [$root findITerm A] connect $scan_enable
+  incr chain
+}
+
+# stitch
+set listing [open $::env(SLRX_SCAN_CHAINS) w]
+set chain 0
+foreach flops $ordered {
+  set previous [port_net $block "scan_in\[$chain\]"]
+  foreach flop $flops {
+    set input [$flop findITerm SI]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect $previous
+    set previous [output_net $block $flop]
+  }
+  drive_scan_out $block "scan_out\[$chain\]" $previous
+  puts $listing "$chain [llength $flops] [lmap flop $flops {$flop getName}]"
+  puts "scan chain $chain: [llength $flops] flip-flops"
+  incr chain
+}
+close $listing
+global_connect
