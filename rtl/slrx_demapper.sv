@@ -61,11 +61,15 @@ module slrx_demapper
   logic [31:0] re_carry;
   logic [31:0] im_sum;
   logic [31:0] im_carry;
-  logic signed [31:0] q_sum;
+  logic signed [20:0] q_scaled;
   logic [19:0] q_unit;
 
-  logic signed [25:0] p_re;
-  logic signed [25:0] p_im;
+  logic negative_re;
+  logic negative_im;
+  logic [25:0] folded_re;
+  logic [25:0] folded_im;
+  logic positive_re;
+  logic positive_im;
   logic [25:0] q_1;
   logic [6:0][25:0] breakpoint;
 
@@ -105,8 +109,7 @@ module slrx_demapper
   // from one adder each on the breakpoints of a. Every candidate is c - a or a - c with c a
   // multiple of Q, and the signs of t1 and t2 pick the one that the recursion reaches. The
   // adders take -a as x + cx and a as ~x + !cx, so that no negation comes before them.
-  function automatic logic [77:0] unrolled(logic signed [25:0] p, logic [6:0][25:0] k);
-    logic [25:0] x;
+  function automatic logic [77:0] unrolled(logic [25:0] x, logic positive, logic [6:0][25:0] k);
     logic [25:0] cx;
     logic [25:0] cy;
     logic signed [25:0] t1;
@@ -114,9 +117,8 @@ module slrx_demapper
     logic signed [25:0] t2_high;
     logic signed [25:0] t2;
     logic signed [25:0] t3;
-    x = p[25] ? p : ~p;
-    cx = 26'(!p[25]);
-    cy = 26'(p[25]);
+    cx = 26'(positive);
+    cy = 26'(!positive);
     t1 = k[0] + x + cx;
     t2_low = ~x + k[1] + cy;
     t2_high = k[2] + x + cx;
@@ -195,12 +197,12 @@ module slrx_demapper
     logic signed [31:0] d;
     d = 32'(scale);
     case (meta[0].modulation)
-      2'd0: q_sum = (d <<< 12) - 32'sd1048448;
-      2'd1: q_sum = (d <<< 11) - (d <<< 8) + (d <<< 5) + (d <<< 3) - 32'sd468864;
-      2'd2: q_sum = (d <<< 10) - (d <<< 7) - (d <<< 1) - 32'sd228736;
-      default: q_sum = (d <<< 9) - (d <<< 6) - (d <<< 2) - 32'sd113536;
+      2'd0: q_scaled = 21'(((d <<< 12) - 32'sd1048448) >>> 8);
+      2'd1: q_scaled = 21'(((d <<< 11) - (d <<< 8) + (d <<< 5) + (d <<< 3) - 32'sd468864) >>> 8);
+      2'd2: q_scaled = 21'(((d <<< 10) - (d <<< 7) - (d <<< 1) - 32'sd228736) >>> 8);
+      default: q_scaled = 21'(((d <<< 9) - (d <<< 6) - (d <<< 2) - 32'sd113536) >>> 8);
     endcase
-    q_unit = q_sum[31] ? 20'd0 : q_sum[27:8];
+    q_unit = q_scaled[20] ? 20'd0 : q_scaled[19:0];
   end
 
   always_ff @(posedge gated_clk) begin
@@ -209,22 +211,30 @@ module slrx_demapper
       re_carry <= '0;
       im_sum <= '0;
       im_carry <= '0;
+      negative_re <= 1'b0;
+      negative_im <= 1'b0;
       q_1 <= '0;
     end else begin
       re_sum <= re_product_sum;
       re_carry <= re_product_carry;
       im_sum <= im_product_sum;
       im_carry <= im_product_carry;
+      negative_re <= x_re[15];
+      negative_im <= x_im[15];
       q_1 <= 26'(q_unit);
     end
   end
 
-  // PI, PQ and the multiples of Q that the t adders take: k1 = 2^(M-1) Q for t1, -k1/2 and
-  // 3 k1/2 for t2, and 6Q, -2Q, -10Q and 14Q for t3 at 256QAM
+  // PI and PQ folded to -abs(P) - positive, and the multiples of Q that the t adders take:
+  // k1 = 2^(M-1) Q for t1, -k1/2 and 3 k1/2 for t2, and 6Q, -2Q, -10Q and 14Q for t3 at 256QAM.
+  // D is never negative (det and the reciprocal mantissa are not), so the sign of x decides
+  // abs(P), two stages before P is known.
   always_ff @(posedge gated_clk) begin
     if (rst) begin
-      p_re <= '0;
-      p_im <= '0;
+      folded_re <= '0;
+      folded_im <= '0;
+      positive_re <= 1'b0;
+      positive_im <= 1'b0;
       breakpoint <= '0;
     end else begin
       logic [25:0] q_3;
@@ -235,8 +245,10 @@ module slrx_demapper
       q_7 = (q_1 << 3) - q_1;
       minus_q = -q_1;
       minus_5q = -q_1 - (q_1 << 2);
-      p_re <= 26'($signed(re_sum + re_carry + 32'd128) >>> 8);
-      p_im <= 26'($signed(im_sum + im_carry + 32'd128) >>> 8);
+      folded_re <= 26'($signed(re_sum + re_carry + 32'd128) >>> 8) ^ {26{!negative_re}};
+      folded_im <= 26'($signed(im_sum + im_carry + 32'd128) >>> 8) ^ {26{!negative_im}};
+      positive_re <= !negative_re;
+      positive_im <= !negative_im;
       case (meta[1].modulation)
         2'd3: begin
           breakpoint[0] <= q_1 << 3;
@@ -273,10 +285,10 @@ module slrx_demapper
       t3_re <= '0;
       t3_im <= '0;
     end else begin
-      p_re_4 <= p_re;
-      p_im_4 <= p_im;
-      {t3_re, t2_re, t1_re} <= unrolled(p_re, breakpoint);
-      {t3_im, t2_im, t1_im} <= unrolled(p_im, breakpoint);
+      p_re_4 <= folded_re ^ {26{positive_re}};
+      p_im_4 <= folded_im ^ {26{positive_im}};
+      {t3_re, t2_re, t1_re} <= unrolled(folded_re, positive_re, breakpoint);
+      {t3_im, t2_im, t1_im} <= unrolled(folded_im, positive_im, breakpoint);
     end
   end
 

@@ -5,11 +5,19 @@ module slrx_eq_program
   parameter int NUM_CMAC = 2
 ) (
   input logic [6:0] row,
+  // verilator lint_off UNUSEDSIGNAL
+  input logic [6:0] solo_row,
+  // verilator lint_on UNUSEDSIGNAL
   output cmac_op_t cmac_op [NUM_CMAC],
   output recip_op_t recip_op,
   output estimate_op_t estimate_op,
   output sample_op_t sample_op,
-  output demap_op_t demap_op
+  output demap_op_t demap_op,
+  output cmac_op_t solo_cmac_op [NUM_CMAC],
+  output recip_op_t solo_recip_op,
+  output estimate_op_t solo_estimate_op,
+  output sample_op_t solo_sample_op,
+  output demap_op_t solo_demap_op
 );
 
   if (NUM_CMAC == 1) begin : g_cmac1
@@ -315,6 +323,15 @@ module slrx_eq_program
         default: begin
         end
       endcase
+    end
+    always_comb begin
+      for (int unit = 0; unit < 1; unit++) begin
+        solo_cmac_op[unit] = '0;
+      end
+      solo_recip_op = '0;
+      solo_estimate_op = '0;
+      solo_sample_op = '0;
+      solo_demap_op = '0;
     end
   end else if (NUM_CMAC == 2) begin : g_cmac2
     always_comb begin
@@ -640,6 +657,152 @@ module slrx_eq_program
           cmac_op[0] = '{valid: 1'b1, slot: 2'd2, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd5, read_b: 5'd14, default: '0};
           cmac_op[1] = '{valid: 1'b1, slot: 2'd2, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd3, read_a: 5'd5, dest: 5'd7, shift_source: 3'd0, shift_fixed: 7'sd15, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
           sample_op = '{valid: 1'b1, slot: 2'd2, entry: 2'd3, dest: 5'd5, last: 1'b1, default: '0};
+        end
+        default: begin
+        end
+      endcase
+    end
+    always_comb begin
+      for (int unit = 0; unit < 2; unit++) begin
+        solo_cmac_op[unit] = '0;
+      end
+      solo_recip_op = '0;
+      solo_estimate_op = '0;
+      solo_sample_op = '0;
+      solo_demap_op = '0;
+      case (solo_row)
+        7'd0: begin
+          solo_estimate_op = '{valid: 1'b1, slot: 2'd3, entry: 3'd0, dest: 5'd0, last: 1'b0, default: '0};
+        end
+        7'd1: begin
+          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd0, default: '0};
+          solo_estimate_op = '{valid: 1'b1, slot: 2'd3, entry: 3'd4, dest: 5'd0, last: 1'b0, default: '0};
+        end
+        7'd2: begin
+          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd0, dest: 5'd0, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
+          solo_estimate_op = '{valid: 1'b1, slot: 2'd3, entry: 3'd2, dest: 5'd0, last: 1'b0, default: '0};
+        end
+        7'd3: begin
+          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd0, default: '0};
+          solo_estimate_op = '{valid: 1'b1, slot: 2'd3, entry: 3'd6, dest: 5'd0, last: 1'b0, default: '0};
+        end
+        7'd4: begin
+          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd0, dest: 5'd1, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
+          solo_estimate_op = '{valid: 1'b1, slot: 2'd3, entry: 3'd1, dest: 5'd0, last: 1'b0, default: '0};
+        end
+        7'd5: begin
+          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd0, default: '0};
+          solo_estimate_op = '{valid: 1'b1, slot: 2'd3, entry: 3'd5, dest: 5'd1, last: 1'b0, default: '0};
+        end
+        7'd6: begin
+          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd1, dest: 5'd2, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
+          solo_estimate_op = '{valid: 1'b1, slot: 2'd3, entry: 3'd3, dest: 5'd1, last: 1'b0, default: '0};
+        end
+        7'd7: begin
+          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd1, default: '0};
+          solo_estimate_op = '{valid: 1'b1, slot: 2'd3, entry: 3'd7, dest: 5'd2, last: 1'b1, default: '0};
+        end
+        7'd8: begin
+          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd2, dest: 5'd3, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
+        end
+        7'd10: begin
+          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd0, read_b: 5'd0, default: '0};
+          solo_cmac_op[1] = '{valid: 1'b1, slot: 2'd3, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd2, read_b: 5'd2, default: '0};
+        end
+        7'd11: begin
+          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b0, immediate: 2'd0, read_a: 5'd1, read_b: 5'd1, default: '0};
+          solo_cmac_op[1] = '{valid: 1'b1, slot: 2'd3, mode: 3'd4, negate: 1'b0, start: 1'b0, last: 1'b0, immediate: 2'd0, default: '0};
+        end
+        7'd12: begin
+          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd4, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, dest: 5'd4, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          solo_cmac_op[1] = '{valid: 1'b1, slot: 2'd3, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd3, read_b: 5'd3, dest: 5'd6, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b1, e_update: 1'b0, default: '0};
+        end
+        7'd13: begin
+          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd2, read_b: 5'd0, default: '0};
+        end
+        7'd14: begin
+          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd3, read_b: 5'd1, dest: 5'd5, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+        end
+        7'd16: begin
+          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd3, read_a: 5'd6, dest: 5'd6, shift_source: 3'd0, shift_fixed: 7'sd15, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          solo_cmac_op[1] = '{valid: 1'b1, slot: 2'd3, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd3, read_a: 5'd4, dest: 5'd2, shift_source: 3'd0, shift_fixed: 7'sd15, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+        end
+        7'd17: begin
+          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd4, read_b: 5'd6, default: '0};
+          solo_cmac_op[1] = '{valid: 1'b1, slot: 2'd3, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd6, read_b: 5'd0, default: '0};
+        end
+        7'd18: begin
+          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd5, read_b: 5'd5, dest: 5'd3, shift_source: 3'd0, shift_fixed: 7'sd0, normalize: 1'b1, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          solo_cmac_op[1] = '{valid: 1'b1, slot: 2'd3, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd5, read_b: 5'd2, dest: 5'd0, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+        end
+        7'd19: begin
+          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd6, read_b: 5'd1, default: '0};
+          solo_cmac_op[1] = '{valid: 1'b1, slot: 2'd3, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd4, read_b: 5'd2, default: '0};
+        end
+        7'd20: begin
+          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd5, read_b: 5'd3, dest: 5'd1, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          solo_cmac_op[1] = '{valid: 1'b1, slot: 2'd3, mode: 3'd2, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd5, read_b: 5'd0, dest: 5'd2, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          solo_recip_op = '{valid: 1'b1, slot: 2'd3, kind: 2'd1, read: 5'd6, dest: 5'd5, default: '0};
+        end
+        7'd21: begin
+          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd4, read_b: 5'd3, default: '0};
+          solo_recip_op = '{valid: 1'b1, slot: 2'd3, kind: 2'd2, read: 5'd2, dest: 5'd5, default: '0};
+        end
+        7'd22: begin
+          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd2, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd5, read_b: 5'd1, dest: 5'd4, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+        end
+        7'd23: begin
+          solo_recip_op = '{valid: 1'b1, slot: 2'd3, kind: 2'd0, read: 5'd3, dest: 5'd3, default: '0};
+        end
+        7'd26: begin
+          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd3, read_b: 5'd5, dest: 5'd1, shift_source: 3'd5, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+        end
+        7'd27: begin
+          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd3, read_b: 5'd5, dest: 5'd3, shift_source: 3'd6, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+        end
+        7'd29: begin
+          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd0, read_b: 5'd3, dest: 5'd4, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          solo_cmac_op[1] = '{valid: 1'b1, slot: 2'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd1, read_b: 5'd3, dest: 5'd0, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+        end
+        7'd30: begin
+          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd2, read_b: 5'd3, dest: 5'd5, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          solo_cmac_op[1] = '{valid: 1'b1, slot: 2'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd4, read_b: 5'd3, dest: 5'd2, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+        end
+        7'd32: begin
+          solo_sample_op = '{valid: 1'b1, slot: 2'd3, entry: 2'd0, dest: 5'd6, last: 1'b0, default: '0};
+        end
+        7'd33: begin
+          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd4, read_b: 5'd6, default: '0};
+          solo_sample_op = '{valid: 1'b1, slot: 2'd3, entry: 2'd1, dest: 5'd7, last: 1'b0, default: '0};
+        end
+        7'd34: begin
+          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd0, read_b: 5'd7, dest: 5'd0, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          solo_cmac_op[1] = '{valid: 1'b1, slot: 2'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd5, read_b: 5'd6, default: '0};
+          solo_sample_op = '{valid: 1'b1, slot: 2'd3, entry: 2'd2, dest: 5'd6, last: 1'b0, default: '0};
+        end
+        7'd35: begin
+          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd4, read_b: 5'd6, default: '0};
+          solo_cmac_op[1] = '{valid: 1'b1, slot: 2'd3, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd2, read_b: 5'd7, dest: 5'd5, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          solo_sample_op = '{valid: 1'b1, slot: 2'd3, entry: 2'd3, dest: 5'd4, last: 1'b1, default: '0};
+        end
+        7'd36: begin
+          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd0, read_b: 5'd4, dest: 5'd5, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          solo_cmac_op[1] = '{valid: 1'b1, slot: 2'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd5, read_b: 5'd6, default: '0};
+        end
+        7'd37: begin
+          solo_cmac_op[1] = '{valid: 1'b1, slot: 2'd3, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd2, read_b: 5'd4, dest: 5'd1, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+        end
+        7'd38: begin
+          solo_demap_op = '{valid: 1'b1, slot: 2'd3, subcarrier: 1'b0, layer: 1'b0, read_x: 5'd0, read_d: 5'd1, default: '0};
+        end
+        7'd39: begin
+          solo_demap_op = '{valid: 1'b1, slot: 2'd3, subcarrier: 1'b0, layer: 1'b1, read_x: 5'd5, read_d: 5'd3, default: '0};
+        end
+        7'd40: begin
+          solo_demap_op = '{valid: 1'b1, slot: 2'd3, subcarrier: 1'b1, layer: 1'b0, read_x: 5'd5, read_d: 5'd1, default: '0};
+        end
+        7'd41: begin
+          solo_demap_op = '{valid: 1'b1, slot: 2'd3, subcarrier: 1'b1, layer: 1'b1, read_x: 5'd1, read_d: 5'd3, default: '0};
         end
         default: begin
         end
@@ -1014,6 +1177,15 @@ module slrx_eq_program
         default: begin
         end
       endcase
+    end
+    always_comb begin
+      for (int unit = 0; unit < 3; unit++) begin
+        solo_cmac_op[unit] = '0;
+      end
+      solo_recip_op = '0;
+      solo_estimate_op = '0;
+      solo_sample_op = '0;
+      solo_demap_op = '0;
     end
   end
 

@@ -41,4 +41,20 @@ package slrx_eq_program_pkg;
     endcase
   endfunction
 
+  function automatic int program_solo_length(int num_cmac);
+    case (num_cmac)
+      1: return 0;
+      3: return 0;
+      default: return 42;
+    endcase
+  endfunction
+
+  function automatic int program_solo_delay(int num_cmac);
+    case (num_cmac)
+      1: return 0;
+      3: return 0;
+      default: return 36;
+    endcase
+  endfunction
+
 endpackage

@@ -83,20 +83,44 @@ module slrx_eq_sequencer
   localparam int SLOTS = program_slots(NUM_CMAC);
   localparam int ROWS = program_rows(NUM_CMAC);
   localparam int LENGTH = program_length(NUM_CMAC);
-  localparam int SLOT_WIDTH = SLOTS > 2 ? 2 : 1;
+  localparam int SOLO_LENGTH = program_solo_length(NUM_CMAC);
+  localparam int SOLO_DELAY = program_solo_delay(NUM_CMAC);
+  localparam int SOLO = SLOTS;
+  localparam int CONTEXTS = SOLO_LENGTH > 0 ? SLOTS + 1 : SLOTS;
+  localparam int SLOT_WIDTH = CONTEXTS > 2 ? 2 : 1;
 
   logic [6:0] row;
   logic [SLOTS-1:0] slot_active;
   logic [SLOTS-1:0] live;
   logic [SLOTS-1:0] boundary;
   logic [SLOTS-1:0] slot_end;
+  logic start_ready;
   logic start_now;
+  logic [6:0] solo_row;
+  logic solo_active;
+  logic solo_open;
+  logic solo_start;
+  logic solo_live;
+  logic [CONTEXTS-1:0] starting;
 
   cmac_op_t rom_cmac [NUM_CMAC];
   recip_op_t rom_recip;
   estimate_op_t rom_estimate;
   sample_op_t rom_sample;
   demap_op_t rom_demap;
+  cmac_op_t solo_cmac [NUM_CMAC];
+  recip_op_t solo_recip;
+  estimate_op_t solo_estimate;
+  sample_op_t solo_sample;
+  demap_op_t solo_demap;
+  cmac_op_t next_cmac [NUM_CMAC];
+  recip_op_t next_recip;
+  logic next_estimate_valid;
+  logic [2:0] next_estimate_entry;
+  logic [4:0] next_estimate_dest;
+  logic next_estimate_last;
+  sample_op_t next_sample;
+  demap_op_t next_demap;
 
   typedef struct packed {
     logic [1:0] slot;
@@ -119,38 +143,44 @@ module slrx_eq_sequencer
   logic [1:0] issue_recip_kind;
   logic [4:0] issue_recip_dest;
 
-  pair_info_t context_info [SLOTS];
-  logic [BUFFER_WIDTH-1:0] context_buffer [SLOTS];
-  logic [2:0] context_e [SLOTS];
-  logic [3:0] context_nd [SLOTS];
-  logic [4:0] context_sd [SLOTS];
-  logic [3:0] context_nt0 [SLOTS];
-  logic [3:0] context_nt1 [SLOTS];
-  logic context_zero [SLOTS];
-  logic signed [6:0] gram_shift [SLOTS];
-  logic signed [6:0] adjugate_shift [SLOTS];
-  logic signed [6:0] equalize_shift [SLOTS];
-  logic signed [6:0] weight_shift [SLOTS];
-  logic signed [6:0] sinr0_shift [SLOTS];
-  logic signed [6:0] sinr1_shift [SLOTS];
+  pair_info_t context_info [CONTEXTS];
+  logic [BUFFER_WIDTH-1:0] context_buffer [CONTEXTS];
+  logic [2:0] context_e [CONTEXTS];
+  logic [3:0] context_nd [CONTEXTS];
+  logic [4:0] context_sd [CONTEXTS];
+  logic [3:0] context_nt0 [CONTEXTS];
+  logic [3:0] context_nt1 [CONTEXTS];
+  logic context_zero [CONTEXTS];
+  logic signed [6:0] gram_shift [CONTEXTS];
+  logic signed [6:0] adjugate_shift [CONTEXTS];
+  logic signed [6:0] equalize_shift [CONTEXTS];
+  logic signed [6:0] weight_shift [CONTEXTS];
+  logic signed [6:0] sinr0_shift [CONTEXTS];
+  logic signed [6:0] sinr1_shift [CONTEXTS];
 
-  logic [2:0] e_candidate [SLOTS];
-  logic [2:0] e_next [SLOTS];
-  logic [4:0] sd_next [SLOTS];
-  logic [3:0] nd_next [SLOTS];
-  logic [3:0] nt0_next [SLOTS];
-  logic [3:0] nt1_next [SLOTS];
+  logic [2:0] e_candidate [CONTEXTS];
+  logic [2:0] e_next [CONTEXTS];
+  logic [4:0] sd_next [CONTEXTS];
+  logic [3:0] nd_next [CONTEXTS];
+  logic [3:0] nt0_next [CONTEXTS];
+  logic [3:0] nt1_next [CONTEXTS];
   logic [3:0] demap_enables;
 
   slrx_eq_program #(
     .NUM_CMAC(NUM_CMAC)
   ) u_program (
     .row(row),
+    .solo_row(solo_row),
     .cmac_op(rom_cmac),
     .recip_op(rom_recip),
     .estimate_op(rom_estimate),
     .sample_op(rom_sample),
-    .demap_op(rom_demap)
+    .demap_op(rom_demap),
+    .solo_cmac_op(solo_cmac),
+    .solo_recip_op(solo_recip),
+    .solo_estimate_op(solo_estimate),
+    .solo_sample_op(solo_sample),
+    .solo_demap_op(solo_demap)
   );
 
   // pair exponent of one 16-bit part: largest k up to 7 with abs(v) 2^k <= 32768
@@ -167,25 +197,35 @@ module slrx_eq_sequencer
     return exponent;
   endfunction
 
-  // slot boundaries and starts
+  // A pair that finds nothing in flight runs the solo program, which reaches its first groups
+  // sooner than the modulo program. Modulo pairs may join it SOLO_DELAY rows after its start.
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       boundary[slot] = row == 7'(slot * II);
       slot_end[slot] = row == 7'((slot * II + LENGTH - 1) % ROWS);
     end
+    start_ready = run && pair_ready && group_space;
+    solo_start = SOLO_LENGTH > 0 && start_ready && !(|slot_active) && !solo_active;
     start_now = 1'b0;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      if (boundary[slot] && !slot_active[slot] && run && pair_ready && group_space) begin
+      if (boundary[slot] && !slot_active[slot] && start_ready && !solo_start && solo_open) begin
         start_now = 1'b1;
       end
     end
     for (int slot = 0; slot < SLOTS; slot++) begin
       live[slot] = slot_active[slot] || (start_now && boundary[slot]);
     end
+    solo_live = solo_active || solo_start;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      starting[slot] = start_now && boundary[slot];
+    end
+    if (SOLO_LENGTH > 0) begin
+      starting[SOLO] = solo_start;
+    end
   end
 
-  assign pair_start = start_now;
-  assign busy = |slot_active || issue_demap_valid;
+  assign pair_start = start_now || solo_start;
+  assign busy = |slot_active || solo_active || issue_demap_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -206,22 +246,82 @@ module slrx_eq_sequencer
     end
   end
 
+  // solo row counter, at row 0 while idle, and whether modulo pairs may start beside it
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      solo_active <= 1'b0;
+      solo_open <= 1'b1;
+      solo_row <= '0;
+    end else if (solo_start) begin
+      solo_active <= 1'b1;
+      solo_open <= (SOLO_DELAY <= 1);
+      solo_row <= 7'd1;
+    end else if (solo_active) begin
+      if (solo_row == 7'(SOLO_DELAY - 1)) begin
+        solo_open <= 1'b1;
+      end
+      if (solo_row == 7'(SOLO_LENGTH - 1)) begin
+        solo_active <= 1'b0;
+        solo_open <= 1'b1;
+        solo_row <= '0;
+      end else begin
+        solo_row <= solo_row + 7'd1;
+      end
+    end
+  end
+
+  // operations of this row, from the modulo program or the solo program, which never meet
+  always_comb begin
+    logic [CONTEXTS-1:0] context_live;
+    logic rom_valid;
+    logic solo_valid;
+    context_live = '0;
+    context_live[SLOTS-1:0] = live;
+    if (SOLO_LENGTH > 0) begin
+      context_live[SOLO] = solo_live;
+    end
+    for (int unit = 0; unit < NUM_CMAC; unit++) begin
+      rom_valid = rom_cmac[unit].valid && context_live[rom_cmac[unit].slot[SLOT_WIDTH-1:0]];
+      solo_valid = solo_cmac[unit].valid && context_live[solo_cmac[unit].slot[SLOT_WIDTH-1:0]];
+      next_cmac[unit] = rom_valid ? rom_cmac[unit] : solo_cmac[unit];
+      next_cmac[unit].valid = rom_valid || solo_valid;
+    end
+    rom_valid = rom_recip.valid && context_live[rom_recip.slot[SLOT_WIDTH-1:0]];
+    solo_valid = solo_recip.valid && context_live[solo_recip.slot[SLOT_WIDTH-1:0]];
+    next_recip = rom_valid ? rom_recip : solo_recip;
+    next_recip.valid = rom_valid || solo_valid;
+    rom_valid = rom_estimate.valid && context_live[rom_estimate.slot[SLOT_WIDTH-1:0]];
+    solo_valid = solo_estimate.valid && context_live[solo_estimate.slot[SLOT_WIDTH-1:0]];
+    next_estimate_valid = rom_valid || solo_valid;
+    next_estimate_entry = rom_valid ? rom_estimate.entry : solo_estimate.entry;
+    next_estimate_dest = rom_valid ? rom_estimate.dest : solo_estimate.dest;
+    next_estimate_last = rom_valid ? rom_estimate.last : solo_estimate.last;
+    rom_valid = rom_sample.valid && context_live[rom_sample.slot[SLOT_WIDTH-1:0]];
+    solo_valid = solo_sample.valid && context_live[solo_sample.slot[SLOT_WIDTH-1:0]];
+    next_sample = rom_valid ? rom_sample : solo_sample;
+    next_sample.valid = rom_valid || solo_valid;
+    rom_valid = rom_demap.valid && context_live[rom_demap.slot[SLOT_WIDTH-1:0]];
+    solo_valid = solo_demap.valid && context_live[solo_demap.slot[SLOT_WIDTH-1:0]];
+    next_demap = rom_valid ? rom_demap : solo_demap;
+    next_demap.valid = rom_valid || solo_valid;
+  end
+
   // register file read addresses, registered inside the register file
   always_comb begin
     read_enable = '0;
     read_address = '0;
     for (int unit = 0; unit < NUM_CMAC; unit++) begin
-      read_enable[2 * unit] = rom_cmac[unit].valid && live[rom_cmac[unit].slot[SLOT_WIDTH-1:0]];
-      read_address[2 * unit] = rom_cmac[unit].read_a;
-      read_enable[2 * unit + 1] = read_enable[2 * unit] && rom_cmac[unit].immediate == IMMEDIATE_NONE;
-      read_address[2 * unit + 1] = rom_cmac[unit].read_b;
+      read_enable[2 * unit] = next_cmac[unit].valid;
+      read_address[2 * unit] = next_cmac[unit].read_a;
+      read_enable[2 * unit + 1] = next_cmac[unit].valid && next_cmac[unit].immediate == IMMEDIATE_NONE;
+      read_address[2 * unit + 1] = next_cmac[unit].read_b;
     end
-    read_enable[2 * NUM_CMAC] = rom_recip.valid && live[rom_recip.slot[SLOT_WIDTH-1:0]];
-    read_address[2 * NUM_CMAC] = rom_recip.read;
-    read_enable[2 * NUM_CMAC + 1] = rom_demap.valid && live[rom_demap.slot[SLOT_WIDTH-1:0]];
-    read_address[2 * NUM_CMAC + 1] = rom_demap.read_x;
-    read_enable[2 * NUM_CMAC + 2] = read_enable[2 * NUM_CMAC + 1];
-    read_address[2 * NUM_CMAC + 2] = rom_demap.read_d;
+    read_enable[2 * NUM_CMAC] = next_recip.valid;
+    read_address[2 * NUM_CMAC] = next_recip.read;
+    read_enable[2 * NUM_CMAC + 1] = next_demap.valid;
+    read_address[2 * NUM_CMAC + 1] = next_demap.read_x;
+    read_enable[2 * NUM_CMAC + 2] = next_demap.valid;
+    read_address[2 * NUM_CMAC + 2] = next_demap.read_d;
   end
 
   // issue register
@@ -245,25 +345,23 @@ module slrx_eq_sequencer
       issue_recip_dest <= '0;
     end else begin
       for (int unit = 0; unit < NUM_CMAC; unit++) begin
-        issue_cmac[unit] <= rom_cmac[unit];
-        issue_cmac[unit].valid <= rom_cmac[unit].valid && live[rom_cmac[unit].slot[SLOT_WIDTH-1:0]];
+        issue_cmac[unit] <= next_cmac[unit];
         operand_cmac[unit].slot <= issue_cmac[unit].slot;
         operand_cmac[unit].shift_source <= issue_cmac[unit].shift_source;
         operand_cmac[unit].shift_fixed <= issue_cmac[unit].shift_fixed;
       end
-      issue_sample <= rom_sample;
-      issue_sample.valid <= rom_sample.valid && live[rom_sample.slot[SLOT_WIDTH-1:0]];
-      issue_demap_valid <= rom_demap.valid && live[rom_demap.slot[SLOT_WIDTH-1:0]];
-      issue_demap_slot <= rom_demap.slot[SLOT_WIDTH-1:0];
-      issue_demap_index <= {rom_demap.subcarrier, rom_demap.layer};
-      issue_estimate_valid <= rom_estimate.valid && live[rom_estimate.slot[SLOT_WIDTH-1:0]];
-      issue_estimate_entry <= rom_estimate.entry;
-      issue_estimate_dest <= rom_estimate.dest;
-      issue_estimate_last <= rom_estimate.last;
-      issue_recip_valid <= rom_recip.valid && live[rom_recip.slot[SLOT_WIDTH-1:0]];
-      issue_recip_slot <= rom_recip.slot;
-      issue_recip_kind <= rom_recip.kind;
-      issue_recip_dest <= rom_recip.dest;
+      issue_sample <= next_sample;
+      issue_demap_valid <= next_demap.valid;
+      issue_demap_slot <= next_demap.slot[SLOT_WIDTH-1:0];
+      issue_demap_index <= {next_demap.subcarrier, next_demap.layer};
+      issue_estimate_valid <= next_estimate_valid;
+      issue_estimate_entry <= next_estimate_entry;
+      issue_estimate_dest <= next_estimate_dest;
+      issue_estimate_last <= next_estimate_last;
+      issue_recip_valid <= next_recip.valid;
+      issue_recip_slot <= next_recip.slot;
+      issue_recip_kind <= next_recip.kind;
+      issue_recip_dest <= next_recip.dest;
     end
   end
 
@@ -344,7 +442,7 @@ module slrx_eq_sequencer
 
   // pair context
   always_comb begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
+    for (int slot = 0; slot < CONTEXTS; slot++) begin
       e_candidate[slot] = context_e[slot];
       for (int unit = 0; unit < NUM_CMAC; unit++) begin
         if (cmac_result_valid[unit] && cmac_result_e_update[unit] && cmac_result_slot[unit] == 2'(slot)) begin
@@ -361,8 +459,8 @@ module slrx_eq_sequencer
 
   // next state of the pair terms, so that every shift register follows its terms in the same cycle
   always_comb begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      e_next[slot] = start_now && boundary[slot] ? 3'd7 : e_candidate[slot];
+    for (int slot = 0; slot < CONTEXTS; slot++) begin
+      e_next[slot] = starting[slot] ? 3'd7 : e_candidate[slot];
       sd_next[slot] = context_sd[slot];
       for (int unit = 0; unit < NUM_CMAC; unit++) begin
         if (cmac_result_valid[unit] && cmac_result_normalize[unit] && cmac_result_slot[unit] == 2'(slot)) begin
@@ -390,7 +488,7 @@ module slrx_eq_sequencer
   always_ff @(posedge clk) begin
     if (rst) begin
       event_zero_det <= 1'b0;
-      for (int slot = 0; slot < SLOTS; slot++) begin
+      for (int slot = 0; slot < CONTEXTS; slot++) begin
         context_info[slot] <= '0;
         context_buffer[slot] <= '0;
         context_e[slot] <= 3'd7;
@@ -408,8 +506,8 @@ module slrx_eq_sequencer
       end
     end else begin
       event_zero_det <= recip_result_valid && recip_result_kind == RECIP_DET && recip_result_nonpositive;
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        if (start_now && boundary[slot]) begin
+      for (int slot = 0; slot < CONTEXTS; slot++) begin
+        if (starting[slot]) begin
           context_info[slot] <= pair_info;
           context_buffer[slot] <= pair_buffer;
           context_zero[slot] <= 1'b0;

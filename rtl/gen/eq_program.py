@@ -674,6 +674,9 @@ def simulate(sched, pairs=40, seed=1):
         for unit, op, pair, entry_of in issued:
             for value in op["reads"]:
                 assert view[entry_of(value)] == (value, pair), (cycle, unit, value, pair, view[entry_of(value)])
+            if op["kind"] == "demap":
+                groups.append((pair, op["subcarrier"], op["layer"]))
+                continue
             if op["kind"] == "cmac" and op["last"]:
                 value, latency = op["chain"].value, op["chain"].latency
             elif op["kind"] == "recip":
@@ -681,7 +684,6 @@ def simulate(sched, pairs=40, seed=1):
             elif op["kind"] in ("est", "grid"):
                 value, latency = op["value"], LOADER_LATENCY
             else:
-                groups.append((pair, op["subcarrier"], op["layer"]))
                 continue
             pending.append((cycle + latency, entry_of(value), (value, pair), unit))
         storage = view
@@ -807,7 +809,9 @@ def write_rom(schedules, path):
     lines = [HEADER, "module slrx_eq_program", "  import slrx_eq_pkg::*;",
              "#(", "  parameter int NUM_CMAC = 2", ") (",
              "  input logic [6:0] row,",
+             "  // verilator lint_off UNUSEDSIGNAL",
              "  input logic [6:0] solo_row,",
+             "  // verilator lint_on UNUSEDSIGNAL",
              "  output cmac_op_t cmac_op [NUM_CMAC],",
              "  output recip_op_t recip_op,",
              "  output estimate_op_t estimate_op,",
@@ -896,6 +900,18 @@ def write_doc(schedules, path):
     out.append("cycle of a read would be bypassed to that read. The generator checks the")
     out.append("result with a cycle model of overlapped pairs that start at random slots.")
     out.append("")
+    out.append("A pair that starts while no other pair is in flight runs the solo program")
+    out.append("instead, where one is given below. It holds the same operations, placed for")
+    out.append("one pair alone, so that no modulo reservation delays the first groups. It")
+    out.append("has its own pair context (slot SLOTS) and its own ROM rows, counted from its")
+    out.append("start. Modulo pairs may start beside it from the delay given below, counted")
+    out.append("in cycles from its start. The generator checks that from that delay on no")
+    out.append("unit, write port or demapper read of a modulo pair meets one of the solo")
+    out.append("pair, that the solo groups come first, and that every solo entry is free")
+    out.append("before a modulo pair that starts that late writes it. A job's first pair")
+    out.append("therefore reaches its groups sooner, and its second pair starts later than")
+    out.append("it would in the modulo program.")
+    out.append("")
     out.append("Times are cycles of the issue register after the pair's first row. A CMAC")
     out.append(f"result is written {CMAC_LATENCY} cycles after the issue of the last")
     out.append(f"operation of its accumulation, a reciprocal {RECIP_LATENCY} cycles after")
@@ -917,6 +933,9 @@ def write_doc(schedules, path):
     out.append("     - layer 1 read of subcarrier 0 (cycle)")
     out.append("     - bound without unit conflicts (cycle)")
     out.append("     - sample buffers")
+    out.append("     - solo layer 1 read of subcarrier 0 (cycle)")
+    out.append("     - solo length (cycles)")
+    out.append("     - solo delay (cycles)")
     for num_cmac in (1, 2, 3):
         sched = schedules[num_cmac]
         out.append(f"   * - {num_cmac}")
@@ -929,6 +948,9 @@ def write_doc(schedules, path):
         out.append(f"     - {sched.demap_time[(0, 1)]}")
         out.append(f"     - {sched.bound}")
         out.append(f"     - {sched.sample_buffers}")
+        out.append(f"     - {sched.solo.demap_time[(0, 1)] if sched.solo else 'none'}")
+        out.append(f"     - {sched.solo.length if sched.solo else ''}")
+        out.append(f"     - {sched.solo.delay if sched.solo else ''}")
     out.append("")
     for num_cmac in (1, 2, 3):
         sched = schedules[num_cmac]
@@ -936,49 +958,50 @@ def write_doc(schedules, path):
         out.append(title)
         out.append("-" * len(title))
         out.append("")
-        out.append(".. list-table::")
-        out.append("   :header-rows: 1")
-        out.append("")
-        out.append("   * - time")
-        out.append("     - unit")
-        out.append("     - operation")
-        out.append("     - shift")
-        out.append("     - result")
-        out.append("     - entries by slot")
-        for op in sorted(sched.ops, key=lambda item: (item["time"], item["unit"])):
-            slots = range(sched.slots)
-            if op["kind"] == "cmac":
-                chain = op["chain"]
-                text = ("start " if op["start"] else "") + op["term"].text()
-                shift = chain.shift_text() if op["last"] else ""
-                result = chain.value if op["last"] else ""
-                names = op["reads"] + ([chain.value] if op["last"] else [])
-            elif op["kind"] == "recip":
-                text = f"recip({op['reads'][0]})"
-                shift = ""
-                result = op["value"]
-                names = op["reads"] + [op["value"]]
-            elif op["kind"] in ("est", "grid"):
-                text = "estimate word" if op["kind"] == "est" else "grid sample"
-                shift = ""
-                result = op["value"]
-                names = [op["value"]]
-            else:
-                text = f"demap subcarrier {op['subcarrier']}, layer {op['layer']}"
-                shift = ""
-                result = ""
-                names = op["reads"]
-            unit = UNIT_NAMES.get(op["unit"], op["unit"])
-            entries = "; ".join(
-                f"{name} " + "/".join(str(sched.entry[(name, slot)]) for slot in slots) for name in names)
-            out.append(f"   * - {op['time']}")
-            out.append(f"     - {unit}")
-            out.append(f"     - {text}")
-            out.append(f"     - {shift}")
-            out.append(f"     - {result}")
-            out.append(f"     - {entries}")
-        out.append("")
+        out += listing(sched.ops, "entries by slot",
+                       lambda name, sched=sched: "/".join(str(sched.entry[(name, slot)]) for slot in range(sched.slots)))
+        if sched.solo:
+            title = f"Solo program, NUM_CMAC = {num_cmac}"
+            out.append(title)
+            out.append("-" * len(title))
+            out.append("")
+            out += listing(sched.solo.ops, "entries", lambda name, solo=sched.solo: str(solo.entry[name]))
     path.write_text("\n".join(line.rstrip() for line in out) + "\n")
+
+
+def listing(ops, entries_title, entries_of):
+    out = [".. list-table::", "   :header-rows: 1", "",
+           "   * - time", "     - unit", "     - operation", "     - shift", "     - result", f"     - {entries_title}"]
+    for op in sorted(ops, key=lambda item: (item["time"], item["unit"])):
+        if op["kind"] == "cmac":
+            chain = op["chain"]
+            text = ("start " if op["start"] else "") + op["term"].text()
+            shift = chain.shift_text() if op["last"] else ""
+            result = chain.value if op["last"] else ""
+            names = op["reads"] + ([chain.value] if op["last"] else [])
+        elif op["kind"] == "recip":
+            text = f"recip({op['reads'][0]})"
+            shift = ""
+            result = op["value"]
+            names = op["reads"] + [op["value"]]
+        elif op["kind"] in ("est", "grid"):
+            text = "estimate word" if op["kind"] == "est" else "grid sample"
+            shift = ""
+            result = op["value"]
+            names = [op["value"]]
+        else:
+            text = f"demap subcarrier {op['subcarrier']}, layer {op['layer']}"
+            shift = ""
+            result = ""
+            names = op["reads"]
+        out.append(f"   * - {op['time']}")
+        out.append(f"     - {UNIT_NAMES.get(op['unit'], op['unit'])}")
+        out.append(f"     - {text}")
+        out.append(f"     - {shift}")
+        out.append(f"     - {result}")
+        out.append("     - " + "; ".join(f"{name} {entries_of(name)}" for name in names))
+    out.append("")
+    return out
 
 
 def main():
