@@ -28,9 +28,12 @@ follow. ORFS writes its own results, logs and reports under
    * - ``flow-floorplan``
      - ``build/flow/floorplan.odb``
      - ``flow/scan_swap.tcl``, ``flow/macros.tcl``, ``flow/pdn.tcl``
+   * - ``flow-global``
+     - ``build/flow/global.odb``
+     - ``flow/pins.tcl``, ``flow/scan_stitch.tcl``, ``flow/legalize.tcl``
    * - ``flow-place``
      - ``build/flow/place.odb``
-     - ``flow/pins.tcl``, ``flow/scan_stitch.tcl``, ``flow/place_repair.tcl``
+     - ``flow/place_repair.tcl``
    * - ``flow-cts``
      - ``build/flow/cts.odb``
      - ``flow/pre_cts.tcl``, ``flow/post_cts.tcl``
@@ -50,8 +53,13 @@ follow. ORFS writes its own results, logs and reports under
      - ``build/flow/place.png``
      - ``flow/placement_image.tcl``
 
-The RTL file list is read from ``design.json``. ``DESIGN_JSON`` and
-``FLOW_THREADS`` (8 by default) may be set on the make command line.
+``flow-global`` ends with global placement and the stitched chains, and
+writes a legalized copy without repair for the checks that CI runs.
+``flow-place`` continues from the same global placement with repair and
+legalization. The RTL file list is read from ``design.json``. ``DESIGN_JSON``,
+``FLOW_THREADS`` (8 by default) and ``FLOW_CHECK_DB`` (the database that
+``flow-check`` reads, ``build/flow/global.odb`` by default) may be set on the
+make command line.
 
 Synthesis
 ---------
@@ -129,9 +137,13 @@ net is derated by 5% early and late, and the SRAMs by 10%.
 Floorplan
 ---------
 
-The die is 116 x 464 um. ORFS snaps the core, asked for with a 2 um inset, to
-the site grid (0.054 x 0.270 um), which gives a core from (2.052, 2.160) to
-(113.994, 461.970) um, 1,703 rows of 2,073 sites and 51,472 um2.
+The outline is set by ``DIE_AREA`` and ``CORE_AREA``. It keeps the
+specification's 4:1 shape and 2 um core inset, and is sized for 52%
+utilization from the placed cell area. The first outline, 116 x 464 um, came
+to 62% with the synthesized RTL (12,300 um2 of cells), so the outline is now
+128 x 512 um. ORFS snaps the core to the site grid (0.054 x 0.270 um), which
+gives a core from (2.052, 2.160) to (125.982, 509.760) um, 1,880 rows of
+2,295 sites and 62,907 um2.
 
 The macro corners of the specification are snapped by ``flow/macros.tcl`` so
 that x lies on the site grid and y on a multiple of 2.16 um. That is the least
@@ -139,7 +151,10 @@ common multiple of the row height (0.27 um) and the M4 track pitch (0.048 um),
 so each macro starts on a row boundary, and its M4 pins, which lie at
 0.012 + 0.048 k um inside the macro, fall on the M4 tracks. The script finds
 each macro by its master and the ``u_ramN`` or ``u_ring`` wrapper in its name,
-and stops if a macro is missing or left over.
+and stops if a macro is missing or left over. The grid and estimate SRAMs
+keep the specification's corners, which are counted from the south-west
+corner of the core and so do not move with the outline. The history ring is
+placed against the north edge of the core.
 
 .. list-table::
    :header-rows: 1
@@ -192,15 +207,15 @@ and stops if a macro is missing or left over.
    * - history ring
      - u_sensing/u_ring/u_macro
      - 27.972 to 36.332
-     - 419.040 to 461.040
+     - 466.560 to 508.560
      - MY
 
 Snapping leaves 1.88 um between G0 and G1 and 2.40 um between the estimate
 SRAMs, against 2 um in the specification, and the top of E3 at 345.36 um. The
 grid channel is 10.99 um wide, the estimator band 13.96 um and the equalizer
-band 29.61 um. The history ring stands against the north edge of the core, in
-the sensing part of the north region, mirrored so that its pins face east into
-the sensing logic.
+band 41.60 um. The history ring's y is the highest multiple of 2.16 um that
+keeps it inside the core. It stands in the sensing part of the north region,
+mirrored so that its pins face east into the sensing logic.
 
 The tap script cuts the rows 2 um around every macro (``MACRO_ROWS_HALO_X``
 and ``_Y``) and puts a tap cell at both ends of every row segment and every
@@ -216,7 +231,9 @@ Pins
 
 ``flow/pins.tcl`` constrains each interface to a range of its edge, and the
 ORFS pin placer orders the pins after a first global placement. West and east
-pins use M4 and M6, north pins M5 and M7.
+pins use M4 and M6, north pins M5 and M7. The east ranges for the LLRs and
+the core clock follow the die's mid-height (256 um), and the test ports run
+to 4 um short of the east corner.
 
 .. list-table::
    :header-rows: 1
@@ -232,10 +249,10 @@ pins use M4 and M6, north pins M5 and M7.
      - y 346 to 400
    * - llr_*
      - east
-     - y 178 to 226
+     - y 202 to 250
    * - clk, rst_n
      - east
-     - y 228 to 236
+     - y 252 to 260
    * - csr_*, cfg_clk, cfg_rst_n
      - north
      - x 4 to 32
@@ -244,7 +261,7 @@ pins use M4 and M6, north pins M5 and M7.
      - x 38 to 62
    * - scan_*
      - north
-     - x 64 to 112
+     - x 64 to 124
 
 Power grid
 ----------
@@ -358,9 +375,9 @@ Floorplan check
 ---------------
 
 ``scripts/check_floorplan.tcl`` holds a placed database and the flow settings
-to this plan, and CI runs it after placement (``make flow-check``). It prints
-one line for every item and exits with 1 on any miss, or with 2 when it cannot
-run.
+to this plan, and CI runs it after global placement (``make flow-check``). It
+prints one line for every item and exits with 1 on any miss, or with 2 when it
+cannot run.
 
 .. list-table::
    :header-rows: 1
@@ -368,16 +385,19 @@ run.
    * - item
      - rule
    * - die, core, shape
-     - the outline above, 4:1 with the long axis north-south
+     - the die is ``DIE_AREA``, 4:1 with the long axis north-south, and the
+       core is ``CORE_AREA``, 2 um inside it, snapped to the site grid
    * - macro
-     - each of the nine at its place and orientation, fixed, and no other
+     - each of the nine at its place and orientation, fixed, and no other,
+       with the ring against the north edge of the core
    * - halo
      - no row and no cell within 2 um of a macro, and a soft blockage on every
        pin side
    * - utilization
      - cells, taps and macros over the core, from 49% to 55%
    * - pins
-     - every signal pin placed on its edge, range and layers
+     - every signal pin placed on its edge, range and layers, as in the pin
+       table
    * - layers
      - ``MAX_ROUTING_LAYER`` is M7 and no signal wire lies above it
    * - supply

@@ -13,7 +13,7 @@ FLOW_REPORTS = $(FLOW_BUILD)/reports/asap7/slrx/base
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* *_ASAP7_75t_R
 FLOW_DONT_USE_EARLY = $(FLOW_DONT_USE) SDF* *_ASAP7_75t_SL
 
-FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+FLOW_ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk \
 	WORK_HOME=$(FLOW_BUILD) \
 	SLRX_DESIGN_JSON=$(DESIGN_JSON) \

@@ -40,31 +40,57 @@ module slrx_control
   logic [2:0] drops_pending;
   job_t queue [QUEUE_DEPTH];
 
+  // decode port register
+  // a result is checked and queued in the cycle after its transfer, because the 500 ps
+  // input budget leaves no room for the check. This adds one cycle to the turnaround.
+  logic decode_fire;
+  logic decode_pending;
+  logic decode_clk;
+  logic [48:0] decode_data;
+
+  assign decode_fire = dec_valid & dec_ready;
+
+  slrx_clock_gate u_decode_gate (
+    .clk(clk),
+    .enable(decode_fire),
+    .rst(rst),
+    .scan_en(scan_en),
+    .gated_clk(decode_clk)
+  );
+
+  always_ff @(posedge decode_clk) begin
+    decode_data <= dec_data[48:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      decode_pending <= 1'b0;
+    end else begin
+      decode_pending <= decode_fire;
+    end
+  end
+
   // decode result fields
   job_t decode_job;
   logic allocation_over;
   logic decode_reject;
-  logic decode_fire;
   logic decode_accept;
 
   assign decode_job.kind = JOB_PSSCH;
-  assign decode_job.slot = dec_data[5:0];
-  assign decode_job.start_subch = dec_data[10:6];
-  assign decode_job.num_subch = dec_data[15:11];
-  assign decode_job.layers = dec_data[16];
-  assign decode_job.modulation = dec_data[18:17];
-  assign decode_job.dmrs_code = dec_data[20:19];
-  assign decode_job.n_id = dec_data[36:21];
-  assign decode_job.source = dec_data[44:37];
-  assign decode_job.tag = dec_data[48:45];
+  assign decode_job.slot = decode_data[5:0];
+  assign decode_job.start_subch = decode_data[10:6];
+  assign decode_job.num_subch = decode_data[15:11];
+  assign decode_job.layers = decode_data[16];
+  assign decode_job.modulation = decode_data[18:17];
+  assign decode_job.dmrs_code = decode_data[20:19];
+  assign decode_job.n_id = decode_data[36:21];
+  assign decode_job.source = decode_data[44:37];
+  assign decode_job.tag = decode_data[48:45];
   assign decode_job.psfch_slot = 1'b0;
 
-  // an allocation past the pool is the carry out of START_SUBCH + NUM_SUBCH + 63 - pool
-  // size, which is shorter than an add and compare on this 500 ps input
-  assign allocation_over = (7'(decode_job.start_subch) + 7'(decode_job.num_subch) + 7'({1'b1, ~core_config.num_subch})) >= 7'd64;
+  assign allocation_over = 6'(decode_job.start_subch) + 6'(decode_job.num_subch) > 6'(core_config.num_subch);
   assign decode_reject = (decode_job.dmrs_code == 2'd3) | (decode_job.num_subch == 5'd0) | allocation_over;
-  assign decode_fire = dec_valid & dec_ready;
-  assign decode_accept = decode_fire & !decode_reject;
+  assign decode_accept = decode_pending & !decode_reject;
 
   // pscch schedule
   job_t pscch_job;
@@ -105,7 +131,7 @@ module slrx_control
 
   // core_idle leaves out core_config_take and the decode check, so that the configuration
   // side can use it in the same cycle without a loop or a long path
-  assign core_idle = !running & queue_empty & !pscch_create & !decode_fire;
+  assign core_idle = !running & queue_empty & !pscch_create & !decode_pending & !decode_fire;
 
   // queue
   // arrivals are written behind the waiting jobs with the pscch job first, and a job that
@@ -119,8 +145,8 @@ module slrx_control
   logic [2:0] waiting_if_accepted;
   logic [2:0] waiting_next;
 
-  assign first_write = pscch_enter | decode_fire;
-  assign second_write = pscch_enter & decode_fire;
+  assign first_write = pscch_enter | decode_pending;
+  assign second_write = pscch_enter & decode_pending;
   assign first_slot = head + waiting[1:0];
   assign second_slot = first_slot + 2'd1;
 
@@ -217,8 +243,7 @@ module slrx_control
 
   // drop events
   // a rejected result, a pscch job that finds the queue full and a job drop can meet in
-  // one cycle. The surplus leaves one pulse a cycle and holds dec_ready low until it is
-  // gone, and a rejected result is counted a cycle late to keep the decode check short
+  // one cycle. The surplus leaves one pulse a cycle and holds dec_ready low until it is gone.
   logic decode_rejected;
   logic [2:0] drops_total;
   logic [2:0] drops_pending_next;
@@ -226,25 +251,32 @@ module slrx_control
   assign drops_total = drops_pending + 3'(decode_rejected) + 3'(pscch_drop) + 3'(job_drop);
   assign drops_pending_next = (drops_total == 3'd0) ? 3'd0 : drops_total - 3'd1;
 
+  assign decode_rejected = decode_pending & decode_reject;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      decode_rejected <= 1'b0;
       drops_pending <= '0;
       event_drop_job <= 1'b0;
     end else begin
-      decode_rejected <= decode_fire & decode_reject;
       drops_pending <= drops_pending_next;
       event_drop_job <= drops_total != 3'd0;
     end
   end
 
   // decode port
-  // ready stops at three waiting jobs to leave room for a pscch job
+  // ready stops at three waiting jobs to leave room for a pscch job. A result taken in this
+  // cycle is not in waiting_next yet, so it is counted as waiting without its decode check.
+  logic ready_if_idle;
+  logic ready_if_taken;
+
+  assign ready_if_idle = core_config_valid & (waiting_next < 3'd3) & (drops_pending_next == 3'd0);
+  assign ready_if_taken = core_config_valid & (waiting_next < 3'd2) & (drops_pending_next == 3'd0);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       dec_ready_reg <= 1'b0;
     end else begin
-      dec_ready_reg <= core_config_valid & (waiting_next < 3'd3) & (drops_pending_next == 3'd0);
+      dec_ready_reg <= decode_fire ? ready_if_taken : ready_if_idle;
     end
   end
 

@@ -32,7 +32,7 @@ module slrx_psfch
   // sign of the real and imaginary part of the base sequence, bit n for subcarrier n
   localparam logic [11:0] SEQUENCE_I_NEGATIVE = 12'b1000_0111_1101;
   localparam logic [11:0] SEQUENCE_Q_NEGATIVE = 12'b1000_1101_1101;
-  localparam logic [4:0] LAST_POST_STEP = 5'd31;
+  localparam logic [5:0] LAST_POST_STEP = 6'd36;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -83,21 +83,30 @@ module slrx_psfch
   logic signed [17:0] sample_sum [2];
   logic signed [17:0] sample_difference [2];
 
+  logic term_valid;
+  logic term_first;
+  logic term_last;
+  logic [2:0] term_bin;
+  logic [20:0] term [2][2];
+  logic [1:0] term_negative;
+
   // bins of twiddle index mod 3, by antenna and part (0 real, 1 imaginary); the bin is one-hot
   logic signed [20:0] correlation [2][2][3];
   logic correlation_done;
 
-  // post processing, one component (antenna, part) every seven steps
-  logic [4:0] post_step;
+  // post processing, one component (antenna, part) every eight steps
+  logic [5:0] post_step;
   logic [1:0] post_component;
   logic [2:0] post_phase;
   operation_t issue_operation;
   operation_t multiply_operation;
+  operation_t partial_operation;
   operation_t product_operation;
-  logic [1:0] product_component;
-  logic [1:0] multiply_component;
+  logic [2:0] product_square;
   logic signed [21:0] multiply_a;
   logic signed [8:0] multiply_b;
+  logic signed [26:0] partial_low;
+  logic signed [26:0] partial_high;
   logic signed [30:0] product;
   logic signed [20:0] correlation_bin0;
   logic signed [21:0] correlation_x8;
@@ -113,12 +122,11 @@ module slrx_psfch
   logic signed [20:0] hold_x14_left;
   logic signed [20:0] hold_x14_right;
   logic signed [21:0] hold_x8;
-  logic signed [36:0] twiddle_sum;
+  logic signed [36:0] twiddle_base;
   logic signed [36:0] twiddle_partial;
   logic signed [21:0] correlation_output;
   logic signed [21:0] square_operand;
   logic [43:0] energy;
-  logic [43:0] energy_base;
   logic [43:0] energy_term;
   logic [43:0] best_energy;
   logic [3:0] best_shift;
@@ -305,36 +313,54 @@ module slrx_psfch
     end
   end
 
+  // signed terms
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      term_valid <= 1'b0;
+    end else begin
+      term_valid <= descrambled_valid;
+    end
+  end
+
+  always_ff @(posedge datapath_clock) begin
+    if (descrambled_valid) begin
+      term_first <= descrambled_first;
+      term_last <= descrambled_last;
+      term_bin <= descrambled_bin;
+      term_negative <= {imag_negative, real_negative};
+      for (int antenna = 0; antenna < 2; antenna++) begin
+        term[antenna][0] <= signed_term(real_use_difference ? sample_difference[antenna] : sample_sum[antenna], real_negative);
+        term[antenna][1] <= signed_term(imag_use_difference ? sample_difference[antenna] : sample_sum[antenna], imag_negative);
+      end
+    end
+  end
+
   // correlation bins; the sum over n of z w(k) is w(0) A0 + w(1) A1 + w(2) A2
   always_ff @(posedge clk) begin
     if (rst) begin
       correlation_done <= 1'b0;
     end else begin
-      correlation_done <= descrambled_valid && descrambled_last;
+      correlation_done <= term_valid && term_last;
     end
   end
 
   always_ff @(posedge datapath_clock) begin
-    logic signed [17:0] term;
-    logic negative;
     logic [20:0] selected;
     logic [21:0] sum;
-    if (descrambled_valid) begin
+    if (term_valid) begin
       for (int antenna = 0; antenna < 2; antenna++) begin
         for (int part = 0; part < 2; part++) begin
-          term = (part == 0 ? real_use_difference : imag_use_difference) ? sample_difference[antenna] : sample_sum[antenna];
-          negative = part == 0 ? real_negative : imag_negative;
           selected = 21'd0;
           for (int bin = 0; bin < 3; bin++) begin
-            if (descrambled_bin[bin] && !descrambled_first) begin
+            if (term_bin[bin] && !term_first) begin
               selected = selected | correlation[antenna][part][bin];
             end
           end
-          sum = {selected, 1'b1} + {signed_term(term, negative), negative};
+          sum = {selected, 1'b1} + {term[antenna][part], term_negative[part]};
           for (int bin = 0; bin < 3; bin++) begin
-            if (descrambled_bin[bin]) begin
+            if (term_bin[bin]) begin
               correlation[antenna][part][bin] <= 21'(sum >> 1);
-            end else if (descrambled_first) begin
+            end else if (term_first) begin
               correlation[antenna][part][bin] <= 21'd0;
             end
           end
@@ -344,22 +370,21 @@ module slrx_psfch
   end
 
   // post schedule, phase within a component: 0 bins held (and the last square byte of
-  // the previous component), 1 and 2 twiddle bytes, 4 C registered, 5 and 6 square bytes
+  // the previous component), 1 and 2 twiddle bytes, 5 C registered, 6 and 7 square bytes.
+  // A product is used three steps after its issue.
   always_ff @(posedge clk) begin
     if (rst) begin
-      post_step <= 5'd0;
+      post_step <= 6'd0;
       post_component <= 2'd0;
       post_phase <= 3'd0;
     end else if (state == POST && post_step != LAST_POST_STEP) begin
-      post_step <= post_step + 5'd1;
-      if (post_phase == 3'd6) begin
-        post_phase <= 3'd0;
+      post_step <= post_step + 6'd1;
+      post_phase <= post_phase + 3'd1;
+      if (post_phase == 3'd7) begin
         post_component <= post_component + 2'd1;
-      end else begin
-        post_phase <= post_phase + 3'd1;
       end
     end else begin
-      post_step <= 5'd0;
+      post_step <= 6'd0;
       post_component <= 2'd0;
       post_phase <= 3'd0;
     end
@@ -367,17 +392,17 @@ module slrx_psfch
 
   always_comb begin
     issue_operation = OP_NONE;
-    if (state == POST && post_step <= 5'd28) begin
+    if (state == POST && post_step <= 6'd32) begin
       case (post_phase)
         3'd0: begin
-          if (post_step != 5'd0) begin
+          if (post_step != 6'd0) begin
             issue_operation = OP_SQUARE_HIGH;
           end
         end
         3'd1: issue_operation = OP_TWIDDLE_LOW;
         3'd2: issue_operation = OP_TWIDDLE_HIGH;
-        3'd5: issue_operation = OP_SQUARE_LOW;
-        3'd6: issue_operation = OP_SQUARE_MIDDLE;
+        3'd6: issue_operation = OP_SQUARE_LOW;
+        3'd7: issue_operation = OP_SQUARE_MIDDLE;
         default: issue_operation = OP_NONE;
       endcase
     end
@@ -408,22 +433,23 @@ module slrx_psfch
     correlation_x14 = 22'(x14_sum >> 1);
   end
 
-  assign twiddle_sum = (37'(hold_bin0) <<< 14) + (37'(hold_x8) <<< 13) + 37'sd8192 + 37'(product);
   assign correlation_output = 22'((twiddle_partial + (37'(product) <<< 8)) >>> 14);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       multiply_operation <= OP_NONE;
+      partial_operation <= OP_NONE;
       product_operation <= OP_NONE;
+      product_square <= 3'b000;
     end else begin
       multiply_operation <= issue_operation;
-      product_operation <= multiply_operation;
+      partial_operation <= multiply_operation;
+      product_operation <= partial_operation;
+      product_square <= {partial_operation == OP_SQUARE_HIGH, partial_operation == OP_SQUARE_MIDDLE, partial_operation == OP_SQUARE_LOW};
     end
   end
 
   always_ff @(posedge datapath_clock) begin
-    multiply_component <= post_component;
-    product_component <= multiply_component;
     if (post_phase == 3'd0) begin
       hold_part <= post_component[0];
       hold_bin0 <= correlation_bin0;
@@ -434,6 +460,9 @@ module slrx_psfch
     end
     if (post_phase == 3'd1) begin
       hold_x8 <= correlation_x8;
+    end
+    if (post_phase == 3'd2) begin
+      twiddle_base <= (37'(hold_bin0) <<< 14) + (37'(hold_x8) <<< 13) + 37'sd8192;
     end
     if (product_operation == OP_TWIDDLE_HIGH) begin
       square_operand <= correlation_output;
@@ -463,28 +492,36 @@ module slrx_psfch
     endcase
   end
 
-  // 22 x 9 multiplier, one byte of the second operand a cycle
+  // 22 x 9 multiplier over two cycles, one byte of the second operand at a time
   always_ff @(posedge datapath_clock) begin
-    product <= 31'(multiply_a * multiply_b);
+    partial_low <= 27'(multiply_a * signed'({1'b0, multiply_b[3:0]}));
+    partial_high <= 27'(multiply_a * signed'(multiply_b[8:4]));
+    product <= 31'(partial_low) + (31'(partial_high) <<< 4);
   end
 
   // partial energies wrap in 44 bits and the final sum is positive
   always_comb begin
-    energy_base = product_operation == OP_SQUARE_LOW && product_component == 2'd0 ? 44'd0 : energy;
-    case (product_operation)
-      OP_SQUARE_MIDDLE: energy_term = 44'(product) <<< 8;
-      OP_SQUARE_HIGH: energy_term = 44'(product) <<< 16;
-      default: energy_term = 44'(product);
-    endcase
+    energy_term = 44'd0;
+    if (product_square[0]) begin
+      energy_term = energy_term | 44'(product);
+    end
+    if (product_square[1]) begin
+      energy_term = energy_term | (44'(product) <<< 8);
+    end
+    if (product_square[2]) begin
+      energy_term = energy_term | (44'(product) <<< 16);
+    end
   end
 
   always_ff @(posedge datapath_clock) begin
     if (product_operation == OP_TWIDDLE_LOW) begin
-      twiddle_partial <= twiddle_sum;
+      twiddle_partial <= twiddle_base + 37'(product);
     end
 
-    if (product_operation == OP_SQUARE_LOW || product_operation == OP_SQUARE_MIDDLE || product_operation == OP_SQUARE_HIGH) begin
-      energy <= energy_base + energy_term;
+    if (state == POST && post_step == 6'd0) begin
+      energy <= 44'd0;
+    end else if (product_square != 3'b000) begin
+      energy <= energy + energy_term;
     end
 
     if (state == POST && post_step == LAST_POST_STEP && (shift == 4'd0 || energy > best_energy)) begin

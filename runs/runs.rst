@@ -1,0 +1,33 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - trial synthesis (``trial_synthesis.rst``)
+     - ``e37bdd1``
+     - synthesis
+     - not timed
+     -
+     -
+     -
+     -
+     - 31,100 um2 with macros, 93,989 cells
+   * - first placement (``place_01.rst``)
+     - between ``63b8369`` and ``2f0ad50``
+     - detailed placement
+     - -243
+     - -25.4
+     - not run
+     - not routed
+     - not run
+     - 13,023 um2 of cells, 63.2% on 116 x 464 um
