@@ -809,8 +809,8 @@ subcarrier.
 
    * - step
      - cycles
-   * - decode fields registered, job started
-     - 1
+   * - decode fields registered at the port, checked, job started
+     - 2
    * - first grid reads with the Gold jump-ahead, descrambling, despreading,
        LS and interpolation of the first pair of both DMRS symbols, estimate
        written
@@ -823,19 +823,23 @@ subcarrier.
    * - demapper, layer 1, LLR packing and output register
      - 2
    * - total, measured by the bench run ``test=turnaround``
-     - 58
+     - 59
 
-The limit is 64 cycles, so 6 remain. A stage added later is paid from that
+The limit is 64 cycles, so 5 remain. A stage added later is paid from that
 margin, and this table is kept current with the measured figure.
 
 Floorplan
 ---------
 
-Macros take 19,517 um2. About 50,000 placed cells with SDFHx1 scan flip-flops
-are about 7,000 um2, and tap cells and hold buffers add about 500 um2. At 52%
-utilization, counted as cells, taps and macros over the core, the core is
-about 51,700 um2. The die is 116 x 464 um with the core inset by 2 um, a core
-of 112 x 460 um (51,520 um2).
+Macros take 19,517 um2. The placed cells, taps included, take 13,172 um2
+(run record of the placement on the 128 x 512 um outline), against the plan's
+7,500 um2 for about 50,000 cells. At 52% utilization, counted as cells, taps
+and macros over the core, the core must hold about 62,600 um2, so the die is
+128 x 512 um with the core inset by 2 um, a core of 124 x 508 um (62,907 um2
+on the site grid). The macros keep the positions below, the equalizer band
+east of the estimate SRAMs is 41.6 um wide, and the ring SRAM stands at the
+top of the north region (y = 466.56 um). Clock tree and hold buffers will add
+to the cell area, and the outline is fixed again at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -857,9 +861,9 @@ of 112 x 460 um (51,520 um2).
      - 2.0 to 344.0, 84 um each with 2 um between
      - MY
    * - history ring
-     - north region, beside the sensing unit
-     -
-     - pins facing the sensing logic
+     - 27.97 to 36.33
+     - 466.56 to 508.56
+     - MY
 
 The grid SRAMs stand in two columns of two, the west column mirrored so that
 both columns' pins face the 11 um grid channel between them, which holds the

@@ -234,68 +234,85 @@ true channel on the same samples. It exits with status 1 when a high-SNR
 decision is wrong. A demapper with inverted signs makes every decision of the
 two-layer QPSK row wrong.
 
-The last run (seed 7) gave these results.
+The run at commit ``bd30480`` (seed 7) passed: no decision is wrong at 40 dB
+for any modulation and layer count, PSCCH included. At 20 dB the bit error
+rates are:
 
 .. list-table::
    :header-rows: 1
 
    * - layers
      - modulation
-     - wrong decisions at 40 dB
-     - BER at 20 dB, model
-     - BER at 20 dB, floating point
+     - model
+     - floating-point MMSE, true channel
    * - 1
      - QPSK
-     - 5,184 of 5,184
      - 0.0000
      - 0.0000
    * - 1
      - 16QAM
-     - 10,368 of 10,368
-     - 0.0026
+     - 0.0025
      - 0.0004
    * - 1
      - 64QAM
-     - 15,552 of 15,552
-     - 0.0451
+     - 0.0420
      - 0.0273
    * - 1
      - 256QAM
-     - 20,736 of 20,736
-     - 0.1289
+     - 0.1209
      - 0.0856
    * - 2
      - QPSK
-     - 0 of 10,368
-     - 0.0165
+     - 0.0037
      - 0.0002
    * - 2
      - 16QAM
-     - 0 of 20,736
-     - 0.0450
+     - 0.0416
      - 0.0158
    * - 2
      - 64QAM
-     - 0 of 31,104
-     - 0.1192
+     - 0.1195
      - 0.0675
    * - 2
      - 256QAM
-     - 0 of 41,472
-     - 0.1707
+     - 0.1705
      - 0.1149
-   * - 1
-     - PSCCH QPSK
-     - 360 of 360
-     -
-     -
 
-The check fails. Every single-layer pair, PSSCH or PSCCH, has a zero
-determinant at 40 dB, because G11 holds only the noise term, which narrows to
-zero at the shift 17 - 2e. Single-layer errors already grow above about 24 dB
-(64QAM: 0.6% at 24 dB, 5% at 30 dB, 19% at 33 dB), where G11 narrows to a few
-LSB. In a two-layer QPSK slot at 20 dB over the Rayleigh channels, 266 of
-1,296 pairs have a weight that saturates at 16 bits (those whose Gram matrix
-has a condition number above about 25), and 8% of the equalized values are off
-by more than 30% from a floating-point MMSE on the same estimates. These rules are open against the specification, and
-the cases follow the specification as written.
+The comparison equalizer uses the true channel, so the gap includes the loss
+of the least-squares estimate and its interpolation as well as the
+fixed-point rules. The share of each has not been measured. An earlier
+version of the rules failed this check, because G11 of a single-layer pair
+held only the narrowed noise variance and the determinant vanished. The
+constant G11, the determinant's own shift and the weights' headroom in the
+specification come from that failure.
+
+Mutants
+-------
+
+The mutant check passes its bars. These survivors of the last draw (CI run on
+commit ``bd30480``) have no test that catches them yet, and each is a known
+weakness of the bench. The reason given for each was found by reading the
+RTL and has not been confirmed by a run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - what survives
+   * - 19
+     - one bit of a Gold jump-ahead matrix constant for DMRS index 3, which
+       only a four-DMRS job whose later symbols start at that offset exercises
+   * - 25
+     - the demapper's packet kind during zero fill, which no case drops a
+       PSCCH job in mid-packet to show
+   * - 30
+     - the reset bypass in scan mode, which no functional run enters
+   * - 94
+     - an RSSI sum update condition, which needs a beat pattern across a
+       report that no case sends
+   * - 101
+     - the saturation of a status increment at 255, which needs 256 events
+       between two status words
+   * - 102
+     - an estimate loader fetch condition under flush, which only an abort in
+       the middle of a load shows

@@ -88,5 +88,5 @@ flow-check-bad: $(FLOW_CHECK_DB)
 # placement picture
 .PHONY: flow-image
 flow-image: $(FLOW_BUILD)/place.png
-$(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb flow/placement_image.tcl
-	SLRX_IMAGE_DB=$< SLRX_IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/placement_image.tcl
+$(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb flow/placement_image.tcl flow/placement_view.tcl
+	SLRX_IMAGE_DB=$< SLRX_IMAGE=$@ xvfb-run -a openroad -no_init -no_splash -exit flow/placement_image.tcl

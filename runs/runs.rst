@@ -31,3 +31,12 @@ Runs
      - not routed
      - not run
      - 13,023 um2 of cells, 63.2% on 116 x 464 um
+   * - CI placement (``place_02.rst``)
+     - ``bd30480``
+     - detailed placement
+     - 0
+     - 0
+     - not run
+     - not routed
+     - not run
+     - 13,172 um2 of cells, 52.0% on 128 x 512 um
