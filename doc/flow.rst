@@ -51,7 +51,7 @@ follow. ORFS writes its own results, logs and reports under
      - ``tests/cases/floorplan/*.tcl``
    * - ``flow-image``
      - ``build/flow/place.png``
-     - ``flow/placement_image.tcl``
+     - ``flow/placement_image.tcl``, ``flow/placement_view.tcl``
 
 ``flow-global`` ends with global placement and the stitched chains, and
 writes a legalized copy without repair for the checks that CI runs.
@@ -140,8 +140,8 @@ Floorplan
 The outline is set by ``DIE_AREA`` and ``CORE_AREA``. It keeps the
 specification's 4:1 shape and 2 um core inset, and is sized for 52%
 utilization from the placed cell area. The first outline, 116 x 464 um, came
-to 62% with the synthesized RTL (12,300 um2 of cells), so the outline is now
-128 x 512 um. ORFS snaps the core to the site grid (0.054 x 0.270 um), which
+to 62% with the RTL (12,300 um2 of placed cells and taps), so the outline is
+now 128 x 512 um. ORFS snaps the core to the site grid (0.054 x 0.270 um), which
 gives a core from (2.052, 2.160) to (125.982, 509.760) um, 1,880 rows of
 2,295 sites and 62,907 um2.
 
@@ -152,9 +152,9 @@ so each macro starts on a row boundary, and its M4 pins, which lie at
 0.012 + 0.048 k um inside the macro, fall on the M4 tracks. The script finds
 each macro by its master and the ``u_ramN`` or ``u_ring`` wrapper in its name,
 and stops if a macro is missing or left over. The grid and estimate SRAMs
-keep the specification's corners, which are counted from the south-west
-corner of the core and so do not move with the outline. The history ring is
-placed against the north edge of the core.
+keep the specification's corners, which are measured from the south-west
+corner of the die and so stay put when the outline grows to the north and
+east. The history ring is placed against the north edge of the core.
 
 .. list-table::
    :header-rows: 1
@@ -366,7 +366,9 @@ BUFx12_ASAP7_75t_L. ``flow/pre_cts.tcl`` estimates clock wires on M5 and M6,
 where the tree is routed, and takes the SRAM clock pins off the clock net, so
 that the tree builder does not give them a macro tree of their own clocked
 ahead of the flip-flops. After the tree, ``flow/post_cts.tcl`` connects each
-SRAM clock pin to the nearest leaf net of the same tree, sets
+SRAM clock pin to the nearest leaf net that hangs, through buffers and
+inverters only, below the SRAM's own clock net, so that no SRAM is clocked
+behind a clock gate. It then sets
 ``clock_tree_built``, reads the SDC again so that the port delays count from
 the mean clock arrival, and repairs setup and hold. ORFS's own repair after
 the tree is skipped (``SKIP_CTS_REPAIR_TIMING``).
@@ -412,3 +414,11 @@ Each file in ``tests/cases/floorplan/`` damages a copy of the placed database
 in one way: an estimate SRAM moved, a grid SRAM unmirrored, a sample pin on
 the north edge and a chain cut. ``make flow-check-bad`` runs the check on each
 copy and fails unless the check exits with 1 on every one.
+
+Status
+------
+
+The flow has been run on the RTL through placement, and once through the
+clock tree to exercise its hooks. Routing, the final report and the drop
+analysis of the power grid have not been run, and the grid's drop is not yet
+known.

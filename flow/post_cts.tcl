@@ -1,10 +1,12 @@
 set block [ord::get_db_block]
 
 # sram clock pins on the nearest leaf net of their own tree
+# a leaf belongs to the tree of the first net above it, through buffers and inverters only, that a port
+# or another cell drives, so the leaves behind a clock gate never take an ungated sram
 proc clock_root {net} {
   for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
+    if {[llength [$net getBTerms]] > 0} {
+      return [$net getName]
     }
     set driver ""
     foreach iterm [$net getITerms] {
@@ -12,11 +14,10 @@ proc clock_root {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|ICG)} [[$driver getMaster] getName]]} {
-      return ""
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
+      return [$net getName]
     }
-    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
-    set net [[$driver findITerm $input] getNet]
+    set net [[$driver findITerm A] getNet]
   }
   return ""
 }
