@@ -814,7 +814,7 @@ subcarrier.
    * - first grid reads with the Gold jump-ahead, descrambling, despreading,
        LS and interpolation of the first pair of both DMRS symbols, estimate
        written
-     - 10
+     - 11
    * - estimate loaded, 8 H entries written, the first pair's own program up to
        both layers' equalized symbols and SINR of the first subcarrier
      - 40
@@ -823,9 +823,9 @@ subcarrier.
    * - demapper, layer 1, LLR packing and output register
      - 2
    * - total, measured by the bench run ``test=turnaround``
-     - 59
+     - 60
 
-The limit is 64 cycles, so 5 remain. A stage added later is paid from that
+The limit is 64 cycles, so 4 remain. A stage added later is paid from that
 margin, and this table is kept current with the measured figure.
 
 Floorplan

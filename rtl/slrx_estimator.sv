@@ -57,17 +57,9 @@ module slrx_estimator
     write_tag_t write;
   } tag_t;
 
-  // round half up by shift, then saturate to 16 bits
-  function automatic logic [15:0] narrow(logic signed [18:0] value, int shift);
-    logic signed [18:0] rounded;
-    rounded = (value + (19'sd1 <<< (shift - 1))) >>> shift;
-    if (rounded > 19'sd32767) begin
-      return 16'h7fff;
-    end
-    if (rounded < -19'sd32768) begin
-      return 16'h8000;
-    end
-    return rounded[15:0];
+  // a despread sum shifted by two lies within [-32768, 32768], so only +32768 needs clamping
+  function automatic logic [15:0] clamp(logic [16:0] value);
+    return value[15:0] ^ {16{!value[16] && value[15]}};
   endfunction
 
   function automatic logic [31:0] midpoint(logic [31:0] a, logic [31:0] b);
@@ -75,19 +67,49 @@ module slrx_estimator
             16'((17'($signed(a[15:0])) + 17'($signed(b[15:0])) + 17'sd1) >>> 1)};
   endfunction
 
-  // y conj(s) for both antennas, with s = (1 - 2 c(2m)) + j (1 - 2 c(2m + 1))
-  // a sign is applied as an inversion and a carry, which keeps each part to one three-input sum
-  function automatic logic [71:0] descramble(logic [63:0] samples, logic [1:0] bits);
-    logic [17:0] sample_real;
-    logic [17:0] sample_imag;
-    logic [71:0] result;
+  // yI + yQ and yI - yQ of both antennas, from which every descrambled part is picked
+  function automatic logic [67:0] sum_difference(logic [63:0] samples);
+    logic [16:0] sample_real;
+    logic [16:0] sample_imag;
+    logic [67:0] result;
     for (int a = 0; a < 2; a++) begin
-      sample_real = 18'($signed(samples[32 * a +: 16]));
-      sample_imag = 18'($signed(samples[32 * a + 16 +: 16]));
-      result[36 * a +: 18] = (sample_real ^ {18{bits[0]}}) + (sample_imag ^ {18{bits[1]}})
-                             + {16'd0, bits[0] & bits[1], bits[0] ^ bits[1]};
-      result[36 * a + 18 +: 18] = (sample_imag ^ {18{bits[0]}}) + (sample_real ^ {18{!bits[1]}})
-                                  + {16'd0, bits[0] & !bits[1], bits[0] ^ !bits[1]};
+      sample_real = 17'($signed(samples[32 * a +: 16]));
+      sample_imag = 17'($signed(samples[32 * a + 16 +: 16]));
+      result[34 * a +: 17] = sample_real + sample_imag;
+      result[34 * a + 17 +: 17] = sample_real - sample_imag;
+    end
+    return result;
+  endfunction
+
+  // y conj(s) with s = (1 - 2 c(2m)) + j (1 - 2 c(2m + 1)), each part in ones' complement.
+  // The carry that completes a negated part is added later by the despreading adder.
+  function automatic logic [67:0] descramble(logic [67:0] sums, logic [1:0] bits);
+    logic [67:0] result;
+    for (int a = 0; a < 2; a++) begin
+      if (bits[0] == bits[1]) begin
+        result[34 * a +: 17] = sums[34 * a +: 17] ^ {17{bits[0]}};
+        result[34 * a + 17 +: 17] = sums[34 * a + 17 +: 17] ^ {17{!bits[1]}};
+      end else begin
+        result[34 * a +: 17] = sums[34 * a + 17 +: 17] ^ {17{bits[0]}};
+        result[34 * a + 17 +: 17] = sums[34 * a +: 17] ^ {17{!bits[1]}};
+      end
+    end
+    return result;
+  endfunction
+
+  // carries of the two ones' complement parts and the rounding constant, for the sum and the difference
+  // of each antenna part
+  function automatic logic [23:0] despread_offsets(logic [1:0] first_bits, logic [1:0] second_bits);
+    logic [1:0] first_negative;
+    logic [1:0] second_negative;
+    logic [23:0] result;
+    first_negative = {!first_bits[1], first_bits[0]};
+    second_negative = {!second_bits[1], second_bits[0]};
+    for (int a = 0; a < 2; a++) begin
+      for (int part = 0; part < 2; part++) begin
+        result[12 * a + 6 * part +: 3] = 3'd2 + 3'(first_negative[part]) + 3'(second_negative[part]);
+        result[12 * a + 6 * part + 3 +: 3] = 3'd2 + 3'(first_negative[part]) + 3'(!second_negative[part]);
+      end
     end
     return result;
   endfunction
@@ -136,6 +158,7 @@ module slrx_estimator
   logic [3:0][3:0] slot_symbol;
   logic [1:0][6:0] first_slot_base;
   logic [1:0] first_slot_rsrp;
+  logic [1:0][3:0] first_symbol;
   logic first_read_go;
 
   logic [13:0] needed_next;
@@ -248,6 +271,7 @@ module slrx_estimator
     for (int c = 0; c < 2; c++) begin
       first_slot_base[c] <= 7'(dmrs_symbol(job.psfch_slot, job.dmrs_code, first_pair_index(1'(c))) * 4'd9);
       first_slot_rsrp[c] <= first_pair_index(1'(c)) == 2'd0;
+      first_symbol[c] <= dmrs_symbol(job.psfch_slot, job.dmrs_code, first_pair_index(1'(c)));
     end
   end
 
@@ -264,6 +288,7 @@ module slrx_estimator
   logic empty_job;
   logic jump_valid;
   logic [1:0] jump_slot;
+  logic [3:0] next_symbol;
 
   // read cursor: group, slot in processing order, read within the unit
   logic [6:0] cursor_group;
@@ -504,11 +529,25 @@ module slrx_estimator
     end
   end
 
+  // symbol of the coming jump, for the gold product a cycle ahead
+  always_comb begin
+    if (state == STATE_PREPARE) begin
+      next_symbol = is_pscch ? 4'd1 : first_symbol[covers_pscch];
+    end else if (jump_valid && 3'(jump_slot) != slot_count - 3'd1) begin
+      next_symbol = slot_symbol[jump_slot + 2'd1];
+    end else begin
+      next_symbol = slot_symbol[0];
+    end
+  end
+
   // gold sequence
+  logic pending_valid;
+  tag_t pending_tag;
   logic y_valid;
   tag_t y_tag;
   logic [3:0] sequence_bits;
 
+  // the bits are registered from the item one stage ahead, so they reach the y stage from a flip-flop
   slrx_gold u_gold (
     .clk(clk),
     .rst(rst),
@@ -517,19 +556,17 @@ module slrx_estimator
     .n_id(job.n_id),
     .jump_valid(jump_valid),
     .jump_index(jump_slot),
-    .jump_symbol(slot_symbol[jump_slot]),
+    .next_symbol(next_symbol),
     .jump_offset(segment_offset),
     .step_valid(y_valid && y_tag.unit_end),
     .step_index(y_tag.write.slot),
     .step_group(y_tag.group_step),
     .step_half(is_pscch),
-    .read_index(y_tag.write.slot),
+    .read_index(pending_tag.write.slot),
     .sequence_bits(sequence_bits)
   );
 
   // read data pipeline
-  logic pending_valid;
-  tag_t pending_tag;
   logic z_valid;
   write_tag_t z_tag;
   logic e_valid;
@@ -539,11 +576,13 @@ module slrx_estimator
   logic e_clk;
   logic [31:0] y_antenna0;
   logic [31:0] y_antenna1;
-  logic [1:0][63:0] first_sample;
-  logic [1:0] current_bits;
-  logic [71:0] z_next;
-  logic [71:0] z_first;
-  logic [71:0] z_value;
+  logic [67:0] y_sums;
+  logic [1:0][67:0] first_sums;
+  logic [1:0] value_bits;
+  logic [67:0] value_terms;
+  logic [67:0] z_first;
+  logic [67:0] z_value;
+  logic [23:0] z_offsets;
   logic [127:0] e_value;
   logic [127:0] e_next;
   logic flush;
@@ -584,6 +623,8 @@ module slrx_estimator
     y_antenna1 <= read_data1;
   end
 
+  assign y_sums = sum_difference({y_antenna1, y_antenna0});
+
   // first word of a pair, per slot parity
   for (genvar i = 0; i < 2; i++) begin : g_first
     logic first_clk;
@@ -596,13 +637,13 @@ module slrx_estimator
       .gated_clk(first_clk)
     );
 
-    logic [63:0] sample;
+    logic [67:0] sums;
 
     always_ff @(posedge first_clk) begin
-      sample <= {y_antenna1, y_antenna0};
+      sums <= y_sums;
     end
 
-    assign first_sample[i] = sample;
+    assign first_sums[i] = sums;
   end
 
   // descrambling, both words of a pair at once
@@ -614,27 +655,37 @@ module slrx_estimator
     .gated_clk(z_clk)
   );
 
-  assign current_bits = y_tag.position ? sequence_bits[3:2] : sequence_bits[1:0];
-  assign z_next = descramble({y_antenna1, y_antenna0}, current_bits);
+  assign value_bits = y_tag.position ? sequence_bits[3:2] : sequence_bits[1:0];
+  assign value_terms = descramble(y_sums, value_bits);
 
   // the pscch word goes to both halves, which keeps the job kind off the despreading adder
   always_ff @(posedge z_clk) begin
-    z_first <= is_pscch ? z_next : descramble(first_sample[y_tag.write.slot[0]], sequence_bits[1:0]);
-    z_value <= z_next;
+    if (is_pscch) begin
+      z_first <= value_terms;
+      z_offsets <= despread_offsets(value_bits, value_bits);
+    end else begin
+      z_first <= descramble(first_sums[y_tag.write.slot[0]], sequence_bits[1:0]);
+      z_offsets <= despread_offsets(sequence_bits[1:0], value_bits);
+    end
+    z_value <= value_terms;
   end
 
   // despreading and least squares, the pscch as R(z + z, 2)
   always_comb begin
     logic signed [18:0] first;
     logic signed [18:0] second;
+    logic [16:0] sum;
+    logic [16:0] difference;
     e_next = '0;
     for (int a = 0; a < 2; a++) begin
       for (int part = 0; part < 2; part++) begin
-        first = 19'($signed(z_first[36 * a + 18 * part +: 18]));
-        second = 19'($signed(z_value[36 * a + 18 * part +: 18]));
-        e_next[64 * a + 16 * part +: 16] = narrow(first + second, 2);
+        first = 19'($signed(z_first[34 * a + 17 * part +: 17]));
+        second = 19'($signed(z_value[34 * a + 17 * part +: 17]));
+        sum = 17'((first + second + 19'(z_offsets[12 * a + 6 * part +: 3])) >> 2);
+        difference = 17'((first + ~second + 19'(z_offsets[12 * a + 6 * part + 3 +: 3])) >> 2);
+        e_next[64 * a + 16 * part +: 16] = clamp(sum);
         if (layer_two) begin
-          e_next[64 * a + 32 + 16 * part +: 16] = narrow(first - second, 2);
+          e_next[64 * a + 32 + 16 * part +: 16] = clamp(difference);
         end
       end
     end
@@ -654,13 +705,7 @@ module slrx_estimator
 
   // estimate of the group below, per slot, for the interpolated pair
   logic [3:0][127:0] lower_value;
-  logic [3:0] lower_select;
-
-  always_ff @(posedge clk) begin
-    for (int q = 0; q < 4; q++) begin
-      lower_select[q] <= z_tag.slot == 2'(q);
-    end
-  end
+  logic [127:0] lower_pick;
 
   for (genvar q = 0; q < 4; q++) begin : g_lower
     logic lower_clk;
@@ -682,29 +727,34 @@ module slrx_estimator
     assign lower_value[q] = value;
   end
 
+  // picked alongside despreading, which keeps the select off the midpoint adder. An estimate of the same
+  // slot that is still in e_value is taken from there.
+  always_ff @(posedge e_clk) begin
+    if (e_valid && e_tag.slot == z_tag.slot) begin
+      lower_pick <= e_value;
+    end else begin
+      lower_pick <= lower_value[z_tag.slot];
+    end
+  end
+
   logic [127:0] word_next;
 
   always_comb begin
-    logic [127:0] lower;
     logic [127:0] middle;
-    lower = '0;
-    for (int q = 0; q < 4; q++) begin
-      lower = lower | (lower_value[q] & {128{lower_select[q]}});
-    end
     for (int lane = 0; lane < 4; lane++) begin
-      middle[32 * lane +: 32] = midpoint(lower[32 * lane +: 32], e_value[32 * lane +: 32]);
+      middle[32 * lane +: 32] = midpoint(lower_pick[32 * lane +: 32], e_value[32 * lane +: 32]);
     end
     if (!is_pscch) begin
       word_next = middle;
     end else if (e_tag.odd) begin
-      word_next = {middle[64 +: 32], middle[0 +: 32], lower[64 +: 32], lower[0 +: 32]};
+      word_next = {middle[64 +: 32], middle[0 +: 32], lower_pick[64 +: 32], lower_pick[0 +: 32]};
     end else begin
       word_next = {e_value[64 +: 32], e_value[0 +: 32], e_value[64 +: 32], e_value[0 +: 32]};
     end
   end
 
   // store writes
-  // a pssch pair without an odd neighbour is written straight from despreading. Otherwise the odd pair goes
+  // a pssch pair without an odd neighbour is written as it leaves despreading. Otherwise the odd pair goes
   // first and the even pair and the top copy follow, which keeps estimate_progress from counting a pair
   // before it is written.
   logic word_clk;
@@ -717,7 +767,7 @@ module slrx_estimator
   logic write_final;
   logic [7:0] progress_next;
 
-  assign early_write = z_valid && !is_pscch && z_tag.even && !z_tag.odd;
+  assign early_write = e_valid && !is_pscch && e_tag.even && !e_tag.odd;
   assign late_write = e_valid && (e_tag.odd || (is_pscch && e_tag.even));
 
   slrx_clock_gate u_word_gate (
@@ -729,20 +779,16 @@ module slrx_estimator
   );
 
   always_ff @(posedge word_clk) begin
-    if (early_write) begin
-      store_data <= e_next;
-      store_sel <= slot_sel[z_tag.slot];
-      write_repeat <= z_tag.repeat_write;
-      write_progress <= z_tag.progress;
-      write_final <= z_tag.final_write;
-    end else if (late_write) begin
+    if (late_write) begin
       store_data <= word_next;
+    end else begin
+      store_data <= e_value;
+    end
+    if (early_write || late_write) begin
       store_sel <= slot_sel[e_tag.slot];
       write_repeat <= e_tag.repeat_write;
       write_progress <= e_tag.progress;
       write_final <= e_tag.final_write;
-    end else begin
-      store_data <= e_value;
     end
   end
 
@@ -754,11 +800,9 @@ module slrx_estimator
     end else begin
       store_write <= early_write || late_write || even_pending || repeat_pending;
       even_pending <= late_write && !is_pscch && e_tag.even;
-      repeat_pending <= (early_write && z_tag.repeat_write) || (even_pending && write_repeat);
+      repeat_pending <= (early_write && e_tag.repeat_write) || (even_pending && write_repeat);
     end
-    if (early_write) begin
-      store_addr <= z_tag.addr;
-    end else if (late_write) begin
+    if (early_write || late_write) begin
       store_addr <= e_tag.addr;
     end else if (even_pending || repeat_pending) begin
       store_addr <= store_addr + 8'd1;

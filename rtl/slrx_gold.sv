@@ -8,7 +8,7 @@ module slrx_gold
   input  logic [15:0] n_id,
   input  logic jump_valid,
   input  logic [1:0] jump_index,
-  input  logic [3:0] jump_symbol,
+  input  logic [3:0] next_symbol,
   input  logic [5:0] jump_offset,
   input  logic step_valid,
   input  logic [1:0] step_index,
@@ -50,16 +50,14 @@ module slrx_gold
   logic [30:0] stage2_next;
   logic [30:0] stage3_next;
   logic [30:0] jump_result;
-  logic [13:0] symbol_product;
+  logic [13:0] symbol_low;
+  logic [13:0] symbol_high;
   logic pipe_clk;
 
-  always_comb begin
-    symbol_product = base_product;
-    for (int i = 0; i < 4; i++) begin
-      if (jump_symbol[i]) begin
-        symbol_product = symbol_product + (id_factor << i);
-      end
-    end
+  // N_ID factor times the symbol of the coming jump, in two halves, so the jump itself adds three words
+  always_ff @(posedge clk) begin
+    symbol_low <= 14'(id_factor * next_symbol[1:0]);
+    symbol_high <= 14'(id_factor * {next_symbol[3:2], 2'd0});
   end
 
   always_comb begin
@@ -115,7 +113,7 @@ module slrx_gold
   always_ff @(posedge pipe_clk) begin
     stage1_index <= jump_index;
     stage1_offset <= jump_offset;
-    stage1_product <= symbol_product;
+    stage1_product <= base_product + symbol_low + symbol_high;
     stage2_index <= stage1_index;
     stage2_offset <= stage1_offset;
     stage2_state <= stage2_next;
@@ -124,17 +122,19 @@ module slrx_gold
     stage3_state <= stage3_next;
   end
 
-  // x2 state of each dmrs symbol slot
-  logic [3:0][30:0] x2_state;
+  // x2 state of each dmrs symbol slot, with the low bits it will hold after this cycle
+  logic [3:0][3:0] x2_next_bits;
   logic [3:0] x2_clk;
 
   for (genvar q = 0; q < 4; q++) begin : g_x2
     logic load;
     logic step;
     logic [30:0] state;
+    logic [30:0] stepped;
 
     assign load = stage3_valid && stage3_index == 2'(q);
     assign step = step_valid && step_index == 2'(q);
+    assign stepped = step_half ? x2_power_2(state) : x2_power_4(state);
 
     slrx_clock_gate u_gate (
       .clk(clk),
@@ -147,45 +147,34 @@ module slrx_gold
     always_ff @(posedge x2_clk[q]) begin
       if (load) begin
         state <= jump_result;
-      end else if (step_half) begin
-        state <= x2_power_2(state);
       end else begin
-        state <= x2_power_4(state);
+        state <= stepped;
       end
     end
 
-    assign x2_state[q] = state;
+    assign x2_next_bits[q] = load ? jump_result[3:0] : step ? stepped[3:0] : state[3:0];
   end
 
   // x1 is common to every symbol and restarts with slot 0 of a jump
   logic [30:0] x1_state;
-  logic x1_load;
+  logic [30:0] x1_next;
 
-  assign x1_load = stage3_valid && stage3_index == 2'd0;
-
-  always_ff @(posedge clk) begin
-    if (x1_load) begin
-      x1_state <= x1_start(stage3_offset);
+  always_comb begin
+    x1_next = x1_state;
+    if (stage3_valid && stage3_index == 2'd0) begin
+      x1_next = x1_start(stage3_offset);
     end else if (step_valid && step_group) begin
-      if (step_half) begin
-        x1_state <= x1_power_2(x1_state);
-      end else begin
-        x1_state <= x1_power_4(x1_state);
-      end
+      x1_next = step_half ? x1_power_2(x1_state) : x1_power_4(x1_state);
     end
   end
 
-  logic [3:0] read_bits;
-
-  always_comb begin
-    case (read_index)
-      2'd0: read_bits = x2_state[0][3:0];
-      2'd1: read_bits = x2_state[1][3:0];
-      2'd2: read_bits = x2_state[2][3:0];
-      default: read_bits = x2_state[3][3:0];
-    endcase
+  always_ff @(posedge clk) begin
+    x1_state <= x1_next;
   end
 
-  assign sequence_bits = x1_state[3:0] ^ read_bits;
+  // read_index comes a cycle ahead, so the bits are taken from the next state
+  always_ff @(posedge clk) begin
+    sequence_bits <= x1_next[3:0] ^ x2_next_bits[read_index];
+  end
 
 endmodule
