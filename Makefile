@@ -62,7 +62,33 @@ ci: lint check-function
 clean:
 	rm -rf build/bench build/signoff
 
+# every result from a clean checkout: the flow to GDS, the whole sign-off run and the project's own checks
+# an own check that misses is open when signoff/pending lists its key, and fails the target otherwise
+OWN_CHECKS = scan_flush:scan-sim reset_unknowns:reset-sim regfile_ports:regfile-report targets:targets-check
+.PHONY: signoff own-checks
+signoff: flow-gds flow-abstract
+	@status=0; \
+	signoff run signoff/slrx.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+own-checks:
+	@status=0; \
+	for entry in $(OWN_CHECKS); do \
+		key=$${entry%%:*}; target=$${entry#*:}; \
+		if $(MAKE) --no-print-directory $$target; then \
+			echo "$$key: pass"; \
+		elif grep -q "^$$key " signoff/pending 2>/dev/null; then \
+			echo "$$key: open, listed in signoff/pending"; \
+		else \
+			echo "$$key: FAIL"; status=1; \
+		fi; \
+	done; \
+	exit $$status
+
 -include flow/flow.mk
+-include scripts/gates.mk
+-include scripts/targets.mk
 
 # the flow runs in ci up to global placement, when its rules are present
 ifneq ($(wildcard flow/flow.mk),)

@@ -11,9 +11,11 @@ time and copies each stage's database to ``build/flow``.
 Stages
 ------
 
-Each target rebuilds its stage when the stage's scripts, the RTL, the
-configuration or the SDC are newer than its database, and the stages after it
-follow. ORFS writes its own results, logs and reports under
+Each target rebuilds its stage when the content of the stage's scripts, the
+RTL, the configuration or the SDC has changed since its database was built,
+and the stages after it follow. The checksums of a stage's inputs are kept in
+``build/flow/<stage>.inputs``, which is rewritten only when a checksum
+differs, so a kept build folder survives a fresh checkout. ORFS writes its own results, logs and reports under
 ``build/flow/results``, ``build/flow/logs`` and ``build/flow/reports``.
 
 .. list-table::
@@ -43,6 +45,12 @@ follow. ORFS writes its own results, logs and reports under
    * - ``flow-final``
      - ``build/flow/final.odb``
      - ``flow/final_report.tcl``
+   * - ``flow-gds``
+     - ``build/flow/results/asap7/slrx/base/6_final.gds``
+     -
+   * - ``flow-abstract``
+     - ``build/flow/results/asap7/slrx/base/slrx.lef``
+     -
    * - ``flow-check``
      - pass or fail
      - ``scripts/check_floorplan.tcl``
@@ -330,7 +338,18 @@ SRAMs and the clock gates.
 flip-flop's clock from the timer, splits the clk flip-flops into 15 slices of
 equal count from west to east, and puts the cfg_clk flip-flops in chain 15.
 Each chain runs south through the west half of its slice and back north
-through the east half, so it starts and ends near the north pins. If a chain
+through the east half, so it starts near the north pins. Along that path the
+flip-flops of one clock net (the core clock or one clock gate's output) are
+taken together, in the order in which each net first appears, so a chain
+changes clock branch only where one net's flip-flops end. At each such change
+the stitch inserts a lockup latch (DLLx1_ASAP7_75t_L, named
+``scan_lockup_<chain>_<n>``) clocked by the launching flip-flop's clock net.
+The latch is transparent while that clock is low, so the next flip-flop has
+half a shift cycle of hold margin whatever the skew between the two branches.
+In a clock tree trial without the latches, 2,184 scan inputs missed hold by up
+to 94 ps at FF, because neighbouring flip-flops hung on different gated
+branches. The first full pass has 378 latches on the 16 chains, which the
+sign-off configuration allows as latches. If a chain
 would end on a synchronizer's first stage, which is a flip-flop fed through
 buffers and inverters only by an input port or a register of the other clock,
 the last other flip-flop is moved to the end. The tie cell that drove each
@@ -355,7 +374,8 @@ in a trial, and congestion is judged at global routing instead. ORFS buffers
 the ports and runs ``repair_design`` after global placement.
 ``flow/place_repair.tcl`` repairs setup on the legal placement, for the worst
 5% of the violating endpoints, and places the changed cells again. Hold is
-repaired after the clock tree, with a margin of 20 ps. ORFS's metric reports
+repaired after the clock tree, with a margin of 5 ps on top of the 10 ps hold
+uncertainty in the constraints. ORFS's metric reports
 are skipped (``SKIP_REPORT_METRICS``), which saves about two minutes a stage.
 
 Clock tree
@@ -365,13 +385,36 @@ The core clock is one tree from its pin on the east edge, built of
 BUFx12_ASAP7_75t_L. ``flow/pre_cts.tcl`` estimates clock wires on M5 and M6,
 where the tree is routed, and takes the SRAM clock pins off the clock net, so
 that the tree builder does not give them a macro tree of their own clocked
-ahead of the flip-flops. After the tree, ``flow/post_cts.tcl`` connects each
-SRAM clock pin to the nearest leaf net that hangs, through buffers and
-inverters only, below the SRAM's own clock net, so that no SRAM is clocked
-behind a clock gate. It then sets
+ahead of the flip-flops. After the tree, ``flow/post_cts.tcl`` finds for each SRAM
+the nearest leaf buffer that hangs, through buffers and inverters only, below
+the SRAM's own clock net, so that no SRAM is clocked behind a clock gate. The
+SRAM clock pin is a heavy load, so it gets a BUFx12 of its own, placed 3 um
+outside the macro beside the pin and fed from the net above that leaf buffer.
+In a trial that hung the pins on the leaf nets themselves, the pins saw a
+188 ps slew at FF and the SRAM clocks arrived up to 127 ps after the
+flip-flops that write them, which left 450 SRAM inputs short of hold by up to
+130 ps. With the buffers the worst was 55 ps. The hook then sets
 ``clock_tree_built``, reads the SDC again so that the port delays count from
-the mean clock arrival, and repairs setup and hold. ORFS's own repair after
-the tree is skipped (``SKIP_CTS_REPAIR_TIMING``).
+the mean clock arrival, and repairs setup and then hold. Hold repair stops
+when it has added 6% to the cell count. ORFS's own repair after the tree is
+skipped (``SKIP_CTS_REPAIR_TIMING``), and so is its repair at global routing
+(``SKIP_INCREMENTAL_REPAIR``), so the last misses are mended by an ECO on the
+routed database.
+
+Gate cloning is off in every repair (``SKIP_GATE_CLONING`` and
+``-skip_gate_cloning``). A clone of the estimator's word clock gate was
+clocked from another point of the tree than its enable's registers and
+missed setup on that enable by 344 ps before repair.
+
+Hold repair works against a skew that changes with the corner. The tree is
+balanced at SS, but a branch with a long wire keeps its wire delay at FF
+while the cell delays of the other branches halve. The estimator's word
+clock gate, for example, clocks six registers beside the estimate SRAMs,
+100 um from the gate's other registers, and at FF they are clocked 131 ps
+after the registers that feed them, while at SS the two arrive together.
+Their hold paths need more delay at FF than their setup slack at SS allows,
+so repair cannot mend them. Without a cap, repair spent over 5,000 buffers
+in a trial without changing their slack.
 
 Floorplan check
 ---------------
@@ -422,3 +465,172 @@ The flow has been run on the RTL through placement, and once through the
 clock tree to exercise its hooks. Routing, the final report and the drop
 analysis of the power grid have not been run, and the grid's drop is not yet
 known.
+
+Target reports
+--------------
+
+Two targets of the specification are not judged by sign-off: the per-port
+read slack of the register file and the SLVT share. Each has a make target in
+``scripts/targets.mk`` that prints its figures, writes a report to
+``build/targets`` (``TARGETS_DIR``) and exits with 1 on a miss or with 2 when
+it cannot run. The outline and the utilization are checked with the SLVT
+share.
+
+Register file read slack
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A read of the register file (``u_eq_core.u_regfile``) takes one cycle, from
+the registered read select, address and enable of the port through the and-or
+mux and the write-to-read bypass to the operand register of its consumer.
+``make regfile-report`` runs ``scripts/report_regfile_ports.tcl``, which times
+every port at SS in the func mode and writes ``regfile_ports.rpt``. The ports
+are those of NUM_CMAC = 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - consumer
+     - operand registers
+     - endpoints
+   * - 0
+     - CMAC 0, read_a
+     - ``u_eq_core.g_cmac[0].u_cmac.a_re``, ``a_im``
+     - 32
+   * - 1
+     - CMAC 0, read_b
+     - ``u_eq_core.g_cmac[0].u_cmac.b_re``, ``b_im``
+     - 32
+   * - 2
+     - CMAC 1, read_a
+     - ``u_eq_core.g_cmac[1].u_cmac.a_re``, ``a_im``
+     - 32
+   * - 3
+     - CMAC 1, read_b
+     - ``u_eq_core.g_cmac[1].u_cmac.b_re``, ``b_im``
+     - 32
+   * - 4
+     - reciprocal
+     - ``u_eq_core.u_recip.operand``
+     - 16
+   * - 5
+     - demapper, read_x
+     - ``u_eq_core.u_demapper.x_re``, ``x_im``
+     - 32
+   * - 6
+     - demapper, read_d
+     - ``u_eq_core.u_demapper.scale``
+     - 16
+
+The reciprocal and the D input of the demapper use the lower 16 bits of
+their port only. Two sets of start points are timed to the D pins of each
+port's operand registers. Reads start at every register of the register file
+(its 768 storage bits and the read select, address and enable registers of
+all ports), because synthesis merges equal address registers across ports.
+Bypass paths start at the write ports' source registers, which are found as
+the other registers in the fan-in of the storage. These are the result
+registers of the CMACs and the reciprocal and the write registers of the two
+loaders.
+
+The timing uses the SS Liberty of LVT, SLVT and RVT (0.63 V, 100 C), the
+three SRAM views, ``constraints/slrx.sdc`` with ``SLRX_MODE=func`` and
+``clock_tree_built`` set, and the SPEF of the final stage read before the
+constraints. The 5% derate on cells and nets comes from the constraints. No
+register file path passes through an SRAM, so the typical-only SRAM views do
+not enter the figures. A port passes when its worst slack is above zero and
+every operand bit is reached by both a read and a bypass path. The report
+stops with 2 when a driver in a port's fan-in cone, or on the launch clock
+path of its worst paths, has no parasitics, because such a net would make the
+path look faster than it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+     - meaning
+   * - ``TARGETS_DB``
+     - ``build/flow/final.odb``
+     - the database
+   * - ``TARGETS_SPEF``
+     - ``build/flow/results/asap7/slrx/base/6_final.spef``
+     - the extracted parasitics
+   * - ``TARGETS_PARASITICS``
+     - ``spef``
+     - ``placement`` estimates the wires from the placement
+   * - ``TARGETS_CLOCK_TREE``
+     - 1
+     - 0 keeps the clocks ideal, for a database without a clock tree
+   * - ``TARGETS_DIR``
+     - ``build/targets``
+     - where the reports are written
+   * - ``TARGETS_THREADS``
+     - 4
+     - OpenROAD threads
+
+The estimate serves only before routing. The first line of the report then
+says that the parasitics are estimated and the clocks ideal. A missing SPEF
+stops the report. With 4 threads the report takes about a minute on the
+placed database and up to two minutes on a database after the clock tree.
+
+SLVT share, utilization and outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make targets-check`` runs ``scripts/check_targets.tcl`` on ``TARGETS_DB``
+and writes ``targets.rpt``. It reads the database alone and takes a few
+seconds. Standard cells are counted by the suffix of their master
+(``_ASAP7_75t_L``, ``_SL`` and ``_R``). Taps, fill and decap cells are not
+counted, and a master of any other suffix stops the check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - rule
+   * - slvt
+     - SLVT cells at most 25% of the standard cells
+   * - utilization
+     - standard cells, taps and macros over the core area, 51% to 53%
+   * - outline
+     - die height over width 4.0 within 2%, with the long axis north-south
+
+Bad cases
+~~~~~~~~~
+
+``make targets-bad`` runs each case in ``tests/cases/targets/`` against the
+same database and parasitics, and fails unless every case fails in the way
+that it is built for. The damaged databases and SPEF files are written to
+``build/targets/bad`` and removed after the check, and the logs and reports
+are kept there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - damage
+     - expected result
+   * - ``regfile_tight_clock``
+     - 500 ps of setup uncertainty on clk, read after the constraints
+     - exit 1, ports with negative slack
+   * - ``spef_net_dropped``
+     - the SPEF without the net of one read select register
+     - exit 2, a driver without parasitics
+   * - ``slvt_swapped``
+     - 30% of the standard cells moved to SLVT masters
+     - exit 1, ``FAIL slvt``
+   * - ``utilization_low``
+     - every fifth standard cell removed
+     - exit 1, ``FAIL utilization``
+   * - ``outline_rotated``
+     - the die turned to 512 x 128 um
+     - exit 1, ``FAIL outline``
+   * - ``outline_widened``
+     - the die 4% wider
+     - exit 1, ``FAIL outline``
+
+The SPEF case needs ``TARGETS_PARASITICS=spef``, and it fails the target as
+not run when the wires are estimated.
+
+Both reports have been run on the placed database and on a database after
+the clock tree, with parasitics estimated from the placement. They have not
+been run on a routed database with extracted parasitics.

@@ -44,7 +44,10 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
 export PDN_TCL = flow/pdn.tcl
-export HOLD_SLACK_MARGIN = 20
+# the constraints already hold 10 ps of hold uncertainty
+export HOLD_SLACK_MARGIN = 5
+# a cloned clock gate hangs on the tree apart from its own branch and lost 344 ps on its enable in a trial
+export SKIP_GATE_CLONING = 1
 
 # placement
 export IO_PLACER_H = M4 M6
@@ -67,6 +70,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/post_cts.tcl
 
 # routing
+# repair stops after the clock tree, and the last misses are mended on the routed database
+export SKIP_INCREMENTAL_REPAIR = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

@@ -1,6 +1,6 @@
 # setup repair on the legal placement, limited to the worst 5% of the violating endpoints; hold waits for the clock tree
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 5 -skip_last_gasp -verbose
+repair_timing -setup -repair_tns 5 -skip_last_gasp -skip_gate_cloning -verbose
 detailed_placement
 optimize_mirroring
 check_placement -verbose

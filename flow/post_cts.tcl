@@ -40,6 +40,7 @@ foreach net [$block getNets] {
     lappend leaves [list $net $driver [clock_root $net]]
   }
 }
+set index 0
 dict for {name root} $::sram_clock_roots {
   set pin [[$block findInst $name] findITerm clk]
   lassign [$pin getAvgXY] found x y
@@ -54,14 +55,35 @@ dict for {name root} $::sram_clock_roots {
     set distance [expr {abs($bx - $x) + abs($by - $y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $net
+      set best_driver $driver
       set best_distance $distance
     }
   }
   if {$best eq ""} {
     utl::error FLW 931 "no leaf of the $root tree for $name"
   }
-  $pin connect $best
-  puts "sram clock: $name on [$best getName], [ord::dbu_to_microns $best_distance] um from its buffer"
+
+  # the sram clock pin is a heavy load, so it gets a buffer of its own beside the pin, fed from the net
+  # above the leaf buffer, which arrives about as early as the leaf's flip-flops
+  set leaf_buffer [$best_driver getName]
+  set parent [[$best_driver findITerm A] getNet]
+  set macro_box [[$block findInst $name] getBBox]
+  set outside [ord::microns_to_dbu 3]
+  if {abs($x - [$macro_box xMin]) < abs($x - [$macro_box xMax])} {
+    set x [expr {[$macro_box xMin] - $outside}]
+  } else {
+    set x [expr {[$macro_box xMax] + $outside}]
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] "sram_clock_buffer_$index"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent
+  set net [odb::dbNet_create $block "sram_clock_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  puts "sram clock: $name beside its pin, fed from [$parent getName] above $leaf_buffer, [ord::dbu_to_microns $best_distance] um away"
+  incr index
 }
 
 # port budgets count from the mean arrival at the port registers once the tree exists, so the constraints are read again
@@ -69,7 +91,12 @@ set ::clock_tree_built 1
 read_sdc $::env(SLRX_SDC)
 estimate_parasitics -placement
 
-repair_timing_helper
+# hold repair stops at 6% more cells, because paths whose hold and setup both depend on a long clock wire
+# took over 5,000 buffers in a trial without any gain
+repair_timing_helper -max_buffer_percent 6
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1

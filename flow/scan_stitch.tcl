@@ -112,13 +112,27 @@ set config_flops [dict keys [dict filter $domain_of value cfg_clk]]
 # chains 0 to 14 from equal slices of the clk flip-flops, west to east, and chain 15 from the cfg_clk ones
 set core_chains 15
 set by_x [lsort -integer -index 1 [lmap flop $core_flops {list $flop {*}[scan_location $flop]}]]
+proc clock_net {flop} {
+  [[$flop findITerm CLK] getNet] getName
+}
+
+# flip-flops of one clock net follow each other along the serpentine, so a chain changes clock branch
+# only a few times, and a lockup latch takes each change
+proc by_clock {flops} {
+  set groups {}
+  foreach flop $flops {
+    dict lappend groups [clock_net $flop] $flop
+  }
+  concat {*}[dict values $groups]
+}
+
 set chains {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set first [expr {$chain * [llength $by_x] / $core_chains}]
   set last [expr {($chain + 1) * [llength $by_x] / $core_chains - 1}]
-  lappend chains [serpentine [lmap entry [lrange $by_x $first $last] {lindex $entry 0}]]
+  lappend chains [by_clock [serpentine [lmap entry [lrange $by_x $first $last] {lindex $entry 0}]]]
 }
-lappend chains [serpentine $config_flops]
+lappend chains [by_clock [serpentine $config_flops]]
 
 # no chain ends on a synchronizer's first stage, because the scan output would then load it
 set ordered {}
@@ -181,22 +195,44 @@ foreach flops $ordered {
 }
 
 # stitch
+# where the clock net changes, a latch open while the launching clock is low gives the next flip-flop
+# half a shift cycle of hold margin, whatever the skew between the two branches
+set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
 set listing [open $::env(SLRX_SCAN_CHAINS) w]
 set chain 0
+set lockups 0
 foreach flops $ordered {
   set previous [port_net $block "scan_in\[$chain\]"]
+  set previous_flop ""
+  set chain_lockups 0
   foreach flop $flops {
+    if {$previous_flop ne "" && [clock_net $previous_flop] ne [clock_net $flop]} {
+      set name "scan_lockup_${chain}_$chain_lockups"
+      set latch [odb::dbInst_create $block $lockup_master $name]
+      lassign [scan_location $previous_flop] x0 y0
+      lassign [scan_location $flop] x1 y1
+      $latch setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+      $latch setPlacementStatus PLACED
+      [$latch findITerm D] connect $previous
+      [$latch findITerm CLK] connect [[$previous_flop findITerm CLK] getNet]
+      set previous [odb::dbNet_create $block $name]
+      [$latch findITerm Q] connect $previous
+      incr chain_lockups
+    }
     set input [$flop findITerm SI]
     if {[$input getNet] ne "NULL"} {
       $input disconnect
     }
     $input connect $previous
     set previous [output_net $block $flop]
+    set previous_flop $flop
   }
   drive_scan_out $block "scan_out\[$chain\]" $previous
   puts $listing "$chain [llength $flops] [lmap flop $flops {$flop getName}]"
-  puts "scan chain $chain: [llength $flops] flip-flops"
+  puts "scan chain $chain: [llength $flops] flip-flops, $chain_lockups lockup latches"
+  incr lockups $chain_lockups
   incr chain
 }
 close $listing
+puts "scan stitch: $lockups lockup latches"
 global_connect

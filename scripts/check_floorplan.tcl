@@ -436,7 +436,7 @@ proc run_checks {} {
     set next ""
     set ports {}
     set front [list $net]
-    for {set hop 0} {$hop < 8 && [llength $front] > 0} {incr hop} {
+    for {set hop 0} {$hop < 16 && [llength $front] > 0} {incr hop} {
       set ahead {}
       foreach current $front {
         foreach bterm [$current getBTerms] {
@@ -448,6 +448,11 @@ proc run_checks {} {
             set next $inst
           } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
             set out [[$inst findITerm Y] getNet]
+            if {$out ne "NULL"} {
+              lappend ahead $out
+            }
+          } elseif {[string match scan_lockup_* [$inst getName]] && [[$iterm getMTerm] getName] eq "D"} {
+            set out [[$inst findITerm Q] getNet]
             if {$out ne "NULL"} {
               lappend ahead $out
             }

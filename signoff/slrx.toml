@@ -34,6 +34,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow replaces every flip-flop with a scan flip-flop and stitches the chains after placement"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock branch to another, transparent while the launching clock is low, so the next flip-flop has half a shift cycle of hold margin"
+
 # reset inputs
 [[crossing]]
 scheme = "reset"
