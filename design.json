@@ -86,6 +86,7 @@
       "+test=weak",
       "+test=formats",
       "+test=core_reset",
+      "+test=core_reset +scan_mode=1",
       "+test=cfg_reset",
       "+test=drops",
       "+test=backpressure",

@@ -169,6 +169,13 @@ class Case:
         self.model.cfg_reset()
         self.step(OP_CFG_RESET, cycles, cycles=cycles * CFG_CYCLE)
 
+    def cfg_reset_alongside(self, cycles):
+        self.model.cfg_reset()
+        self.step(OP_CFG_RESET, cycles, 2)
+
+    def saturate_held(self, name):
+        self.model.counters[name] = min(self.model.counters[name], 255)
+
     def core_reset(self, cycles, offset=0):
         self.model.core_reset()
         self.step(OP_CORE_RESET, cycles, 0, offset, cycles=cycles)
@@ -543,6 +550,22 @@ def run_cfg_reset():
     case.send_slot(slot, gap=SHORT_GAP)
     case.decode(decode)
     case.wait_llr()
+    case.check_counters()
+
+    # a reset held through a job of 576 zero-determinant pairs, whose held increment stops at 255
+    case.csr_write(REG_NOISE_VAR, 0)
+    case.settle_config()
+    config = case.model.core_config
+    slot = case.slot(44, 0.0)
+    decode = DecodeResult(44, 0, 1, 2, QPSK, 0, n_id=0x4444, source=0x44, tag=0x5)
+    slot.pssch(config, decode, multipath_channel(rng, rank_one=True))
+    case.send_slot(slot, gap=SHORT_GAP)
+    case.decode(decode)
+    case.cfg_reset(6000)
+    case.model.count("zero_det_pairs", 255)
+    case.wait_llr()
+    case.wait(COUNTER_SETTLE)
+    case.csr_check(REG_ZERO_DET_PAIRS, 255)
 
     case.check_counters()
     case.finish()
@@ -568,6 +591,16 @@ def run_drops():
     case.wait_llr()
     case.wait(COUNTER_SETTLE)
     case.csr_check(REG_DROPPED_JOBS, 2)
+
+    # 300 rejected results during a configuration reset, held as one increment that stops at 255
+    case.cfg_reset_alongside(250)
+    case.wait(40)
+    for index in range(300):
+        case.decode(DecodeResult(50, 0, 1, 1, QPSK, 3, n_id=index, tag=0xD))
+    case.wait(1000)
+    case.saturate_held("dropped_jobs")
+    case.wait(COUNTER_SETTLE)
+    case.csr_check(REG_DROPPED_JOBS, 255)
 
     # the job waits for symbol 11, which the next slot overwrites while the LLR port is stalled
     slot = case.slot(51, noise_var)
@@ -618,17 +651,31 @@ def run_backpressure():
     case.csr_write(REG_PSFCH_CONFIG, 0)
     case.csr_write(REG_SENSING, 1)
     case.settle_config()
-    case.record_stall(12000)
+    case.record_stall(26000)
     for number in range(1, 13):
         slot = case.slot(number, noise_var)
         case.symbol(slot.beats(1))
         case.wait(100)
         case.symbol(slot.beats(12))
         case.wait(100)
+    case.wait(COUNTER_SETTLE)
+    case.csr_check(REG_DROPPED_RECORDS, 12 * 24 - 256)
+
+    # eleven more slots drop 264 records during a configuration reset, and the held increment stops at 255
+    case.cfg_reset_alongside(2600)
+    case.wait(40)
+    for number in range(13, 24):
+        slot = case.slot(number, noise_var)
+        case.symbol(slot.beats(1))
+        case.wait(100)
+        case.symbol(slot.beats(12))
+        case.wait(100)
+    case.wait(2000)
+    case.saturate_held("dropped_records")
     case.record_stall_over()
     case.wait_records()
     case.wait(COUNTER_SETTLE)
-    case.csr_check(REG_DROPPED_RECORDS, 12 * 24 - 256)
+    case.csr_check(REG_DROPPED_RECORDS, 255)
 
     case.check_counters()
     case.finish()
@@ -658,6 +705,8 @@ def run_symbols():
         case.symbol(slot.beats(symbol, count=200 if symbol == 4 else 288))
         case.wait(SHORT_GAP)
     case.decode(decode)
+    case.wait(COUNTER_SETTLE)
+    case.csr_check(REG_DROPPED_JOBS)
 
     # long DMRS symbol
     slot = case.slot(62, noise_var)
@@ -667,6 +716,8 @@ def run_symbols():
         case.symbol(slot.beats(symbol, count=300 if symbol == 10 else 288))
         case.wait(SHORT_GAP)
     case.decode(decode)
+    case.wait(COUNTER_SETTLE)
+    case.csr_check(REG_DROPPED_JOBS)
 
     # DMRS symbol 7 sent as symbol 14, so the job waits until slot 0 overwrites position 7
     slot = case.slot(63, noise_var)
@@ -683,6 +734,17 @@ def run_symbols():
     case.send_slot(slot, gap=SHORT_GAP)
     case.decode(decode)
     case.wait_llr()
+    case.check_counters()
+
+    # 300 one-beat symbols numbered 15 during a configuration reset, held as one saturated increment
+    case.cfg_reset_alongside(250)
+    case.wait(40)
+    for _ in range(300):
+        case.symbol(slot.beats(0, count=1, symbol_number=15))
+    case.wait(1000)
+    case.saturate_held("symbol_errors")
+    case.wait(COUNTER_SETTLE)
+    case.csr_check(REG_SYMBOL_ERRORS, 255)
 
     case.check_counters()
     case.finish()

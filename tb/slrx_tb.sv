@@ -155,6 +155,15 @@ module slrx_tb;
     end
   end
 
+  // test mode for the whole run, with scan_en low
+  initial begin
+    int scan_value;
+
+    if ($value$plusargs("scan_mode=%d", scan_value)) begin
+      scan_mode = scan_value != 0;
+    end
+  end
+
   // clocks
   real clk_period = 1.0;
   real cfg_half_period = 2.001;
@@ -189,6 +198,7 @@ module slrx_tb;
   slrx_tb_reset_window core_window (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_mode   (scan_mode),
     .armed       (core_armed),
     .held        (core_held),
     .held_before (core_held_before)
@@ -197,6 +207,7 @@ module slrx_tb;
   slrx_tb_reset_window cfg_window (
     .clk         (cfg_clk),
     .rst_n       (cfg_rst_n),
+    .scan_mode   (scan_mode),
     .armed       (cfg_armed),
     .held        (cfg_held),
     .held_before ()
@@ -356,13 +367,15 @@ module slrx_tb;
     return real'(picoseconds) / 1000.0;
   endfunction
 
+  // the first transfer after a release is taken at the third edge, or at the first in scan mode
   task automatic release_core(input real offset);
     #(offset);
     rst_n = 1'b1;
-    @(posedge clk);
-    repeat (2) begin
+    if (!scan_mode) begin
+      @(posedge clk);
       @(negedge clk);
     end
+    @(negedge clk);
     if (smp_tready !== 1'b1) begin
       fail("smp_tready low in the first cycle after the core reset");
     end
@@ -379,7 +392,7 @@ module slrx_tb;
   endtask
 
   // a read of ID is held on the port from the third edge of the reset on, and must be
-  // taken at the third edge after release
+  // taken at the third edge after release, or at the first in scan mode
   task automatic release_cfg(input int cycles, input real offset);
     int edges = 2;
 
@@ -398,7 +411,7 @@ module slrx_tb;
     #(offset);
     cfg_rst_n = 1'b1;
     @(posedge cfg_clk);
-    repeat (3) begin
+    repeat (scan_mode ? 1 : 3) begin
       @(negedge cfg_clk);
     end
     if (!csr_ack) begin
@@ -435,6 +448,19 @@ module slrx_tb;
           cfg_reset(int'(step[119:96]), offset_ns(step[7:0], 2.0 * cfg_half_period));
         end
         reset_running = 1'b0;
+      end
+    join_none
+  endtask
+
+  // a configuration reset that runs alongside later steps, which leave the register port to it
+  logic cfg_reset_alongside = 1'b0;
+
+  task automatic start_cfg_reset_alongside(input int cycles, input real offset);
+    cfg_reset_alongside = 1'b1;
+    fork
+      begin
+        cfg_reset(cycles, offset);
+        cfg_reset_alongside = 1'b0;
       end
     join_none
   endtask
@@ -539,8 +565,15 @@ module slrx_tb;
         end
       end
       OP_DECODE: send_decode(c, step[96]);
-      OP_CSR_WRITE: csr_access(1'b1, step[103:96], b, unused, keep);
-      OP_CSR_CHECK: check_register(step[103:96], b, c[31:0], keep, $sformatf("step %0d", index));
+      OP_CSR_WRITE, OP_CSR_CHECK: begin
+        if (cfg_reset_alongside) begin
+          fail($sformatf("step %0d uses the register port during a configuration reset", index));
+        end else if (op == OP_CSR_WRITE) begin
+          csr_access(1'b1, step[103:96], b, unused, keep);
+        end else begin
+          check_register(step[103:96], b, c[31:0], keep, $sformatf("step %0d", index));
+        end
+      end
       OP_WAIT_LLR: begin
         while (llr_position < int'(b)) begin
           clk_fall();
@@ -551,6 +584,8 @@ module slrx_tb;
           deferred_reset = step;
         end else if (op == OP_CORE_RESET) begin
           core_reset(a, offset_ns(c[7:0], clk_period));
+        end else if (b[1]) begin
+          start_cfg_reset_alongside(a, offset_ns(c[7:0], 2.0 * cfg_half_period));
         end else begin
           cfg_reset(a, offset_ns(c[7:0], 2.0 * cfg_half_period));
         end
@@ -596,6 +631,7 @@ module slrx_tb;
     if (deferred_reset != '0) begin
       fail("a deferred reset found no SYMBOL step after it");
     end
+    wait (!cfg_reset_alongside);
 
     // drain and final counts
     while (llr_position < expected_llr || records_received < expected_rsrp + expected_rssi + expected_psfch) begin

@@ -3,6 +3,7 @@
 module slrx_tb_reset_window (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_mode,
   output logic armed,
   output logic held,
   output logic held_before
@@ -15,12 +16,13 @@ module slrx_tb_reset_window (
     stage1 <= rst_n;
     stage2 <= stage1;
     held_before <= held;
-    if (!stage2) begin
+    if (held) begin
       armed <= 1'b1;
     end
   end
 
-  assign held = !stage2;
+  // scan mode bypasses the synchronizer, so the reset follows the input
+  assign held = scan_mode ? !rst_n : !stage2;
 
   initial begin
     armed = 1'b0;
