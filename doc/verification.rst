@@ -372,3 +372,175 @@ fail, and for each unobservable one every run passes.
        the 19 entries and the carry register are in use, and the pairs in
        flight complete at most 17 beats, so the buffer is never written while
        it is full.
+
+Gate-level simulations
+----------------------
+
+Two simulations run on the final netlist with functional cell models. Yosys
+reads the slow-corner Liberty files of the LVT, SLVT and RVT libraries (AO,
+INVBUF, OA, SEQ and SIMPLE) without ``-lib`` and writes one module for each
+cell. Every clocked assignment of those models is rewritten as
+``Q <= CLK ? D : Q``, so that a clock edge to or from X loads X wherever the
+next state differs from the present one. The ICG cell comes from the bench
+models, and so do the SRAMs of the scan flush. Physical-only cells are not in
+the netlist, because the flow writes it without them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+   * - ``GATES_NETLIST``
+     - ``build/flow/results/asap7/slrx/base/6_final.v``
+   * - ``GATES_CHAINS``
+     - ``build/flow/results/asap7/slrx/base/scan_chains.txt``
+   * - ``GATES_DIR``
+     - ``build/gates``
+
+Scan flush
+~~~~~~~~~~
+
+``make scan-sim`` shifts every chain at once in Verilator. scan_en and
+scan_mode are high, both resets are held high, and clk and cfg_clk run in
+phase at 10 ns. The chain lengths are read from the chain listing, which
+must hold chains 0 to 15 in order, each line with as many instance names as
+its length.
+
+Each chain receives three runs of n bits, where n is the longest chain plus
+16. The first run is a single one at bit 8 + 3c for chain c, so a crossed or
+shortened chain moves it. The second alternates, and the third is a 16-bit
+LFSR with a seed of its own for each chain. scan_in changes and scan_out is
+sampled at the falling edge. Because SDFH has only a QN output, a bit leaves a
+chain of length L exactly L cycles after it enters, inverted when L is odd.
+The first L samples of each chain are not compared.
+
+The simulation prints one line per chain with its length and result, and
+``SCAN PASS`` or ``SCAN FAIL``. It exits with status 1 on any wrong bit.
+Verilator is used because Icarus takes 13 minutes for the same shift.
+
+Reset to known outputs
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make reset-sim`` runs in Icarus. Every flip-flop, latch and SRAM output
+starts at X. The SRAM models used here (``tests/reset/four_state_sram.sv``)
+load X into the read word when the clock, enable, write enable or address is
+unknown, and an unknown write makes the addressed word, or every word,
+unknown. Both resets are low from power-up for 32 cfg_clk cycles (128 clk
+cycles) with clk at 1.0 ns and cfg_clk at 4.0 ns, 0.37 ns apart, and are
+released together a quarter of a clk cycle after a cfg_clk edge. The block
+then runs for 400 clk cycles with idle inputs: every valid and csr_req low,
+llr_tready and rec_tready high, scan_en and scan_mode low, and data zero.
+
+Each control output is sampled in the middle of its clock's cycle from the
+fourth rising edge after power-up, in reset and after the release, and must
+never be X or Z. Data outputs are not checked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - clock
+   * - smp_tready
+     - clk
+   * - dec_ready
+     - clk
+   * - llr_tvalid
+     - clk
+   * - llr_tlast
+     - clk
+   * - rec_tvalid
+     - clk
+   * - csr_ack
+     - cfg_clk
+
+The simulation prints each output's level in reset and at the end, then
+``RESET PASS`` or ``RESET FAIL``, and exits with status 1 on any unknown
+sample.
+
+Bad cases
+~~~~~~~~~
+
+Each bad case damages a copy of the netlist with a script in
+``tests/cases/``, and its target passes only when the simulation fails in
+the expected place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - damage
+     - required result
+   * - ``scan-sim-bad``
+     - SI of flip-flops 200 and 201 of chain 6, counted from 0 at scan_in,
+       exchanged (``SCAN_BAD_CHAIN``, ``SCAN_BAD_POSITION``), so the chain is
+       one stage short and flip-flop 200 loops on itself
+     - chain 6 fails, and no other
+   * - ``reset-sim-bad``
+     - the input pin that carries only the synchronized reset, on the nearest
+       gate before a flip-flop behind rec_tvalid (``RESET_BAD_PORT``), tied
+       to its level after release
+     - rec_tvalid is unknown
+
+The reset script finds that pin by evaluating the cell functions with
+scan_mode and scan_en low, both reset inputs high and each synchronizer's
+second stage at 1.
+
+Results
+~~~~~~~
+
+The scan stitch names each scan enable buffer and lockup latch like the net
+that it drives, which Verilog does not allow, so Icarus, Verilator and Yosys
+all reject a netlist written straight from the stitched database. The final
+report step of the flow renames those nets before it writes the final
+database and netlist. The scan flush below ran on a netlist written from the
+database after the clock tree with that renaming, which holds the 378 lockup
+latches, and the chain listing of the same run. The reset simulation ran on a
+netlist of an earlier placement without the latches, with the buffers renamed
+by hand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - length
+     - result
+   * - 0, 1, 3, 5, 7, 9, 11, 13
+     - 782
+     - pass
+   * - 2, 4, 6, 8, 10, 12, 14
+     - 783
+     - pass
+   * - 15
+     - 312
+     - pass
+
+All six control outputs were known in every sample, low in reset, and at the
+end smp_tready and dec_ready were high and the others low. In a run sampled
+from the first edge, the five clk outputs were X after the first clk edge and
+llr_tlast also after the second, so the models do start unknown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+     - time
+   * - ``scan-sim``
+     - ``SCAN PASS: 16 chains, 2397 bits through each``
+     - 3.5 min, nearly all of it the Verilator build
+   * - ``scan-sim-bad``
+     - ``chain  6  length  783  FAIL  1217 of 2397 bits wrong, first at shift
+       cycle 783``
+     - 3.1 min
+   * - ``reset-sim``
+     - ``RESET PASS: 6 control outputs known from edge 4``
+     - 1.0 min, of which 24 s is the Icarus build
+   * - ``reset-sim-bad``
+     - ``rec_tvalid  clk  523 samples  in reset 0  after release x  FAIL  398
+       unknown, first at 129.00 ns``
+     - 1.0 min, of which 21 s is the damage script
+
+Neither simulation has delays, so shift-path hold and reset recovery are left
+to static timing. The scan flush checks the length and the inversion of each
+chain, not that the listing names its flip-flops in the order of the
+netlist.

@@ -110,8 +110,13 @@ flow-check-bad: $(FLOW_CHECK_DB)
 		grep '^FAIL' $$log | sed "s/^/$$name: /"; \
 	done
 
-# placement picture
-.PHONY: flow-image
+# placement and routed layout pictures
+.PHONY: flow-image flow-layout-image
 flow-image: $(FLOW_BUILD)/place.png
+flow-layout-image: $(FLOW_BUILD)/final.png
 $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb flow/placement_image.tcl flow/placement_view.tcl
-	SLRX_IMAGE_DB=$< SLRX_IMAGE=$@ xvfb-run -a openroad -no_init -no_splash -threads 1 -exit flow/placement_image.tcl
+	SLRX_IMAGE_DB=$< SLRX_IMAGE=$@ SLRX_IMAGE_VIEW=flow/placement_view.tcl \
+		xvfb-run -a openroad -no_init -no_splash -threads 1 -exit flow/placement_image.tcl
+$(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.odb flow/placement_image.tcl flow/layout_view.tcl
+	SLRX_IMAGE_DB=$< SLRX_IMAGE=$@ SLRX_IMAGE_VIEW=flow/layout_view.tcl \
+		xvfb-run -a openroad -no_init -no_splash -threads 1 -exit flow/placement_image.tcl

@@ -1,3 +1,3 @@
-# the view is set and saved by flow/placement_view.tcl once the gui is up
+# the view is set and saved by the view script once the gui is up
 read_db $::env(SLRX_IMAGE_DB)
-gui::show "source flow/placement_view.tcl" false
+gui::show "source $::env(SLRX_IMAGE_VIEW)" false
