@@ -416,6 +416,17 @@ Their hold paths need more delay at FF than their setup slack at SS allows,
 so repair cannot mend them. Without a cap, repair spent over 5,000 buffers
 in a trial without changing their slack.
 
+Routing
+-------
+
+Signals are routed on M2 to M7, with a global-route resource reduction of
+25% on every layer (the platform's setting). On the first full pass, global
+routing ended without overflow at 17% use overall (36% on M3, 24% on M2, under
+20% above), with 943 mm of wire, and antenna repair found no violation. The
+detailed router took 11 minutes for pin access and 45 minutes for its first
+pass with 8 threads and 37 GB of memory, which left 28,952 violations for the
+later passes. That is most of the flow's run time.
+
 Floorplan check
 ---------------
 
@@ -461,10 +472,10 @@ copy and fails unless the check exits with 1 on every one.
 Status
 ------
 
-The flow has been run on the RTL through placement, and once through the
-clock tree to exercise its hooks. Routing, the final report and the drop
-analysis of the power grid have not been run, and the grid's drop is not yet
-known.
+The flow has been run on the frozen RTL through the clock tree and global
+routing (run record of the first full pass). Detailed routing, the final
+report with its drop analysis, the GDS and the abstract have not completed
+on it, so the grid's drop is not yet known.
 
 Target reports
 --------------

@@ -887,6 +887,34 @@ drop limit of 3% a rail is judged with the macro power figures of the
 specification's limits (3 mW per 2048x39, 2 mW per 256x128 and 0.5 mW per
 256x32 macro) added to the workload's power.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``5be8a30``. From there on an RTL change needs a
+reason from a report, a review or a failing test. The frozen RTL was placed
+on the 128 x 512 um outline by the first full pass of the flow, which
+measured the areas below after placement repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - standard cells (102,575)
+     - 13,564
+   * - taps (10,947)
+     - 319
+   * - macros (9)
+     - 19,517
+   * - utilization of the 62,907 um2 core
+     - 53.1%
+
+At 52% of these areas the core must hold 64,232 um2, which a 4:1 die with a
+2 um core inset gives at 129.2 x 516.9 um. The first full pass keeps 128 x
+512 um. The clock tree, its hold buffers and the lockup latches add to the
+cell area after placement, so the outline is set again from the routed
+utilization once the first sign-off run is read.
+
 The core clock is one tree from the east edge, with the SRAM clock pins hung
 on the register tree. Its wires are estimated on M5 and M6. The flow reads the
 SDC again after the tree is built, so that port budgets count from the mean

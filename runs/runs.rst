@@ -40,3 +40,12 @@ Runs
      - not routed
      - not run
      - 13,172 um2 of cells, 52.0% on 128 x 512 um
+   * - first full pass (``full_01.rst``)
+     - ``5be8a30``
+     - detailed routing, third pass
+     - -15.9 after the clock tree
+     - -0.02
+     - +1.3 ps after the clock tree
+     - 0
+     - 3,731 after the third pass
+     - 14,219 um2 of cells, 54.1% on 128 x 512 um

@@ -10,50 +10,62 @@ OpenROAD-flow-scripts with the project's own Tcl hooks.
 
 ![placed layout](runs/place.png)
 
-The block is not signed off. It has been built through detailed placement on
-its 128 x 512 um outline. No clock tree, routed database, GDS or whole
-sign-off run exists yet. The picture is the placement of CI run ``bd30480``.
+The block is not signed off. The RTL is frozen at commit ``5be8a30``
+(specification, section Floorplan, RTL freeze). Its first full pass has been
+built through the clock tree and global routing on the 128 x 512 um outline;
+detailed routing had not finished when these figures were taken, so there is
+no routed database, GDS, LEF or whole sign-off run yet. The picture is the
+placement of CI run ``bd30480``.
 
 ## Targets and results
 
-Figures come from commit ``bd30480``: the function figures from the CI run's
-`signoff run --only lock,design,bench,coverage,mutants`, the placement
-figures from the same CI run's `make flow-place` (run record
-`runs/place_02.rst`).
+Function figures come from the runs of commit ``0cde21b`` (`make bench` and
+`signoff run --only design,bench`, `--only coverage` and `--only mutants`).
+Layout figures come from the first full pass (run record
+`runs/full_01.rst`), built with the flow scripts of commit ``32411f3``.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench, bit-exact to the model | 11 runs | 11 pass | sign-off bench |
-| line and branch coverage | 90% | 99.2%, 97.7% | sign-off coverage |
-| mutants caught, all and control | 85%, 70% | 90%, 85% (6 survivors listed in `doc/verification.rst`) | sign-off mutants |
+| bench, bit-exact to the model | 12 runs | 12 pass | sign-off bench |
+| line and branch coverage | 90% | 99.24%, 97.80% | sign-off coverage |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (3 survivors listed in `doc/verification.rst`) | sign-off mutants |
 | cycles for a full-band two-layer symbol | 3,500 | 3,168 | bench run `test=workload` |
-| turnaround, decode result to first LLR | 64 cycles | 59 | bench run `test=turnaround` |
+| turnaround, decode result to first LLR | 64 cycles | 60 | bench run `test=turnaround` |
 | outline | 4:1, long axis north-south | 128 x 512 um | floorplan check |
-| utilization | 52% | 52.0% | floorplan check |
-| placed cells | about 50,000 (estimate) | 106,982 | floorplan check |
-| worst setup slack at SS after placement | -50 ps before RTL freeze | 0 ps (TNS 0) | `make flow-place` |
-| constraints and taps | clean | pass | `signoff run --early` |
-| SLVT share of cells | 25% | not measured | |
-| register file read slack per port at SS | positive | 386 to 450 ps, equalizer alone (not the block) | unit timing run |
-| setup and hold in func and shift, SS and FF, extracted | no violation | not run | |
+| utilization | 52% | 53.1% after placement, 54.1% after the clock tree (miss) | `make targets-check` |
+| placed cells | about 50,000 (estimate) | 102,575 after placement, 107,806 after the clock tree, taps aside | `make targets-check` |
+| SLVT share of cells | 25% | 0.58% after the clock tree | `make targets-check` |
+| worst setup slack at SS, estimated wires | 0 | -15.9 ps (TNS -19 ps) after the clock tree | `make flow-cts` |
+| worst hold slack at FF, estimated wires | 0 | +1.3 ps after the clock tree, 2,614 hold buffers | `make flow-cts` |
+| global routing overflow | none | none, 17% use | `make flow-route` |
+| register file read slack per port at SS | positive | 62.9 ps worst (port 1) after a clock tree trial, estimated wires | `make regfile-report` |
+| scan chains flushed | 16 | 16 pass on the netlist after the clock tree | `make scan-sim` |
+| control outputs known after reset, four-state | 6 | 6 on the netlist after the clock tree | `make reset-sim` |
+| setup and hold in func and shift, SS, TT and FF, extracted | no violation | not run | |
 | static IR drop | 3% a rail | not run | |
 | DRC, LVS, antennas | clean | not run | |
 
 ## Status
 
 - Closed: specification, interface specification, design review table,
-  reference model and its decision check, the full RTL at NUM_CMAC = 2, the
-  self-checking testbench with eleven runs, coverage, mutants, the placed
-  design on the designed floorplan with its floorplan check, and CI.
-- Open: clock tree, routing, GDS and the whole sign-off run in both modes;
-  the scan flush simulation and the four-state reset simulation; the
-  project's own target scripts (SLVT share, the register file's per-port
-  report on the block, port-register skew and insertion delay); hold repair;
-  RTL freeze.
+  reference model and its decision check, the frozen RTL at NUM_CMAC = 2, the
+  self-checking testbench with twelve runs, coverage, mutants, CI, the
+  floorplan and its check, scan insertion with 16 chains and lockup latches,
+  the clock tree with setup and hold repair, global routing, the scan flush
+  and four-state reset simulations, the register file's per-port report and
+  the SLVT, utilization and outline check.
+- Open: detailed routing, fill, GDS, LEF and the whole sign-off run of the
+  first full pass; the last setup misses after the clock tree (-15.9 ps); the
+  outline, which at 52% of the placed area would be 129.2 x 516.9 um, while
+  the routed block will sit near 54%.
+- Detailed routing is slow on this block: its first pass took 45 minutes and
+  left 28,952 violations, most of them end-of-line and spacing rules on M2,
+  where the global route put 24% of its demand against 8% on M4.
 - The block has about twice the cells of the plan's estimate of 50,000, for
   the reasons in `runs/trial_synthesis.rst`. NUM_CMAC = 1 would come nearer
   the estimate but measured a turnaround of 84 cycles, over the limit.
-- Six surviving mutants have no test yet (`doc/verification.rst`).
+- Three mutants survive; each changes no output in any reachable state
+  (`doc/verification.rst`).
 
 ## Layout of the repository
 
@@ -62,30 +74,37 @@ figures from the same CI run's `make flow-place` (run record
 | `rtl/` | the RTL, one module per file, and `rtl/gen/` with the generators of the equalizer program and the Gold jump-ahead tables |
 | `tb/` | the top-level testbench and the project's own SRAM and clock-gate models |
 | `model/` | the bit-exact reference model, the channel simulator and the case generator |
-| `tests/cases/` | generated bench cases, and bad inputs for the floorplan check |
-| `constraints/` | the SDC, read in mode func or shift |
-| `flow/` | ORFS configuration and the floorplan, power grid, pin, scan and repair hooks |
-| `scripts/` | the floorplan and scan plan check |
+| `tests/cases/` | generated bench cases, and bad inputs for the floorplan check, the target reports and the gate-level simulations |
+| `tests/scan/`, `tests/reset/` | the scan flush and four-state reset simulations and their cell-model generator |
+| `constraints/` | the SDC, read in mode func, shift or flow |
+| `flow/` | ORFS configuration and the floorplan, power grid, pin, scan, clock tree, repair and final hooks |
+| `scripts/` | the floorplan check, the target reports and their make fragments |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `doc/` | specification, interface specification, design review, verification plan, flow notes, program listing |
-| `runs/` | run records and the layout picture |
+| `runs/` | run records, the sign-off record and the layout pictures |
 
 ## Tools
 
 The project needs the machine's `signoff` command (the project's sign-off),
-OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator,
-Icarus Verilog, Python 3 with NumPy and the ASAP7 kit of the flow.
+OpenROAD-flow-scripts with OpenROAD, Yosys (with `read_slang`) and KLayout,
+Verilator, Icarus Verilog, `xvfb-run` for the pictures, Python 3 with NumPy
+and the ASAP7 kit of the flow.
 
 ## Commands
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command (`.ci/run` calls it): lint, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check and `signoff run --early` on the placed database, about 30 minutes |
+| `make signoff` | every result from a clean checkout: the flow to GDS and LEF, the whole `signoff run signoff/slrx.toml`, then the project's own checks (`scan-sim`, `reset-sim`, `regfile-report`, `targets-check`); an own check that misses passes only when `signoff/pending` lists its key; about four hours |
 | `make bench` | the testbench outside sign-off, every run |
 | `make lint` | Verilator lint of the RTL |
-| `make flow-synth`, `flow-floorplan`, `flow-global`, `flow-place` | the flow stage by stage, each database in `build/flow` |
+| `make flow-synth`, `flow-floorplan`, `flow-global`, `flow-place`, `flow-cts`, `flow-route`, `flow-final`, `flow-gds`, `flow-abstract` | the flow stage by stage, each database in `build/flow`; a stage reruns when the content of its inputs changes |
 | `make flow-check`, `make flow-check-bad` | the floorplan and scan plan check, and its failures on the bad cases |
-| `make flow-image` | the placement picture (needs `xvfb-run`) |
+| `make scan-sim`, `make scan-sim-bad` | the scan flush of every chain on the final netlist, and its failure on a broken chain |
+| `make reset-sim`, `make reset-sim-bad` | the four-state reset simulation in Icarus, and its failure on a flip-flop without reset |
+| `make regfile-report` | the register file's worst setup slack for each read port at SS on the routed block |
+| `make targets-check`, `make targets-bad` | SLVT share, utilization and outline of the routed block, and the failures on the bad cases |
+| `make flow-image`, `make flow-layout-image` | the placement and routed layout pictures |
 | `python3 model/gen_cases.py` | regenerates `tests/cases` |
 | `python3 model/check_decisions.py` | the model's decision check against transmitted bits |
 
