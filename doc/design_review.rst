@@ -106,8 +106,8 @@ named by their plusargs (for example ``test=weak``).
      - the offered copy is frozen from its toggle until the core returns the
        taken toggle, later writes wait for the next offer
      - ``test=cfg_reset`` (writes during a job), and the qualified-data
-       rule of the sign-off crossings check, which needs the final netlist
-       and has not run yet
+       rule of the sign-off crossings check, which the first full pass's
+       sign-off run passed for every bit of the offered bank
    * - D2
      - a sample burst writes alternate parities for 288 cycles, so a read of
        all four grid SRAMs in one cycle never finds them free

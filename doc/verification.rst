@@ -492,11 +492,9 @@ The scan stitch names each scan enable buffer and lockup latch like the net
 that it drives, which Verilog does not allow, so Icarus, Verilator and Yosys
 all reject a netlist written straight from the stitched database. The final
 report step of the flow renames those nets before it writes the final
-database and netlist. The scan flush below ran on a netlist written from the
-database after the clock tree with that renaming, which holds the 378 lockup
-latches, and the chain listing of the same run. The reset simulation ran on a
-netlist of an earlier placement without the latches, with the buffers renamed
-by hand.
+database and netlist. Both simulations below ran on the final netlist of the
+first full pass (``build/flow/results/asap7/slrx/base/6_final.v``), which
+holds the 378 lockup latches, with the chain listing of the same run.
 
 .. list-table::
    :header-rows: 1

@@ -57,20 +57,71 @@ placement parasitics and ideal clocks. Global routing ended without overflow::
     Total          7641187       1325752           17.35%             0 /  0 /  0
     [INFO ANT-0002] Found 0 net violations.
 
-The detailed router needed 11 minutes for pin access, 45 minutes for its
-first pass and about 30 minutes for each of the next two, with 8 threads and
-up to 39 GB of memory::
+The detailed router took 2 h 58 min with 8 threads and up to 40 GB of
+memory: 11 minutes of pin access, 45 minutes for its first pass, about 30
+minutes for each of the next two, and a few minutes for the last ones::
 
     [INFO DRT-0199]   Number of violations = 28952.
     [INFO DRT-0199]   Number of violations = 4739.
     [INFO DRT-0199]   Number of violations = 3731.
+    [INFO DRT-0199]   Number of violations = 136.
+    [INFO DRT-0199]   Number of violations = 20.
+    [INFO DRT-0199]   Number of violations = 0.
 
 After the third pass, 2,563 of the 3,731 violations lay on M2, most of them
 end-of-line keep-out (1,704) and end-of-line spacing (360), against 8% use of
 M4 in the global route. The global route's resource reduction is the
 platform's 25% on every layer, so it gives M2 no more room than M4. A larger
 reduction on M2 and M3 than above them would move wires up, which is the
-change that the next run of the router tests.
+change planned for the next run. The whole flow from global placement to
+the final database took 3 h 33 min.
+
+Final database and own checks
+-----------------------------
+
+The final step renamed 902 nets that shared a name with the enable buffer or
+lockup latch driving them, so that the netlist can be read. The project's own
+checks on the final database, netlist and SPEF gave::
+
+    SCAN PASS: 16 chains, 2397 bits through each
+    RESET PASS: 6 control outputs known from edge 4
+    pass slvt: 0.58% of 107806 cells, limit 25%
+    FAIL utilization: 54.14%, target 52% within 1 point
+    pass outline: 4.000:1, long axis north-south
+    1     cmac 0 read_b   32   -53.2   27.3  FAIL  u_eq_core.u_regfile.read_select[25]$_SDFF_PP0_/QN -> u_eq_core.g_cmac[0].u_cmac.b_re[5]$_SDFF_PP0_/D
+    regfile report: FAIL, worst slack -53.2 ps at port 1
+
+The other six read ports pass, the worst by 18.0 ps on the bypass of port 3.
+Each bad case of the own checks failed on the same database
+(``scan-sim-bad``, ``reset-sim-bad``, ``targets-bad``).
+
+Sign-off
+--------
+
+``signoff run signoff/slrx.toml -j 8 --record`` was started on the final
+database and GDS. These checks had finished when this record was written::
+
+    PASS  size, placement, design, grid, bench, coverage, lvs, parasitics,
+          corners, equiv, macros, exceptions, constrained, sdc
+    FAIL  structure    constant_output llr_tuser[3]; unread_input dec_data[63:49]
+    FAIL  crossings    other/rst_n: cfg_rst_n matches no crossing that an earlier entry has not taken
+    FAIL  electrical   slew/func/SS: 96 pins over; worst _190220_/B1 1.867 ns (at most 0.32)
+    FAIL  slack        setup/func/SS: -0.053249 ns, read_select[25] to g_cmac[0].u_cmac.b_re[5]
+                       hold/func/FF: -0.021134 ns, e_tag[1] to write_progress; 448 of 25235 endpoints miss
+                       setup/shift/SS: -0.51506 ns, rst_n to u_est_loader.buffer[236]
+    FAIL  clocks       slew/func/TT: 214.38 ps (at most 60), u_estimator.write_final$_DFFE_PP_/CLK
+
+The setup miss at SS is the register file's read port 1, which the own
+report shows as well. The hold misses at FF and the clock slew both come from
+the long wire of the estimator's word clock gate that the clock tree section
+describes: repair could not give those paths enough delay at FF within their
+setup slack at SS. The slew miss is one NAND2x1 whose 58 loads were never
+buffered, since no repair of slew runs after placement. The scan ports meet
+flip-flops without a buffer because the chains are stitched after the ports
+are buffered, which also leaves the port hold misses from scan_in[2]. The
+structure and crossings items are configuration: the interface specification
+fixes llr_tuser[3] at zero and reserves dec_data[63:49], and sign-off does not
+search shift mode, so the shift-mode reset entry matches nothing.
 
 .. list-table::
    :header-rows: 1
@@ -110,15 +161,15 @@ change that the next run of the router tests.
      - 0
      -
      - as after the clock tree
-   * - detailed route
-     - not reached
-     -
-     -
-     -
-     - 3,731 after the third pass
-     -
+   * - detailed route, sign-off
+     - -53.2 (func, SS)
+     - -1,718
+     - -21.1 (func, FF)
+     - 0
+     - 0 in the router; sign-off DRC not finished
+     - 107,806 cells, 14,219 um2, 54.1%
 
 Cell counts leave out the 10,947 taps. Slack after placement and after the
 clock tree is from the flow's own analysis with placement parasitics, at SS
-for setup and FF for hold, in the flow mode of the constraints. Nothing in
-this record has been judged by the sign-off command yet.
+for setup and FF for hold, in the flow mode of the constraints. The last row
+is sign-off's, with its own extraction and 5% OCV.

@@ -42,10 +42,10 @@ Runs
      - 13,172 um2 of cells, 52.0% on 128 x 512 um
    * - first full pass (``full_01.rst``)
      - ``5be8a30``
-     - detailed routing, third pass
-     - -15.9 after the clock tree
-     - -0.02
-     - +1.3 ps after the clock tree
+     - GDS and sign-off
+     - -53.2 (sign-off, func, SS)
+     - -1.72
+     - -21.1 ps (sign-off, func, FF)
      - 0
-     - 3,731 after the third pass
+     - 0 in the router
      - 14,219 um2 of cells, 54.1% on 128 x 512 um

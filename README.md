@@ -8,42 +8,49 @@ It also demodulates the PSCCH, detects PSFCH sequences and logs RSSI, RSRP
 and PSFCH records. The RTL is SystemVerilog, and the flow is
 OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-![placed layout](runs/place.png)
+![routed layout](runs/layout.png)
 
 The block is not signed off. The RTL is frozen at commit ``5be8a30``
 (specification, section Floorplan, RTL freeze). Its first full pass has been
-built through the clock tree and global routing on the 128 x 512 um outline;
-detailed routing had not finished when these figures were taken, so there is
-no routed database, GDS, LEF or whole sign-off run yet. The picture is the
-placement of CI run ``bd30480``.
+built to a routed database with no routing violation, a GDS and a LEF on the
+128 x 512 um outline, and the whole `signoff run signoff/slrx.toml` has been
+started on it. The checks that had finished when these figures were taken
+are in the table; DRC, gate-level simulation, mutants, routing, power and drop
+had not finished. The picture is the routed layout of the first full pass,
+without the supply straps.
 
 ## Targets and results
 
 Function figures come from the runs of commit ``0cde21b`` (`make bench` and
 `signoff run --only design,bench`, `--only coverage` and `--only mutants`).
 Layout figures come from the first full pass (run record
-`runs/full_01.rst`), built with the flow scripts of commit ``32411f3``.
+`runs/full_01.rst`), built with the flow scripts of commit ``32411f3`` and
+the final netlist names of its final step, and from the sign-off run started
+on it. Every miss stands in `signoff/pending`.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | bench, bit-exact to the model | 12 runs | 12 pass | sign-off bench |
 | line and branch coverage | 90% | 99.24%, 97.80% | sign-off coverage |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (3 survivors listed in `doc/verification.rst`) | sign-off mutants |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (3 survivors listed in `doc/verification.rst`) | sign-off mutants, `0cde21b` |
 | cycles for a full-band two-layer symbol | 3,500 | 3,168 | bench run `test=workload` |
 | turnaround, decode result to first LLR | 64 cycles | 60 | bench run `test=turnaround` |
-| outline | 4:1, long axis north-south | 128 x 512 um | floorplan check |
-| utilization | 52% | 53.1% after placement, 54.1% after the clock tree (miss) | `make targets-check` |
-| placed cells | about 50,000 (estimate) | 102,575 after placement, 107,806 after the clock tree, taps aside | `make targets-check` |
-| SLVT share of cells | 25% | 0.58% after the clock tree | `make targets-check` |
-| worst setup slack at SS, estimated wires | 0 | -15.9 ps (TNS -19 ps) after the clock tree | `make flow-cts` |
-| worst hold slack at FF, estimated wires | 0 | +1.3 ps after the clock tree, 2,614 hold buffers | `make flow-cts` |
-| global routing overflow | none | none, 17% use | `make flow-route` |
-| register file read slack per port at SS | positive | 62.9 ps worst (port 1) after a clock tree trial, estimated wires | `make regfile-report` |
-| scan chains flushed | 16 | 16 pass on the netlist after the clock tree | `make scan-sim` |
-| control outputs known after reset, four-state | 6 | 6 on the netlist after the clock tree | `make reset-sim` |
-| setup and hold in func and shift, SS, TT and FF, extracted | no violation | not run | |
-| static IR drop | 3% a rail | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| outline | 4:1, long axis north-south | 128 x 512 um | `make targets-check` |
+| utilization | 52% | 54.1% routed (miss), 53.1% after placement | `make targets-check` |
+| placed cells | about 50,000 (estimate) | 107,806 routed, taps aside | `make targets-check` |
+| SLVT share of cells | 25% | 0.58% | `make targets-check` |
+| setup at SS, func, extracted | no violation | -53.2 ps, 90 endpoints (miss) | sign-off slack |
+| hold at SS, TT and FF, func, extracted | no violation | -21.1 ps at FF, 448 endpoints (miss) | sign-off slack |
+| setup and hold in shift, SS, TT and FF | no violation | -515 ps setup at SS on reset bypass paths (miss) | sign-off slack |
+| register file read slack per port at SS | positive | 6 ports pass, port 1 -53.2 ps (miss) | `make regfile-report` |
+| clock pin slew at TT | 60 ps | 214 ps on 49 pins (miss) | sign-off clocks |
+| slew and capacitance | Liberty limits | 96 pins over (miss) | sign-off electrical |
+| equivalence with the synthesized netlist | proved | pass | sign-off equiv |
+| LVS | clean | pass | sign-off lvs |
+| scan chains flushed | 16 | 16 pass on the final netlist | `make scan-sim` |
+| control outputs known after reset, four-state | 6 | 6 on the final netlist | `make reset-sim` |
+| crossings | every crossing listed | one entry matches nothing (configuration, open) | sign-off crossings |
+| DRC, static IR drop, gate-level simulation | clean, 3% a rail, pass | not finished | |
 
 ## Status
 
@@ -51,16 +58,19 @@ Layout figures come from the first full pass (run record
   reference model and its decision check, the frozen RTL at NUM_CMAC = 2, the
   self-checking testbench with twelve runs, coverage, mutants, CI, the
   floorplan and its check, scan insertion with 16 chains and lockup latches,
-  the clock tree with setup and hold repair, global routing, the scan flush
-  and four-state reset simulations, the register file's per-port report and
-  the SLVT, utilization and outline check.
-- Open: detailed routing, fill, GDS, LEF and the whole sign-off run of the
-  first full pass; the last setup misses after the clock tree (-15.9 ps); the
-  outline, which at 52% of the placed area would be 129.2 x 516.9 um, while
-  the routed block will sit near 54%.
-- Detailed routing is slow on this block: its first pass took 45 minutes and
-  left 28,952 violations, most of them end-of-line and spacing rules on M2,
-  where the global route put 24% of its demand against 8% on M4.
+  clock tree, routing without violations, GDS and LEF, equivalence and LVS,
+  the scan flush and four-state reset simulations, the register file's
+  per-port report and the SLVT, utilization and outline check.
+- Open (each in `signoff/pending` with its figure): setup at SS on the
+  register file's read port 1 (-53.2 ps); hold at FF behind a long clock wire
+  of the estimator's word clock gate (-21.1 ps, 448 endpoints), which also
+  breaks the clock slew limit; port hold on scan inputs with no buffer;
+  shift-mode setup through the reset bypass; one unbuffered NAND2x1 with 58
+  loads; two structure items and one crossings entry of the configuration;
+  the utilization of 54.1%, against 52%, which a 129.2 x 516.9 um die would
+  give at the placed area.
+- Detailed routing took 2 h 58 min with 8 threads and 40 GB, most of it on
+  M2, where the global route put 24% of its demand against 8% on M4.
 - The block has about twice the cells of the plan's estimate of 50,000, for
   the reasons in `runs/trial_synthesis.rst`. NUM_CMAC = 1 would come nearer
   the estimate but measured a turnaround of 84 cycles, over the limit.
