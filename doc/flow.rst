@@ -427,6 +427,28 @@ detailed router took 11 minutes for pin access and 45 minutes for its first
 pass with 8 threads and 37 GB of memory, which left 28,952 violations for the
 later passes. That is most of the flow's run time.
 
+Final database, GDS and abstract
+--------------------------------
+
+ORFS fills the rows, writes the final database, DEF and netlist, extracts
+parasitics with the platform's rules and runs its drop analysis.
+``flow/final_report.tcl`` first gives M8 and M9 a resistance and renames
+every net that shares a name with an instance. The scan stitch names each
+enable buffer and lockup latch after the net that it drives, and Icarus,
+Verilator and Yosys all reject a netlist that holds an instance and a net of
+one name. On the first full pass 902 nets were renamed. ``make flow-gds``
+streams the GDS with KLayout, with the SRAMs as empty cells (the kit has no
+layout for them), and ``make flow-abstract`` writes the LEF abstract
+``slrx.lef`` (128 x 512 um, class BLOCK). The same step writes Liberty views
+for both corners in one session, and the fast view of such a session can hold
+the slow corner's clock-to-output delays, so those views are not a
+deliverable.
+
+ORFS's own drop analysis of the first full pass, with its default activity
+(305 mW at SS) and every top strap as a source, read a worst drop of 138 mV
+(21.9%) and an average of 10.9 mV on VDD. Sign-off judges the drop with the
+block's workload activity and its own sources.
+
 Floorplan check
 ---------------
 
@@ -472,10 +494,10 @@ copy and fails unless the check exits with 1 on every one.
 Status
 ------
 
-The flow has been run on the frozen RTL through the clock tree and global
-routing (run record of the first full pass). Detailed routing, the final
-report with its drop analysis, the GDS and the abstract have not completed
-on it, so the grid's drop is not yet known.
+The flow has been run once on the frozen RTL to GDS and LEF (run record of
+the first full pass), and the sign-off run on that layout read a static drop
+of 0.93%. Its misses are in the sign-off configuration's open items. The
+last repairs on the routed database are not yet scripted.
 
 Target reports
 --------------
@@ -642,6 +664,7 @@ are kept there.
 The SPEF case needs ``TARGETS_PARASITICS=spef``, and it fails the target as
 not run when the wires are estimated.
 
-Both reports have been run on the placed database and on a database after
-the clock tree, with parasitics estimated from the placement. They have not
-been run on a routed database with extracted parasitics.
+Both reports have been run on the placed database, on a database after the
+clock tree with parasitics estimated from the placement, and on the routed
+database of the first full pass with its extracted parasitics, where every
+bad case failed as built.

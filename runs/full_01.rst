@@ -98,11 +98,12 @@ Each bad case of the own checks failed on the same database
 Sign-off
 --------
 
-``signoff run signoff/slrx.toml -j 8 --record`` was started on the final
-database and GDS. These checks had finished when this record was written::
+``signoff run signoff/slrx.toml -j 8 --record`` ran on the final database
+and GDS in 52 minutes and wrote ``runs/signoff.csv``::
 
     PASS  size, placement, design, grid, bench, coverage, lvs, parasitics,
-          corners, equiv, macros, exceptions, constrained, sdc
+          corners, equiv, macros, exceptions, constrained, sdc, gatesim, power,
+          ir, rtl, routing, mutants, goals
     FAIL  structure    constant_output llr_tuser[3]; unread_input dec_data[63:49]
     FAIL  crossings    other/rst_n: cfg_rst_n matches no crossing that an earlier entry has not taken
     FAIL  electrical   slew/func/SS: 96 pins over; worst _190220_/B1 1.867 ns (at most 0.32)
@@ -110,9 +111,33 @@ database and GDS. These checks had finished when this record was written::
                        hold/func/FF: -0.021134 ns, e_tag[1] to write_progress; 448 of 25235 endpoints miss
                        setup/shift/SS: -0.51506 ns, rst_n to u_est_loader.buffer[236]
     FAIL  clocks       slew/func/TT: 214.38 ps (at most 60), u_estimator.write_final$_DFFE_PP_/CLK
+    FAIL  drc          rule/M6.W.2: 234 of 'Max. vertical width of M6 : 640nm'; stock blocks have none
+                       rule/V7.M7.EN.1: 34 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm'
+    SIGNOFF FAIL slrx (not signed off): 22 passed; failed: structure, crossings, drc, slack, clocks, electrical
+
+The static drop was 0.93% (6.5 mV) with the M9 pins as sources and the
+workload's 60.2 mW, port-register skew 39 ps and clock latency 511 ps. The
+DRC deck ran on 136 of the die's 676 windows. The structure and crossings
+items were configuration: the interface specification fixes llr_tuser[3] at
+zero and reserves dec_data[63:49], which are now listed under ``[[allow]]``,
+and sign-off does not search shift mode, so the shift-mode reset entry that
+matched nothing was removed. ``signoff run --only structure,crossings``
+then passed both. Every other miss is listed in
+``signoff/pending``.
 
 The setup miss at SS is the register file's read port 1, which the own
-report shows as well. The hold misses at FF and the clock slew both come from
+report shows as well. It is clock skew more than logic. The register file's
+clock gate is clocked at 457 ps and its flip-flops at 585 ps, while CMAC 0's
+gate is clocked at 329 ps and its operand registers at 460 ps, because that
+branch runs through two buffers (``max_length9862``, ``wire9861``) that the
+repair of long clock wires added after the tree was balanced. The data path
+takes 892 ps, so with the two branches balanced the path would meet setup by
+about 72 ps::
+
+    0.5855 ^ u_eq_core.u_regfile.read_select[25]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+    1.4779 v u_eq_core.g_cmac[0].u_cmac.b_re[5]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)
+    1.4607 ^ u_eq_core.g_cmac[0].u_cmac.b_re[5]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+   -0.0532   slack (VIOLATED) The hold misses at FF and the clock slew both come from
 the long wire of the estimator's word clock gate that the clock tree section
 describes: repair could not give those paths enough delay at FF within their
 setup slack at SS. The slew miss is one NAND2x1 whose 58 loads were never
@@ -166,7 +191,7 @@ search shift mode, so the shift-mode reset entry matches nothing.
      - -1,718
      - -21.1 (func, FF)
      - 0
-     - 0 in the router; sign-off DRC not finished
+     - 0 in the router; 268 markers of two rules at sign-off
      - 107,806 cells, 14,219 um2, 54.1%
 
 Cell counts leave out the 10,947 taps. Slack after placement and after the

@@ -47,5 +47,5 @@ Runs
      - -1.72
      - -21.1 ps (sign-off, func, FF)
      - 0
-     - 0 in the router
+     - 0 in the router, 268 at sign-off (two rules)
      - 14,219 um2 of cells, 54.1% on 128 x 512 um

@@ -39,18 +39,22 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock branch to another, transparent while the launching clock is low, so the next flip-flop has half a shift cycle of hold margin"
 
+[[allow]]
+what = "constant_output"
+names = ["llr_tuser[3]"]
+reason = "llr_tuser bit 3 is zero by the interface specification, section LLRs"
+
+[[allow]]
+what = "unread_input"
+names = ["dec_data[49]", "dec_data[50]", "dec_data[51]", "dec_data[52]", "dec_data[53]", "dec_data[54]", "dec_data[55]", "dec_data[56]", "dec_data[57]", "dec_data[58]", "dec_data[59]", "dec_data[60]", "dec_data[61]", "dec_data[62]", "dec_data[63]"]
+reason = "dec_data bits 63 to 49 are reserved and ignored by the interface specification, section Decode results"
+
 # reset inputs
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "each reset input is sampled by the two-stage reset synchronizer of its own domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "shift mode bypasses the reset synchronizers, and the tester holds both resets steady while it shifts"
 
 # configuration to core
 [[crossing]]

@@ -13,10 +13,9 @@ OpenROAD-flow-scripts with the project's own Tcl hooks.
 The block is not signed off. The RTL is frozen at commit ``5be8a30``
 (specification, section Floorplan, RTL freeze). Its first full pass has been
 built to a routed database with no routing violation, a GDS and a LEF on the
-128 x 512 um outline, and the whole `signoff run signoff/slrx.toml` has been
-started on it. The checks that had finished when these figures were taken
-are in the table; DRC, gate-level simulation, mutants, routing, power and drop
-had not finished. The picture is the routed layout of the first full pass,
+128 x 512 um outline, and one whole `signoff run signoff/slrx.toml` has run
+on it (SIGNOFF FAIL, 22 checks passed). Its misses stand in
+`signoff/pending`. The picture is the routed layout of the first full pass,
 without the supply straps.
 
 ## Targets and results
@@ -24,33 +23,35 @@ without the supply straps.
 Function figures come from the runs of commit ``0cde21b`` (`make bench` and
 `signoff run --only design,bench`, `--only coverage` and `--only mutants`).
 Layout figures come from the first full pass (run record
-`runs/full_01.rst`), built with the flow scripts of commit ``32411f3`` and
-the final netlist names of its final step, and from the sign-off run started
-on it. Every miss stands in `signoff/pending`.
+`runs/full_01.rst`), built with the flow scripts of commit ``32411f3``, and
+from the whole sign-off run on it, recorded in `runs/signoff.csv`.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | bench, bit-exact to the model | 12 runs | 12 pass | sign-off bench |
+| gate-level simulation, synthesized and final netlists | every run | pass | sign-off gatesim |
 | line and branch coverage | 90% | 99.24%, 97.80% | sign-off coverage |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (3 survivors listed in `doc/verification.rst`) | sign-off mutants, `0cde21b` |
-| cycles for a full-band two-layer symbol | 3,500 | 3,168 | bench run `test=workload` |
-| turnaround, decode result to first LLR | 64 cycles | 60 | bench run `test=turnaround` |
+| mutants caught, all and control | 26 of 30, 14 of 20 | pass (survivors listed in `doc/verification.rst`) | sign-off mutants |
+| cycles for a full-band two-layer symbol | 3,500 | 3,168 | sign-off goals |
+| turnaround, decode result to first LLR | 64 cycles | 60 | sign-off goals |
+| equivalence with the synthesized netlist and the RTL | proved | pass | sign-off equiv, rtl |
 | outline | 4:1, long axis north-south | 128 x 512 um | `make targets-check` |
-| utilization | 52% | 54.1% routed (miss), 53.1% after placement | `make targets-check` |
-| placed cells | about 50,000 (estimate) | 107,806 routed, taps aside | `make targets-check` |
+| utilization | 52% | 54.1% (miss), 53.1% after placement | `make targets-check`, sign-off placement |
+| placed cells | about 50,000 (estimate) | 107,806, taps aside | sign-off placement |
 | SLVT share of cells | 25% | 0.58% | `make targets-check` |
-| setup at SS, func, extracted | no violation | -53.2 ps, 90 endpoints (miss) | sign-off slack |
-| hold at SS, TT and FF, func, extracted | no violation | -21.1 ps at FF, 448 endpoints (miss) | sign-off slack |
-| setup and hold in shift, SS, TT and FF | no violation | -515 ps setup at SS on reset bypass paths (miss) | sign-off slack |
+| setup at SS, func, extracted, 5% OCV | no violation | -53.2 ps, 90 endpoints (miss) | sign-off slack |
+| hold at SS, TT and FF, func | no violation | -21.1 ps at FF, 448 endpoints (miss) | sign-off slack |
+| setup and hold in shift | no violation | -515 ps setup at SS on reset bypass paths (miss) | sign-off slack |
 | register file read slack per port at SS | positive | 6 ports pass, port 1 -53.2 ps (miss) | `make regfile-report` |
+| port-register skew, clock latency | 5% of the period | 39 ps skew, 511 ps latency | sign-off clocks |
 | clock pin slew at TT | 60 ps | 214 ps on 49 pins (miss) | sign-off clocks |
 | slew and capacitance | Liberty limits | 96 pins over (miss) | sign-off electrical |
-| equivalence with the synthesized netlist | proved | pass | sign-off equiv |
-| LVS | clean | pass | sign-off lvs |
+| static IR drop | 3% a rail | 0.93% (6.5 mV) | sign-off ir |
+| DRC | no class beyond a stock block's | M6.W.2 and V7.M7.EN.1 on the power grid (miss) | sign-off drc |
+| LVS, routing, grid, macros | clean | pass | sign-off lvs, routing, grid, macros |
+| crossings and structure | every item listed | pass after two configuration fixes | `signoff run --only structure,crossings` |
 | scan chains flushed | 16 | 16 pass on the final netlist | `make scan-sim` |
 | control outputs known after reset, four-state | 6 | 6 on the final netlist | `make reset-sim` |
-| crossings | every crossing listed | one entry matches nothing (configuration, open) | sign-off crossings |
-| DRC, static IR drop, gate-level simulation | clean, 3% a rail, pass | not finished | |
 
 ## Status
 
@@ -58,24 +59,27 @@ on it. Every miss stands in `signoff/pending`.
   reference model and its decision check, the frozen RTL at NUM_CMAC = 2, the
   self-checking testbench with twelve runs, coverage, mutants, CI, the
   floorplan and its check, scan insertion with 16 chains and lockup latches,
-  clock tree, routing without violations, GDS and LEF, equivalence and LVS,
-  the scan flush and four-state reset simulations, the register file's
-  per-port report and the SLVT, utilization and outline check.
+  clock tree, routing without violations, GDS and LEF, one whole sign-off
+  run, equivalence, gate-level simulation, LVS and drop, the scan flush and
+  four-state reset simulations, the register file's per-port report and the
+  SLVT, utilization and outline check.
 - Open (each in `signoff/pending` with its figure): setup at SS on the
-  register file's read port 1 (-53.2 ps); hold at FF behind a long clock wire
-  of the estimator's word clock gate (-21.1 ps, 448 endpoints), which also
-  breaks the clock slew limit; port hold on scan inputs with no buffer;
-  shift-mode setup through the reset bypass; one unbuffered NAND2x1 with 58
-  loads; two structure items and one crossings entry of the configuration;
-  the utilization of 54.1%, against 52%, which a 129.2 x 516.9 um die would
-  give at the placed area.
+  register file's read port 1 (-53.2 ps), which is clock skew between two
+  gated branches of the tree; hold at FF behind a long clock wire of the
+  estimator's word clock gate (-21.1 ps, 448 endpoints), which also breaks
+  the clock slew limit; port hold on scan inputs with no buffer; shift-mode
+  setup through the reset bypass; one unbuffered NAND2x1 with 58 loads; two
+  DRC rules on the power grid's via stacks; the utilization of 54.1%,
+  against 52%, which a 129.2 x 516.9 um die would give at the placed area.
+- The whole sign-off run ended SIGNOFF FAIL, because the DRC misses were not
+  yet listed and the structure and crossings items of the configuration were
+  not yet fixed. Both have been mended since, and only structure and
+  crossings have run again.
 - Detailed routing took 2 h 58 min with 8 threads and 40 GB, most of it on
   M2, where the global route put 24% of its demand against 8% on M4.
 - The block has about twice the cells of the plan's estimate of 50,000, for
   the reasons in `runs/trial_synthesis.rst`. NUM_CMAC = 1 would come nearer
   the estimate but measured a turnaround of 84 cycles, over the limit.
-- Three mutants survive; each changes no output in any reachable state
-  (`doc/verification.rst`).
 
 ## Layout of the repository
 
