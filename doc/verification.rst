@@ -71,12 +71,15 @@ Lowland-SLRX design review.
    * - core_reset
      - A core reset 100 beats into symbol 6 after eight register writes. The
        rest of the symbol is discarded and counted. A second reset between
-       symbols is followed in the next cycle by a decode result, whose job is
-       dropped because every grid position is invalid, and by register reads.
-       The next symbol is discarded, and a later slot is bit-exact with the
-       programmed noise variance.
+       symbols is followed in the first cycle after it by a decode result,
+       whose job is dropped because every grid position is invalid, and by
+       register reads. The next symbol is discarded, and a later slot is
+       bit-exact with the programmed noise variance. Then a reset is asserted
+       in the middle of a PSSCH packet with the LLR and record ports stalled
+       and a job in the queue, and a last reset puts the smp_tlast beat of
+       symbol 0 in the first cycle after release (section Resets).
      - S Ingest and grid, Clocks, resets and modes, Configuration and
-       crossings
+       crossings, I Resets at the ports
      - R5, R8, D5
    * - core_reset +scan_mode=1
      - The core_reset case with scan_mode high and scan_en low for the whole
@@ -135,11 +138,228 @@ sign-off configuration. Every run checks the outputs from the first cycle
 after reset (R7). Findings R9 and R12 are covered by the floorplan checks,
 not by these runs.
 
+Resets
+------
+
+Each reset is tested alone, with traffic at its ports when it is asserted,
+and each port is used again in the first cycle in which it may take a
+transfer (I Resets at the ports). The testbench counts clock edges with its
+own copy of each reset synchronizer (``tb/slrx_tb_reset_window.sv``), which
+follows the reset input directly in scan mode. Counted from the fall of the
+reset input, the ready outputs and csr_ack must be low from the third edge and
+the valid outputs from the fourth. Counted from its rise, the first transfer
+is taken at the third edge, or at the first in scan mode. The core_reset case
+runs in both modes, and every run passes its power-up resets through the same
+first-cycle checks.
+
+The testbench adds register traffic to every reset after power-up. Through a
+core reset it reads STATUS back to back, from the fall of rst_n until eight
+cfg_clk cycles after its release, and register steps wait for these reads to
+end. CORE_IN_RESET is compared only where the core reset level was the same
+at the three cfg_clk edges before the request, which allows for its
+synchronizer and the read register. Before a configuration reset it reads ID
+back to back, so that requests meet the fall of cfg_rst_n. A request is taken
+at every second edge. The last one before the reset is taken at the first
+edge after the fall in the first configuration reset of a run and at the
+second edge in the next, alternately.
+
+Two resets at the end of the core_reset case exercise the streams:
+
+* A 24-cycle reset runs alongside later steps. It is asserted 200 cycles
+  after llr_tready fell in the middle of a PSSCH packet, so an LLR beat waits
+  at the port and the LLR buffer is full. rec_tready has been low since before
+  the slot, so a record waits at the port and two RSSI records and one RSRP
+  record wait in the history ring. A second decode result waits in the queue.
+  A third is offered from the fifth edge of the reset and held until it is
+  taken. Both stalls end a few cycles before the release, so a buffer that the
+  reset left full would still hold its data when the reset ends.
+* A 40-cycle reset is asserted 284 beats into symbol 0 of slot 21, so the
+  beat with smp_tlast is offered in the first cycle after release and ends
+  the discarded symbol. Symbol 1 must then be written, which the slot's PSCCH
+  and PSSCH packets, RSSI records and SYMBOL_ERRORS show. In scan mode the
+  first beat after release is beat 285.
+
+A check is named by the message that it prints when it fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 12 30 38
+
+   * - reset
+     - port
+     - when
+     - run and stimulus
+     - check
+   * - rst_n
+     - smp_*
+     - during
+     - core_reset, beats offered as the reset falls 100 beats into symbol 6
+       and 284 beats into symbol 0
+     - ``ready high while the core is in reset``
+   * - rst_n
+     - smp_*
+     - first cycle
+     - core_reset, the rest of both symbols, with the smp_tlast beat of
+       symbol 0 in the first cycle
+     - ``smp_tready low in the first cycle after the core reset``, and the
+       LLR, record and counter comparisons of slot 21
+   * - rst_n
+     - dec_*
+     - during
+     - core_reset, a result offered from the fifth edge of the 24-cycle reset
+     - ``ready high while the core is in reset``
+   * - rst_n
+     - dec_*
+     - first cycle
+     - core_reset, a result offered in the first cycle after the 16-cycle and
+       the 24-cycle reset
+     - ``dec_ready high in the first cycle after the core reset, before the
+       core holds a configuration``, and DROPPED_JOBS, which counts each
+       result once its job finds the grid invalid
+   * - rst_n
+     - llr_*
+     - during
+     - core_reset, the 24-cycle reset with a beat stalled in mid-packet
+     - ``llr_tvalid high while the core is in reset``, and the LLR
+       comparison, which ends the packet at the reset and expects nothing of
+       the queued job
+   * - rst_n
+     - llr_*
+     - first cycle
+     - core_reset, llr_tready high from a few cycles before the release
+     - ``llr_tvalid high after a core reset, before the core holds a
+       configuration``
+   * - rst_n
+     - rec_*
+     - during
+     - core_reset, the 24-cycle reset with a record stalled at the port and
+       three in the ring
+     - ``rec_tvalid high while the core is in reset``, and the record
+       comparison, which expects the three to be lost
+   * - rst_n
+     - rec_*
+     - first cycle
+     - core_reset, rec_tready high from a few cycles before the release
+     - ``rec_tvalid high after a core reset, before the core holds a
+       configuration``
+   * - rst_n
+     - csr_*
+     - during
+     - core_reset, STATUS reads through the four resets of the case
+     - ``STATUS read ... through a core reset, CORE_IN_RESET expected 1``,
+       ``a core reset of 40 cycles never read as CORE_IN_RESET`` and the
+       register port monitor
+   * - rst_n
+     - csr_*
+     - first cycle
+     - core_reset, STATUS reads until eight cfg_clk cycles after release
+     - ``STATUS read ... through a core reset, CORE_IN_RESET expected 0`` and
+       the register port monitor
+   * - cfg_rst_n
+     - csr_*
+     - during
+     - cfg_reset (the last request before the reset at the first edge, then
+       at the second), drops, backpressure and symbols, ID reads into the
+       reset
+     - ``ID read ... around the configuration reset``, ``csr_ack missing in
+       the cycle after a request`` (first edge), ``csr_ack high while the
+       configuration domain is in reset`` (second edge) and ``csr_rdata is
+       ... while csr_ack is low``
+   * - cfg_rst_n
+     - csr_*
+     - first cycle
+     - cfg_reset, drops, backpressure and symbols, an ID read held from the
+       third edge of the reset
+     - ``register read not taken in the first cycle after the configuration
+       reset`` and ``ID read ... after the configuration reset``
+   * - cfg_rst_n
+     - smp_*, dec_*, llr_*
+     - during
+     - symbols (300 one-beat symbols), drops (300 decode results), cfg_reset
+       (LLR beats of a job through resets of 8 and 6,000 cfg_clk cycles)
+     - the sample, LLR and counter comparisons
+   * - cfg_rst_n
+     - rec_*
+     - during
+     - none
+     - not covered
+
+A configuration reset leaves the core running, so the core's ports see no
+release and have no first-cycle row. Beyond the table, the following is not
+tested:
+
+* No run writes a register in the first cycle after a configuration reset.
+  The access there is the held read of ID, because a write made by the
+  testbench would change the bank under the case.
+* No record is transferred while a configuration reset is held. The
+  backpressure run holds rec_tready low through its reset.
+* A decode result taken at the first or second edge after rst_n falls is
+  allowed and then lost. No run offers one there.
+
+The interface specification lists rec_tready among the outputs that are low
+from the third edge. It is an input, so the testbench holds rec_tvalid to the
+rule of the valid outputs instead.
+
+Each check was seen to fail once. The damage was made to a copy of the RTL,
+of the testbench or of the case outside the checkout, and the committed files
+pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 20 36
+
+   * - damage
+     - runs
+     - failure
+   * - dec_ready register reset to 1 (``slrx_control.sv``)
+     - core_reset, both modes
+     - ``dec_ready high in the first cycle after the core reset, ...``
+   * - LLR buffer without reset (``slrx_llr_port.sv``)
+     - core_reset, both modes
+     - ``llr_tvalid high after a core reset, ...``
+   * - record output buffer without reset (``slrx_sensing.sv``)
+     - core_reset, both modes
+     - ``rec_tvalid high after a core reset, ...``
+   * - LLR buffer without reset, and llr_tvalid not gated by the reset
+     - core_reset, both modes
+     - ``llr_tvalid high while the core is in reset``
+   * - ring pointers and record output buffer without reset, and rec_tvalid
+       not gated by the reset
+     - core_reset, both modes
+     - ``rec_tvalid high while the core is in reset``
+   * - sample accept held off for one cycle after the reset
+       (``slrx_ingest.sv``)
+     - core_reset
+     - ``rssi record 4 is 0x254078b4, expected 0x25407942``
+   * - CORE_IN_RESET read as 0 (``slrx_config_bank.sv``)
+     - core_reset, both modes
+     - ``STATUS read 0x00000000 through a core reset, CORE_IN_RESET
+       expected 1``
+   * - csr_ack not gated by the reset (``slrx_config_bank.sv``)
+     - cfg_reset, drops
+     - ``csr_ack high while the configuration domain is in reset``
+   * - testbench expecting ID with bit 0 inverted around the reset
+     - cfg_reset, drops
+     - ``ID read 0x534c5258 around the configuration reset``
+   * - testbench judging CORE_IN_RESET only where the level was low
+     - core_reset, both modes
+     - ``a core reset of 40 cycles never read as CORE_IN_RESET``
+   * - case with a CFG_RESET step during the 24-cycle core reset
+     - core_reset
+     - ``step 147 starts a reset while a core reset runs alongside``
+
+Without the checks and steps of this section, the runs pass with each RTL
+damage of the table. The late sample accept also passes in scan mode, where
+the beat of the first cycle after release is one that the ingest discards in
+any case.
+
 Case format
 -----------
 
 Each run reads ``tests/cases/NAME/``. Every file is ``$readmemh`` text whose
-first line is the comment ``// generated by model/gen_cases.py, do not edit``.
+first line is a comment that names its generator
+(``// generated by model/gen_cases.py, do not edit``, or
+``tests/cases/gen_core_reset.py`` for core_reset).
 
 .. list-table::
    :header-rows: 1
@@ -191,7 +411,8 @@ first line is the comment ``// generated by model/gen_cases.py, do not edit``.
      - CORE_RESET
      - rst_n low for a cycles at c[7:0] ps after a clk edge (0 is
        mid-cycle), when b[0] is set starting b[31:8] beats into the next
-       SYMBOL step
+       SYMBOL step, and alongside later steps when b[1] is set (those start
+       from the fourth edge of the reset and must not start another reset)
    * - 0x07
      - CFG_RESET
      - cfg_rst_n low for a cfg_clk cycles, alongside later steps when b[1]
@@ -221,7 +442,11 @@ Generation
 
 ``python3 model/gen_cases.py`` rewrites every run, and
 ``python3 model/gen_cases.py NAME ...`` rewrites the named ones. It uses
-numpy and fixed seeds, so the output is reproducible. The channel simulator
+numpy and fixed seeds, so the output is reproducible.
+``python3 tests/cases/gen_core_reset.py`` writes core_reset. It builds the
+model's core_reset run and adds the two resets of section Resets, so it must
+be run after any run of ``model/gen_cases.py`` that writes core_reset, which
+leaves them out. The channel simulator
 (``model/channel.py``) draws 2x2 Rayleigh channels with three taps at 0, 3 and
 7 samples of a 512-point FFT, NR QAM data, DMRS from the same Gold sequence
 and cover codes as the model, PSCCH DMRS on subcarriers 4g + 1, PSFCH base
@@ -238,7 +463,7 @@ writes are made between jobs and followed by a 200-cycle wait and a STATUS
 check. Counters are read after a 400-cycle wait. Each symbol is followed by
 a wait of 600 cycles, or 4,200 cycles in the workload run.
 
-The cases take 3.8 MB. The watchdog limit in ``meta.hex`` is twice the
+The cases take 4.1 MB. The watchdog limit in ``meta.hex`` is twice the
 run's length counted at 60 cycles a pair, plus 20,000 cycles.
 
 Sanity check

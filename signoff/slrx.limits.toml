@@ -91,3 +91,9 @@ max = 3500
 [[goal]]
 figure = "bench_turnaround_cycles"
 max = 64
+
+# 4:1 outline at 52% utilization of the area placed at rtl freeze (33,400 um2 with macros and taps, 2 um core inset)
+[[goal]]
+figure = "die_area_um2"
+min = 66000
+max = 68100

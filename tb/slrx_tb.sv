@@ -293,6 +293,57 @@ module slrx_tb;
     end
   end
 
+  // a core reset clears the jobs and the history ring, so neither stream has anything to
+  // send until the core holds a configuration again, which dec_ready shows
+  logic core_unconfigured = 1'b0;
+
+  always @(posedge clk) begin
+    if (core_held && core_held_before) begin
+      core_unconfigured <= 1'b1;
+    end else if (!core_held && dec_ready) begin
+      core_unconfigured <= 1'b0;
+    end
+
+    if (core_armed && core_unconfigured && !core_held) begin
+      if (llr_tvalid) begin
+        fail("llr_tvalid high after a core reset, before the core holds a configuration");
+      end
+      if (rec_tvalid) begin
+        fail("rec_tvalid high after a core reset, before the core holds a configuration");
+      end
+    end
+  end
+
+  // register reads around resets
+  logic id_reads = 1'b0;
+  logic status_reads = 1'b0;
+  logic [2:0] core_held_seen = '0;
+  logic status_known = 1'b0;
+  logic status_expected = 1'b0;
+  int status_busy_total = 0;
+
+  // CORE_IN_RESET is judged only where the core reset level stood still over the three
+  // cfg_clk edges before the request, which covers its synchronizer and the read register
+  always @(posedge cfg_clk) begin
+    if (id_reads && csr_ack && csr_rdata != ID_VALUE) begin
+      fail($sformatf("ID read 0x%08x around the configuration reset", csr_rdata));
+    end
+
+    if (status_reads && csr_ack && status_known) begin
+      if (csr_rdata[1] != status_expected) begin
+        fail($sformatf("STATUS read 0x%08x through a core reset, CORE_IN_RESET expected %0d", csr_rdata,
+                       status_expected));
+      end else if (status_expected) begin
+        status_busy_total++;
+      end
+    end
+    if (csr_req && !csr_ack && !cfg_held) begin
+      status_known <= csr_addr == 8'h14 && (&core_held_seen || !(|core_held_seen));
+      status_expected <= core_held_seen[0];
+    end
+    core_held_seen <= {core_held_seen[1:0], core_held};
+  end
+
   // turnaround
   logic turnaround_open = 1'b0;
   longint unsigned turnaround_start = 0;
@@ -331,11 +382,19 @@ module slrx_tb;
   // assignment in an initial block as a blocking one, which would race the flip-flops of
   // the block at the rising edge
 
+  realtime clk_fall_time = -1.0;
+
+  task automatic clk_fall();
+    @(negedge clk);
+    clk_fall_time = $realtime;
+  endtask
+
   // register port master
   logic csr_chained = 1'b0;
 
   task automatic csr_access(input logic write, input logic [7:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, input logic keep);
+    wait (!status_reads);
     if (!csr_chained) begin
       @(negedge cfg_clk);
     end
@@ -367,7 +426,8 @@ module slrx_tb;
     return real'(picoseconds) / 1000.0;
   endfunction
 
-  // the first transfer after a release is taken at the third edge, or at the first in scan mode
+  // the first transfer after a release is taken at the third edge, or at the first in scan mode.
+  // the task returns at the fall before that edge, so the next step's access lands in that cycle
   task automatic release_core(input real offset);
     #(offset);
     rst_n = 1'b1;
@@ -375,16 +435,49 @@ module slrx_tb;
       @(posedge clk);
       @(negedge clk);
     end
-    @(negedge clk);
+    clk_fall();
     if (smp_tready !== 1'b1) begin
       fail("smp_tready low in the first cycle after the core reset");
     end
+    if (dec_ready !== 1'b0) begin
+      fail("dec_ready high in the first cycle after the core reset, before the core holds a configuration");
+    end
   endtask
 
-  task automatic core_reset(input int cycles, input real offset);
+  // status reads through a core reset, which leaves the register port running
+  task automatic read_status_through(input int cycles);
+    int busy_before = status_busy_total;
+
+    status_reads = 1'b1;
+    @(negedge cfg_clk);
+    csr_req = 1'b1;
+    csr_we = 1'b0;
+    csr_addr = 8'h14;
+    csr_wdata = '0;
+    wait (rst_n);
+    repeat (8) begin
+      @(posedge cfg_clk);
+    end
+    do begin
+      @(negedge cfg_clk);
+    end while (!csr_ack);
+    csr_req = 1'b0;
+    csr_addr = '0;
+    if (cycles >= 32 && status_busy_total == busy_before) begin
+      fail($sformatf("a core reset of %0d cycles never read as CORE_IN_RESET", cycles));
+    end
+    status_reads = 1'b0;
+  endtask
+
+  task automatic core_reset(input int cycles, input real offset, input logic with_status);
     @(posedge clk);
     #(offset);
     rst_n = 1'b0;
+    if (with_status) begin
+      fork
+        read_status_through(cycles);
+      join_none
+    end
     repeat (cycles) begin
       @(posedge clk);
     end
@@ -424,11 +517,29 @@ module slrx_tb;
     csr_chained = 1'b0;
   endtask
 
+  // ID reads run back to back into the reset, one taken every second edge. The lead
+  // alternates between resets, so the last request before the reset is taken at the first
+  // edge after the fall in one reset and at the second in the next
+  int cfg_resets = 0;
+
   task automatic cfg_reset(input int cycles, input real offset);
-    @(posedge cfg_clk);
+    int lead = 1 + cfg_resets % 2;
+
+    cfg_resets++;
+    wait (!status_reads);
+    @(negedge cfg_clk);
+    csr_req = 1'b1;
+    csr_we = 1'b0;
+    csr_addr = 8'h00;
+    csr_wdata = '0;
+    id_reads = 1'b1;
+    repeat (lead) begin
+      @(posedge cfg_clk);
+    end
     #(offset);
     cfg_rst_n = 1'b0;
     release_cfg(cycles, offset);
+    id_reads = 1'b0;
   endtask
 
   // a reset that a CORE_RESET or CFG_RESET step leaves to the next SYMBOL step
@@ -443,7 +554,7 @@ module slrx_tb;
     fork
       begin
         if (step[127:120] == OP_CORE_RESET) begin
-          core_reset(int'(step[119:96]), offset_ns(step[7:0], clk_period));
+          core_reset(int'(step[119:96]), offset_ns(step[7:0], clk_period), !cfg_reset_alongside);
         end else begin
           cfg_reset(int'(step[119:96]), offset_ns(step[7:0], 2.0 * cfg_half_period));
         end
@@ -465,13 +576,21 @@ module slrx_tb;
     join_none
   endtask
 
-  // steps
-  realtime clk_fall_time = -1.0;
+  // a core reset that runs alongside later steps, which start once the core is in reset
+  logic core_reset_alongside = 1'b0;
 
-  task automatic clk_fall();
-    @(negedge clk);
-    clk_fall_time = $realtime;
+  task automatic start_core_reset_alongside(input int cycles, input real offset);
+    core_reset_alongside = 1'b1;
+    fork
+      begin
+        core_reset(cycles, offset, !cfg_reset_alongside);
+        core_reset_alongside = 1'b0;
+      end
+    join_none
+    wait (core_held && core_held_before);
   endtask
+
+  // steps
 
   // back-to-back steps keep the port busy in every cycle
   task automatic align_clk();
@@ -580,10 +699,14 @@ module slrx_tb;
         end
       end
       OP_CORE_RESET, OP_CFG_RESET: begin
-        if (b[0]) begin
+        if (core_reset_alongside) begin
+          fail($sformatf("step %0d starts a reset while a core reset runs alongside", index));
+        end else if (b[0]) begin
           deferred_reset = step;
+        end else if (op == OP_CORE_RESET && b[1]) begin
+          start_core_reset_alongside(a, offset_ns(c[7:0], clk_period));
         end else if (op == OP_CORE_RESET) begin
-          core_reset(a, offset_ns(c[7:0], clk_period));
+          core_reset(a, offset_ns(c[7:0], clk_period), !cfg_reset_alongside);
         end else if (b[1]) begin
           start_cfg_reset_alongside(a, offset_ns(c[7:0], 2.0 * cfg_half_period));
         end else begin
@@ -631,7 +754,7 @@ module slrx_tb;
     if (deferred_reset != '0) begin
       fail("a deferred reset found no SYMBOL step after it");
     end
-    wait (!cfg_reset_alongside);
+    wait (!cfg_reset_alongside && !core_reset_alongside);
 
     // drain and final counts
     while (llr_position < expected_llr || records_received < expected_rsrp + expected_rssi + expected_psfch) begin
