@@ -113,16 +113,17 @@ if {$sdc_mode eq "flow"} {
 }
 
 # asynchronous resets
-set_input_delay -clock clk 0 [get_ports rst_n]
-set_input_delay -clock cfg_clk 0 [get_ports cfg_rst_n]
-# reset assertion is asynchronous and its release is retimed by a synchronizer in each domain, so the inputs are bounded to one core cycle
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
-# the core reset also gates the ready outputs combinationally, so its bound there adds each port's budget
-set_max_delay 1400 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports smp_tready]
-# as above for the decode-result ready
-set_max_delay 1500 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports dec_ready]
-# as above for the configuration reset and the register port acknowledge
-set_max_delay 2600 -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_ports csr_ack]
+if {$sdc_mode eq "shift"} {
+  # shift mode bypasses the synchronizers, so the tester drives the reset of every flip-flop and the ready and
+  # acknowledge gating through these ports; they are timed as tester inputs on the shift clock with the scan budget
+  set_input_delay {*}$core -max 300 [get_ports rst_n]
+  set_input_delay {*}$config -max 300 [get_ports cfg_rst_n]
+} else {
+  set_input_delay -clock clk 0 [get_ports rst_n]
+  set_input_delay -clock cfg_clk 0 [get_ports cfg_rst_n]
+  # each reset input is sampled as data by the two-stage synchronizer of its domain, so only the wire to the first stage is bounded, to one core cycle
+  set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+}
 # no hold relation exists to an asynchronous reset input
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 

@@ -2,7 +2,9 @@ Lowland-SLRX physical flow
 ==========================
 
 The block is built with OpenROAD-flow-scripts (ORFS) on the ASAP7 kit. The
-project keeps its settings in ``flow/config.mk`` and its own floorplan, power
+project keeps its settings in ``flow/config.mk`` (common settings) and one
+file a stage (``flow/synth.mk``, ``floorplan.mk``, ``place.mk``, ``cts.mk``,
+``route.mk``), and its own floorplan, power
 grid, pin, scan and repair steps as Tcl hooks in ``flow/``. The constraints
 are one SDC file, ``constraints/slrx.sdc``, read in the mode that the variable
 ``SLRX_MODE`` names. ``flow/flow.mk`` runs the ORFS Makefile one stage at a
@@ -11,9 +13,12 @@ time and copies each stage's database to ``build/flow``.
 Stages
 ------
 
-Each target rebuilds its stage when the content of the stage's scripts, the
-RTL, the configuration or the SDC has changed since its database was built,
-and the stages after it follow. The checksums of a stage's inputs are kept in
+Each target rebuilds its stage when the content of the stage's scripts, its
+settings file, the common settings or the SDC has changed since its database
+was built, and the stages after it follow. Synthesis reads the RTL, its file
+list and ``flow/synth.mk`` only, and the floorplan copies the current SDC
+over the one that synthesis kept, so a change of constraints does not
+synthesize again. The checksums of a stage's inputs are kept in
 ``build/flow/<stage>.inputs``, which is rewritten only when a checksum
 differs, so a kept build folder survives a fresh checkout. ORFS writes its own results, logs and reports under
 ``build/flow/results``, ``build/flow/logs`` and ``build/flow/reports``.
@@ -26,7 +31,7 @@ differs, so a kept build folder survives a fresh checkout. ORFS writes its own r
      - project scripts
    * - ``flow-synth``
      - ``build/flow/synth.odb``
-     - ``flow/config.mk``, ``constraints/slrx.sdc``
+     - ``flow/synth.mk``
    * - ``flow-floorplan``
      - ``build/flow/floorplan.odb``
      - ``flow/scan_swap.tcl``, ``flow/macros.tcl``, ``flow/pdn.tcl``
@@ -38,10 +43,13 @@ differs, so a kept build folder survives a fresh checkout. ORFS writes its own r
      - ``flow/place_repair.tcl``
    * - ``flow-cts``
      - ``build/flow/cts.odb``
-     - ``flow/pre_cts.tcl``, ``flow/post_cts.tcl``
+     - ``flow/pre_cts.tcl``, ``flow/post_cts.tcl``, ``flow/clock_balance.tcl``
    * - ``flow-route``
      - ``build/flow/route.odb``
-     -
+     - ``flow/global_route.tcl``
+   * - ``flow-eco``
+     - ``build/flow/eco.odb``
+     - ``flow/eco.tcl``
    * - ``flow-final``
      - ``build/flow/final.odb``
      - ``flow/final_report.tcl``
@@ -60,6 +68,9 @@ differs, so a kept build folder survives a fresh checkout. ORFS writes its own r
    * - ``flow-image``
      - ``build/flow/place.png``
      - ``flow/placement_image.tcl``, ``flow/placement_view.tcl``
+   * - ``flow-unit-image``
+     - ``build/flow/place_units.png`` and ``.txt``
+     - ``flow/unit_view.tcl``
 
 ``flow-global`` ends with global placement and the stitched chains, and
 writes a legalized copy without repair for the checks that CI runs.
@@ -145,24 +156,26 @@ net is derated by 5% early and late, and the SRAMs by 10%.
 Floorplan
 ---------
 
-The outline is set by ``DIE_AREA`` and ``CORE_AREA``. It keeps the
-specification's 4:1 shape and 2 um core inset, and is sized for 52%
-utilization from the placed cell area. The first outline, 116 x 464 um, came
-to 62% with the RTL (12,300 um2 of placed cells and taps), so the outline is
-now 128 x 512 um. ORFS snaps the core to the site grid (0.054 x 0.270 um), which
-gives a core from (2.052, 2.160) to (125.982, 509.760) um, 1,880 rows of
-2,295 sites and 62,907 um2.
+The outline is set by ``DIE_AREA`` and ``CORE_AREA`` in ``flow/config.mk``.
+It keeps the specification's 4:1 shape and 2 um core inset, and is sized for
+52% utilization of the area placed at RTL freeze (specification, section
+Floorplan): 129.6 x 518.4 um. ORFS snaps the core to the site grid
+(0.054 x 0.270 um), which gives a core from (2.052, 2.160) to
+(127.548, 516.240) um, 4,600 rows and 64,515 um2. The first full pass ran on
+128 x 512 um, where the same cells came to 54.1% after routing.
 
-The macro corners of the specification are snapped by ``flow/macros.tcl`` so
-that x lies on the site grid and y on a multiple of 2.16 um. That is the least
-common multiple of the row height (0.27 um) and the M4 track pitch (0.048 um),
-so each macro starts on a row boundary, and its M4 pins, which lie at
-0.012 + 0.048 k um inside the macro, fall on the M4 tracks. The script finds
-each macro by its master and the ``u_ramN`` or ``u_ring`` wrapper in its name,
-and stops if a macro is missing or left over. The grid and estimate SRAMs
-keep the specification's corners, which are measured from the south-west
-corner of the die and so stay put when the outline grows to the north and
-east. The history ring is placed against the north edge of the core.
+``flow/macros.tcl`` places every macro from queries: the core's south-west
+corner, each macro's size from its LEF, and three channel widths, the grid
+channel (11 um), the estimator band (13.95 um) and the offset of the history
+ring from the west grid column (5.58 um). x is snapped up to the site grid and
+y to a multiple of 2.16 um. That is the least common multiple of the row
+height (0.27 um) and the M4 track pitch (0.048 um), so each macro starts on a
+row boundary, and its M4 pins, which lie at 0.012 + 0.048 k um inside the
+macro, fall on the M4 tracks. The two grid SRAMs of a column stand one above
+the other on the next such multiple, the estimate SRAMs 86.4 um apart, and
+the history ring on the highest multiple that keeps it inside the core. The
+script finds each macro by its master and the ``u_ramN`` or ``u_ring``
+wrapper in its name, and stops if a macro is missing or left over.
 
 .. list-table::
    :header-rows: 1
@@ -215,15 +228,12 @@ east. The history ring is placed against the north edge of the core.
    * - history ring
      - u_sensing/u_ring/u_macro
      - 27.972 to 36.332
-     - 466.560 to 508.560
+     - 473.040 to 515.040
      - MY
 
-Snapping leaves 1.88 um between G0 and G1 and 2.40 um between the estimate
-SRAMs, against 2 um in the specification, and the top of E3 at 345.36 um. The
-grid channel is 10.99 um wide, the estimator band 13.96 um and the equalizer
-band 41.60 um. The history ring's y is the highest multiple of 2.16 um that
-keeps it inside the core. It stands in the sensing part of the north region,
-mirrored so that its pins face east into the sensing logic.
+The grid channel is 10.99 um wide, the estimator band 13.96 um and the
+equalizer band 43.17 um. The history ring stands in the sensing part of the
+north region, mirrored so that its pins face east into the sensing logic.
 
 The tap script cuts the rows 2 um around every macro (``MACRO_ROWS_HALO_X``
 and ``_Y``) and puts a tap cell at both ends of every row segment and every
@@ -239,9 +249,11 @@ Pins
 
 ``flow/pins.tcl`` constrains each interface to a range of its edge, and the
 ORFS pin placer orders the pins after a first global placement. West and east
-pins use M4 and M6, north pins M5 and M7. The east ranges for the LLRs and
-the core clock follow the die's mid-height (256 um), and the test ports run
-to 4 um short of the east corner.
+pins use M4 and M6, north pins M5 and M7. The ranges come from the die and the
+macros: the samples from 20 um below to 80 um above the middle of the grid
+columns, the decode results from 1 um above the estimate SRAMs, the LLRs and
+the core clock from the die's mid-height (259 um), and the test ports to 4 um
+short of the east corner.
 
 .. list-table::
    :header-rows: 1
@@ -257,10 +269,10 @@ to 4 um short of the east corner.
      - y 346 to 400
    * - llr_*
      - east
-     - y 202 to 250
+     - y 205 to 253
    * - clk, rst_n
      - east
-     - y 252 to 260
+     - y 255 to 263
    * - csr_*, cfg_clk, cfg_rst_n
      - north
      - x 4 to 32
@@ -269,7 +281,7 @@ to 4 um short of the east corner.
      - x 38 to 62
    * - scan_*
      - north
-     - x 64 to 124
+     - x 64 to 126
 
 Power grid
 ----------
@@ -304,6 +316,12 @@ block's supply pins.
      - 0.096
      - 5.4
      - 0.513
+   * - M7
+     - vertical
+     - 0.544
+     - 0.48
+     - 10.8
+     - 2.0
    * - M8
      - horizontal
      - 1.6
@@ -317,11 +335,17 @@ block's supply pins.
      - 21.6
      - 4.0
 
-M2 connects to M5, and M5 to M6. M6 and M8 both run east-west and never
-cross, so M8 connects down to the M5 straps through stacked vias with pads on
-M6 and M7. pdngen's default via arrays above M5 break the cut spacing rules,
-so those connections use a cut pitch of 0.078 um (M5 to M8) and 0.114 um (M8
-to M9). The M5 straps run across every SRAM and connect to its M4 supply pins.
+M2 connects to M5, M5 to M6, M6 to M7, M7 to M8 and M8 to M9, each where
+two straps cross. The first full pass had no M7 straps and joined M8 to M5
+through stacked vias, whose M6 pads were as tall as the 1.6 um M8 straps and
+broke the 640 nm maximum width of M6 (M6.W.2, 1,152 markers over the die in
+the flow's KLayout deck on that grid, none on this one). pdngen's default via
+arrays above M5 break the cut spacing rules, so the arrays use a cut pitch of
+0.078 um (V6, V7) and 0.114 um (V8). The 0.544 um M7 width is one full cut
+class of V6. Every V5, V6 and V7 array of the grid is flagged by the deck's
+rules V5.M6.AUX.2, V6.M7.AUX.2 and V7.M8.AUX.2, which flag any cut narrower
+than its strap; sign-off counts those rules among the ones that stock blocks
+break and does not judge them. The M5 straps run across every SRAM and connect to its M4 supply pins.
 The platform gives M8 and M9 no resistance, so ``flow/final_report.tcl`` sets
 them before the final report's drop analysis.
 
@@ -352,8 +376,10 @@ branches. The first full pass has 378 latches on the 16 chains, which the
 sign-off configuration allows as latches. If a chain
 would end on a synchronizer's first stage, which is a flip-flop fed through
 buffers and inverters only by an input port or a register of the other clock,
-the last other flip-flop is moved to the end. The tie cell that drove each
-scan output in the RTL is removed. The scan enable reaches the SE pins through
+the last other flip-flop is moved to the end. ORFS buffers the ports before the stitch, when the scan inputs drive
+nothing, so the stitch gives every scan port a BUFx2 of its own beside its
+pin (``scan_in_buffer_<k>`` and ``scan_out_buffer_<k>``). The tie cell and
+port buffer that drove each scan output in the RTL are removed. The scan enable reaches the SE pins through
 a tree that follows the chains, a BUFx2 for every 24 flip-flops placed among
 them and a BUFx4 for every chain.
 

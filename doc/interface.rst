@@ -205,8 +205,8 @@ Resets at the ports
 Each reset input is synchronized in its own domain, so its effect at the
 ports follows clock edges. Counting the rising edges of the domain's clock
 after the reset input falls, a transfer can still be accepted at the second
-edge, and from the third edge on smp_tready, dec_ready, rec_tready and
-csr_ack are low. llr_tvalid and rec_tvalid are low from the fourth edge, so a
+edge, and from the third edge on smp_tready, dec_ready and csr_ack are
+low. llr_tvalid and rec_tvalid are low from the fourth edge, so a
 beat presented before that may still be transferred at the third. After the
 reset input rises, the third edge is the first at which a transfer can be
 accepted: smp_tready is high and a register request is taken there.
@@ -367,8 +367,11 @@ csr_ack is low. The master holds csr_we, csr_addr and csr_wdata from the
 request until the acknowledge, and may keep csr_req high to issue the next
 request in the cycle after csr_ack, so a request takes two cycles. A write
 takes effect at the acknowledge edge. csr_ack is low while the configuration
-domain is in reset. Reads of unlisted addresses return zero, and writes to them
-and to read-only registers are ignored.
+domain is in reset, so csr_rdata is zero then as well. In shift mode the
+configuration reset synchronizer is bypassed, so both follow cfg_rst_n
+without a clock edge and are zero whenever cfg_rst_n is low. Reads of
+unlisted addresses return zero, and writes to them and to read-only
+registers are ignored.
 
 .. list-table::
    :header-rows: 1

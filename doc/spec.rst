@@ -831,15 +831,21 @@ margin, and this table is kept current with the measured figure.
 Floorplan
 ---------
 
-Macros take 19,517 um2. The placed cells, taps included, take 13,172 um2
-(run record of the placement on the 128 x 512 um outline), against the plan's
-7,500 um2 for about 50,000 cells. At 52% utilization, counted as cells, taps
-and macros over the core, the core must hold about 62,600 um2, so the die is
-128 x 512 um with the core inset by 2 um, a core of 124 x 508 um (62,907 um2
-on the site grid). The macros keep the positions below, the equalizer band
-east of the estimate SRAMs is 41.6 um wide, and the ring SRAM stands at the
-top of the north region (y = 466.56 um). Clock tree and hold buffers will add
-to the cell area, and the outline is fixed again at RTL freeze.
+Macros take 19,517 um2. At RTL freeze the placed standard cells and taps took
+13,883 um2, so cells, taps and macros need 33,400 um2. At 52% utilization,
+counted as that area over the core, the core must hold 64,230 um2. With the
+4:1 outline and a 2 um core inset, that gives a die of 129.2 x 516.9 um, and
+the die is 129.6 x 518.4 um (67,185 um2), the nearest 4:1 outline whose core
+edges fall on the site grid. ORFS snaps the core to (2.052, 2.160) to
+(127.548, 516.240) um, 64,515 um2. The clock tree, hold and repair buffers add
+to the cell area after placement.
+
+The macros stand at the positions below, which ``flow/macros.tcl`` derives
+from the core's south-west corner, the macro sizes and three channel widths
+(11 um between the grid columns, 13.95 um for the estimator band, 5.58 um from
+the west grid column to the history ring), so a change of outline moves no
+macro by hand. The equalizer band east of the estimate SRAMs is 43.2 um wide,
+and the ring SRAM stands against the north edge of the core.
 
 .. list-table::
    :header-rows: 1
@@ -849,20 +855,20 @@ to the cell area, and the outline is fixed again at RTL freeze.
      - y (um)
      - orientation
    * - G0, G1
-     - 2.00 to 22.33
-     - 2.0 to 168.6, 170.6 to 337.2
+     - 2.05 to 22.38
+     - 2.16 to 168.76, 170.64 to 337.24
      - MY
    * - G2, G3
-     - 33.33 to 53.66
-     - 2.0 to 168.6, 170.6 to 337.2
+     - 33.37 to 53.70
+     - 2.16 to 168.76, 170.64 to 337.24
      - R0
    * - E0 to E3
      - 67.66 to 84.38
-     - 2.0 to 344.0, 84 um each with 2 um between
+     - 2.16 to 345.36, 84 um each with 2.4 um between
      - MY
    * - history ring
      - 27.97 to 36.33
-     - 466.56 to 508.56
+     - 473.04 to 515.04
      - MY
 
 The grid SRAMs stand in two columns of two, the west column mirrored so that
@@ -881,8 +887,10 @@ narrow rows of the grid channel and the estimator band are tapped.
 
 West and east pins use M4 and M6, north pins M5 and M7. The power grid has M1
 and M2 follow-pin rails, M5 vertical and M6 horizontal straps (M5 also across
-every SRAM to its M4 supply pins), and M8 horizontal and M9 vertical straps.
-The M9 straps are the block's supply pins. Signals use M1 to M7. The static
+every SRAM to its M4 supply pins), M7 vertical straps, and M8 horizontal and
+M9 vertical straps. Every via array joins two crossing straps, so no stack
+draws a pad on M6 or M7 beyond the width rules of those layers. The M9 straps
+are the block's supply pins. Signals use M1 to M7. The static
 drop limit of 3% a rail is judged with the macro power figures of the
 specification's limits (3 mW per 2048x39, 2 mW per 256x128 and 0.5 mW per
 256x32 macro) added to the workload's power.

@@ -18,10 +18,11 @@ FLOW_ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	YOSYS_EXE=$(shell command -v yosys)
 
 FLOW_RTL = $(shell $(or $(PYTHON_EXE),python3) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
-FLOW_COMMON = flow/config.mk constraints/slrx.sdc
+FLOW_COMMON = flow/config.mk flow/synth.mk constraints/slrx.sdc
 
 # a stage reruns when the content of its inputs changes, not their dates, so that a kept build folder
-# survives a fresh checkout; the checksum file is rewritten only when a checksum differs
+# survives a fresh checkout; the checksum file is rewritten only when a checksum differs, and each stage
+# reads the common settings and its own stage's file, so a later stage's setting reruns no earlier stage
 define flow_inputs
 $(FLOW_BUILD)/$(1).inputs: FORCE
 	@mkdir -p $$(@D)
@@ -31,13 +32,13 @@ endef
 .PHONY: FORCE
 FORCE:
 
-$(eval $(call flow_inputs,synth,$(FLOW_RTL) $(DESIGN_JSON) $(FLOW_COMMON)))
-$(eval $(call flow_inputs,floorplan,flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl $(FLOW_COMMON)))
-$(eval $(call flow_inputs,global,flow/pins.tcl flow/scan_stitch.tcl flow/legalize.tcl $(FLOW_COMMON)))
-$(eval $(call flow_inputs,place,flow/place_repair.tcl $(FLOW_COMMON)))
-$(eval $(call flow_inputs,cts,flow/pre_cts.tcl flow/post_cts.tcl $(FLOW_COMMON)))
-$(eval $(call flow_inputs,route,$(FLOW_COMMON)))
-$(eval $(call flow_inputs,final,flow/final_report.tcl $(FLOW_COMMON)))
+$(eval $(call flow_inputs,synth,$(FLOW_RTL) $(DESIGN_JSON) flow/synth.mk))
+$(eval $(call flow_inputs,floorplan,flow/floorplan.mk flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl $(FLOW_COMMON)))
+$(eval $(call flow_inputs,global,flow/place.mk flow/pins.tcl flow/scan_stitch.tcl flow/legalize.tcl $(FLOW_COMMON)))
+$(eval $(call flow_inputs,place,flow/place.mk flow/place_repair.tcl $(FLOW_COMMON)))
+$(eval $(call flow_inputs,cts,flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_balance.tcl $(FLOW_COMMON)))
+$(eval $(call flow_inputs,route,flow/route.mk flow/global_route.tcl $(FLOW_COMMON)))
+$(eval $(call flow_inputs,final,flow/route.mk flow/final_report.tcl $(FLOW_COMMON)))
 
 .PHONY: flow-synth flow-floorplan flow-global flow-place flow-cts flow-route flow-final
 flow-synth: $(FLOW_BUILD)/synth.odb
@@ -52,7 +53,10 @@ $(FLOW_BUILD)/synth.odb: $(FLOW_BUILD)/synth.inputs
 	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE_EARLY)" do-yosys-canonicalize do-yosys do-1_synth
 	cp $(FLOW_RESULTS)/1_synth.odb $@
 
+# synthesis copies the constraints once; the floorplan takes the current ones, so that a change of the
+# constraints alone does not synthesize again
 $(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/synth.odb $(FLOW_BUILD)/floorplan.inputs
+	cp constraints/slrx.sdc $(FLOW_RESULTS)/1_synth.sdc
 	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE_EARLY)" do-floorplan
 	cp $(FLOW_RESULTS)/2_floorplan.odb $@
 
@@ -74,6 +78,9 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/cts.inputs
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/route.inputs
 	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-route
 	cp $(FLOW_RESULTS)/5_route.odb $@
+
+# timing repair on the routed database, run by hand for the last violations
+include flow/eco.mk
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/final.inputs
 	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-finish
@@ -120,3 +127,6 @@ $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb flow/placement_image.tcl flow/p
 $(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.odb flow/placement_image.tcl flow/layout_view.tcl
 	SLRX_IMAGE_DB=$< SLRX_IMAGE=$@ SLRX_IMAGE_VIEW=flow/layout_view.tcl \
 		xvfb-run -a openroad -no_init -no_splash -threads 1 -exit flow/placement_image.tcl
+
+include flow/unit_image.mk
+include flow/views.mk

@@ -1,3 +1,6 @@
+set_propagated_clock [all_clocks]
+source flow/clock_balance.tcl
+
 set block [ord::get_db_block]
 
 # sram clock pins on the nearest leaf net of their own tree
@@ -90,10 +93,18 @@ dict for {name root} $::sram_clock_roots {
 set ::clock_tree_built 1
 read_sdc $::env(SLRX_SDC)
 estimate_parasitics -placement
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
 
-# hold repair stops at 6% more cells, because paths whose hold and setup both depend on a long clock wire
-# took over 5,000 buffers in a trial without any gain
-repair_timing_helper -max_buffer_percent 6
+# slew and load repair after every step that added or rewired cells since placement repair
+# (scan stitch, port and enable buffers, lockup latches, clock gate copies, sram clock buffers)
+repair_design_helper
+
+# setup repair stops after 400 moves, because it spent over a thousand on one clock gate enable without
+# changing its slack; hold repair stops at 6% more cells, because paths whose hold and setup both depend
+# on a long clock wire took over 5,000 buffers in a trial without any gain
+repair_timing -setup -setup_margin 0 -max_iterations 400 -skip_gate_cloning -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 6 -skip_gate_cloning -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

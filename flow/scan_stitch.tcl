@@ -42,16 +42,6 @@ proc first_stage {flop domain_of} {
   return 0
 }
 
-proc port_net {block name} {
-  set bterm [$block findBTerm $name]
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $name]
-    $bterm connect $net
-  }
-  return $net
-}
-
 proc output_net {block flop} {
   set iterm [$flop findITerm QN]
   set net [$iterm getNet]
@@ -62,33 +52,62 @@ proc output_net {block flop} {
   return $net
 }
 
-# the scan output ports are tied low in the rtl, through an output buffer after port buffering
-proc drive_scan_out {block name net} {
-  set bterm [$block findBTerm $name]
-  set old [$bterm getNet]
-  set driver ""
-  if {$old ne "NULL"} {
-    foreach iterm [$old getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
+# port buffers
+# the chains are stitched after port buffering, so each scan port gets its own buffer here, beside its pin
+proc place_beside {inst bterm} {
+  set box [$bterm getBBox]
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# removes a net left with a driver and no load, and the tie cell or buffer that drove it
+proc remove_dangling {block net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if {![regexp {^(TIE|BUF)} [[$driver getMaster] getName]]} {
+      return
     }
-  }
-  if {$driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]]} {
     set input [$driver findITerm A]
-    set tie_net [$input getNet]
-    $input disconnect
-    $input connect $net
-  } else {
-    set tie_net $old
-    $bterm disconnect
+    set next [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+proc scan_input {block chain} {
+  set name "scan_in\[$chain\]"
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
     $bterm connect $net
   }
-  if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0 && [llength [$tie_net getITerms]] == 1} {
-    set tie [[lindex [$tie_net getITerms] 0] getInst]
-    odb::dbInst_destroy $tie
-    odb::dbNet_destroy $tie_net
+  set buffered [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_in_buffer_$chain"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  place_beside $buffer $bterm
+  return $buffered
+}
+
+# the scan output ports are tied low in the rtl, and their tie cells and port buffers give way to a buffer of the chain
+proc drive_scan_out {block chain net} {
+  set bterm [$block findBTerm "scan_out\[$chain\]"]
+  set old [$bterm getNet]
+  if {$old ne "NULL"} {
+    $bterm disconnect
+    remove_dangling $block $old
   }
+  set port_net [odb::dbNet_create $block "scan_out_buffered_$chain"]
+  $bterm connect $port_net
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  place_beside $buffer $bterm
 }
 
 # clock domains
@@ -202,7 +221,7 @@ set listing [open $::env(SLRX_SCAN_CHAINS) w]
 set chain 0
 set lockups 0
 foreach flops $ordered {
-  set previous [port_net $block "scan_in\[$chain\]"]
+  set previous [scan_input $block $chain]
   set previous_flop ""
   set chain_lockups 0
   foreach flop $flops {
@@ -227,7 +246,7 @@ foreach flops $ordered {
     set previous [output_net $block $flop]
     set previous_flop $flop
   }
-  drive_scan_out $block "scan_out\[$chain\]" $previous
+  drive_scan_out $block $chain $previous
   puts $listing "$chain [llength $flops] [lmap flop $flops {$flop getName}]"
   puts "scan chain $chain: [llength $flops] flip-flops, $chain_lockups lockup latches"
   incr lockups $chain_lockups
