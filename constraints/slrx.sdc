@@ -113,14 +113,13 @@ if {$sdc_mode eq "flow"} {
 }
 
 # asynchronous resets
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock cfg_clk 0 [get_ports cfg_rst_n]
 if {$sdc_mode eq "shift"} {
   # shift mode bypasses the synchronizers, so the tester drives the reset of every flip-flop and the ready and
-  # acknowledge gating through these ports; they are timed as tester inputs on the shift clock with the scan budget
-  set_input_delay {*}$core -max 300 [get_ports rst_n]
-  set_input_delay {*}$config -max 300 [get_ports cfg_rst_n]
+  # acknowledge gating through these ports, bounded to the shift cycle less the tester's 300 ps
+  set_max_delay 9700 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 } else {
-  set_input_delay -clock clk 0 [get_ports rst_n]
-  set_input_delay -clock cfg_clk 0 [get_ports cfg_rst_n]
   # each reset input is sampled as data by the two-stage synchronizer of its domain, so only the wire to the first stage is bounded, to one core cycle
   set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 }

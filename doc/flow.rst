@@ -145,11 +145,16 @@ modes.
 Port delays count from the mean clock arrival at the registers
 (``at_mean_arrival``), which is the ideal clock edge before the tree is built.
 The scan ports, which the specification gives no budget, are timed against
-the clock of their chain with 300 ps outside the block in both directions. The
-reset inputs are asynchronous. Each is bounded to 1000 ps, with no hold check,
-and the paths on which a reset gates a ready or acknowledge output
-combinationally (in shift mode, where the synchronizers are bypassed) are
-bounded to 1000 ps plus that port's budget. Crossings between clk and cfg_clk
+the clock of their chain with 300 ps outside the block in both directions. In
+the func and flow modes each reset input is sampled as data by the two-stage
+synchronizer of its domain, so only the wire to the first stage is bounded,
+to 1000 ps. In shift mode the synchronizers are bypassed and the tester drives
+every flip-flop's reset, and the ready and acknowledge gating, through the
+reset ports. There the inputs are bounded to the 10 ns shift cycle less the
+300 ps that the tester takes, as for the scan ports, so the reset
+distribution and csr_rdata, which follows cfg_rst_n without a clock edge in
+that mode, are timed against the shift cycle. No reset input has a hold
+check. Crossings between clk and cfg_clk
 are bounded to 1000 ps in both directions, with no hold check. Every cell and
 net is derated by 5% early and late, and the SRAMs by 10%.
 
@@ -392,8 +397,10 @@ its number, its length and its flip-flops from scan_in to scan_out.
 Placement and repair
 --------------------
 
-Global placement is timing-driven at a target density of 0.60, with one
-timing reweighting at 25% overflow. At the default points (63% and 19%) the
+Global placement is timing-driven at a target density of 0.50, with one
+timing reweighting at 25% overflow. The cells fill about 30% of the core
+outside the macros, and at 0.60 the first full pass packed them at the north
+end while the band east of the estimate SRAMs stayed nearly empty. At the default points (63% and 19%) the
 first ``repair_design`` ran for 9 minutes on the clumped placement. The
 routability mode is off, because it took 17 minutes of a 38-minute placement
 in a trial, and congestion is judged at global routing instead. ORFS buffers
@@ -419,39 +426,66 @@ outside the macro beside the pin and fed from the net above that leaf buffer.
 In a trial that hung the pins on the leaf nets themselves, the pins saw a
 188 ps slew at FF and the SRAM clocks arrived up to 127 ps after the
 flip-flops that write them, which left 450 SRAM inputs short of hold by up to
-130 ps. With the buffers the worst was 55 ps. The hook then sets
-``clock_tree_built``, reads the SDC again so that the port delays count from
-the mean clock arrival, and repairs setup and then hold. Hold repair stops
-when it has added 6% to the cell count. ORFS's own repair after the tree is
-skipped (``SKIP_CTS_REPAIR_TIMING``), and so is its repair at global routing
-(``SKIP_INCREMENTAL_REPAIR``), so the last misses are mended by an ECO on the
-routed database.
+130 ps. With the buffers the worst was 55 ps. The tree builder is given
+``-distance_between_buffers 50``, so that long wires are buffered while the
+tree is built and balanced. In the first full pass the repair of long clock
+wires added two buffers to CMAC 0's branch after balancing, which put 125 ps
+between that branch and the register file's.
+
+The tree builder balances the branches behind clock gates against the
+ungated registers only coarsely. ``flow/clock_balance.tcl`` then times the
+tree at both corners, takes the mean arrival of the ungated registers of each
+clock as the target, and puts BUFx2 buffers (about 20 ps each at SS) ahead of
+the clock pin of every gate whose registers arrive more than 12 ps early, in
+up to three rounds. A delay ahead of the gate moves its whole branch and also
+gives its enable the same time more. In the second pass it added 74 buffers,
+for up to 62 ps. A trial that also delayed every early leaf buffer against
+the 90th percentile of its clock added 1,645 buffers in three rounds, and the
+spread of the register arrivals did not narrow, because a BUFx2 ahead of a
+BUFx12 adds more than its estimate, so that step was dropped.
+
+The hook then sets ``clock_tree_built``, reads the SDC again so that the port
+delays count from the mean clock arrival, repairs slew and load
+(``repair_design``) after every step that added or rewired cells since
+placement, and repairs setup and then hold. Setup repair stops after 400
+moves, because it spent over a thousand moves on one clock gate enable
+without changing its slack. Hold repair stops when it has added 6% to the
+cell count. ORFS's own repair after the tree is skipped
+(``SKIP_CTS_REPAIR_TIMING``). Its repair at global routing runs, with
+global-route parasitics, but ``flow/global_route.tcl`` bounds its setup
+repair in the same way and its hold repair at 2%.
 
 Gate cloning is off in every repair (``SKIP_GATE_CLONING`` and
 ``-skip_gate_cloning``). A clone of the estimator's word clock gate was
 clocked from another point of the tree than its enable's registers and
-missed setup on that enable by 344 ps before repair.
+missed setup on that enable by 344 ps before repair. The tree builder itself
+now copies a clock gate whose registers lie far apart (``clone_1_`` and
+``clonenet_1_`` names). In the second pass it copied the estimator's word
+gate, whose 134 far registers lie about 290 um from the six beside the
+estimate SRAMs, one ingest skid gate and the RSSI power gate. A copy placed
+far from the gate's enable logic has the same problem on its enable, and a
+trial that split every gate with groups over 50 um apart (23 copies) started
+repair at -380 ps on such enables, so the project's own split was dropped.
 
-Hold repair works against a skew that changes with the corner. The tree is
-balanced at SS, but a branch with a long wire keeps its wire delay at FF
-while the cell delays of the other branches halve. The estimator's word
-clock gate, for example, clocks six registers beside the estimate SRAMs,
-100 um from the gate's other registers, and at FF they are clocked 131 ps
-after the registers that feed them, while at SS the two arrive together.
-Their hold paths need more delay at FF than their setup slack at SS allows,
-so repair cannot mend them. Without a cap, repair spent over 5,000 buffers
-in a trial without changing their slack.
+Clock gate enables are the hardest setup endpoints. A gate is clocked by the
+depth of its branch (about 200 ps) before its registers, while its enable is
+launched by registers at the leaves, so the enable logic has a cycle less
+that depth, less the ICG's setup time of about 75 ps at SS.
 
 Routing
 -------
 
-Signals are routed on M2 to M7, with a global-route resource reduction of
-25% on every layer (the platform's setting). On the first full pass, global
-routing ended without overflow at 17% use overall (36% on M3, 24% on M2, under
-20% above), with 943 mm of wire, and antenna repair found no violation. The
-detailed router took 11 minutes for pin access and 45 minutes for its first
-pass with 8 threads and 37 GB of memory, which left 28,952 violations for the
-later passes. That is most of the flow's run time.
+Signals are routed on M2 to M7. ``flow/global_route.tcl`` sets the
+global router's resource reduction to 60% on M2, 45% on M3 and 15% on M4 to
+M7, in place of the platform's 25% on every layer. On the first full pass,
+global routing ended at 17% use with M4 at 8%, and after the detailed
+router's third pass 2,563 of its 3,731 violations lay on M2, most of them
+end-of-line keep-out (1,704) and end-of-line spacing (360). The detailed
+router took 2 h 58 min with 8 threads and up to 40 GB of memory. With the new
+reduction the second pass's global route moved demand up (M2 215,266 from
+290,967, M3 484,501 from 576,023, M4 184,721 from 100,921) and ended without
+overflow at 19.5% use. The global router's pin access takes 10 minutes and is
+repeated by the detailed router.
 
 Final database, GDS and abstract
 --------------------------------
