@@ -440,13 +440,12 @@ and zero data with the error bit set from that beat on.
 Generation
 ----------
 
-``python3 model/gen_cases.py`` rewrites every run, and
+``python3 model/gen_cases.py`` rewrites every run but core_reset, and
 ``python3 model/gen_cases.py NAME ...`` rewrites the named ones. It uses
 numpy and fixed seeds, so the output is reproducible.
 ``python3 tests/cases/gen_core_reset.py`` writes core_reset. It builds the
-model's core_reset run and adds the two resets of section Resets, so it must
-be run after any run of ``model/gen_cases.py`` that writes core_reset, which
-leaves them out. The channel simulator
+model's core_reset run and adds the two resets of section Resets, and
+``model/gen_cases.py`` skips that run with a note. The channel simulator
 (``model/channel.py``) draws 2x2 Rayleigh channels with three taps at 0, 3 and
 7 samples of a 512-point FFT, NR QAM data, DMRS from the same Gold sequence
 and cover codes as the model, PSCCH DMRS on subcarriers 4g + 1, PSFCH base

@@ -764,6 +764,9 @@ RUNS = {
     "symbols": run_symbols,
 }
 
+# runs whose committed case another generator extends
+EXTENDED = {"core_reset": "tests/cases/gen_core_reset.py"}
+
 
 def main():
     parser = argparse.ArgumentParser(description="write the bench runs to tests/cases")
@@ -773,6 +776,9 @@ def main():
 
     total = 0
     for name in arguments.runs:
+        if name in EXTENDED:
+            print(f"{name}: written by {EXTENDED[name]}, which adds its own steps to this run")
+            continue
         case = RUNS[name]()
         size = case.write(arguments.out)
         total += size
