@@ -91,10 +91,10 @@ from the whole sign-off run on it, recorded in `runs/signoff.csv`.
 | `tests/cases/` | generated bench cases, and bad inputs for the floorplan check, the target reports and the gate-level simulations |
 | `tests/scan/`, `tests/reset/` | the scan flush and four-state reset simulations and their cell-model generator |
 | `constraints/` | the SDC, read in mode func, shift or flow |
-| `flow/` | ORFS configuration and the floorplan, power grid, pin, scan, clock tree, repair and final hooks |
+| `flow/` | ORFS settings by stage and the floorplan, power grid, pin, scan, clock tree, repair, ECO, final and view scripts |
 | `scripts/` | the floorplan check, the target reports and their make fragments |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
-| `doc/` | specification, interface specification, design review, verification plan, flow notes, program listing |
+| `doc/` | specification, interface specification, integration notes, design review, verification plan, flow notes, program listing |
 | `runs/` | run records, the sign-off record and the layout pictures |
 
 ## Tools
@@ -109,10 +109,14 @@ and the ASAP7 kit of the flow.
 | command | what it does |
 |---|---|
 | `make ci` | the test command (`.ci/run` calls it): lint, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check and `signoff run --early` on the placed database, about 30 minutes |
-| `make signoff` | every result from a clean checkout: the flow to GDS and LEF, the whole `signoff run signoff/slrx.toml`, then the project's own checks (`scan-sim`, `reset-sim`, `regfile-report`, `targets-check`); an own check that misses passes only when `signoff/pending` lists its key; about four hours |
+| `make signoff` | every result from a clean checkout: the flow to GDS and LEF, the hand-off views, the whole `signoff run signoff/slrx.toml`, then the project's own checks (`scan-sim`, `reset-sim`, `regfile-report`, `targets-check`, `views-check`); an own check that misses passes only when `signoff/pending` lists its key; about four and a half hours |
 | `make bench` | the testbench outside sign-off, every run |
 | `make lint` | Verilator lint of the RTL |
 | `make flow-synth`, `flow-floorplan`, `flow-global`, `flow-place`, `flow-cts`, `flow-route`, `flow-final`, `flow-gds`, `flow-abstract` | the flow stage by stage, each database in `build/flow`; a stage reruns when the content of its inputs changes |
+| `make flow-eco` | timing and slew repair on the routed database with a new global and detailed route, written to `build/flow/eco.odb`; run by hand, not yet on this design |
+| `make views`, `make views-check`, `make views-bad` | the hand-off views in `build/views` (GDS, LEF, Liberty for SS, TT and FF each from its own session, netlists with and without supply pins, SPEF, SDC of each mode), their check, and its failures on the bad cases |
+| `make integration-tables` | the pin, scan chain and supply tables of `doc/integration.rst` |
+| `make flow-unit-image` | the placement picture coloured by unit and its table, `build/flow/place_units.png` and `.txt` |
 | `make flow-check`, `make flow-check-bad` | the floorplan and scan plan check, and its failures on the bad cases |
 | `make scan-sim`, `make scan-sim-bad` | the scan flush of every chain on the final netlist, and its failure on a broken chain |
 | `make reset-sim`, `make reset-sim-bad` | the four-state reset simulation in Icarus, and its failure on a flip-flop without reset |
