@@ -487,6 +487,25 @@ reduction the second pass's global route moved demand up (M2 215,266 from
 overflow at 19.5% use. The global router's pin access takes 10 minutes and is
 repeated by the detailed router.
 
+Repair on the routed database
+-----------------------------
+
+``make flow-eco`` (``flow/eco.tcl``) reads ``build/flow/route.odb`` with the
+flow's constraints at both corners, extracts the routed wires with the
+platform's RC rules, and repairs slew and load, setup, and hold (capped at 1%
+more cells), with a buffer on any scan port that lacks one. Unchanged cells
+are locked while the new and resized ones are legalized. It then removes every
+signal wire, routes the design again globally and in detail, places the
+fillers and writes ``build/flow/eco.odb``, and copies it over ORFS's routed
+database so that the final stage continues from it. It stops with an error on
+any routing violation left, and runs under a time-out of 5 hours
+(``FLOW_ECO_TIMEOUT``). The detailed router re-routes every net in a new
+session whether its wires are kept or not, and guides rebuilt from a routed
+database left pins unvisited, so the whole route is redone, which costs about
+as much as the route stage. The stage ran on a small design of the platform;
+it has not run on this block, and ``flow-final`` still starts from
+``route.odb``.
+
 Final database, GDS and abstract
 --------------------------------
 
@@ -499,10 +518,12 @@ Verilator and Yosys all reject a netlist that holds an instance and a net of
 one name. On the first full pass 902 nets were renamed. ``make flow-gds``
 streams the GDS with KLayout, with the SRAMs as empty cells (the kit has no
 layout for them), and ``make flow-abstract`` writes the LEF abstract
-``slrx.lef`` (128 x 512 um, class BLOCK). The same step writes Liberty views
-for both corners in one session, and the fast view of such a session can hold
-the slow corner's clock-to-output delays, so those views are not a
-deliverable.
+``slrx.lef`` (the die's outline, class BLOCK). The same step writes Liberty
+views for both corners in one session, and the fast view of such a session can
+hold the slow corner's clock-to-output delays, so those views are not a
+deliverable. ``make views`` writes the hand-off views instead, each Liberty
+view in a session that has loaded only its own corner (integration notes,
+section Views).
 
 ORFS's own drop analysis of the first full pass, with its default activity
 (305 mW at SS) and every top strap as a source, read a worst drop of 138 mV
@@ -554,10 +575,12 @@ copy and fails unless the check exits with 1 on every one.
 Status
 ------
 
-The flow has been run once on the frozen RTL to GDS and LEF (run record of
-the first full pass), and the sign-off run on that layout read a static drop
-of 0.93%. Its misses are in the sign-off configuration's open items. The
-last repairs on the routed database are not yet scripted.
+The flow has run once on the frozen RTL to GDS and LEF on the 128 x 512 um
+outline (run record of the first full pass), where sign-off read a static drop
+of 0.93%. The second pass on the 129.6 x 518.4 um outline reached detailed
+routing (run record of the second full pass); its sign-off has not run. The
+open items stand in the sign-off configuration's open list with the figures
+that each was last measured at.
 
 Target reports
 --------------
