@@ -11,72 +11,81 @@ OpenROAD-flow-scripts with the project's own Tcl hooks.
 ![routed layout](runs/layout.png)
 
 The block is not signed off. The RTL is frozen at commit ``5be8a30``
-(specification, section Floorplan, RTL freeze). Its first full pass has been
-built to a routed database with no routing violation, a GDS and a LEF on the
-128 x 512 um outline, and one whole `signoff run signoff/slrx.toml` has run
-on it (SIGNOFF FAIL, 22 checks passed). Its misses stand in
-`signoff/pending`. The picture is the routed layout of the first full pass,
-without the supply straps.
+(specification, section Floorplan, RTL freeze). Its first full pass was
+built to a routed database with no routing violation, a GDS and a LEF on a
+128 x 512 um outline, and one whole `signoff run signoff/slrx.toml` ran on it
+(SIGNOFF FAIL, 22 checks passed). The second pass, on the 129.6 x 518.4 um
+outline that 52% utilization gives, carries a fix for each class of miss of
+the first and has been routed with no violation (run record
+`runs/full_02.rst`); no whole sign-off run has judged it yet. The open items stand in `signoff/pending`, each with the
+figure it was last measured at. The picture is the routed layout of the
+first full pass, without the supply straps.
 
 ## Targets and results
 
-Function figures come from the runs of commit ``0cde21b`` (`make bench` and
-`signoff run --only design,bench`, `--only coverage` and `--only mutants`).
-Layout figures come from the first full pass (run record
-`runs/full_01.rst`), built with the flow scripts of commit ``32411f3``, and
-from the whole sign-off run on it, recorded in `runs/signoff.csv`.
+Function figures come from the runs of commit ``56a0e28`` (`signoff run
+--only bench`, `--only coverage` and `--only mutants`, with the reset checks
+of the verification plan's section Resets). Layout figures marked 1 come from
+the first full pass (run record `runs/full_01.rst`), built with the flow
+scripts of commit ``32411f3``, and from the whole sign-off run on it, recorded
+in `runs/signoff.csv`. Figures marked 2 come from the second pass (run record
+`runs/full_02.rst`), built with the flow of commit ``7ae29f7``, from the
+flow's own reports; sign-off has not judged them.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench, bit-exact to the model | 12 runs | 12 pass | sign-off bench |
-| gate-level simulation, synthesized and final netlists | every run | pass | sign-off gatesim |
+| bench, bit-exact to the model | 12 runs | 12 pass, with the reset checks at every port | sign-off bench |
+| gate-level simulation, synthesized and final netlists | every run | pass (1) | sign-off gatesim |
 | line and branch coverage | 90% | 99.24%, 97.80% | sign-off coverage |
-| mutants caught, all and control | 26 of 30, 14 of 20 | pass (survivors listed in `doc/verification.rst`) | sign-off mutants |
-| cycles for a full-band two-layer symbol | 3,500 | 3,168 | sign-off goals |
-| turnaround, decode result to first LLR | 64 cycles | 60 | sign-off goals |
-| equivalence with the synthesized netlist and the RTL | proved | pass | sign-off equiv, rtl |
-| outline | 4:1, long axis north-south | 128 x 512 um | `make targets-check` |
-| utilization | 52% | 54.1% (miss), 53.1% after placement | `make targets-check`, sign-off placement |
-| placed cells | about 50,000 (estimate) | 107,806, taps aside | sign-off placement |
-| SLVT share of cells | 25% | 0.58% | `make targets-check` |
-| setup at SS, func, extracted, 5% OCV | no violation | -53.2 ps, 90 endpoints (miss) | sign-off slack |
-| hold at SS, TT and FF, func | no violation | -21.1 ps at FF, 448 endpoints (miss) | sign-off slack |
-| setup and hold in shift | no violation | -515 ps setup at SS on reset bypass paths (miss) | sign-off slack |
-| register file read slack per port at SS | positive | 6 ports pass, port 1 -53.2 ps (miss) | `make regfile-report` |
-| port-register skew, clock latency | 5% of the period | 39 ps skew, 511 ps latency | sign-off clocks |
-| clock pin slew at TT | 60 ps | 214 ps on 49 pins (miss) | sign-off clocks |
-| slew and capacitance | Liberty limits | 96 pins over (miss) | sign-off electrical |
-| static IR drop | 3% a rail | 0.93% (6.5 mV) | sign-off ir |
-| DRC | no class beyond a stock block's | M6.W.2 and V7.M7.EN.1 on the power grid (miss) | sign-off drc |
-| LVS, routing, grid, macros | clean | pass | sign-off lvs, routing, grid, macros |
-| crossings and structure | every item listed | pass after two configuration fixes | `signoff run --only structure,crossings` |
-| scan chains flushed | 16 | 16 pass on the final netlist | `make scan-sim` |
-| control outputs known after reset, four-state | 6 | 6 on the final netlist | `make reset-sim` |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (survivors listed in `doc/verification.rst`) | sign-off mutants |
+| cycles for a full-band two-layer symbol | 3,500 | 3,168 | sign-off bench, goals |
+| turnaround, decode result to first LLR | 64 cycles | 60 | sign-off bench, goals |
+| equivalence with the synthesized netlist and the RTL | proved | pass (1) | sign-off equiv, rtl |
+| outline | 4:1, long axis north-south, 66,000 to 68,100 um2 | 129.6 x 518.4 um, 67,185 um2 (2); 128 x 512 um (1) | `flow/config.mk` |
+| utilization | 52% within one point, routed | 51.8% of the area placed at RTL freeze (2); 54.1% routed (1, miss) | `make targets-check` |
+| placed cells | about 50,000 (estimate) | 103,013 after placement (2); 107,806 routed (1), taps aside | flow, sign-off placement |
+| SLVT share of cells | 25% | 0.58% (1) | `make targets-check` |
+| setup at SS, func, extracted, 5% OCV | no violation | -92 ps at global routing in the flow's timing (2); -53.2 ps, 90 endpoints (1, miss) | flow; sign-off slack |
+| hold at SS, TT and FF, func | no violation | +4.7 ps after the tree in the flow's timing (2); -21.1 ps at FF, 448 endpoints (1, miss) | flow; sign-off slack |
+| setup and hold in shift | no violation | reset bound now the shift cycle, constraints pass the early run (2); -515 ps setup at SS (1, miss) | sign-off --early; sign-off slack |
+| register file read slack per port at SS | positive | every port, worst 113.5 ps, on the tree's database with placement parasitics (2); port 1 -53.2 ps (1, miss) | `make regfile-report` |
+| port-register skew, clock latency | 5% of the period | 39 ps skew, 511 ps latency (1) | sign-off clocks |
+| clock pin slew at TT | 60 ps | 214 ps on 49 pins (1, miss) | sign-off clocks |
+| slew and capacitance | Liberty limits | 96 pins over (1, miss); repaired after the tree and at global routing (2) | sign-off electrical |
+| static IR drop | 3% a rail | 0.93% (6.5 mV) (1) | sign-off ir |
+| DRC | no class beyond a stock block's | M6.W.2 and V7.M7.EN.1 on the grid (1, miss); no M6.W.2 on the new grid at the floorplan in the flow's deck (2) | sign-off drc; flow's KLayout deck |
+| LVS, routing, grid, macros | clean | pass (1) | sign-off lvs, routing, grid, macros |
+| crossings and structure | every item listed | pass after two configuration fixes (1) | `signoff run --only structure,crossings` |
+| scan chains flushed | 16 | 16 pass on the final netlist (1) | `make scan-sim` |
+| control outputs known after reset, four-state | 6 | 6 on the final netlist (1) | `make reset-sim` |
 
 ## Status
 
-- Closed: specification, interface specification, design review table,
-  reference model and its decision check, the frozen RTL at NUM_CMAC = 2, the
-  self-checking testbench with twelve runs, coverage, mutants, CI, the
-  floorplan and its check, scan insertion with 16 chains and lockup latches,
-  clock tree, routing without violations, GDS and LEF, one whole sign-off
-  run, equivalence, gate-level simulation, LVS and drop, the scan flush and
-  four-state reset simulations, the register file's per-port report and the
-  SLVT, utilization and outline check.
-- Open (each in `signoff/pending` with its figure): setup at SS on the
-  register file's read port 1 (-53.2 ps), which is clock skew between two
-  gated branches of the tree; hold at FF behind a long clock wire of the
-  estimator's word clock gate (-21.1 ps, 448 endpoints), which also breaks
-  the clock slew limit; port hold on scan inputs with no buffer; shift-mode
-  setup through the reset bypass; one unbuffered NAND2x1 with 58 loads; two
-  DRC rules on the power grid's via stacks; the utilization of 54.1%,
-  against 52%, which a 129.2 x 516.9 um die would give at the placed area.
-- The whole sign-off run ended SIGNOFF FAIL, because the DRC misses were not
-  yet listed and the structure and crossings items of the configuration were
-  not yet fixed. Both have been mended since, and only structure and
-  crossings have run again.
-- Detailed routing took 2 h 58 min with 8 threads and 40 GB, most of it on
-  M2, where the global route put 24% of its demand against 8% on M4.
+- Closed: specification, interface specification, integration notes,
+  design review table, reference model and its decision check, the frozen RTL
+  at NUM_CMAC = 2, the self-checking testbench with twelve runs and reset
+  checks at every port, coverage, mutants, CI, the floorplan and its check,
+  scan insertion with 16 chains and lockup latches, the first full pass to
+  GDS and LEF with one whole sign-off run, the scan flush and four-state reset
+  simulations, the register file's per-port report, the SLVT, utilization
+  and outline check, and the scripts and check of the hand-off views.
+- In progress: the second pass on the 129.6 x 518.4 um outline. It buffers
+  every scan port, bounds the shift-mode reset to the shift cycle, builds the
+  tree with long wires buffered and early gated branches delayed, repairs
+  slew and timing after the tree and at global routing, and has a grid with
+  M7 straps that clears M6.W.2 at the floorplan. With the global route
+  moved off M2 (no overflow), detailed routing ended with no violation
+  (21,260, 2,549, 1,780, 51, 5, 0 after its passes) but still took 2 h 55 min
+  with 8 threads and 39 GB, against the 90 minutes aimed at.
+- Open (each in `signoff/pending` with its figure): setup at SS, which in the
+  second pass lies on clock gate enables and on input paths into control and
+  the LLR port (-92 ps at global routing); every item of the first full
+  pass's sign-off that the second pass's fixes address but sign-off has not
+  judged yet; the hand-off views on a routed database.
+- Placement still crowds the north 60% of the die, with CMAC 0 west of the
+  equalizer band and the LLR port 200 um north of its pins (unit picture in
+  `runs/place_units_02.png`). Detailed routing time is the main limit on
+  each pass.
 - The block has about twice the cells of the plan's estimate of 50,000, for
   the reasons in `runs/trial_synthesis.rst`. NUM_CMAC = 1 would come nearer
   the estimate but measured a turnaround of 84 cycles, over the limit.
