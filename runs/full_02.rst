@@ -163,3 +163,182 @@ endpoints short. Global routing ended without overflow::
     M6             1244276         61447            4.94%             0 /  0 /  0
     M7             1263385         74705            5.91%             0 /  0 /  0
     Total          7253157       1415734           19.52%             0 /  0 /  0
+
+The detailed router ended with no violation after 2 h 55 min (10,483 s) with
+8 threads and a peak of 39 GB, against 2 h 58 min and 40 GB in the first
+pass, and 90 minutes aimed at. Its first pass left fewer violations (21,260
+against 28,952) but took 50 minutes, of which about 20 shared the machine
+with a CI run, and its second pass took 67 minutes. M2 still holds most of
+the violations, end-of-line keep-out above all::
+
+    [INFO DRT-0199]   Number of violations = 21260.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    EOL                  0   1041      0    135      0     80      0     14
+    Metal Spacing      224    410      0   1034      0    213      0    221
+    Short                0   1226     29    277      8    171     40    284
+    eolKeepOut           0   7992      0    462      0    299      0     69
+    [INFO DRT-0199]   Number of violations = 2549.
+    [INFO DRT-0199]   Number of violations = 1780.
+    [INFO DRT-0199]   Number of violations = 51.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The global router's pin access took 10 minutes, and the detailed router
+repeated it. The smaller M2 demand did not shorten the router's passes much,
+so M2's resources alone do not explain the time. Most violations are
+end-of-line rules on M2 at the cells' pins, between the M1 and M2 follow-pin
+rails, which points at pin access in the dense rows, but this pass did not
+test a change there.
+
+Final database and own checks
+-----------------------------
+
+The final step renamed 892 nets apart from their instances. On the final
+database, netlist and SPEF::
+
+    SCAN PASS: 16 chains, 2397 bits through each
+    RESET PASS: 6 control outputs known from edge 4
+    pass slvt: 1.05% of 108725 cells, limit 25%
+    pass utilization: 52.96%, target 52% within 1 point
+    pass outline: 4.000:1, long axis north-south, target 4:1 within 2% with the long axis north-south
+    1     cmac 0 read_b            32       26.5        162.1  pass
+    regfile report: pass, worst slack 26.5 ps at port 1
+    views check: pass
+
+Every read port of the register file passes at SS, the worst by 26.5 ps on
+port 1 (read select to CMAC 0's b operand), which the first pass missed by
+53.2 ps. The report is committed as ``runs/regfile_ports.rpt``. The bypass of
+port 3, 18 ps in the first pass, has 164.9 ps. ``make views`` built the GDS,
+LEF, netlists, the SPEF of each corner, the SDC of each mode and the Liberty
+views of SS, TT and FF, each from its own session, and their check passed:
+the FF view's clock-to-output is below TT's and TT's below SS's on all 141
+outputs (slowest scan_out[2], 539.1, 637.8 and 807.9 ps).
+
+Sign-off
+--------
+
+``signoff run signoff/slrx.toml -j 8 --record`` ran on the final database and
+GDS::
+
+    PASS  size, placement, structure, design, grid, bench, crossings, coverage,
+          lvs, parasitics, corners, equiv, macros, power, exceptions,
+          constrained, sdc, ir, gatesim
+    FAIL  electrical   slew/func/SS: 75 pins over; worst _190218_/B1 2.067 ns (at most 0.32)
+                       capacitance/shift/SS: 1 pins over; worst _100551_/Y 119.1 fF (at most 46.08)
+    FAIL  slack        setup/func/SS: -0.068671 ns, dec_valid to u_control.dec_ready_reg; 62 of 25235 endpoints miss
+                       hold/func/SS: -0.003429 ns, scan_in[15] to u_cfg_reset.first_stage/SI; 1 endpoint
+                       hold/func/FF: -0.022362 ns, u_ingest.input_data[44] to u_ingest.g_skid[7].stored[64]; 151 endpoints
+    FAIL  clocks       port_skew/func/SS/clk: 0.051411 ns (at most 0.05), u_psfch.sample0[6]
+                       slew/func/TT: 169.95 ps (at most 60), u_ingest.g_skid[5].stored[76]/CLK; 345 of 12417 pins over
+
+Shift-mode setup and output setup, the port buffers and the register file
+now pass. The static drop is 0.76% (5.3 mV) on VDD.
+
+The slew and capacitance miss is the same NAND2x1 (``_100551_``) as in the
+first pass. Its output is constant while scan_mode is 0, which the flow mode
+of the constraints holds, so neither the repair after the tree nor the one at
+global routing saw the net. The flow needs a slew repair with scan_mode free.
+The worst setup path runs from the dec_valid input, whose 500 ps budget
+counts from a reference register clocked at 491 ps, through 417 ps of logic
+into dec_ready_reg, which is clocked at 404 ps, 87 ps before the reference.
+The other misses are clock gate enables and input paths of the same kind. The hold misses at FF
+and the clock slew both lie on the ingest skid gates, whose branches the gate
+balancing delayed through chains of BUFx2. Those weak buffers give the
+ICGx1 a slow edge, which it passes to its registers, and the flow's hold
+repair, which timed both corners in one session, read these paths as met.
+
+DRC found no marker beyond the rules that stock blocks break on the 136
+windows that it drew, so M6.W.2 and V7.M7.EN.1 are gone. The run ended
+SIGNOFF FAIL with 24 checks passing. Besides the misses above, four open
+rows of the first pass failed because nothing failed under them any more
+(port buffers, shift-mode setup and output setup, the two DRC rules); they
+have been removed from ``signoff/pending``, which now lists every miss of
+this run. The run took 55 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - first pass
+     - second pass
+   * - setup, func, SS (WNS, TNS, endpoints)
+     - -53.2 ps, -1.72 ns, 90
+     - -68.7 ps, -1.73 ns, 62
+   * - hold, func, SS / TT / FF
+     - -25.2 / -17.5 / -21.1 ps, 448 at FF
+     - -3.4 / -4.7 / -22.4 ps, 151 at FF
+   * - setup, shift, SS
+     - -515 ps, 4,766 endpoints
+     - pass
+   * - output setup, shift, SS
+     - -889 ps
+     - pass
+   * - register file read ports, SS
+     - port 1 -53.2 ps
+     - all pass, worst 26.5 ps
+   * - slew and capacitance
+     - 96 pins, one net at 110.5 fF
+     - 75 pins, the same net at 119 fF
+   * - port buffers
+     - 10 scan ports without
+     - pass
+   * - clock pin slew, TT
+     - 214 ps, 49 pins
+     - 170 ps, 345 pins
+   * - port-register skew, SS
+     - 39 ps
+     - 51.4 ps (one register over 50 ps)
+   * - mean clock arrival at port registers, SS
+     - not recorded
+     - 458 ps
+   * - DRC rules beyond stock
+     - M6.W.2 (234), V7.M7.EN.1 (34)
+     - none
+   * - static drop, VDD
+     - 0.93% (6.5 mV)
+     - 0.76% (5.3 mV)
+   * - power, workload, TT
+     - 60.2 mW
+     - 60.3 mW
+   * - global route overflow, use
+     - 0, 17.4%
+     - 0, 19.5%
+   * - cells (taps aside), utilization routed
+     - 107,806, 54.1%
+     - 108,725, 52.96%
+   * - hold buffers (tree, global route)
+     - 2,614, none
+     - 2,467, 463
+   * - detailed route, 8 threads
+     - 2 h 58 min, 40 GB
+     - 2 h 55 min, 39 GB
+   * - flow from global placement to the final database
+     - 3 h 33 min
+     - 5 h 23 min, of which about 1 h 15 min went to clock tree runs that were stopped
+
+Next pass
+---------
+
+These fixes follow from the paths and pictures of this pass and were not
+tried in it:
+
+- Balance early gates with BUFx12 (the tree's own buffer) or a delay cell
+  that drives the ICG with a sharp edge, and limit the chain's length, so that
+  no clock pin behind a gate sees a slow edge.
+- Repair slew and load once with scan_mode free, so that the NAND2x1 of the
+  shift-mode reset path is buffered.
+- Delay the clock of the early capture registers of the input and enable
+  paths (useful skew by insert_buffer on their leaf nets), and time hold with
+  one corner per session as sign-off does, before the final hold repair.
+- Guide placement of the equalizer band east of the estimate SRAMs and the
+  LLR port beside its pins, and judge it on the unit picture.
+- Find the cause of the M2 end-of-line violations at the pins, which set the
+  detailed router's time.
+
+Not checked
+-----------
+
+The flow's own ECO stage did not run on this block. The per-unit table of the
+placement picture assigns unnamed cells by connectivity, so its areas are
+estimates. The DRC deck ran on 136 of the 676 windows of the die. The SRAM
+timing views are typical only, so paths through the SRAMs are estimates.

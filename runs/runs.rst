@@ -49,3 +49,12 @@ Runs
      - 0
      - 0 in the router, 268 at sign-off (two rules)
      - 14,219 um2 of cells, 54.1% on 128 x 512 um
+   * - second full pass (``full_02.rst``)
+     - ``5be8a30``
+     - GDS, views and sign-off
+     - -68.7 (sign-off, func, SS)
+     - -1.73
+     - -22.4 ps (sign-off, func, FF)
+     - 0
+     - 0 in the router, none beyond stock at sign-off
+     - 14,319 um2 of cells, 52.96% on 129.6 x 518.4 um

@@ -1,16 +1,16 @@
 name,figure,value
 slrx,bench_symbol_cycles,3168
 slrx,bench_turnaround_cycles,60
-slrx,cell_area_um2,14219.3
-slrx,core_area_um2,62906.9
-slrx,die_area_um2,65536
-slrx,excepted_endpoints,11149
-slrx,exceptions,13
-slrx,hold_slack_ns,-0.027317
-slrx,max_delays_ns,6.5
+slrx,cell_area_um2,14318.6
+slrx,core_area_um2,64515
+slrx,die_area_um2,67184.6
+slrx,excepted_endpoints,11152
+slrx,exceptions,11
+slrx,hold_slack_ns,-0.022362
+slrx,max_delays_ns,10.7
 slrx,period_ns,1
-slrx,power_mw,60.2192
-slrx,setup_slack_ns,-0.888857
+slrx,power_mw,60.3226
+slrx,setup_slack_ns,-0.068671
 slrx,synth_cells,102150
-slrx,timed_endpoints,50764
-slrx,wire_length_um,764122
+slrx,timed_endpoints,50750
+slrx,wire_length_um,809733
