@@ -1,16 +1,20 @@
 FLOW_ECO_TIMEOUT ?= 5h
 
-$(eval $(call flow_inputs,eco,flow/eco.tcl $(FLOW_COMMON)))
+$(eval $(call flow_inputs,eco,flow/eco.mk flow/eco_extract.tcl flow/eco.tcl flow/global_route.tcl $(FLOW_COMMON)))
 
 .PHONY: flow-eco
 flow-eco: $(FLOW_BUILD)/eco.odb
 
-# timing repair on the routed database, whose result also replaces ORFS's routed database and its
-# constraints so that the final stage continues from it
+# the last repairs on the routed database: clock pin slew, slew and load with the test controls free, setup by
+# sizing and by later capture clocks, and hold, after which only the nets that changed are routed again; its
+# result replaces ORFS's routed database and constraints, so that the final stage continues from it
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/eco.inputs
-	rm -f $@ $(FLOW_BUILD)/eco.sdc
+	rm -f $@ $(FLOW_BUILD)/eco.sdc $(FLOW_BUILD)/eco_before.spef
 	timeout $(FLOW_ECO_TIMEOUT) $(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
-		SLRX_ECO_DB=$(abspath $<) SLRX_ECO_RESULT=$(abspath $@) \
+		SLRX_ECO_DB=$(abspath $<) SLRX_ECO_SPEF=$(abspath $(FLOW_BUILD)/eco_before.spef) \
+		RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=eco_extract run
+	timeout $(FLOW_ECO_TIMEOUT) $(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+		SLRX_ECO_DB=$(abspath $<) SLRX_ECO_SPEF=$(abspath $(FLOW_BUILD)/eco_before.spef) SLRX_ECO_RESULT=$(abspath $@) \
 		RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco run
 	test -s $@ && test -s $(FLOW_BUILD)/eco.sdc
 	cp $@ $(FLOW_RESULTS)/5_route.odb

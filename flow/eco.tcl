@@ -16,6 +16,23 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
+# settings of the stage
+proc eco_setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+# sign-off limits clock pin slew to 60 ps at the typical corner; the flow times the slow corner, whose slew is
+# higher, so a net is split where any clock pin on it is over this figure at the slow corner
+set clock_slew_limit [eco_setting SLRX_ECO_CLOCK_SLEW 50]
+# a cluster of clock pins that one new buffer drives spans at most this many microns in x and in y
+set cluster_span [eco_setting SLRX_ECO_CLUSTER_SPAN 30]
+set clock_buffer_master [eco_setting SLRX_ECO_CLOCK_BUFFER BUFx12_ASAP7_75t_L]
+set delay_buffer_master [eco_setting SLRX_ECO_DELAY_BUFFER BUFx2_ASAP7_75t_L]
+set setup_margin [eco_setting SLRX_ECO_SETUP_MARGIN 10]
+set hold_margin [eco_setting SLRX_ECO_HOLD_MARGIN 8]
+
 # the kit has one set of extraction rules, so one spef serves both corners, and it is read once for each
 # corner because a single read leaves the fast corner on other values
 define_process_corner -ext_model_index 0 X
@@ -23,6 +40,28 @@ proc read_parasitics {spef} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
+}
+
+# clock pins over the slew limit
+proc clock_pins {} {
+  set pins {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[regexp {^(SDF|DFF|DLL|ICG)} [[$inst getMaster] getName]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+proc slow_clock_pins {limit} {
+  set slow {}
+  foreach pin [clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $limit} {
+      lappend slow $pin
+    }
+  }
+  return $slow
 }
 
 # fanout is not counted, because the count crashed the timer (signal 11 in CheckFanouts)
@@ -36,6 +75,13 @@ proc report_figures {label} {
   }
   dict set figures $label "slew violations" [sta::max_slew_violation_count]
   dict set figures $label "capacitance violations" [sta::max_capacitance_violation_count]
+  set slow [slow_clock_pins $::clock_slew_limit]
+  dict set figures $label "clock pins over limit" [llength $slow]
+  set worst 0
+  foreach pin $slow {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  dict set figures $label "worst clock pin slew" [format %.1f $worst]
   puts "eco $label:"
   dict for {name value} [dict get $figures $label] {
     puts [format "  %-24s %10s" $name $value]
@@ -54,72 +100,242 @@ proc cell_state {} {
   return $state
 }
 
-# figures on the routed database
-set spef $::env(OBJECTS_DIR)/eco_before.spef
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
+# the pins of a net with the master, place and orientation of their cells, so that a net whose pins changed
+# or moved is found after the edits
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      {*}[$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc routed_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      dict set signatures [$net getName] [net_signature $net]
+    }
+  }
+  return $signatures
+}
+
+proc microns {dbu} {
+  ord::dbu_to_microns $dbu
+}
+
+# new nets that carry a clock are marked, so that global routing gives them the clock layers
+proc mark_clock_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net ne "NULL"} {
+    $net setSigType CLOCK
+  }
+}
+
+# figures on the routed database, whose parasitics flow/eco_extract.tcl has extracted in a session of its own
+set spef $::env(SLRX_ECO_SPEF)
 read_parasitics $spef
 report_figures before
 set cells_before [cell_state]
-
-# global route
-# every signal wire is removed and the design is routed globally again, as at the route stage, because the
-# detailed router routes every net again in any case and the global routes that a routed database loads
-# from its guides miss pins, which stops the resizer (RSZ-0074) and leaves guides the router cannot follow
 remove_fillers
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt -verbose
+set signatures_before [routed_signatures]
 
-# repair
-# global routing is made the parasitics source, so that the resizer keeps its routes up to date, and the
-# extracted parasitics are read over it, so changed nets take global route estimates and all others keep
-# their extracted values
-estimate_parasitics -global_routing
+# changed nets are estimated from placement, and every other net keeps its extracted values
+estimate_parasitics -placement
 read_parasitics $spef
-repair_design -verbose
-repair_timing -setup -skip_gate_cloning -verbose
-# hold repair stops at 1% more cells, because the clock tree stage has spent the hold budget and the misses
-# that the tree's skew between corners causes do not yield to more buffers
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 1 -skip_gate_cloning -verbose
-report_figures repaired
-global_route -start_incremental
 
-# scan port buffers
-set buffer_master [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]
-set port_pattern {scan_in* scan_out*}
-if {[info exists ::env(SLRX_ECO_BUFFERED_PORTS)]} {
-  set port_pattern $::env(SLRX_ECO_BUFFERED_PORTS)
+# 1. clock pin slew
+# the registers of a gated branch can lie far apart (the ingest skid entries span up to 150 um along the sample
+# pins), so that a leaf buffer drives a long wire whose far pins see slow edges; the pins of such a net are
+# grouped by place, and each group gets a buffer at its centre, so that every net of the group is short
+set clock_nets {}
+foreach pin [slow_clock_pins $clock_slew_limit] {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  dict set clock_nets [$net getName] $net
 }
-set port_buffers 0
-foreach port [get_ports -quiet $port_pattern] {
-  set port_name [get_full_name $port]
-  set bterm [$block findBTerm $port_name]
-  set net [$bterm getNet]
-  set iterms [$net getITerms]
-  if {[llength $iterms] == 1 && [llength [$net getBTerms]] == 1} {
-    set cell [get_cells [[[lindex $iterms 0] getInst] getName]]
-    if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
-      continue
+set clock_buffers 0
+dict for {name net} $clock_nets {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $y $x $iterm]
     }
   }
-  set box [$bterm getBBox]
-  set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-  set name "[regsub -all {[][]} $port_name _]buffer"
-  if {[$bterm getIoType] eq "INPUT"} {
-    insert_buffer -buffer_cell $buffer_master -net [get_nets [$net getName]] -location $location \
-      -buffer_name $name -net_name ${name}_net
-  } else {
-    insert_buffer -buffer_cell $buffer_master -load_pins $port -location $location \
-      -buffer_name $name -net_name ${name}_net
+  if {$driver eq "" || [llength $loads] == 0} {
+    continue
   }
-  puts "eco: $port_name was not buffered, $name inserted"
-  incr port_buffers
+  set span [ord::microns_to_dbu $cluster_span]
+  set clusters {}
+  set cluster {}
+  foreach load [lsort -real -index 0 $loads] {
+    lassign $load y x iterm
+    if {[llength $cluster] > 0} {
+      set ys [lmap item $cluster {lindex $item 0}]
+      set xs [lmap item $cluster {lindex $item 1}]
+      if {$y - [tcl::mathfunc::min {*}$ys] > $span
+          || max($x, [tcl::mathfunc::max {*}$xs]) - min($x, [tcl::mathfunc::min {*}$xs]) > $span
+          || [llength $cluster] >= 16} {
+        lappend clusters $cluster
+        set cluster {}
+      }
+    }
+    lappend cluster $load
+  }
+  lappend clusters $cluster
+  foreach cluster $clusters {
+    set x [expr {round([tcl::mathop::+ {*}[lmap item $cluster {lindex $item 1}]] / double([llength $cluster]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap item $cluster {lindex $item 0}]] / double([llength $cluster]))}]
+    set pins [lmap item $cluster {
+      set iterm [lindex $item 2]
+      get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }]
+    set buffer_name "eco_clock_buffer_$clock_buffers"
+    insert_buffer -buffer_cell $clock_buffer_master -load_pins $pins -location [list [microns $x] [microns $y]] \
+      -buffer_name $buffer_name -net_name eco_clock_net_$clock_buffers
+    mark_clock_net eco_clock_net_$clock_buffers
+    incr clock_buffers
+  }
+  puts "eco: clock net $name, [llength $loads] pins in [llength $clusters] groups, each with its own buffer"
 }
+puts "eco: $clock_buffers clock buffers inserted on [dict size $clock_nets] nets"
+
+# 2. slew and capacitance with the test controls free
+# the flow mode holds scan_mode at 0, under which the reset bypass select is constant, so no repair in the
+# flow sees the nets that it drives; sign-off times their slew and load in every mode
+set free_ports [get_ports [eco_setting SLRX_ECO_FREE_PORTS scan_mode]]
+unset_case_analysis $free_ports
+repair_design -verbose
+set_case_analysis 0 $free_ports
+
+# 3. setup by sizing and buffering
+# no buffer is removed, because merging two nets whose global routes came from the routed database's guides
+# stops the global router (GRT-0703)
+repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffer_removal -verbose
+
+# 4. setup by a later capture clock
+# an endpoint still short of the margin has its capture clock delayed by buffers ahead of the clock pin of
+# its register or clock gate, as far as the paths that the delayed registers launch, and the hold of the
+# paths that they capture, leave room
+proc pin_slack {pin side} {
+  set slack [get_property $pin slack_$side]
+  if {$slack eq "" || $slack eq "INF"} {
+    return 1e9
+  }
+  return $slack
+}
+
+# registers whose clock a buffer ahead of inst's clock pin delays
+proc delayed_registers {inst} {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    return [list $inst]
+  }
+  set registers {}
+  set nets [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set sink [$iterm getInst]
+      set master [[$sink getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        lappend nets [[$sink findITerm Y] getNet]
+      } elseif {[regexp {^(SDF|DFF|DLL)} $master]} {
+        lappend registers $sink
+      }
+    }
+  }
+  return $registers
+}
+
+# the least setup slack of the paths that the registers launch, and the least hold slack of those they capture
+proc launch_and_capture_room {registers} {
+  set launch 1e9
+  set capture 1e9
+  foreach inst $registers {
+    foreach iterm [$inst getITerms] {
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin [get_pins $name]
+      if {[$iterm isOutputSignal]} {
+        set launch [expr {min($launch, [pin_slack $pin max])}]
+      } elseif {[[$iterm getMTerm] getName] ne "CLK"} {
+        set capture [expr {min($capture, [pin_slack $pin min])}]
+      }
+    }
+  }
+  return [list $launch $capture]
+}
+
+set skew_buffers 0
+set skew_endpoints 0
+set endpoints {}
+foreach pin [get_pins -hierarchical */D] {
+  if {[pin_slack $pin max] < $setup_margin} {
+    lappend endpoints $pin
+  }
+}
+foreach pin [get_pins -hierarchical */ENA] {
+  if {[pin_slack $pin max] < $setup_margin} {
+    lappend endpoints $pin
+  }
+}
+foreach pin $endpoints {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL"} {
+    continue
+  }
+  set registers [delayed_registers $inst]
+  set stages 0
+  while {$stages < 4} {
+    set slack [pin_slack $pin max]
+    if {$slack >= $setup_margin} {
+      break
+    }
+    lassign [launch_and_capture_room $registers] launch capture
+    set needed [expr {$setup_margin - $slack}]
+    # a stage moves the clock by about 25 ps at the slow corner; the launch and capture slacks must keep the
+    # margins after the move
+    if {$launch - 30 < $setup_margin || $capture - 30 < $hold_margin} {
+      puts [format "eco: %s at %.1f ps, no room to delay its clock (launch %.1f, hold %.1f ps)" \
+        [get_full_name $pin] $slack $launch $capture]
+      break
+    }
+    lassign [$clock_pin getAvgXY] found x y
+    set buffer_name "eco_skew_buffer_$skew_buffers"
+    insert_buffer -buffer_cell $delay_buffer_master -load_pins [get_pins "[$inst getName]/CLK"] \
+      -location [list [microns $x] [microns $y]] -buffer_name $buffer_name -net_name eco_skew_net_$skew_buffers
+    mark_clock_net eco_skew_net_$skew_buffers
+    incr skew_buffers
+    incr stages
+  }
+  if {$stages > 0} {
+    incr skew_endpoints
+    puts [format "eco: %s clock delayed by %d buffers, slack %.1f ps" [get_full_name $pin] $stages [pin_slack $pin max]]
+  }
+}
+puts "eco: $skew_buffers buffers delay the clocks of $skew_endpoints setup endpoints"
+repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffer_removal -verbose
+
+# 5. hold, both corners timed with extracted wires
+# hold repair stops at 2% more cells; where it stops there (RSZ-0060), the misses left are reported below
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -skip_gate_cloning -verbose} message]} {
+  puts "eco: hold repair stopped: $message"
+}
+report_figures repaired
 
 # legalization
 # cells that kept their master and place are locked, so that only new and resized cells move
@@ -133,7 +349,7 @@ foreach inst [$block getInsts] {
   }
 }
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-# a cluster of hold buffers can find no free site among the locked cells (DPL-0036), and the old cells are
+# a cluster of new buffers can find no free site among the locked cells (DPL-0036), and the old cells are
 # then released and legalized with the new ones, which moves them as little as the legalizer can
 if {[catch {detailed_placement} message]} {
   puts "eco: legalization with [llength $locked] cells locked failed ($message), so they are released"
@@ -147,7 +363,6 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-global_route -end_incremental
 
 # cells added, removed and resized
 set cells_after [cell_state]
@@ -169,7 +384,44 @@ dict for {name state} $cells_before {
     incr removed
   }
 }
-puts "eco: $added cells added ($port_buffers at scan ports), $removed removed, $resized resized, $moved others moved"
+puts "eco: $added cells added ($clock_buffers clock, $skew_buffers skew), $removed removed, $resized resized, $moved others moved"
+
+# wires of changed nets
+# a net keeps its wires only where its pins, their cells' masters and places are as before; every other net
+# loses them and is routed again, and the detailed router leaves the nets that keep their wires alone in its
+# first passes
+set kept 0
+set cleared 0
+set cleared_names {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $signatures_before $name] && [dict get $signatures_before $name] eq [net_signature $net]} {
+    incr kept
+  } else {
+    odb::dbWire_destroy [$net getWire]
+    lappend cleared_names $name
+    incr cleared
+  }
+}
+set stream [open $::env(OBJECTS_DIR)/eco_rerouted_nets.txt w]
+puts $stream [join [lsort $cleared_names] \n]
+close $stream
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+puts "eco: $kept nets keep their wires, $cleared lose them, $unrouted nets to route"
+
+# global route
+# guides for every net, with the route stage's layer reductions; the detailed router routes the nets without
+# wires and leaves the others as they are in its first passes
+source [eco_setting SLRX_ECO_GLOBAL_ROUTE_TCL flow/global_route.tcl]
+global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
 # detailed route
 # the router can stop on a pin without an access point (DRT-1231) where its net kept a wire, so that wire
@@ -183,16 +435,16 @@ for {set attempt 1} {1} {incr attempt} {
   if {!$failed} {
     break
   }
-  set cleared 0
+  set access 0
   foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} $output] {
     set net [[$block findITerm $pin] getNet]
     if {[$net getWire] ne "NULL"} {
       puts "eco: $pin has no access point, the wire of [$net getName] is removed"
       odb::dbWire_destroy [$net getWire]
-      incr cleared
+      incr access
     }
   }
-  if {$attempt == 3 || $cleared == 0} {
+  if {$attempt == 3 || $access == 0} {
     utl::error FLW 941 "detailed route failed: $message"
   }
 }
@@ -216,13 +468,17 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
+# the result is written before the extraction for the figures below marks its wires
+write_sdc -no_timestamp [file rootname $::env(SLRX_ECO_RESULT)].sdc
+write_db $::env(SLRX_ECO_RESULT)
+
 # figures after the eco
 set spef $::env(OBJECTS_DIR)/eco_after.spef
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
 read_parasitics $spef
 report_figures after
-# the repaired column is estimated from global routes for the changed nets, the others are extracted
+# the repaired column is estimated from placement for the changed nets, the others are extracted
 puts [format "%-24s %10s %10s %10s" "" before repaired after]
 dict for {name value} [dict get $figures before] {
   puts [format "%-24s %10s %10s %10s" $name $value [dict get $figures repaired $name] [dict get $figures after $name]]
@@ -231,7 +487,7 @@ puts [format "%-24s %10s" "cells added" $added]
 puts [format "%-24s %10s" "cells removed" $removed]
 puts [format "%-24s %10s" "cells resized" $resized]
 puts [format "%-24s %10s" "other cells moved" $moved]
+puts [format "%-24s %10s" "clock buffers" $clock_buffers]
+puts [format "%-24s %10s" "skew buffers" $skew_buffers]
+puts [format "%-24s %10s" "nets routed again" $cleared]
 puts [format "%-24s %10s" "routing violations" $violations]
-
-write_sdc -no_timestamp [file rootname $::env(SLRX_ECO_RESULT)].sdc
-write_db $::env(SLRX_ECO_RESULT)

@@ -79,10 +79,10 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/route.inputs
 	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-route
 	cp $(FLOW_RESULTS)/5_route.odb $@
 
-# timing repair on the routed database, run by hand for the last violations
+# the last repairs on the routed database
 include flow/eco.mk
 
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/final.inputs
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/final.inputs
 	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-finish
 	cp $(FLOW_RESULTS)/6_final.odb $@
 
