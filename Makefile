@@ -63,12 +63,14 @@ clean:
 	rm -rf build/bench build/signoff
 
 # every result from a clean checkout: the flow to GDS, the hand-off views, the whole sign-off run and the project's own checks
+# (SIGNOFF_ARGS=--record records the figures in runs/signoff.csv)
+SIGNOFF_ARGS ?=
 # an own check that misses is open when signoff/pending lists its key, and fails the target otherwise
 OWN_CHECKS = scan_flush:scan-sim reset_unknowns:reset-sim regfile_ports:regfile-report targets:targets-check views:views-check
 .PHONY: signoff own-checks
 signoff: flow-gds flow-abstract views
 	@status=0; \
-	signoff run signoff/slrx.toml -j $(THREADS) || status=1; \
+	signoff run signoff/slrx.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

@@ -49,7 +49,7 @@ differs, so a kept build folder survives a fresh checkout. ORFS writes its own r
      - ``flow/global_route.tcl``
    * - ``flow-eco``
      - ``build/flow/eco.odb``
-     - ``flow/eco.tcl``
+     - ``flow/eco_extract.tcl``, ``flow/eco.tcl``
    * - ``flow-final``
      - ``build/flow/final.odb``
      - ``flow/final_report.tcl``
@@ -490,21 +490,48 @@ repeated by the detailed router.
 Repair on the routed database
 -----------------------------
 
-``make flow-eco`` (``flow/eco.tcl``) reads ``build/flow/route.odb`` with the
-flow's constraints at both corners, extracts the routed wires with the
-platform's RC rules, and repairs slew and load, setup, and hold (capped at 1%
-more cells), with a buffer on any scan port that lacks one. Unchanged cells
-are locked while the new and resized ones are legalized. It then removes every
-signal wire, routes the design again globally and in detail, places the
-fillers and writes ``build/flow/eco.odb``, and copies it over ORFS's routed
-database so that the final stage continues from it. It stops with an error on
-any routing violation left, and runs under a time-out of 5 hours
-(``FLOW_ECO_TIMEOUT``). The detailed router re-routes every net in a new
-session whether its wires are kept or not, and guides rebuilt from a routed
-database left pins unvisited, so the whole route is redone, which costs about
-as much as the route stage. The stage ran on a small design of the platform;
-it has not run on this block, and ``flow-final`` still starts from
-``route.odb``.
+``make flow-eco`` runs between the route and final stages. ``flow/eco_extract.tcl``
+first extracts ``build/flow/route.odb`` with the platform's RC rules in a
+session of its own; ``flow/eco.tcl`` then reads the database with the flow's
+constraints at both corners and that SPEF, so that every unchanged net keeps its
+extracted values and a changed one takes a placement estimate. It makes four
+repairs:
+
+1. Clock pin slew. Each clock net with a register or clock gate pin over
+   ``SLRX_ECO_CLOCK_SLEW`` (50 ps at the slow corner; sign-off's limit is 60 ps at
+   the typical one) has its pins grouped by place, groups at most
+   ``SLRX_ECO_CLUSTER_SPAN`` (30 um) wide and tall and 16 pins large, and each
+   group gets a BUFx12 at its centre. The long wires stay ahead of the new
+   buffers, whose inputs are not clock pins.
+2. Slew and load with ``scan_mode`` free. The flow mode holds ``scan_mode`` at 0,
+   under which the reset bypass select is constant, so no repair of the earlier
+   stages sees the nets that it drives.
+3. Setup by sizing and buffering, with a 10 ps margin.
+4. Hold at both corners with a margin of 8 ps, capped at 2% more cells.
+
+Cells that kept their master and place are locked while the new and resized
+ones are legalized. A net keeps its wires where its pins, their cells' masters,
+places and orientations are as before; every other net loses them. The design
+is then routed globally with the route stage's layer reductions, and the
+detailed router routes the nets without wires and leaves the others alone in
+its first passes. The stage places the fillers, writes
+``build/flow/eco.odb`` and its constraints, copies them over ORFS's routed
+database, and only then extracts again for its figures (``eco_after.spef``),
+because extraction marks the wires of the database that it reads: in trials on
+a small design of the platform, the detailed router run after an extraction in
+the same session found pins of unchanged nets unconnected and stopped. It
+stops with an error on any routing violation left, and runs under a time-out of
+5 hours (``FLOW_ECO_TIMEOUT``). Its log ends with a table of figures before, after
+repair (estimated) and after routing (extracted).
+
+Trials on the way: restoring the kept nets' guides after the global route did
+not help while the extraction was still in the session, and a full global route
+in a session without extraction left the kept wires intact, so the guides are
+not restored. Delaying the capture clocks of the remaining
+setup endpoints by a buffer ahead of their clock pins found room on three of
+91 endpoints only, because the hold slack into the ``u_control`` registers is
+5 to 29 ps at the fast corner, and the next repair then stopped with a Tcl
+error, so the step was removed.
 
 Final database, GDS and abstract
 --------------------------------

@@ -29,7 +29,6 @@ set clock_slew_limit [eco_setting SLRX_ECO_CLOCK_SLEW 50]
 # a cluster of clock pins that one new buffer drives spans at most this many microns in x and in y
 set cluster_span [eco_setting SLRX_ECO_CLUSTER_SPAN 30]
 set clock_buffer_master [eco_setting SLRX_ECO_CLOCK_BUFFER BUFx12_ASAP7_75t_L]
-set delay_buffer_master [eco_setting SLRX_ECO_DELAY_BUFFER BUFx2_ASAP7_75t_L]
 set setup_margin [eco_setting SLRX_ECO_SETUP_MARGIN 10]
 set hold_margin [eco_setting SLRX_ECO_HOLD_MARGIN 8]
 
@@ -217,120 +216,9 @@ repair_design -verbose
 set_case_analysis 0 $free_ports
 
 # 3. setup by sizing and buffering
-# no buffer is removed, because merging two nets whose global routes came from the routed database's guides
-# stops the global router (GRT-0703)
-repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -verbose
 
-# 4. setup by a later capture clock
-# an endpoint still short of the margin has its capture clock delayed by buffers ahead of the clock pin of
-# its register or clock gate, as far as the paths that the delayed registers launch, and the hold of the
-# paths that they capture, leave room
-proc pin_slack {pin side} {
-  set slack [get_property $pin slack_$side]
-  if {$slack eq "" || $slack eq "INF"} {
-    return 1e9
-  }
-  return $slack
-}
-
-# registers whose clock a buffer ahead of inst's clock pin delays
-proc delayed_registers {inst} {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    return [list $inst]
-  }
-  set registers {}
-  set nets [list [[$inst findITerm GCLK] getNet]]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set sink [$iterm getInst]
-      set master [[$sink getMaster] getName]
-      if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-        lappend nets [[$sink findITerm Y] getNet]
-      } elseif {[regexp {^(SDF|DFF|DLL)} $master]} {
-        lappend registers $sink
-      }
-    }
-  }
-  return $registers
-}
-
-# the least setup slack of the paths that the registers launch, and the least hold slack of those they capture
-proc launch_and_capture_room {registers} {
-  set launch 1e9
-  set capture 1e9
-  foreach inst $registers {
-    foreach iterm [$inst getITerms] {
-      set name "[$inst getName]/[[$iterm getMTerm] getName]"
-      if {[$iterm getSigType] in {POWER GROUND}} {
-        continue
-      }
-      set pin [get_pins $name]
-      if {[$iterm isOutputSignal]} {
-        set launch [expr {min($launch, [pin_slack $pin max])}]
-      } elseif {[[$iterm getMTerm] getName] ne "CLK"} {
-        set capture [expr {min($capture, [pin_slack $pin min])}]
-      }
-    }
-  }
-  return [list $launch $capture]
-}
-
-set skew_buffers 0
-set skew_endpoints 0
-set endpoints {}
-foreach pin [get_pins -hierarchical */D] {
-  if {[pin_slack $pin max] < $setup_margin} {
-    lappend endpoints $pin
-  }
-}
-foreach pin [get_pins -hierarchical */ENA] {
-  if {[pin_slack $pin max] < $setup_margin} {
-    lappend endpoints $pin
-  }
-}
-foreach pin $endpoints {
-  set inst [sta::sta_to_db_inst [$pin instance]]
-  set clock_pin [$inst findITerm CLK]
-  if {$clock_pin eq "NULL"} {
-    continue
-  }
-  set registers [delayed_registers $inst]
-  set stages 0
-  while {$stages < 4} {
-    set slack [pin_slack $pin max]
-    if {$slack >= $setup_margin} {
-      break
-    }
-    lassign [launch_and_capture_room $registers] launch capture
-    set needed [expr {$setup_margin - $slack}]
-    # a stage moves the clock by about 25 ps at the slow corner; the launch and capture slacks must keep the
-    # margins after the move
-    if {$launch - 30 < $setup_margin || $capture - 30 < $hold_margin} {
-      puts [format "eco: %s at %.1f ps, no room to delay its clock (launch %.1f, hold %.1f ps)" \
-        [get_full_name $pin] $slack $launch $capture]
-      break
-    }
-    lassign [$clock_pin getAvgXY] found x y
-    set buffer_name "eco_skew_buffer_$skew_buffers"
-    insert_buffer -buffer_cell $delay_buffer_master -load_pins [get_pins "[$inst getName]/CLK"] \
-      -location [list [microns $x] [microns $y]] -buffer_name $buffer_name -net_name eco_skew_net_$skew_buffers
-    mark_clock_net eco_skew_net_$skew_buffers
-    incr skew_buffers
-    incr stages
-  }
-  if {$stages > 0} {
-    incr skew_endpoints
-    puts [format "eco: %s clock delayed by %d buffers, slack %.1f ps" [get_full_name $pin] $stages [pin_slack $pin max]]
-  }
-}
-puts "eco: $skew_buffers buffers delay the clocks of $skew_endpoints setup endpoints"
-repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffer_removal -verbose
-
-# 5. hold, both corners timed with extracted wires
+# 4. hold, both corners timed with extracted wires
 # hold repair stops at 2% more cells; where it stops there (RSZ-0060), the misses left are reported below
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -skip_gate_cloning -verbose} message]} {
   puts "eco: hold repair stopped: $message"
@@ -384,7 +272,7 @@ dict for {name state} $cells_before {
     incr removed
   }
 }
-puts "eco: $added cells added ($clock_buffers clock, $skew_buffers skew), $removed removed, $resized resized, $moved others moved"
+puts "eco: $added cells added ($clock_buffers clock), $removed removed, $resized resized, $moved others moved"
 
 # wires of changed nets
 # a net keeps its wires only where its pins, their cells' masters and places are as before; every other net
@@ -488,6 +376,5 @@ puts [format "%-24s %10s" "cells removed" $removed]
 puts [format "%-24s %10s" "cells resized" $resized]
 puts [format "%-24s %10s" "other cells moved" $moved]
 puts [format "%-24s %10s" "clock buffers" $clock_buffers]
-puts [format "%-24s %10s" "skew buffers" $skew_buffers]
 puts [format "%-24s %10s" "nets routed again" $cleared]
 puts [format "%-24s %10s" "routing violations" $violations]
