@@ -524,6 +524,17 @@ stops with an error on any routing violation left, and runs under a time-out of
 5 hours (``FLOW_ECO_TIMEOUT``). Its log ends with a table of figures before, after
 repair (estimated) and after routing (extracted).
 
+On this block (third pass, run record of the third pass) the stage read the
+second pass's routed database in about 10 minutes and repaired it in about 4:
+137 clock buffers on 61 nets, 18 buffers on the reset bypass select, 31
+setup buffers and 174 resized cells without gain on the worst path, and 443
+hold buffers; 1,467 nets lost their wires. Its detailed route repeated pin
+access (10 minutes) and swept every region in its first pass (48 minutes,
+42 GB), although it routed only 2,891 nets, and its second pass stopped on a
+pin of a kept net that had lost its access point (DRT-1231). The stage then
+removes that net's wire and routes again, which repeats pin access and the
+passes. It had not ended when the record was written.
+
 Trials on the way: restoring the kept nets' guides after the global route did
 not help while the extraction was still in the session, and a full global route
 in a session without extraction left the kept wires intact, so the guides are
@@ -604,10 +615,13 @@ Status
 
 The flow has run once on the frozen RTL to GDS and LEF on the 128 x 512 um
 outline (run record of the first full pass), where sign-off read a static drop
-of 0.93%. The second pass on the 129.6 x 518.4 um outline reached detailed
-routing (run record of the second full pass); its sign-off has not run. The
-open items stand in the sign-off configuration's open list with the figures
-that each was last measured at.
+of 0.93%. The second pass on the 129.6 x 518.4 um outline ran to GDS, LEF,
+the hand-off views and a whole sign-off run, which failed on the items in the
+sign-off configuration's open list (run record of the second full pass). The
+third pass ran the ECO stage on the second pass's routed database; its
+repairs ended and its detailed route had not (run record of the third pass).
+The open items stand in the open list with the figures that each was last
+measured at.
 
 Target reports
 --------------

@@ -22,8 +22,12 @@ LVS, routing, IR drop and shift-mode timing, and failed on setup at SS
 skew, and one unbuffered net's slew. Every miss of that run is listed in
 `signoff/pending`, and the rows of the first pass under which nothing failed
 any more have been removed; the run has not been repeated with the new list.
-The picture is the routed layout of the second pass, without
-the supply straps.
+A third pass (`runs/full_03.rst`) runs the new ECO stage on
+the second pass's routed database: it repaired clock pin slew, the unbuffered
+net, and hold at both corners by its own estimate, and routes only the
+changed nets, but its detailed route had not ended when this was written, so
+no sign-off figure below comes from it. The picture is the routed layout of
+the second pass, without the supply straps.
 
 ## Targets and results
 
@@ -74,14 +78,24 @@ from the project's own checks on the same database. First-pass figures
   without violations, GDS, LEF and the hand-off views, shift-mode timing, the
   register file's read ports, equivalence, gate-level simulation and LVS.
 - Open (each in `signoff/pending` with its figure and cause): setup at SS on
-  input and clock gate enable paths whose capture registers are clocked early
-  (-68.7 ps); hold at FF into the ingest skid registers (-22.4 ps) and clock
-  pin slew there (170 ps), both from the gate balancing's BUFx2 chains ahead
-  of weak clock gates; one register's port skew (51.4 ps against 50 ps); one
-  NAND2x1 net that is constant in the flow's mode and so never repaired. The
-  fixes for the next pass are in the run record.
-- The ECO stage (`make flow-eco`) exists but has not run on this block: it
-  re-routes the whole design, which costs as much as the route stage.
+  the paths from the `dec_valid` input into `u_control` (-68.7 ps), which
+  cross about 140 um from the east-edge pin and 16 levels of logic; hold at
+  FF (-22.4 ps, 151 endpoints), which the flow's hold repair at global routing
+  read as met through its parasitics; clock pin slew (170 ps), on leaf nets of
+  the ingest skid gates whose registers spread over up to 150 um along the
+  sample pins; one register's port skew (51.4 ps against 50 ps); one NAND2x1
+  net that is constant in the flow's mode and so never repaired. The
+  second pass's run record has the paths; the third pass's record has what
+  the ECO stage did about them.
+- The ECO stage (`make flow-eco`, between `flow-route` and `flow-final`)
+  repairs clock pin slew, slew and load with `scan_mode` free, setup and hold
+  on the routed database and routes only the nets that it changed. On this
+  block its repairs ran in 13 minutes; its detailed route still sweeps every
+  region in each of its first three passes (48 minutes each), and one pin
+  without an access point restarted it, so it had not ended in the third
+  pass. Sizing on the routed wires gained nothing on the `dec_valid` paths,
+  and delaying their capture clocks found no room for hold; their fix belongs
+  in placement, the pin table or the RTL (run record of the third pass).
 - Detailed routing still takes about 3 hours with 8 threads and 39 GB, most
   violations on M2 at the cells' pins. Placement crowds the north 60% of the
   die (unit picture `runs/place_units_02.png`).
@@ -117,11 +131,11 @@ and the ASAP7 kit of the flow.
 | command | what it does |
 |---|---|
 | `make ci` | the test command (`.ci/run` calls it): lint, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check and `signoff run --early` on the placed database, about 30 minutes |
-| `make signoff` | every result from a clean checkout: the flow to GDS and LEF, the hand-off views, the whole `signoff run signoff/slrx.toml`, then the project's own checks (`scan-sim`, `reset-sim`, `regfile-report`, `targets-check`, `views-check`); an own check that misses passes only when `signoff/pending` lists its key; about four and a half hours |
+| `make signoff` | every result from a clean checkout: the flow to GDS and LEF through the ECO stage, the hand-off views, the whole `signoff run signoff/slrx.toml` (`SIGNOFF_ARGS=--record` records `runs/signoff.csv`), then the project's own checks (`scan-sim`, `reset-sim`, `regfile-report`, `targets-check`, `views-check`); an own check that misses passes only when `signoff/pending` lists its key; it has not run end to end as one command, and the stages' times in the run records add up to about nine hours with 8 threads |
 | `make bench` | the testbench outside sign-off, every run |
 | `make lint` | Verilator lint of the RTL |
 | `make flow-synth`, `flow-floorplan`, `flow-global`, `flow-place`, `flow-cts`, `flow-route`, `flow-final`, `flow-gds`, `flow-abstract` | the flow stage by stage, each database in `build/flow`; a stage reruns when the content of its inputs changes |
-| `make flow-eco` | timing and slew repair on the routed database with a new global and detailed route, written to `build/flow/eco.odb`; run by hand, not yet on this design |
+| `make flow-eco` | the ECO stage between routing and the final stage: clock pin slew, slew and load with `scan_mode` free, setup and hold repair on the routed database, then routing of the changed nets only, written to `build/flow/eco.odb` |
 | `make views`, `make views-check`, `make views-bad` | the hand-off views in `build/views` (GDS, LEF, Liberty for SS, TT and FF each from its own session, netlists with and without supply pins, SPEF, SDC of each mode), their check, and its failures on the bad cases |
 | `make integration-tables` | the pin, scan chain and supply tables of `doc/integration.rst` |
 | `make flow-unit-image` | the placement picture coloured by unit and its table, `build/flow/place_units.png` and `.txt` |
