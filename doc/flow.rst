@@ -511,7 +511,10 @@ repairs:
 
 Cells that kept their master and place are locked while the new and resized
 ones are legalized. A net keeps its wires where its pins, their cells' masters,
-places and orientations are as before; every other net loses them. The design
+places and orientations are as before; every other net loses them. The
+global router's pin access then runs on the legalized cells, and a net that
+kept its wires loses them too where one of its pins has no access point any
+more, since the detailed router stops on such a pin (DRT-1231). The design
 is then routed globally with the route stage's layer reductions, and the
 detailed router routes the nets without wires and leaves the others alone in
 its first passes. The stage places the fillers, writes
@@ -533,7 +536,10 @@ access (10 minutes) and swept every region in its first pass (48 minutes,
 42 GB), although it routed only 2,891 nets, and its second pass stopped on a
 pin of a kept net that had lost its access point (DRT-1231). The stage then
 removes that net's wire and routes again, which repeats pin access and the
-passes. It had not ended when the record was written.
+passes. It had not ended 2 h 30 min after the router started and was stopped. The pin access
+check before routing was added after that run, so that such a pin costs no
+restart; on the small design of the platform it found no such pin and the
+stage ended clean, and it has not run on this block.
 
 Trials on the way: restoring the kept nets' guides after the global route did
 not help while the extraction was still in the session, and a full global route

@@ -294,9 +294,35 @@ foreach net [$block getNets] {
     incr cleared
   }
 }
+
+# pins without an access point
+# the detailed router stops (DRT-1231) on a pin that has lost its access point, for instance beside a new
+# cell, where its net kept a wire; in the third pass that cost a restart of the router, so the access points
+# are computed here and such nets lose their wires before routing
+set_thread_count $::env(NUM_CORES)
+pin_access
+set no_access 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[llength [$iterm getPrefAccessPoints]] == 0} {
+      puts "eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no access point, the wire of [$net getName] is removed"
+      odb::dbWire_destroy [$net getWire]
+      lappend cleared_names [$net getName]
+      incr cleared
+      incr kept -1
+      incr no_access
+      break
+    }
+  }
+}
+puts "eco: $no_access nets lose their wires for a pin without an access point"
 set stream [open $::env(OBJECTS_DIR)/eco_rerouted_nets.txt w]
 puts $stream [join [lsort $cleared_names] \n]
 close $stream
+
 set unrouted 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {

@@ -4,10 +4,11 @@ Third pass: repair on the routed database
 This pass starts from the routed database of the second full pass (run
 record of the second full pass: frozen RTL ``5be8a30``, flow of ``7ae29f7``)
 and runs the ECO stage, ``make flow-eco`` (``flow/eco_extract.tcl`` and
-``flow/eco.tcl`` of commit ``16dcd69``), with 8 threads. The stages before the
+``flow/eco.tcl`` of commit ``16dcd69``), with 8 threads. The stage's check of
+pin access before routing came after this run. The stages before the
 routed database did not run again, because their inputs did not change. The
-stage's repairs ran to their end; its detailed route had not ended when this
-record was written (see Routing the changed nets), so the final stage, the
+stage's repairs ran to their end; its detailed route did not end and was
+stopped (see Routing the changed nets), so the final stage, the
 views and sign-off did not run on this pass, and the sign-off figures of the
 block are still the second pass's.
 
@@ -117,17 +118,21 @@ unchanged net that had no access point any more::
 
 The stage then removed that net's wire and called the router again, which
 repeated pin access (12 min) and its first pass from the violations that it
-had left, at about the same pace as the first call. It had not ended when
-this record was written.
+had left, at about the same pace as the first call: its first pass reached
+80% after 41 minutes with 6,174 violations. With two more sweeps of about 50
+minutes each ahead of it and the stage's 5 hour time-out near, the run was
+stopped, and ``build/flow/eco.odb`` was not written.
 
 The router's passes cost as much as in the route stage because each pass
 builds every region's grid, whatever it routes; only the violations to mend
 are fewer. An ECO on this block therefore costs about as much routing time
 as the route stage until the router's regions can be limited to the changed
-nets, and a pin without an access point costs a whole restart. Both are
-for the next pass: find such pins before routing (the global router's
-``pin_access`` after legalization, then remove the wires of the nets whose
-pins have none), so that the router runs once.
+nets, and a pin without an access point costs a whole restart. After this run
+the stage gained a check before routing: the global router's ``pin_access``
+runs on the legalized cells, and a kept net with a pin that has no access
+point loses its wires, so that the router runs once. On the small design of
+the platform the check found no such pin and the stage ended with no
+violation; it has not run on this block.
 
 
 Sign-off
@@ -206,9 +211,10 @@ Next pass
   table), or the decode inputs registered at the port, an RTL change whose
   reason is this report (the turnaround of 60 cycles has 4 to spare).
 - The ECO stage's detailed route still sweeps every region in its first
-  three passes even when few nets changed; find the pins that lose their access point
-  before routing, so that the router runs once, and limit its work to the
-  changed nets' regions if the router allows it.
+  three passes even when few nets changed; at about 50 minutes a pass, a run of the stage
+  on this block needs about three hours, which the next pass must plan for,
+  and the router's work should be limited to the changed nets' regions if it
+  allows that. Run the stage with its pin access check on this block.
 - Placement guidance for the equalizer band and the LLR port, and the M2
   end-of-line violations at the pins that set the route stage's time, as in
   the second pass's record.

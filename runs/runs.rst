@@ -60,10 +60,10 @@ Runs
      - 14,319 um2 of cells, 52.96% on 129.6 x 518.4 um
    * - third pass, ECO on the second pass's routed database (``full_03.rst``)
      - ``5be8a30``
-     - ECO repairs done, detailed route of the changed nets not ended
+     - ECO repairs done, detailed route of the changed nets stopped
      - -81.6 (stage's estimate, slow corner)
      - -2.78
      - +8.0 ps (stage's estimate, fast corner)
      - not reported
-     - not ended
+     - stopped
      - 1,420 cells added to the second pass's

@@ -25,8 +25,8 @@ any more have been removed; the run has not been repeated with the new list.
 A third pass (`runs/full_03.rst`) runs the new ECO stage on
 the second pass's routed database: it repaired clock pin slew, the unbuffered
 net, and hold at both corners by its own estimate, and routes only the
-changed nets, but its detailed route had not ended when this was written, so
-no sign-off figure below comes from it. The picture is the routed layout of
+changed nets, but its detailed route did not end in the time left and was
+stopped, so no sign-off figure below comes from it. The picture is the routed layout of
 the second pass, without the supply straps.
 
 ## Targets and results
@@ -92,8 +92,9 @@ from the project's own checks on the same database. First-pass figures
   on the routed database and routes only the nets that it changed. On this
   block its repairs ran in 13 minutes; its detailed route still sweeps every
   region in each of its first three passes (48 minutes each), and one pin
-  without an access point restarted it, so it had not ended in the third
-  pass. Sizing on the routed wires gained nothing on the `dec_valid` paths,
+  without an access point restarted it, so it was stopped in the third
+  pass. The stage now finds such pins before routing; that check ran only
+  on a small design of the platform. Sizing on the routed wires gained nothing on the `dec_valid` paths,
   and delaying their capture clocks found no room for hold; their fix belongs
   in placement, the pin table or the RTL (run record of the third pass).
 - Detailed routing still takes about 3 hours with 8 threads and 39 GB, most
