@@ -38,7 +38,15 @@ and the layout before this pass:
   waiting flags, ``dec_ready_reg``) and one LLR port level bit. The
   ``dec_valid`` pin is on the east edge at y = 357 um and ``u_control``
   stands at x = 60, y = 430 um, about 140 um away, and the path has 16 levels
-  of logic (417 ps) against a 500 ps input budget.
+  of logic (417 ps) against a 500 ps input budget. In the RTL the path runs
+  from ``decode_fire`` (``dec_valid & dec_ready``) through ``core_idle``,
+  which leaves out a result taken in the same cycle, to the configuration
+  side's ``core_config_take``, and back through ``can_start`` and ``start``
+  to the job register's clock gate, the queue's write gates and
+  ``waiting_next``, which ``dec_ready_reg`` also reads. The sign-off path to
+  ``u_control.job[32]`` shows it: ``dec_valid`` at 1012 ps, six gates to
+  1235 ps, then seven buffers of the fan-out to 1356 ps, and the job
+  register's D at 1400 ps against 1378 ps required.
 - Port-register skew, 51.4 ps on one PSFCH register against 50 ps.
 
 Repairs
@@ -205,11 +213,17 @@ Next pass
 
 - Setup from ``dec_valid``. Neither sizing and buffering on the routed wires
   nor a later capture clock closes it. The path crosses about 140 um from the
-  east-edge pin to ``u_control`` and then 16 levels of logic. Its fix belongs
-  in an earlier stage: ``u_control`` placed beside the decode pins, or the
-  decode pins moved to the edge nearest ``u_control`` (a change of the pin
-  table), or the decode inputs registered at the port, an RTL change whose
-  reason is this report (the turnaround of 60 cycles has 4 to spare).
+  east-edge pin to ``u_control`` and then 16 levels of logic, most of them in
+  the same-cycle use of ``decode_fire`` by ``core_idle`` and the configuration
+  take. Its fix belongs in an earlier stage: an RTL change whose reason is
+  this report, so that ``core_idle`` reads no input of the cycle (for example
+  dec_ready held low for a cycle while a configuration is offered, or a
+  result taken in the cycle of a take checked against the configuration
+  before it), which changes the decode port's or the configuration's timing
+  and needs the interface specification, the model and the bench to agree; or
+  ``u_control`` placed beside the decode pins, or those pins moved to the
+  edge nearest ``u_control`` (a change of the pin table), which shortens only
+  the wire part of the path.
 - The ECO stage's detailed route still sweeps every region in its first
   three passes even when few nets changed; at about 50 minutes a pass, a run of the stage
   on this block needs about three hours, which the next pass must plan for,

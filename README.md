@@ -79,7 +79,9 @@ from the project's own checks on the same database. First-pass figures
   register file's read ports, equivalence, gate-level simulation and LVS.
 - Open (each in `signoff/pending` with its figure and cause): setup at SS on
   the paths from the `dec_valid` input into `u_control` (-68.7 ps), which
-  cross about 140 um from the east-edge pin and 16 levels of logic; hold at
+  cross about 140 um from the east-edge pin and 16 levels of logic, most of
+  them in the same-cycle use of a taken result by the configuration take
+  (`core_idle`), so their fix is an RTL or placement change; hold at
   FF (-22.4 ps, 151 endpoints), which the flow's hold repair at global routing
   read as met through its parasitics; clock pin slew (170 ps), on leaf nets of
   the ingest skid gates whose registers spread over up to 150 um along the
