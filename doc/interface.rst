@@ -467,6 +467,9 @@ Outcomes where requests meet
        with the next offer
    * - register write while the core runs a job
      - the core takes the new configuration after the job
+   * - decode result taken in the cycle in which the core takes a new
+       configuration
+     - the result is checked, queued and run under the new configuration
    * - counter write and a status increment in one cycle
      - the counter becomes the increment
    * - record port stalled while the ring fills

@@ -293,7 +293,8 @@ least 5,000 cycles before the first beat of symbol 1 of slot n + 1, because
 estimation takes at most 1,200 cycles and one data symbol at most 3,500.
 
 The core takes a new configuration (section Configuration and crossings)
-only between jobs.
+only between jobs. A decode result taken in the cycle of the take is checked
+in the next cycle, against the new configuration, and runs under it.
 
 Estimator
 ---------
@@ -899,7 +900,24 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at commit ``5be8a30``. From there on an RTL change needs a
-reason from a report, a review or a failing test. The frozen RTL was placed
+reason from a report, a review or a failing test. Changes since the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - ``core_idle`` in ``slrx_control.sv`` no longer holds off a
+       configuration take in the cycle in which a decode result is taken; such
+       a result is checked in the next cycle against the new configuration
+       (section Jobs and control, interface specification, cases table)
+     - the whole sign-off run of the second full pass: setup at SS, func mode,
+       -68.7 ps on 62 endpoints, every one fed by ``dec_valid``, whose 500 ps
+       input budget left about 380 ps at SS for a path through ``decode_fire``,
+       ``core_idle``, the configuration take, ``can_start`` and ``start`` to
+       the job register, the queue's clock gates and ``dec_ready_reg`` (run
+       records of the second and third passes). Sizing on the routed wires
+       and later capture clocks did not close it. The frozen RTL was placed
 on the 128 x 512 um outline by the first full pass of the flow, which
 measured the areas below after placement repair.
 

@@ -766,3 +766,25 @@ Neither simulation has delays, so shift-path hold and reset recovery are left
 to static timing. The scan flush checks the length and the inversion of each
 chain, not that the listing names its flip-flops in the order of the
 netlist.
+
+Changes after the RTL freeze
+----------------------------
+
+The specification's freeze section lists each change with its reason. After
+the change of ``core_idle`` in ``slrx_control.sv`` (a decode result taken in
+the cycle of a configuration take is checked against the new configuration),
+``signoff run signoff/slrx.toml --only lock,design,bench,coverage,mutants``
+ran on the changed RTL and passed with the figures of the frozen RTL: 12 runs,
+3,168 cycles for a full-band two-layer symbol, a turnaround of 60 cycles,
+99.24% of lines and 97.80% of branches, 29 of 30 mutants and 18 of 20 control
+mutants caught, with the same three survivors. Synthesis of the changed RTL
+gave 101,799 cells (31,680 um2) against 102,159 (31,702 um2).
+
+Not run on the changed RTL: the equivalence checks and the gate-level
+simulation, which read the netlists of a layout (the final database), and no
+layout of the changed RTL exists yet; they run with the next full pass.
+
+Not tested: no run takes a decode result in the cycle in which the core takes
+a new configuration, so the new rule for that cycle has no check of its own.
+The bench writes the configuration while no result is offered, and the
+cycle in which the core takes an offer depends on the crossing.

@@ -130,8 +130,11 @@ module slrx_control
   assign next_job = queue_empty ? first_job : queue[head];
 
   // core_idle leaves out core_config_take and the decode check, so that the configuration
-  // side can use it in the same cycle without a loop or a long path
-  assign core_idle = !running & queue_empty & !pscch_create & !decode_pending & !decode_fire;
+  // side can use it in the same cycle without a loop or a long path. It also leaves out a
+  // result taken in this cycle: dec_valid arrives 500 ps into the cycle, and through the take
+  // it reached the job start, the queue gates and dec_ready (-68.7 ps at SS). A result taken
+  // in the cycle of a take is checked in the next cycle, against the new configuration.
+  assign core_idle = !running & queue_empty & !pscch_create & !decode_pending;
 
   // queue
   // arrivals are written behind the waiting jobs with the pscch job first, and a job that

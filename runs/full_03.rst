@@ -211,7 +211,12 @@ Trials that did not go into the stage
 Next pass
 ---------
 
-- Setup from ``dec_valid``. Neither sizing and buffering on the routed wires
+- Setup from ``dec_valid``, first fix made: after this pass the RTL change
+  of the specification's freeze section takes the decode result of the cycle
+  out of ``core_idle``, so that ``dec_valid`` reaches only the decode register's
+  clock gate, ``decode_pending`` and ``dec_ready_reg``'s select. Its timing
+  is measured by the next full pass, which starts again from synthesis. The
+  notes below were written before that change. Neither sizing and buffering on the routed wires
   nor a later capture clock closes it. The path crosses about 140 um from the
   east-edge pin to ``u_control`` and then 16 levels of logic, most of them in
   the same-cycle use of ``decode_fire`` by ``core_idle`` and the configuration

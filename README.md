@@ -10,8 +10,12 @@ OpenROAD-flow-scripts with the project's own Tcl hooks.
 
 ![routed layout](runs/layout.png)
 
-The block is not signed off. The RTL is frozen at commit ``5be8a30``
-(specification, section Floorplan, RTL freeze). The second full pass, on the
+The block is not signed off. The RTL was frozen at commit ``5be8a30``
+(specification, section Floorplan, RTL freeze), and one change has come since,
+for the setup miss at its cause: `core_idle` no longer waits for a decode
+result taken in the same cycle. The bench, coverage and mutants pass on the
+changed RTL with the figures below; no layout of it exists yet, so the layout
+figures below are of the frozen RTL. The second full pass, on the
 129.6 x 518.4 um outline that 52% utilization gives, carries a fix for each
 class of miss of the first pass and has been routed with no violation,
 streamed, abstracted and given its hand-off views. The whole
@@ -31,9 +35,10 @@ the second pass, without the supply straps.
 
 ## Targets and results
 
-Function figures come from the runs of commit ``56a0e28`` (`signoff run
---only bench`, `--only coverage` and `--only mutants`) and from the whole
-sign-off run. Layout figures come from the second full pass (run record
+Function figures come from `signoff run --only
+lock,design,bench,coverage,mutants` on the changed RTL of this README's
+commit, which gave the same figures as the runs of commit ``56a0e28`` on the
+frozen RTL, and from the whole sign-off run of the second pass. Layout figures come from the second full pass (run record
 `runs/full_02.rst`), built with the flow of commit ``7ae29f7``, from the
 whole sign-off run on it recorded in `runs/signoff.csv` (55 minutes), and
 from the project's own checks on the same database. First-pass figures
@@ -42,12 +47,12 @@ from the project's own checks on the same database. First-pass figures
 | target | limit | measured | run |
 |---|---|---|---|
 | bench, bit-exact to the model | 12 runs | 12 pass, with the reset checks at every port | sign-off bench |
-| gate-level simulation, synthesized and final netlists | every run | pass | sign-off gatesim |
+| gate-level simulation, synthesized and final netlists | every run | pass on the frozen RTL; not run on the changed RTL | sign-off gatesim |
 | line and branch coverage | 90% | 99.24%, 97.80% | sign-off coverage |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (survivors listed in `doc/verification.rst`) | sign-off mutants |
 | cycles for a full-band two-layer symbol | 3,500 | 3,168 | sign-off goals |
 | turnaround, decode result to first LLR | 64 cycles | 60 | sign-off goals |
-| equivalence with the synthesized netlist and the RTL | proved | pass | sign-off equiv, rtl |
+| equivalence with the synthesized netlist and the RTL | proved | pass on the frozen RTL; not run on the changed RTL, which has no layout yet | sign-off equiv, rtl |
 | outline | 4:1, long axis north-south, 66,000 to 68,100 um2 | 129.6 x 518.4 um, 67,185 um2 | sign-off goals, `make targets-check` |
 | utilization, routed | 52% within one point | 52.96% (54.1% in 1) | `make targets-check` |
 | placed cells | about 50,000 (estimate) | 108,725, taps aside | `make targets-check` |
@@ -70,18 +75,20 @@ from the project's own checks on the same database. First-pass figures
 ## Status
 
 - Closed: specification, interface specification, integration notes,
-  design review table, reference model and its decision check, the frozen RTL
-  at NUM_CMAC = 2, the self-checking testbench with twelve runs and reset
+  design review table, reference model and its decision check, the RTL
+  at NUM_CMAC = 2 with one change after the freeze, the self-checking testbench with twelve runs and reset
   checks at every port, coverage, mutants, CI, the floorplan and its check,
   scan insertion with 16 chains, lockup latches and port buffers, the 4:1
   outline at 52.96% routed, the power grid (DRC clean, 0.76% drop), routing
   without violations, GDS, LEF and the hand-off views, shift-mode timing, the
-  register file's read ports, equivalence, gate-level simulation and LVS.
+  register file's read ports, equivalence, gate-level simulation and LVS
+  (the last three on the frozen RTL).
 - Open (each in `signoff/pending` with its figure and cause): setup at SS on
   the paths from the `dec_valid` input into `u_control` (-68.7 ps), which
   cross about 140 um from the east-edge pin and 16 levels of logic, most of
   them in the same-cycle use of a taken result by the configuration take
-  (`core_idle`), so their fix is an RTL or placement change; hold at
+  (`core_idle`); the RTL change at this README's commit removes that use,
+  and its effect on timing is measured only by the next full pass; hold at
   FF (-22.4 ps, 151 endpoints), which the flow's hold repair at global routing
   read as met through its parasitics; clock pin slew (170 ps), on leaf nets of
   the ingest skid gates whose registers spread over up to 150 um along the
