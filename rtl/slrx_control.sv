@@ -132,8 +132,9 @@ module slrx_control
   // core_idle leaves out core_config_take and the decode check, so that the configuration
   // side can use it in the same cycle without a loop or a long path. It also leaves out a
   // result taken in this cycle: dec_valid arrives 500 ps into the cycle, and through the take
-  // it reached the job start, the queue gates and dec_ready (-68.7 ps at SS). A result taken
-  // in the cycle of a take is checked in the next cycle, against the new configuration.
+  // it reached the job start, the queue gates and dec_ready (-68.7 ps at SS in the second
+  // full pass's sign-off). A result taken in the cycle of a take is checked in the next
+  // cycle, against the new configuration.
   assign core_idle = !running & queue_empty & !pscch_create & !decode_pending;
 
   // queue
