@@ -237,6 +237,14 @@ Next pass
 - Placement guidance for the equalizer band and the LLR port, and the M2
   end-of-line violations at the pins that set the route stage's time, as in
   the second pass's record.
+- The changed RTL needs a full pass from synthesis: about four hours to a
+  routed database with 8 threads, then the ECO stage (about three and a half
+  hours on this block) and the final stage, views and sign-off (about an
+  hour and a half). To bring a pass within one working day, the ECO stage's
+  repairs can move ahead of routing: the grouping of far clock pins after the
+  tree, the slew repair with ``scan_mode`` free after the tree and at global
+  routing, and a hold margin at global routing that covers the 22 ps that
+  routing took from the second pass's hold at FF.
 
 Not checked
 -----------
