@@ -243,8 +243,9 @@ Next pass
   hour and a half). To bring a pass within one working day, the ECO stage's
   repairs can move ahead of routing: the grouping of far clock pins after the
   tree, the slew repair with ``scan_mode`` free after the tree and at global
-  routing, and a hold margin at global routing that covers the 22 ps that
-  routing took from the second pass's hold at FF.
+  routing, and a hold margin at global routing that covers what the second pass lost
+  between global routing and sign-off (a 5 ps margin there, -22.4 ps at FF at
+  sign-off).
 
 Not checked
 -----------
