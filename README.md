@@ -36,8 +36,8 @@ the second pass, without the supply straps.
 ## Targets and results
 
 Function figures come from `signoff run --only
-lock,design,bench,coverage,mutants` on the changed RTL of this README's
-commit, which gave the same figures as the runs of commit ``56a0e28`` on the
+lock,design,bench,coverage,mutants` on the changed RTL of commit
+``61420fd`` (a later commit changes only a comment in it), which gave the same figures as the runs of commit ``56a0e28`` on the
 frozen RTL, and from the whole sign-off run of the second pass. Layout figures come from the second full pass (run record
 `runs/full_02.rst`), built with the flow of commit ``7ae29f7``, from the
 whole sign-off run on it recorded in `runs/signoff.csv` (55 minutes), and
@@ -87,7 +87,7 @@ from the project's own checks on the same database. First-pass figures
   the paths from the `dec_valid` input into `u_control` (-68.7 ps), which
   cross about 140 um from the east-edge pin and 16 levels of logic, most of
   them in the same-cycle use of a taken result by the configuration take
-  (`core_idle`); the RTL change at this README's commit removes that use,
+  (`core_idle`); the RTL change of commit ``61420fd`` removes that use,
   and its effect on timing is measured only by the next full pass; hold at
   FF (-22.4 ps, 151 endpoints), which the flow's hold repair at global routing
   read as met through its parasitics; clock pin slew (170 ps), on leaf nets of
