@@ -43,13 +43,14 @@ differs, so a kept build folder survives a fresh checkout. ORFS writes its own r
      - ``flow/place_repair.tcl``
    * - ``flow-cts``
      - ``build/flow/cts.odb``
-     - ``flow/pre_cts.tcl``, ``flow/post_cts.tcl``, ``flow/clock_balance.tcl``
+     - ``flow/pre_cts.tcl``, ``flow/post_cts.tcl``, ``flow/clock_balance.tcl``,
+       ``flow/clock_groups.tcl``
    * - ``flow-route``
      - ``build/flow/route.odb``
      - ``flow/global_route.tcl``
    * - ``flow-eco``
      - ``build/flow/eco.odb``
-     - ``flow/eco_extract.tcl``, ``flow/eco.tcl``
+     - ``flow/eco_extract.tcl``, ``flow/eco.tcl``, ``flow/clock_groups.tcl``
    * - ``flow-final``
      - ``build/flow/final.odb``
      - ``flow/final_report.tcl``
@@ -444,10 +445,17 @@ the 90th percentile of its clock added 1,645 buffers in three rounds, and the
 spread of the register arrivals did not narrow, because a BUFx2 ahead of a
 BUFx12 adds more than its estimate, so that step was dropped.
 
-The hook then sets ``clock_tree_built``, reads the SDC again so that the port
-delays count from the mean clock arrival, repairs slew and load
-(``repair_design``) after every step that added or rewired cells since
-placement, and repairs setup and then hold. Setup repair stops after 400
+The hook then sets ``clock_tree_built`` and reads the SDC again so that the
+port delays count from the mean clock arrival. It groups the pins of every
+clock net with a register or clock gate pin over 50 ps at the slow corner
+(placement estimate) under BUFx12 buffers of their own, groups at most 30 um
+wide and tall (``flow/clock_groups.tcl``, which the ECO stage shares): in the
+second pass the leaf nets of the ingest skid gates ran up to 150 um and their
+far pins saw 170 ps at TT after routing, against 60 ps. It then repairs slew
+and load (``repair_design``) after every step that added or rewired cells
+since placement, with ``scan_mode`` free, because the flow mode holds it at 0,
+under which the reset bypass select is constant and no repair saw the nets
+that it drives, and repairs setup and then hold. Setup repair stops after 400
 moves, because it spent over a thousand moves on one clock gate enable
 without changing its slack. Hold repair stops when it has added 6% to the
 cell count. ORFS's own repair after the tree is skipped

@@ -1,6 +1,6 @@
 FLOW_ECO_TIMEOUT ?= 5h
 
-$(eval $(call flow_inputs,eco,flow/eco.mk flow/eco_extract.tcl flow/eco.tcl flow/global_route.tcl $(FLOW_COMMON)))
+$(eval $(call flow_inputs,eco,flow/eco.mk flow/eco_extract.tcl flow/eco.tcl flow/clock_groups.tcl flow/global_route.tcl $(FLOW_COMMON)))
 
 .PHONY: flow-eco
 flow-eco: $(FLOW_BUILD)/eco.odb

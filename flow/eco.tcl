@@ -16,6 +16,8 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
+source [file join [file dirname [info script]] clock_groups.tcl]
+
 # settings of the stage
 proc eco_setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -41,27 +43,6 @@ proc read_parasitics {spef} {
   }
 }
 
-# clock pins over the slew limit
-proc clock_pins {} {
-  set pins {}
-  foreach pin [get_pins -hierarchical */CLK] {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[regexp {^(SDF|DFF|DLL|ICG)} [[$inst getMaster] getName]]} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-proc slow_clock_pins {limit} {
-  set slow {}
-  foreach pin [clock_pins] {
-    set slew [get_property $pin slew_max]
-    if {$slew ne "" && $slew > $limit} {
-      lappend slow $pin
-    }
-  }
-  return $slow
-}
 
 # fanout is not counted, because the count crashed the timer (signal 11 in CheckFanouts)
 proc report_figures {label} {
@@ -124,17 +105,7 @@ proc routed_signatures {} {
   return $signatures
 }
 
-proc microns {dbu} {
-  ord::dbu_to_microns $dbu
-}
 
-# new nets that carry a clock are marked, so that global routing gives them the clock layers
-proc mark_clock_net {name} {
-  set net [[ord::get_db_block] findNet $name]
-  if {$net ne "NULL"} {
-    $net setSigType CLOCK
-  }
-}
 
 # figures on the routed database, whose parasitics flow/eco_extract.tcl has extracted in a session of its own
 set spef $::env(SLRX_ECO_SPEF)
@@ -148,64 +119,8 @@ set signatures_before [routed_signatures]
 estimate_parasitics -placement
 read_parasitics $spef
 
-# 1. clock pin slew
-# the registers of a gated branch can lie far apart (the ingest skid entries span up to 150 um along the sample
-# pins), so that a leaf buffer drives a long wire whose far pins see slow edges; the pins of such a net are
-# grouped by place, and each group gets a buffer at its centre, so that every net of the group is short
-set clock_nets {}
-foreach pin [slow_clock_pins $clock_slew_limit] {
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  dict set clock_nets [$net getName] $net
-}
-set clock_buffers 0
-dict for {name net} $clock_nets {
-  set driver ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } else {
-      lassign [$iterm getAvgXY] found x y
-      lappend loads [list $y $x $iterm]
-    }
-  }
-  if {$driver eq "" || [llength $loads] == 0} {
-    continue
-  }
-  set span [ord::microns_to_dbu $cluster_span]
-  set clusters {}
-  set cluster {}
-  foreach load [lsort -real -index 0 $loads] {
-    lassign $load y x iterm
-    if {[llength $cluster] > 0} {
-      set ys [lmap item $cluster {lindex $item 0}]
-      set xs [lmap item $cluster {lindex $item 1}]
-      if {$y - [tcl::mathfunc::min {*}$ys] > $span
-          || max($x, [tcl::mathfunc::max {*}$xs]) - min($x, [tcl::mathfunc::min {*}$xs]) > $span
-          || [llength $cluster] >= 16} {
-        lappend clusters $cluster
-        set cluster {}
-      }
-    }
-    lappend cluster $load
-  }
-  lappend clusters $cluster
-  foreach cluster $clusters {
-    set x [expr {round([tcl::mathop::+ {*}[lmap item $cluster {lindex $item 1}]] / double([llength $cluster]))}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap item $cluster {lindex $item 0}]] / double([llength $cluster]))}]
-    set pins [lmap item $cluster {
-      set iterm [lindex $item 2]
-      get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }]
-    set buffer_name "eco_clock_buffer_$clock_buffers"
-    insert_buffer -buffer_cell $clock_buffer_master -load_pins $pins -location [list [microns $x] [microns $y]] \
-      -buffer_name $buffer_name -net_name eco_clock_net_$clock_buffers
-    mark_clock_net eco_clock_net_$clock_buffers
-    incr clock_buffers
-  }
-  puts "eco: clock net $name, [llength $loads] pins in [llength $clusters] groups, each with its own buffer"
-}
-puts "eco: $clock_buffers clock buffers inserted on [dict size $clock_nets] nets"
+# 1. clock pin slew, by grouping far clock pins under buffers of their own (flow/clock_groups.tcl)
+set clock_buffers [split_slow_clock_nets $clock_slew_limit $cluster_span $clock_buffer_master eco_clock]
 
 # 2. slew and capacitance with the test controls free
 # the flow mode holds scan_mode at 0, under which the reset bypass select is constant, so no repair in the

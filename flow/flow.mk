@@ -36,7 +36,7 @@ $(eval $(call flow_inputs,synth,$(FLOW_RTL) $(DESIGN_JSON) flow/synth.mk))
 $(eval $(call flow_inputs,floorplan,flow/floorplan.mk flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl $(FLOW_COMMON)))
 $(eval $(call flow_inputs,global,flow/place.mk flow/pins.tcl flow/scan_stitch.tcl flow/legalize.tcl $(FLOW_COMMON)))
 $(eval $(call flow_inputs,place,flow/place.mk flow/place_repair.tcl $(FLOW_COMMON)))
-$(eval $(call flow_inputs,cts,flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_balance.tcl $(FLOW_COMMON)))
+$(eval $(call flow_inputs,cts,flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/clock_groups.tcl $(FLOW_COMMON)))
 $(eval $(call flow_inputs,route,flow/route.mk flow/global_route.tcl $(FLOW_COMMON)))
 $(eval $(call flow_inputs,final,flow/route.mk flow/final_report.tcl $(FLOW_COMMON)))
 

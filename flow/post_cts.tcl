@@ -96,9 +96,19 @@ estimate_parasitics -placement
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
 
+# far clock pins grouped under buffers of their own: in the second pass the leaf nets of the ingest skid
+# gates ran up to 150 um and their far pins saw 170 ps at TT after routing (limit 60 ps)
+source flow/clock_groups.tcl
+split_slow_clock_nets 50 30 BUFx12_ASAP7_75t_L cts_clock
+estimate_parasitics -placement
+
 # slew and load repair after every step that added or rewired cells since placement repair
-# (scan stitch, port and enable buffers, lockup latches, clock gate copies, sram clock buffers)
+# (scan stitch, port and enable buffers, lockup latches, clock gate copies, sram clock buffers), with
+# scan_mode free, because the flow mode holds it at 0, under which the reset bypass select is constant and
+# no repair saw the nets that it drives (sign-off times them in every mode)
+unset_case_analysis [get_ports scan_mode]
 repair_design_helper
+set_case_analysis 0 [get_ports scan_mode]
 
 # setup repair stops after 400 moves, because it spent over a thousand on one clock gate enable without
 # changing its slack; hold repair stops at 6% more cells, because paths whose hold and setup both depend

@@ -67,3 +67,12 @@ Runs
      - not reported
      - stopped
      - 1,420 cells added to the second pass's
+   * - fourth pass, changed RTL (``full_04.rst``)
+     - ``61420fd``
+     - clock tree
+     - -11.7 (placement estimate, after the tree)
+     - -0.03
+     - +4.6 ps (placement estimate)
+     - not routed
+     - not routed
+     - 101,799 cells at synthesis, 31,680 um2

@@ -30,7 +30,12 @@ A third pass (`runs/full_03.rst`) runs the new ECO stage on
 the second pass's routed database: it repaired clock pin slew, the unbuffered
 net, and hold at both corners by its own estimate, and routes only the
 changed nets, but its detailed route did not end in the time left and was
-stopped, so no sign-off figure below comes from it. The picture is the routed layout of
+stopped, so no sign-off figure below comes from it. A fourth pass
+(`runs/full_04.rst`) on the changed RTL, with the grouping of far clock pins
+and the slew repair with `scan_mode` free now ahead of routing, has run from
+synthesis to the clock tree: setup -11.7 ps and hold +4.6 ps after the tree
+(placement estimates), against -75.9 ps and +4.7 ps at the same point of the
+second pass; it has not been routed. The picture is the routed layout of
 the second pass, without the supply straps.
 
 ## Targets and results
