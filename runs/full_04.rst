@@ -32,6 +32,16 @@ Two repairs of the ECO stage now also run after the tree
       [INFO RSZ-0036] Found 1 capacitance violations.
       [INFO RSZ-0038] Inserted 39 buffers in 17 nets.
 
+Placement
+---------
+
+The placement scripts did not change, and the unit picture of the placed
+database (``runs/place_units_04.png``, ``make flow-unit-image``) shows the
+second pass's arrangement: the logic in the north 60% of the die, ``u_control``
+centred at x = 73, y = 423 um, the LLR port at y 458 to 494 um, about 200 um
+north of its pins, and the band east of the estimate SRAMs nearly empty south
+of y = 110 um.
+
 Clock tree
 ----------
 
