@@ -37,10 +37,9 @@ Placement
 
 The placement scripts did not change, and the unit picture of the placed
 database (``runs/place_units_04.png``, ``make flow-unit-image``) shows the
-second pass's arrangement: the logic in the north 60% of the die, ``u_control``
-centred at x = 73, y = 423 um, the LLR port at y 458 to 494 um, about 200 um
-north of its pins, and the band east of the estimate SRAMs nearly empty south
-of y = 110 um.
+second pass's arrangement: the grid SRAM columns in the south-west hold
+almost no logic beside them, ``u_control`` is centred at x = 73, y = 423 um,
+and the LLR port stands at y 458 to 494 um, about 200 um north of its pins.
 
 Clock tree
 ----------
