@@ -81,8 +81,8 @@ from the project's own checks on the same database. First-pass figures
 
 - Closed: specification, interface specification, integration notes,
   design review table, reference model and its decision check, the RTL
-  at NUM_CMAC = 2 with one change after the freeze, the self-checking testbench with twelve runs and reset
-  checks at every port, coverage, mutants, CI, the floorplan and its check,
+  at NUM_CMAC = 2 with one change after the freeze, the self-checking
+  testbench with twelve runs and reset checks at every port, coverage, mutants, CI, the floorplan and its check,
   scan insertion with 16 chains, lockup latches and port buffers, the 4:1
   outline at 52.96% routed, the power grid (DRC clean, 0.76% drop), routing
   without violations, GDS, LEF and the hand-off views, shift-mode timing, the
@@ -105,12 +105,17 @@ from the project's own checks on the same database. First-pass figures
   repairs clock pin slew, slew and load with `scan_mode` free, setup and hold
   on the routed database and routes only the nets that it changed. On this
   block its repairs ran in 13 minutes; its detailed route still sweeps every
-  region in each of its first three passes (48 minutes each), and one pin
+  region in each of its first three passes (the first took 48 minutes), and one pin
   without an access point restarted it, so it was stopped in the third
   pass. The stage now finds such pins before routing; that check ran only
-  on a small design of the platform. Sizing on the routed wires gained nothing on the `dec_valid` paths,
-  and delaying their capture clocks found no room for hold; their fix belongs
-  in placement, the pin table or the RTL (run record of the third pass).
+  on a small design of the platform. Sizing on the routed wires gained
+  nothing on the `dec_valid` paths, and delaying their capture clocks found
+  no room for hold, so their fix is the RTL change above (run record of the
+  third pass).
+- The fourth pass, on the changed RTL with the clock grouping and the slew
+  repair with `scan_mode` free moved ahead of routing, has reached the clock
+  tree (run record `runs/full_04.rst`); routing, the ECO stage, the final
+  stage, the views and sign-off are still to run on it.
 - Detailed routing still takes about 3 hours with 8 threads and 39 GB, most
   violations on M2 at the cells' pins. Placement crowds the north 60% of the
   die (unit picture `runs/place_units_02.png`).
