@@ -10,6 +10,8 @@ BENCH_TOP = $(call design_value,["bench"]["top"])
 BENCH_FILES = $(call design_value,["bench"]["files"])
 CLOCK_PERIOD = $(call design_value,["clocks"][0]["period_ns"])
 MODELS = $(wildcard tb/models/*.sv)
+# bound into the control unit, so that make bench also counts decode results taken in the cycle of a configuration take
+TAKE_PROBE = tb/slrx_tb_take_probe.sv
 
 .PHONY: all lint bench check-design check-function check-early ci clean
 all: lint bench
@@ -21,10 +23,10 @@ lint:
 BENCH_DIR = build/bench
 BENCH_BIN = $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
-$(BENCH_BIN): $(RTL) $(BENCH_FILES) $(MODELS) $(DESIGN_JSON)
+$(BENCH_BIN): $(RTL) $(BENCH_FILES) $(MODELS) $(TAKE_PROBE) $(DESIGN_JSON)
 	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
 		--timescale 1ns/1ps --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj \
-		$(RTL) $(MODELS) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 || { tail -n 20 $(BENCH_DIR)/build.log; exit 1; }
+		$(RTL) $(MODELS) $(BENCH_FILES) $(TAKE_PROBE) > $(BENCH_DIR)/build.log 2>&1 || { tail -n 20 $(BENCH_DIR)/build.log; exit 1; }
 
 $(BENCH_BIN): | $(BENCH_DIR)
 $(BENCH_DIR):
@@ -46,6 +48,19 @@ bench: $(BENCH_BIN)
 		done; \
 		exit $$status; \
 	}
+
+# the take_bad case places each result one cycle after the configuration take, so every output still matches
+# and the run must fail on its count of results taken in the cycle of a take, and on nothing else
+.PHONY: bench-bad
+bench-bad: $(BENCH_BIN)
+	@log=$(BENCH_DIR)/take_bad.log; \
+	$(BENCH_BIN) +verilator+quiet +test=take_bad +period_ns=$(CLOCK_PERIOD) > $$log 2>&1; \
+	status=$$?; \
+	grep -e 'BENCH' -e 'configuration take' $$log; \
+	if [ $$status -eq 0 ] || ! grep -q 'BENCH FAIL: 0 decode results taken in the cycle of a configuration take' $$log \
+		|| ! grep -q 'BENCH FAIL: 1 failures in run take_bad' $$log; then \
+		echo "bench-bad: take_bad did not fail on its take count alone, see $$log"; exit 1; \
+	fi
 
 check-design:
 	signoff run signoff/slrx.toml -j $(THREADS) --only lock,design,bench --out build/signoff/design

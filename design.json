@@ -67,6 +67,7 @@
   "bench": {
     "top": "slrx_tb",
     "files": [
+      "tb/slrx_tb_take_pkg.sv",
       "tb/slrx_tb.sv",
       "tb/slrx_tb_csr_monitor.sv",
       "tb/slrx_tb_llr_sink.sv",

@@ -105,12 +105,16 @@ Lowland-SLRX design review.
      - R5, D1
    * - drops
      - Two decode results rejected in consecutive cycles (DMRS field 3 and an
-       allocation past the pool), DROPPED_JOBS read as 2. Then a job waits
-       for symbol 11 of its slot while the LLR port is stalled, and the next
-       slot overwrites it. The job's packet is completed with zero LLRs and
-       the error bit, and a job of the next slot is bit-exact. Finally 300
-       results with DMRS field 3 are sent while a configuration reset is
-       held, and DROPPED_JOBS reads 255 after it.
+       allocation past the pool), DROPPED_JOBS read as 2. Then 300 results
+       with DMRS field 3 are sent while a configuration reset is held, and
+       DROPPED_JOBS reads 255 after it. A job waits for symbol 11 of its slot
+       while the LLR port is stalled, and the next slot overwrites it. The
+       job's packet is completed with zero LLRs and the error bit, and a job
+       of the next slot is bit-exact. Finally the bank is written again, and
+       three register writes (POOL to one subchannel, POOL back to two,
+       LLR_SCALE) are each taken by the core in the cycle in which a decode
+       result is taken, which is rejected, accepted and run under the new
+       scale (section Changes after the RTL freeze).
      - S Jobs and control, Configuration and crossings, I Decode results,
        I Outcomes where requests meet
      - R6, D4
@@ -371,7 +375,8 @@ first line is a comment that names its generator
      - 32
      - steps, sample beats, LLR beats, RSRP, RSSI and PSFCH records, final
        DROPPED_JOBS, ZERO_DET_PAIRS, SYMBOL_ERRORS, DROPPED_RECORDS
-       (0xFFFFFFFF when not predicted), watchdog limit in clk cycles
+       (0xFFFFFFFF when not predicted), watchdog limit in clk cycles, decode
+       results that must be taken in the cycle of a configuration take
    * - ``samples.hex``
      - 74
      - {smp_tuser, smp_tdata} of each beat in sending order
@@ -400,7 +405,8 @@ first line is a comment that names its generator
      - c is the decode result, a[0] marks the turnaround start
    * - 0x03
      - CSR_WRITE
-     - register a[7:0] gets b
+     - register a[7:0] gets b, alongside later steps when c[0] is set (later
+       register and reset steps wait for it)
    * - 0x04
      - CSR_CHECK
      - register a[7:0] must equal b under mask c[31:0]
@@ -440,9 +446,10 @@ and zero data with the error bit set from that beat on.
 Generation
 ----------
 
-``python3 model/gen_cases.py`` rewrites every run but core_reset, and
-``python3 model/gen_cases.py NAME ...`` rewrites the named ones. It uses
-numpy and fixed seeds, so the output is reproducible.
+``python3 model/gen_cases.py`` rewrites every run but core_reset, together
+with the bad case take_bad, and ``python3 model/gen_cases.py NAME ...``
+rewrites the named ones. It uses numpy and fixed seeds, so the output is
+reproducible.
 ``python3 tests/cases/gen_core_reset.py`` writes core_reset. It builds the
 model's core_reset run and adds the two resets of section Resets, and
 ``model/gen_cases.py`` skips that run with a note. The channel simulator
@@ -462,7 +469,7 @@ writes are made between jobs and followed by a 200-cycle wait and a STATUS
 check. Counters are read after a 400-cycle wait. Each symbol is followed by
 a wait of 600 cycles, or 4,200 cycles in the workload run.
 
-The cases take 4.1 MB. The watchdog limit in ``meta.hex`` is twice the
+The cases take 4.3 MB. The watchdog limit in ``meta.hex`` is twice the
 run's length counted at 60 cycles a pair, plus 20,000 cycles.
 
 Sanity check
@@ -784,7 +791,69 @@ Not run on the changed RTL: the equivalence checks and the gate-level
 simulation, which read the netlists of a layout (the final database), and no
 layout of the changed RTL exists yet; they run with the next full pass.
 
-Not tested: no run takes a decode result in the cycle in which the core takes
-a new configuration, so the new rule for that cycle has no check of its own.
-The bench writes the configuration while no result is offered, and the
-cycle in which the core takes an offer depends on the crossing.
+The new rule is tested at the end of the drops run. Each of three register
+writes runs alongside a burst of 40 decode results in consecutive cycles,
+followed by one cycle without a result and then a last result. The results
+of the burst are rejected under either pool (DMRS field 3, NUM_SUBCH zero, an
+allocation from subchannel 2), so their outcome does not depend on the cycle
+of the take. The offer crosses while the burst runs. The core
+checks each result in the cycle after its transfer and takes no
+configuration in that cycle, so it takes the write in the cycle after the
+gap, in which the last result is transferred. The reference model applies
+each write before the results that follow it, which is the specification's
+outcome for a result taken in the cycle of the take.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - write
+     - last result
+     - expected, new configuration
+     - old configuration
+   * - POOL from two 12-RB subchannels to one (6 PSCCH RBs, 3 symbols)
+     - subchannel 1, tag 4
+     - rejected, counted in DROPPED_JOBS
+     - a packet with tag 4
+   * - POOL back to two subchannels (10 PSCCH RBs, 2 symbols)
+     - subchannel 1, two layers, 64QAM, tag 5
+     - 1,584 LLR beats and an RSRP record
+     - rejected
+   * - LLR_SCALE from 14 to 15
+     - subchannel 0, one layer, 16QAM, tag 6
+     - 600 LLR beats at LLR_SHIFT 15 and an RSRP record
+     - the LLRs at LLR_SHIFT 14
+
+The take itself is internal, so ``make bench`` binds a probe
+(``tb/slrx_tb_take_probe.sv``) into ``slrx_control`` that counts the cycles
+in which dec_valid, dec_ready and core_config_take are all high. Word 11 of
+``meta.hex`` gives the count that a run requires (3 for drops), and a run
+with fewer fails with ``N decode results taken in the cycle of a
+configuration take, 3 required``. The sign-off bench must not reach inside
+the design and also runs on netlists, so it is built without the probe. Its
+runs say so in a note and check the outcomes only.
+
+``make bench`` on the changed RTL passed all 12 runs. Drops counted 3
+coincident cycles and every other run 0. The same run passed with 3 at core
+clock periods of 0.999, 1.0005 and 1.001 ns, which move the crossing against
+the burst. With the frozen ``core_idle`` (which also waits for
+``decode_fire``) in a copy of the RTL, drops fails on the outcome alone,
+because the last result of the first write is accepted under the old pool::
+
+    BENCH FAIL: llr beat 7656 is 0x04165fe7b5531c9, expected 0x05165fe7b5531c9
+
+The bad case ``tests/cases/take_bad`` makes the same three writes with a gap
+of two cycles. The core then takes each write in the second gap cycle and
+the last result follows one cycle later under the new configuration, so
+every output matches. ``make bench-bad`` passes only when this run fails on
+its count and on nothing else::
+
+    bench: 0 decode results taken in the cycle of a configuration take
+    BENCH FAIL: 0 decode results taken in the cycle of a configuration take, 3 required
+    BENCH FAIL: 1 failures in run take_bad
+
+Note that results in consecutive cycles hold off a take for as long as they
+arrive. In the drops run the offer is seen 8 or 9 cycles after the first
+result of a burst and taken 32 or 33 cycles later, after the last. The
+specification states that the core takes an offer when no job is running and
+bounds neither delay, so the runs accept it.

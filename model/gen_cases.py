@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import dataclasses
 import os
 import sys
 
@@ -36,6 +37,8 @@ SYMBOL_GAP = 4200
 WORKLOAD_GAP = 6800
 SHORT_GAP = 600
 COUNTER_SETTLE = 400
+# results in consecutive cycles from the start of a register write, longer than the write and its crossing
+TAKE_BURST = 40
 
 # watchdog budget, generous against 47 cycles a pair at NUM_CMAC = 1
 CYCLES_PER_PAIR = 60
@@ -56,6 +59,7 @@ class Case:
         self.samples = []
         self.cycles = 0
         self.pairs_seen = 0
+        self.take_results = 0
         self.predict = {"dropped_jobs": True, "zero_det_pairs": True,
                         "symbol_errors": True, "dropped_records": True}
 
@@ -70,9 +74,9 @@ class Case:
 
     # configuration port
 
-    def csr_write(self, address, value):
+    def csr_write(self, address, value, alongside=False):
         self.model.csr_write(address, value)
-        self.step(OP_CSR_WRITE, address, value, cycles=4 * CFG_CYCLE)
+        self.step(OP_CSR_WRITE, address, value, int(alongside), cycles=4 * CFG_CYCLE)
 
     def csr_check(self, address, expected=None, mask=0xFFFFFFFF):
         if expected is None:
@@ -195,6 +199,7 @@ class Case:
         for name in ("dropped_jobs", "zero_det_pairs", "symbol_errors", "dropped_records"):
             words.append(counters[name] if self.predict[name] else UNPREDICTED)
         words.append(2 * self.cycles + 20000)
+        words.append(self.take_results)
         return words
 
     def write(self, root):
@@ -226,7 +231,45 @@ class Case:
         return (f"{self.name:12s} steps {meta[0]:5d}  beats {meta[1]:6d}  llr beats {meta[2]:6d}  "
                 f"records {meta[3]}/{meta[4]}/{meta[5]}  counters {self.model.counters}  "
                 f"llr zero {np.mean(llrs == 0):.2f} saturated {np.mean(np.abs(llrs) >= 31):.2f}  "
-                f"watchdog {meta[10]}")
+                f"watchdog {meta[10]}  take {meta[11]}")
+
+
+# configuration takes
+
+def take_with_results(case, noise_var, gap=1):
+    rng = case.rng
+    wide = case.model.bank[REG_POOL]
+    narrow = pool_word(12, 1, 6, 3, False)
+    config = case.model.core_config
+
+    slot = case.slot(53, noise_var)
+    upper = DecodeResult(53, 1, 1, 2, QAM64, 1, n_id=0x5353, source=0x53, tag=0x5)
+    lower = DecodeResult(53, 0, 1, 1, QAM16, 0, n_id=0x5354, source=0x54, tag=0x6)
+    slot.pssch(config, upper, multipath_channel(rng))
+    slot.pssch(config, lower, multipath_channel(rng))
+    case.send_slot(slot, gap=SHORT_GAP)
+
+    # rejected under both pools, so their outcome does not depend on when the core takes the write
+    rejected = (DecodeResult(53, 0, 1, 1, QPSK, 3, n_id=0),
+                DecodeResult(53, 0, 0, 1, QPSK, 0, n_id=0),
+                DecodeResult(53, 2, 1, 1, QPSK, 0, n_id=0))
+
+    # the core takes no configuration in the cycle in which it checks a result, so the burst holds off the take
+    # of the write that runs alongside it. The take falls in the cycle after the gap, with the last result.
+    writes = ((REG_POOL, narrow, dataclasses.replace(upper, tag=0x4)),
+              (REG_POOL, wide, upper),
+              (REG_LLR_SCALE, 15, lower))
+    for address, value, result in writes:
+        case.csr_write(address, value, alongside=True)
+        for index in range(TAKE_BURST):
+            case.decode(dataclasses.replace(rejected[index % 3], n_id=index))
+        case.wait(gap)
+        case.decode(result)
+        case.take_results += 1
+        case.wait_llr()
+        case.settle_config()
+        case.wait(COUNTER_SETTLE)
+        case.csr_check(REG_DROPPED_JOBS)
 
 
 # runs
@@ -620,6 +663,21 @@ def run_drops():
     case.decode(decode)
     case.wait_llr()
 
+    # configuration writes taken in the cycle of a decode result, after the bank is written again
+    case.configure(pool_word(12, 2, 10, 2, False), noise_var, 14, sensing=2)
+    take_with_results(case, noise_var)
+
+    case.check_counters()
+    case.finish()
+    return case
+
+
+def run_take_bad():
+    case = Case("take_bad", 111)
+    case.start_run()
+    noise_var = noise_for(22)
+    case.configure(pool_word(12, 2, 10, 2, False), noise_var, 14, sensing=2)
+    take_with_results(case, noise_var, gap=2)
     case.check_counters()
     case.finish()
     return case
@@ -762,6 +820,7 @@ RUNS = {
     "drops": run_drops,
     "backpressure": run_backpressure,
     "symbols": run_symbols,
+    "take_bad": run_take_bad,
 }
 
 # runs whose committed case another generator extends

@@ -97,6 +97,7 @@ module slrx_tb;
   int expected_rssi = 0;
   int expected_psfch = 0;
   longint unsigned watchdog_cycles = 64'd100000;
+  int take_required = 0;
   int failures = 0;
 
   function automatic void fail(input string reason);
@@ -137,6 +138,7 @@ module slrx_tb;
       expected_rssi = int'(meta[4]);
       expected_psfch = int'(meta[5]);
       watchdog_cycles = longint'(meta[10]);
+      take_required = int'(meta[11]);
       if (step_count > MAX_STEPS || sample_count > MAX_SAMPLES || expected_llr > llr_sink.MAX_BEATS
           || expected_rsrp > record_sink.MAX_RECORDS || expected_rssi > record_sink.MAX_RECORDS
           || expected_psfch > record_sink.MAX_RECORDS) begin
@@ -666,6 +668,21 @@ module slrx_tb;
     end
   endtask
 
+  // a register write that runs alongside later steps, so that they meet its crossing
+  logic csr_write_alongside = 1'b0;
+
+  task automatic start_csr_write_alongside(input logic [7:0] address, input logic [31:0] data);
+    csr_write_alongside = 1'b1;
+    fork
+      begin
+        logic [31:0] unused;
+
+        csr_access(1'b1, address, data, unused, 1'b0);
+        csr_write_alongside = 1'b0;
+      end
+    join_none
+  endtask
+
   task automatic run_step(input int index);
     logic [127:0] step = steps[index];
     logic [7:0] op = step[127:120];
@@ -674,6 +691,10 @@ module slrx_tb;
     logic [63:0] c = step[63:0];
     logic keep = index + 1 < step_count && steps[index + 1][127:120] inside {OP_CSR_WRITE, OP_CSR_CHECK};
     logic [31:0] unused;
+
+    if (op inside {OP_CSR_WRITE, OP_CSR_CHECK, OP_CORE_RESET, OP_CFG_RESET}) begin
+      wait (!csr_write_alongside);
+    end
 
     case (op)
       OP_SYMBOL: begin
@@ -687,6 +708,8 @@ module slrx_tb;
       OP_CSR_WRITE, OP_CSR_CHECK: begin
         if (cfg_reset_alongside) begin
           fail($sformatf("step %0d uses the register port during a configuration reset", index));
+        end else if (op == OP_CSR_WRITE && c[0]) begin
+          start_csr_write_alongside(step[103:96], b);
         end else if (op == OP_CSR_WRITE) begin
           csr_access(1'b1, step[103:96], b, unused, keep);
         end else begin
@@ -754,7 +777,7 @@ module slrx_tb;
     if (deferred_reset != '0) begin
       fail("a deferred reset found no SYMBOL step after it");
     end
-    wait (!cfg_reset_alongside && !core_reset_alongside);
+    wait (!cfg_reset_alongside && !core_reset_alongside && !csr_write_alongside);
 
     // drain and final counts
     while (llr_position < expected_llr || records_received < expected_rsrp + expected_rssi + expected_psfch) begin
@@ -767,6 +790,18 @@ module slrx_tb;
       end
     end
     wait_cycles(16);
+
+    // decode results taken in the cycle of a configuration take
+    if (slrx_tb_take_pkg::probe_built) begin
+      $display("bench: %0d decode results taken in the cycle of a configuration take", slrx_tb_take_pkg::coincidences);
+      if (slrx_tb_take_pkg::coincidences < take_required) begin
+        fail($sformatf("%0d decode results taken in the cycle of a configuration take, %0d required",
+                       slrx_tb_take_pkg::coincidences, take_required));
+      end
+    end else if (take_required > 0) begin
+      $display("bench: no take probe in this build, %0d results in the cycle of a configuration take not counted",
+               take_required);
+    end
 
     if (turnaround_cycles >= 0) begin
       $display("FIGURE turnaround_cycles %0d", turnaround_cycles);
