@@ -470,6 +470,10 @@ Outcomes where requests meet
    * - decode result taken in the cycle in which the core takes a new
        configuration
      - the result is checked, queued and run under the new configuration
+   * - decode results in consecutive cycles while an offer waits
+     - the core checks each result in the cycle after it is taken and takes
+       no offer in that cycle, so the offer waits for the first cycle
+       without a check, however long the results keep coming
    * - counter write and a status increment in one cycle
      - the counter becomes the increment
    * - record port stalled while the ring fills

@@ -856,4 +856,12 @@ Note that results in consecutive cycles hold off a take for as long as they
 arrive. In the drops run the offer is seen 8 or 9 cycles after the first
 result of a burst and taken 32 or 33 cycles later, after the last. The
 specification states that the core takes an offer when no job is running and
-bounds neither delay, so the runs accept it.
+bounds neither delay, so the runs accept it (interface specification, section
+Outcomes where requests meet).
+
+With these runs, ``signoff run signoff/slrx.toml --only
+lock,design,bench,coverage,mutants`` on commit ``ad3293a`` passed design,
+bench, coverage and mutants with the figures above (99.24% of lines, 97.80%
+of branches, 29 of 30 and 18 of 20 mutants caught, the same three
+survivors), in 11 min 49 s with 4 jobs. The lock check was not applicable in
+that run's checkout, which had no copy of the locked limits beside it.
