@@ -1,13 +1,30 @@
 FLOW_ECO_TIMEOUT ?= 5h
 
-$(eval $(call flow_inputs,eco,flow/eco.mk flow/eco_extract.tcl flow/eco.tcl flow/clock_groups.tcl flow/global_route.tcl $(FLOW_COMMON)))
+# FLOW_ECO=0 passes the routed database to the final stage unchanged, for a sign-off of the routed block when
+# the stage's detailed route does not fit the time at hand; the setting is one of the stage's inputs
+FLOW_ECO ?= 1
+FLOW_ECO_INPUTS = flow/eco.mk flow/eco_extract.tcl flow/eco.tcl flow/clock_groups.tcl flow/global_route.tcl $(FLOW_COMMON)
+
+$(FLOW_BUILD)/eco.inputs: FORCE
+	@mkdir -p $(@D)
+	@{ md5sum $(FLOW_ECO_INPUTS); echo "FLOW_ECO=$(FLOW_ECO)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: flow-eco
 flow-eco: $(FLOW_BUILD)/eco.odb
 
 # the last repairs on the routed database: clock pin slew, slew and load with the test controls free, setup by
-# sizing and by later capture clocks, and hold, after which only the nets that changed are routed again; its
+# sizing, and hold, after which only the nets that changed are routed again; its
 # result replaces ORFS's routed database and constraints, so that the final stage continues from it
+ifeq ($(FLOW_ECO),0)
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/eco.inputs
+	@echo "eco: stage skipped (FLOW_ECO=0), the routed database goes to the final stage unchanged"
+	rm -f $@ $(FLOW_BUILD)/eco.sdc $(FLOW_BUILD)/eco_before.spef
+	cp $(FLOW_BUILD)/route.sdc $(FLOW_BUILD)/eco.sdc
+	cp $< $@
+	cp $@ $(FLOW_RESULTS)/5_route.odb
+	cp $(FLOW_BUILD)/eco.sdc $(FLOW_RESULTS)/5_route.sdc
+else
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/eco.inputs
 	rm -f $@ $(FLOW_BUILD)/eco.sdc $(FLOW_BUILD)/eco_before.spef
 	timeout $(FLOW_ECO_TIMEOUT) $(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
@@ -19,3 +36,4 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/eco.inputs
 	test -s $@ && test -s $(FLOW_BUILD)/eco.sdc
 	cp $@ $(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_BUILD)/eco.sdc $(FLOW_RESULTS)/5_route.sdc
+endif

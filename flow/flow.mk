@@ -77,6 +77,7 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/cts.inputs
 
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/route.inputs
 	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-route
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_BUILD)/route.sdc
 	cp $(FLOW_RESULTS)/5_route.odb $@
 
 # the last repairs on the routed database
