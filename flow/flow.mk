@@ -32,7 +32,12 @@ endef
 .PHONY: FORCE
 FORCE:
 
-$(eval $(call flow_inputs,synth,$(FLOW_RTL) $(DESIGN_JSON) flow/synth.mk))
+# synthesis reads only the source list of the design description, so its bench and sign-off entries do not
+# rerun the flow
+$(FLOW_BUILD)/synth.inputs: FORCE
+	@mkdir -p $(@D)
+	@{ md5sum $(FLOW_RTL) flow/synth.mk; $(or $(PYTHON_EXE),python3) -c 'import json, sys; design = json.load(open(sys.argv[1])); print("sources", json.dumps([design["files"], design.get("inc")]))' $(DESIGN_JSON); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(eval $(call flow_inputs,floorplan,flow/floorplan.mk flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl $(FLOW_COMMON)))
 $(eval $(call flow_inputs,global,flow/place.mk flow/pins.tcl flow/scan_stitch.tcl flow/legalize.tcl $(FLOW_COMMON)))
 $(eval $(call flow_inputs,place,flow/place.mk flow/place_repair.tcl $(FLOW_COMMON)))
