@@ -1,7 +1,8 @@
 FLOW_ECO_TIMEOUT ?= 5h
 
 # FLOW_ECO=0 passes the routed database to the final stage unchanged, for a sign-off of the routed block when
-# the stage's detailed route does not fit the time at hand; the setting is one of the stage's inputs
+# the stage's detailed route does not fit the time at hand; the setting is one of the stage's inputs, so it
+# must be given to every later make command that reaches this stage, or the stage runs in full
 FLOW_ECO ?= 1
 FLOW_ECO_INPUTS = flow/eco.mk flow/eco_extract.tcl flow/eco.tcl flow/clock_groups.tcl flow/global_route.tcl $(FLOW_COMMON)
 

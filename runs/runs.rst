@@ -69,10 +69,10 @@ Runs
      - 1,420 cells added to the second pass's
    * - fourth pass, changed RTL (``full_04.rst``)
      - ``61420fd``
-     - clock tree
-     - -11.7 (placement estimate, after the tree)
+     - sign-off, ECO stage skipped
+     - -10.3 (sign-off, SS)
      - -0.03
-     - +4.6 ps (placement estimate)
-     - not routed
-     - not routed
-     - 101,799 cells at synthesis, 31,680 um2
+     - -25.1 ps at FF, 151 endpoints (sign-off)
+     - 0
+     - pass
+     - 14,389 um2 of cells, 101,799 cells at synthesis

@@ -13,65 +13,56 @@ OpenROAD-flow-scripts with the project's own Tcl hooks.
 The block is not signed off. The RTL was frozen at commit ``5be8a30``
 (specification, section Floorplan, RTL freeze), and one change has come since,
 for the setup miss at its cause: `core_idle` no longer waits for a decode
-result taken in the same cycle. The bench, coverage and mutants pass on the
-changed RTL with the figures below; no layout of it exists yet, so the layout
-figures below are of the frozen RTL. The second full pass, on the
-129.6 x 518.4 um outline that 52% utilization gives, carries a fix for each
-class of miss of the first pass and has been routed with no violation,
-streamed, abstracted and given its hand-off views. The whole
-`signoff run signoff/slrx.toml --record` on it (run record
-`runs/full_02.rst`, `runs/signoff.csv`) passed 24 checks, among them DRC,
-LVS, routing, IR drop and shift-mode timing, and failed on setup at SS
-(-68.7 ps), hold (-22.4 ps at FF), clock pin slew and one port register's
-skew, and one unbuffered net's slew. Every miss of that run is listed in
-`signoff/pending`, and the rows of the first pass under which nothing failed
-any more have been removed; the run has not been repeated with the new list.
-A third pass (`runs/full_03.rst`) runs the new ECO stage on
-the second pass's routed database: it repaired clock pin slew, the unbuffered
-net, and hold at both corners by its own estimate, and routes only the
-changed nets, but its detailed route did not end in the time left and was
-stopped, so no sign-off figure below comes from it. A fourth pass
-(`runs/full_04.rst`) on the changed RTL, with the grouping of far clock pins
-and the slew repair with `scan_mode` free now ahead of routing, has run from
-synthesis to the clock tree: setup -11.7 ps and hold +4.6 ps after the tree
-(placement estimates), against -75.9 ps and +4.7 ps at the same point of the
-second pass; it has not been routed. The picture is the routed layout of
-the second pass, without the supply straps.
+result taken in the same cycle. The fourth full pass, on the changed RTL and
+the 129.6 x 518.4 um outline, has been routed without violations, streamed,
+abstracted, given its hand-off views and taken through the whole
+`signoff run signoff/slrx.toml --record` (run record `runs/full_04.rst`,
+`runs/signoff.csv`) with the ECO stage skipped. That run passed 25 checks,
+among them equivalence and gate-level simulation on the changed RTL, DRC,
+LVS, routing and IR drop, and ended SIGNOFF FAIL on small timing misses:
+setup -10.3 ps at SS on four CMAC endpoints, hold -25.1 ps at FF on 151
+ingest skid endpoints and -23.6 ps at SS on a scan input, 29 slew
+overshoots on routed wires, clock pin slew 62.6 ps on two pins, and port
+skew 65.3 ps on seven ingest port registers. Utilization is 53.06%, just
+over its band. Every miss stands in `signoff/pending`. The ECO stage, which
+repairs hold, setup and slew on the extracted routed wires, is the next
+step and has not run on this pass. The picture is the routed layout of the
+fourth pass, without the supply straps.
 
 ## Targets and results
 
-Function figures come from `signoff run --only
-lock,design,bench,coverage,mutants` on the changed RTL of commit
-``61420fd`` (a later commit changes only a comment in it), which gave the same figures as the runs of commit ``56a0e28`` on the
-frozen RTL, and from the whole sign-off run of the second pass. Layout figures come from the second full pass (run record
-`runs/full_02.rst`), built with the flow of commit ``7ae29f7``, from the
-whole sign-off run on it recorded in `runs/signoff.csv` (55 minutes), and
-from the project's own checks on the same database. First-pass figures
-(`runs/full_01.rst`) are marked 1.
+Figures come from the whole sign-off run of the fourth full pass (run record
+`runs/full_04.rst`), recorded in `runs/signoff.csv` (60 minutes), built with
+`make signoff FLOW_ECO=0 SIGNOFF_ARGS=--record` at commit ``e3b46e1`` on the
+RTL of commit ``61420fd``, and from the project's own checks in the same
+command on the same database. Second-pass figures (`runs/full_02.rst`, frozen
+RTL) are marked 2. Timing figures rest on the kit's SRAM views, which are
+typical only and are read at every corner, so slack on paths through the
+SRAMs is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench, bit-exact to the model | 12 runs | 12 pass, with the reset checks at every port | sign-off bench |
-| gate-level simulation, synthesized and final netlists | every run | pass on the frozen RTL; not run on the changed RTL | sign-off gatesim |
+| bench, bit-exact to the model | 12 runs | 12 pass, with the reset checks at every port and a decode result taken in the cycle of a configuration take | sign-off bench |
+| gate-level simulation, synthesized and final netlists | every run | pass | sign-off gatesim |
 | line and branch coverage | 90% | 99.24%, 97.80% | sign-off coverage |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (survivors listed in `doc/verification.rst`) | sign-off mutants |
 | cycles for a full-band two-layer symbol | 3,500 | 3,168 | sign-off goals |
 | turnaround, decode result to first LLR | 64 cycles | 60 | sign-off goals |
-| equivalence with the synthesized netlist and the RTL | proved | pass on the frozen RTL; not run on the changed RTL, which has no layout yet | sign-off equiv, rtl |
+| equivalence with the synthesized netlist and the RTL | proved | pass | sign-off equiv, rtl |
 | outline | 4:1, long axis north-south, 66,000 to 68,100 um2 | 129.6 x 518.4 um, 67,185 um2 | sign-off goals, `make targets-check` |
-| utilization, routed | 52% within one point | 52.96% (54.1% in 1) | `make targets-check` |
-| placed cells | about 50,000 (estimate) | 108,725, taps aside | `make targets-check` |
-| SLVT share of cells | 25% | 1.05% | `make targets-check` |
-| setup at SS, func, extracted, 5% OCV | no violation | -68.7 ps, 62 endpoints (miss; -53.2 ps in 1) | sign-off slack |
-| hold at SS, TT and FF, func | no violation | -3.4, -4.7 and -22.4 ps, 1, 10 and 151 endpoints (miss; -21.1 ps at FF in 1) | sign-off slack |
-| setup and hold in shift | no violation | setup passes; hold as in func (miss; -515 ps setup in 1) | sign-off slack |
-| register file read slack per port at SS | positive | every port, worst 26.5 ps on port 1 (-53.2 ps in 1) | `make regfile-report`, `runs/regfile_ports.rpt` |
-| port-register skew, clock latency | 5% of the period | 51.4 ps on one of 707 registers (miss), mean arrival 458 ps at SS | sign-off clocks |
-| clock pin slew at TT | 60 ps | 170 ps on 345 pins (miss; 214 ps on 49 in 1) | sign-off clocks |
-| slew and capacitance | Liberty limits | 75 pins over, one net (miss; 96 in 1) | sign-off electrical |
-| static IR drop | 3% a rail | 0.76% (5.3 mV) | sign-off ir |
-| power, workload at TT | stated | 60.3 mW | sign-off power |
-| DRC | no class beyond a stock block's | pass (two grid rules in 1) | sign-off drc |
+| utilization, routed | 52% within one point | 53.06% (miss; 52.96% in 2) | `make targets-check` |
+| placed cells | about 50,000 (estimate) | 109,225, taps aside | `make targets-check` |
+| SLVT share of cells | 25% | 0.87% | `make targets-check` |
+| setup at SS, func, extracted, 5% OCV | no violation | -10.3 ps, 4 endpoints (miss; -68.7 ps in 2) | sign-off slack |
+| hold at SS, TT and FF, func | no violation | -23.6, -11.3 and -25.1 ps, 2, 8 and 151 endpoints (miss; -3.4, -4.7 and -22.4 ps in 2) | sign-off slack |
+| setup and hold in shift | no violation | setup passes; hold as in func (miss) | sign-off slack |
+| register file read slack per port at SS | positive | every port, worst 91.4 ps on port 1 (26.5 ps in 2) | `make regfile-report`, `runs/regfile_ports.rpt` |
+| port-register skew, clock latency | 5% of the period | 65.3 ps on 7 of 342 registers (miss; 51.4 ps in 2), mean arrival 478 ps at SS | sign-off clocks |
+| clock pin slew at TT | 60 ps | 62.6 ps on 2 pins (miss; 170 ps on 345 in 2) | sign-off clocks |
+| slew and capacitance | Liberty limits | slew 364.5 ps on 29 pins at SS (miss); capacitance passes (one net at 119 fF in 2) | sign-off electrical |
+| static IR drop | 3% a rail | 0.71% (4.95 mV, VSS) | sign-off ir |
+| power, workload at TT | stated | 60.4 mW | sign-off power |
+| DRC | no class beyond a stock block's | pass | sign-off drc |
 | LVS, routing, grid, macros, crossings, structure | clean | pass | sign-off |
 | scan chains flushed | 16 | 16 pass on the final netlist | `make scan-sim` |
 | control outputs known after reset, four-state | 6 | 6 on the final netlist | `make reset-sim` |
@@ -82,43 +73,37 @@ from the project's own checks on the same database. First-pass figures
 - Closed: specification, interface specification, integration notes,
   design review table, reference model and its decision check, the RTL
   at NUM_CMAC = 2 with one change after the freeze, the self-checking
-  testbench with twelve runs and reset checks at every port, coverage, mutants, CI, the floorplan and its check,
-  scan insertion with 16 chains, lockup latches and port buffers, the 4:1
-  outline at 52.96% routed, the power grid (DRC clean, 0.76% drop), routing
-  without violations, GDS, LEF and the hand-off views, shift-mode timing, the
-  register file's read ports, equivalence, gate-level simulation and LVS
-  (the last three on the frozen RTL).
-- Open (each in `signoff/pending` with its figure and cause): setup at SS on
-  the paths from the `dec_valid` input into `u_control` (-68.7 ps), which
-  cross about 140 um from the east-edge pin and 16 levels of logic, most of
-  them in the same-cycle use of a taken result by the configuration take
-  (`core_idle`); the RTL change of commit ``61420fd`` removes that use,
-  and its effect on timing is measured only by the next full pass; hold at
-  FF (-22.4 ps, 151 endpoints), which the flow's hold repair at global routing
-  read as met through its parasitics; clock pin slew (170 ps), on leaf nets of
-  the ingest skid gates whose registers spread over up to 150 um along the
-  sample pins; one register's port skew (51.4 ps against 50 ps); one NAND2x1
-  net that is constant in the flow's mode and so never repaired. The
-  second pass's run record has the paths; the third pass's record has what
-  the ECO stage did about them.
+  testbench with twelve runs, reset checks at every port and a run that
+  takes a decode result in the cycle of a configuration take, coverage,
+  mutants, CI, the floorplan and its check, scan insertion with 16 chains,
+  lockup latches and port buffers, the 4:1 outline, the power grid (DRC
+  clean, 0.71% drop), routing without violations, GDS, LEF and the hand-off
+  views, shift-mode setup, the register file's read ports, equivalence,
+  gate-level simulation and LVS, all on the changed RTL (fourth pass).
+- Open (each in `signoff/pending` with its figure and cause): setup at SS
+  (-10.3 ps on four CMAC accumulator endpoints, which the repair after global
+  routing estimated at +0.5 ps); hold at FF (-25.1 ps on 151 ingest skid
+  endpoints, met by that repair on its estimated wires) and at SS and TT on
+  the scan input scan_in[0] (-23.6 ps); 29 slew overshoots on routed wires
+  (worst 364.5 ps against 320 ps); clock pin slew (62.6 ps on two pins);
+  port skew (65.3 ps on seven ingest port registers); utilization (53.06%
+  against 52% within one point, with 3,304 hold buffers). The run record of
+  the fourth pass has the paths.
 - The ECO stage (`make flow-eco`, between `flow-route` and `flow-final`)
-  repairs clock pin slew, slew and load with `scan_mode` free, setup and hold
-  on the routed database and routes only the nets that it changed. On this
-  block its repairs ran in 13 minutes; its detailed route still sweeps every
-  region in each of its first three passes (the first took 48 minutes), and one pin
-  without an access point restarted it, so it was stopped in the third
-  pass. The stage now finds such pins before routing; that check ran only
-  on a small design of the platform. Sizing on the routed wires gained
-  nothing on the `dec_valid` paths, and delaying their capture clocks found
-  no room for hold, so their fix is the RTL change above (run record of the
-  third pass).
-- The fourth pass, on the changed RTL with the clock grouping and the slew
-  repair with `scan_mode` free moved ahead of routing, has reached the clock
-  tree (run record `runs/full_04.rst`); routing, the ECO stage, the final
-  stage, the views and sign-off are still to run on it.
-- Detailed routing still takes about 3 hours with 8 threads and 39 GB, most
-  violations on M2 at the cells' pins. Placement crowds the north 60% of the
-  die (unit picture `runs/place_units_02.png`).
+  repairs clock pin slew, slew and load with `scan_mode` free, setup and
+  hold at both corners on the extracted routed wires, and routes only the
+  nets that it changed. It has run only on the second pass, where its
+  detailed route was stopped unfinished (run record of the third pass), and
+  not on the fourth pass, whose sign-off skipped it (`FLOW_ECO=0`, which
+  must then be given to every later make command) so that both fitted one
+  working period. Running it on the fourth pass's routed database is the
+  next step.
+- Detailed routing still takes 2 h 51 min with 8 threads and a 38 GB peak,
+  most violations on M2 at the cells' pins; fewer V1 cuts on the followpins
+  and routability-driven placement are the fixes not yet tried. Placement
+  crowds the north 55% of the die (unit picture `runs/place_units_04.png`).
+  `make signoff` has not run from a clean checkout as one command; its
+  stages add up to about seven hours with 8 threads.
 - The block has about twice the cells of the plan's estimate of 50,000, for
   the reasons in `runs/trial_synthesis.rst`. NUM_CMAC = 1 would come nearer
   the estimate but measured a turnaround of 84 cycles, over the limit.
@@ -151,7 +136,7 @@ and the ASAP7 kit of the flow.
 | command | what it does |
 |---|---|
 | `make ci` | the test command (`.ci/run` calls it): lint, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check and `signoff run --early` on the placed database, about 30 minutes |
-| `make signoff` | every result from a clean checkout: the flow to GDS and LEF through the ECO stage, the hand-off views, the whole `signoff run signoff/slrx.toml` (`SIGNOFF_ARGS=--record` records `runs/signoff.csv`), then the project's own checks (`scan-sim`, `reset-sim`, `regfile-report`, `targets-check`, `views-check`); an own check that misses passes only when `signoff/pending` lists its key; it has not run end to end as one command, and the stages' times in the run records add up to about nine hours with 8 threads |
+| `make signoff` | every result from a clean checkout: the flow to GDS and LEF through the ECO stage, the hand-off views, the whole `signoff run signoff/slrx.toml` (`SIGNOFF_ARGS=--record` records `runs/signoff.csv`), then the project's own checks (`scan-sim`, `reset-sim`, `regfile-report`, `targets-check`, `views-check`); an own check that misses passes only when `signoff/pending` lists its key; it has not run from a clean checkout as one command, and the stages' times in the run records add up to about seven hours with 8 threads; `FLOW_ECO=0` skips the ECO stage |
 | `make bench`, `make bench-bad` | the testbench outside sign-off, every run, with a probe that counts decode results taken in the cycle of a configuration take; and its failure on a case that misses that cycle |
 | `make lint` | Verilator lint of the RTL |
 | `make flow-synth`, `flow-floorplan`, `flow-global`, `flow-place`, `flow-cts`, `flow-route`, `flow-final`, `flow-gds`, `flow-abstract` | the flow stage by stage, each database in `build/flow`; a stage reruns when the content of its inputs changes |
