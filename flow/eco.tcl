@@ -33,6 +33,15 @@ set cluster_span [eco_setting SLRX_ECO_CLUSTER_SPAN 30]
 set clock_buffer_master [eco_setting SLRX_ECO_CLOCK_BUFFER BUFx12_ASAP7_75t_L]
 set setup_margin [eco_setting SLRX_ECO_SETUP_MARGIN 10]
 set hold_margin [eco_setting SLRX_ECO_HOLD_MARGIN 8]
+# sign-off holds the registers on port paths within 50 ps of the mean clock arrival; the figures below give the
+# worst offset at the slow corner on this clock
+set port_clock [eco_setting SLRX_ECO_PORT_CLOCK clk]
+# all: every signal wire is removed after the edits and the detailed router routes the block afresh on the new
+# guides; changed: only the nets whose pins changed or moved lose their wires
+set reroute [eco_setting SLRX_ECO_REROUTE all]
+if {$reroute ni {all changed}} {
+  utl::error FLW 944 "SLRX_ECO_REROUTE must be all or changed, not $reroute"
+}
 
 # the kit has one set of extraction rules, so one spef serves both corners, and it is read once for each
 # corner because a single read leaves the fast corner on other values
@@ -62,6 +71,9 @@ proc report_figures {label} {
     set worst [expr {max($worst, [get_property $pin slew_max])}]
   }
   dict set figures $label "worst clock pin slew" [format %.1f $worst]
+  set offsets [port_register_offsets $::port_clock [port_register_clock_pins $::port_clock]]
+  dict set figures $label "port registers" [dict size $offsets]
+  dict set figures $label "port register offset" [format %.1f [worst_offset $offsets]]
   puts "eco $label:"
   dict for {name value} [dict get $figures $label] {
     puts [format "  %-24s %10s" $name $value]
@@ -107,6 +119,128 @@ proc routed_signatures {} {
 
 
 
+# clock group buffers
+# a group buffer that flow/clock_groups.tcl inserts adds one buffer level to the pins that it drives; lifting it
+# onto the input net of the buffer that drove its net takes that level out again, so that its pins keep the
+# arrival that the tree gave the net
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# lifts each named group buffer whose net is driven by a buffer; returns {buffer old_net} for each lifted one;
+# lifting the tree stage's group buffers of late port registers in the same way, ahead of the repairs, stopped
+# the repairs in a trial on a test block (EST-0104 after the parasitics estimate, signal 11 in setup repair
+# before it), so only the buffers that step 1 inserts are lifted
+proc lift_clock_groups {names} {
+  set block [ord::get_db_block]
+  set lifted {}
+  foreach name $names {
+    set buffer [$block findInst $name]
+    if {$buffer eq "NULL"} {
+      continue
+    }
+    set input [$buffer findITerm A]
+    set net [$input getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set upper [[[$driver getInst] findITerm A] getNet]
+    if {$upper eq "NULL"} {
+      continue
+    }
+    $input disconnect
+    $input connect $upper
+    lappend lifted [list $buffer $net]
+  }
+  return $lifted
+}
+
+# removes the buffers that drive nothing after a lift, with their nets; a net destroyed ahead of the repairs
+# crashed the repair in a trial (signal 11 in the global router's record of changed nets), so this runs after them
+proc remove_unloaded_drivers {lifted} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach name [lsort -unique [lmap item $lifted {[lindex $item 1] getName}]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || [llength [$net getITerms]] > 1} {
+      continue
+    }
+    set inst [$driver getInst]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        $iterm disconnect
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  return $removed
+}
+
+# registers on port paths: those that an input port reaches and those that reach an output port; the offsets
+# below keep the ones on the clock that they measure
+proc port_register_clock_pins {clock} {
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[sta::is_clock_src [sta::get_port_pin_error port $port]]} {
+      continue
+    }
+    lappend inputs $port
+  }
+  set instances {}
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    dict set instances [get_full_name [$pin instance]] 1
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    if {![$pin is_top_level_port]} {
+      dict set instances [get_full_name [$pin instance]] 1
+    }
+  }
+  set pins {}
+  foreach name [dict keys $instances] {
+    set pin [get_pins -quiet "$name/CLK"]
+    if {$pin ne ""} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# worst late port register at the slow corner, in picoseconds over the mean of all the clock's registers
+proc port_register_offsets {clock pins} {
+  lassign [::clock_arrival::measure $clock] name latencies means
+  set mean [dict get $means slow]
+  set offsets {}
+  foreach pin $pins {
+    if {[dict exists $latencies $pin slow]} {
+      dict set offsets $pin [expr {([dict get $latencies $pin slow] - $mean) * 1e12}]
+    }
+  }
+  return $offsets
+}
+
+proc worst_offset {offsets} {
+  set worst 0
+  dict for {pin offset} $offsets {
+    set worst [expr {max($worst, abs($offset))}]
+  }
+  return $worst
+}
+
 # figures on the routed database, whose parasitics flow/eco_extract.tcl has extracted in a session of its own
 set spef $::env(SLRX_ECO_SPEF)
 read_parasitics $spef
@@ -120,7 +254,26 @@ estimate_parasitics -placement
 read_parasitics $spef
 
 # 1. clock pin slew, by grouping far clock pins under buffers of their own (flow/clock_groups.tcl)
+# the new group buffers are then lifted to the level of the buffer that drove the split net, which drives nothing
+# after that and is removed: in the fourth pass, the seven ingest port registers that sign-off found over 50 ps
+# after the mean arrival (worst 65.3 ps at SS) all hang on groups that the tree stage added one level below
+# their net
+proc group_buffer_names {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match eco_clock_buffer_* [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
+}
+set old_group_names [group_buffer_names]
 set clock_buffers [split_slow_clock_nets $clock_slew_limit $cluster_span $clock_buffer_master eco_clock]
+set eco_group_names [lmap name [group_buffer_names] {
+  if {$name in $old_group_names} { continue } else { set name }
+}]
+set eco_groups [lift_clock_groups [lsort -dictionary $eco_group_names]]
+puts "eco: [llength $eco_groups] new clock group buffers lifted"
 
 # 2. slew and capacitance with the test controls free
 # the flow mode holds scan_mode at 0, under which the reset bypass select is constant, so no repair in the
@@ -139,6 +292,9 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 
   puts "eco: hold repair stopped: $message"
 }
 report_figures repaired
+
+# buffers that drive nothing after the lifts are removed once the repairs, which estimate the changed nets, are done
+puts "eco: [remove_unloaded_drivers $eco_groups] clock buffers without loads removed"
 
 # legalization
 # cells that kept their master and place are locked, so that only new and resized cells move
@@ -201,7 +357,8 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
-  if {[dict exists $signatures_before $name] && [dict get $signatures_before $name] eq [net_signature $net]} {
+  if {$reroute eq "changed" && [dict exists $signatures_before $name]
+      && [dict get $signatures_before $name] eq [net_signature $net]} {
     incr kept
   } else {
     odb::dbWire_destroy [$net getWire]
@@ -213,15 +370,24 @@ foreach net [$block getNets] {
 # pins without an access point
 # the detailed router stops (DRT-1231) on a pin that has lost its access point, for instance beside a new
 # cell, where its net kept a wire; in the third pass that cost a restart of the router, so the access points
-# are computed here and such nets lose their wires before routing
+# are computed here and such nets lose their wires before routing; macro pins, which carry no preferred access
+# point in the database, are left out (in the fourth pass all 1,312 nets flagged so were SRAM pin nets); in the
+# fourth pass the router still stopped so in its third iteration, on an ingest skid register pin whose net had
+# kept its wire, after two whole-die iterations of about 50 minutes each, which is why every wire is removed by
+# default (SLRX_ECO_REROUTE all)
 set_thread_count $::env(NUM_CORES)
-pin_access
+if {$reroute eq "changed"} {
+  pin_access
+}
 set no_access 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+  if {$reroute ne "changed" || [$net isSpecial] || [$net getWire] eq "NULL"} {
     continue
   }
   foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
     if {[llength [$iterm getPrefAccessPoints]] == 0} {
       puts "eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no access point, the wire of [$net getName] is removed"
       odb::dbWire_destroy [$net getWire]
