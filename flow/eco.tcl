@@ -128,7 +128,9 @@ set cells_before [cell_state]
 remove_fillers
 set signatures_before [routed_signatures]
 
-# changed nets are estimated from placement, and every other net keeps its extracted values
+# changed nets are estimated from placement, and every other net keeps its extracted values; the nets that
+# flow/eco_lift.tcl changed have no wires and no extracted values, so that their pins count no wire in the
+# figures before the repairs (the lift session reports its own)
 estimate_parasitics -placement
 read_parasitics $spef
 
@@ -163,6 +165,9 @@ repair_design -verbose
 set_case_analysis 0 $free_ports
 
 # 3. setup by sizing and buffering
+# on a test block, this repair crashed (signal 11 in the global router, from pin swapping or buffering) where
+# the stage read its own earlier result instead of the route stage's database and no clock group had been
+# inserted before it, with or without the lifts of flow/eco_lift.tcl; the flow always reads the route stage's
 repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -verbose
 
 # 4. hold, both corners timed with extracted wires

@@ -42,9 +42,14 @@ proc lift_clock_groups {names} {
   return $lifted
 }
 
-# removes the buffers that drive nothing after a lift, with their nets; in a session that repairs, a net
-# destroyed ahead of the repairs crashed them in a trial (signal 11 in the global router's record of changed
-# nets), so there this runs after them
+proc restore_clock_group {buffer net} {
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $net
+}
+
+# removes the buffers that drive nothing after a lift, with their nets; in the repair session this runs after
+# the repairs, so that no net is destroyed while the parasitics estimator tracks it
 proc remove_unloaded_drivers {lifted} {
   set block [ord::get_db_block]
   set removed 0
