@@ -76,8 +76,29 @@ proc remove_unloaded_drivers {lifted} {
 }
 
 # registers on port paths: those that an input port reaches and those that reach an output port; the offsets
-# below keep the ones on the clock that they measure
+# below keep the ones on the clock that they measure; scan enable is held low while they are traced, as in
+# the func mode that sign-off's port skew item reads (the flow mode leaves it free, and every flip-flop's
+# scan input then counts, 11,737 registers in a trial against sign-off's 342)
 proc port_register_clock_pins {clock} {
+  set scan_enable [get_ports -quiet [eco_clock_setting SLRX_ECO_SCAN_ENABLE scan_en]]
+  if {$scan_enable ne ""} {
+    set_case_analysis 0 $scan_enable
+  }
+  set pins [traced_port_register_clock_pins]
+  if {$scan_enable ne ""} {
+    unset_case_analysis $scan_enable
+  }
+  return $pins
+}
+
+proc eco_clock_setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc traced_port_register_clock_pins {} {
   set inputs {}
   foreach port [all_inputs] {
     if {[sta::is_clock_src [sta::get_port_pin_error port $port]]} {
