@@ -4,7 +4,7 @@ FLOW_ECO_TIMEOUT ?= 5h
 # the stage's detailed route does not fit the time at hand; the setting is one of the stage's inputs, so it
 # must be given to every later make command that reaches this stage, or the stage runs in full
 FLOW_ECO ?= 1
-FLOW_ECO_INPUTS = flow/eco.mk flow/eco_extract.tcl flow/eco_lift.tcl flow/eco_clock.tcl flow/eco.tcl flow/clock_groups.tcl \
+FLOW_ECO_INPUTS = flow/eco.mk flow/eco_extract.tcl flow/eco_lift.tcl flow/eco_session.tcl flow/eco_clock.tcl flow/eco.tcl flow/clock_groups.tcl \
 	flow/global_route.tcl $(FLOW_COMMON)
 
 $(FLOW_BUILD)/eco.inputs: FORCE

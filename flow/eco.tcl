@@ -1,31 +1,11 @@
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(PLATFORM_TCL)
-
-# libraries, database and constraints
-define_corners {*}$::env(CORNERS)
-foreach corner $::env(CORNERS) {
-  foreach library $::env([string toupper $corner]_LIB_FILES) {
-    read_liberty -corner $corner $library
-  }
-}
-read_db $::env(SLRX_ECO_DB)
-set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_sdc $::env(SLRX_SDC)
-set_propagated_clock [all_clocks]
+# libraries, database and constraints (flow/eco_session.tcl)
+source [file join [file dirname [info script]] eco_session.tcl]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 source [file join [file dirname [info script]] clock_groups.tcl]
-source [file join [file dirname [info script]] eco_clock.tcl]
 
-# settings of the stage
-proc eco_setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
+# settings of the stage (eco_setting in flow/eco_clock.tcl)
 # sign-off limits clock pin slew to 60 ps at the typical corner; the flow times the slow corner, whose slew is
 # higher, so a net is split where any clock pin on it is over this figure at the slow corner
 set clock_slew_limit [eco_setting SLRX_ECO_CLOCK_SLEW 50]

@@ -1,5 +1,13 @@
 # clock group buffers and port register arrivals, for the eco stage (flow/eco_lift.tcl, flow/eco.tcl)
 
+# a setting of the stage from the environment, or its default
+proc eco_setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
 # clock group buffers
 # a group buffer that flow/clock_groups.tcl inserts adds one buffer level to the pins that it drives; lifting it
 # onto the input net of the buffer that drove its net takes that level out again, so that its pins keep the
@@ -80,7 +88,7 @@ proc remove_unloaded_drivers {lifted} {
 # the func mode that sign-off's port skew item reads (the flow mode leaves it free, and every flip-flop's
 # scan input then counts, 11,737 registers in a trial against sign-off's 342)
 proc port_register_clock_pins {clock} {
-  set scan_enable [get_ports -quiet [eco_clock_setting SLRX_ECO_SCAN_ENABLE scan_en]]
+  set scan_enable [get_ports -quiet [eco_setting SLRX_ECO_SCAN_ENABLE scan_en]]
   if {$scan_enable ne ""} {
     set_case_analysis 0 $scan_enable
   }
@@ -91,12 +99,6 @@ proc port_register_clock_pins {clock} {
   return $pins
 }
 
-proc eco_clock_setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
 
 proc traced_port_register_clock_pins {} {
   set inputs {}

@@ -5,34 +5,14 @@
 # SLRX_ECO_PORT_SKEW_LIFT picoseconds after the mean at the slow corner is lifted onto the input net of the
 # buffer that drove its net, and a late port register on a leaf net of the tree gets a buffer of its own
 # beside it, driven from the leaf buffer's input net; an edit stays only where placement estimates show its
-# registers nearer the mean, and all stay only where the worst of all port registers falls
+# registers nearer the mean, and all stay only where the worst of all port registers does not rise
 # the session repairs nothing: lifts made in the repair session stopped its repairs in a trial on a test block
 # (EST-0104); the nets that the kept edits change lose their wires here, the next extraction leaves them out,
 # and the repair session estimates them from placement
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(PLATFORM_TCL)
+source [file join [file dirname [info script]] eco_session.tcl]
 
-define_corners {*}$::env(CORNERS)
-foreach corner $::env(CORNERS) {
-  foreach library $::env([string toupper $corner]_LIB_FILES) {
-    read_liberty -corner $corner $library
-  }
-}
-read_db $::env(SLRX_ECO_DB)
-set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_sdc $::env(SLRX_SDC)
-set_propagated_clock [all_clocks]
-source [file join [file dirname [info script]] eco_clock.tcl]
-
-proc lift_setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-set limit [lift_setting SLRX_ECO_PORT_SKEW_LIFT 35]
-set port_clock [lift_setting SLRX_ECO_PORT_CLOCK clk]
+set limit [eco_setting SLRX_ECO_PORT_SKEW_LIFT 35]
+set port_clock [eco_setting SLRX_ECO_PORT_CLOCK clk]
 
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(SLRX_ECO_SPEF)
@@ -108,7 +88,7 @@ foreach item [lift_clock_groups [lsort -dictionary [dict keys $groups]]] {
   set pins [port_pins_below [[$buffer findITerm Y] getNet]]
   lappend edits [list group $buffer $net [[$buffer findITerm A] getNet] $pins]
 }
-set master [[ord::get_db] findMaster [lift_setting SLRX_ECO_CLOCK_BUFFER BUFx12_ASAP7_75t_L]]
+set master [[ord::get_db] findMaster [eco_setting SLRX_ECO_CLOCK_BUFFER BUFx12_ASAP7_75t_L]]
 set index 0
 foreach single [lsort -index 0 $singles] {
   lassign $single name iterm driver
@@ -158,12 +138,13 @@ foreach edit $edits {
     lappend kept $edit
   }
 }
-# the edits also move the mean, so the kept ones stay only if the worst offset of all port registers falls
+# the edits also move the mean, so the kept ones stay only if the worst offset of all port registers does not
+# rise (by more than the 0.05 ps of rounding)
 if {[llength $kept] > 0} {
   set global_before [worst_of $before [dict keys $offsets]]
   set global_after [worst_of [estimated_offsets] [dict keys $offsets]]
   puts [format "eco lift: worst offset of all port registers %.1f -> %.1f ps (placement estimates)" $global_before $global_after]
-  if {$global_after >= $global_before} {
+  if {$global_after > $global_before + 0.05} {
     puts "eco lift: every edit undone"
     foreach edit $kept {
       undo_edit $edit
