@@ -1,30 +1,11 @@
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(PLATFORM_TCL)
-
-# libraries, database and constraints
-define_corners {*}$::env(CORNERS)
-foreach corner $::env(CORNERS) {
-  foreach library $::env([string toupper $corner]_LIB_FILES) {
-    read_liberty -corner $corner $library
-  }
-}
-read_db $::env(SLRX_ECO_DB)
-set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_sdc $::env(SLRX_SDC)
-set_propagated_clock [all_clocks]
+# libraries, database and constraints (flow/eco_session.tcl)
+source [file join [file dirname [info script]] eco_session.tcl]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 source [file join [file dirname [info script]] clock_groups.tcl]
 
-# settings of the stage
-proc eco_setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
+# settings of the stage (eco_setting in flow/eco_clock.tcl)
 # sign-off limits clock pin slew to 60 ps at the typical corner; the flow times the slow corner, whose slew is
 # higher, so a net is split where any clock pin on it is over this figure at the slow corner
 set clock_slew_limit [eco_setting SLRX_ECO_CLOCK_SLEW 50]
@@ -33,6 +14,15 @@ set cluster_span [eco_setting SLRX_ECO_CLUSTER_SPAN 30]
 set clock_buffer_master [eco_setting SLRX_ECO_CLOCK_BUFFER BUFx12_ASAP7_75t_L]
 set setup_margin [eco_setting SLRX_ECO_SETUP_MARGIN 10]
 set hold_margin [eco_setting SLRX_ECO_HOLD_MARGIN 8]
+# sign-off holds the registers on port paths within 50 ps of the mean clock arrival; the figures below give the
+# worst offset at the slow corner on this clock
+set port_clock [eco_setting SLRX_ECO_PORT_CLOCK clk]
+# all: every signal wire is removed after the edits and the detailed router routes the block afresh on the new
+# guides; changed: only the nets whose pins changed or moved lose their wires
+set reroute [eco_setting SLRX_ECO_REROUTE all]
+if {$reroute ni {all changed}} {
+  utl::error FLW 944 "SLRX_ECO_REROUTE must be all or changed, not $reroute"
+}
 
 # the kit has one set of extraction rules, so one spef serves both corners, and it is read once for each
 # corner because a single read leaves the fast corner on other values
@@ -62,6 +52,9 @@ proc report_figures {label} {
     set worst [expr {max($worst, [get_property $pin slew_max])}]
   }
   dict set figures $label "worst clock pin slew" [format %.1f $worst]
+  set offsets [port_register_offsets $::port_clock [port_register_clock_pins $::port_clock]]
+  dict set figures $label "port registers" [dict size $offsets]
+  dict set figures $label "port register offset" [format %.1f [worst_offset $offsets]]
   puts "eco $label:"
   dict for {name value} [dict get $figures $label] {
     puts [format "  %-24s %10s" $name $value]
@@ -115,12 +108,33 @@ set cells_before [cell_state]
 remove_fillers
 set signatures_before [routed_signatures]
 
-# changed nets are estimated from placement, and every other net keeps its extracted values
+# changed nets are estimated from placement, and every other net keeps its extracted values; the nets that
+# flow/eco_lift.tcl changed have no wires and no extracted values, so that their pins count no wire in the
+# figures before the repairs (the lift session reports its own)
 estimate_parasitics -placement
 read_parasitics $spef
 
 # 1. clock pin slew, by grouping far clock pins under buffers of their own (flow/clock_groups.tcl)
+# the new group buffers are then lifted to the level of the buffer that drove the split net, which drives nothing
+# after that and is removed: in the fourth pass, the seven ingest port registers that sign-off found over 50 ps
+# after the mean arrival (worst 65.3 ps at SS) all hang on groups that the tree stage added one level below
+# their net
+proc group_buffer_names {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match eco_clock_buffer_* [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
+}
+set old_group_names [group_buffer_names]
 set clock_buffers [split_slow_clock_nets $clock_slew_limit $cluster_span $clock_buffer_master eco_clock]
+set eco_group_names [lmap name [group_buffer_names] {
+  if {$name in $old_group_names} { continue } else { set name }
+}]
+set eco_groups [lift_clock_groups [lsort -dictionary $eco_group_names]]
+puts "eco: [llength $eco_groups] new clock group buffers lifted"
 
 # 2. slew and capacitance with the test controls free
 # the flow mode holds scan_mode at 0, under which the reset bypass select is constant, so no repair in the
@@ -131,6 +145,9 @@ repair_design -verbose
 set_case_analysis 0 $free_ports
 
 # 3. setup by sizing and buffering
+# on a test block, this repair crashed (signal 11 in the global router, from pin swapping or buffering) where
+# the stage read its own earlier result instead of the route stage's database and no clock group had been
+# inserted before it, with or without the lifts of flow/eco_lift.tcl; the flow always reads the route stage's
 repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -verbose
 
 # 4. hold, both corners timed with extracted wires
@@ -139,6 +156,9 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 
   puts "eco: hold repair stopped: $message"
 }
 report_figures repaired
+
+# buffers that drive nothing after the lifts are removed once the repairs, which estimate the changed nets, are done
+puts "eco: [remove_unloaded_drivers $eco_groups] clock buffers without loads removed"
 
 # legalization
 # cells that kept their master and place are locked, so that only new and resized cells move
@@ -201,7 +221,8 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
-  if {[dict exists $signatures_before $name] && [dict get $signatures_before $name] eq [net_signature $net]} {
+  if {$reroute eq "changed" && [dict exists $signatures_before $name]
+      && [dict get $signatures_before $name] eq [net_signature $net]} {
     incr kept
   } else {
     odb::dbWire_destroy [$net getWire]
@@ -213,15 +234,24 @@ foreach net [$block getNets] {
 # pins without an access point
 # the detailed router stops (DRT-1231) on a pin that has lost its access point, for instance beside a new
 # cell, where its net kept a wire; in the third pass that cost a restart of the router, so the access points
-# are computed here and such nets lose their wires before routing
+# are computed here and such nets lose their wires before routing; macro pins, which carry no preferred access
+# point in the database, are left out (in the fourth pass all 1,312 nets flagged so were SRAM pin nets); in the
+# fourth pass the router still stopped so in its third iteration, on an ingest skid register pin whose net had
+# kept its wire, after two whole-die iterations of about 50 minutes each, which is why every wire is removed by
+# default (SLRX_ECO_REROUTE all)
 set_thread_count $::env(NUM_CORES)
-pin_access
+if {$reroute eq "changed"} {
+  pin_access
+}
 set no_access 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+  if {$reroute ne "changed" || [$net isSpecial] || [$net getWire] eq "NULL"} {
     continue
   }
   foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
     if {[llength [$iterm getPrefAccessPoints]] == 0} {
       puts "eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no access point, the wire of [$net getName] is removed"
       odb::dbWire_destroy [$net getWire]
