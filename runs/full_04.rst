@@ -195,10 +195,172 @@ on extracted wires, slew and setup repair), and it has not run on this pass.
      - 55 min
      - 60 min
 
+ECO stage
+---------
+
+The ECO stage then ran on this pass's routed database with ``make flow-eco
+FLOW_THREADS=8`` at commit ``f3e1515`` (log
+``build/flow/logs/asap7/slrx/base/eco.log``). Its figures before the
+repairs, on the database's own extraction, agree with sign-off's at the slow
+and fast corners (sign-off: -10.3 ps setup at SS, -25.1 ps hold at FF)::
+
+    eco before:
+      setup wns slow                -10.3
+      hold wns slow                 -15.6
+      hold wns fast                 -25.1
+      hold tns fast                -607.2
+      slew violations                  27
+      clock pins over limit             5
+      worst clock pin slew           68.5
+
+The repairs took every class to its margin on the stage's mixed parasitics
+(extracted wires for unchanged nets, placement estimates for changed ones).
+Three clock nets were split for clock pin slew (6 group buffers), slew
+repair added 11 buffers, setup repair resized 7 cells and added one buffer,
+and hold repair found 957 endpoints under its 8 ps margin and added 391
+buffers::
+
+    eco_clock: clock net clknet_3_2_0_u_ingest.input_clock, 14 pins in 2 groups, each with its own buffer
+    [INFO RSZ-0046] Found 957 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 391 hold buffers.
+    eco repaired:
+      setup wns slow                 11.8
+      hold wns slow                  13.3
+      hold wns fast                   8.0
+      slew violations                   0
+      clock pins over limit             0
+
+The stage's count of new cells (988) is larger than the buffers that the
+repairs report (409); the difference has not been traced.
+
+Its detailed route did not end. The stage kept the wires of 106,706 nets
+and removed those of 2,310, of which 1,312 for pins that its access check
+found without a preferred access point. All 1,312 were SRAM pin nets, and
+no standard-cell pin was among them, which suggests that macro pins carry no
+preferred access point in the database at all; the check then removed those
+wires without a cause, and their routes added to the first iteration's work. The router then swept the whole die in each
+iteration, as in the third pass::
+
+    [INFO DRT-0199]   Number of violations = 8350.
+    [INFO DRT-0267] cpu time = 06:27:29, elapsed time = 00:51:36, memory = 41013.18 (MB), peak = 42560.87 (MB)
+    [INFO DRT-0199]   Number of violations = 1197.
+    [INFO DRT-0267] cpu time = 06:14:21, elapsed time = 00:50:22, memory = 40856.62 (MB), peak = 43576.82 (MB)
+    [ERROR DRT-1231] Pin u_ingest.g_skid\[3\].stored\[23\]$_DFF_P_/D does not have access point
+
+The third iteration stopped on a pin of ``u_ingest.input_data[3]``, a net
+that had kept its wire and that the router ripped up. The stage removed that
+net's wire and started the router again from its first iteration.
+The second attempt's first iteration stood at 5,287 violations at 60% of
+the die when the stage was stopped by hand, about 3 h 12 min after it began,
+because its route, the final stage and the sign-off could not end within
+the working period; its database was not written.
+
+Clock arrival of the port registers
+-----------------------------------
+
+Port skew counts each register on a port path against the mean arrival of
+all registers of ``clk`` (478.2 ps at SS). ``make clock-arrivals`` on the
+sign-off run's SS database and parasitics, in func mode, lists each port
+register's arrival and the cell that drives its clock pin
+(``runs/clock_arrivals_04.rpt``)::
+
+    mean arrival of all 12114 registers of clk 478.2 ps; 343 port registers, 7 over 50 ps from the mean, 6 of them driven by a group buffer
+       offset   arrival  register                                                     clock driver
+         65.3     543.6  u_ingest.input_user[3]$_DFF_P_                               cts_clock_buffer_12911085 BUFx12_ASAP7_75t_L
+         59.8     538.0  u_ingest.input_user[0]$_DFF_P_                               cts_clock_buffer_12811084 BUFx12_ASAP7_75t_L
+         59.6     537.8  u_ingest.input_last$_DFF_P_                                  cts_clock_buffer_12811084 BUFx12_ASAP7_75t_L
+         54.8     533.0  u_ingest.input_user[2]$_DFF_P_                               cts_clock_buffer_12711083 BUFx12_ASAP7_75t_L
+         54.7     533.0  u_ingest.input_user[5]$_DFF_P_                               cts_clock_buffer_12711083 BUFx12_ASAP7_75t_L
+         54.6     532.9  u_ingest.input_user[6]$_DFF_P_                               cts_clock_buffer_12711083 BUFx12_ASAP7_75t_L
+         50.5     528.7  u_estimator.u_power.element_power[21]$_DFF_P_                clkbuf_4_10__f_u_estimator.u_power.square_clk BUFx12_ASAP7_75t_L
+         48.9     527.1  u_ingest.input_user[4]$_DFF_P_                               cts_clock_buffer_13411090 BUFx12_ASAP7_75t_L
+
+The figures agree with sign-off's (65.3 ps, seven registers over). Six of the
+seven, and the four next, hang on group buffers that the tree stage added for
+clock pin slew (``cts_clock_buffer_*``), one level below their leaf net. The
+timer's clock path of ``u_ingest.input_user[3]`` in the same database runs::
+
+    clkbuf_3_7_0_u_ingest.input_clock/Y (BUFx12_ASAP7_75t_L)
+    wire10944/Y (BUFx16f_ASAP7_75t_SL), a long-wire buffer
+    cts_clock_buffer_12911085/Y (BUFx12_ASAP7_75t_L)
+    u_ingest.input_user[3]$_DFF_P_/CLK
+
+The clock grouping that took clock pin slew from 170 ps on 345 pins to
+62.6 ps on two thus put these registers one buffer after the rest. The ECO
+stage's own split of ``clknet_3_2_0_u_ingest.input_clock`` adds a level in
+the same way to 14 pins, 13 of them ingest input registers.
+
+The ECO stage has been changed for its next run (``flow/eco_lift.tcl``,
+``flow/eco_clock.tcl``, ``flow/eco.tcl``, ``flow/eco.mk``):
+
+- A session of its own between two extractions takes each group buffer that
+  drives a port register more than 35 ps after the mean at the slow corner
+  and lifts it onto the input net of the buffer that drove its net; a late
+  port register on a leaf net of the tree itself (here
+  ``u_estimator.u_power.element_power[21]``, 50.5 ps, on
+  ``clkbuf_4_10__f_u_estimator.u_power.square_clk``) gets a buffer of its
+  own beside it, driven from the leaf buffer's input net. Each edit stays
+  only where placement estimates put its registers nearer the mean, and all
+  stay only where the worst offset of all port registers does not rise. The nets
+  that the kept edits change lose their wires, so the repair session
+  estimates them from placement. Lifts made inside the repair session
+  stopped its repairs on a test block (EST-0104), hence the separate
+  session.
+- The group buffers that the ECO stage inserts for clock pin slew are lifted
+  in the same way, so that they add no level.
+- Its figures give the worst port register offset from the mean before, after
+  the repairs and after the route.
+- The router routes the whole block afresh on the new guides by default
+  (``SLRX_ECO_REROUTE=all``), as the route stage does, instead of keeping
+  the wires of unchanged nets, which ran into DRT-1231 in both runs of the
+  incremental route; the access check no longer counts macro pins.
+
+On a small test block these changes ran to the end: with every group buffer
+forced, the lifts brought their own registers nearer the mean but moved the
+mean, the worst offset of all port registers rose from 2.3 to 21.3 ps on
+placement estimates, and every edit was undone; with buffers of their own
+forced on eight registers, each put its register further from the mean and
+was undone; both runs routed to no violations. On the same test block, the
+stage's setup repair crashed (signal 11 in the global router, from pin
+swapping or buffering) when the stage read its own earlier result instead
+of a route stage database and inserted no clock group before the repair,
+with and without the lifts; the flow always reads the route stage's
+database, where that did not occur.
+
+On this block the lift session (``make flow-eco`` at commit ``725d0b3``,
+stopped after it) found the same port registers as sign-off and chose four
+group buffers and one register::
+
+    eco lift: 343 port registers on clk, worst offset 65.3 ps from the mean at the slow corner, 11 over 35 ps, 10 under 4 group buffers
+    eco lift: undone: cts_clock_buffer_12711083 from net10943 to clknet_3_7_0_u_ingest.input_clock, worst of 3 port registers 120.7 -> 150.5 ps (placement estimates)
+    eco lift: undone: cts_clock_buffer_12811084 from net10943 to clknet_3_7_0_u_ingest.input_clock, worst of 2 port registers 127.9 -> 158.0 ps (placement estimates)
+    eco lift: undone: cts_clock_buffer_12911085 from net10943 to clknet_3_7_0_u_ingest.input_clock, worst of 1 port registers 132.6 -> 162.5 ps (placement estimates)
+    eco lift: kept: cts_clock_buffer_13411090 from net10942 to cts_clock_net_13111086, worst of 4 port registers 92.7 -> 61.5 ps (placement estimates)
+    eco lift: kept: eco_port_buffer_0 from clknet_4_10__leaf_u_estimator.u_power.square_clk to clknet_0_u_estimator.u_power.square_clk, worst of 1 port registers 29.1 -> 26.8 ps (placement estimates)
+    eco lift: worst offset of all port registers 132.6 -> 132.6 ps (placement estimates)
+
+The six worst registers hang on three group buffers behind the long-wire
+buffer ``wire10944`` (its net ``net10943``); lifting those buffers above it
+puts the whole long wire on the leaf buffer and makes them later on
+placement estimates, so the session undid it. The ECO stage therefore cannot close port skew on this
+pass: the four registers at 48.5 to 48.9 ps and the estimator register at
+50.5 ps get earlier, and the six ingest input registers at 54.6 to 65.3 ps
+stay. Placement estimates also read these offsets about twice as large as
+the extraction does (132.6 against 65.3 ps for the worst), so the session's
+judgement is only a direction. The fix is in the tree: these registers get their
+clock from the leaf buffer ``clkbuf_3_7_0_u_ingest.input_clock`` through a
+long-wire buffer and a group buffer, where most ingest input registers
+hang directly on a leaf net of the gated tree, so the tree stage would need the group buffers in place
+before balancing, or a leaf buffer beside these registers, so that the
+builder balances them. That means a pass from the tree stage on.
+
 Next
 ----
 
-Run the ECO stage on this pass's routed database (``make flow-eco``, about
-1 h 30 min if its router ends in its first sweep), then the final stage, the
-views and ``make signoff SIGNOFF_ARGS=--record``. The build folder holds this
-pass's databases to the final one.
+Run the changed ECO stage on this pass's routed database (``make flow-eco``:
+two extractions and the lift session, about 20 minutes, the repairs, about
+35 minutes, and a full detailed route of about 2 h 50 min), then ``make
+signoff SIGNOFF_ARGS=--record`` (about 1 h 40 min with the final stage and
+the views). Port skew stays open on this pass (see above); its fix is in
+the tree stage of the next pass, with the hold buffer count that holds
+utilization over its band.

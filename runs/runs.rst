@@ -76,3 +76,12 @@ Runs
      - 0
      - pass
      - 14,389 um2 of cells, 101,799 cells at synthesis
+   * - fourth pass, ECO stage on its routed database (``full_04.rst``)
+     - ``61420fd``
+     - ECO repairs done, incremental detailed route stopped (DRT-1231, then by hand)
+     - +11.8 (stage's figure after repair, slow corner)
+     - 0.0
+     - +8.0 ps (stage's figure after repair, fast corner), 391 buffers
+     - not reported
+     - stopped
+     - 988 cells added to the fourth pass's

@@ -75,3 +75,10 @@ targets-bad:
 		fi; \
 		grep '^FAIL' $$log | sed "s/^/$$name: /"; \
 	done
+
+# clock arrival of each port register against the mean, a diagnostic report for the port skew item
+.PHONY: clock-arrivals
+clock-arrivals:
+	@mkdir -p $(TARGETS_DIR)
+	$(TARGETS_TIMING) SLRX_TARGETS_REPORT=$(TARGETS_DIR)/clock_arrivals.rpt \
+		$(TARGETS_OPENROAD) scripts/report_clock_arrivals.tcl

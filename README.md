@@ -23,11 +23,26 @@ LVS, routing and IR drop, and ended SIGNOFF FAIL on small timing misses:
 setup -10.3 ps at SS on four CMAC endpoints, hold -25.1 ps at FF on 151
 ingest skid endpoints and -23.6 ps at SS on a scan input, 29 slew
 overshoots on routed wires, clock pin slew 62.6 ps on two pins, and port
-skew 65.3 ps on seven ingest port registers. Utilization is 53.06%, just
-over its band. Every miss stands in `signoff/pending`. The ECO stage, which
-repairs hold, setup and slew on the extracted routed wires, is the next
-step and has not run on this pass. The picture is the routed layout of the
-fourth pass, without the supply straps.
+skew 65.3 ps on seven port registers. Utilization is 53.06%, just over its
+band. Every miss stands in `signoff/pending`. The ECO stage then ran on the
+fourth pass's routed database: its repairs took setup, hold, slew and clock
+pin slew to their margins on the extracted wires (+11.8 ps setup at the slow
+corner, +8.0 ps hold at the fast one, 391 hold buffers), but its
+incremental detailed route stopped on a pin without an access point
+(DRT-1231) after two whole-die iterations of 50 minutes and was stopped by
+hand in its second attempt, so no ECO database exists. Six of the seven
+late port registers hang on clock group buffers that the tree stage added
+one level below their leaf net (`make clock-arrivals`,
+`runs/clock_arrivals_04.rpt`). The ECO stage now lifts such buffers and
+gives late port registers buffers of their own in a session of its own,
+keeping only the edits that bring the registers nearer the mean clock
+arrival on placement estimates, and routes the whole block afresh. On this
+block that session keeps two edits and undoes the lifts of the six worst
+registers, which would put a long wire before their group buffers, so port
+skew stays open until the tree stage places those groups before balancing.
+The changed stage has run to the end only on a small test block; its run on
+this block and the sign-off after it are the next step. The picture is the routed layout of the fourth
+pass, without the supply straps.
 
 ## Targets and results
 
@@ -86,18 +101,26 @@ SRAMs is an estimate.
   endpoints, met by that repair on its estimated wires) and at SS and TT on
   the scan input scan_in[0] (-23.6 ps); 29 slew overshoots on routed wires
   (worst 364.5 ps against 320 ps); clock pin slew (62.6 ps on two pins);
-  port skew (65.3 ps on seven ingest port registers); utilization (53.06%
+  port skew (65.3 ps on seven port registers, six of them under clock group
+  buffers of the tree stage, which the ECO stage cannot lift without making
+  them later; the fix is in the tree stage of a next pass); utilization (53.06%
   against 52% within one point, with 3,304 hold buffers). The run record of
   the fourth pass has the paths.
 - The ECO stage (`make flow-eco`, between `flow-route` and `flow-final`)
-  repairs clock pin slew, slew and load with `scan_mode` free, setup and
-  hold at both corners on the extracted routed wires, and routes only the
-  nets that it changed. It has run only on the second pass, where its
-  detailed route was stopped unfinished (run record of the third pass), and
-  not on the fourth pass, whose sign-off skipped it (`FLOW_ECO=0`, which
-  must then be given to every later make command) so that both fitted one
-  working period. Running it on the fourth pass's routed database is the
-  next step.
+  lifts the clock group buffers of late port registers and gives late port
+  registers on tree leaf nets buffers of their own (`flow/eco_lift.tcl`, in a
+  session between two extractions, each edit kept only where placement
+  estimates bring its registers nearer the mean), then repairs clock pin
+  slew, slew and load with `scan_mode` free, setup and hold at both corners
+  on the extracted routed wires, and routes the whole block afresh
+  (`SLRX_ECO_REROUTE=changed` keeps the wires of unchanged nets). Its
+  incremental route of the changed nets ended in neither of its runs: on the
+  second pass it was stopped unfinished (run record of the third pass), and
+  on the fourth pass it stopped on DRT-1231 in its third iteration, after
+  two whole-die iterations of 50 minutes each, restarted, and was stopped by
+  hand (run record of the fourth pass). The changed stage has run to the end only on a small test block;
+  its run on the fourth pass (about 3 h 30 min) and the sign-off after it
+  (about 1 h 40 min) are the next step.
 - Detailed routing still takes 2 h 51 min with 8 threads and a 38 GB peak,
   most violations on M2 at the cells' pins; fewer V1 cuts on the followpins
   and routability-driven placement are the fixes not yet tried. Placement
@@ -140,7 +163,7 @@ and the ASAP7 kit of the flow.
 | `make bench`, `make bench-bad` | the testbench outside sign-off, every run, with a probe that counts decode results taken in the cycle of a configuration take; and its failure on a case that misses that cycle |
 | `make lint` | Verilator lint of the RTL |
 | `make flow-synth`, `flow-floorplan`, `flow-global`, `flow-place`, `flow-cts`, `flow-route`, `flow-final`, `flow-gds`, `flow-abstract` | the flow stage by stage, each database in `build/flow`; a stage reruns when the content of its inputs changes |
-| `make flow-eco` | the ECO stage between routing and the final stage: clock pin slew, slew and load with `scan_mode` free, setup and hold repair on the routed database, then routing of the changed nets only, written to `build/flow/eco.odb` |
+| `make flow-eco` | the ECO stage between routing and the final stage: port register clock lifts in a session of their own, clock pin slew, slew and load with `scan_mode` free, setup and hold repair on the routed database, then a fresh route of the whole block, written to `build/flow/eco.odb` |
 | `make views`, `make views-check`, `make views-bad` | the hand-off views in `build/views` (GDS, LEF, Liberty for SS, TT and FF each from its own session, netlists with and without supply pins, SPEF, SDC of each mode), their check, and its failures on the bad cases |
 | `make integration-tables` | the pin, scan chain and supply tables of `doc/integration.rst` |
 | `make flow-unit-image` | the placement picture coloured by unit and its table, `build/flow/place_units.png` and `.txt` |
@@ -148,6 +171,7 @@ and the ASAP7 kit of the flow.
 | `make scan-sim`, `make scan-sim-bad` | the scan flush of every chain on the final netlist, and its failure on a broken chain |
 | `make reset-sim`, `make reset-sim-bad` | the four-state reset simulation in Icarus, and its failure on a flip-flop without reset |
 | `make regfile-report` | the register file's worst setup slack for each read port at SS on the routed block |
+| `make clock-arrivals` | the clock arrival of each register on a port path of `clk` at SS against the mean of all its registers, with the cell that drives its clock pin (`build/targets/clock_arrivals.rpt`), a report for the port skew item, not a check |
 | `make targets-check`, `make targets-bad` | SLVT share, utilization and outline of the routed block, and the failures on the bad cases |
 | `make flow-image`, `make flow-layout-image` | the placement and routed layout pictures |
 | `python3 model/gen_cases.py` | regenerates `tests/cases` |
