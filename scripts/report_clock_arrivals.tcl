@@ -2,6 +2,9 @@
 # the mean arrival of all registers of clk, with the cell that drives its clock pin; a diagnostic report for the
 # port skew item of sign-off's clocks check, not a check of its own; exits with 2 when it cannot be made
 
+source [file join [file dirname [info script]] ss_libraries.tcl]
+source [file join [file dirname [info script]] .. flow eco_clock.tcl]
+
 proc setting {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "$name is not set"
@@ -15,20 +18,7 @@ proc make_report {} {
   set platform [setting SLRX_PLATFORM_DIR]
   set limit_ps 50.0
 
-  suppress_message STA 1212
-  set lib_dir $platform/lib/NLDM
-  foreach vt {LVT SLVT RVT} {
-    foreach family {AO INVBUF OA SEQ SIMPLE} {
-      set found [glob -nocomplain $lib_dir/asap7sc7p5t_${family}_${vt}_SS_nldm_*.lib*]
-      if {[llength $found] != 1} {
-        error "[llength $found] SS libraries for $family $vt in $lib_dir"
-      }
-      read_liberty [lindex $found 0]
-    }
-  }
-  foreach sram {fakeram7_2048x39 fakeram_256x128 fakeram7_256x32} {
-    read_liberty $lib_dir/$sram.lib
-  }
+  read_ss_libraries $platform
   foreach file [list $database $spef] {
     if {![file exists $file]} {
       error "no file $file"
@@ -40,21 +30,11 @@ proc make_report {} {
   set ::clock_tree_built 1
   read_sdc constraints/slrx.sdc
 
-  # registers that an input port reaches, and registers that reach an output port; clock ports aside
-  set inputs {}
-  foreach port [all_inputs] {
-    if {![sta::is_clock_src [sta::get_port_pin_error port $port]]} {
-      lappend inputs $port
-    }
-  }
+  # registers that an input port reaches, and registers that reach an output port, as the eco stage traces
+  # them (flow/eco_clock.tcl); the func mode holds scan enable low
   set instances {}
-  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+  foreach pin [traced_port_register_clock_pins] {
     dict set instances [get_full_name [$pin instance]] 1
-  }
-  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
-    if {![$pin is_top_level_port]} {
-      dict set instances [get_full_name [$pin instance]] 1
-    }
   }
 
   # the constraints' own helper gives each register's arrival, midway between early and late, and the mean

@@ -1,5 +1,7 @@
 # run by make regfile-report, exits with 1 when a read port misses and with 2 when the report cannot be made
 
+source [file join [file dirname [info script]] ss_libraries.tcl]
+
 # read port, consumer, operand registers, expected operand bits
 set ports {
   0 {cmac 0 read_a} {^u_eq_core\.g_cmac\[0\]\.u_cmac\.a_(re|im)\[} 32
@@ -76,20 +78,7 @@ proc make_report {} {
   }
 
   # ss libraries of the three thresholds and the sram views
-  suppress_message STA 1212
-  set lib_dir $platform/lib/NLDM
-  foreach vt {LVT SLVT RVT} {
-    foreach family {AO INVBUF OA SEQ SIMPLE} {
-      set found [glob -nocomplain $lib_dir/asap7sc7p5t_${family}_${vt}_SS_nldm_*.lib*]
-      if {[llength $found] != 1} {
-        error "[llength $found] SS libraries for $family $vt in $lib_dir"
-      }
-      read_liberty [lindex $found 0]
-    }
-  }
-  foreach sram {fakeram7_2048x39 fakeram_256x128 fakeram7_256x32} {
-    read_liberty $lib_dir/$sram.lib
-  }
+  read_ss_libraries $platform
 
   if {![file exists $database]} {
     error "no database $database"
