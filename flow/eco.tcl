@@ -161,11 +161,14 @@ report_figures repaired
 puts "eco: [remove_unloaded_drivers $eco_groups] clock buffers without loads removed"
 
 # legalization
-# cells that kept their master and place are locked, so that only new and resized cells move
+# cells that kept their master and place are locked, so that only new and resized cells move; the buffers that
+# flow/eco_lift.tcl gives port registers stand on their registers until here, and are never locked (on the
+# fourth pass one stayed locked on its register, DPL-0033)
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+      && ![string match eco_port_buffer_* $name]
       && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
