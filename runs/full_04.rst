@@ -327,9 +327,10 @@ of a route stage database and inserted no clock group before the repair,
 with and without the lifts; the flow always reads the route stage's
 database, where that did not occur.
 
-On this block the lift session (``make flow-eco`` at commit ``725d0b3``,
-stopped after it) found the same port registers as sign-off and chose four
-group buffers and one register::
+On this block the changed stage ran up to its detailed route, which was
+then stopped by hand for lack of time (``make flow-eco`` at commits
+``24031bf`` and ``68ee711``). Its lift session found the same port registers
+as sign-off and chose four group buffers and one register::
 
     eco lift: 343 port registers on clk, worst offset 65.3 ps from the mean at the slow corner, 11 over 35 ps, 10 under 4 group buffers
     eco lift: undone: cts_clock_buffer_12711083 from net10943 to clknet_3_7_0_u_ingest.input_clock, worst of 3 port registers 120.7 -> 150.5 ps (placement estimates)
@@ -353,6 +354,27 @@ long-wire buffer and a group buffer, where most ingest input registers
 hang directly on a leaf net of the gated tree, so the tree stage would need the group buffers in place
 before balancing, or a leaf buffer beside these registers, so that the
 builder balances them. That means a pass from the tree stage on.
+
+The repair session after the lifts ran at this block's size. Its figures
+before and after the repairs (extracted wires, placement estimates for the
+changed nets) are those of the first run but for setup after repair (+11.8
+ps in the first run), with the port register offset added::
+
+    eco before:   setup wns slow -10.3, hold wns fast -25.1, slew violations 27, port register offset 65.4
+    eco repaired: setup wns slow  10.0, hold wns fast   8.0, slew violations  0, port register offset 67.1
+
+The offset rises after the repairs; which repair moves it has not been
+traced. At commit ``24031bf`` the legalization then stopped (DPL-0033): the
+buffer that the lift session gave ``element_power[21]`` stood on its
+register, counted as an unchanged cell and stayed locked. From commit
+``68ee711`` such buffers are never locked, and the legalization passed::
+
+    eco: 988 cells added (6 clock), 3 removed, 7 resized, 1 others moved
+    eco: 0 nets keep their wires, 109009 lose them, 110002 nets to route
+
+The full route's pin access took 8 min 21 s; the detailed route was stopped
+by hand in its first iteration, so neither its time nor its result is
+known.
 
 Next
 ----

@@ -26,7 +26,8 @@ overshoots on routed wires, clock pin slew 62.6 ps on two pins, and port
 skew 65.3 ps on seven port registers. Utilization is 53.06%, just over its
 band. Every miss stands in `signoff/pending`. The ECO stage then ran on the
 fourth pass's routed database: its repairs took setup, hold, slew and clock
-pin slew to their margins on the extracted wires (+11.8 ps setup at the slow
+pin slew to their margins on the extracted wires, changed nets estimated
+(+11.8 ps setup at the slow
 corner, +8.0 ps hold at the fast one, 391 hold buffers), but its
 incremental detailed route stopped on a pin without an access point
 (DRT-1231) after two whole-die iterations of 50 minutes and was stopped by
@@ -40,9 +41,11 @@ arrival on placement estimates, and routes the whole block afresh. On this
 block that session keeps two edits and undoes the lifts of the six worst
 registers, which would put a long wire before their group buffers, so port
 skew stays open until the tree stage places those groups before balancing.
-The changed stage has run to the end only on a small test block; its run on
-this block and the sign-off after it are the next step. The picture is the routed layout of the fourth
-pass, without the supply straps.
+The changed stage has run to the end only on a small test block; on this
+block it ran through the lifts, the repairs and the legalization and was
+stopped in its detailed route for lack of time. Its full run (about 3 h 30
+min) and the sign-off after it are the next step. The picture is the routed
+layout of the fourth pass, without the supply straps.
 
 ## Targets and results
 
@@ -118,9 +121,11 @@ SRAMs is an estimate.
   second pass it was stopped unfinished (run record of the third pass), and
   on the fourth pass it stopped on DRT-1231 in its third iteration, after
   two whole-die iterations of 50 minutes each, restarted, and was stopped by
-  hand (run record of the fourth pass). The changed stage has run to the end only on a small test block;
-  its run on the fourth pass (about 3 h 30 min) and the sign-off after it
-  (about 1 h 40 min) are the next step.
+  hand (run record of the fourth pass). The changed stage has run to the
+  end only on a small test block; on the fourth pass it ran through the
+  lifts, the repairs and the legalization and was stopped in its detailed
+  route; its full run (about 3 h 30 min) and the sign-off after it (about
+  1 h 40 min) are the next step.
 - Detailed routing still takes 2 h 51 min with 8 threads and a 38 GB peak,
   most violations on M2 at the cells' pins; fewer V1 cuts on the followpins
   and routability-driven placement are the fixes not yet tried. Placement
