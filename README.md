@@ -26,9 +26,9 @@ overshoots on routed wires, clock pin slew 62.6 ps on two pins, and port
 skew 65.3 ps on seven port registers. Utilization is 53.06%, just over its
 band. Every miss stands in `signoff/pending`. The ECO stage then ran on the
 fourth pass's routed database: its repairs took setup, hold, slew and clock
-pin slew to their margins on the extracted wires, changed nets estimated
-(+11.8 ps setup at the slow
-corner, +8.0 ps hold at the fast one, 391 hold buffers), but its
+pin slew to their margins on the extracted wires, with the changed nets
+estimated (+11.8 ps setup at the slow corner, +8.0 ps hold at the fast one,
+391 hold buffers), but its
 incremental detailed route stopped on a pin without an access point
 (DRT-1231) after two whole-die iterations of 50 minutes and was stopped by
 hand in its second attempt, so no ECO database exists. Six of the seven
