@@ -9,8 +9,10 @@ from synthesis to the clock tree with ``make flow-cts`` at commit
 ``1887688`` (3 h 26 min), and went through the final stage, the views, the
 whole ``signoff run signoff/slrx.toml --record`` and the project's own checks
 with ``make signoff FLOW_ECO=0 SIGNOFF_ARGS=--record`` at commit
-``e3b46e1``. The ECO stage was skipped (``FLOW_ECO=0``), because its
-detailed route and the sign-off did not fit one working period together. The
+``e3b46e1``. The ECO stage was skipped in that run (``FLOW_ECO=0``); it ran
+later on the same routed database, with a fresh route of the whole block,
+and the whole sign-off was run again on its result at commit ``e299f71``
+(sections ECO stage, full route and Sign-off after the ECO stage). The
 outline, pins, macros and grid are the second pass's.
 
 New ahead of routing
@@ -376,13 +378,235 @@ The full route's pin access took 8 min 21 s; the detailed route was stopped
 by hand in its first iteration, so neither its time nor its result is
 known.
 
+ECO stage, full route
+---------------------
+
+The changed ECO stage then ran to its end on this pass's routed database
+with ``make flow-eco FLOW_THREADS=8`` at commit ``e299f71`` (the stage's
+files as at ``68ee711``), in 3 h 12 min. Its lift session made the same
+choices as in the runs before (one group buffer lifted, one register on a
+buffer of its own), its repair session added 6 clock group buffers on 3
+nets, 11 slew buffers on 8 nets, one setup buffer and 6 resized cells, and
+398 hold buffers for 976 endpoints under its 8 ps margin::
+
+    [INFO RSZ-0046] Found 976 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 398 hold buffers.
+    eco: 988 cells added (6 clock), 3 removed, 7 resized, 1 others moved
+    eco: 0 nets keep their wires, 109009 lose them, 110002 nets to route
+
+The whole block was then routed afresh. Pin access took 8 min 26 s, and the
+detailed route ended with no violation after 2 h 42 min with 8 threads and
+a 44.1 GB peak, against 2 h 51 min and 38.3 GB for the route stage::
+
+    [INFO DRT-0199]   Number of violations = 21716.
+    [INFO DRT-0267] cpu time = 05:35:23, elapsed time = 00:44:47, memory = 40156.89 (MB), peak = 41785.34 (MB)
+    [INFO DRT-0199]   Number of violations = 2700.
+    [INFO DRT-0267] cpu time = 08:24:28, elapsed time = 01:08:44, memory = 39412.62 (MB), peak = 44110.66 (MB)
+    [INFO DRT-0199]   Number of violations = 1684.
+    [INFO DRT-0199]   Number of violations = 55.
+    [INFO DRT-0199]   Number of violations = 3.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 19:15:19, elapsed time = 02:42:13, memory = 38215.05 (MB), peak = 44110.66 (MB)
+
+The stage's figures before its repairs, after them (extracted wires, with
+the changed nets estimated from placement) and after the route (its own
+extraction of the routed result)::
+
+                                 before   repaired      after
+    setup wns slow                -10.3       10.0       10.4
+    setup tns slow                -30.6        0.0        0.0
+    hold wns slow                 -15.6       13.3       -2.2
+    hold tns slow                 -15.6        0.0       -2.2
+    setup wns fast                173.3      176.6      196.8
+    setup tns fast                  0.0        0.0        0.0
+    hold wns fast                 -25.1        8.0       -6.2
+    hold tns fast                -618.3        0.0      -33.8
+    slew violations                  27          0         18
+    capacitance violations            0          0          0
+    clock pins over limit             5          0          0
+    worst clock pin slew           68.5        0.0        0.0
+    port registers                  343        343        343
+    port register offset           65.4       67.1       68.8
+
+Setup and clock pin slew held through the route. Hold and slew did not: the
+fresh route gave other wires than the placement estimates of the changed
+nets, and the 8 ps hold margin and the slew repair's estimates left hold
+misses of -6.2 ps at the fast corner and 18 slew pins once the wires were
+extracted. A repair on the extracted routed result with an incremental
+route of the few nets that it changes is the step that the stage lacks.
+The routed block holds 110,211 cells, and utilization rose to 53.18%
+(``make targets-check``).
+
+Sign-off after the ECO stage
+----------------------------
+
+``make signoff THREADS=8 FLOW_THREADS=8 SIGNOFF_ARGS=--record`` at the same
+commit then ran the final stage, the GDS, the abstract and the views on the
+ECO stage's database, and the whole sign-off run (61 minutes), which wrote
+``runs/signoff.csv``::
+
+    SIGNOFF FAIL slrx (not signed off): 25 passed; failed: slack, clocks; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its failures were three rows of ``signoff/pending`` under which nothing
+failed any more: setup and hold at SS, and clock pin slew. Every other miss
+stood on a listed row::
+
+    fail slew/func/SS: 18 pins over; worst scan_lockup_8_18/D 0.3888 ns (at most 0.32), hold14710/A 0.3749 ns (at most 0.32)
+    fail slew/func/TT: 2 pins over; worst output349/A 0.321 ns (at most 0.32), output387/A 0.3206 ns (at most 0.32)
+    fail hold/func/TT: -0.0016 ns (at least 0), scan_in[2] to u_sensing.rec_tdata[28]$_DFFE_PP_/SI; 1 of 25236 endpoints miss, by 0.0016 ns in all
+    fail hold/func/FF: -0.006156 ns (at least 0), u_ingest.input_data[55]$_DFF_P_/QN to u_ingest.g_skid[5].stored[75]$_DFF_P_/D; 9 of 25236 endpoints miss, by 0.02767 ns in all
+    fail port_skew/func/SS/clk: 0.068819 ns (at most 0.05), u_ingest.input_user[3]$_DFF_P_/CLK at 0.5431, mean 0.4743; 6 of 342 port registers over
+
+Shift mode misses hold at TT and FF on the same endpoints. The sign-off
+figures agree with the ECO stage's own after its route (setup +10.4 ps at
+SS, hold -6.2 ps at FF, 18 slew pins at SS, port register offset 68.8 ps).
+The project's own checks in the same command: scan flush and four-state
+reset pass on the final netlist, the register file report and the views
+check as below, and the targets check misses utilization (53.18%) on its
+listed row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - fourth pass, route stage
+     - fourth pass, ECO stage
+   * - setup, func, SS
+     - -10.3 ps, 4 endpoints
+     - +10.4 ps
+   * - hold, func, SS / TT / FF
+     - -23.6 / -11.3 / -25.1 ps, 151 at FF
+     - +2.5 / -1.6 / -6.2 ps, 9 at FF
+   * - slew, SS / TT
+     - 29 pins, worst 364.5 ps / pass
+     - 18 pins, worst 388.8 ps / 2 pins, 321.0 ps
+   * - clock pin slew, TT
+     - 62.6 ps, 2 pins
+     - 42.9 ps
+   * - port-register skew, SS
+     - 65.3 ps, 7 registers
+     - 68.8 ps, 6 registers
+   * - cells, utilization
+     - 109,225, 53.06%
+     - 110,211, 53.18%
+   * - wire length, vias
+     - 812,327 um
+     - 813,075 um, 1,059,780
+   * - IR drop, power
+     - 0.71%, 60.4 mW
+     - 0.71%, 60.4 mW
+   * - DRC, LVS, routing
+     - pass
+     - pass
+   * - detailed route, 8 threads
+     - 2 h 51 min, 38.3 GB
+     - 2 h 42 min, 44.1 GB
+   * - sign-off run
+     - 60 min
+     - 61 min
+
+Port register taps
+------------------
+
+The lift of one level could not help the six worst registers, so the lift
+session was changed again (``flow/eco_lift.tcl``, commit ``056ddfa``) and
+tried alone on this pass's routed database and its extraction, outside the
+stage, with 4 threads:
+
+- The late group buffers that hang on one net move together, the latest
+  first, and are tried on every net above them in their tree, through
+  buffers only, up to the output net of their clock gate; they go to the
+  net that brings their registers nearest the mean. A late register on a
+  leaf net of the tree gets a buffer of its own, tried on the same nets.
+- A candidate that pushes any other port register beyond 45 ps from the
+  mean (5 ps inside sign-off's 50 ps), or further than it stood, is
+  refused. Without this rule the first trial put group buffers on the output
+  net of the ingest's clock gate (an ``ICGx1``), which then slowed the whole
+  gated tree, and the worst of all port registers rose from 64.0 to
+  139.8 ps, so the global check undid every edit. Moved one by one, each
+  group buffer slowed the net that the next would leave, hence the moves
+  together.
+- Clock wires are estimated on M5 and M6, as in the tree stage, instead of
+  the platform's clock value, which has three times their resistance: the
+  worst port register now reads 64.0 ps on placement estimates, against
+  65.3 ps extracted and 132.6 ps before.
+
+The session's lines::
+
+    eco lift: try cts_clock_buffer_12811084, cts_clock_buffer_12711083, cts_clock_buffer_12911085 on clknet_1_1_0_u_ingest.input_clock, worst of 6 port registers 4.1 ps, 0 other port registers pushed
+    eco lift: try cts_clock_buffer_12811084, cts_clock_buffer_12711083, cts_clock_buffer_12911085 on u_ingest.input_clock, worst of 6 port registers 16.6 ps, 65 other port registers pushed u_ingest.input_data[0]$_DFF_P_/CLK 25.0 -> 133.2 ps
+    eco lift: moved: cts_clock_buffer_12811084, cts_clock_buffer_12711083, cts_clock_buffer_12911085 from net10943 to clknet_1_1_0_u_ingest.input_clock, worst of 6 port registers 64.0 -> 4.1 ps (placement estimates)
+    eco lift: moved: cts_clock_buffer_13411090 from net10942 to clknet_1_1_0_u_ingest.input_clock, worst of 4 port registers 76.2 -> 6.0 ps (placement estimates)
+    eco lift: kept: eco_port_buffer_0 from clknet_4_10__leaf_u_estimator.u_power.square_clk to u_estimator.u_power.square_clk, worst of 1 port registers 57.4 -> 38.0 ps (placement estimates)
+    eco lift: worst offset of all port registers 64.0 -> 38.0 ps (placement estimates)
+
+These are placement estimates of a session that repairs nothing; the ECO
+stage with this session, its repairs, route and sign-off have not run, so
+port skew stays open until they do. The estimator register, the worst after
+the moves at 38.0 ps, stays within the limit on these estimates.
+
+Outline for the next pass
+-------------------------
+
+The routed block's 53.18% is over its band because of hold buffers: the
+10 ps hold uncertainty needs one on nearly every direct register-to-register
+transfer, and 3,304 of the route stage's 109,225 cells are hold buffers.
+At 52%, the routed area of this pass (34,231 um2 of cells, taps and macros
+before the ECO stage) would need a 65,830 um2 core, a 68,434 um2 die,
+above the specification's die area band (66,000 to 68,100 um2). The
+largest 4:1 outline on the site and row grid inside the band is 130.41 x
+521.64 um (68,027 um2, commit ``cf0ce21``, specification, section
+Floorplan); ORFS snaps its core to 65,341 um2, where the same area is
+52.39% and the ECO stage's result 52.51%.
+
+A trial of that outline ran from the floorplan to global routing with 4
+threads (``make flow-cts``, then ORFS's global route step, on the RTL and
+synthesis of this pass), beside the ECO stage's route. The floorplan check
+passes on it (51.1% at global placement), and against this pass at the same
+points:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - this pass
+     - 130.41 x 521.64 um
+   * - setup endpoints short after the tree, before repair
+     - 145
+     - 182
+   * - worst setup after the tree's repair, placement estimates
+     - -11.7 ps, -30.1 ps in all
+     - -10.0 ps, -27.0 ps in all
+   * - worst hold after it
+     - +4.6 ps
+     - +4.3 ps
+   * - hold buffers, tree and global route
+     - 2,969 and 335
+     - 2,415 and 265
+   * - clock group buffers
+     - 143 on 58 nets
+     - 141 on 65 nets
+   * - global route overflow, use
+     - 0, 19.6%
+     - 0, 19.15%
+   * - worst setup after the global route repair
+     - +0.5 ps
+     - +0.8 ps
+
+The wider die gives 624 fewer hold buffers through global routing. Its
+detailed route, ECO stage and sign-off have not run.
+
 Next
 ----
 
-Run the changed ECO stage on this pass's routed database (``make flow-eco``:
-two extractions and the lift session, about 20 minutes, the repairs, about
-35 minutes, and a full detailed route of about 2 h 50 min), then ``make
-signoff SIGNOFF_ARGS=--record`` (about 1 h 40 min with the final stage and
-the views). Port skew stays open on this pass (see above); its fix is in
-the tree stage of the next pass, with the hold buffer count that holds
-utilization over its band.
+The remaining misses of this pass are small (hold -6.2 ps on 9 endpoints,
+20 slew pins, port skew 68.8 ps) and come from the ECO stage's fresh route,
+which its repairs on estimated wires could not foresee, and from the six
+ingest input registers that its old lift session left. The next pass runs
+on the 130.41 x 521.64 um outline from the floorplan on (``make signoff``
+at the head of main, about eight hours of stages with the ECO stage's full
+route), with the ECO stage's new lift session. The ECO stage then needs a
+second repair on the extracted routed result, with an incremental route of
+the few nets that it changes, for the hold and slew that the fresh route
+moves; detailed routing time (2 h 42 min to 2 h 51 min with 8 threads, 44
+GB) and ``make signoff`` as one command, about eight hours of stages, stay open.

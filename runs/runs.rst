@@ -85,3 +85,21 @@ Runs
      - not reported
      - stopped
      - 988 cells added to the fourth pass's
+   * - fourth pass, ECO stage with a fresh route, and sign-off (``full_04.rst``)
+     - ``61420fd``
+     - sign-off after the ECO stage, at commit ``e299f71``
+     - +10.4 (sign-off, SS)
+     - 0
+     - -6.2 ps at FF, 9 endpoints, -1.6 ps at TT (sign-off)
+     - 0
+     - pass
+     - 14,463 um2 of cells, 110,211 cells, 53.18%
+   * - trial of the 130.41 x 521.64 um outline (``full_04.rst``, section Outline for the next pass)
+     - ``61420fd``
+     - global route, at commit ``cf0ce21``
+     - +0.8 (after the global route repair, estimates)
+     -
+     - 2,415 and 265 hold buffers (tree, global route)
+     - 0
+     - not run
+     - 51.1% at global placement

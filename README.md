@@ -14,47 +14,44 @@ The block is not signed off. The RTL was frozen at commit ``5be8a30``
 (specification, section Floorplan, RTL freeze), and one change has come since,
 for the setup miss at its cause: `core_idle` no longer waits for a decode
 result taken in the same cycle. The fourth full pass, on the changed RTL and
-the 129.6 x 518.4 um outline, has been routed without violations, streamed,
-abstracted, given its hand-off views and taken through the whole
-`signoff run signoff/slrx.toml --record` (run record `runs/full_04.rst`,
-`runs/signoff.csv`) with the ECO stage skipped. That run passed 25 checks,
-among them equivalence and gate-level simulation on the changed RTL, DRC,
-LVS, routing and IR drop, and ended SIGNOFF FAIL on small timing misses:
-setup -10.3 ps at SS on four CMAC endpoints, hold -25.1 ps at FF on 151
-ingest skid endpoints and -23.6 ps at SS on a scan input, 29 slew
-overshoots on routed wires, clock pin slew 62.6 ps on two pins, and port
-skew 65.3 ps on seven port registers. Utilization is 53.06%, just over its
-band. Every miss stands in `signoff/pending`. The ECO stage then ran on the
-fourth pass's routed database: its repairs took setup, hold, slew and clock
-pin slew to their margins on the extracted wires, with the changed nets
-estimated (+11.8 ps setup at the slow corner, +8.0 ps hold at the fast one,
-391 hold buffers), but its
-incremental detailed route stopped on a pin without an access point
-(DRT-1231) after two whole-die iterations of 50 minutes and was stopped by
-hand in its second attempt, so no ECO database exists. Six of the seven
-late port registers hang on clock group buffers that the tree stage added
-one level below their leaf net (`make clock-arrivals`,
-`runs/clock_arrivals_04.rpt`). The ECO stage now lifts such buffers and
-gives late port registers buffers of their own in a session of its own,
-keeping only the edits that bring the registers nearer the mean clock
-arrival on placement estimates, and routes the whole block afresh. On this
-block that session keeps two edits and undoes the lifts of the six worst
-registers, which would put a long wire before their group buffers, so port
-skew stays open until the tree stage places those groups before balancing.
-The changed stage has run to the end only on a small test block; on this
-block it ran through the lifts, the repairs and the legalization and was
-stopped in its detailed route for lack of time. Its full run (about 3 h 30
-min) and the sign-off after it are the next step. The picture is the routed
-layout of the fourth pass, without the supply straps.
+the 129.6 x 518.4 um outline, was routed without violations, then taken
+through the ECO stage (its repairs and a fresh route of the whole block, no
+violations), streamed, abstracted, given its hand-off views and taken
+through the whole `signoff run signoff/slrx.toml --record` (run record
+`runs/full_04.rst`, `runs/signoff.csv`), built by `make flow-eco` and
+`make signoff` at commit ``e299f71``. That run passed 25 checks, among them setup at every corner
+(+10.4 ps at SS), clock pin slew, equivalence and gate-level simulation,
+DRC, LVS, routing and IR drop, and ended SIGNOFF FAIL. Its only failures
+were three rows of `signoff/pending` under which nothing failed any more
+(setup and hold at SS, clock pin slew), removed since; every other miss was
+open on a listed row: hold -6.2 ps at FF on 9 ingest skid endpoints and
+-1.6 ps at TT on one scan input, 18 slew overshoots at SS and 2 at TT, and
+port skew 68.8 ps on six ingest input registers. Utilization is 53.18%,
+over its band. The ECO stage's repairs met every class on extracted wires
+with the changed nets estimated, and the fresh route moved hold and slew
+back over their limits; a repair on the extracted routed result with an
+incremental route of the nets that it changes is the step that the stage
+lacks. Since that run, commit ``056ddfa`` lets the ECO stage's lift session
+move late clock group buffers to any net above them in their tree, which on
+this pass's routed database brings the worst port register from 64.0 to 38.0
+ps on placement estimates, and commit ``cf0ce21`` moves the outline to 130.41
+x 521.64 um, the largest 4:1 outline on the grid inside the die area band,
+where this pass's routed area is 52.51%; a trial of that outline through
+global routing gave 624 fewer hold buffers. Neither has been routed or
+signed off, so the figures below are the fourth pass's, and `make signoff`
+at the head of main builds the new outline. The picture is the routed
+layout after the ECO stage, without the supply straps.
 
 ## Targets and results
 
-Figures come from the whole sign-off run of the fourth full pass (run record
-`runs/full_04.rst`), recorded in `runs/signoff.csv` (60 minutes), built with
-`make signoff FLOW_ECO=0 SIGNOFF_ARGS=--record` at commit ``e3b46e1`` on the
+Figures come from the whole sign-off run of the fourth full pass after its
+ECO stage (run record `runs/full_04.rst`), recorded in `runs/signoff.csv`
+(61 minutes), built with `make flow-eco FLOW_THREADS=8` and `make signoff
+THREADS=8 FLOW_THREADS=8 SIGNOFF_ARGS=--record` at commit ``e299f71`` on the
 RTL of commit ``61420fd``, and from the project's own checks in the same
-command on the same database. Second-pass figures (`runs/full_02.rst`, frozen
-RTL) are marked 2. Timing figures rest on the kit's SRAM views, which are
+command on the same database. Figures of the same pass before its ECO stage
+(commit ``e3b46e1``) are marked 4, second-pass figures (`runs/full_02.rst`,
+frozen RTL) 2. Timing figures rest on the kit's SRAM views, which are
 typical only and are read at every corner, so slack on paths through the
 SRAMs is an estimate.
 
@@ -68,17 +65,17 @@ SRAMs is an estimate.
 | turnaround, decode result to first LLR | 64 cycles | 60 | sign-off goals |
 | equivalence with the synthesized netlist and the RTL | proved | pass | sign-off equiv, rtl |
 | outline | 4:1, long axis north-south, 66,000 to 68,100 um2 | 129.6 x 518.4 um, 67,185 um2 | sign-off goals, `make targets-check` |
-| utilization, routed | 52% within one point | 53.06% (miss; 52.96% in 2) | `make targets-check` |
-| placed cells | about 50,000 (estimate) | 109,225, taps aside | `make targets-check` |
+| utilization, routed | 52% within one point | 53.18% (miss; 53.06% in 4) | `make targets-check` |
+| placed cells | about 50,000 (estimate) | 110,211, taps aside | `make targets-check` |
 | SLVT share of cells | 25% | 0.87% | `make targets-check` |
-| setup at SS, func, extracted, 5% OCV | no violation | -10.3 ps, 4 endpoints (miss; -68.7 ps in 2) | sign-off slack |
-| hold at SS, TT and FF, func | no violation | -23.6, -11.3 and -25.1 ps, 2, 8 and 151 endpoints (miss; -3.4, -4.7 and -22.4 ps in 2) | sign-off slack |
-| setup and hold in shift | no violation | setup passes; hold as in func (miss) | sign-off slack |
-| register file read slack per port at SS | positive | every port, worst 91.4 ps on port 1 (26.5 ps in 2) | `make regfile-report`, `runs/regfile_ports.rpt` |
-| port-register skew, clock latency | 5% of the period | 65.3 ps on 7 of 342 registers (miss; 51.4 ps in 2), mean arrival 478 ps at SS | sign-off clocks |
-| clock pin slew at TT | 60 ps | 62.6 ps on 2 pins (miss; 170 ps on 345 in 2) | sign-off clocks |
-| slew and capacitance | Liberty limits | slew 364.5 ps on 29 pins at SS (miss); capacitance passes (one net at 119 fF in 2) | sign-off electrical |
-| static IR drop | 3% a rail | 0.71% (4.95 mV, VSS) | sign-off ir |
+| setup at SS, func, extracted, 5% OCV | no violation | +10.4 ps (-10.3 ps in 4) | sign-off slack |
+| hold at SS, TT and FF, func | no violation | +2.5, -1.6 and -6.2 ps, 1 endpoint at TT and 9 at FF (miss; -23.6, -11.3 and -25.1 ps in 4) | sign-off slack |
+| setup and hold in shift | no violation | setup passes; hold as in func at TT and FF (miss) | sign-off slack |
+| register file read slack per port at SS | positive | every port, worst 105.7 ps on port 2 (91.4 ps in 4) | `make regfile-report`, `runs/regfile_ports.rpt` |
+| port-register skew, clock latency | 5% of the period | 68.8 ps on 6 of 342 registers (miss; 65.3 ps in 4), mean arrival 474 ps at SS | sign-off clocks, `runs/clock_arrivals_04_eco.rpt` |
+| clock pin slew at TT | 60 ps | 42.9 ps (62.6 ps on 2 pins in 4) | sign-off clocks |
+| slew and capacitance | Liberty limits | slew 388.8 ps on 18 pins at SS and 321.0 ps on 2 at TT (miss; 29 pins in 4); capacitance passes | sign-off electrical |
+| static IR drop | 3% a rail | 0.71% (4.97 mV) | sign-off ir |
 | power, workload at TT | stated | 60.4 mW | sign-off power |
 | DRC | no class beyond a stock block's | pass | sign-off drc |
 | LVS, routing, grid, macros, crossings, structure | clean | pass | sign-off |
@@ -94,44 +91,41 @@ SRAMs is an estimate.
   testbench with twelve runs, reset checks at every port and a run that
   takes a decode result in the cycle of a configuration take, coverage,
   mutants, CI, the floorplan and its check, scan insertion with 16 chains,
-  lockup latches and port buffers, the 4:1 outline, the power grid (DRC
-  clean, 0.71% drop), routing without violations, GDS, LEF and the hand-off
-  views, shift-mode setup, the register file's read ports, equivalence,
-  gate-level simulation and LVS, all on the changed RTL (fourth pass).
-- Open (each in `signoff/pending` with its figure and cause): setup at SS
-  (-10.3 ps on four CMAC accumulator endpoints, which the repair after global
-  routing estimated at +0.5 ps); hold at FF (-25.1 ps on 151 ingest skid
-  endpoints, met by that repair on its estimated wires) and at SS and TT on
-  the scan input scan_in[0] (-23.6 ps); 29 slew overshoots on routed wires
-  (worst 364.5 ps against 320 ps); clock pin slew (62.6 ps on two pins);
-  port skew (65.3 ps on seven port registers, six of them under clock group
-  buffers of the tree stage, which the ECO stage cannot lift without making
-  them later; the fix is in the tree stage of a next pass); utilization (53.06%
-  against 52% within one point, with 3,304 hold buffers). The run record of
-  the fourth pass has the paths.
+  lockup latches and port buffers, the power grid (DRC clean, 0.71% drop),
+  routing without violations, GDS, LEF and the hand-off views, setup at
+  every corner and in both modes, hold at SS, clock pin slew, the register
+  file's read ports, equivalence, gate-level simulation and LVS, all on the
+  changed RTL (fourth pass with its ECO stage, commit ``e299f71``).
+- Open (each in `signoff/pending` with its figure and cause): hold at FF
+  (-6.2 ps on 9 ingest skid endpoints) and at TT (-1.6 ps on one scan
+  input); 18 slew overshoots at SS (worst 388.8 ps against 320 ps) and 2 at
+  TT (321.0 ps); port skew (68.8 ps on six ingest input registers under
+  clock group buffers of the tree stage); utilization (53.18% against 52%
+  within one point). Hold and slew were met by the ECO stage's repairs on
+  estimated wires and moved by its fresh route; the stage lacks a second
+  repair on the extracted routed result with an incremental route.
+- Changed since the recorded run, not yet routed or signed off: the ECO
+  stage's lift session tries every net above a late clock group buffer up
+  to its clock gate (worst port register 64.0 -> 38.0 ps on placement
+  estimates, run record of the fourth pass, section Port register taps),
+  and the outline is 130.41 x 521.64 um (68,027 um2), where the fourth
+  pass's routed area is 52.51% (section Outline for the next pass, with a
+  trial through global routing: 624 fewer hold buffers, no overflow).
 - The ECO stage (`make flow-eco`, between `flow-route` and `flow-final`)
   lifts the clock group buffers of late port registers and gives late port
-  registers on tree leaf nets buffers of their own (`flow/eco_lift.tcl`, in a
-  session between two extractions, each edit kept only where placement
+  registers on tree leaf nets buffers of their own (`flow/eco_lift.tcl`, in
+  a session between two extractions, each edit kept only where placement
   estimates bring its registers nearer the mean), then repairs clock pin
   slew, slew and load with `scan_mode` free, setup and hold at both corners
   on the extracted routed wires, and routes the whole block afresh
-  (`SLRX_ECO_REROUTE=changed` keeps the wires of unchanged nets). Its
-  incremental route of the changed nets ended in neither of its runs: on the
-  second pass it was stopped unfinished (run record of the third pass), and
-  on the fourth pass it stopped on DRT-1231 in its third iteration, after
-  two whole-die iterations of 50 minutes each, restarted, and was stopped by
-  hand (run record of the fourth pass). The changed stage has run to the
-  end only on a small test block; on the fourth pass it ran through the
-  lifts, the repairs and the legalization and was stopped in its detailed
-  route; its full run (about 3 h 30 min) and the sign-off after it (about
-  1 h 40 min) are the next step.
-- Detailed routing still takes 2 h 51 min with 8 threads and a 38 GB peak,
-  most violations on M2 at the cells' pins; fewer V1 cuts on the followpins
-  and routability-driven placement are the fixes not yet tried. Placement
-  crowds the north 55% of the die (unit picture `runs/place_units_04.png`).
+  (`SLRX_ECO_REROUTE=changed` keeps the wires of unchanged nets, which ran
+  into DRT-1231 in both of its runs). On the fourth pass it took 3 h 12 min
+  with 8 threads, 2 h 42 min of it in the detailed route (44.1 GB peak).
+- Detailed routing takes 2 h 42 min to 2 h 51 min with 8 threads and up to
+  44 GB, most violations on M2 at the cells' pins; fewer V1 cuts on the
+  followpins and routability-driven placement are the fixes not yet tried.
   `make signoff` has not run from a clean checkout as one command; its
-  stages add up to about seven hours with 8 threads.
+  stages add up to about eight hours with 8 threads.
 - The block has about twice the cells of the plan's estimate of 50,000, for
   the reasons in `runs/trial_synthesis.rst`. NUM_CMAC = 1 would come nearer
   the estimate but measured a turnaround of 84 cycles, over the limit.
@@ -164,7 +158,7 @@ and the ASAP7 kit of the flow.
 | command | what it does |
 |---|---|
 | `make ci` | the test command (`.ci/run` calls it): lint, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check and `signoff run --early` on the placed database, about 30 minutes |
-| `make signoff` | every result from a clean checkout: the flow to GDS and LEF through the ECO stage, the hand-off views, the whole `signoff run signoff/slrx.toml` (`SIGNOFF_ARGS=--record` records `runs/signoff.csv`), then the project's own checks (`scan-sim`, `reset-sim`, `regfile-report`, `targets-check`, `views-check`); an own check that misses passes only when `signoff/pending` lists its key; it has not run from a clean checkout as one command, and the stages' times in the run records add up to about seven hours with 8 threads; `FLOW_ECO=0` skips the ECO stage |
+| `make signoff` | every result from a clean checkout: the flow to GDS and LEF through the ECO stage, the hand-off views, the whole `signoff run signoff/slrx.toml` (`SIGNOFF_ARGS=--record` records `runs/signoff.csv`), then the project's own checks (`scan-sim`, `reset-sim`, `regfile-report`, `targets-check`, `views-check`); an own check that misses passes only when `signoff/pending` lists its key; it has not run from a clean checkout as one command, and the stages' times in the run records add up to about eight hours with 8 threads; `FLOW_ECO=0` skips the ECO stage |
 | `make bench`, `make bench-bad` | the testbench outside sign-off, every run, with a probe that counts decode results taken in the cycle of a configuration take; and its failure on a case that misses that cycle |
 | `make lint` | Verilator lint of the RTL |
 | `make flow-synth`, `flow-floorplan`, `flow-global`, `flow-place`, `flow-cts`, `flow-route`, `flow-final`, `flow-gds`, `flow-abstract` | the flow stage by stage, each database in `build/flow`; a stage reruns when the content of its inputs changes |
