@@ -836,10 +836,18 @@ Macros take 19,517 um2. At RTL freeze the placed standard cells and taps took
 13,883 um2, so cells, taps and macros need 33,400 um2. At 52% utilization,
 counted as that area over the core, the core must hold 64,230 um2. With the
 4:1 outline and a 2 um core inset, that gives a die of 129.2 x 516.9 um, and
-the die is 129.6 x 518.4 um (67,185 um2), the nearest 4:1 outline whose core
-edges fall on the site grid. ORFS snaps the core to (2.052, 2.160) to
-(127.548, 516.240) um, 64,515 um2. The clock tree, hold and repair buffers add
-to the cell area after placement.
+the fourth full pass used 129.6 x 518.4 um (67,185 um2), the nearest 4:1
+outline whose core edges fall on the site grid, with a core of 64,515 um2.
+The clock tree, hold and repair buffers add to the cell area after
+placement: the routed fourth pass held 34,231 um2 of cells, taps and macros,
+53.06% of that core, 3,304 of its cells hold buffers that the 10 ps hold
+uncertainty needs on direct register-to-register transfers. At 52% that
+area needs a core of 65,830 um2, a die of 130.8 x 523.2 um (68,434 um2),
+above the specification's die area band of 66,000 to 68,100 um2. From the
+fifth pass the die is 130.41 x 521.64 um (68,027 um2), the largest 4:1
+outline on the site and row grid inside the band (2,415 site widths by
+1,932 row heights). ORFS snaps its core to (2.052, 2.160) to (128.358, 519.480) um,
+65,341 um2, where the fourth pass's routed area is 52.39%.
 
 The macros stand at the positions below, which ``flow/macros.tcl`` derives
 from the core's south-west corner, the macro sizes and three channel widths

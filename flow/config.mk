@@ -8,9 +8,10 @@ include flow/synth.mk
 export SKIP_REPORT_METRICS = 1
 
 # outline
-# 4:1, long axis north-south, sized for 52% of the placed area at the rtl freeze
-export DIE_AREA = 0 0 129.6 518.4
-export CORE_AREA = 2 2 127.6 516.4
+# 4:1, long axis north-south, the largest on the site and row grid inside the specification's die area band,
+# for 52% of the routed area of the fourth pass (specification, section Floorplan)
+export DIE_AREA = 0 0 130.41 521.64
+export CORE_AREA = 2 2 128.41 519.64
 
 # repair margins, every stage
 # the constraints already hold 10 ps of hold uncertainty
