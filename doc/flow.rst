@@ -50,7 +50,8 @@ differs, so a kept build folder survives a fresh checkout. ORFS writes its own r
      - ``flow/global_route.tcl``
    * - ``flow-eco``
      - ``build/flow/eco.odb``
-     - ``flow/eco_extract.tcl``, ``flow/eco.tcl``, ``flow/clock_groups.tcl``
+     - ``flow/eco_extract.tcl``, ``flow/eco_lift.tcl``, ``flow/eco_session.tcl``,
+       ``flow/eco_clock.tcl``, ``flow/eco.tcl``, ``flow/clock_groups.tcl``
    * - ``flow-final``
      - ``build/flow/final.odb``
      - ``flow/final_report.tcl``
@@ -163,11 +164,14 @@ Floorplan
 ---------
 
 The outline is set by ``DIE_AREA`` and ``CORE_AREA`` in ``flow/config.mk``.
-It keeps the specification's 4:1 shape and 2 um core inset, and is sized for
-52% utilization of the area placed at RTL freeze (specification, section
-Floorplan): 129.6 x 518.4 um. ORFS snaps the core to the site grid
-(0.054 x 0.270 um), which gives a core from (2.052, 2.160) to
-(127.548, 516.240) um, 4,600 rows and 64,515 um2. The first full pass ran on
+It keeps the specification's 4:1 shape and 2 um core inset. The second to
+fourth passes used 129.6 x 518.4 um, sized for 52% utilization of the area
+placed at RTL freeze, with a core of 64,515 um2 after ORFS snapped it to the
+site grid (0.054 x 0.270 um); the fourth pass came to 53.18% after its ECO
+stage. From the fifth pass the outline is 130.41 x 521.64 um, the largest
+4:1 outline on the grid inside the specification's die area band
+(specification, section Floorplan), with a core from (2.052, 2.160) to
+(128.358, 519.480) um, 1,916 rows and 65,341 um2. The first full pass ran on
 128 x 512 um, where the same cells came to 54.1% after routing.
 
 ``flow/macros.tcl`` places every macro from queries: the core's south-west
@@ -500,7 +504,17 @@ Repair on the routed database
 
 ``make flow-eco`` runs between the route and final stages. ``flow/eco_extract.tcl``
 first extracts ``build/flow/route.odb`` with the platform's RC rules in a
-session of its own; ``flow/eco.tcl`` then reads the database with the flow's
+session of its own. ``flow/eco_lift.tcl`` then moves the clocks of late port
+registers in a session of its own: the late clock group buffers on one net
+(those that drive a port register more than ``SLRX_ECO_PORT_SKEW_LIFT``, 35
+ps, after the mean at the slow corner) are tried together on every net above
+them in their tree, through buffers up to their clock gate's net, and go to
+the one that brings their registers nearest the mean on placement estimates
+(clock wires on M5 and M6), and a late register on a leaf net gets a buffer
+of its own on such a net; a candidate that pushes any other port register
+beyond ``SLRX_ECO_PORT_SKEW_KEEP`` (45 ps) is refused, and all edits are
+undone where the worst port register rises. The changed nets lose their
+wires, the result is extracted again, and ``flow/eco.tcl`` then reads the database with the flow's
 constraints at both corners and that SPEF, so that every unchanged net keeps its
 extracted values and a changed one takes a placement estimate. It makes four
 repairs:
@@ -522,10 +536,12 @@ ones are legalized. A net keeps its wires where its pins, their cells' masters,
 places and orientations are as before; every other net loses them. The
 global router's pin access then runs on the legalized cells, and a net that
 kept its wires loses them too where one of its pins has no access point any
-more, since the detailed router stops on such a pin (DRT-1231). The design
-is then routed globally with the route stage's layer reductions, and the
-detailed router routes the nets without wires and leaves the others alone in
-its first passes. The stage places the fillers, writes
+more, since the detailed router stops on such a pin (DRT-1231). By default
+(``SLRX_ECO_REROUTE=all``) every net loses its wires and the whole block is
+routed afresh with the route stage's layer reductions; with
+``SLRX_ECO_REROUTE=changed`` the detailed router routes the nets without
+wires and leaves the others alone in its first passes, which stopped on
+DRT-1231 in both of its runs on this block. The stage places the fillers, writes
 ``build/flow/eco.odb`` and its constraints, copies them over ORFS's routed
 database, and only then extracts again for its figures (``eco_after.spef``),
 because extraction marks the wires of the database that it reads: in trials on
@@ -548,6 +564,15 @@ passes. It had not ended 2 h 30 min after the router started and was stopped. Th
 check before routing was added after that run, so that such a pin costs no
 restart; on the small design of the platform it found no such pin and the
 stage ended clean, and it has not run on this block.
+
+On the fourth pass (run record of the fourth pass) the stage ran to its end
+in 3 h 12 min with 8 threads, its lift session then still limited to one
+level: its repairs met setup, hold, slew and clock pin slew on extracted
+wires with the changed nets estimated, and its fresh route (2 h 42 min, 44.1
+GB, no violations) left setup +10.4 ps at SS and clock pin slew met, but
+hold -6.2 ps at the fast corner and 18 slew pins once its wires were
+extracted. A second repair on the extracted routed result, with an
+incremental route of the nets that it changes, is not part of the stage.
 
 Trials on the way: restoring the kept nets' guides after the global route did
 not help while the extraction was still in the session, and a full global route
