@@ -19,20 +19,21 @@ through the ECO stage (its repairs and a fresh route of the whole block, no
 violations), streamed, abstracted, given its hand-off views and taken
 through the whole `signoff run signoff/slrx.toml --record` (run record
 `runs/full_04.rst`, `runs/signoff.csv`), built by `make flow-eco` and
-`make signoff` at commit ``e299f71``. That run passed 25 checks, among them setup at every corner
-(+10.4 ps at SS), clock pin slew, equivalence and gate-level simulation,
+`make signoff` at commit ``e299f71``. That run passed 25 checks, among
+them setup at every corner (+10.4 ps at SS), clock pin slew, equivalence and gate-level simulation,
 DRC, LVS, routing and IR drop, and ended SIGNOFF FAIL. Its only failures
 were three rows of `signoff/pending` under which nothing failed any more
 (setup and hold at SS, clock pin slew), removed since; every other miss was
 open on a listed row: hold -6.2 ps at FF on 9 ingest skid endpoints and
 -1.6 ps at TT on one scan input, 18 slew overshoots at SS and 2 at TT, and
 port skew 68.8 ps on six ingest input registers. Utilization is 53.18%,
-over its band. The ECO stage's repairs met every class on extracted wires
-with the changed nets estimated, and the fresh route moved hold and slew
-back over their limits; a repair on the extracted routed result with an
+over its band. The ECO stage's repairs met hold and slew on extracted wires
+with the changed nets estimated, and its fresh route moved them back over
+their limits; a repair on the extracted routed result with an
 incremental route of the nets that it changes is the step that the stage
 lacks. Since that run, commit ``056ddfa`` lets the ECO stage's lift session
-move late clock group buffers to any net above them in their tree, which on
+move late clock group buffers to any net above them in their tree up to
+their clock gate, which on
 this pass's routed database brings the worst port register from 64.0 to 38.0
 ps on placement estimates, and commit ``cf0ce21`` moves the outline to 130.41
 x 521.64 um, the largest 4:1 outline on the grid inside the die area band,
