@@ -16,7 +16,11 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 
 
 # each connection is between crossing straps, so no via stack draws an M6 or M7 pad as tall as an M8 strap
 # (M6.W.2, V7.M7.EN.1), and the cut pitch keeps the arrays above M5 apart by the V6 to V8 spacing rules
-add_pdn_connect -grid core -layers {M1 M2}
+# the M1 and M2 followpins overlap along every row, and a via array at the minimum cut pitch (0.036 um) drew
+# 4.3 million V1 cuts, which every detailed routing window loads and checks; one cut every 0.54 um (about
+# 290,000) ties the two rails as well: at 60 mW, a rail carries under 1 uA per micron, which drops at most
+# about 2 uV on M1 (70 ohm/um) between two cuts
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch 0.54
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
