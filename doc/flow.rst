@@ -345,6 +345,13 @@ block's supply pins.
      - 21.6
      - 4.0
 
+The M1 and M2 rails of a row overlap along their whole length. pdngen's
+default array joined them with a V1 cut every 0.036 um, 4.3 million cuts over
+the core, which every window of the detailed router loads and checks. From the
+fifth pass the cuts are 0.54 um apart (about 290,000). At 60 mW a rail carries
+less than 1 uA per micron, so the drop on M1 (70 ohm/um) between two cuts is a
+few microvolts.
+
 M2 connects to M5, M5 to M6, M6 to M7, M7 to M8 and M8 to M9, each where
 two straps cross. The first full pass had no M7 straps and joined M8 to M5
 through stacked vias, whose M6 pads were as tall as the 1.6 um M8 straps and
