@@ -96,8 +96,9 @@ ROMs of up to 128 x 36 bits, which map to logic, so the memory size guard is
 raised to 8,192 bits.
 
 LVT is the base threshold. Synthesis and the floorplan repair may use LVT
-cells only, and repair from placement on may also use SLVT. RVT is loaded only
-because the SDC's port driver, BUFx2_ASAP7_75t_R, is an RVT cell. The platform
+cells only, and repair from placement on may also use SLVT. RVT is loaded
+because the SDC's port driver, BUFx2_ASAP7_75t_R, is an RVT cell, and only the
+threshold swaps on the routed block place RVT cells, to slow hold paths. The platform
 overwrites ``DONT_USE_CELLS``, so ``flow/flow.mk`` gives it on the command line
 of each stage. It always holds the platform's list without the scan
 flip-flops, every RVT cell, and DFFHQx4 and DFFLQx4, which have no scan
@@ -532,9 +533,10 @@ repairs:
    ``SLRX_ECO_CLUSTER_SPAN`` (30 um) wide and tall and 16 pins large, and each
    group gets a BUFx12 at its centre. The long wires stay ahead of the new
    buffers, whose inputs are not clock pins.
-2. Slew and load with ``scan_mode`` free. The flow mode holds ``scan_mode`` at 0,
-   under which the reset bypass select is constant, so no repair of the earlier
-   stages sees the nets that it drives.
+2. Slew and load with ``scan_mode`` free, aiming 10% under the slew limit.
+   The flow mode holds ``scan_mode`` at 0, under which the reset bypass select
+   is constant, so no repair of the earlier stages sees the nets that it
+   drives.
 3. Setup by sizing and buffering, with a 10 ps margin.
 4. Hold at both corners with a margin of 8 ps, capped at 2% more cells.
 
@@ -558,6 +560,34 @@ stops with an error on any routing violation left, and runs under a time-out of
 5 hours (``FLOW_ECO_TIMEOUT``). Its log ends with a table of figures before, after
 repair (estimated) and after routing (extracted).
 
+The detailed router has no incremental mode on this version of OpenROAD.
+A rerun keeps the wires that it finds, but repeats pin access for every cell
+and sweeps every window of the die in each pass, so a second route of a few
+changed nets costs nearly as much as the first. The misses that the routed
+result still shows are therefore repaired by threshold swaps, which change no
+wire, in a last session (``flow/eco_vt.tcl``) that reads ``eco_routed.odb``
+with ``eco_after.spef``. The LVT, SLVT and RVT versions of a cell share its
+footprint and pin shapes and differ only in their implant layers.
+
+* Hold. On the worst path to each endpoint under 3 ps at the fast corner
+  (``SLRX_ECO_VT_HOLD_TARGET``), the logic cells from the endpoint back to the
+  launching register or input port, and then the launching flip-flop, are
+  slowed one step (SLVT to LVT, LVT to RVT) until the endpoint reaches the
+  target. A swap is undone if any pin of the cell is left under 15 ps of setup
+  slack at the slow corner (``SLRX_ECO_VT_SETUP_KEEP``) or a slew violation is
+  added. The 3 ps target leaves room for the typical corner, which sign-off
+  times and the flow does not load.
+* Slew. The driver of each net with a pin over its limit is made one step
+  faster, up to an SLVT share of 24% (``SLRX_ECO_VT_SLVT_SHARE``). A swap is
+  undone where it takes the fast corner's hold slack below the target.
+
+The session writes ``build/flow/eco.odb`` and lists its swaps in
+``eco_vt_swaps.txt``. On the fourth pass's routed result it slowed 68 cells
+and met hold at the fast corner (-6.2 ps to +3.0 ps), and made 9 drivers
+faster, which left 6 of 18 slew pins over the limit by 4.7 to 21.1 ps. Those
+need a buffer and a wire, which is why the slew repair before the route aims
+under the limit.
+
 On this block (third pass, run record of the third pass) the stage read the
 second pass's routed database in about 10 minutes and repaired it in about 4:
 137 clock buffers on 61 nets, 18 buffers on the reset bypass select, 31
@@ -578,8 +608,8 @@ level: its repairs met setup, hold, slew and clock pin slew on extracted
 wires with the changed nets estimated, and its fresh route (2 h 42 min, 44.1
 GB, no violations) left setup +10.4 ps at SS and clock pin slew met, but
 hold -6.2 ps at the fast corner and 18 slew pins once its wires were
-extracted. A second repair on the extracted routed result, with an
-incremental route of the nets that it changes, is not part of the stage.
+extracted. The threshold swap session and the slew margin were added after
+that run.
 
 Trials on the way: restoring the kept nets' guides after the global route did
 not help while the extraction was still in the session, and a full global route

@@ -4,7 +4,8 @@ FLOW_ECO_TIMEOUT ?= 5h
 # the stage's detailed route does not fit the time at hand; the setting is one of the stage's inputs, so it
 # must be given to every later make command that reaches this stage, or the stage runs in full
 FLOW_ECO ?= 1
-FLOW_ECO_INPUTS = flow/eco.mk flow/eco_extract.tcl flow/eco_lift.tcl flow/eco_session.tcl flow/eco_clock.tcl flow/eco.tcl flow/clock_groups.tcl \
+FLOW_ECO_INPUTS = flow/eco.mk flow/eco_extract.tcl flow/eco_lift.tcl flow/eco_session.tcl flow/eco_clock.tcl flow/eco.tcl flow/eco_vt.tcl \
+	flow/clock_groups.tcl \
 	flow/global_route.tcl $(FLOW_COMMON)
 
 $(FLOW_BUILD)/eco.inputs: FORCE
@@ -17,7 +18,8 @@ flow-eco: $(FLOW_BUILD)/eco.odb
 
 # the last repairs on the routed database: port registers late on the clock (flow/eco_lift.tcl, between two
 # extractions), clock pin slew, slew and load with the test controls free, setup by sizing, and hold, after
-# which the block is routed again (every net by default, SLRX_ECO_REROUTE in flow/eco.tcl); its
+# which the block is routed again (every net by default, SLRX_ECO_REROUTE in flow/eco.tcl), and threshold
+# swaps on the routed block for the hold and slew misses that its extraction shows (flow/eco_vt.tcl); the
 # result replaces ORFS's routed database and constraints, so that the final stage continues from it
 ifeq ($(FLOW_ECO),0)
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/eco.inputs
@@ -29,7 +31,8 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/eco.inputs
 	cp $(FLOW_BUILD)/eco.sdc $(FLOW_RESULTS)/5_route.sdc
 else
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/eco.inputs
-	rm -f $@ $(FLOW_BUILD)/eco.sdc $(FLOW_BUILD)/eco_before.spef $(FLOW_BUILD)/eco_lifted.odb $(FLOW_BUILD)/eco_lifted.spef
+	rm -f $@ $(FLOW_BUILD)/eco.sdc $(FLOW_BUILD)/eco_before.spef $(FLOW_BUILD)/eco_lifted.odb $(FLOW_BUILD)/eco_lifted.spef \
+		$(FLOW_BUILD)/eco_routed.odb $(FLOW_BUILD)/eco_routed.sdc
 	timeout $(FLOW_ECO_TIMEOUT) $(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 		SLRX_ECO_DB=$(abspath $<) SLRX_ECO_SPEF=$(abspath $(FLOW_BUILD)/eco_before.spef) \
 		RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=eco_extract run
@@ -42,7 +45,10 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/eco.inputs
 		RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=eco_lifted_extract run
 	timeout $(FLOW_ECO_TIMEOUT) $(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 		SLRX_ECO_DB=$(abspath $(FLOW_BUILD)/eco_lifted.odb) SLRX_ECO_SPEF=$(abspath $(FLOW_BUILD)/eco_lifted.spef) \
-		SLRX_ECO_RESULT=$(abspath $@) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco run
+		SLRX_ECO_RESULT=$(abspath $(FLOW_BUILD)/eco_routed.odb) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco run
+	timeout $(FLOW_ECO_TIMEOUT) $(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+		SLRX_ECO_DB=$(abspath $(FLOW_BUILD)/eco_routed.odb) SLRX_ECO_SPEF=$(abspath $(FLOW_BUILD)/objects/asap7/slrx/base/eco_after.spef) \
+		SLRX_ECO_RESULT=$(abspath $@) RUN_SCRIPT=$(abspath flow/eco_vt.tcl) RUN_LOG_NAME_STEM=eco_vt run
 	test -s $@ && test -s $(FLOW_BUILD)/eco.sdc
 	cp $@ $(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_BUILD)/eco.sdc $(FLOW_RESULTS)/5_route.sdc

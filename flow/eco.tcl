@@ -140,8 +140,10 @@ puts "eco: [llength $eco_groups] new clock group buffers lifted"
 # the flow mode holds scan_mode at 0, under which the reset bypass select is constant, so no repair in the
 # flow sees the nets that it drives; sign-off times their slew and load in every mode
 set free_ports [get_ports [eco_setting SLRX_ECO_FREE_PORTS scan_mode]]
+# the fourth pass's fresh route left 18 pins up to 21% over the limit where this repair had met it on
+# estimated wires, so it aims 10% under the limit, and flow/eco_vt.tcl takes the rest after the route
 unset_case_analysis $free_ports
-repair_design -verbose
+repair_design -slew_margin 10 -verbose
 set_case_analysis 0 $free_ports
 
 # 3. setup by sizing and buffering

@@ -1,0 +1,216 @@
+# libraries, database and constraints (flow/eco_session.tcl)
+source [file join [file dirname [info script]] eco_session.tcl]
+
+# the LVT, SLVT and RVT versions of a cell share its footprint and pin shapes and differ only in their implant
+# layers, so a swap needs no new wire, and the extraction of the routed block stays valid for the whole session
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(SLRX_ECO_SPEF)
+}
+
+# settings of the step
+# hold slack that the swaps aim for at the fast corner, and setup slack that a swapped cell must keep on its
+# pins; sign-off also times a typical corner that the flow does not load, where the fourth pass missed hold
+# by 1.6 ps on a path that missed by 4.5 ps at the fast corner
+set hold_target [eco_setting SLRX_ECO_VT_HOLD_TARGET 3]
+set setup_keep [eco_setting SLRX_ECO_VT_SETUP_KEEP 15]
+set slvt_limit [eco_setting SLRX_ECO_VT_SLVT_SHARE 24]
+set fast_corner [lindex $::env(CORNERS) end]
+
+proc vt_of {master} {
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> vt]} {
+    return $vt
+  }
+  return ""
+}
+
+proc vt_master {master vt} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master "_ASAP7_75t_$vt" name
+  return $name
+}
+
+# cells are named as in the database, whose names escape brackets, so that replace_cell finds them
+proc master_of {name} {
+  return [[[$::block findInst $name] getMaster] getName]
+}
+
+proc cell_name {pin} {
+  return [[sta::sta_to_db_inst [$pin instance]] getName]
+}
+
+proc is_register {master} {
+  return [regexp {^(SDF|DFF|DHL|DLL|ICG|ASYNC)} $master]
+}
+
+# worst setup slack over the pins of a cell
+proc setup_slack {name} {
+  set worst 1e3
+  foreach pin [get_pins -of_objects [sta::find_instance $name]] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc slvt_share {} {
+  set cells 0
+  set slvt 0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE"} {
+      incr cells
+      if {[vt_of [$master getName]] eq "SL"} {
+        incr slvt
+      }
+    }
+  }
+  return [expr {100.0 * $slvt / $cells}]
+}
+
+proc slew_violations {} {
+  set file [file join $::env(OBJECTS_DIR) eco_vt_slew.rpt]
+  report_check_types -max_slew -violators > $file
+  set stream [open $file]
+  set pins {}
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $stream
+  if {[llength $pins] != [sta::max_slew_violation_count]} {
+    utl::error FLW 951 "read [llength $pins] slew violations from $file, the timer counts [sta::max_slew_violation_count]"
+  }
+  return $pins
+}
+
+proc report_vt_figures {label} {
+  foreach corner $::env(CORNERS) {
+    puts [format "eco vt %-7s %-5s setup wns %7.1f  hold wns %7.1f  hold tns %8.1f" $label $corner \
+      [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner] \
+      [sta::total_negative_slack -min -corner $corner]]
+  }
+  puts [format "eco vt %-7s slew violations %d, SLVT %.2f%%" $label [sta::max_slew_violation_count] [slvt_share]]
+}
+
+report_vt_figures before
+set slew_count [sta::max_slew_violation_count]
+
+# hold
+# on the worst path to each endpoint under the target, logic cells from the endpoint back to the launching
+# register or input port, and then the launching flip-flop, are slowed one threshold step (SLVT to LVT, LVT to
+# RVT) until the endpoint reaches the target; a swap is undone where it leaves a pin of the cell under the
+# setup margin or adds a slew violation
+set hold_swaps {}
+for {set round 1} {$round <= 6} {incr round} {
+  # paths are read before any swap, because a swap invalidates them
+  set path_ends [find_timing_paths -path_delay min -corner $fast_corner -group_path_count 10000 \
+    -endpoint_path_count 1 -slack_max $hold_target]
+  set endpoints {}
+  foreach path_end $path_ends {
+    set endpoint [$path_end pin]
+    set cells {}
+    foreach pin [[$path_end path] pins] {
+      if {[$pin is_top_level_port]} {
+        break
+      }
+      set name [cell_name $pin]
+      if {[is_register [master_of $name]] && $pin ne $endpoint} {
+        if {[regexp {^(SDF|DFF)} [master_of $name]]} {
+          lappend cells $name
+        }
+        break
+      }
+      if {[$pin is_driver] && $name ni $cells} {
+        lappend cells $name
+      }
+    }
+    lappend endpoints $endpoint $cells
+  }
+  set swapped 0
+  foreach {endpoint cells} $endpoints {
+    if {[get_property $endpoint slack_min] >= $hold_target} {
+      continue
+    }
+    foreach name $cells {
+      set master [master_of $name]
+      set slower [dict get {SL L L R R {} {} {}} [vt_of $master]]
+      if {$slower eq "" || [setup_slack $name] < $setup_keep} {
+        continue
+      }
+      replace_cell $name [vt_master $master $slower]
+      if {[setup_slack $name] < $setup_keep || [sta::max_slew_violation_count] > $slew_count} {
+        replace_cell $name $master
+        continue
+      }
+      lappend hold_swaps $name
+      incr swapped
+      if {[get_property $endpoint slack_min] >= $hold_target} {
+        break
+      }
+    }
+  }
+  puts "eco vt: hold round $round, [expr {[llength $endpoints] / 2}] endpoints under the target, $swapped cells slowed"
+  if {$swapped == 0} {
+    break
+  }
+}
+foreach path_end [find_timing_paths -path_delay min -corner $fast_corner -group_path_count 100 \
+    -endpoint_path_count 1 -slack_max 0] {
+  puts [format "eco vt: hold miss left %7.1f at %s" [get_property [$path_end pin] slack_min] \
+    [get_full_name [$path_end pin]]]
+}
+report_vt_figures hold
+
+# slew
+# the driver of each net with a pin over its limit is made one threshold step faster, within the SLVT share;
+# a swap that costs hold slack under the target at any pin of the net is undone
+set slew_swaps {}
+for {set round 1} {$round <= 2} {incr round} {
+  set swapped 0
+  foreach name [slew_violations] {
+    regsub -all {([][])} $name {\\\1} pattern
+    set pin [get_pins $pattern]
+    if {[$pin is_driver]} {
+      set driver $pin
+    } else {
+      set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    }
+    if {$driver eq "" || [$driver is_top_level_port]} {
+      continue
+    }
+    set cell [cell_name $driver]
+    set master [master_of $cell]
+    set faster [dict get {R L L SL SL {} {} {}} [vt_of $master]]
+    if {$faster eq "" || $cell in $slew_swaps || ($faster eq "SL" && [slvt_share] >= $slvt_limit)} {
+      continue
+    }
+    set hold_before [sta::worst_slack -min -corner $fast_corner]
+    replace_cell $cell [vt_master $master $faster]
+    if {[sta::worst_slack -min -corner $fast_corner] < min($hold_before, $hold_target)} {
+      replace_cell $cell $master
+      continue
+    }
+    lappend slew_swaps $cell
+    incr swapped
+  }
+  puts "eco vt: slew round $round, $swapped drivers made faster"
+  if {$swapped == 0} {
+    break
+  }
+}
+report_vt_figures slew
+
+set stream [open [file join $::env(OBJECTS_DIR) eco_vt_swaps.txt] w]
+foreach name $hold_swaps {
+  puts $stream "hold $name [master_of $name]"
+}
+foreach name $slew_swaps {
+  puts $stream "slew $name [master_of $name]"
+}
+close $stream
+puts "eco vt: [llength $hold_swaps] cells slowed for hold, [llength $slew_swaps] drivers made faster for slew"
+
+write_sdc -no_timestamp [file rootname $::env(SLRX_ECO_RESULT)].sdc
+write_db $::env(SLRX_ECO_RESULT)
