@@ -45,13 +45,14 @@ differs, so a kept build folder survives a fresh checkout. ORFS writes its own r
      - ``build/flow/cts.odb``
      - ``flow/pre_cts.tcl``, ``flow/post_cts.tcl``, ``flow/clock_balance.tcl``,
        ``flow/clock_groups.tcl``
-   * - ``flow-route``
-     - ``build/flow/route.odb``
+   * - ``flow-grt``
+     - ``build/flow/grt.odb``
      - ``flow/global_route.tcl``
    * - ``flow-eco``
      - ``build/flow/eco.odb``
      - ``flow/eco_extract.tcl``, ``flow/eco_lift.tcl``, ``flow/eco_session.tcl``,
-       ``flow/eco_clock.tcl``, ``flow/eco.tcl``, ``flow/clock_groups.tcl``
+       ``flow/eco_clock.tcl``, ``flow/eco.tcl``, ``flow/eco_vt.tcl``,
+       ``flow/clock_groups.tcl``
    * - ``flow-final``
      - ``build/flow/final.odb``
      - ``flow/final_report.tcl``
@@ -507,12 +508,26 @@ reduction the second pass's global route moved demand up (M2 215,266 from
 overflow at 19.5% use. The global router's pin access takes 10 minutes and is
 repeated by the detailed router.
 
+``flow-grt`` ends with the global route and its repairs. The block is routed
+in detail once, by the ECO stage after its repairs. Up to the fourth pass the
+route stage also ran ORFS's detailed route, and the ECO stage then routed the
+whole block again, because the detailed router has no incremental mode
+(section Repair on the routed database). Each of those routes took 2 h 42 min
+to 2 h 51 min.
+
 Repair on the routed database
 -----------------------------
 
-``make flow-eco`` runs between the route and final stages. ``flow/eco_extract.tcl``
-first extracts ``build/flow/route.odb`` with the platform's RC rules in a
-session of its own. ``flow/eco_lift.tcl`` then moves the clocks of late port
+``make flow-eco`` runs between the global route and final stages.
+``flow/eco_extract.tcl`` first writes the parasitics of ``build/flow/grt.odb``
+in a session of its own. It routes the block globally again with the route
+stage's layer reductions and writes the global router's estimates as SPEF.
+Given a routed database instead, it extracts its wires with the platform's RC
+rules. The repairs then aim at wider margins on a globally routed input, 20 ps
+for setup and 15 ps for hold, against 10 ps and 8 ps on a routed one. On the
+fourth pass the route stage's repairs on global-route parasitics left -10.3
+ps of setup at SS and -25.1 ps of hold at the fast corner once the block was
+routed and extracted. ``flow/eco_lift.tcl`` then moves the clocks of late port
 registers in a session of its own: the late clock group buffers on one net
 (those that drive a port register more than ``SLRX_ECO_PORT_SKEW_LIFT``, 35
 ps, after the mean at the slow corner) are tried together on every net above
@@ -522,9 +537,10 @@ the one that brings their registers nearest the mean on placement estimates
 of its own on such a net; a candidate that pushes any other port register
 beyond ``SLRX_ECO_PORT_SKEW_KEEP`` (45 ps) is refused, and all edits are
 undone where the worst port register rises. The changed nets lose their
-wires, the result is extracted again, and ``flow/eco.tcl`` then reads the database with the flow's
-constraints at both corners and that SPEF, so that every unchanged net keeps its
-extracted values and a changed one takes a placement estimate. It makes four
+wires, the parasitics of the result are written again, and ``flow/eco.tcl`` then
+reads the database with the flow's constraints at both corners and that SPEF.
+Each net keeps the values read until a repair changes it, and a changed net
+takes a placement estimate. It makes four
 repairs:
 
 1. Clock pin slew. Each clock net with a register or clock gate pin over
@@ -537,8 +553,10 @@ repairs:
    The flow mode holds ``scan_mode`` at 0, under which the reset bypass select
    is constant, so no repair of the earlier stages sees the nets that it
    drives.
-3. Setup by sizing and buffering, with a 10 ps margin.
-4. Hold at both corners with a margin of 8 ps, capped at 2% more cells.
+3. Setup by sizing and buffering, with a 20 ps margin (10 ps on a routed
+   input).
+4. Hold at both corners with a margin of 15 ps (8 ps on a routed input),
+   capped at 2% more cells.
 
 Cells that kept their master and place are locked while the new and resized
 ones are legalized. A net keeps its wires where its pins, their cells' masters,

@@ -1,8 +1,8 @@
 FLOW_ECO_TIMEOUT ?= 5h
 
-# FLOW_ECO=0 passes the routed database to the final stage unchanged, for a sign-off of the routed block when
-# the stage's detailed route does not fit the time at hand; the setting is one of the stage's inputs, so it
-# must be given to every later make command that reaches this stage, or the stage runs in full
+# FLOW_ECO=0 routes the globally routed database in detail with ORFS's own step and passes it to the final stage,
+# without the stage's repairs; the setting is one of the stage's inputs, so it must be given to every later make
+# command that reaches this stage, or the stage runs in full
 FLOW_ECO ?= 1
 FLOW_ECO_INPUTS = flow/eco.mk flow/eco_extract.tcl flow/eco_lift.tcl flow/eco_session.tcl flow/eco_clock.tcl flow/eco.tcl flow/eco_vt.tcl \
 	flow/clock_groups.tcl \
@@ -16,21 +16,20 @@ $(FLOW_BUILD)/eco.inputs: FORCE
 .PHONY: flow-eco
 flow-eco: $(FLOW_BUILD)/eco.odb
 
-# the last repairs on the routed database: port registers late on the clock (flow/eco_lift.tcl, between two
-# extractions), clock pin slew, slew and load with the test controls free, setup by sizing, and hold, after
-# which the block is routed again (every net by default, SLRX_ECO_REROUTE in flow/eco.tcl), and threshold
-# swaps on the routed block for the hold and slew misses that its extraction shows (flow/eco_vt.tcl); the
-# result replaces ORFS's routed database and constraints, so that the final stage continues from it
+# the last repairs on the globally routed database: port registers late on the clock (flow/eco_lift.tcl, between
+# two estimates), clock pin slew, slew and load with the test controls free, setup by sizing, and hold; then the
+# detailed route of the block, and threshold swaps on the routed block for the hold, setup and slew misses that
+# its extraction shows (flow/eco_vt.tcl); the result replaces ORFS's routed database and constraints, so that
+# the final stage continues from it; the stage also takes a routed database, whose wires it extracts
 ifeq ($(FLOW_ECO),0)
-$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/eco.inputs
-	@echo "eco: stage skipped (FLOW_ECO=0), the routed database goes to the final stage unchanged"
-	rm -f $@ $(FLOW_BUILD)/eco.sdc $(FLOW_BUILD)/eco_before.spef
-	cp $(FLOW_BUILD)/route.sdc $(FLOW_BUILD)/eco.sdc
-	cp $< $@
-	cp $@ $(FLOW_RESULTS)/5_route.odb
-	cp $(FLOW_BUILD)/eco.sdc $(FLOW_RESULTS)/5_route.sdc
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/grt.odb $(FLOW_BUILD)/eco.inputs
+	@echo "eco: repairs skipped (FLOW_ECO=0), ORFS routes the block in detail"
+	rm -f $@ $(FLOW_BUILD)/eco.sdc
+	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(FLOW_RESULTS)/5_route.odb $@
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_BUILD)/eco.sdc
 else
-$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/eco.inputs
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/grt.odb $(FLOW_BUILD)/eco.inputs
 	rm -f $@ $(FLOW_BUILD)/eco.sdc $(FLOW_BUILD)/eco_before.spef $(FLOW_BUILD)/eco_lifted.odb $(FLOW_BUILD)/eco_lifted.spef \
 		$(FLOW_BUILD)/eco_routed.odb $(FLOW_BUILD)/eco_routed.sdc
 	timeout $(FLOW_ECO_TIMEOUT) $(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \

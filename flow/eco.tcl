@@ -12,8 +12,19 @@ set clock_slew_limit [eco_setting SLRX_ECO_CLOCK_SLEW 50]
 # a cluster of clock pins that one new buffer drives spans at most this many microns in x and in y
 set cluster_span [eco_setting SLRX_ECO_CLUSTER_SPAN 30]
 set clock_buffer_master [eco_setting SLRX_ECO_CLOCK_BUFFER BUFx12_ASAP7_75t_L]
-set setup_margin [eco_setting SLRX_ECO_SETUP_MARGIN 10]
-set hold_margin [eco_setting SLRX_ECO_HOLD_MARGIN 8]
+# margins on a globally routed input are wider, because the detailed route follows the repairs: on the fourth
+# pass, the route stage's repairs on global-route parasitics left -10.3 ps of setup at the slow corner and -25.1
+# ps of hold at the fast one once the block was routed and extracted, and the threshold swaps after the route
+# take only a few picoseconds a path
+set routed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+set setup_margin [eco_setting SLRX_ECO_SETUP_MARGIN [expr {$routed ? 10 : 20}]]
+set hold_margin [eco_setting SLRX_ECO_HOLD_MARGIN [expr {$routed ? 8 : 15}]]
 # sign-off holds the registers on port paths within 50 ps of the mean clock arrival; the figures below give the
 # worst offset at the slow corner on this clock
 set port_clock [eco_setting SLRX_ECO_PORT_CLOCK clk]
@@ -99,8 +110,8 @@ proc routed_signatures {} {
 }
 
 
-
-# figures on the routed database, whose parasitics flow/eco_extract.tcl has extracted in a session of its own
+# figures on the input database, with the parasitics that flow/eco_extract.tcl wrote in a session of its own
+# (extracted wires, or global-route estimates where the input has no wires)
 set spef $::env(SLRX_ECO_SPEF)
 read_parasitics $spef
 report_figures before
@@ -108,9 +119,9 @@ set cells_before [cell_state]
 remove_fillers
 set signatures_before [routed_signatures]
 
-# changed nets are estimated from placement, and every other net keeps its extracted values; the nets that
-# flow/eco_lift.tcl changed have no wires and no extracted values, so that their pins count no wire in the
-# figures before the repairs (the lift session reports its own)
+# changed nets are estimated from placement, and every other net keeps the values read; on a routed input the
+# nets that flow/eco_lift.tcl changed have no wires and no extracted values, so that their pins count no wire
+# in the figures before the repairs (the lift session reports its own)
 estimate_parasitics -placement
 read_parasitics $spef
 

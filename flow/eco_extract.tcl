@@ -1,4 +1,4 @@
-# extraction of the routed database for the eco stage, in a session of its own
+# parasitics of the stage's input database, in a session of its own
 # extract_parasitics leaves marks on the wires of the database that it reads, and the detailed router, run
 # later in the same session, then found pins of unchanged nets unconnected in trials; so the eco stage reads
 # this session's spef and never extracts before it routes
@@ -7,6 +7,25 @@ foreach library $::env([string toupper [lindex $::env(CORNERS) 0]]_LIB_FILES) {
   read_liberty $library
 }
 read_db $::env(SLRX_ECO_DB)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(SLRX_ECO_SPEF)
+
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+
+# a database from the global route stage has no signal wires, so its nets are routed globally again, which also
+# routes the nets that the lift session changed, and their estimates are written instead
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(SLRX_ECO_SPEF)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  source [file join [file dirname [info script]] global_route.tcl]
+  set_thread_count $::env(NUM_CORES)
+  global_route
+  estimate_parasitics -global_routing -spef_file $::env(SLRX_ECO_SPEF)
+}

@@ -15,6 +15,7 @@ set hold_target [eco_setting SLRX_ECO_VT_HOLD_TARGET 3]
 set setup_keep [eco_setting SLRX_ECO_VT_SETUP_KEEP 15]
 set slvt_limit [eco_setting SLRX_ECO_VT_SLVT_SHARE 24]
 set fast_corner [lindex $::env(CORNERS) end]
+set slow_corner [lindex $::env(CORNERS) 0]
 
 proc vt_of {master} {
   if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> vt]} {
@@ -42,10 +43,10 @@ proc is_register {master} {
 }
 
 # worst setup slack over the pins of a cell
-proc setup_slack {name} {
+proc pin_slack {name side} {
   set worst 1e3
   foreach pin [get_pins -of_objects [sta::find_instance $name]] {
-    set slack [get_property $pin slack_max]
+    set slack [get_property $pin slack_$side]
     if {$slack ne "" && $slack < $worst} {
       set worst $slack
     }
@@ -53,19 +54,27 @@ proc setup_slack {name} {
   return $worst
 }
 
-proc slvt_share {} {
-  set cells 0
-  set slvt 0
-  foreach inst [$::block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] eq "CORE"} {
-      incr cells
-      if {[vt_of [$master getName]] eq "SL"} {
-        incr slvt
-      }
+# cells and SLVT cells, counted once and kept by swap_vt
+set cell_count 0
+set slvt_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE"} {
+    incr cell_count
+    if {[vt_of [$master getName]] eq "SL"} {
+      incr slvt_count
     }
   }
-  return [expr {100.0 * $slvt / $cells}]
+}
+
+proc slvt_share {} {
+  return [expr {100.0 * $::slvt_count / $::cell_count}]
+}
+
+proc swap_vt {name master} {
+  set old [master_of $name]
+  replace_cell $name $master
+  incr ::slvt_count [expr {([vt_of $master] eq "SL") - ([vt_of $old] eq "SL")}]
 }
 
 proc slew_violations {} {
@@ -94,25 +103,20 @@ proc report_vt_figures {label} {
   puts [format "eco vt %-7s slew violations %d, SLVT %.2f%%" $label [sta::max_slew_violation_count] [slvt_share]]
 }
 
-report_vt_figures before
-set slew_count [sta::max_slew_violation_count]
-
-# hold
-# on the worst path to each endpoint under the target, logic cells from the endpoint back to the launching
-# register or input port, and then the launching flip-flop, are slowed one threshold step (SLVT to LVT, LVT to
-# RVT) until the endpoint reaches the target; a swap is undone where it leaves a pin of the cell under the
-# setup margin or adds a slew violation
-set hold_swaps {}
-for {set round 1} {$round <= 6} {incr round} {
-  # paths are read before any swap, because a swap invalidates them
-  set path_ends [find_timing_paths -path_delay min -corner $fast_corner -group_path_count 10000 \
-    -endpoint_path_count 1 -slack_max $hold_target]
+# endpoints under a slack, each with the cells of its worst path from the endpoint back to the launching
+# register or input port, and then the launching flip-flop; paths are read before any swap, because a swap
+# invalidates them
+proc endpoint_paths {side corner slack} {
   set endpoints {}
-  foreach path_end $path_ends {
+  foreach path_end [find_timing_paths -path_delay $side -corner $corner -group_path_count 10000 \
+      -endpoint_path_count 1 -slack_max $slack] {
     set endpoint [$path_end pin]
     set cells {}
     foreach pin [[$path_end path] pins] {
       if {[$pin is_top_level_port]} {
+        if {$pin eq $endpoint} {
+          continue
+        }
         break
       }
       set name [cell_name $pin]
@@ -128,6 +132,57 @@ for {set round 1} {$round <= 6} {incr round} {
     }
     lappend endpoints $endpoint $cells
   }
+  return $endpoints
+}
+
+report_vt_figures before
+set slew_count [sta::max_slew_violation_count]
+
+# setup
+# the cells of the worst path to each endpoint under zero at the slow corner are made one threshold step
+# faster (RVT to LVT, LVT to SLVT) within the SLVT share until the endpoint is met; a swap is undone where it
+# leaves a pin of the cell under the hold target
+set setup_swaps {}
+for {set round 1} {$round <= 4} {incr round} {
+  set endpoints [endpoint_paths max $slow_corner 0]
+  set swapped 0
+  foreach {endpoint cells} $endpoints {
+    if {[get_property $endpoint slack_max] >= 0} {
+      continue
+    }
+    foreach name $cells {
+      set master [master_of $name]
+      set faster [dict get {R L L SL SL {} {} {}} [vt_of $master]]
+      if {$faster eq "" || ($faster eq "SL" && [slvt_share] >= $slvt_limit)} {
+        continue
+      }
+      set hold_before [pin_slack $name min]
+      swap_vt $name [vt_master $master $faster]
+      if {[pin_slack $name min] < min($hold_before, $hold_target)} {
+        swap_vt $name $master
+        continue
+      }
+      lappend setup_swaps $name
+      incr swapped
+      if {[get_property $endpoint slack_max] >= 0} {
+        break
+      }
+    }
+  }
+  puts "eco vt: setup round $round, [expr {[llength $endpoints] / 2}] endpoints under zero, $swapped cells made faster"
+  if {$swapped == 0} {
+    break
+  }
+}
+report_vt_figures setup
+
+# hold
+# the cells of the worst path to each endpoint under the target at the fast corner are slowed one threshold
+# step (SLVT to LVT, LVT to RVT) until the endpoint reaches the target; a swap is undone where it leaves a pin
+# of the cell under the setup margin or adds a slew violation
+set hold_swaps {}
+for {set round 1} {$round <= 6} {incr round} {
+  set endpoints [endpoint_paths min $fast_corner $hold_target]
   set swapped 0
   foreach {endpoint cells} $endpoints {
     if {[get_property $endpoint slack_min] >= $hold_target} {
@@ -136,12 +191,12 @@ for {set round 1} {$round <= 6} {incr round} {
     foreach name $cells {
       set master [master_of $name]
       set slower [dict get {SL L L R R {} {} {}} [vt_of $master]]
-      if {$slower eq "" || [setup_slack $name] < $setup_keep} {
+      if {$slower eq "" || [pin_slack $name max] < $setup_keep} {
         continue
       }
-      replace_cell $name [vt_master $master $slower]
-      if {[setup_slack $name] < $setup_keep || [sta::max_slew_violation_count] > $slew_count} {
-        replace_cell $name $master
+      swap_vt $name [vt_master $master $slower]
+      if {[pin_slack $name max] < $setup_keep || [sta::max_slew_violation_count] > $slew_count} {
+        swap_vt $name $master
         continue
       }
       lappend hold_swaps $name
@@ -156,10 +211,11 @@ for {set round 1} {$round <= 6} {incr round} {
     break
   }
 }
-foreach path_end [find_timing_paths -path_delay min -corner $fast_corner -group_path_count 100 \
-    -endpoint_path_count 1 -slack_max 0] {
-  puts [format "eco vt: hold miss left %7.1f at %s" [get_property [$path_end pin] slack_min] \
-    [get_full_name [$path_end pin]]]
+foreach {endpoint cells} [endpoint_paths min $fast_corner 0] {
+  puts [format "eco vt: hold miss left %7.1f ps at %s" [get_property $endpoint slack_min] [get_full_name $endpoint]]
+}
+foreach {endpoint cells} [endpoint_paths max $slow_corner 0] {
+  puts [format "eco vt: setup miss left %7.1f ps at %s" [get_property $endpoint slack_max] [get_full_name $endpoint]]
 }
 report_vt_figures hold
 
@@ -187,9 +243,9 @@ for {set round 1} {$round <= 2} {incr round} {
       continue
     }
     set hold_before [sta::worst_slack -min -corner $fast_corner]
-    replace_cell $cell [vt_master $master $faster]
+    swap_vt $cell [vt_master $master $faster]
     if {[sta::worst_slack -min -corner $fast_corner] < min($hold_before, $hold_target)} {
-      replace_cell $cell $master
+      swap_vt $cell $master
       continue
     }
     lappend slew_swaps $cell
@@ -203,6 +259,9 @@ for {set round 1} {$round <= 2} {incr round} {
 report_vt_figures slew
 
 set stream [open [file join $::env(OBJECTS_DIR) eco_vt_swaps.txt] w]
+foreach name $setup_swaps {
+  puts $stream "setup $name [master_of $name]"
+}
 foreach name $hold_swaps {
   puts $stream "hold $name [master_of $name]"
 }
@@ -210,7 +269,7 @@ foreach name $slew_swaps {
   puts $stream "slew $name [master_of $name]"
 }
 close $stream
-puts "eco vt: [llength $hold_swaps] cells slowed for hold, [llength $slew_swaps] drivers made faster for slew"
+puts "eco vt: [llength $setup_swaps] cells made faster for setup, [llength $hold_swaps] slowed for hold, [llength $slew_swaps] drivers made faster for slew"
 
 write_sdc -no_timestamp [file rootname $::env(SLRX_ECO_RESULT)].sdc
 write_db $::env(SLRX_ECO_RESULT)

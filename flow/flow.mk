@@ -42,16 +42,16 @@ $(eval $(call flow_inputs,floorplan,flow/floorplan.mk flow/macros.tcl flow/pdn.t
 $(eval $(call flow_inputs,global,flow/place.mk flow/pins.tcl flow/scan_stitch.tcl flow/legalize.tcl $(FLOW_COMMON)))
 $(eval $(call flow_inputs,place,flow/place.mk flow/place_repair.tcl $(FLOW_COMMON)))
 $(eval $(call flow_inputs,cts,flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/clock_groups.tcl $(FLOW_COMMON)))
-$(eval $(call flow_inputs,route,flow/route.mk flow/global_route.tcl $(FLOW_COMMON)))
+$(eval $(call flow_inputs,grt,flow/route.mk flow/global_route.tcl $(FLOW_COMMON)))
 $(eval $(call flow_inputs,final,flow/route.mk flow/final_report.tcl $(FLOW_COMMON)))
 
-.PHONY: flow-synth flow-floorplan flow-global flow-place flow-cts flow-route flow-final
+.PHONY: flow-synth flow-floorplan flow-global flow-place flow-cts flow-grt flow-final
 flow-synth: $(FLOW_BUILD)/synth.odb
 flow-floorplan: $(FLOW_BUILD)/floorplan.odb
 flow-global: $(FLOW_BUILD)/global.odb
 flow-place: $(FLOW_BUILD)/place.odb
 flow-cts: $(FLOW_BUILD)/cts.odb
-flow-route: $(FLOW_BUILD)/route.odb
+flow-grt: $(FLOW_BUILD)/grt.odb
 flow-final: $(FLOW_BUILD)/final.odb
 
 $(FLOW_BUILD)/synth.odb: $(FLOW_BUILD)/synth.inputs
@@ -80,12 +80,14 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/cts.inputs
 	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-cts
 	cp $(FLOW_RESULTS)/4_cts.odb $@
 
-$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/route.inputs
-	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-route
-	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_BUILD)/route.sdc
-	cp $(FLOW_RESULTS)/5_route.odb $@
+# global route and its repairs; the detailed route is the ECO stage's, after its repairs, because the router
+# has no incremental mode and a second whole route of the block costs about three hours
+$(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/grt.inputs
+	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-grt
+	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_BUILD)/grt.sdc
+	cp $(FLOW_RESULTS)/5_1_grt.odb $@
 
-# the last repairs on the routed database
+# the last repairs, the detailed route and the swaps on the routed block
 include flow/eco.mk
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/final.inputs
