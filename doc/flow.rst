@@ -520,14 +520,21 @@ Repair on the routed database
 
 ``make flow-eco`` runs between the global route and final stages.
 ``flow/eco_extract.tcl`` first writes the parasitics of ``build/flow/grt.odb``
-in a session of its own. It routes the block globally again with the route
-stage's layer reductions and writes the global router's estimates as SPEF.
-Given a routed database instead, it extracts its wires with the platform's RC
-rules. The repairs then aim at wider margins on a globally routed input, 20 ps
-for setup and 15 ps for hold, against 10 ps and 8 ps on a routed one. On the
+in a session of its own, for the lift session's figures. It routes the block
+globally again with the route stage's layer reductions and writes the global
+router's estimates as SPEF. Given a routed database instead, it extracts its
+wires with the platform's RC rules. On a globally routed input, the repair
+session routes the block globally itself and times it on the global
+router's estimates, and each net that a repair changes is routed again
+incrementally, as in ORFS's repair after global routing. In a trial that read
+the estimates from SPEF instead, each changed net took a placement estimate,
+and setup repair went from -33.9 to -49.8 ps in ten moves on the LLR port's
+long nets. The repairs aim at wider margins on a globally routed input, 20 ps
+for setup and 12 ps for hold, against 10 ps and 8 ps on a routed one. On the
 fourth pass the route stage's repairs on global-route parasitics left -10.3
 ps of setup at SS and -25.1 ps of hold at the fast corner once the block was
-routed and extracted. ``flow/eco_lift.tcl`` then moves the clocks of late port
+routed and extracted. A 15 ps hold margin found 5,441 endpoints on the fifth
+pass's outline and stopped at the cap of 2% more cells. ``flow/eco_lift.tcl`` then moves the clocks of late port
 registers in a session of its own: the late clock group buffers on one net
 (those that drive a port register more than ``SLRX_ECO_PORT_SKEW_LIFT``, 35
 ps, after the mean at the slow corner) are tried together on every net above
@@ -555,7 +562,7 @@ repairs:
    drives.
 3. Setup by sizing and buffering, with a 20 ps margin (10 ps on a routed
    input).
-4. Hold at both corners with a margin of 15 ps (8 ps on a routed input),
+4. Hold at both corners with a margin of 12 ps (8 ps on a routed input),
    capped at 2% more cells.
 
 Cells that kept their master and place are locked while the new and resized

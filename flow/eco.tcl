@@ -15,7 +15,8 @@ set clock_buffer_master [eco_setting SLRX_ECO_CLOCK_BUFFER BUFx12_ASAP7_75t_L]
 # margins on a globally routed input are wider, because the detailed route follows the repairs: on the fourth
 # pass, the route stage's repairs on global-route parasitics left -10.3 ps of setup at the slow corner and -25.1
 # ps of hold at the fast one once the block was routed and extracted, and the threshold swaps after the route
-# take only a few picoseconds a path
+# take only a few picoseconds a path; a 15 ps hold margin found 5,441 endpoints in a trial on the fifth pass's
+# outline and stopped at the 2% cap with 2,395 buffers
 set routed 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -24,7 +25,7 @@ foreach net [$block getNets] {
   }
 }
 set setup_margin [eco_setting SLRX_ECO_SETUP_MARGIN [expr {$routed ? 10 : 20}]]
-set hold_margin [eco_setting SLRX_ECO_HOLD_MARGIN [expr {$routed ? 8 : 15}]]
+set hold_margin [eco_setting SLRX_ECO_HOLD_MARGIN [expr {$routed ? 8 : 12}]]
 # sign-off holds the registers on port paths within 50 ps of the mean clock arrival; the figures below give the
 # worst offset at the slow corner on this clock
 set port_clock [eco_setting SLRX_ECO_PORT_CLOCK clk]
@@ -110,20 +111,32 @@ proc routed_signatures {} {
 }
 
 
-# figures on the input database, with the parasitics that flow/eco_extract.tcl wrote in a session of its own
-# (extracted wires, or global-route estimates where the input has no wires)
-set spef $::env(SLRX_ECO_SPEF)
-read_parasitics $spef
+# figures on a routed input, with the parasitics that flow/eco_extract.tcl extracted in a session of its own
+# an input without wires is routed globally here, and the repairs then route each net that they change
+# incrementally, as ORFS's repair after global routing does; in a trial that read the global router's
+# estimates from SPEF instead, each changed net took a placement estimate, and setup repair went from -33.9
+# to -49.8 ps in ten moves on the LLR port's long nets
+if {$routed} {
+  set spef $::env(SLRX_ECO_SPEF)
+  read_parasitics $spef
+} else {
+  source [eco_setting SLRX_ECO_GLOBAL_ROUTE_TCL flow/global_route.tcl]
+  set_thread_count $::env(NUM_CORES)
+  global_route
+  estimate_parasitics -global_routing
+}
 report_figures before
 set cells_before [cell_state]
 remove_fillers
 set signatures_before [routed_signatures]
 
-# changed nets are estimated from placement, and every other net keeps the values read; on a routed input the
-# nets that flow/eco_lift.tcl changed have no wires and no extracted values, so that their pins count no wire
-# in the figures before the repairs (the lift session reports its own)
-estimate_parasitics -placement
-read_parasitics $spef
+# on a routed input, changed nets are estimated from placement, and every other net keeps its extracted
+# values; the nets that flow/eco_lift.tcl changed have no wires and no extracted values, so that their pins
+# count no wire in the figures before the repairs (the lift session reports its own)
+if {$routed} {
+  estimate_parasitics -placement
+  read_parasitics $spef
+}
 
 # 1. clock pin slew, by grouping far clock pins under buffers of their own (flow/clock_groups.tcl)
 # the new group buffers are then lifted to the level of the buffer that drove the split net, which drives nothing
