@@ -120,6 +120,10 @@ if {$routed} {
   set spef $::env(SLRX_ECO_SPEF)
   read_parasitics $spef
 } else {
+  # the resizer legalizes each buffer that it inserts while it routes incrementally, which raised SIGFPE in
+  # the legalizer (Opendp::pointOffMacro) until the legalizer had run once in the session
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
   source [eco_setting SLRX_ECO_GLOBAL_ROUTE_TCL flow/global_route.tcl]
   set_thread_count $::env(NUM_CORES)
   global_route
