@@ -119,6 +119,8 @@ proc routed_signatures {} {
 if {$routed} {
   set spef $::env(SLRX_ECO_SPEF)
   read_parasitics $spef
+  read_constraints
+  read_parasitics $spef
 } else {
   # the resizer legalizes each buffer that it inserts while it routes incrementally, which raised SIGFPE in
   # the legalizer (Opendp::pointOffMacro) until the legalizer had run once in the session
@@ -127,6 +129,8 @@ if {$routed} {
   source [eco_setting SLRX_ECO_GLOBAL_ROUTE_TCL flow/global_route.tcl]
   set_thread_count $::env(NUM_CORES)
   global_route
+  estimate_parasitics -global_routing
+  read_constraints
   estimate_parasitics -global_routing
 }
 report_figures before

@@ -19,6 +19,10 @@ set port_clock [eco_setting SLRX_ECO_PORT_CLOCK clk]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(SLRX_ECO_SPEF)
 }
+read_constraints
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(SLRX_ECO_SPEF)
+}
 
 # group buffers of late port registers, on the extracted wires; a late port register on a leaf net of the tree
 # itself gets a buffer of its own beside it, driven from the leaf buffer's input net, so that it keeps the number

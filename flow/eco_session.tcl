@@ -1,5 +1,5 @@
-# libraries of both corners, the database and the constraints, and the clock procedures, for the sessions of
-# the eco stage that time the block (flow/eco_lift.tcl, flow/eco.tcl)
+# libraries of both corners, the database and the clock procedures, for the sessions of the eco stage that
+# time the block (flow/eco_lift.tcl, flow/eco.tcl, flow/eco_vt.tcl)
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 
@@ -12,6 +12,12 @@ foreach corner $::env(CORNERS) {
 read_db $::env(SLRX_ECO_DB)
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_sdc $::env(SLRX_SDC)
-set_propagated_clock [all_clocks]
+
+# the constraints take the register whose clock arrival is nearest the mean as the reference of the port
+# budgets, so they are read once the parasitics are, as sign-off reads them, and the parasitics are then read
+# again, because the timer keeps the reduced model of a net that the constraints have timed
+proc read_constraints {} {
+  read_sdc $::env(SLRX_SDC)
+  set_propagated_clock [all_clocks]
+}
 source [file join [file dirname [info script]] eco_clock.tcl]

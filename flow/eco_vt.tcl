@@ -6,6 +6,10 @@ source [file join [file dirname [info script]] eco_session.tcl]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(SLRX_ECO_SPEF)
 }
+read_constraints
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(SLRX_ECO_SPEF)
+}
 
 # settings of the step
 # hold slack that the swaps aim for at the fast corner, and setup slack that a swapped cell must keep on its
