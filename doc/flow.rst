@@ -529,7 +529,12 @@ router's estimates, and each net that a repair changes is routed again
 incrementally, as in ORFS's repair after global routing. In a trial that read
 the estimates from SPEF instead, each changed net took a placement estimate,
 and setup repair went from -33.9 to -49.8 ps in ten moves on the LLR port's
-long nets. The repairs aim at wider margins on a globally routed input, 20 ps
+long nets. Every session of the stage reads the constraints after the parasitics and
+then reads the parasitics again, as sign-off does, because the port budgets
+take as their reference the register whose clock arrival is nearest the mean
+when the constraints are read. On the fifth pass, constraints read ahead of
+the global router's estimates put the worst setup slack at -39.0 ps on the
+LLR port's registers, against -4.8 ps with the order of sign-off. The repairs aim at wider margins on a globally routed input, 20 ps
 for setup and 12 ps for hold, against 10 ps and 8 ps on a routed one. On the
 fourth pass the route stage's repairs on global-route parasitics left -10.3
 ps of setup at SS and -25.1 ps of hold at the fast corner once the block was
