@@ -51,3 +51,161 @@ The unit picture of the placed block (``runs/place_units_05.png``) shows the
 fourth pass's arrangement on the wider outline: the logic fills the north
 60% of the die, and the columns beside the grid SRAMs in the south-west hold
 only the ingest's strips.
+
+ECO stage
+---------
+
+``make flow-eco FLOW_THREADS=8`` at commit ``0f6fd01`` read the global route
+database. Two earlier starts of the stage were stopped in its repair session.
+The first raised SIGFPE in the legalizer when the resizer legalized the first
+clock group buffer on global-route parasitics, which the legalizer needs to
+have run once in the session (commit ``806e8e5``). The second read the
+constraints before the parasitics, so that the port budgets took a reference
+register chosen on unloaded wires. Its worst setup slack before the repairs
+was -39.0 ps on the LLR port's registers, and its setup repair went to -49.8
+ps in ten moves, so it was stopped. Sign-off reads the parasitics first, and
+with that order (commit ``0f6fd01``) the same database starts at -4.8 ps.
+
+The lift session found the worst port register 31.4 ps from the mean on the
+global router's estimates, under its 35 ps threshold, so it made no edit.
+The repair session then split one clock net (2 group buffers), added 96
+slew buffers on 50 nets with the 10% margin, 7 setup buffers and 94 resized
+cells, and 1,846 hold buffers for 1,971 endpoints under its 12 ps margin::
+
+    [INFO RSZ-0046] Found 1971 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1846 hold buffers.
+    eco: 1951 cells added (2 clock), 1 removed, 90 resized, 0 others moved
+
+Its figures before and after the repairs, on the global router's estimates
+(changed nets routed again incrementally):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - repaired
+   * - setup WNS, slow corner (ps)
+     - -4.8
+     - +13.6
+   * - setup TNS, slow corner (ps)
+     - -11.1
+     - 0
+   * - hold WNS, slow corner (ps)
+     - +20.1
+     - +22.2
+   * - hold WNS, fast corner (ps)
+     - -4.5
+     - +12.0
+   * - hold TNS, fast corner (ps)
+     - -6.6
+     - 0
+   * - slew violations
+     - 0
+     - 0
+   * - clock pins over 50 ps
+     - 16 (worst 57.8 ps)
+     - 0
+   * - worst port register from the mean (ps)
+     - 32.0
+     - 32.0
+
+The repair session took 33 minutes.
+
+Detailed route
+--------------
+
+The repair session then routed the block globally again, and the detailed
+router routed all 110,057 nets in 2 h 24 min with 8 threads and a 30.4 GB
+peak, against 2 h 42 min and 44.1 GB for the fourth pass's fresh route.
+Pin access took 8 minutes::
+
+    [INFO DRT-0199]   Number of violations = 21543.
+    [INFO DRT-0267] cpu time = 05:52:51, elapsed time = 00:46:39, memory = 26711.80 (MB), peak = 28350.47 (MB)
+    [INFO DRT-0199]   Number of violations = 2522.
+    [INFO DRT-0267] cpu time = 07:27:37, elapsed time = 00:59:01, memory = 27933.67 (MB), peak = 30429.21 (MB)
+    [INFO DRT-0199]   Number of violations = 1796.
+    [INFO DRT-0199]   Number of violations = 41.
+    [INFO DRT-0199]   Number of violations = 3.
+    [INFO DRT-0199]   Number of violations = 3.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 17:48:38, elapsed time = 02:24:25, memory = 26801.02 (MB), peak = 30429.21 (MB)
+
+The sparser V1 array took 14 GB off the peak, but not the time of the first
+two iterations (46 and 59 minutes, against 45 and 69). The first iteration
+ran beside a local CI run, and its violations were those of the fourth pass
+(8,040 end-of-line keep-outs and 3,527 rechecks on M2, at the cells' pins).
+The route time is set by the pin access on M2, not by the grid's cuts. No
+antenna violation was found.
+
+Threshold swaps
+---------------
+
+The stage's own extraction of the routed block, and the swap session
+(``flow/eco_vt.tcl``) on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - repaired (estimates)
+     - routed (extracted)
+     - after the swaps
+   * - setup WNS, slow corner (ps)
+     - +13.6
+     - +2.1
+     - +2.1
+   * - hold WNS, slow corner (ps)
+     - +22.2
+     - -1.2
+     - -0.9
+   * - hold WNS, fast corner (ps)
+     - +12.0
+     - -23.0
+     - -5.2
+   * - hold TNS, fast corner (ps)
+     - 0
+     - -378.5
+     - -8.1
+   * - slew violations
+     - 0
+     - 13
+     - 3 (worst 331.3 ps against 320 ps)
+   * - clock pins over 50 ps
+     - 0
+     - 0
+     - 0
+   * - worst port register from the mean (ps)
+     - 32.0
+     - 40.7
+     - 40.7
+
+The swap session slowed 343 cells for hold (341 of them to RVT) on 147
+endpoints under its 3 ps target at the fast corner, and made 5 slew drivers
+faster. Two hold endpoints were left, both scan inputs of the ingest skid
+entry 0, whose paths had no cell left to slow::
+
+    eco vt: hold miss left    -5.2 ps at u_ingest.g_skid[0].stored[28]$_DFF_P_/SI
+    eco vt: hold miss left    -3.0 ps at u_ingest.g_skid[0].stored[67]$_DFF_P_/SI
+
+The slow corner's miss of -0.9 ps is on an endpoint that the session does
+not look at, because it takes its hold paths at the fast corner only. The 3
+slew pins are 11 ps over, on nets whose drivers were already SLVT or whose
+swap cost hold slack.
+
+The global router's estimates were 35 ps optimistic for hold at the fast
+corner on the worst endpoint and 11.5 ps optimistic for setup at SS. The
+12 ps hold margin was not enough on 147 endpoints, and the swaps took back
+all but 5.2 ps of it. The port registers stayed within the 50 ps item
+(40.7 ps on the stage's own extraction) without any lift.
+
+Open after this pass
+--------------------
+
+The block has not been through the final stage's checks, the views or
+sign-off on this result. The stage's own figures leave, against the
+specification's limits, hold at the fast corner (-5.2 ps, 2 endpoints) and
+at the slow corner (-0.9 ps, 1 endpoint), and 3 slew pins. The swap session
+should take its hold paths at every corner it loads, and the repair margin
+for hold on global-route estimates should follow the drift measured here
+(up to 35 ps on the worst endpoint).

@@ -13,35 +13,28 @@ OpenROAD-flow-scripts with the project's own Tcl hooks.
 The block is not signed off. The RTL was frozen at commit ``5be8a30``
 (specification, section Floorplan, RTL freeze), and one change has come since,
 for the setup miss at its cause: `core_idle` no longer waits for a decode
-result taken in the same cycle. The fourth full pass, on the changed RTL and
-the 129.6 x 518.4 um outline, was routed without violations, then taken
-through the ECO stage (its repairs and a fresh route of the whole block, no
-violations), streamed, abstracted, given its hand-off views and taken
-through the whole `signoff run signoff/slrx.toml --record` (run record
-`runs/full_04.rst`, `runs/signoff.csv`), built by `make flow-eco` and
-`make signoff` at commit ``e299f71``. That run passed 25 checks, among
-them setup at every corner (+10.4 ps at SS), clock pin slew, equivalence and gate-level simulation,
-DRC, LVS, routing and IR drop, and ended SIGNOFF FAIL. Its only failures
-were three rows of `signoff/pending` under which nothing failed any more
-(setup and hold at SS, clock pin slew), removed since; every other miss was
-open on a listed row: hold -6.2 ps at FF on 9 ingest skid endpoints and
--1.6 ps at TT on one scan input, 18 slew overshoots at SS and 2 at TT, and
-port skew 68.8 ps on six ingest input registers. Utilization is 53.18%,
-over its band. The ECO stage's repairs met hold and slew on extracted wires
-with the changed nets estimated, and its fresh route moved them back over
-their limits; a repair on the extracted routed result with an
-incremental route of the nets that it changes is the step that the stage
-lacks. Since that run, commit ``056ddfa`` lets the ECO stage's lift session
-move late clock group buffers to any net above them in their tree up to
-their clock gate, which on
-this pass's routed database brings the worst port register from 64.0 to 38.0
-ps on placement estimates, and commit ``cf0ce21`` moves the outline to 130.41
-x 521.64 um, the largest 4:1 outline on the grid inside the die area band,
-where this pass's routed area is 52.51%; a trial of that outline through
-global routing gave 624 fewer hold buffers. Neither has been routed or
-signed off, so the figures below are the fourth pass's, and `make signoff`
-at the head of main builds the new outline. The picture is the routed
-layout after the ECO stage, without the supply straps.
+result taken in the same cycle. The last whole sign-off run was on the
+fourth full pass (129.6 x 518.4 um outline, run record `runs/full_04.rst`,
+`runs/signoff.csv`, built by `make flow-eco` and `make signoff` at commit
+``e299f71``). It passed 25 checks, among them setup at every corner, clock
+pin slew, equivalence, gate-level simulation, DRC, LVS, routing and IR
+drop, and ended SIGNOFF FAIL on rows of `signoff/pending` that have since
+been removed; every other miss was open on a listed row (hold at FF and TT,
+slew, port skew, utilization). The table below holds its figures.
+
+The fifth pass (run record `runs/full_05.rst`) moved the block to the
+130.41 x 521.64 um outline and changed the flow: the global route stage
+(`make flow-grt`) now ends before detailed routing, and the ECO stage repairs
+on the global router's estimates, routes the block in detail once and ends
+with threshold swaps for setup, hold and slew, which change no wire. Its
+ECO stage (`make flow-eco FLOW_THREADS=8` at commit ``0f6fd01``) routed the
+block without violations in 2 h 24 min (30.4 GB peak), and its own
+extraction after the swaps reads setup +2.1 ps at SS, hold -0.9 ps at SS on
+one endpoint and -5.2 ps at FF on two ingest scan inputs, 3 slew pins 11 ps
+over 320 ps, clock pins within 50 ps and the worst port register 40.7 ps
+from the mean. That result has not been through the views or sign-off
+yet. The picture is the fourth pass's routed layout, without the supply
+straps.
 
 ## Targets and results
 
@@ -97,36 +90,31 @@ SRAMs is an estimate.
   every corner and in both modes, hold at SS, clock pin slew, the register
   file's read ports, equivalence, gate-level simulation and LVS, all on the
   changed RTL (fourth pass with its ECO stage, commit ``e299f71``).
-- Open (each in `signoff/pending` with its figure and cause): hold at FF
-  (-6.2 ps on 9 ingest skid endpoints) and at TT (-1.6 ps on one scan
-  input); 18 slew overshoots at SS (worst 388.8 ps against 320 ps) and 2 at
-  TT (321.0 ps); port skew (68.8 ps on six ingest input registers under
-  clock group buffers of the tree stage); utilization (53.18% against 52%
-  within one point). Hold and slew were met by the ECO stage's repairs on
-  estimated wires and moved by its fresh route; the stage lacks a second
-  repair on the extracted routed result with an incremental route.
-- Changed since the recorded run, not yet routed or signed off: the ECO
-  stage's lift session tries every net above a late clock group buffer up
-  to its clock gate (worst port register 64.0 -> 38.0 ps on placement
-  estimates, run record of the fourth pass, section Port register taps),
-  and the outline is 130.41 x 521.64 um (68,027 um2), where the fourth
-  pass's routed area is 52.51% (section Outline for the next pass, with a
-  trial through global routing: 624 fewer hold buffers, no overflow).
-- The ECO stage (`make flow-eco`, between `flow-route` and `flow-final`)
-  lifts the clock group buffers of late port registers and gives late port
-  registers on tree leaf nets buffers of their own (`flow/eco_lift.tcl`, in
-  a session between two extractions, each edit kept only where placement
-  estimates bring its registers nearer the mean), then repairs clock pin
-  slew, slew and load with `scan_mode` free, setup and hold at both corners
-  on the extracted routed wires, and routes the whole block afresh
-  (`SLRX_ECO_REROUTE=changed` keeps the wires of unchanged nets, which ran
-  into DRT-1231 in both of its runs). On the fourth pass it took 3 h 12 min
-  with 8 threads, 2 h 42 min of it in the detailed route (44.1 GB peak).
-- Detailed routing takes 2 h 42 min to 2 h 51 min with 8 threads and up to
-  44 GB, most violations on M2 at the cells' pins; fewer V1 cuts on the
-  followpins and routability-driven placement are the fixes not yet tried.
-  `make signoff` has not run from a clean checkout as one command; its
-  stages add up to about eight hours with 8 threads.
+- Open (each in `signoff/pending` with the figure of the last sign-off run
+  and cause): hold at FF and TT, slew, port skew and utilization on the
+  fourth pass. On the fifth pass's ECO result, by the stage's own
+  extraction, hold misses by -0.9 ps at SS (1 endpoint) and -5.2 ps at FF (2
+  endpoints), 3 slew pins are over their limit, and port skew is within its
+  item (40.7 ps); it awaits the final stage, the views and sign-off.
+- The ECO stage (`make flow-eco`, between `flow-grt` and `flow-final`)
+  lifts the clock group buffers of late port registers (`flow/eco_lift.tcl`),
+  repairs clock pin slew, slew and load with `scan_mode` free, setup and
+  hold at both corners on the global router's estimates with 20 ps and 12 ps
+  margins, routes the whole block once, and swaps thresholds on its
+  extraction (`flow/eco_vt.tcl`: RVT to slow hold paths, SLVT for setup and
+  slew). The detailed router has no incremental mode on this OpenROAD
+  version, so a second route of a few nets costs a whole route. On the fifth
+  pass the stage took about 3 h 25 min with 8 threads, 2 h 24 min of it in
+  the detailed route.
+- The global router's estimates were up to 35 ps optimistic for hold at the
+  fast corner on the fifth pass, and the swaps took back all but 5.2 ps; the
+  swap session takes its hold paths at the fast corner only, so it missed
+  the slow corner's endpoint. Both are the next changes of the stage.
+- Detailed routing takes 2 h 24 min with 8 threads and 30 GB since the
+  followpins carry fewer V1 cuts (44 GB before), still far from 90 minutes;
+  the first iterations are spent on end-of-line rules at the cells' M2
+  pins. `make signoff` has not run from a clean checkout as one command;
+  its stages add up to about six and a half hours with 8 threads.
 - The block has about twice the cells of the plan's estimate of 50,000, for
   the reasons in `runs/trial_synthesis.rst`. NUM_CMAC = 1 would come nearer
   the estimate but measured a turnaround of 84 cycles, over the limit.
