@@ -199,11 +199,69 @@ corner on the worst endpoint and 11.5 ps optimistic for setup at SS. The
 all but 5.2 ps of it. The port registers stayed within the 50 ps item
 (40.7 ps on the stage's own extraction) without any lift.
 
+Final stage and the project's own checks
+----------------------------------------
+
+``make flow-final flow-layout-image`` then ran in 7 minutes, and the
+project's own checks read the final database with the final stage's
+extraction::
+
+    utilization           52.55%
+    pass slvt: 0.81% of 110278 cells, limit 25%
+    pass utilization: 52.55%, target 52% within 1 point
+    pass outline: 4.000:1, long axis north-south, target 4:1 within 2% with the long axis north-south
+    regfile report: pass, worst slack 83.0 ps at port 1
+    clock arrivals: 345 port registers, worst offset 40.7 ps, 0 over 50 ps (0 under group buffers)
+
+The mean clock arrival of the 12,128 registers of ``clk`` is 471.1 ps at SS
+(``runs/clock_arrivals_05.rpt``). Every read port of the register file is
+positive at SS (``runs/regfile_ports.rpt``), the worst being the bypass of
+port 1 at 83.0 ps. The routed layout is ``runs/layout.png``.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - fourth pass, sign-off after its ECO stage
+     - fifth pass, the ECO stage's own figures and own checks
+   * - setup WNS at SS (ps)
+     - +10.4
+     - +2.1
+   * - hold WNS at SS and FF (ps)
+     - +2.5 and -6.2
+     - -0.9 and -5.2
+   * - slew pins over the limit
+     - 18 at SS, 2 at TT
+     - 3 (the flow's corners)
+   * - worst port register from the mean (ps)
+     - 68.8
+     - 40.7
+   * - utilization
+     - 53.18%
+     - 52.55%
+   * - cells
+     - 110,211
+     - 110,278
+   * - register file, worst read port at SS (ps)
+     - 105.7
+     - 83.0
+   * - detailed routes of the whole block
+     - 2 (2 h 51 min and 2 h 42 min)
+     - 1 (2 h 24 min)
+   * - detailed route peak memory
+     - 44.1 GB
+     - 30.4 GB
+   * - floorplan to routed database
+     - about 7 hours
+     - 4 h 21 min (55 min to the global route, 3 h 26 min ECO stage)
+
 Open after this pass
 --------------------
 
-The block has not been through the final stage's checks, the views or
-sign-off on this result. The stage's own figures leave, against the
+The block has not been through the views or sign-off on this result. The stage's own figures leave, against the
 specification's limits, hold at the fast corner (-5.2 ps, 2 endpoints) and
 at the slow corner (-0.9 ps, 1 endpoint), and 3 slew pins. The swap session
 should take its hold paths at every corner it loads, and the repair margin

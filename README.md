@@ -33,8 +33,10 @@ extraction after the swaps reads setup +2.1 ps at SS, hold -0.9 ps at SS on
 one endpoint and -5.2 ps at FF on two ingest scan inputs, 3 slew pins 11 ps
 over 320 ps, clock pins within 50 ps and the worst port register 40.7 ps
 from the mean. That result has not been through the views or sign-off
-yet. The picture is the fourth pass's routed layout, without the supply
-straps.
+yet. The project's own checks on its final database pass: utilization
+52.55%, every register file read port positive at SS (worst 83.0 ps) and
+no port register over 50 ps from the mean. The picture is the fifth pass's
+routed layout, without the supply straps.
 
 ## Targets and results
 
@@ -45,7 +47,9 @@ THREADS=8 FLOW_THREADS=8 SIGNOFF_ARGS=--record` at commit ``e299f71`` on the
 RTL of commit ``61420fd``, and from the project's own checks in the same
 command on the same database. Figures of the same pass before its ECO stage
 (commit ``e3b46e1``) are marked 4, second-pass figures (`runs/full_02.rst`,
-frozen RTL) 2. Timing figures rest on the kit's SRAM views, which are
+frozen RTL) 2, and figures of the project's own checks on the fifth pass's
+final database (`runs/full_05.rst`, ECO stage at commit ``0f6fd01``, not
+signed off) 5. Timing figures rest on the kit's SRAM views, which are
 typical only and are read at every corner, so slack on paths through the
 SRAMs is an estimate.
 
@@ -58,15 +62,15 @@ SRAMs is an estimate.
 | cycles for a full-band two-layer symbol | 3,500 | 3,168 | sign-off goals |
 | turnaround, decode result to first LLR | 64 cycles | 60 | sign-off goals |
 | equivalence with the synthesized netlist and the RTL | proved | pass | sign-off equiv, rtl |
-| outline | 4:1, long axis north-south, 66,000 to 68,100 um2 | 129.6 x 518.4 um, 67,185 um2 | sign-off goals, `make targets-check` |
-| utilization, routed | 52% within one point | 53.18% (miss; 53.06% in 4) | `make targets-check` |
+| outline | 4:1, long axis north-south, 66,000 to 68,100 um2 | 129.6 x 518.4 um, 67,185 um2 (130.41 x 521.64 um, 68,027 um2 in 5) | sign-off goals, `make targets-check` |
+| utilization, routed | 52% within one point | 53.18% (miss; 53.06% in 4; 52.55% in 5, pass) | `make targets-check` |
 | placed cells | about 50,000 (estimate) | 110,211, taps aside | `make targets-check` |
 | SLVT share of cells | 25% | 0.87% | `make targets-check` |
 | setup at SS, func, extracted, 5% OCV | no violation | +10.4 ps (-10.3 ps in 4) | sign-off slack |
 | hold at SS, TT and FF, func | no violation | +2.5, -1.6 and -6.2 ps, 1 endpoint at TT and 9 at FF (miss; -23.6, -11.3 and -25.1 ps in 4) | sign-off slack |
 | setup and hold in shift | no violation | setup passes; hold as in func at TT and FF (miss) | sign-off slack |
-| register file read slack per port at SS | positive | every port, worst 105.7 ps on port 2 (91.4 ps in 4) | `make regfile-report`, `runs/regfile_ports.rpt` |
-| port-register skew, clock latency | 5% of the period | 68.8 ps on 6 of 342 registers (miss; 65.3 ps in 4), mean arrival 474 ps at SS | sign-off clocks, `runs/clock_arrivals_04_eco.rpt` |
+| register file read slack per port at SS | positive | every port, worst 105.7 ps on port 2 (91.4 ps in 4; 83.0 ps on port 1 in 5) | `make regfile-report`, `runs/regfile_ports.rpt` (fifth pass) |
+| port-register skew, clock latency | 5% of the period | 68.8 ps on 6 of 342 registers (miss; 65.3 ps in 4; 40.7 ps in 5 by `make clock-arrivals`), mean arrival 474 ps at SS (471 ps in 5) | sign-off clocks, `runs/clock_arrivals_04_eco.rpt`, `runs/clock_arrivals_05.rpt` |
 | clock pin slew at TT | 60 ps | 42.9 ps (62.6 ps on 2 pins in 4) | sign-off clocks |
 | slew and capacitance | Liberty limits | slew 388.8 ps on 18 pins at SS and 321.0 ps on 2 at TT (miss; 29 pins in 4); capacitance passes | sign-off electrical |
 | static IR drop | 3% a rail | 0.71% (4.97 mV) | sign-off ir |
@@ -91,8 +95,9 @@ SRAMs is an estimate.
   file's read ports, equivalence, gate-level simulation and LVS, all on the
   changed RTL (fourth pass with its ECO stage, commit ``e299f71``).
 - Open (each in `signoff/pending` with the figure of the last sign-off run
-  and cause): hold at FF and TT, slew, port skew and utilization on the
-  fourth pass. On the fifth pass's ECO result, by the stage's own
+  and cause): hold at FF and TT, slew and port skew on the fourth pass.
+  Utilization, 53.18% on the fourth pass, is 52.55% on the fifth
+  (`make targets-check`), so its row is gone. On the fifth pass's ECO result, by the stage's own
   extraction, hold misses by -0.9 ps at SS (1 endpoint) and -5.2 ps at FF (2
   endpoints), 3 slew pins are over their limit, and port skew is within its
   item (40.7 ps); it awaits the final stage, the views and sign-off.
