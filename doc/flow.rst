@@ -726,6 +726,11 @@ the hand-off views and a whole sign-off run, which failed on the items in the
 sign-off configuration's open list (run record of the second full pass). The
 third pass ran the ECO stage on the second pass's routed database; its
 repairs ended and its detailed route had not (run record of the third pass).
+The fourth pass went through its ECO stage and a whole sign-off run (run
+record of the fourth pass). The fifth pass, on the 130.41 x 521.64 um outline,
+is the first with the global route stage ending before detailed routing and
+a single detailed route in the ECO stage; it reached the final database and
+the project's own checks, not yet sign-off (run record of the fifth pass).
 The open items stand in the open list with the figures that each was last
 measured at.
 
