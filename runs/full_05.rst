@@ -267,3 +267,9 @@ at the slow corner (-0.9 ps, 1 endpoint), and 3 slew pins. The swap session
 should take its hold paths at every corner it loads, and the repair margin
 for hold on global-route estimates should follow the drift measured here
 (up to 35 ps on the worst endpoint).
+
+The hand-off views were then rebuilt from the final database (``make views
+views-check``) and passed their check: outline 130.410 x 521.640 um, 349
+signal pins (77 west, 127 east, 145 north), obstructions over 99.6% of M1 to
+M7, and on all 141 outputs the FF clock-to-output below TT's and TT's below
+SS's (slowest rec_tvalid, 469.1, 581.6 and 779.0 ps at 10 fF).
