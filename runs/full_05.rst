@@ -261,7 +261,7 @@ Before and after
 Open after this pass
 --------------------
 
-The block has not been through the views or sign-off on this result. The stage's own figures leave, against the
+The block has not been through sign-off on this result. The stage's own figures leave, against the
 specification's limits, hold at the fast corner (-5.2 ps, 2 endpoints) and
 at the slow corner (-0.9 ps, 1 endpoint), and 3 slew pins. The swap session
 should take its hold paths at every corner it loads, and the repair margin

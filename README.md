@@ -32,8 +32,8 @@ block without violations in 2 h 24 min (30.4 GB peak), and its own
 extraction after the swaps reads setup +2.1 ps at SS, hold -0.9 ps at SS on
 one endpoint and -5.2 ps at FF on two ingest scan inputs, 3 slew pins 11 ps
 over 320 ps, clock pins within 50 ps and the worst port register 40.7 ps
-from the mean. That result has not been through the views or sign-off
-yet. The project's own checks on its final database pass: utilization
+from the mean. Its hand-off views pass their check, and it has not been
+through sign-off yet. The project's own checks on its final database pass: utilization
 52.55%, every register file read port positive at SS (worst 83.0 ps) and
 no port register over 50 ps from the mean. The picture is the fifth pass's
 routed layout, without the supply straps.
@@ -100,7 +100,8 @@ SRAMs is an estimate.
   (`make targets-check`), so its row is gone. On the fifth pass's ECO result, by the stage's own
   extraction, hold misses by -0.9 ps at SS (1 endpoint) and -5.2 ps at FF (2
   endpoints), 3 slew pins are over their limit, and port skew is within its
-  item (40.7 ps); it awaits the final stage, the views and sign-off.
+  item (40.7 ps); its final database and views are built, and it awaits
+  sign-off.
 - The ECO stage (`make flow-eco`, between `flow-grt` and `flow-final`)
   lifts the clock group buffers of late port registers (`flow/eco_lift.tcl`),
   repairs clock pin slew, slew and load with `scan_mode` free, setup and
