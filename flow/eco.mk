@@ -4,7 +4,7 @@ FLOW_ECO_TIMEOUT ?= 5h
 # without the stage's repairs; the setting is one of the stage's inputs, so it must be given to every later make
 # command that reaches this stage, or the stage runs in full
 FLOW_ECO ?= 1
-FLOW_ECO_INPUTS = flow/eco.mk flow/eco_extract.tcl flow/eco_lift.tcl flow/eco_session.tcl flow/eco_clock.tcl flow/eco.tcl flow/eco_vt.tcl \
+FLOW_ECO_INPUTS = flow/eco.mk flow/eco_extract.tcl flow/eco_lift.tcl flow/eco_session.tcl flow/eco_clock.tcl flow/eco.tcl flow/eco_detail.tcl \
 	flow/clock_groups.tcl \
 	flow/global_route.tcl $(FLOW_COMMON)
 
@@ -16,11 +16,10 @@ $(FLOW_BUILD)/eco.inputs: FORCE
 .PHONY: flow-eco
 flow-eco: $(FLOW_BUILD)/eco.odb
 
-# the last repairs on the globally routed database: port registers late on the clock (flow/eco_lift.tcl, between
-# two estimates), clock pin slew, slew and load with the test controls free, setup by sizing, and hold; then the
-# detailed route of the block, and threshold swaps on the routed block for the hold, setup and slew misses that
-# its extraction shows (flow/eco_vt.tcl); the result replaces ORFS's routed database and constraints, so that
-# the final stage continues from it; the stage also takes a routed database, whose wires it extracts
+# the repairs on the globally routed database: port registers late on the clock (flow/eco_lift.tcl, between two
+# estimates), clock pin slew, slew and load with the test controls free, setup by sizing, and hold; then the
+# detailed route of the block (flow/eco.tcl); the fix stage (flow/eco_fix.mk) continues from its result; the
+# stage also takes a routed database, whose wires it extracts
 ifeq ($(FLOW_ECO),0)
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/grt.odb $(FLOW_BUILD)/eco.inputs
 	@echo "eco: repairs skipped (FLOW_ECO=0), ORFS routes the block in detail"
@@ -29,9 +28,9 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/grt.odb $(FLOW_BUILD)/eco.inputs
 	cp $(FLOW_RESULTS)/5_route.odb $@
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_BUILD)/eco.sdc
 else
-$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/grt.odb $(FLOW_BUILD)/eco.inputs
-	rm -f $@ $(FLOW_BUILD)/eco.sdc $(FLOW_BUILD)/eco_before.spef $(FLOW_BUILD)/eco_lifted.odb $(FLOW_BUILD)/eco_lifted.spef \
-		$(FLOW_BUILD)/eco_routed.odb $(FLOW_BUILD)/eco_routed.sdc
+$(FLOW_BUILD)/eco_routed.odb: $(FLOW_BUILD)/grt.odb $(FLOW_BUILD)/eco.inputs
+	rm -f $@ $(FLOW_BUILD)/eco_before.spef $(FLOW_BUILD)/eco_lifted.odb $(FLOW_BUILD)/eco_lifted.spef \
+		$(FLOW_BUILD)/eco_routed.sdc
 	timeout $(FLOW_ECO_TIMEOUT) $(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 		SLRX_ECO_DB=$(abspath $<) SLRX_ECO_SPEF=$(abspath $(FLOW_BUILD)/eco_before.spef) \
 		RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=eco_extract run
@@ -44,11 +43,6 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/grt.odb $(FLOW_BUILD)/eco.inputs
 		RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=eco_lifted_extract run
 	timeout $(FLOW_ECO_TIMEOUT) $(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 		SLRX_ECO_DB=$(abspath $(FLOW_BUILD)/eco_lifted.odb) SLRX_ECO_SPEF=$(abspath $(FLOW_BUILD)/eco_lifted.spef) \
-		SLRX_ECO_RESULT=$(abspath $(FLOW_BUILD)/eco_routed.odb) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco run
-	timeout $(FLOW_ECO_TIMEOUT) $(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
-		SLRX_ECO_DB=$(abspath $(FLOW_BUILD)/eco_routed.odb) SLRX_ECO_SPEF=$(abspath $(FLOW_BUILD)/objects/asap7/slrx/base/eco_after.spef) \
-		SLRX_ECO_RESULT=$(abspath $@) RUN_SCRIPT=$(abspath flow/eco_vt.tcl) RUN_LOG_NAME_STEM=eco_vt run
-	test -s $@ && test -s $(FLOW_BUILD)/eco.sdc
-	cp $@ $(FLOW_RESULTS)/5_route.odb
-	cp $(FLOW_BUILD)/eco.sdc $(FLOW_RESULTS)/5_route.sdc
+		SLRX_ECO_RESULT=$(abspath $@) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco run
+	test -s $@ && test -s $(FLOW_BUILD)/eco_routed.sdc
 endif

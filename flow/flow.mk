@@ -87,8 +87,9 @@ $(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/grt.inputs
 	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_BUILD)/grt.sdc
 	cp $(FLOW_RESULTS)/5_1_grt.odb $@
 
-# the last repairs, the detailed route and the swaps on the routed block
+# the last repairs and the detailed route, then the fixes on the routed block
 include flow/eco.mk
+include flow/eco_fix.mk
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/final.inputs
 	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-finish

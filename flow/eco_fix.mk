@@ -1,0 +1,35 @@
+# the fix stage: the last repairs on the routed block, on its extraction (flow/eco_fix.tcl), in the flow mode
+# (threshold swaps, then hold and slew buffers) and then in the shift mode (hold buffers at scan inputs only),
+# and the route of the nets that they changed (flow/eco_route.tcl); its sessions load the typical corner as
+# well, which sign-off times and the rest of the flow does not
+FLOW_ECO_FIX_INPUTS = flow/eco_fix.mk flow/eco_fix.tcl flow/eco_route.tcl flow/eco_detail.tcl flow/eco_extract.tcl flow/eco_session.tcl \
+	flow/eco_clock.tcl flow/global_route.tcl $(FLOW_COMMON)
+$(eval $(call flow_inputs,eco_fix,$(FLOW_ECO_FIX_INPUTS)))
+
+FLOW_ECO_FIX_OBJECTS = $(FLOW_BUILD)/objects/asap7/slrx/base
+FLOW_ECO_FIX_ORFS = timeout $(FLOW_ECO_TIMEOUT) $(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	CORNERS="slow typical fast" TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+
+.PHONY: flow-eco-fix
+flow-eco-fix: $(FLOW_BUILD)/eco.odb
+
+# the result replaces ORFS's routed database and constraints, so that the final stage continues from it
+ifneq ($(FLOW_ECO),0)
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco_routed.odb $(FLOW_BUILD)/eco_fix.inputs
+	rm -f $@ $(FLOW_BUILD)/eco.sdc $(FLOW_BUILD)/eco_fix_flow.odb $(FLOW_BUILD)/eco_fix_flow.spef $(FLOW_BUILD)/eco_fix_shift.odb
+	$(FLOW_ECO_FIX_ORFS) SLRX_MODE=flow \
+		SLRX_ECO_DB=$(abspath $<) SLRX_ECO_SPEF=$(abspath $(FLOW_ECO_FIX_OBJECTS)/eco_after.spef) \
+		SLRX_ECO_RESULT=$(abspath $(FLOW_BUILD)/eco_fix_flow.odb) RUN_SCRIPT=$(abspath flow/eco_fix.tcl) RUN_LOG_NAME_STEM=eco_fix_flow run
+	$(FLOW_ECO_FIX_ORFS) \
+		SLRX_ECO_DB=$(abspath $(FLOW_BUILD)/eco_fix_flow.odb) SLRX_ECO_SPEF=$(abspath $(FLOW_BUILD)/eco_fix_flow.spef) \
+		RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=eco_fix_extract run
+	$(FLOW_ECO_FIX_ORFS) SLRX_MODE=shift SLRX_ECO_FIX_SWAPS=0 SLRX_ECO_FIX_SCAN_ONLY=1 SLRX_ECO_FIX_PREFIX=eco_fix_shift \
+		SLRX_ECO_DB=$(abspath $(FLOW_BUILD)/eco_fix_flow.odb) SLRX_ECO_SPEF=$(abspath $(FLOW_BUILD)/eco_fix_flow.spef) \
+		SLRX_ECO_RESULT=$(abspath $(FLOW_BUILD)/eco_fix_shift.odb) RUN_SCRIPT=$(abspath flow/eco_fix.tcl) RUN_LOG_NAME_STEM=eco_fix_shift run
+	$(FLOW_ECO_FIX_ORFS) SLRX_MODE=flow \
+		SLRX_ECO_DB=$(abspath $(FLOW_BUILD)/eco_fix_shift.odb) \
+		SLRX_ECO_RESULT=$(abspath $@) RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=eco_route run
+	test -s $@ && test -s $(FLOW_BUILD)/eco.sdc
+	cp $@ $(FLOW_RESULTS)/5_route.odb
+	cp $(FLOW_BUILD)/eco.sdc $(FLOW_RESULTS)/5_route.sdc
+endif

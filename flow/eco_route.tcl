@@ -1,0 +1,56 @@
+# routes the nets that flow/eco_fix.tcl changed on the routed block, fills it, and reports its timing on a new
+# extraction
+# libraries, database and constraints (flow/eco_session.tcl)
+source [file join [file dirname [info script]] eco_session.tcl]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set unrouted {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted [$net getName]
+  }
+}
+puts "eco route: [llength $unrouted] nets to route"
+
+set violations 0
+if {[llength $unrouted] > 0} {
+  # guides for the nets without wires only: the incremental global route takes the nets whose pins changed, and
+  # every other net keeps its guides and wires
+  source [eco_setting SLRX_ECO_GLOBAL_ROUTE_TCL flow/global_route.tcl]
+  set_thread_count $::env(NUM_CORES)
+  global_route -start_incremental
+  global_route -end_incremental
+
+  # the detailed router keeps the wires that it finds and routes the nets without them, but it still visits
+  # every region of the block in its first iteration: in a trial on the fifth pass's block with three new
+  # buffers, pin access took 18 minutes and the first iteration had reached 30% after 22 minutes at 6 threads
+  source [file join [file dirname [info script]] eco_detail.tcl]
+  set violations [eco_detailed_route eco_route]
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+}
+
+write_db $::env(SLRX_ECO_RESULT)
+
+# figures on the extraction of the result, made after the database is written because extraction marks its
+# wires; the constraints are read between two reads of the parasitics, as in every session of the stage, and
+# the flow mode's go with the result, for the final stage
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(OBJECTS_DIR)/eco_route.spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+read_constraints
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+write_sdc -no_timestamp [file rootname $::env(SLRX_ECO_RESULT)].sdc
+foreach corner $::env(CORNERS) {
+  puts [format "eco route: %-7s setup wns %7.1f tns %8.1f  hold wns %7.1f tns %8.1f" $corner \
+    [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+    [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+}
+puts "eco route: [sta::max_slew_violation_count] slew violations, [sta::max_capacitance_violation_count] capacitance violations, $violations routing violations"
