@@ -49,10 +49,14 @@ differs, so a kept build folder survives a fresh checkout. ORFS writes its own r
      - ``build/flow/grt.odb``
      - ``flow/global_route.tcl``
    * - ``flow-eco``
-     - ``build/flow/eco.odb``
+     - ``build/flow/eco_routed.odb``
      - ``flow/eco_extract.tcl``, ``flow/eco_lift.tcl``, ``flow/eco_session.tcl``,
-       ``flow/eco_clock.tcl``, ``flow/eco.tcl``, ``flow/eco_vt.tcl``,
+       ``flow/eco_clock.tcl``, ``flow/eco.tcl``, ``flow/eco_detail.tcl``,
        ``flow/clock_groups.tcl``
+   * - ``flow-eco-fix``
+     - ``build/flow/eco.odb``
+     - ``flow/eco_fix.tcl``, ``flow/eco_route.tcl``, ``flow/eco_detail.tcl``,
+       ``flow/eco_extract.tcl``, ``flow/eco_session.tcl``
    * - ``flow-final``
      - ``build/flow/final.odb``
      - ``flow/final_report.tcl``
@@ -518,7 +522,7 @@ to 2 h 51 min.
 Repair on the routed database
 -----------------------------
 
-``make flow-eco`` runs between the global route and final stages.
+``make flow-eco`` runs between the global route stage and the fix stage.
 ``flow/eco_extract.tcl`` first writes the parasitics of ``build/flow/grt.odb``
 in a session of its own, for the lift session's figures. It routes the block
 globally again with the route stage's layer reductions and writes the global
@@ -581,8 +585,7 @@ routed afresh with the route stage's layer reductions; with
 ``SLRX_ECO_REROUTE=changed`` the detailed router routes the nets without
 wires and leaves the others alone in its first passes, which stopped on
 DRT-1231 in both of its runs on this block. The stage places the fillers, writes
-``build/flow/eco.odb`` and its constraints, copies them over ORFS's routed
-database, and only then extracts again for its figures (``eco_after.spef``),
+``build/flow/eco_routed.odb`` and its constraints, and only then extracts again for its figures (``eco_after.spef``),
 because extraction marks the wires of the database that it reads: in trials on
 a small design of the platform, the detailed router run after an extraction in
 the same session found pins of unchanged nets unconnected and stopped. It
@@ -592,31 +595,72 @@ repair (estimated) and after routing (extracted).
 
 The detailed router has no incremental mode on this version of OpenROAD.
 A rerun keeps the wires that it finds, but repeats pin access for every cell
-and sweeps every window of the die in each pass, so a second route of a few
-changed nets costs nearly as much as the first. The misses that the routed
-result still shows are therefore repaired by threshold swaps, which change no
-wire, in a last session (``flow/eco_vt.tcl``) that reads ``eco_routed.odb``
-with ``eco_after.spef``. The LVT, SLVT and RVT versions of a cell share its
-footprint and pin shapes and differ only in their implant layers.
+and sweeps every window of the die in its first pass, so a second route of a
+few changed nets costs about a third of the first (see the fix stage below).
+The repair stage therefore ends with its one detailed route, in
+``build/flow/eco_routed.odb``, and its extraction ``eco_after.spef``.
 
-* Hold. On the worst path to each endpoint under 3 ps at the fast corner
-  (``SLRX_ECO_VT_HOLD_TARGET``), the logic cells from the endpoint back to the
-  launching register or input port, and then the launching flip-flop, are
-  slowed one step (SLVT to LVT, LVT to RVT) until the endpoint reaches the
-  target. A swap is undone if any pin of the cell is left under 15 ps of setup
-  slack at the slow corner (``SLRX_ECO_VT_SETUP_KEEP``) or a slew violation is
-  added. The 3 ps target leaves room for the typical corner, which sign-off
-  times and the flow does not load.
-* Slew. The driver of each net with a pin over its limit is made one step
-  faster, up to an SLVT share of 24% (``SLRX_ECO_VT_SLVT_SHARE``). A swap is
-  undone where it takes the fast corner's hold slack below the target.
+Fix stage
+---------
 
-The session writes ``build/flow/eco.odb`` and lists its swaps in
-``eco_vt_swaps.txt``. On the fourth pass's routed result it slowed 68 cells
-and met hold at the fast corner (-6.2 ps to +3.0 ps), and made 9 drivers
-faster, which left 6 of 18 slew pins over the limit by 4.7 to 21.1 ps. Those
-need a buffer and a wire, which is why the slew repair before the route aims
-under the limit.
+``make flow-eco-fix`` (``flow/eco_fix.mk``) takes ``eco_routed.odb`` to
+``build/flow/eco.odb``, which the final stage reads. Its sessions load the
+slow, typical and fast corners (``CORNERS="slow typical fast"``, the typical
+libraries being the platform's TT views), since sign-off times all three and
+the rest of the flow loads two.
+
+``flow/eco_fix.tcl`` first runs in the flow mode on the extraction of the
+routed block:
+
+* Threshold swaps, which change no wire: the LVT, SLVT and RVT versions of a
+  cell share its footprint and pin shapes and differ only in their implant
+  layers.
+
+  * Setup. On the worst path to each endpoint under zero at the slow corner,
+    cells are made one step faster (RVT to LVT, LVT to SLVT) up to an SLVT
+    share of 24% (``SLRX_ECO_VT_SLVT_SHARE``), and a swap is undone where it
+    leaves a pin of the cell under the hold target.
+  * Hold. On the worst path to each endpoint under 3 ps
+    (``SLRX_ECO_VT_HOLD_TARGET``) at any loaded corner, the logic cells from
+    the endpoint back to the launching register or input port, and then the
+    launching flip-flop, are slowed one step (SLVT to LVT, LVT to RVT) until
+    the endpoint reaches the target. A swap is undone if any pin of the cell
+    is left under 15 ps of setup slack (``SLRX_ECO_VT_SETUP_KEEP``) or a slew
+    violation is added.
+  * Slew. The driver of each net with a pin over its limit is made one step
+    faster within the SLVT share, and the swap is undone where it takes hold
+    slack below the target.
+
+* Buffers, where no swap is left. An endpoint still under the hold target
+  gets up to four BUFx2 RVT cells (``SLRX_ECO_FIX_HOLD_BUFFERS``) in front of
+  its pin, one at a time until it reaches the target; a buffer that leaves the
+  endpoint's setup slack under 15 ps is taken out again. A net with a pin
+  still over its slew limit gets a BUFx4f at the midpoint between its driver
+  and the centroid of its loads, driving every load; clock nets are left to
+  the clock stages. The new cells are made in the database, whose changes
+  the timer follows. Their nets have no parasitics until they are routed, so
+  the timer counts only their pins' load: the net ahead of a hold buffer
+  loses its wire load, which makes the buffer's input early and the session's
+  hold figure lower than the routed one.
+
+The new cells are legalized beside locked cells, the nets that they change
+lose their wires, and the result is extracted again (``eco_fix_flow.spef``).
+A second session of the same script then runs in shift mode, with swaps off
+(setup there times a 10 ns clock, so it would allow swaps that functional
+setup cannot take) and with hold buffers only at scan inputs and scan output
+ports, which functional timing does not use; in it, the nets changed by the
+first session take placement estimates. The flow mode's scan input budgets
+differ from shift mode's, which is why the fifth pass's miss from
+``scan_in[2]`` at SS in shift mode was not seen by the flow's sessions.
+Each session lists its swaps, buffers and changed nets in
+``eco_fix_flow.txt`` and ``eco_fix_shift.txt`` in the objects folder.
+
+``flow/eco_route.tcl`` then routes the nets without wires: an incremental
+global route of those nets, and the detailed route with the same
+access-point and antenna handling as the repair stage
+(``flow/eco_detail.tcl``). It places the fillers, writes ``eco.odb`` with the
+flow mode's constraints, copies them over ORFS's routed database, and then
+extracts the result for its figures at the three corners.
 
 On this block (third pass, run record of the third pass) the stage read the
 second pass's routed database in about 10 minutes and repaired it in about 4:

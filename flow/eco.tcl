@@ -173,7 +173,7 @@ puts "eco: [llength $eco_groups] new clock group buffers lifted"
 # flow sees the nets that it drives; sign-off times their slew and load in every mode
 set free_ports [get_ports [eco_setting SLRX_ECO_FREE_PORTS scan_mode]]
 # the fourth pass's fresh route left 18 pins up to 21% over the limit where this repair had met it on
-# estimated wires, so it aims 10% under the limit, and flow/eco_vt.tcl takes the rest after the route
+# estimated wires, so it aims 10% under the limit, and the fix stage (flow/eco_fix.tcl) takes the rest after the route
 unset_case_analysis $free_ports
 repair_design -slew_margin 10 -verbose
 set_case_analysis 0 $free_ports

@@ -18,6 +18,14 @@ foreach net [[ord::get_db_block] getNets] {
 
 # a database from the global route stage has no signal wires, so its nets are routed globally again, which also
 # routes the nets that the lift session changed, and their estimates are written instead
+# SLRX_ECO_NAMED_DB: nets named as instances are renamed (flow/net_names.tcl) and the database is written there
+# before the extraction, which would mark its wires; the parasitics then name those nets as the new database does
+if {[info exists ::env(SLRX_ECO_NAMED_DB)] && $::env(SLRX_ECO_NAMED_DB) ne ""} {
+  source [file join [file dirname [info script]] net_names.tcl]
+  puts "eco extract: [rename_nets_apart_from_instances] nets renamed apart from their instances"
+  write_db $::env(SLRX_ECO_NAMED_DB)
+}
+
 if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)

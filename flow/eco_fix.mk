@@ -1,12 +1,12 @@
 # the fix stage: the last repairs on the routed block, on its extraction (flow/eco_fix.tcl), in the flow mode
 # (threshold swaps, then hold and slew buffers) and then in the shift mode (hold buffers at scan inputs only),
 # and the route of the nets that they changed (flow/eco_route.tcl); its sessions load the typical corner as
-# well, which sign-off times and the rest of the flow does not
+# well, which sign-off times and the rest of the flow does not; it first renames the nets that share a name
+# with an instance, whose extracted wires the timer otherwise drops (flow/net_names.tcl)
 FLOW_ECO_FIX_INPUTS = flow/eco_fix.mk flow/eco_fix.tcl flow/eco_route.tcl flow/eco_detail.tcl flow/eco_extract.tcl flow/eco_session.tcl \
-	flow/eco_clock.tcl flow/global_route.tcl $(FLOW_COMMON)
+	flow/eco_clock.tcl flow/net_names.tcl flow/global_route.tcl $(FLOW_COMMON)
 $(eval $(call flow_inputs,eco_fix,$(FLOW_ECO_FIX_INPUTS)))
 
-FLOW_ECO_FIX_OBJECTS = $(FLOW_BUILD)/objects/asap7/slrx/base
 FLOW_ECO_FIX_ORFS = timeout $(FLOW_ECO_TIMEOUT) $(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	CORNERS="slow typical fast" TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 
@@ -16,9 +16,13 @@ flow-eco-fix: $(FLOW_BUILD)/eco.odb
 # the result replaces ORFS's routed database and constraints, so that the final stage continues from it
 ifneq ($(FLOW_ECO),0)
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco_routed.odb $(FLOW_BUILD)/eco_fix.inputs
-	rm -f $@ $(FLOW_BUILD)/eco.sdc $(FLOW_BUILD)/eco_fix_flow.odb $(FLOW_BUILD)/eco_fix_flow.spef $(FLOW_BUILD)/eco_fix_shift.odb
+	rm -f $@ $(FLOW_BUILD)/eco.sdc $(FLOW_BUILD)/eco_named.odb $(FLOW_BUILD)/eco_named.spef \
+		$(FLOW_BUILD)/eco_fix_flow.odb $(FLOW_BUILD)/eco_fix_flow.spef $(FLOW_BUILD)/eco_fix_shift.odb
+	$(FLOW_ECO_FIX_ORFS) \
+		SLRX_ECO_DB=$(abspath $<) SLRX_ECO_NAMED_DB=$(abspath $(FLOW_BUILD)/eco_named.odb) \
+		SLRX_ECO_SPEF=$(abspath $(FLOW_BUILD)/eco_named.spef) RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=eco_named_extract run
 	$(FLOW_ECO_FIX_ORFS) SLRX_MODE=flow \
-		SLRX_ECO_DB=$(abspath $<) SLRX_ECO_SPEF=$(abspath $(FLOW_ECO_FIX_OBJECTS)/eco_after.spef) \
+		SLRX_ECO_DB=$(abspath $(FLOW_BUILD)/eco_named.odb) SLRX_ECO_SPEF=$(abspath $(FLOW_BUILD)/eco_named.spef) \
 		SLRX_ECO_RESULT=$(abspath $(FLOW_BUILD)/eco_fix_flow.odb) RUN_SCRIPT=$(abspath flow/eco_fix.tcl) RUN_LOG_NAME_STEM=eco_fix_flow run
 	$(FLOW_ECO_FIX_ORFS) \
 		SLRX_ECO_DB=$(abspath $(FLOW_BUILD)/eco_fix_flow.odb) SLRX_ECO_SPEF=$(abspath $(FLOW_BUILD)/eco_fix_flow.spef) \

@@ -98,7 +98,7 @@ proc swap_vt {name master} {
 }
 
 proc slew_violations {} {
-  set file [file join $::env(OBJECTS_DIR) eco_vt_slew.rpt]
+  set file [file join $::env(OBJECTS_DIR) eco_fix_slew.rpt]
   report_check_types -max_slew -violators > $file
   set stream [open $file]
   set pins {}
@@ -393,21 +393,27 @@ foreach {endpoint cells} [hold_endpoints $hold_target] {
 puts "eco fix: $hold_buffers hold buffers"
 report_vt_figures buffers
 
-# slew: a net with a pin over its limit gets a buffer halfway between its driver and its loads, which drives
-# every load; clock nets are left to the clock stages
-set slew_buffers 0
-set slew_done {}
+# slew: a net with a pin over its limit less SLRX_ECO_FIX_SLEW_MARGIN percent gets one buffer halfway between its
+# driver and the centroid of its loads, which drives every load; the nets are all taken before the first buffer,
+# so that a net's buffer is not buffered again for its next pin; clock nets are left to the clock stages
+set slew_margin [eco_setting SLRX_ECO_FIX_SLEW_MARGIN 3]
+set slew_limit [eco_setting SLRX_ECO_FIX_SLEW_LIMIT 320]
+set_max_transition [expr {$slew_limit * (1 - $slew_margin / 100.0)}] [current_design]
+set slew_nets {}
 foreach name [slew_violations] {
   set driver [slew_driver $name]
   if {$driver eq ""} {
     continue
   }
-  set net [get_nets -of_objects $driver]
-  set dbnet [sta::sta_to_db_net $net]
-  if {[$dbnet getName] in $slew_done || [$dbnet getSigType] eq "CLOCK"} {
+  set dbnet [sta::sta_to_db_net [get_nets -of_objects $driver]]
+  if {[$dbnet getSigType] eq "CLOCK" || [dict exists $slew_nets [$dbnet getName]]} {
     continue
   }
-  lappend slew_done [$dbnet getName]
+  dict set slew_nets [$dbnet getName] [list $driver $dbnet]
+}
+set slew_buffers 0
+dict for {net_name entry} $slew_nets {
+  lassign $entry driver dbnet
   if {[$driver is_top_level_port]} {
     set box [[lindex [$dbnet getBTerms] 0] getBBox]
     set dx [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -431,9 +437,11 @@ foreach name [slew_violations] {
   }
   set x [expr {($dx + $sx / [llength $loads]) / 2.0}]
   set y [expr {($dy + $sy / [llength $loads]) / 2.0}]
+  puts "eco fix: slew buffer on $net_name, [llength $loads] loads"
   buffer_loads $slew_buffer_master ${prefix}_slew_[incr count] $loads $x $y
   incr slew_buffers
 }
+set_max_transition $slew_limit [current_design]
 puts "eco fix: $slew_buffers slew buffers"
 
 foreach endpoint $hold_left {

@@ -1,5 +1,5 @@
-# libraries of both corners, the database and the clock procedures, for the sessions of the eco stage that
-# time the block (flow/eco_lift.tcl, flow/eco.tcl, flow/eco_vt.tcl)
+# libraries of each corner of CORNERS, the database and the clock procedures, for the sessions of the eco stages that
+# time the block (flow/eco_lift.tcl, flow/eco.tcl, flow/eco_fix.tcl, flow/eco_route.tcl)
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 

@@ -43,7 +43,7 @@ $(eval $(call flow_inputs,global,flow/place.mk flow/pins.tcl flow/scan_stitch.tc
 $(eval $(call flow_inputs,place,flow/place.mk flow/place_repair.tcl $(FLOW_COMMON)))
 $(eval $(call flow_inputs,cts,flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/clock_groups.tcl $(FLOW_COMMON)))
 $(eval $(call flow_inputs,grt,flow/route.mk flow/global_route.tcl $(FLOW_COMMON)))
-$(eval $(call flow_inputs,final,flow/route.mk flow/final_report.tcl $(FLOW_COMMON)))
+$(eval $(call flow_inputs,final,flow/route.mk flow/final_report.tcl flow/net_names.tcl $(FLOW_COMMON)))
 
 .PHONY: flow-synth flow-floorplan flow-global flow-place flow-cts flow-grt flow-final
 flow-synth: $(FLOW_BUILD)/synth.odb

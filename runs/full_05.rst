@@ -273,3 +273,48 @@ views-check``) and passed their check: outline 130.410 x 521.640 um, 349
 signal pins (77 west, 127 east, 145 north), obstructions over 99.6% of M1 to
 M7, and on all 141 outputs the FF clock-to-output below TT's and TT's below
 SS's (slowest rec_tvalid, 469.1, 581.6 and 779.0 ps at 10 fF).
+
+Sign-off run on the fifth pass
+------------------------------
+
+The whole ``signoff run signoff/slrx.toml -j 8 --out build/signoff/p5`` (no
+``--record``, 59 min) then read the fifth pass's final database, GDS and
+views at commit ``b864569``. It ended SIGNOFF FAIL with 25 checks passed,
+among them DRC, LVS, routing, IR drop, equivalence, gate-level simulation,
+setup at every corner and clock pin slew::
+
+    OPEN  electrical   11 of 13 items passed, 826 s
+            fail slew/func/SS: 5 pins over; worst u_ingest.u_rssi.high_high[33]$_DFF_P_/SI 0.3363 ns (at most 0.32), _114854_/A 0.3313 ns (at most 0.32)
+    FAIL  slack        33 of 37 items passed, 833 s
+            fail pending/hold/func/TT: nothing fails under the pending row slrx:slack:hold/func/TT: remove the row
+            fail hold/func/FF: -0.005177 ns (at least 0), u_ingest.g_skid[0].stored[72]$_DFF_P_/QN to u_ingest.g_skid[0].stored[28]$_DFF_P_/SI; 2 of 25251 endpoints miss, by 0.008147 ns in all
+            fail hold/shift/SS: -0.000777 ns (at least 0), scan_in[2] to u_sensing.hold_record[76]$_DFFE_PP_/SI; 1 of 25245 endpoints miss, by 0.000777 ns in all
+            fail hold/shift/FF: -0.005177 ns (at least 0), u_ingest.g_skid[0].stored[72]$_DFF_P_/QN to u_ingest.g_skid[0].stored[28]$_DFF_P_/SI; 2 of 25245 endpoints miss, by 0.008147 ns in all
+    FAIL  clocks       16 of 17 items passed, 1837 s
+            fail pending/port_skew/*: nothing fails under the pending row slrx:clocks:port_skew/*: remove the row
+    FAIL  record       16 of 17 items passed, 0 s
+            fail excepted_endpoints: 11152, recorded as 11150 (within 0.02)
+    SIGNOFF FAIL slrx (not signed off): 25 passed; failed: slack, clocks, record; open: electrical
+
+Hold at TT and port skew pass, so their rows left ``signoff/pending``. Hold
+at SS in func mode passes too: the ECO stage's -0.9 ps at SS was on its own
+extraction before the swaps that followed. The record check compares with
+``runs/signoff.csv`` of the fourth pass, which this run did not replace.
+
+What is left needs wires, not thresholds:
+
+- ``u_ingest.g_skid[0].stored[28]`` at FF: five hold buffers and the
+  launching flip-flop on its SI path are RVT already, and its capture clock
+  arrives 114 ps after the launch clock, 61 ps of it on a 57 fF clock net
+  from ``clkbuf_3_4_0_u_ingest.g_skid[0].entry_clock`` to
+  ``cts_clock_buffer_1110677`` (185 ps of slew at its input).
+- ``scan_in[2]`` to ``u_sensing.hold_record[76]`` at SS in shift mode, a
+  path that the flow's sessions, which time the flow mode, do not see with
+  shift mode's scan input budget.
+- Slew: ``scan_lockup_8_22`` drives the SI pin of
+  ``u_ingest.u_rssi.high_high[33]`` over a long wire (328.8 ps at the
+  latch's output, 336.3 ps at the pin), and the placement buffer
+  ``place9962`` (BUFx3, SLVT) at (31, 39) um drives three loads at about
+  (57, 185) um over 38.5 fF of wire (331.3 ps).
+
+These are what the fix stage (``make flow-eco-fix``) was written for.
