@@ -609,8 +609,20 @@ slow, typical and fast corners (``CORNERS="slow typical fast"``, the typical
 libraries being the platform's TT views), since sign-off times all three and
 the rest of the flow loads two.
 
-``flow/eco_fix.tcl`` first runs in the flow mode on the extraction of the
-routed block:
+Its first session (``flow/eco_extract.tcl`` with ``SLRX_ECO_NAMED_DB``)
+renames the nets that share a name with an instance and extracts the routed
+block. The scan stitch names each scan enable buffer and lockup latch after
+the net that it drives, and a SPEF node of such a net (``NAME:INDEX``) reads
+as a pin of the instance: the timer dropped those nodes (STA-1652, up to the
+message limit of 1,000 in every session of the repair stage) for 915 nets
+and timed them without
+their wires. The fifth pass's repair and swap sessions therefore did not see
+the 336.3 ps slew behind ``scan_lockup_8_22`` that sign-off, which reads the
+final stage's renamed netlist, reported. The final stage renames them the
+same way (``flow/net_names.tcl``); the repair stage before the fix stage
+still times them without their wires.
+
+``flow/eco_fix.tcl`` then runs in the flow mode on that extraction:
 
 * Threshold swaps, which change no wire: the LVT, SLVT and RVT versions of a
   cell share its footprint and pin shapes and differ only in their implant
@@ -635,9 +647,11 @@ routed block:
   gets up to four BUFx2 RVT cells (``SLRX_ECO_FIX_HOLD_BUFFERS``) in front of
   its pin, one at a time until it reaches the target; a buffer that leaves the
   endpoint's setup slack under 15 ps is taken out again. A net with a pin
-  still over its slew limit gets a BUFx4f at the midpoint between its driver
-  and the centroid of its loads, driving every load; clock nets are left to
-  the clock stages. The new cells are made in the database, whose changes
+  over its slew limit less 3% (``SLRX_ECO_FIX_SLEW_MARGIN``) gets a BUFx4f at
+  the midpoint between its driver and the centroid of its loads, driving
+  every load; the nets are all taken before the first buffer, so that a
+  net's buffer is not buffered again for its next pin, and clock nets are
+  left to the clock stages. The new cells are made in the database, whose changes
   the timer follows. Their nets have no parasitics until they are routed, so
   the timer counts only their pins' load: the net ahead of a hold buffer
   loses its wire load, which makes the buffer's input early and the session's
