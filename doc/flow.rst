@@ -594,10 +594,10 @@ stops with an error on any routing violation left, and runs under a time-out of
 repair (estimated) and after routing (extracted).
 
 The detailed router has no incremental mode on this version of OpenROAD.
-A rerun keeps the wires that it finds, but repeats pin access for every cell
-and sweeps every window of the die in its first pass, so a second route of a
-few changed nets costs about a third of the first (see the fix stage below).
-The repair stage therefore ends with its one detailed route, in
+A rerun on a routed block repeats pin access for every cell and routes every
+window of the die again in each of its passes, so a second route of a few
+changed nets costs about as much as the first (see the fix stage below). The
+repair stage therefore ends with its one detailed route, in
 ``build/flow/eco_routed.odb``, and its extraction ``eco_after.spef``.
 
 Fix stage
@@ -672,7 +672,14 @@ Each session lists its swaps, buffers and changed nets in
 ``flow/eco_route.tcl`` then routes the nets without wires: an incremental
 global route of those nets, and the detailed route with the same
 access-point and antenna handling as the repair stage
-(``flow/eco_detail.tcl``). It places the fillers, writes ``eco.odb`` with the
+(``flow/eco_detail.tcl``). On the fifth pass's block (fix stage at commit
+``993e10b``, 8 threads), the route of the 12 nets that the fix sessions
+changed repeated pin access (9 min 45 s) and then routed the whole die in
+each pass: its first pass took 43 min 50 s and left 612 violations on a
+block that had none, the second 43 min 52 s and left 581. In its third pass
+the router stopped on two scan inputs of ``u_ingest.u_rssi`` registers
+whose nets had kept their wires (DRT-1231), so those wires were removed and
+the route started again from pin access, as the stage does. It places the fillers, writes ``eco.odb`` with the
 flow mode's constraints, copies them over ORFS's routed database, and then
 extracts the result for its figures at the three corners.
 

@@ -21,9 +21,9 @@ if {[llength $unrouted] > 0} {
   global_route -start_incremental
   global_route -end_incremental
 
-  # the detailed router keeps the wires that it finds and routes the nets without them, but it still visits
-  # every region of the block in its first iteration: in a trial on the fifth pass's block with three new
-  # buffers, pin access took 18 minutes and the first iteration had reached 30% after 22 minutes at 6 threads
+  # the detailed router repeats pin access and routes every window of the block again in each pass: on the
+  # fifth pass's block, 12 changed nets took pin access (10 minutes) and two passes of 44 minutes at 8 threads,
+  # which left about 600 violations on a block that had none
   source [file join [file dirname [info script]] eco_detail.tcl]
   set violations [eco_detailed_route eco_route]
   filler_placement $::env(FILL_CELLS)
