@@ -318,3 +318,65 @@ What is left needs wires, not thresholds:
   (57, 185) um over 38.5 fF of wire (331.3 ps).
 
 These are what the fix stage (``make flow-eco-fix``) was written for.
+
+Fix stage on the fifth pass's routed block
+------------------------------------------
+
+``make flow-eco-fix FLOW_THREADS=8`` at commit ``993e10b`` read the repair
+stage's routed result of this pass (``eco_routed.odb`` and its extraction
+``eco_after.spef``, unchanged since commit ``0f6fd01``; the stage split at
+commit ``9b4ff24`` left the repair stage's scripts as they were, so the
+build's stamps were written anew and its routed database kept). A first
+attempt at ``9b4ff24`` was stopped after its flow-mode session, for two
+faults that it showed: it timed the scan nets named after their driving
+instances without their wires, and it buffered one net three times (once
+for each of its pins over the limit).
+
+Its sessions took 1.5 min (renaming 915 nets and extracting), 18.5 min (flow
+mode), 1.5 min (extraction) and 5 min (shift mode). The flow-mode session,
+with the slow, typical and fast corners loaded::
+
+    eco fix flow     before  slow    setup wns     2.1  hold wns    -0.9  hold tns     -0.9
+    eco fix flow     before  typical setup wns   138.1  hold wns   -11.7  hold tns    -21.3
+    eco fix flow     before  fast    setup wns   198.2  hold wns   -23.0  hold tns   -374.9
+    eco fix flow     before  slew violations 15, SLVT 0.81%
+    eco fix: hold round 1, 146 endpoints under the target, 341 cells slowed
+    eco fix: hold round 2, 3 endpoints under the target, 1 cells slowed
+    eco fix: hold round 3, 2 endpoints under the target, 0 cells slowed
+    eco fix: slew round 1, 6 drivers made faster
+    eco fix: 2 hold buffers
+    eco fix: slew buffer on net9961, 3 loads
+    eco fix: slew buffer on net9842, 1 loads
+    eco fix: slew buffer on _003917_, 2 loads
+    eco fix: slew buffer on _001118_, 3 loads
+    eco fix flow     after   slow    setup wns     2.1  hold wns    11.8  hold tns      0.0
+    eco fix flow     after   typical setup wns   138.1  hold wns    10.3  hold tns      0.0
+    eco fix flow     after   fast    setup wns   198.2  hold wns     3.0  hold tns      0.0
+    eco fix flow     after   slew violations 0, SLVT 0.81%
+
+The 15 slew pins before the swaps are 2 more than the fifth pass's swap
+session saw: with the scan nets timed on their wires, the lockup latch
+``scan_lockup_8_22`` is among them, as sign-off found; a swap to SLVT took it
+under the limit. The two hold buffers stand in front of the SI pins of
+``u_ingest.g_skid[0].stored[28]`` and ``stored[67]``. The four slew buffers
+take the nets over 310.4 ps (the limit less 3%), and the "after" figures
+count no wire on the 12 changed nets. The shift-mode session then read hold
++13.0, +9.4 and +3.2 ps at SS, TT and FF, with no slew pin over, and changed
+nothing. The SS miss of the fifth pass's sign-off in shift mode, from
+``scan_in[2]``, is the -0.9 ps endpoint at the slow corner above, which the
+flow mode times too and the swaps mended.
+
+The route of the 12 changed nets (``flow/eco_route.tcl``) repeated pin
+access (9 min 45 s) and then routed the whole die in each pass: 43 min 50 s
+for the first, which left 612 violations on a block that had none, and 43
+min 52 s for the second (581 left). In the third, the router stopped on the
+SI pins of ``u_ingest.u_rssi.g_sum[15].stored[17]`` and
+``g_sum[11].stored[5]``, whose nets had kept their wires (DRT-1231); the
+stage removed those two wires and started the route again. That second
+start was stopped after its pin access, and the same session was run by
+hand with the stage's own arguments at 12 threads, so that it could end
+within the working session. Because the stopped session had written
+nothing, the two nets' wires were first removed from the shift-mode
+session's database, as the stage's retry does (the stage's own copy is kept
+beside it in the build folder); a first run by hand, started without that,
+was stopped after its pin access.
