@@ -669,8 +669,8 @@ differ from shift mode's, which is why the fifth pass's miss from
 Each session lists its swaps, buffers and changed nets in
 ``eco_fix_flow.txt`` and ``eco_fix_shift.txt`` in the objects folder.
 
-``flow/eco_route.tcl`` then routes the nets without wires: an incremental
-global route of those nets, and the detailed route with the same
+``flow/eco_route.tcl`` then routes the nets without wires: a global route
+of the block for the guides, and the detailed route with the same
 access-point and antenna handling as the repair stage
 (``flow/eco_detail.tcl``). On the fifth pass's block (fix stage at commit
 ``993e10b``, 8 threads), the route of the 12 nets that the fix sessions
@@ -679,7 +679,13 @@ each pass: its first pass took 43 min 50 s and left 612 violations on a
 block that had none, the second 43 min 52 s and left 581. In its third pass
 the router stopped on two scan inputs of ``u_ingest.u_rssi`` registers
 whose nets had kept their wires (DRT-1231), so those wires were removed and
-the route started again from pin access, as the stage does. It places the fillers, writes ``eco.odb`` with the
+the route started again from pin access, as the stage does. Run again by hand at 12 threads, the route took 1 h 19 min and
+ended without violations (612, 581, 581 and 0 after its four passes), but
+with nets unrouted (FLW-0943): the session had routed globally by
+``-start_incremental`` and ``-end_incremental`` alone, which in a session
+that changes no net routes nothing (its log shows no global route at all),
+so the 14 nets without wires had no guides. The session now routes the
+whole block globally, as the repair stage does; that version has not run. It places the fillers, writes ``eco.odb`` with the
 flow mode's constraints, copies them over ORFS's routed database, and then
 extracts the result for its figures at the three corners.
 

@@ -14,12 +14,13 @@ puts "eco route: [llength $unrouted] nets to route"
 
 set violations 0
 if {[llength $unrouted] > 0} {
-  # guides for the nets without wires only: the incremental global route takes the nets whose pins changed, and
-  # every other net keeps its guides and wires
+  # guides for every net, with the route stage's layer reductions, as in the repair stage: an incremental global
+  # route (-start_incremental, then -end_incremental) in a session that changed no net routed nothing, so the
+  # nets that the fix sessions made had no guides, and on the fifth pass the detailed route ended without
+  # violations but with nets unrouted (FLW-0943)
   source [eco_setting SLRX_ECO_GLOBAL_ROUTE_TCL flow/global_route.tcl]
   set_thread_count $::env(NUM_CORES)
-  global_route -start_incremental
-  global_route -end_incremental
+  global_route -congestion_report_file $::env(REPORTS_DIR)/eco_route_congestion.rpt
 
   # the detailed router repeats pin access and routes every window of the block again in each pass: on the
   # fifth pass's block, 12 changed nets took pin access (10 minutes) and two passes of 44 minutes at 8 threads,

@@ -380,3 +380,17 @@ nothing, the two nets' wires were first removed from the shift-mode
 session's database, as the stage's retry does (the stage's own copy is kept
 beside it in the build folder); a first run by hand, started without that,
 was stopped after its pin access.
+
+That run (12 threads) repeated pin access and routed the die in four
+passes, 1 h 19 min in all (612, 581, 581 and 0 violations after them), with
+no antenna violation, and then stopped on the stage's own check that every
+net is routed (FLW-0943). Its global route had been ``global_route
+-start_incremental`` followed by ``global_route -end_incremental``, which in
+a session that changes no net routes nothing: the log shows no global
+route, so the 14 nets without wires (12 changed by the fix sessions and the
+two whose wires were removed) had no guides and the detailed router left
+them. The session wrote no database, so the fix stage has no result on this
+pass. ``flow/eco_route.tcl`` now routes the whole block globally for the
+guides, as the repair stage does; that version has not run. The fix stage's
+whole time on this block, with one route of about 1 h 30 min at 8 threads,
+comes to about 2 h.

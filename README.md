@@ -40,7 +40,12 @@ found nothing to mend. The route of those 12 nets is the long pole: the
 detailed router of this OpenROAD version routes the whole die again in
 every pass (two passes of 44 minutes each at 8 threads), and in its third
 pass it stopped on two scan inputs without access points (DRT-1231), so
-the stage started the route again. That result has not reached sign-off.
+the stage started the route again. Run again by hand at 12 threads, the
+route ended after 1 h 19 min without violations but with 14 nets unrouted,
+because the session's incremental global route had given the new nets no
+guides; it wrote no database. The route session now routes the block
+globally in full, as the repair stage does, and has not run since, so the
+fix stage has no result yet and nothing of it has reached sign-off.
 
 ## Targets and results
 
@@ -98,7 +103,8 @@ slack on paths through the SRAMs is an estimate.
   sign-off run at commit ``b864569``).
 - Open, each in `signoff/pending` with the fifth pass's sign-off figure and
   cause: hold at FF (func and shift) and at SS in shift mode, and slew. The
-  fix stage was written for them and has not yet been through sign-off.
+  fix stage was written for them; its timing sessions mend them on
+  estimates, and its route has not yet produced a database.
 - Flow stages: `flow-grt` ends with the global route; `flow-eco` (the
   repair stage) lifts the clock group buffers of late port registers,
   repairs clock pin slew, slew and load with `scan_mode` free, setup and
