@@ -3,7 +3,7 @@
 # and the route of the nets that they changed (flow/eco_route.tcl); its sessions load the typical corner as
 # well, which sign-off times and the rest of the flow does not; it first renames the nets that share a name
 # with an instance, whose extracted wires the timer otherwise drops (flow/net_names.tcl)
-FLOW_ECO_FIX_INPUTS = flow/eco_fix.mk flow/eco_fix.tcl flow/eco_route.tcl flow/eco_detail.tcl flow/eco_extract.tcl flow/eco_session.tcl \
+FLOW_ECO_FIX_INPUTS = flow/eco_fix.mk flow/eco_fix.tcl flow/eco_route.tcl flow/eco_detail.tcl flow/eco_hold.tcl flow/eco_extract.tcl flow/eco_session.tcl \
 	flow/eco_clock.tcl flow/net_names.tcl flow/global_route.tcl $(FLOW_COMMON)
 $(eval $(call flow_inputs,eco_fix,$(FLOW_ECO_FIX_INPUTS)))
 

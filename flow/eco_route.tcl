@@ -14,19 +14,31 @@ puts "eco route: [llength $unrouted] nets to route"
 
 set violations 0
 if {[llength $unrouted] > 0} {
-  # guides for every net, with the route stage's layer reductions, as in the repair stage: an incremental global
-  # route (-start_incremental, then -end_incremental) in a session that changed no net routed nothing, so the
-  # nets that the fix sessions made had no guides, and on the fifth pass the detailed route ended without
-  # violations but with nets unrouted (FLW-0943)
+  # guides for the nets without wires, with the route stage's layer reductions; the global router routes only
+  # the nets that have no wires (12 nets on the fifth pass's block, in 10 seconds); an incremental global route
+  # (-start_incremental, then -end_incremental) in a session that changed no net routed none of them
   source [eco_setting SLRX_ECO_GLOBAL_ROUTE_TCL flow/global_route.tcl]
   set_thread_count $::env(NUM_CORES)
   global_route -congestion_report_file $::env(REPORTS_DIR)/eco_route_congestion.rpt
 
-  # the detailed router repeats pin access and routes every window of the block again in each pass: on the
-  # fifth pass's block, 12 changed nets took pin access (10 minutes) and two passes of 44 minutes at 8 threads,
-  # which left about 600 violations on a block that had none
+  # the detailed route of those nets alone, with every other wire held as fixed special wiring (flow/eco_hold.tcl):
+  # on the fifth pass's block the router otherwise took pin access and two passes of 44 minutes at 8 threads,
+  # left about 600 violations on a block that had none, and stopped once on DRT-1231; held, 12 nets routed clean
+  # in two passes, 12 minutes at 4 threads
   source [file join [file dirname [info script]] eco_detail.tcl]
+  source [file join [file dirname [info script]] eco_hold.tcl]
+  set routed {}
+  foreach name $unrouted {
+    lappend routed [$block findNet $name]
+  }
+  set held [eco_hold_wires $routed]
+  eco_clear_pin_access
   set violations [eco_detailed_route eco_route]
+  eco_release_wires $held
+  if {![design_is_routed]} {
+    utl::error FLW 945 "nets are left unrouted once the held wires are back"
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_route_antennas_block.log
   filler_placement $::env(FILL_CELLS)
   check_placement
   global_connect
