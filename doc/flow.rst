@@ -596,9 +596,10 @@ repair (estimated) and after routing (extracted).
 The detailed router has no incremental mode on this version of OpenROAD.
 A rerun on a routed block repeats pin access for every cell and routes every
 window of the die again in each of its passes, so a second route of a few
-changed nets costs about as much as the first (see the fix stage below). The
-repair stage therefore ends with its one detailed route, in
-``build/flow/eco_routed.odb``, and its extraction ``eco_after.spef``.
+changed nets costs about as much as the first, unless the other nets' wiring
+is held as special wiring, as the fix stage does (below). The repair stage
+therefore ends with its one detailed route, in ``build/flow/eco_routed.odb``,
+and its extraction ``eco_after.spef``.
 
 Fix stage
 ---------
@@ -669,25 +670,48 @@ differ from shift mode's, which is why the fifth pass's miss from
 Each session lists its swaps, buffers and changed nets in
 ``eco_fix_flow.txt`` and ``eco_fix_shift.txt`` in the objects folder.
 
-``flow/eco_route.tcl`` then routes the nets without wires: a global route
-of the block for the guides, and the detailed route with the same
-access-point and antenna handling as the repair stage
-(``flow/eco_detail.tcl``). On the fifth pass's block (fix stage at commit
-``993e10b``, 8 threads), the route of the 12 nets that the fix sessions
-changed repeated pin access (9 min 45 s) and then routed the whole die in
-each pass: its first pass took 43 min 50 s and left 612 violations on a
-block that had none, the second 43 min 52 s and left 581. In its third pass
-the router stopped on two scan inputs of ``u_ingest.u_rssi`` registers
-whose nets had kept their wires (DRT-1231), so those wires were removed and
-the route started again from pin access, as the stage does. Run again by hand at 12 threads, the route took 1 h 19 min and
-ended without violations (612, 581, 581 and 0 after its four passes), but
-with nets unrouted (FLW-0943): the session had routed globally by
-``-start_incremental`` and ``-end_incremental`` alone, which in a session
-that changes no net routes nothing (its log shows no global route at all),
-so the 14 nets without wires had no guides. The session now routes the
-whole block globally, as the repair stage does; that version has not run. It places the fillers, writes ``eco.odb`` with the
-flow mode's constraints, copies them over ORFS's routed database, and then
-extracts the result for its figures at the three corners.
+``flow/eco_route.tcl`` then routes the nets without wires. A global route
+gives them guides: the global router routes only nets that have no wires (12
+nets in 10 seconds on the fifth pass's block); an incremental global route
+(``-start_incremental``, then ``-end_incremental``) in a session that changes
+no net routes none of them. For the detailed route, every other net's wiring
+is held as special wiring (``flow/eco_hold.tcl``): each segment and via of its
+wire is copied to a special wire on the same net, the wire itself is
+detached, and the net is marked special, so that the router routes only the
+changed nets and treats every other shape as fixed. Held nets lose their
+global route guides, which the router refuses on a special net (DRT-0218).
+The pin access catalog is cleared first, because the cells that the fix
+sessions added or swapped have none next to the route's catalog for the
+rest, and the router's write of access points then crashed (a segmentation
+fault in ``dbITerm::setAccessPoint``); the router computes it again for every
+cell, in seconds. After the route the special wires are deleted, the nets
+are made regular again and their wires attached; the session stops
+(FLW-0944) if a released wire's entry count differs from the held one, and
+(FLW-0945) if any net is then left unrouted. A held net's non-default rule
+is likely lost to the router (a special net carries none): a new wire may
+then pass a held clock net at the layer's normal spacing rather than the
+clock's double spacing, which breaks no layout rule (sign-off's DRC judges
+the shapes) but is less than the clock's rule asks; the changed nets are
+short data nets, and this was reasoned, not measured. The route uses the
+access-point and antenna handling of the repair stage
+(``flow/eco_detail.tcl``), checks antennas on the whole block, places the
+fillers, writes ``eco.odb`` with the flow mode's constraints, copies them over
+ORFS's routed database, and then extracts the result for its figures at the
+three corners.
+
+Before the wiring was held, the detailed router repeated pin access and
+routed every window of the die again in each pass. On the fifth pass's block
+(fix stage at commit ``993e10b``, 8 threads), the route of the 12 nets that
+the fix sessions changed took pin access (9 min 45 s) and passes of 43 min
+50 s and 43 min 52 s, which left 612 and 581 violations on a block that had
+none, and in its third pass the router stopped on two scan inputs of
+``u_ingest.u_rssi`` registers whose nets had kept their wires (DRT-1231). Run
+again by hand at 12 threads, it took 1 h 19 min and ended without violations
+but with 14 nets unrouted (FLW-0943), because its incremental global route had
+given the new nets no guides. With the wiring held, the same 12 nets routed
+in two passes (26 violations, then none) in 12 minutes at 4 threads and 6.6
+GB, and the route session with its extraction and figures took 13 minutes at
+6 threads (trial on that block's fix result, at commit ``9d023a8``).
 
 On this block (third pass, run record of the third pass) the stage read the
 second pass's routed database in about 10 minutes and repaired it in about 4:

@@ -394,3 +394,46 @@ pass. ``flow/eco_route.tcl`` now routes the whole block globally for the
 guides, as the repair stage does; that version has not run. The fix stage's
 whole time on this block, with one route of about 1 h 30 min at 8 threads,
 comes to about 2 h.
+
+Fix stage with the wiring held
+------------------------------
+
+The route session was then changed to hold every other net's wiring as
+special wiring while the detailed router routes the changed nets, and to
+clear the pin access catalog first (``flow/eco_hold.tcl``, commit
+``9d023a8``; ``doc/flow.rst``, section Fix stage). A trial of that session
+with 4 threads on the shift-mode session's database of the run above (the
+stage's own copy, with the two wires of the DRT-1231 nets in place) routed
+the 12 nets in two passes (26 violations, then none) in 12 minutes, with a
+peak of 6.6 GB. Its first version crashed in the router's write of access
+points (a segmentation fault in ``dbITerm::setAccessPoint``) after the same
+clean route, because the fix sessions' new and swapped cells had no access
+points beside the route's catalog for the rest; clearing the catalog mended
+it. The global route before it routed only the 12 nets without wires (10
+seconds).
+
+``make flow-eco-fix FLOW_THREADS=8`` at commit ``9d023a8`` then ran the
+whole stage again from the repair stage's routed result, in 46 min 50 s:
+renaming and extraction 1.5 min, flow-mode session 20 min, extraction 2
+min, shift-mode session 8 min, route session 15 min. The two timing sessions
+made the same changes as in the run above (342 cells slowed for hold, 6
+drivers made faster for slew, 2 hold buffers and 4 slew buffers, 12 nets to
+route; nothing in shift mode). The route session's own lines::
+
+    eco route: 12 nets to route
+    eco route: 110051 nets held with 1850023 shapes
+    eco route: pin access catalog cleared (145 masters, 844 block access points)
+    [INFO DRT-0199]   Number of violations = 26.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 00:36:34, elapsed time = 00:05:25, memory = 7365.04 (MB), peak = 8470.21 (MB)
+    eco route: 110051 held nets released
+    eco route: slow    setup wns     4.2 tns      0.0  hold wns    11.8 tns      0.0
+    eco route: typical setup wns   138.1 tns      0.0  hold wns    10.3 tns      0.0
+    eco route: fast    setup wns   198.2 tns      0.0  hold wns     3.0 tns      0.0
+    eco route: 0 slew violations, 0 capacitance violations, 0 routing violations
+
+The detailed route took 5 min 25 s at 8 threads and 8.5 GB, against the
+passes of 44 minutes and about 28 GB of the run above, and the antenna check
+of the whole block found no violation. On the new extraction, in the flow
+mode, setup is +4.2 ps at SS and hold +11.8, +10.3 and +3.0 ps at SS, TT and
+FF, with no slew or capacitance violation.
