@@ -31,10 +31,7 @@ if {[llength $unrouted] > 0} {
   foreach name $unrouted {
     lappend routed [$block findNet $name]
   }
-  # every net with a shape within a micron of the changed nets' guides is left to the router: the guides are
-  # gcells of 0.57 um, the new wires stay inside them, and the spacing and end-of-line rules of M2 to M7 reach
-  # a small part of that margin
-  set held [eco_hold_wires $routed [eco_guide_boxes $routed 1.0]]
+  set held [eco_hold_wires $routed]
   eco_clear_pin_access
   set violations [eco_detailed_route eco_route]
   eco_release_wires $held
