@@ -103,3 +103,30 @@ Runs
      - 0
      - not run
      - 51.1% at global placement
+   * - fifth pass, 130.41 x 521.64 um outline (``full_05.rst``)
+     - ``61420fd``, with the ``core_idle`` change
+     - sign-off after the repair stage, at commit ``b864569``
+     - +2.1 (sign-off, SS)
+     - 0
+     - -5.2 ps at FF, 2 endpoints (sign-off)
+     - 0
+     - pass
+     - 110,278 cells, 52.55%
+   * - fifth pass, fix stage (``full_05.rst``, section Fix stage with the wiring held)
+     - as above
+     - fix stage at commit ``9d023a8``, sign-off groups slack, electrical and clocks
+     - +4.2 (sign-off, SS)
+     - 0
+     - +3.0 ps at FF (sign-off)
+     - 0
+     - not run
+     - 12 nets changed
+   * - sixth pass, ``make signoff`` from a clean checkout (``full_06.rst``)
+     - as above
+     - whole sign-off at commit ``5d72077``, 2 h 27 min 30 s
+     - +4.2 (sign-off, SS)
+     - 0
+     - +3.0 ps at FF (sign-off)
+     - 0
+     - 1 end-of-line keep-out on M5 in routing, 2 M5.S.2 at sign-off
+     - as the fifth pass

@@ -13,51 +13,50 @@ OpenROAD-flow-scripts with the project's own Tcl hooks.
 The block is not signed off. The RTL was frozen at commit ``5be8a30``
 (specification, section Floorplan, RTL freeze), and one change has come since,
 for the setup miss at its cause: `core_idle` no longer waits for a decode
-result taken in the same cycle. The last whole sign-off run was on the fifth
-full pass (130.41 x 521.64 um outline, run record `runs/full_05.rst`): the
-whole `signoff run signoff/slrx.toml -j 8` (59 minutes, not recorded with
-`--record`) read its final database at commit ``b864569``, built by
-`make flow-route` at ``f2143b0`` to the global route and `make flow-eco
-FLOW_THREADS=8` at ``0f6fd01``. It passed 25 checks, among them setup at
-every corner and in both modes, hold at SS and TT in func mode, clock pin
-slew, port skew, equivalence, gate-level simulation, DRC, LVS, routing and
-IR drop, and ended SIGNOFF FAIL on what wires, not thresholds, can mend:
-hold at FF on two ingest scan inputs (-5.2 ps), hold at SS in shift mode
-from `scan_in[2]` (-0.8 ps), 5 pins up to 16 ps over the 320 ps slew limit,
-two rows of `signoff/pending` that now pass (removed since), and the record
-check, which compares with the fourth pass's `runs/signoff.csv`. The
-picture is the fifth pass's routed layout, without the supply straps.
+result taken in the same cycle.
 
-Those misses are what the fix stage (`make flow-eco-fix`, after the repair
-stage's detailed route) is for: threshold swaps timed at SS, TT and FF on
-the routed block's extraction, then hold and slew buffers where swaps
-cannot help, a shift-mode session for scan inputs, and a route of the nets
-that they change. On the fifth pass's routed block (commit ``993e10b``) its
-flow-mode session read, before any route of its changes, hold +11.8, +10.3
-and +3.0 ps at SS, TT and FF and no slew pin over the limit, after 342
-swaps, 2 hold buffers and 4 slew buffers (12 nets); its shift-mode session
-found nothing to mend. The route of those 12 nets is the long pole: the
-detailed router of this OpenROAD version routes the whole die again in
-every pass (two passes of 44 minutes each at 8 threads), and in its third
-pass it stopped on two scan inputs without access points (DRT-1231), so
-the stage started the route again. Run again by hand at 12 threads, the
-route ended after 1 h 19 min without violations but with 14 nets unrouted,
-because the session's incremental global route had given the new nets no
-guides; it wrote no database. The route session now routes the block
-globally in full, as the repair stage does, and has not run since, so the
-fix stage has no result yet and nothing of it has reached sign-off.
+`make signoff THREADS=8 FLOW_THREADS=8 SIGNOFF_ARGS=--record` has run from
+a clean checkout with an empty `build/`, as one command, at commit
+``5d72077`` (run record `runs/full_06.rst`): 2 h 27 min 30 s on a machine of
+15 cores and 47 GB, about three times faster than the machine of the
+earlier passes (the same stages took about eight hours there). It rebuilt
+the fifth pass's block exactly (the same detailed route iterations and
+fix stage figures) on the 130.41 x 521.64 um outline, and its whole
+sign-off run, recorded in `runs/signoff.csv`, passed 25 checks, among them
+setup (+4.2 ps at SS), hold (+3.0 ps at FF), slew, clocks, equivalence,
+gate-level simulation, LVS and IR drop, and ended SIGNOFF FAIL on one place
+only: an end-of-line keep-out on M5 between a net that the fix stage routed
+and a wire that its route session held as special wiring, which the
+routing check finds (4 markers, two rules) and the DRC check finds as two
+M5.S.2 markers. The detailed router does not check that rule at a held
+wire's line end. These are listed in `signoff/pending`, so the same run
+would now end SIGNOFF OPEN; that has not been run. The project's own
+checks passed in the same run: scan flush of 16 chains, reset unknowns,
+the register file's read ports (worst +83.0 ps, port 1), targets and
+views. The lock check had nothing to compare in that run's work tree; it
+passed in the run at ``ff37f80`` below.
+
+A second attempt (commit ``ff37f80``) left the changed nets' neighbours
+within 1 um to the router instead of holding them; its result, with the
+fix stage's route session run alone and `make signoff` continuing from it,
+ended SIGNOFF FAIL with 26 checks passed and 80 routing violations (corner
+spacing on M2 to M4 and an end-of-line keep-out on M2, between rerouted
+neighbours and held wires) and 2 DRC rules, so it was reverted (commit
+``8ea81c9``). The next attempt is the route of the whole block without held
+wiring, which the fifth pass's block needed four passes for (see
+`runs/full_05.rst`). The picture is the routed layout of that second
+attempt's final database, without the supply straps; it differs from the
+recorded run's only in the nets beside the 12 changed ones.
 
 ## Targets and results
 
-Figures come from the whole sign-off run of the fifth full pass
-(`build/signoff/p5`, 59 minutes, run record `runs/full_05.rst`, not
-recorded in `runs/signoff.csv`), on its final database built by `make
-flow-eco FLOW_THREADS=8` at commit ``0f6fd01`` and `make flow-final` and
-`make views` at ``b864569``, and from the project's own checks on the same
-database. `runs/signoff.csv` still holds the fourth pass's recorded run
-(commit ``e299f71``); its figures are marked 4. Timing figures rest on the
-kit's SRAM views, which are typical only and are read at every corner, so
-slack on paths through the SRAMs is an estimate.
+Figures come from the whole sign-off run of `make signoff` from a clean
+checkout at commit ``5d72077`` (run record `runs/full_06.rst`, recorded in
+`runs/signoff.csv`) and from the project's own checks in the same run,
+except where a row names another run: `p5` is the fifth pass's whole
+sign-off run (`runs/full_05.rst`) and 4 the fourth pass's. Timing figures
+rest on the kit's SRAM views, which are typical only and are read at every
+corner, so slack on paths through the SRAMs is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -69,22 +68,23 @@ slack on paths through the SRAMs is an estimate.
 | turnaround, decode result to first LLR | 64 cycles | 60 | sign-off goals |
 | equivalence with the synthesized netlist and the RTL | proved | pass | sign-off equiv, rtl |
 | outline | 4:1, long axis north-south, 66,000 to 68,100 um2 | 130.41 x 521.64 um, 68,027 um2 | sign-off goals, `make targets-check` |
-| utilization, routed | 52% within one point | 52.55% (53.18% in 4) | `make targets-check` |
-| placed cells | about 50,000 (estimate) | 110,278, taps aside | `make targets-check` |
+| utilization, routed | 52% within one point | 52.55% | `make targets-check` |
+| placed cells | about 50,000 (estimate) | 110,284, taps aside (miss of the estimate, see Status) | `make targets-check` |
 | SLVT share of cells | 25% | 0.81% | `make targets-check` |
-| setup at SS, func, extracted, 5% OCV | no violation | +2.1 ps (+10.4 ps in 4) | sign-off slack |
-| hold at SS, TT and FF, func | no violation | +2.1, +4.5 and -5.2 ps, 2 endpoints at FF (miss; +2.5, -1.6 and -6.2 ps in 4) | sign-off slack |
-| setup and hold in shift | no violation | setup passes; hold -0.8 ps at SS on 1 endpoint and -5.2 ps at FF on the func-mode endpoints (miss) | sign-off slack |
-| register file read slack per port at SS | positive | every port, worst 83.0 ps on port 1 (105.7 ps in 4) | `make regfile-report`, `runs/regfile_ports.rpt` |
-| port-register skew, clock latency | 5% of the period | 40.7 ps (68.8 ps in 4), mean arrival 471 ps at SS | sign-off clocks, `runs/clock_arrivals_05.rpt` |
-| clock pin slew at TT | 60 ps | 36.3 ps | sign-off clocks |
-| slew and capacitance | Liberty limits | slew 336.3 ps on 5 pins at SS (miss; 18 pins at SS and 2 at TT in 4); capacitance passes | sign-off electrical |
-| static IR drop | 3% a rail | 1.02% (7.13 mV, VDD) | sign-off ir |
-| power, workload at TT | stated | 60.4 mW | sign-off power |
-| DRC | no class beyond a stock block's | pass | sign-off drc |
-| LVS, routing, grid, macros, crossings, structure | clean | pass | sign-off |
-| scan chains flushed | 16 | 16 pass on the final netlist (fourth pass) | `make scan-sim` |
-| control outputs known after reset, four-state | 6 | 6 on the final netlist (fourth pass) | `make reset-sim` |
+| setup at SS, func, extracted, 5% OCV | no violation | +4.2 ps (+2.1 ps in p5) | sign-off slack |
+| hold at SS, TT and FF, func | no violation | worst +3.0 ps (at FF; the fix stage read +11.8, +10.3 and +3.0 ps at SS, TT and FF); -5.2 ps at FF in p5 | sign-off slack |
+| setup and hold in shift | no violation | pass (hold -0.8 ps at SS in p5) | sign-off slack |
+| register file read slack per port at SS | positive | every port, worst 83.0 ps on port 1 (the same in p5) | `make regfile-report`, `runs/regfile_ports.rpt` (p5) |
+| port-register skew, clock latency | 5% of the period | pass; 40.7 ps and mean arrival 471 ps at SS in p5 | sign-off clocks, `runs/clock_arrivals_05.rpt` |
+| clock pin slew at TT | 60 ps | pass; 36.3 ps in p5 | sign-off clocks |
+| slew and capacitance | Liberty limits | pass (5 pins up to 336.3 ps at SS in p5) | sign-off electrical |
+| static IR drop | 3% a rail | pass; 1.02% (7.13 mV, VDD) in p5 | sign-off ir |
+| power, workload at TT | stated | 60.4 mW (60.389 mW) | sign-off power |
+| DRC | no class beyond a stock block's | miss: 2 markers of M5.S.2 at one place, listed in `signoff/pending` | sign-off drc |
+| routing | clean | miss: 1 end-of-line keep-out on M5 (4 markers, two rules), listed in `signoff/pending` | sign-off routing |
+| LVS, grid, macros, crossings, structure | clean | pass | sign-off |
+| scan chains flushed | 16 | 16 pass on the final netlist | `make scan-sim` |
+| control outputs known after reset, four-state | 6 | 6 on the final netlist | `make reset-sim` |
 | hand-off views | SS, TT, FF each from its own session | pass | `make views`, `make views-check` |
 
 ## Status
@@ -95,34 +95,32 @@ slack on paths through the SRAMs is an estimate.
   testbench with twelve runs, reset checks at every port and a run that
   takes a decode result in the cycle of a configuration take, coverage,
   mutants, CI, the floorplan and its check, scan insertion with 16 chains,
-  lockup latches and port buffers, the power grid (DRC clean, 1.02% drop),
-  routing without violations, GDS, LEF and the hand-off views, setup at
-  every corner and in both modes, hold at SS and TT in func mode, clock pin
-  slew, port skew, the utilization and outline targets, the register file's
-  read ports, equivalence, gate-level simulation and LVS (fifth pass,
-  sign-off run at commit ``b864569``).
-- Open, each in `signoff/pending` with the fifth pass's sign-off figure and
-  cause: hold at FF (func and shift) and at SS in shift mode, and slew. The
-  fix stage was written for them; its timing sessions mend them on
-  estimates, and its route has not yet produced a database.
-- Flow stages: `flow-grt` ends with the global route; `flow-eco` (the
-  repair stage) lifts the clock group buffers of late port registers,
-  repairs clock pin slew, slew and load with `scan_mode` free, setup and
-  hold at both corners on the global router's estimates with 20 ps and 12
-  ps margins, and routes the whole block once (2 h 24 min of its 3 h 26 min
-  on the fifth pass); `flow-eco-fix` is described above and in
-  `doc/flow.rst`. Until the fix stage, every session of the flow timed the
-  nets that the scan stitch names after their driving instance (915 of
-  them) without their wires, because their SPEF nodes read as instance pins;
-  the fix stage renames them first, as the final stage did already, and the
-  earlier stages still time them so.
-- Detailed routing takes 2 h 24 min with 8 threads and 30 GB, far from 90
-  minutes and over half the machine's memory; the first passes are spent on
-  end-of-line rules at the cells' M2 pins. A route of a few changed nets
-  costs about as much, because every pass routes the whole die again. `make
-  signoff` has not run from a clean checkout as one command: its stages add
-  up to about eight hours with 8 threads, more than a session, so the route
-  time is what stands between the flow and that run.
+  lockup latches and port buffers, the power grid (1.02% drop), GDS, LEF
+  and the hand-off views, setup and hold at every corner and in both modes,
+  slew and capacitance, clock pin slew, port skew, the utilization and
+  outline targets, the register file's read ports, equivalence, gate-level
+  simulation and LVS (whole sign-off run of `make signoff` from a clean
+  checkout at commit ``5d72077``, `runs/full_06.rst`).
+- Open, in `signoff/pending`: one end-of-line keep-out on M5 and its two
+  M5.S.2 markers, between a net that the fix stage routed and a wire that
+  its route session held. Two attempts are recorded (all other wiring held,
+  commit ``9d023a8``; neighbours left to the router, commit ``ff37f80``, 80
+  violations, reverted). The next is the route of the whole block without
+  held wiring. Release 1.0 (`signoff run --release`, tag `v1.0`) waits for
+  a sign-off run without open items.
+- `make signoff` from a clean checkout took 2 h 27 min 30 s with 8 threads
+  on this project's current machine (commit ``5d72077``); the same stages
+  took about eight hours on the machine of the earlier passes.
+- Detailed routing of the whole block takes 49 min 9 s with 8 threads and
+  a 30.2 GB peak on this machine (2 h 24 min and 30.4 GB on the earlier
+  one): the time is within the plan's 90 minutes here, but only because the
+  machine is faster, and the memory is over half the machine's 47 GB. The
+  first two iterations route every net, and their violations are end-of-line
+  keep-outs on M2 at the cells' pins.
+- Until the fix stage, every session of the flow times the nets that the
+  scan stitch names after their driving instance (915 of them) without
+  their wires, because their SPEF nodes read as instance pins; the fix stage
+  renames them first, as the final stage does.
 - The block has about twice the cells of the plan's estimate of 50,000, for
   the reasons in `runs/trial_synthesis.rst`. NUM_CMAC = 1 would come nearer
   the estimate but measured a turnaround of 84 cycles, over the limit.
@@ -155,7 +153,7 @@ and the ASAP7 kit of the flow.
 | command | what it does |
 |---|---|
 | `make ci` | the test command (`.ci/run` calls it): lint, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check and `signoff run --early` on the placed database, about 30 minutes |
-| `make signoff` | every result from a clean checkout: the flow to GDS and LEF through the repair and fix stages, the hand-off views, the whole `signoff run signoff/slrx.toml` (`SIGNOFF_ARGS=--record` records `runs/signoff.csv`), then the project's own checks (`scan-sim`, `reset-sim`, `regfile-report`, `targets-check`, `views-check`); an own check that misses passes only when `signoff/pending` lists its key; it has not run from a clean checkout as one command, and the stages' times in the run records add up to about eight hours with 8 threads; `FLOW_ECO=0` skips the repair and fix stages and routes with ORFS's own detailed route step |
+| `make signoff` | every result from a clean checkout: the flow to GDS and LEF through the repair and fix stages, the hand-off views, the whole `signoff run signoff/slrx.toml` (`SIGNOFF_ARGS=--record` records `runs/signoff.csv`), then the project's own checks (`scan-sim`, `reset-sim`, `regfile-report`, `targets-check`, `views-check`); an own check that misses passes only when `signoff/pending` lists its key; from a clean checkout it took 2 h 27 min 30 s with 8 threads on the current machine (commit ``5d72077``, `runs/full_06.rst`); `FLOW_ECO=0` skips the repair and fix stages and routes with ORFS's own detailed route step |
 | `make bench`, `make bench-bad` | the testbench outside sign-off, every run, with a probe that counts decode results taken in the cycle of a configuration take; and its failure on a case that misses that cycle |
 | `make lint` | Verilator lint of the RTL |
 | `make flow-synth`, `flow-floorplan`, `flow-global`, `flow-place`, `flow-cts`, `flow-grt`, `flow-final`, `flow-gds`, `flow-abstract` | the flow stage by stage, each database in `build/flow`; a stage reruns when the content of its inputs changes; `flow-grt` ends with the global route and its repairs |
