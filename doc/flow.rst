@@ -687,7 +687,23 @@ fault in ``dbITerm::setAccessPoint``); the router computes it again for every
 cell, in seconds. After the route the special wires are deleted, the nets
 are made regular again and their wires attached; the session stops
 (FLW-0944) if a released wire's entry count differs from the held one, and
-(FLW-0945) if any net is then left unrouted. A held net's non-default rule
+(FLW-0945) if any net is then left unrouted. Each held net's guides are
+kept and made again at the release.
+
+The router checks neither the end-of-line rules nor corner spacing at the
+shapes of a special net, so a changed net can end beside a held wire's line
+end: in the first whole run from a clean checkout (commit ``5d72077``), a
+slew buffer's net ended within the M5 end-of-line keep-out of a held wire,
+which sign-off's routing check (Lef58EolKeepOut, Lef58SpacingEndOfLine) and
+DRC (M5.S.2) found and the router had not. Leaving the changed nets'
+neighbours within 1 um to the router (commit ``ff37f80``) moved the problem
+to their own far ends: 80 corner spacing and end-of-line violations against
+held wires. So once the held wires are back, the whole block, every wire a
+routed net with its guides, goes through the detailed router once more
+(``eco_route_block`` in the reports folder). With every net routed, the
+router runs incrementally: its first pass routes no net again and reads every
+window's shapes with all of its rules, and its later passes rip up and mend
+only the nets at what it finds. A held net's non-default rule
 is likely lost to the router (a special net carries none): a new wire may
 then pass a held clock net at the layer's normal spacing rather than the
 clock's double spacing, which breaks no layout rule (sign-off's DRC judges

@@ -38,6 +38,14 @@ if {[llength $unrouted] > 0} {
   if {![design_is_routed]} {
     utl::error FLW 945 "nets are left unrouted once the held wires are back"
   }
+
+  # the router checks neither the end-of-line rules nor corner spacing at a held wire's shapes, and in the
+  # first whole run from a clean checkout (commit 5d72077) a net routed here ended beside a held wire's line
+  # end on M5, which sign-off's routing and DRC checks found; so the whole block, every wire now a routed net
+  # with its guides, goes through the router once more: with every net routed it runs incrementally, routes
+  # no net again in its first pass and only reads every window's shapes with all of its rules, and its later
+  # passes rip up and mend only the nets at what it finds
+  set violations [eco_detailed_route eco_route_block]
   check_antennas -report_file $::env(REPORTS_DIR)/eco_route_antennas_block.log
   filler_placement $::env(FILL_CELLS)
   check_placement
