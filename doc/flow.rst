@@ -700,7 +700,12 @@ neighbours within 1 um to the router (commit ``ff37f80``) moved the problem
 to their own far ends: 80 corner spacing and end-of-line violations against
 held wires. So once the held wires are back, the whole block, every wire a
 routed net with its guides, goes through the detailed router once more
-(``eco_route_block`` in the reports folder). With every net routed, the
+(``eco_route_block`` in the logs and reports folders), in a session of its
+own: the router keeps its copy of the design from its first run in a
+session and takes later database changes only as edits, so a route after
+the release in the same session still read the 110,000 held nets as special
+nets and stopped on their guides (DRT-0218; first run at commit
+``bea2f06``). With every net routed, the
 router runs incrementally: its first pass routes no net again and reads every
 window's shapes with all of its rules, and its later passes rip up and mend
 only the nets at what it finds. A held net's non-default rule
