@@ -130,3 +130,12 @@ Runs
      - 0
      - 1 end-of-line keep-out on M5 in routing, 2 M5.S.2 at sign-off
      - as the fifth pass
+   * - seventh pass, fix stage route of the whole block (``full_07.rst``)
+     - as above
+     - fix stage at commit ``69679d7`` from a clean run's earlier stages at ``bea2f06``, route of the whole block not finished
+     - +2.1 (fix stage, SS, before the route)
+     - 0
+     - +3.0 ps at FF (fix stage, before the route)
+     - 0
+     - 586 violations in the router's first pass over the block, not judged by sign-off
+     - as the fifth pass

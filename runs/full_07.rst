@@ -1,0 +1,95 @@
+Seventh pass: the third attempt at the fix stage's route
+=======================================================
+
+This pass is the third attempt at the one item that the clean run of the
+sixth pass left open (``runs/full_06.rst``): an end-of-line keep-out on M5
+and its two M5.S.2 markers between ``eco_fix_slew_3_net``, which the fix
+stage's route session routed, and the wire of ``_010319_``, which that
+session held as special wiring. Every stage ran with 8 threads on the
+machine of the sixth pass (15 cores, 47 GB).
+
+The attempt
+-----------
+
+The router checks neither the end-of-line rules nor corner spacing at the
+shapes of a special net, and the two earlier attempts either left the
+changed nets beside held line ends (every other wire held, commit
+``9d023a8``) or moved the same blind spot to the far ends of 6,503 rerouted
+neighbours (commit ``ff37f80``, 80 violations). The third attempt keeps the
+held route of the changed nets and then routes the whole block once more,
+with every wire a routed net and its global route guides made again
+(``flow/eco_route.tcl``, ``flow/eco_hold.tcl``): with every net routed, the
+router runs incrementally, routes no net again in its first passes, reads
+every window's shapes with all of its rules, and from its fourth pass rips
+up and mends only the nets at what it finds.
+
+First run: the route after the release in the same session
+-----------------------------------------------------------
+
+``make signoff THREADS=8 FLOW_THREADS=8 SIGNOFF_ARGS="--release --record"``
+at commit ``bea2f06``, in a fresh clone whose ``build/`` was empty, ran from
+19:42 to 21:43 UTC and stopped in the fix stage. The stages up to the fix
+stage repeated the sixth pass: the repair stage's detailed router left
+21,543, 2,522, 1,796, 41, 3, 3 and 0 violations after its iterations,
+in 54 min 38 s with a peak of 30.6 GB (49 min 9 s and 30.2 GB in the sixth
+pass), and the fix stage's sessions made the same changes (342 cells slowed
+for hold, 6 drivers made faster for slew, 2 hold and 4 slew buffers, 12
+nets to route; nothing in shift mode) with the same figures (setup +2.1 ps
+at SS before the route, hold +11.8, +10.3 and +3.0 ps at SS, TT and FF).
+The held route of the 12 nets took 26 violations and then none, as before.
+
+The route of the whole block then stopped at once on DRT-0218 ("Guide is
+not connected to design") for over a thousand nets, and its log showed
+the router reading 110,000 special nets again. The router keeps its own
+copy of the design from its first run in a session and takes later
+database changes only as edits, so it never saw the release of the held
+wires. Commit ``69679d7`` therefore runs the route of the whole block in a
+session of its own (``SLRX_ECO_ROUTE_STEP=block``), after the held route's
+session has written ``eco_held.odb``.
+
+Second run: the route of the whole block in its own session
+-----------------------------------------------------------
+
+The same ``make signoff`` command at commit ``69679d7``, in the same clone,
+started at 21:46 UTC. Its content stamps left every stage before the fix
+stage as the clean run at ``bea2f06`` had built it (their inputs did not
+change), and it ran the fix stage again in full: the renaming and
+extraction, the flow-mode session (8 min), the extraction, the shift-mode
+session (3 min) and the held route (3 min), with the same changes and
+figures as above, and then the new session::
+
+    eco route: 0 nets to route
+    [INFO DRT-0195] Start 0th optimization iteration.
+    [INFO DRT-0199]   Number of violations = 586.
+    [INFO DRT-0267] cpu time = 01:55:22, elapsed time = 00:15:22, memory = 25259.39 (MB), peak = 27211.39 (MB)
+    [ERROR DRT-1231] Pin u_ingest.u_rssi.g_sum\[15\].stored\[17\]$_DFF_P_/SI does not have access point
+    [ERROR DRT-1231] Pin u_ingest.u_rssi.g_sum\[11\].stored\[5\]$_DFF_P_/SI does not have access point
+    eco_route_block: ... the wire of _009797_ is removed
+    eco_route_block: ... the wire of _009916_ is removed
+
+The first pass over the block found 586 violations among the existing
+wires, which the router had not reported when it routed them (the repair
+stage's route ended with none, the held route with none) and which the
+sign-off run of the sixth pass did not report either: sign-off's routing
+check found 4 markers at one place on the same wiring. Their kinds are
+written only at the end of the route (``eco_route_block_drc.rpt``). The
+router then stopped in its second pass on the same two scan inputs as on
+the fifth pass's block (DRT-1231), and the stage removed those two nets'
+wires and started the route again from its pin access, as it is written to
+do. The fifth pass's block went the same way without held wiring (612, 581,
+581 and 0 violations in four passes, ``runs/full_05.rst``).
+
+What is open
+------------
+
+At the time of this record the restarted route of the whole block was
+running; its result, and a sign-off run on it, are not in this record.
+The M5 item stays in ``signoff/pending`` with all three attempts listed.
+Two things are open about the attempt itself: whether the router's fourth
+pass mends the 586 violations that it reads on wiring which sign-off passes
+(they may be the router's view of the existing wires at pins whose access
+points it computed again), and what the rerouted nets do to the fix
+stage's slack (setup +2.1 to +4.2 ps, hold +3.0 ps at FF before this
+route). The whole fix stage with this route takes about an hour longer than
+with the held route alone, so a clean ``make signoff`` now takes about 3 h
+30 min with 8 threads on this machine.

@@ -42,9 +42,15 @@ fix stage's route session run alone and `make signoff` continuing from it,
 ended SIGNOFF FAIL with 26 checks passed and 80 routing violations (corner
 spacing on M2 to M4 and an end-of-line keep-out on M2, between rerouted
 neighbours and held wires) and 2 DRC rules, so it was reverted (commit
-``8ea81c9``). The next attempt is the route of the whole block without held
-wiring, which the fifth pass's block needed four passes for (see
-`runs/full_05.rst`). The picture is the routed layout of that second
+``8ea81c9``). The third attempt (commits ``bea2f06`` and ``69679d7``,
+run record `runs/full_07.rst`) keeps the held route and then routes the
+whole block once more in a session of its own, with every wire a routed
+net, so that the router reads every window with all of its rules. Its
+first pass found 586 violations on wiring that sign-off passes, and it
+restarted after stopping on two scan inputs (DRT-1231); it has no judged
+result yet, and no sign-off run has been made on the flow of those
+commits. The figures below are the clean run's at ``5d72077``, whose flow
+differs from the current one only in the fix stage's route. The picture is the routed layout of that second
 attempt's final database, without the supply straps; it differs from the
 recorded run's only in the nets beside the 12 changed ones.
 
@@ -105,8 +111,12 @@ corner, so slack on paths through the SRAMs is an estimate.
   M5.S.2 markers, between a net that the fix stage routed and a wire that
   its route session held. Two attempts are recorded (all other wiring held,
   commit ``9d023a8``; neighbours left to the router, commit ``ff37f80``, 80
-  violations, reverted). The next is the route of the whole block without
-  held wiring. Release 1.0 (`signoff run --release`, tag `v1.0`) waits for
+  violations, reverted). The third, a route of the whole block after the
+  held route (commits ``bea2f06``, ``69679d7``, `runs/full_07.rst`), has no
+  judged result yet: its first pass found 586 violations on wiring that
+  sign-off passes, and the fix stage with it takes about an hour longer, so
+  a clean `make signoff` at the current commit would take about 3 h 30 min
+  and has not run. Release 1.0 (`signoff run --release`, tag `v1.0`) waits for
   a sign-off run without open items.
 - `make signoff` from a clean checkout took 2 h 27 min 30 s with 8 threads
   on this project's current machine (commit ``5d72077``); the same stages
