@@ -1,9 +1,8 @@
 # the fix stage: the last repairs on the routed block, on its extraction (flow/eco_fix.tcl), in the flow mode
 # (threshold swaps, then hold and slew buffers) and then in the shift mode (hold buffers at scan inputs only),
-# and the route of the nets that they changed, then of the whole block, in two sessions (flow/eco_route.tcl);
-# its sessions load the typical corner as well, which sign-off times and the rest of the flow does not; it
-# first renames the nets that share a name with an instance, whose extracted wires the timer otherwise drops
-# (flow/net_names.tcl)
+# and the route of the nets that they changed (flow/eco_route.tcl); its sessions load the typical corner as
+# well, which sign-off times and the rest of the flow does not; it first renames the nets that share a name
+# with an instance, whose extracted wires the timer otherwise drops (flow/net_names.tcl)
 FLOW_ECO_FIX_INPUTS = flow/eco_fix.mk flow/eco_fix.tcl flow/eco_route.tcl flow/eco_detail.tcl flow/eco_hold.tcl flow/eco_extract.tcl flow/eco_session.tcl \
 	flow/eco_clock.tcl flow/net_names.tcl flow/global_route.tcl $(FLOW_COMMON)
 $(eval $(call flow_inputs,eco_fix,$(FLOW_ECO_FIX_INPUTS)))
@@ -18,8 +17,7 @@ flow-eco-fix: $(FLOW_BUILD)/eco.odb
 ifneq ($(FLOW_ECO),0)
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco_routed.odb $(FLOW_BUILD)/eco_fix.inputs
 	rm -f $@ $(FLOW_BUILD)/eco.sdc $(FLOW_BUILD)/eco_named.odb $(FLOW_BUILD)/eco_named.spef \
-		$(FLOW_BUILD)/eco_fix_flow.odb $(FLOW_BUILD)/eco_fix_flow.spef $(FLOW_BUILD)/eco_fix_shift.odb \
-		$(FLOW_BUILD)/eco_held.odb
+		$(FLOW_BUILD)/eco_fix_flow.odb $(FLOW_BUILD)/eco_fix_flow.spef $(FLOW_BUILD)/eco_fix_shift.odb
 	$(FLOW_ECO_FIX_ORFS) \
 		SLRX_ECO_DB=$(abspath $<) SLRX_ECO_NAMED_DB=$(abspath $(FLOW_BUILD)/eco_named.odb) \
 		SLRX_ECO_SPEF=$(abspath $(FLOW_BUILD)/eco_named.spef) RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=eco_named_extract run
@@ -32,12 +30,9 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco_routed.odb $(FLOW_BUILD)/eco_fix.inputs
 	$(FLOW_ECO_FIX_ORFS) SLRX_MODE=shift SLRX_ECO_FIX_SWAPS=0 SLRX_ECO_FIX_SCAN_ONLY=1 SLRX_ECO_FIX_PREFIX=eco_fix_shift \
 		SLRX_ECO_DB=$(abspath $(FLOW_BUILD)/eco_fix_flow.odb) SLRX_ECO_SPEF=$(abspath $(FLOW_BUILD)/eco_fix_flow.spef) \
 		SLRX_ECO_RESULT=$(abspath $(FLOW_BUILD)/eco_fix_shift.odb) RUN_SCRIPT=$(abspath flow/eco_fix.tcl) RUN_LOG_NAME_STEM=eco_fix_shift run
-	$(FLOW_ECO_FIX_ORFS) SLRX_MODE=flow SLRX_ECO_ROUTE_STEP=held \
+	$(FLOW_ECO_FIX_ORFS) SLRX_MODE=flow \
 		SLRX_ECO_DB=$(abspath $(FLOW_BUILD)/eco_fix_shift.odb) \
-		SLRX_ECO_RESULT=$(abspath $(FLOW_BUILD)/eco_held.odb) RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=eco_route run
-	$(FLOW_ECO_FIX_ORFS) SLRX_MODE=flow SLRX_ECO_ROUTE_STEP=block \
-		SLRX_ECO_DB=$(abspath $(FLOW_BUILD)/eco_held.odb) \
-		SLRX_ECO_RESULT=$(abspath $@) RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=eco_route_block run
+		SLRX_ECO_RESULT=$(abspath $@) RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=eco_route run
 	test -s $@ && test -s $(FLOW_BUILD)/eco.sdc
 	cp $@ $(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_BUILD)/eco.sdc $(FLOW_RESULTS)/5_route.sdc

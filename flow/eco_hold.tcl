@@ -40,45 +40,26 @@ proc eco_hold_wires {keep} {
         incr shapes
       }
     }
-    # the router reads no wire of a special net, and a special net's guides stop it (DRT-0218); the guides are
-    # kept in the list and made again on release, for the route of the whole block that follows it
-    set guides {}
-    foreach guide [$net getGuides] {
-      set rect [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] \
-        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-    }
-    lappend held $net $wire [$wire count] $guides
+    # the router reads no wire of a special net, and a special net's guides stop it (DRT-0218)
+    lappend held $net $wire [$wire count]
     $wire detach
     $net clearGuides
     $net setSpecial
   }
-  puts "eco route: [expr {[llength $held] / 4}] nets held with $shapes shapes"
+  puts "eco route: [expr {[llength $held] / 3}] nets held with $shapes shapes"
   return $held
 }
 
 proc eco_release_wires {held} {
-  set guides 0
-  foreach {net wire count net_guides} $held {
+  foreach {net wire count} $held {
     $net destroySWires
     $net clearSpecial
     $wire attach $net
     if {[$wire count] != $count} {
       utl::error FLW 944 "the wire of [$net getName] changed while it was held"
     }
-    foreach spec $net_guides {
-      lassign $spec layer via_layer x0 y0 x1 y1 congested jumper to_term
-      # the global router gives every guide a via layer, and the database's create needs one
-      if {$via_layer eq "NULL"} {
-        set via_layer $layer
-      }
-      set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-      $guide setIsJumper $jumper
-      $guide setIsConnectedToTerm $to_term
-      incr guides
-    }
   }
-  puts "eco route: [expr {[llength $held] / 4}] held nets released with $guides guides"
+  puts "eco route: [expr {[llength $held] / 3}] held nets released"
 }
 
 # the pin access catalog: cells that the fix sessions added or swapped have no access points, next to the

@@ -1,5 +1,5 @@
-# routes the nets that flow/eco_fix.tcl changed on the routed block, then the whole block, fills it, and reports
-# its timing on a new extraction
+# routes the nets that flow/eco_fix.tcl changed on the routed block, fills it, and reports its timing on a new
+# extraction
 # libraries, database and constraints (flow/eco_session.tcl)
 source [file join [file dirname [info script]] eco_session.tcl]
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -12,20 +12,8 @@ foreach net [$block getNets] {
 }
 puts "eco route: [llength $unrouted] nets to route"
 
-# the stage runs this script twice, each time in a session of its own: with SLRX_ECO_ROUTE_STEP=held it routes
-# the changed nets with every other wire held and writes the result, and with SLRX_ECO_ROUTE_STEP=block it
-# routes the whole block once more, fills it, writes the stage's result and reports its figures; the router
-# keeps its own copy of the design from its first run in a session and takes later changes to the database
-# only as edits, so a route after the release of the held wires in the same session still read 110,000
-# special nets and stopped on their guides (DRT-0218, first run of commit bea2f06)
-set step [eco_setting SLRX_ECO_ROUTE_STEP ""]
-if {$step ni {held block}} {
-  utl::error FLW 948 "SLRX_ECO_ROUTE_STEP is '$step', not held or block"
-}
-source [file join [file dirname [info script]] eco_detail.tcl]
-
 set violations 0
-if {$step eq "held" && [llength $unrouted] > 0} {
+if {[llength $unrouted] > 0} {
   # guides for the nets without wires, with the route stage's layer reductions; the global router routes only
   # the nets that have no wires (12 nets on the fifth pass's block, in 10 seconds); an incremental global route
   # (-start_incremental, then -end_incremental) in a session that changed no net routed none of them
@@ -37,6 +25,7 @@ if {$step eq "held" && [llength $unrouted] > 0} {
   # on the fifth pass's block the router otherwise took pin access and two passes of 44 minutes at 8 threads,
   # left about 600 violations on a block that had none, and stopped once on DRT-1231; held, 12 nets routed clean
   # in two passes, 12 minutes at 4 threads
+  source [file join [file dirname [info script]] eco_detail.tcl]
   source [file join [file dirname [info script]] eco_hold.tcl]
   set routed {}
   foreach name $unrouted {
@@ -49,29 +38,11 @@ if {$step eq "held" && [llength $unrouted] > 0} {
   if {![design_is_routed]} {
     utl::error FLW 945 "nets are left unrouted once the held wires are back"
   }
-  write_db $::env(SLRX_ECO_RESULT)
-  exit
-} elseif {$step eq "held"} {
-  write_db $::env(SLRX_ECO_RESULT)
-  exit
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_route_antennas_block.log
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
 }
-
-if {[llength $unrouted] > 0} {
-  utl::error FLW 949 "[llength $unrouted] nets have no wire at the route of the whole block"
-}
-# the router checks neither the end-of-line rules nor corner spacing at a held wire's shapes, and in the first
-# whole run from a clean checkout (commit 5d72077) a net routed in the held step ended beside a held wire's line
-# end on M5, which sign-off's routing and DRC checks found; so the whole block, every wire a routed net with its
-# guides, goes through the router once more: with every net routed it runs incrementally, routes no net again in
-# its first pass and reads every window's shapes with all of its rules, and its later passes rip up and mend
-# only the nets at what it finds; on a block that the held step did not change it is the router's check of the
-# repair stage's route
-source [eco_setting SLRX_ECO_GLOBAL_ROUTE_TCL flow/global_route.tcl]
-set violations [eco_detailed_route eco_route_block]
-check_antennas -report_file $::env(REPORTS_DIR)/eco_route_antennas_block.log
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
 
 write_db $::env(SLRX_ECO_RESULT)
 
