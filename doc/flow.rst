@@ -687,28 +687,33 @@ fault in ``dbITerm::setAccessPoint``); the router computes it again for every
 cell, in seconds. After the route the special wires are deleted, the nets
 are made regular again and their wires attached; the session stops
 (FLW-0944) if a released wire's entry count differs from the held one, and
-(FLW-0945) if any net is then left unrouted. Each held net's guides are
-kept and made again at the release.
+(FLW-0945) if any net is then left unrouted.
 
 The router checks neither the end-of-line rules nor corner spacing at the
 shapes of a special net, so a changed net can end beside a held wire's line
 end: in the first whole run from a clean checkout (commit ``5d72077``), a
 slew buffer's net ended within the M5 end-of-line keep-out of a held wire,
 which sign-off's routing check (Lef58EolKeepOut, Lef58SpacingEndOfLine) and
-DRC (M5.S.2) found and the router had not. Leaving the changed nets'
-neighbours within 1 um to the router (commit ``ff37f80``) moved the problem
-to their own far ends: 80 corner spacing and end-of-line violations against
-held wires. So once the held wires are back, the whole block, every wire a
-routed net with its guides, goes through the detailed router once more
-(``eco_route_block`` in the logs and reports folders), in a session of its
-own: the router keeps its copy of the design from its first run in a
-session and takes later database changes only as edits, so a route after
-the release in the same session still read the 110,000 held nets as special
-nets and stopped on their guides (DRT-0218; first run at commit
-``bea2f06``). With every net routed, the
-router runs incrementally: its first pass routes no net again and reads every
-window's shapes with all of its rules, and its later passes rip up and mend
-only the nets at what it finds. A held net's non-default rule
+DRC (M5.S.2) found and the router had not. Two other routes were tried and
+reverted. Leaving the changed nets' neighbours within 1 um to the router
+(commit ``ff37f80``) moved the problem to their far ends: 80 corner spacing
+and end-of-line violations against held wires. Routing the whole block once
+more after the release, every wire a routed net with its guides made again,
+in a session of its own (commits ``bea2f06``, ``69679d7``; the router keeps
+its copy of the design within a session, so a route after the release in
+the same session still read the held nets as special and stopped on
+DRT-0218), found the M5 keep-out (3 Lef58EolKeepOut, 1
+Lef58SpacingEndOfLine between ``_010319_`` and ``eco_fix_slew_3_net``) and
+582 metal spacing markers, each with a clock net, 524 of them against the
+VDD and VSS rails, on M1 and M2 (one on M5), which sign-off's routing and
+DRC checks did not report on the same wiring (likely the clock nets'
+double-spacing rule, which the router applies and the layout rules do not;
+reasoned, not measured). After a restart on DRT-1231, it mended none of
+them in 64 passes and 38 minutes at 8 threads (28.2 GB) and stopped on
+FLW-0942 (run record of the seventh pass). The stage routes with the wiring held, and the M5 item is
+listed as open.
+
+A held net's non-default rule
 is likely lost to the router (a special net carries none): a new wire may
 then pass a held clock net at the layer's normal spacing rather than the
 clock's double spacing, which breaks no layout rule (sign-off's DRC judges

@@ -69,27 +69,71 @@ figures as above, and then the new session::
 
 The first pass over the block found 586 violations among the existing
 wires, which the router had not reported when it routed them (the repair
-stage's route ended with none, the held route with none) and which the
-sign-off run of the sixth pass did not report either: sign-off's routing
-check found 4 markers at one place on the same wiring. Their kinds are
-written only at the end of the route (``eco_route_block_drc.rpt``). The
-router then stopped in its second pass on the same two scan inputs as on
-the fifth pass's block (DRT-1231), and the stage removed those two nets'
-wires and started the route again from its pin access, as it is written to
-do. The fifth pass's block went the same way without held wiring (612, 581,
-581 and 0 violations in four passes, ``runs/full_05.rst``).
+stage's route ended with none, the held route with none). The router then
+stopped in its second pass on the same two scan inputs as on the fifth
+pass's block (DRT-1231), and the stage removed those two nets' wires and
+started the route again from its pin access, as it is written to do. The
+restarted route read 1,172 violations in its first three passes (each
+marker twice; the router's copy of the design within the session kept the
+first start's markers) and then 586 in every pass up to its 64th, and the
+stage stopped on its own check (FLW-0942) at 23:24 UTC::
+
+    [INFO DRT-0195] Start 64th optimization iteration.
+    [INFO DRT-0199]   Number of violations = 586.
+    [INFO DRT-0267] cpu time = 04:35:01, elapsed time = 00:38:36, memory = 25486.67 (MB), peak = 28174.36 (MB)
+    [ERROR FLW-0942] 586 routing violations remain, listed in build/flow/reports/asap7/slrx/base/eco_route_block_drc.rpt
+
+The router's list (``eco_route_block_drc.rpt``) holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - layer
+     - count
+     - nets
+   * - Lef58EolKeepOut
+     - M5
+     - 3
+     - ``_010319_`` and ``eco_fix_slew_3_net``, at (56.78 to 56.81, 123.64 to 123.67) um
+   * - Lef58SpacingEndOfLine
+     - M5
+     - 1
+     - the same place
+   * - Metal Spacing
+     - M1
+     - 213
+     - each with a clock net; 524 of the 582 against VDD or VSS
+   * - Metal Spacing
+     - M2
+     - 368
+     - as above
+   * - Metal Spacing
+     - M5
+     - 1
+     - ``net9961`` and a clock net
+
+So the router, reading every window with all of its rules, found the
+sign-off item exactly (the same two nets and place as sign-off's routing
+check in the sixth pass), but did not mend it in 60 passes of repair. The
+582 metal spacing markers were not reported by sign-off's routing or DRC
+checks on the same wiring in the sixth pass; every one has a clock net,
+whose non-default rule doubles the spacing, and the supply rails are fixed
+shapes, so they are likely that rule met at the cells' pins next to the
+rails, which no layout rule asks for (reasoned from the list, not
+measured). Neither class moved in 60 passes.
+
+The attempt was reverted (commit ``dfd50a9``: the fix stage's route is the
+held route alone again, the flow content of commit ``8ea81c9``).
 
 What is open
 ------------
 
-At the time of this record the restarted route of the whole block was
-running; its result, and a sign-off run on it, are not in this record.
-The M5 item stays in ``signoff/pending`` with all three attempts listed.
-Two things are open about the attempt itself: whether the router's fourth
-pass mends the 586 violations that it reads on wiring which sign-off passes
-(they may be the router's view of the existing wires at pins whose access
-points it computed again), and what the rerouted nets do to the fix
-stage's slack (setup +2.1 to +4.2 ps, hold +3.0 ps at FF before this
-route). The whole fix stage with this route takes about an hour longer than
-with the held route alone, so a clean ``make signoff`` now takes about 3 h
-30 min with 8 threads on this machine.
+The M5 end-of-line keep-out and its two M5.S.2 markers stay in
+``signoff/pending`` after three attempts, with the clean run's figure (one
+place, 4 routing markers and 2 DRC markers). What limits it: the router
+does not check the end-of-line rules or corner spacing against held special
+wiring, and given every wire as routed nets it finds the place but does
+not reroute it, so closing it needs a change that moves one of the two
+wires by other means (for example an ECO that moves the slew buffer or
+blocks the keep-out region for the changed net), which has not been tried.

@@ -132,10 +132,10 @@ Runs
      - as the fifth pass
    * - seventh pass, fix stage route of the whole block (``full_07.rst``)
      - as above
-     - fix stage at commit ``69679d7`` from a clean run's earlier stages at ``bea2f06``, route of the whole block not finished
+     - fix stage at commit ``69679d7`` from a clean run's earlier stages at ``bea2f06``; stopped on FLW-0942, reverted
      - +2.1 (fix stage, SS, before the route)
      - 0
      - +3.0 ps at FF (fix stage, before the route)
      - 0
-     - 586 violations in the router's first pass over the block, not judged by sign-off
+     - 586 router violations left after 64 passes: the M5 end-of-line keep-out (4) and 582 clock-net spacing markers
      - as the fifth pass

@@ -43,14 +43,14 @@ ended SIGNOFF FAIL with 26 checks passed and 80 routing violations (corner
 spacing on M2 to M4 and an end-of-line keep-out on M2, between rerouted
 neighbours and held wires) and 2 DRC rules, so it was reverted (commit
 ``8ea81c9``). The third attempt (commits ``bea2f06`` and ``69679d7``,
-run record `runs/full_07.rst`) keeps the held route and then routes the
+run record `runs/full_07.rst`) kept the held route and then routed the
 whole block once more in a session of its own, with every wire a routed
-net, so that the router reads every window with all of its rules. Its
-first pass found 586 violations on wiring that sign-off passes, and it
-restarted after stopping on two scan inputs (DRT-1231); it has no judged
-result yet, and no sign-off run has been made on the flow of those
-commits. The figures below are the clean run's at ``5d72077``, whose flow
-differs from the current one only in the fix stage's route. The picture is the routed layout of that second
+net. The router then found this very place (and 582 spacing markers at
+clock nets that sign-off does not report), but mended none of them in 64
+passes and stopped (FLW-0942), so it was reverted too (commit ``dfd50a9``).
+After three attempts the item stays open in `signoff/pending`. The figures
+below are the clean run's at ``5d72077``, whose flow has the same content as
+the current commit's. The picture is the routed layout of that second
 attempt's final database, without the supply straps; it differs from the
 recorded run's only in the nets beside the 12 changed ones.
 
@@ -112,11 +112,10 @@ corner, so slack on paths through the SRAMs is an estimate.
   its route session held. Two attempts are recorded (all other wiring held,
   commit ``9d023a8``; neighbours left to the router, commit ``ff37f80``, 80
   violations, reverted). The third, a route of the whole block after the
-  held route (commits ``bea2f06``, ``69679d7``, `runs/full_07.rst`), has no
-  judged result yet: its first pass found 586 violations on wiring that
-  sign-off passes, and the fix stage with it takes about an hour longer, so
-  a clean `make signoff` at the current commit would take about 3 h 30 min
-  and has not run. Release 1.0 (`signoff run --release`, tag `v1.0`) waits for
+  held route (commits ``bea2f06``, ``69679d7``, `runs/full_07.rst`), saw
+  the place but did not mend it in 64 passes, and was reverted. The item
+  stays open after three attempts; moving one of the two wires by an ECO
+  of its own has not been tried. Release 1.0 (`signoff run --release`, tag `v1.0`) waits for
   a sign-off run without open items.
 - `make signoff` from a clean checkout took 2 h 27 min 30 s with 8 threads
   on this project's current machine (commit ``5d72077``); the same stages
