@@ -137,3 +137,32 @@ wiring, and given every wire as routed nets it finds the place but does
 not reroute it, so closing it needs a change that moves one of the two
 wires by other means (for example an ECO that moves the slew buffer or
 blocks the keep-out region for the changed net), which has not been tried.
+
+The sign-off run with the open list
+-----------------------------------
+
+With the fix stage's route back to the held route alone (commit
+``dfd50a9``; the open list and records at ``8f4fa81``), ``make signoff
+THREADS=8 FLOW_THREADS=8 SIGNOFF_ARGS=--record`` ran in the same clone from
+23:39 to 00:34 UTC (54 min 27 s): the fix stage in full (14 min, with the
+route session's figures of the sixth pass: setup +4.2 ps at SS, hold
++11.8, +10.3 and +3.0 ps at SS, TT and FF, no routing violation), the final
+stage, GDS, abstract and views, the whole sign-off run and the project's own
+checks. The stages before the fix stage were the clean run's at commit
+``bea2f06``, whose inputs to them are the same. Its last lines::
+
+    OPEN  routing      5 of 7 items passed, 1017 s
+    OPEN  drc          3 of 4 items passed, 1224 s
+    SIGNOFF OPEN slrx (not signed off): 26 passed; open: routing, drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The lock passed, and every other check passed with setup +4.2 ps (SS,
+func) and hold +3.0 ps (FF, both modes). The recorded figures equal the
+committed ``runs/signoff.csv`` of the sixth pass's clean run, so the file
+did not change. The project's own checks passed: scan flush of 16 chains
+(2,397 bits each), reset unknowns, the register file's read ports (worst
++83.0 ps on port 1; ``runs/regfile_ports.rpt`` is this run's, 0.1 ps off
+the fifth pass's on port 3), targets (52.55%, SLVT 0.81% of 110,284 cells)
+and views. The picture ``runs/layout.png`` is this run's final database.
+This run is not one ``make signoff`` from a clean checkout: its earlier
+stages came from the clean run at ``bea2f06``, and the make at the current
+flow from a clean checkout (about 2 h 30 min) has not run.

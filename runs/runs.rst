@@ -139,3 +139,12 @@ Runs
      - 0
      - 586 router violations left after 64 passes: the M5 end-of-line keep-out (4) and 582 clock-net spacing markers
      - as the fifth pass
+   * - seventh pass, whole sign-off with the open list (``full_07.rst``)
+     - as above
+     - whole sign-off at commits ``dfd50a9``/``8f4fa81``, fix stage onwards (earlier stages from the clean run at ``bea2f06``), 54 min 27 s
+     - +4.2 (sign-off, SS)
+     - 0
+     - +3.0 ps at FF (sign-off)
+     - 0
+     - SIGNOFF OPEN: only the listed M5 end-of-line keep-out (routing) and M5.S.2 (DRC)
+     - as the fifth pass

@@ -29,8 +29,12 @@ only: an end-of-line keep-out on M5 between a net that the fix stage routed
 and a wire that its route session held as special wiring, which the
 routing check finds (4 markers, two rules) and the DRC check finds as two
 M5.S.2 markers. The detailed router does not check that rule at a held
-wire's line end. These are listed in `signoff/pending`, so the same run
-would now end SIGNOFF OPEN; that has not been run. The project's own
+wire's line end. These are listed in `signoff/pending`, and a whole
+sign-off run with that list, on the same flow (commits ``dfd50a9`` and
+``8f4fa81``, with the stages before the fix stage taken from a clean run at
+``bea2f06`` whose inputs to them are the same), ended SIGNOFF OPEN with 26
+checks passed, the lock among them, and only routing and DRC open on that
+item (`runs/full_07.rst`); its recorded figures equal `runs/signoff.csv`. The project's own
 checks passed in the same run: scan flush of 16 chains, reset unknowns,
 the register file's read ports (worst +83.0 ps, port 1), targets and
 views. The lock check had nothing to compare in that run's work tree; it
@@ -50,9 +54,8 @@ clock nets that sign-off does not report), but mended none of them in 64
 passes and stopped (FLW-0942), so it was reverted too (commit ``dfd50a9``).
 After three attempts the item stays open in `signoff/pending`. The figures
 below are the clean run's at ``5d72077``, whose flow has the same content as
-the current commit's. The picture is the routed layout of that second
-attempt's final database, without the supply straps; it differs from the
-recorded run's only in the nets beside the 12 changed ones.
+the current commit's. The picture is the routed layout of that SIGNOFF OPEN run's final
+database, without the supply straps.
 
 ## Targets and results
 
@@ -80,7 +83,7 @@ corner, so slack on paths through the SRAMs is an estimate.
 | setup at SS, func, extracted, 5% OCV | no violation | +4.2 ps (+2.1 ps in p5) | sign-off slack |
 | hold at SS, TT and FF, func | no violation | worst +3.0 ps (at FF; the fix stage read +11.8, +10.3 and +3.0 ps at SS, TT and FF); -5.2 ps at FF in p5 | sign-off slack |
 | setup and hold in shift | no violation | pass (hold -0.8 ps at SS in p5) | sign-off slack |
-| register file read slack per port at SS | positive | every port, worst 83.0 ps on port 1 (the same in p5) | `make regfile-report`, `runs/regfile_ports.rpt` (p5) |
+| register file read slack per port at SS | positive | every port, worst 83.0 ps on port 1 (the same in p5) | `make regfile-report`, `runs/regfile_ports.rpt` (the SIGNOFF OPEN run of `runs/full_07.rst`) |
 | port-register skew, clock latency | 5% of the period | pass; 40.7 ps and mean arrival 471 ps at SS in p5 | sign-off clocks, `runs/clock_arrivals_05.rpt` |
 | clock pin slew at TT | 60 ps | pass; 36.3 ps in p5 | sign-off clocks |
 | slew and capacitance | Liberty limits | pass (5 pins up to 336.3 ps at SS in p5) | sign-off electrical |
@@ -115,8 +118,10 @@ corner, so slack on paths through the SRAMs is an estimate.
   held route (commits ``bea2f06``, ``69679d7``, `runs/full_07.rst`), saw
   the place but did not mend it in 64 passes, and was reverted. The item
   stays open after three attempts; moving one of the two wires by an ECO
-  of its own has not been tried. Release 1.0 (`signoff run --release`, tag `v1.0`) waits for
-  a sign-off run without open items.
+  of its own has not been tried. SIGNOFF OPEN with only this item was
+  observed (`runs/full_07.rst`), but not yet from one `make signoff` on a
+  clean checkout. Release 1.0 (`signoff run --release`, tag `v1.0`) has not
+  been made: `--release` allows no open item.
 - `make signoff` from a clean checkout took 2 h 27 min 30 s with 8 threads
   on this project's current machine (commit ``5d72077``); the same stages
   took about eight hours on the machine of the earlier passes.
