@@ -4,6 +4,27 @@
 source [file join [file dirname [info script]] eco_session.tcl]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# SLRX_ECO_RELEASE: nets whose wires the fix stage's check (flow/eco_check.tcl) found at a routing marker of a
+# net routed here before; their wires are removed, so that they are routed again in this session
+set released 0
+if {[info exists ::env(SLRX_ECO_RELEASE)] && $::env(SLRX_ECO_RELEASE) ne ""} {
+  set channel [open $::env(SLRX_ECO_RELEASE)]
+  foreach name [split [string trim [read $channel]]] {
+    if {$name eq ""} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      utl::error FLW 951 "net $name to route again has no wire"
+    }
+    odb::dbWire_destroy [$net getWire]
+    $net clearGuides
+    incr released
+  }
+  close $channel
+  puts "eco route: $released nets released by the check to route again"
+}
+
 set unrouted {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
@@ -11,6 +32,12 @@ foreach net [$block getNets] {
   }
 }
 puts "eco route: [llength $unrouted] nets to route"
+# the nets routed in this session join the list that the check (flow/eco_check.tcl) reads
+set channel [open $::env(SLRX_ECO_ROUTED_NETS) a]
+foreach name $unrouted {
+  puts $channel $name
+}
+close $channel
 
 set violations 0
 if {[llength $unrouted] > 0} {
