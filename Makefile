@@ -78,8 +78,15 @@ clean:
 	rm -rf build/bench build/signoff
 
 # every result from a clean checkout: the flow to GDS, the hand-off views, the whole sign-off run and the project's own checks
-# (SIGNOFF_ARGS=--record records the figures in runs/signoff.csv)
+# (SIGNOFF_ARGS=--record records the figures in runs/signoff.csv; SIGNOFF_ARGS=--release runs the release bars against them)
 SIGNOFF_ARGS ?=
+# signoff run takes --release and --record only in runs of their own (a release compares its figures with the
+# record), and it stops at once on the pair, so the pair is refused here, before the flow runs
+ifneq ($(filter --release,$(SIGNOFF_ARGS)),)
+ifneq ($(filter --record,$(SIGNOFF_ARGS)),)
+$(error SIGNOFF_ARGS holds both --release and --record: signoff run takes them only in runs of their own)
+endif
+endif
 # an own check that misses is open when signoff/pending lists its key, and fails the target otherwise
 OWN_CHECKS = scan_flush:scan-sim reset_unknowns:reset-sim regfile_ports:regfile-report targets:targets-check views:views-check
 .PHONY: signoff own-checks

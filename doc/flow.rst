@@ -55,8 +55,9 @@ differs, so a kept build folder survives a fresh checkout. ORFS writes its own r
        ``flow/clock_groups.tcl``
    * - ``flow-eco-fix``
      - ``build/flow/eco.odb``
-     - ``flow/eco_fix.tcl``, ``flow/eco_route.tcl``, ``flow/eco_detail.tcl``,
-       ``flow/eco_extract.tcl``, ``flow/eco_session.tcl``
+     - ``flow/eco_fix.tcl``, ``flow/eco_route.tcl``, ``flow/eco_check.tcl``,
+       ``flow/eco_detail.tcl``, ``flow/eco_hold.tcl``, ``flow/eco_extract.tcl``,
+       ``flow/eco_session.tcl``
    * - ``flow-final``
      - ``build/flow/final.odb``
      - ``flow/final_report.tcl``
@@ -710,8 +711,46 @@ DRC checks did not report on the same wiring (likely the clock nets'
 double-spacing rule, which the router applies and the layout rules do not;
 reasoned, not measured). After a restart on DRT-1231, it mended none of
 them in 64 passes and 38 minutes at 8 threads (28.2 GB) and stopped on
-FLW-0942 (run record of the seventh pass). The stage routes with the wiring held, and the M5 item is
-listed as open.
+FLW-0942 (run record of the seventh pass); both were reverted.
+
+The fourth attempt (commit ``f818aea``, run record of the eighth pass) keeps
+the held route and checks its result. ``flow/eco_route.tcl`` appends the
+names of the nets that it routes to ``build/flow/eco_route.nets``. A session
+of its own (``flow/eco_check.tcl``, since the router keeps its copy of the
+design within a session) then reads the routed database, in which every wire
+is again a routed net, and runs the detailed router's own design rule check
+(``drt::check_drc``) over each listed net's wires, widened by 1 um
+(``FLOW_ECO_CHECK_MARGIN``). Each marker that names a listed net gives the
+nets that it names, supply nets aside, to ``eco_release_N.nets``; markers
+that name no listed net are printed and left, since they are not the
+stage's. If the list is not empty, ``flow/eco_route.tcl`` runs again with
+``SLRX_ECO_RELEASE``: it removes those nets' wires and guides, and routes
+them, with every other wire held as before, so that both sides of each
+marker are now routed nets and the router checks the rule at both line
+ends. Check and route alternate up to three times
+(``FLOW_ECO_MEND_ROUNDS``); markers of listed nets after the last route stop
+the stage (FLW-0947), and a report line of an unknown form, a listed net
+without a wire, or a check that writes no report stops it too (FLW-0950,
+FLW-0948, FLW-0949). The stage's result is the last route's database, with
+its constraints and figures.
+
+On the seventh pass's fix result (the same database as the clean run at
+``5d72077`` gives), the first check, over 12 nets, found exactly sign-off's item (3 Lef58EolKeepOut and 1
+Lef58SpacingEndOfLine on M5 between ``_010319_`` and
+``eco_fix_slew_3_net``) and released those two nets; their route took two
+passes (under a minute), and the second check, over 13 nets, found no marker
+of a routed net. Slack on the new extraction did not change (+4.2 ps setup
+at SS, +3.0 ps hold at FF). Both checks also printed 93 markers in the boxes
+that name no routed net (63 Lef58EolKeepOut, 17 metal spacing, 6 corner
+spacing, 6 Lef58SpacingEndOfLine, 1 minimum width, on M2 to M4), on wiring
+that the repair stage's route left and that sign-off's routing and DRC
+checks pass; they are printed in the stage's log and not acted on. Run with
+``SLRX_ECO_CHECK_LAST=1`` on the first route's database, the check stopped
+with FLW-0947 on the four M5 markers, as it should; that session, over 13
+nets at 8 threads, took 63 s and 5.6 GB. The clean run of the eighth pass
+at ``f818aea`` repeated these steps exactly, and its whole sign-off passed
+routing and DRC with no open item; the check and the second route add about
+12 minutes to the stage (29 min 24 s in that run).
 
 A held net's non-default rule
 is likely lost to the router (a special net carries none): a new wire may

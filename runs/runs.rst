@@ -148,3 +148,21 @@ Runs
      - 0
      - SIGNOFF OPEN: only the listed M5 end-of-line keep-out (routing) and M5.S.2 (DRC)
      - as the fifth pass
+   * - eighth pass, fourth attempt, fix stage and whole sign-off on the seventh pass's earlier stages (``full_08.rst``)
+     - as above
+     - fix stage at commit ``f818aea`` (flow files put into the seventh pass's clone), then final stage, views, whole sign-off and own checks, 38 min 28 s
+     - +4.2 (sign-off, SS)
+     - 0
+     - +3.0 ps at FF (sign-off)
+     - 0
+     - SIGNOFF PASS, no open list: the fix stage's check found the 4 M5 markers, one more route of the two nets left none
+     - as the fifth pass
+   * - eighth pass, release run, ``make signoff`` from a clean checkout (``full_08.rst``)
+     - as above
+     - every stage from an empty ``build/`` at commit ``f818aea``, 2 h 34 min 50 s; then sign-off with ``--record`` on that build (27 min 59 s) and with ``--release``
+     - +4.2 (sign-off, SS)
+     - 0
+     - +3.0 ps at FF (sign-off)
+     - 0
+     - SIGNOFF PASS with ``--record`` (28 checks) and with ``--release`` (29 checks), 0 router violations, 0 DRC markers
+     - as the fifth pass

@@ -13,4 +13,4 @@ slrx,power_mw,60.3887
 slrx,setup_slack_ns,0.004185
 slrx,synth_cells,101790
 slrx,timed_endpoints,50796
-slrx,wire_length_um,807246
+slrx,wire_length_um,807245
