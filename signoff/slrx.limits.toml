@@ -92,6 +92,11 @@ max = 3500
 figure = "bench_turnaround_cycles"
 max = 64
 
+# the same limit for every run that measures a turnaround, so that each modulation and layer count is held to it
+[[goal]]
+figure = "bench_max_turnaround_cycles"
+max = 64
+
 # 4:1 outline at 52% utilization of the area placed at rtl freeze (33,400 um2 with macros and taps, 2 um core inset)
 [[goal]]
 figure = "die_area_um2"
