@@ -478,7 +478,12 @@ module slrx_estimator
           end
         end
         STATE_RUN: begin
-          if (next_segment) begin
+          // a dmrs symbol that starts again while it is read drops the job, because its old words are gone
+          if (!check_go) begin
+            state <= STATE_IDLE;
+            est_drop <= 1'b1;
+            jump_valid <= 1'b0;
+          end else if (next_segment) begin
             if (segment_final) begin
               state <= STATE_DRAIN;
             end
