@@ -41,12 +41,17 @@ Lowland-SLRX design review.
        detector, Sensing
      - R4, R10, D2
    * - turnaround
-     - A full-band two-layer 64QAM job behind a 12-RB 3-symbol PSCCH at the
-       bottom of the allocation. The decode result is sent when symbols 0 to
-       10 are in the grid and the slot's PSCCH job has finished, and it is
-       marked. Symbols 11 to 13 follow while the job runs. It gives
-       ``FIGURE turnaround_cycles``.
-     - S Turnaround, Estimator (start pair and order)
+     - QPSK, 16QAM, 64QAM and 256QAM with one and with two layers, each in a
+       slot of its own, in two pools. The first has two 12-RB subchannels
+       with a 12-RB 3-symbol PSCCH at the bottom of a full-band allocation.
+       The second has six 4-RB subchannels without PSCCH and a job in
+       subchannel 0 with 2 DMRS symbols. Each marked decode result is sent
+       500 cycles after the whole slot is in the grid and the slot's PSCCH
+       job has finished, and the next slot follows only when its packet has
+       ended. The two-layer 64QAM job of the first pool comes first. Each
+       result prints its turnaround, and ``FIGURE turnaround_cycles`` gives
+       the worst.
+     - S Turnaround, Estimator (start pair and order), LLR order and packing
      - R3, R11
    * - pscch
      - A 20-RB PSCCH in a 20-RB subchannel (120 pairs a symbol), then, after
@@ -114,7 +119,12 @@ Lowland-SLRX design review.
        three register writes (POOL to one subchannel, POOL back to two,
        LLR_SCALE) are each taken by the core in the cycle in which a decode
        result is taken, which is rejected, accepted and run under the new
-       scale (section Changes after the RTL freeze).
+       scale (section Changes after the RTL freeze). The run ends with an
+       overwrite sweep in a pool of one 24-RB subchannel without PSCCH. A
+       decode result for a one-layer QPSK job with 4 DMRS symbols follows a
+       complete slot, and symbol 4 of the next slot starts d cycles after
+       the result is taken, for d from 0 to 7. Every job is dropped while it
+       estimates, sends nothing and is counted.
      - S Jobs and control, Configuration and crossings, I Decode results,
        I Outcomes where requests meet
      - R6, D4
@@ -138,9 +148,16 @@ Lowland-SLRX design review.
      - R8
 
 The marked figures are compared with the specification's limits by the
-sign-off configuration. Every run checks the outputs from the first cycle
-after reset (R7). Findings R9 and R12 are covered by the floorplan checks,
-not by these runs.
+sign-off configuration. The turnaround run fails only when a marked result
+gets no LLR beat (``marked decode result N got no llr beat``), because the
+limit is judged by sign-off from the figure. In the drops run the testbench
+checks that the first beat of each placed symbol is taken exactly d cycles
+after the decode result (``first beat of the placed symbol taken ... cycles
+after the decode result, ... expected``). Both checks were seen to fail, the
+first on a case with a marked result rejected for its DMRS field and the
+second with a testbench that placed the beat one cycle late. Every run checks
+the outputs from the first cycle after reset (R7). Findings R9 and R12 are
+covered by the floorplan checks, not by these runs.
 
 Resets
 ------
@@ -402,7 +419,9 @@ first line is a comment that names its generator
        set)
    * - 0x02
      - DECODE
-     - c is the decode result, a[0] marks the turnaround start
+     - c is the decode result, a[0] marks the turnaround start. When b[0] is
+       set, the next SYMBOL step presents the result, and its first beat is
+       taken exactly b[15:8] cycles after it
    * - 0x03
      - CSR_WRITE
      - register a[7:0] gets b, alongside later steps when c[0] is set (later
@@ -467,9 +486,20 @@ of the next slot is sent before every LLR of the slot has been received
 (WAIT_LLR), so a job is dropped only where the run means it. Configuration
 writes are made between jobs and followed by a 200-cycle wait and a STATUS
 check. Counters are read after a 400-cycle wait. Each symbol is followed by
-a wait of 600 cycles, or 4,200 cycles in the workload run.
+a wait of 600 cycles, or 6,800 cycles in the workload run. The slots of the
+overwrite sweep in the drops run are sent without a gap.
 
-The cases take 4.3 MB. The watchdog limit in ``meta.hex`` is twice the
+The model runs a job as soon as its decode result arrives and has no notion
+of time. Where a DECODE step places the next symbol after the result, the
+generator therefore gives the model the first beat of that symbol before the
+result. The prediction holds only while the job reads the new symbol before
+it produces its first LLR, which is the case for the sweep's delays of at
+most 7 cycles. The model also applies a register write at once and fixes a
+job's configuration when the job starts, while the core takes a new
+configuration only when no job runs or waits. The cases write the
+configuration between jobs, so no case shows the difference.
+
+The cases take 6.6 MB. The watchdog limit in ``meta.hex`` is twice the
 run's length counted at 60 cycles a pair, plus 20,000 cycles.
 
 Sanity check
@@ -870,3 +900,14 @@ bench, coverage and mutants with the figures above (99.24% of lines, 97.80%
 of branches, 29 of 30 and 18 of 20 mutants caught, the same three
 survivors), in 11 min 49 s with 4 jobs. The lock check was not applicable in
 that run's checkout, which had no copy of the locked limits beside it.
+
+The overwrite sweep at the end of the drops run tests the estimator's check
+in every read cycle. On the RTL before that change the run fails at d = 1::
+
+    BENCH FAIL: llr beat 0x00182081f820820 beyond the 9840 expected
+
+Cases of one delay each, run outside the checkout on that RTL, showed the job
+dropped and counted at d = 0 alone. For d = 1 to 7 it sent a whole packet of
+576 beats without the error bit, and DROPPED_JOBS stayed unchanged. With the
+change every delay drops the job before it sends a beat, and ``make bench``
+passes all 12 runs.

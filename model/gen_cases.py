@@ -40,6 +40,8 @@ COUNTER_SETTLE = 400
 # results in consecutive cycles from the start of a register write, longer than the write and its crossing
 TAKE_BURST = 40
 
+FORMATS = ((QPSK, 1), (QPSK, 2), (QAM16, 1), (QAM16, 2), (QAM64, 1), (QAM64, 2), (QAM256, 1), (QAM256, 2))
+
 # watchdog budget, generous against 47 cycles a pair at NUM_CMAC = 1
 CYCLES_PER_PAIR = 60
 CYCLES_PER_JOB = 3000
@@ -127,7 +129,8 @@ class Case:
     def send_slot(self, slot, symbols=range(14), gap=SYMBOL_GAP):
         for symbol in symbols:
             self.symbol(slot.beats(symbol))
-            self.wait(gap)
+            if gap:
+                self.wait(gap)
 
     def start_run(self):
         # the ingest drops the first symbol after reset, so a guard symbol goes first and its error is cleared
@@ -145,6 +148,18 @@ class Case:
         word = result if isinstance(result, int) else result.word()
         self.model.decode(word)
         self.step(OP_DECODE, int(turnaround), 0, word, cycles=50)
+
+    def decode_before_symbol(self, result, beats, delay):
+        # the testbench takes the result first and the first beat delay cycles later, but the model runs a job
+        # as soon as its result arrives, so it must see that beat before the result
+        word = result.word()
+        start = len(self.samples)
+        self.samples.extend((tuser, tdata) for tdata, tuser, _ in beats)
+        self.model.send_symbol(beats[:1])
+        self.model.decode(word)
+        self.model.send_symbol(beats[1:])
+        self.step(OP_DECODE, 0, 1 | delay << 8, word, cycles=50)
+        self.step(OP_SYMBOL, len(beats), start, 0, cycles=len(beats) + 20)
 
     def wait(self, cycles):
         self.step(OP_WAIT, cycles, cycles=cycles)
@@ -302,6 +317,19 @@ def run_workload():
     return case
 
 
+def measure_turnaround(case, decode, noise_var):
+    slot = case.slot(decode.slot, noise_var)
+    slot.pssch(case.model.core_config, decode, multipath_channel(case.rng))
+
+    # the turnaround limit holds without contention, so the whole slot is in the grid and the slot's own
+    # PSCCH job has finished before the decode result
+    case.send_slot(slot, gap=SHORT_GAP)
+    case.wait_llr()
+    case.wait(500)
+    case.decode(decode, turnaround=True)
+    case.wait_llr()
+
+
 def run_turnaround():
     case = Case("turnaround", 102)
     rng = case.rng
@@ -315,14 +343,25 @@ def run_turnaround():
     case.send_slot(earlier, gap=SHORT_GAP)
     case.wait_llr()
 
-    slot = case.slot(1, noise_var)
-    decode = DecodeResult(1, 0, 2, 2, QAM64, 0, n_id=0x3A0F, source=0x11, tag=0x5)
-    slot.pssch(config, decode, multipath_channel(rng))
-    # the turnaround limit holds without contention, so the whole slot is in the grid before the decode result
-    case.send_slot(slot, gap=SHORT_GAP)
-    case.wait_llr()
-    case.wait(500)
-    case.decode(decode, turnaround=True)
+    # full band above a 12-RB PSCCH
+    measure_turnaround(case, DecodeResult(1, 0, 2, 2, QAM64, 0, n_id=0x3A0F, source=0x11, tag=0x5), noise_var)
+    number = 2
+    for modulation, layers in FORMATS:
+        if (modulation, layers) != (QAM64, 2):
+            decode = DecodeResult(number, 0, 2, layers, modulation, 0, n_id=0x3A00 | number, source=number,
+                                  tag=number)
+            measure_turnaround(case, decode, noise_var)
+            number += 1
+
+    # one 4-RB subchannel without PSCCH
+    case.csr_write(REG_POOL, pool_word(4, 6))
+    case.csr_write(REG_LLR_SCALE, 2)
+    case.settle_config()
+    for modulation, layers in FORMATS:
+        decode = DecodeResult(number, 0, 1, layers, modulation, 0, n_id=0x3A00 | number, source=number,
+                              tag=number)
+        measure_turnaround(case, decode, noise_var)
+        number += 1
 
     case.check_counters()
     case.finish()
@@ -666,6 +705,23 @@ def run_drops():
     # configuration writes taken in the cycle of a decode result, after the bank is written again
     case.configure(pool_word(12, 2, 10, 2, False), noise_var, 14, sensing=2)
     take_with_results(case, noise_var)
+
+    # DMRS symbol 4 of the next slot arrives 0 to 7 cycles after the result, while the job estimates
+    noise_var = noise_for(25)
+    case.configure(pool_word(24, 1), noise_var, 2)
+    config = case.model.core_config
+    for delay in range(8):
+        number = 2 * (delay % 2)
+        slot = case.slot(number, noise_var)
+        decode = DecodeResult(number, 0, 1, 1, QPSK, 2, n_id=0x5500 | delay)
+        slot.pssch(config, decode, multipath_channel(rng))
+        following = case.slot(number + 1, noise_var)
+        following.pssch(config, dataclasses.replace(decode, slot=number + 1), multipath_channel(rng))
+        case.send_slot(slot, gap=0)
+        case.wait(200)
+        case.decode_before_symbol(decode, following.beats(4), delay)
+        case.wait(COUNTER_SETTLE)
+        case.csr_check(REG_DROPPED_JOBS)
 
     case.check_counters()
     case.finish()

@@ -3,7 +3,7 @@
 module slrx_tb;
 
   localparam int MAX_STEPS = 4096;
-  localparam int MAX_SAMPLES = 65536;
+  localparam int MAX_SAMPLES = 131072;
   localparam logic [31:0] ID_VALUE = 32'h534C5258;
   localparam logic [31:0] UNPREDICTED = 32'hFFFFFFFF;
 
@@ -346,16 +346,57 @@ module slrx_tb;
     core_held_seen <= {core_held_seen[1:0], core_held};
   end
 
-  // turnaround
-  logic turnaround_open = 1'b0;
+  // turnaround of each marked result
+  int turnaround_marks = 0;
+  int turnaround_measured = 0;
   longint unsigned turnaround_start = 0;
+  logic [63:0] turnaround_result = '0;
+  logic [31:0] pool_written = '0;
   int turnaround_cycles = -1;
 
+  function automatic string format_name(input logic [1:0] modulation);
+    case (modulation)
+      2'd0: return "QPSK";
+      2'd1: return "16QAM";
+      2'd2: return "64QAM";
+      default: return "256QAM";
+    endcase
+  endfunction
+
+  function automatic string pool_name(input logic [31:0] pool);
+    string name = $sformatf("%0d x %0d RB", pool[9:5], pool[4:0]);
+
+    if (pool[17]) begin
+      return $sformatf("%s, PSCCH %0d RB", name, pool[14:10]);
+    end
+    return {name, ", no PSCCH"};
+  endfunction
+
   always @(posedge clk) begin
-    if (turnaround_open && llr_tvalid && !llr_tuser[1] && turnaround_cycles < 0) begin
-      turnaround_cycles <= int'(cycle - turnaround_start);
+    int cycles;
+    string layers;
+
+    if (turnaround_measured < turnaround_marks && llr_tvalid && llr_tuser[0] && !llr_tuser[1]
+        && llr_tuser[7:4] == turnaround_result[48:45]) begin
+      cycles = int'(cycle - turnaround_start);
+      layers = "1 layer";
+      if (turnaround_result[16]) begin
+        layers = "2 layers";
+      end
+      $display("bench: turnaround %s, %s, %s: %0d cycles", pool_name(pool_written),
+               format_name(turnaround_result[18:17]), layers, cycles);
+      turnaround_measured <= turnaround_marks;
+      if (cycles > turnaround_cycles) begin
+        turnaround_cycles <= cycles;
+      end
     end
   end
+
+  function automatic void check_turnaround_beat();
+    if (turnaround_measured < turnaround_marks) begin
+      fail($sformatf("marked decode result %0d got no llr beat", turnaround_marks));
+    end
+  endfunction
 
   // stop and watchdog
   int stop_countdown = -1;
@@ -592,6 +633,24 @@ module slrx_tb;
     wait (core_held && core_held_before);
   endtask
 
+  // a decode result presented by the next SYMBOL step, whose first beat must follow it by
+  // exactly placement_delay cycles
+  logic [127:0] placed_decode = '0;
+  logic placement_open = 1'b0;
+  int placement_delay = 0;
+  longint unsigned decode_taken = 0;
+
+  always @(posedge clk) begin
+    longint unsigned taken;
+
+    taken = dec_valid && dec_ready ? cycle : decode_taken;
+    decode_taken <= taken;
+    if (placement_open && smp_tvalid && smp_tready && cycle - taken != longint'(placement_delay)) begin
+      fail($sformatf("first beat of the placed symbol taken %0d cycles after the decode result, %0d expected",
+                     cycle - taken, placement_delay));
+    end
+  end
+
   // steps
 
   // back-to-back steps keep the port busy in every cycle
@@ -606,6 +665,16 @@ module slrx_tb;
     logic ready;
 
     align_clk();
+    if (placed_decode != '0) begin
+      present_decode(placed_decode[63:0]);
+      placement_delay = int'(placed_decode[79:72]);
+      placed_decode = '0;
+      fork
+        withdraw_decode();
+      join_none
+      wait_cycles(placement_delay);
+      placement_open = 1'b1;
+    end
     for (int i = 0; i < count; i++) begin
       if (deferred_reset != '0 && i == defer_at) begin
         start_deferred_reset();
@@ -618,6 +687,7 @@ module slrx_tb;
         ready = smp_tready;
         clk_fall();
       end while (!ready);
+      placement_open = 1'b0;
       if (options[0] && options[15:8] != 8'd0 && i < count - 1) begin
         smp_tvalid = 1'b0;
         repeat (int'(options[15:8])) begin
@@ -633,22 +703,37 @@ module slrx_tb;
     wait (!reset_running);
   endtask
 
-  task automatic send_decode(input logic [63:0] result, input logic marked);
+  // returns at the fall before the edge that takes the result
+  task automatic present_decode(input logic [63:0] result);
     logic ready;
 
     align_clk();
     dec_data = result;
     dec_valid = 1'b1;
-    do begin
-      ready = dec_ready;
+    ready = dec_ready;
+    while (!ready) begin
       clk_fall();
-    end while (!ready);
-    if (marked) begin
-      turnaround_start = cycle - 1;
-      turnaround_open = 1'b1;
+      ready = dec_ready;
     end
+  endtask
+
+  task automatic withdraw_decode();
+    clk_fall();
     dec_valid = 1'b0;
     dec_data = '0;
+  endtask
+
+  task automatic send_decode(input logic [63:0] result, input logic marked);
+    present_decode(result);
+    if (marked) begin
+      check_turnaround_beat();
+    end
+    withdraw_decode();
+    if (marked) begin
+      turnaround_start = cycle - 1;
+      turnaround_result = result;
+      turnaround_marks++;
+    end
   endtask
 
   task automatic wait_cycles(input int count);
@@ -695,6 +780,9 @@ module slrx_tb;
     if (op inside {OP_CSR_WRITE, OP_CSR_CHECK, OP_CORE_RESET, OP_CFG_RESET}) begin
       wait (!csr_write_alongside);
     end
+    if (op == OP_CSR_WRITE && step[103:96] == 8'h01) begin
+      pool_written = b;
+    end
 
     case (op)
       OP_SYMBOL: begin
@@ -704,7 +792,13 @@ module slrx_tb;
           send_symbol(a, int'(b), c);
         end
       end
-      OP_DECODE: send_decode(c, step[96]);
+      OP_DECODE: begin
+        if (b[0]) begin
+          placed_decode = step;
+        end else begin
+          send_decode(c, step[96]);
+        end
+      end
       OP_CSR_WRITE, OP_CSR_CHECK: begin
         if (cfg_reset_alongside) begin
           fail($sformatf("step %0d uses the register port during a configuration reset", index));
@@ -777,6 +871,9 @@ module slrx_tb;
     if (deferred_reset != '0) begin
       fail("a deferred reset found no SYMBOL step after it");
     end
+    if (placed_decode != '0) begin
+      fail("a placed decode result found no SYMBOL step after it");
+    end
     wait (!cfg_reset_alongside && !core_reset_alongside && !csr_write_alongside);
 
     // drain and final counts
@@ -790,6 +887,7 @@ module slrx_tb;
       end
     end
     wait_cycles(16);
+    check_turnaround_beat();
 
     // decode results taken in the cycle of a configuration take
     if (slrx_tb_take_pkg::probe_built) begin
