@@ -62,6 +62,27 @@ bench-bad: $(BENCH_BIN)
 		echo "bench-bad: take_bad did not fail on its take count alone, see $$log"; exit 1; \
 	fi
 
+# turnaround and workload runs at each NUM_CMAC, from a copy of the testbench that sets the parameter
+# (the bench itself never overrides one), for the figures of the specification's section Sizing
+SIZING_DIR = build/sizing
+.PHONY: bench-sizing
+bench-sizing:
+	@for count in 1 2 3; do \
+		folder=$(SIZING_DIR)/$$count; mkdir -p $$folder; \
+		sed 's/^  slrx dut (/  slrx #(.NUM_CMAC('$$count')) dut (/' tb/slrx_tb.sv > $$folder/slrx_tb.sv; \
+		grep -q "NUM_CMAC($$count)" $$folder/slrx_tb.sv || { echo "bench-sizing: no dut instance in tb/slrx_tb.sv"; exit 1; }; \
+		$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
+			--timescale 1ns/1ps --top-module $(BENCH_TOP) -Mdir $$folder/obj \
+			$(RTL) $(MODELS) $(filter-out tb/slrx_tb.sv,$(BENCH_FILES)) $$folder/slrx_tb.sv $(TAKE_PROBE) \
+			> $$folder/build.log 2>&1 || { tail -n 20 $$folder/build.log; exit 1; }; \
+		for run in turnaround workload; do \
+			$$folder/obj/V$(BENCH_TOP) +verilator+quiet +test=$$run +period_ns=$(CLOCK_PERIOD) > $$folder/$$run.log 2>&1; \
+			last=$$(grep -v -e '^- ' -e '^[[:space:]]*$$' $$folder/$$run.log | tail -n 1); \
+			[ "$$last" = "BENCH PASS" ] || { echo "bench-sizing: NUM_CMAC $$count, $$run failed ($$folder/$$run.log)"; exit 1; }; \
+		done; \
+		grep -h -e '^bench: turnaround' -e '^FIGURE' $$folder/turnaround.log $$folder/workload.log | sed "s/^/NUM_CMAC $$count: /"; \
+	done
+
 check-design:
 	signoff run signoff/slrx.toml -j $(THREADS) --only lock,design,bench --out build/signoff/design
 

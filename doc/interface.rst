@@ -324,7 +324,7 @@ PSSCH job or one PSCCH candidate, and llr_tlast marks its last beat.
    * - 3
      - zero
    * - 7:4
-     - TAG of the decode result (PSSCH) or candidate index (PSCCH)
+     - TAG of the decode result (PSSCH) or candidate index modulo 16 (PSCCH)
 
 While llr_tready is low the equalizer stops issuing pairs once the output
 buffer cannot take their LLRs, so back-pressure never loses an LLR. A long
@@ -436,10 +436,10 @@ registers are ignored.
      - 0 CONFIG_PENDING, 1 CORE_IN_RESET
 
 Every read-write register and every counter resets to zero. Unused bits read
-as zero. A pool with NUM_SUBCH x SUBCH_SIZE above 24, or with PSCCH_RBS above
-SUBCH_SIZE, is not supported. CONFIG_PENDING is high from a write until the
-core has taken an offer that contains it. CORE_IN_RESET is the synchronized
-core reset.
+as zero. A pool with SUBCH_SIZE 0, with NUM_SUBCH x SUBCH_SIZE above 24, with
+PSCCH_RBS above SUBCH_SIZE, or with PSCCH_RBS 0 while PSCCH_ENABLE is set, is
+not supported. CONFIG_PENDING is high from a write until the core has taken an
+offer that contains it. CORE_IN_RESET is the synchronized core reset.
 
 Counters wrap at 16 bits. A counter's next value is zero when it is written
 and its value otherwise, plus the increment that arrives in that cycle, so an
@@ -485,8 +485,11 @@ Outcomes where requests meet
      - DROPPED_JOBS counts both
    * - decode result while three jobs wait
      - dec_ready is low, the result waits at the port
-   * - PSCCH job and decode result in one cycle
-     - the PSCCH job enters the queue first
+   * - PSCCH job of a slot and a decode result taken close to the smp_tlast
+       beat of symbol PSCCH_SYMBOLS
+     - a result taken up to two cycles after that beat runs before the PSCCH
+       job, and one taken three cycles after it runs behind the PSCCH job.
+       While the skid buffer holds beats, the PSCCH job enters the queue later
    * - core reset
      - queued jobs, the packet in progress and unsent LLR beats are lost,
        llr_tvalid falls with the reset, and no packet is completed

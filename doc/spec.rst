@@ -166,11 +166,35 @@ Sizing
 
 NUM_CMAC is 2. The first synthesis gave 93,989 cells at NUM_CMAC = 2, and
 about 82,000 are estimated at NUM_CMAC = 1, both well above the plan's
-estimate of 50,000 placed cells. NUM_CMAC = 1 would come nearer that estimate,
-but its equalizer issues the 38 operations between a pair's samples and its
-first LLR beat one a cycle, so the turnaround limit of 64 cycles cannot be met
-(84 cycles measured). NUM_CMAC = 2 is the smallest value that meets every
-target. The run record of the trial synthesis gives the unit counts.
+estimate of 50,000 placed cells. No value meets the turnaround limit for every
+format (section Turnaround). The figures below come from ``make
+bench-sizing``, which runs the turnaround and workload runs at each value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - NUM_CMAC
+     - full-band two-layer symbol (cycles)
+     - worst turnaround (cycles)
+     - formats over 64 cycles
+   * - 1
+     - 6,192
+     - 111 (one-layer QPSK)
+     - 4
+   * - 2
+     - 3,168
+     - 108 (one-layer QPSK)
+     - 1
+   * - 3
+     - 2,016
+     - 81 (one-layer QPSK)
+     - 4
+
+NUM_CMAC = 1 would come nearer the cell estimate, but it misses the
+turnaround with four formats, and its symbol time is above the 3,500 cycles
+that the sign-off limits hold. NUM_CMAC = 2 misses the turnaround with
+one-layer QPSK alone and meets every other target. The run record of the
+trial synthesis gives the unit counts.
 
 Memories
 --------
@@ -225,7 +249,12 @@ The symbol and slot number are taken from smp_tuser on the first beat of a
 symbol. Each accepted beat goes through an 8-beat skid buffer and is written to
 the two grid SRAMs of its parity. Grid writes have priority over every read,
 so the sample port is never stalled by a reader. smp_tready is low only while
-the core is in reset or the skid buffer is full.
+the core is in reset or the skid buffer is full. The buffer holds a beat of
+symbols 1 to 12 while the RSSI records of the last symbol 12 are written,
+which takes three cycles plus the record's exponent for each subchannel (about
+370 cycles for 24 one-RB subchannels). The port therefore stalls when such a
+symbol follows symbol 12 directly. In slot order, symbols 13 and 0 leave that
+time.
 
 For every symbol position s the grid keeps a state: the slot number that last
 wrote it, a complete flag set by its smp_tlast and a valid flag. The first
@@ -256,15 +285,20 @@ Jobs and control
 A decode result accepted on the decode port (interface specification) becomes
 a PSSCH job. When PSCCH_ENABLE is set, the completion of symbol PSCCH_SYMBOLS
 of a slot (its smp_tlast) creates one PSCCH job for that slot, which covers
-the PSCCH candidates of all NUM_SUBCH subchannels. Jobs wait in a four-entry
+the PSCCH candidates of all NUM_SUBCH subchannels. A symbol PSCCH_SYMBOLS that
+ends invalid (short or long) creates no PSCCH job. Jobs wait in a four-entry
 queue and run one at a time in arrival order. dec_ready is low while three or
 more jobs wait, so that a PSCCH job always finds room, while the core is in
 reset, and from a core reset until the core has taken its first configuration.
-A PSCCH job and a decode result in one cycle enter the queue in that order. A
-PSCCH job that finds the queue full is dropped and counted. Up to three drops
-can meet in one cycle (a rejected decode result, a PSCCH job that finds the
-queue full and a job drop). They are counted one a cycle, and dec_ready stays
-low while any of them waits to be counted.
+The started job is not one of the waiting jobs, also while it waits for its
+symbols. The PSCCH job enters the queue in the same cycle as a decode result
+taken three cycles after the smp_tlast beat of symbol PSCCH_SYMBOLS, and ahead
+of it, so a result taken up to two cycles after that beat runs first. While
+the skid buffer holds beats, the PSCCH job enters later. A PSCCH job that
+finds the queue full is dropped and counted. Up to three drops can meet in one
+cycle (a rejected decode result, a PSCCH job that finds the queue full and a
+job drop). They are counted one a cycle, and dec_ready stays low while any of
+them waits to be counted.
 
 A decode result is rejected, counted in DROPPED_JOBS and produces no LLRs when
 the DMRS count field is 3, the subchannel count is zero, or the allocation
@@ -283,18 +317,26 @@ of the job, the job sends nothing. Otherwise the packet in progress is
 completed at full length with zero LLRs, the error bit of llr_tuser set on
 every beat from the first one that holds a zero-filled LLR, and llr_tlast on
 the last. Packets of the job that have not started are not sent. Which beat is
-the first zero-filled one depends on timing. The DMRS symbols are read at the start of a job, and each data
-symbol is checked again before the grid loader reads each pair of it, because
-the FFT overwrites symbol s of slot n with symbol s of slot n + 1 about one
-slot later.
+the first zero-filled one depends on timing.
+
+The FFT overwrites symbol s of slot n with symbol s of slot n + 1 about one
+slot later, so a job checks a symbol again during its reads. The estimator
+reads the DMRS symbols (the PSCCH symbols for a PSCCH job) while it
+estimates, for at most 1,200 cycles, and it checks their states in every
+cycle of those reads. A symbol that is no longer valid, complete and of slot n in
+that time drops the job, also when it holds slot n again. The grid loader
+checks each data symbol before it reads each pair of it.
 
 Without contention, a job completes when its decode result is accepted at
-least 5,000 cycles before the first beat of symbol 1 of slot n + 1, because
-estimation takes at most 1,200 cycles and one data symbol at most 3,500.
+least 5,000 cycles (8,200 at NUM_CMAC = 1) before the first beat of symbol 1
+of slot n + 1, because estimation takes at most 1,200 cycles and one data
+symbol at most 7,000 / NUM_CMAC.
 
 The core takes a new configuration (section Configuration and crossings)
-only between jobs. A decode result taken in the cycle of the take is checked
-in the next cycle, against the new configuration, and runs under it.
+only while no job runs or waits in the queue, so a queued decode result runs
+under the configuration that it was checked against. A decode result taken in
+the cycle of the take is checked in the next cycle, against the new
+configuration, and runs under it.
 
 Estimator
 ---------
@@ -363,7 +405,7 @@ PSCCH DMRS occupies subcarriers 4g + 1 of the PSCCH resource blocks in every
 PSCCH symbol, with sequence index g. The other three subcarriers of each group
 carry PSCCH data. For each PSCCH symbol, antenna and group:
 
-    e(r) = R(z, 1)
+    e(r) = R(z, 1), saturated to 16 bits
 
 Pair 2g takes e_g, and pair 2g + 1 takes R(e_g + e_(g+1), 1), or e_g at the
 top group of the candidate. Each PSCCH symbol is estimated on its own, with no
@@ -609,6 +651,13 @@ shift (the lowest on a tie) is detected when its energy is at least
 PSFCH_THRESHOLD x 2^20, and then a PSFCH record is written. Records follow in
 ascending RB order.
 
+Without contention, detection takes about 683 cycles for each RB examined
+(about 16,400 for all 24). It uses the PSFCH_RB and PSFCH_THRESHOLD held when
+its symbol 12 completes. The detector reads the grid without a state check and
+starts only when idle, so symbol 12 must not be written again, nor the symbol
+12 of another PSFCH slot complete, before detection ends. At the pace of a
+slot neither can happen.
+
 Sensing
 -------
 
@@ -768,7 +817,9 @@ configuration copy, its jobs and its status increments, marks every grid
 symbol invalid and raises the need level, and the configuration side answers
 with a new offer of the whole bank. Until the core has taken it, dec_ready is
 low and no PSCCH job is created. The counters on the configuration side are
-kept, and increments not yet sent are lost.
+kept, and increments not yet sent are lost. A core reset also clears the RSSI
+sums, so the RSSI records of the next symbol 12 count only the beats written
+after it.
 
 A configuration reset alone leaves the core running. The bank and the
 counters return to their reset values. The core sees the
@@ -801,9 +852,13 @@ The turnaround is measured from the cycle in which a decode result is accepted
 to the cycle in which the first PSSCH LLR beat is valid, without contention:
 the whole slot is in the grid, no sample arrives, the LLR port is ready and no
 other job is queued. The first LLR belongs to the first pair that carries PSSCH
-data in the first data symbol, which lies above the PSCCH. For 64QAM and
-256QAM with two layers, the first beat holds LLRs of both layers of the first
-subcarrier.
+data in the first data symbol, which lies above the PSCCH. A beat holds eight
+LLRs, so the first beat of a two-layer 64QAM job holds both layers of the first
+subcarrier, and that of a 256QAM job layer 0 of the first subcarrier alone.
+Two-layer QPSK and one-layer 16QAM and 64QAM need both subcarriers of the first
+pair, and one-layer QPSK needs the first two pairs.
+
+For two-layer 64QAM the path is:
 
 .. list-table::
    :header-rows: 1
@@ -823,11 +878,39 @@ subcarrier.
      - 5
    * - demapper, layer 1, LLR packing and output register
      - 2
-   * - total, measured by the bench run ``test=turnaround``
+   * - total
      - 60
 
-The limit is 64 cycles, so 4 remain. A stage added later is paid from that
-margin, and this table is kept current with the measured figure.
+The bench run ``test=turnaround`` measures every format, with and without a
+PSCCH below the allocation, and both pools give the same figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - modulation
+     - one layer (cycles)
+     - two layers (cycles)
+   * - QPSK
+     - 108
+     - 62
+   * - 16QAM
+     - 61
+     - 60
+   * - 64QAM
+     - 61
+     - 60
+   * - 256QAM
+     - 59
+     - 59
+
+The limit is 64 cycles. One-layer QPSK misses it by 44 cycles, because its
+second pair starts in the overlapped program 36 cycles after the first pair's
+own program (section Schedule and throughput). The estimate loader writes one
+register file entry a cycle, so the second pair's eight estimate entries follow
+the first pair's, and the dependences alone then put its first beat 67 cycles
+after the decode result with any number of CMACs. Meeting the limit for this
+format needs a wider estimate path and more CMAC cycles in the first 40 cycles
+of a job. Every other format meets the limit with at least 2 cycles to spare.
 
 Floorplan
 ---------
@@ -925,9 +1008,18 @@ reason from a report, a review or a failing test. Changes since the freeze:
        ``core_idle``, the configuration take, ``can_start`` and ``start`` to
        the job register, the queue's clock gates and ``dec_ready_reg`` (run
        records of the second and third passes). Sizing on the routed wires
-       and later capture clocks did not close it. The frozen RTL was placed
-on the 128 x 512 um outline by the first full pass of the flow, which
-measured the areas below after placement repair.
+       and later capture clocks did not close it.
+   * - ``slrx_estimator.sv`` checks the states of the symbols that it reads
+       in every cycle of its reads and drops the job when one of them changes
+       (section Jobs and control)
+     - a failing test: a DMRS symbol that the FFT began to overwrite 1 to 7
+       cycles after a one-layer QPSK decode result gave a whole packet of LLRs
+       from the new samples, without the error bit and without a drop, since
+       the states were checked only before the first read (drops run,
+       overwrite sweep)
+
+The frozen RTL was placed on the 128 x 512 um outline by the first full pass
+of the flow, which measured the areas below after placement repair.
 
 .. list-table::
    :header-rows: 1

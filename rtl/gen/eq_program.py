@@ -879,7 +879,7 @@ def write_doc(schedules, path):
     out.append("The schedule places the 42 CMAC operations, 3 reciprocals, 12 loader writes")
     out.append("and 4 demapper reads of one pair in a modulo reservation table of II cycles.")
     out.append("It is chosen for the turnaround. The two groups of subcarrier 0 (layer 0,")
-    out.append("then layer 1) fill the first LLR beat of a two-layer job at 64QAM and above,")
+    out.append("then layer 1) fill the first LLR beat of a two-layer 64QAM job,")
     out.append("so the generator looks for the earliest demapper read of the layer 1 group,")
     out.append("and then for the smallest II within the limit. For each deadline and II a")
     out.append("depth-first search places one value at a time, the one with the narrowest")
