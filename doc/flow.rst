@@ -750,7 +750,10 @@ with FLW-0947 on the four M5 markers, as it should; that session, over 13
 nets at 8 threads, took 63 s and 5.6 GB. The clean run of the eighth pass
 at ``f818aea`` repeated these steps exactly, and its whole sign-off passed
 routing and DRC with no open item; the check and the second route add about
-12 minutes to the stage (29 min 24 s in that run).
+12 minutes to the stage (29 min 24 s in that run). In the ninth pass the
+held route of its 6 nets left no violation, the check found no marker of a
+routed net and 18 of other nets, and no second route was needed (20 min for
+the stage).
 
 A held net's non-default rule
 is likely lost to the router (a special net carries none): a new wire may

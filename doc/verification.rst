@@ -574,8 +574,8 @@ The mutant check passes its bars. With the runs above, the draws before the
 release caught 29 of 30 mutants over all modules and 18 of 20 in control
 logic. Their three survivors (the demapper's kind select, the RSSI write of
 last_result and the estimate loader's address) are unobservable. In the
-sign-off runs of release 1.0 (run record of the eighth pass) the same draw
-caught 29 of 30 and 19 of 20: the check set the estimate loader's address
+sign-off runs of release 1.0 and of the ninth pass (run records of the
+eighth and ninth passes) the same draw caught 29 of 30 and 19 of 20: the check set the estimate loader's address
 mutant aside (a verdict that the check gives to a change seen only at a
 RAM's pins; why the earlier draws kept it as a survivor was not looked
 into), and the other two survived. The table lists these and the

@@ -166,3 +166,12 @@ Runs
      - 0
      - SIGNOFF PASS with ``--record`` (28 checks) and with ``--release`` (29 checks), 0 router violations, 0 DRC markers
      - as the fifth pass
+   * - ninth pass, estimator repair, ``make flow-gds flow-abstract views`` from a clean checkout and whole sign-off with ``--record`` (``full_09.rst``)
+     - ``184ebc2``
+     - every stage from an empty ``build/``, 2 h 32 min 14 s; then sign-off and own checks at ``fd73532`` on that build, 29 min 5 s
+     - +30.9 (sign-off, SS)
+     - 0
+     - +3.0 ps at FF (sign-off)
+     - 0
+     - SIGNOFF OPEN: only the turnaround goals (108 cycles, one-layer QPSK), 0 router violations, 0 DRC markers
+     - 14,593 um2 of cells, 111,598 cells, 52.71%
