@@ -22,7 +22,7 @@ open item is the turnaround of one-layer QPSK: 108 cycles from a decode
 result to the first LLR beat, against the limit of 64. The own checks
 passed. The figures are recorded in `runs/signoff.csv`.
 
-Release 1.0 (tag `v1.0`) was signed off with SIGNOFF PASS, but its bench
+Release 1.0 (commit ``39ded29``, tag `v1.0`) was signed off with SIGNOFF PASS, but its bench
 measured the turnaround of two-layer 64QAM only, and its estimator used a
 DMRS symbol that the FFT had started to overwrite. The RTL now checks the
 symbols' states in every cycle of the estimator's reads (commit
