@@ -38,9 +38,9 @@ module slrx_ingest
     logic [10:0] addr;
     logic parity;
     logic done;
-    logic rssi_add;
+    logic rssi_symbol;
     logic rssi_clear;
-    logic [4:0] subch;
+    logic [4:0] rb;
   } beat_t;
 
   // input register
@@ -62,14 +62,12 @@ module slrx_ingest
   logic [10:0] next_addr;
   logic [3:0] next_subcarrier;
   logic [4:0] next_rb;
-  logic [4:0] next_subch;
 
   logic first;
   logic [3:0] beat_symbol;
   logic [10:0] beat_addr;
   logic [3:0] beat_subcarrier;
   logic [4:0] beat_rb;
-  logic [4:0] beat_subch;
   logic beat_write;
   logic beat_done;
   logic beat_short;
@@ -102,6 +100,8 @@ module slrx_ingest
   logic write_valid;
   beat_t write_beat;
   logic write_final;
+  logic [4:0] write_subch;
+  logic write_rssi_add;
   logic rssi_busy;
 
   // input register
@@ -136,7 +136,6 @@ module slrx_ingest
   assign beat_addr = first ? {input_user[3:0], 7'd0} + {3'd0, input_user[3:0], 4'd0} : next_addr;
   assign beat_subcarrier = first ? 4'd0 : next_subcarrier;
   assign beat_rb = first ? 5'd0 : next_rb;
-  assign beat_subch = first ? 5'd0 : next_subch;
   assign open_symbol = first && input_user[3:0] < 4'd14;
 
   always_comb begin
@@ -169,9 +168,9 @@ module slrx_ingest
     push_beat.addr = beat_addr;
     push_beat.parity = beat_count[0];
     push_beat.done = beat_done;
-    push_beat.rssi_add = beat_symbol >= 4'd1 && beat_symbol <= 4'd12 && beat_subch < core_config.num_subch && core_config.subch_size != 5'd0;
+    push_beat.rssi_symbol = beat_symbol >= 4'd1 && beat_symbol <= 4'd12;
     push_beat.rssi_clear = first && input_user[3:0] == 4'd1;
-    push_beat.subch = beat_subch;
+    push_beat.rb = beat_rb;
   end
 
   assign push = beat_write;
@@ -213,17 +212,10 @@ module slrx_ingest
       next_addr <= beat_addr + {10'd0, beat_count[0]};
       if (beat_subcarrier == 4'd11) begin
         next_subcarrier <= 4'd0;
-        if (beat_rb + 5'd1 >= core_config.subch_size) begin
-          next_rb <= 5'd0;
-          next_subch <= beat_subch + 5'd1;
-        end else begin
-          next_rb <= beat_rb + 5'd1;
-          next_subch <= beat_subch;
-        end
+        next_rb <= beat_rb + 5'd1;
       end else begin
         next_subcarrier <= beat_subcarrier + 4'd1;
         next_rb <= beat_rb;
-        next_subch <= beat_subch;
       end
     end
   end
@@ -282,7 +274,7 @@ module slrx_ingest
 
   // skid buffer
   assign head = skid[skid_read_pointer];
-  assign pop = skid_count != 4'd0 && !((head.rssi_add || head.rssi_clear) && (write_final || rssi_busy));
+  assign pop = skid_count != 4'd0 && !((head.rssi_symbol || head.rssi_clear) && (write_final || rssi_busy));
   assign skid_count_next = skid_count + {3'd0, push} - {3'd0, pop};
 
   for (genvar entry = 0; entry < SKID_DEPTH; entry++) begin : g_skid
@@ -348,16 +340,27 @@ module slrx_ingest
   assign grid_write_data1 = write_beat.data[63:32];
   assign write_final = write_valid && write_beat.done && pending_number == 4'd12;
 
+  // subchannel under the configuration held at the write, since a take may fall inside a symbol
+  always_comb begin
+    write_subch = 5'd0;
+    for (int count = 1; count < NUM_RBS; count++) begin
+      if (core_config.subch_size != 5'd0 && 10'(write_beat.rb) >= 10'(count) * 10'(core_config.subch_size)) begin
+        write_subch = write_subch + 5'd1;
+      end
+    end
+    write_rssi_add = write_beat.rssi_symbol && core_config.subch_size != 5'd0 && write_subch < core_config.num_subch;
+  end
+
   slrx_rssi u_rssi (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
     .num_subch(core_config.num_subch),
     .rssi_enable(core_config.rssi_enable),
-    .beat_add(write_valid && write_beat.rssi_add),
+    .beat_add(write_valid && write_rssi_add),
     .beat_clear(write_valid && write_beat.rssi_clear),
     .beat_data(write_beat.data),
-    .beat_subch(write_beat.subch),
+    .beat_subch(write_subch),
     .beat_final(write_final),
     .beat_report(pending_valid),
     .beat_slot(pending_slot),
