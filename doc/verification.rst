@@ -148,14 +148,19 @@ Lowland-SLRX design review.
      - R8
 
 The marked figures are compared with the specification's limits by the
-sign-off configuration. The turnaround run fails only when a marked result
-gets no LLR beat (``marked decode result N got no llr beat``), because the
-limit is judged by sign-off from the figure. In the drops run the testbench
+sign-off configuration. The turnaround run also fails when a marked result
+gets no LLR beat (``marked decode result N got no llr beat``) and when any
+measured turnaround exceeds the limit of 64 cycles (``turnaround POOL,
+FORMAT, LAYERS: N cycles, limit 64``). A turnaround over the limit does not
+stop the run, so every format is still measured and the figure is printed
+before the run fails. In the drops run the testbench
 checks that the first beat of each placed symbol is taken exactly d cycles
 after the decode result (``first beat of the placed symbol taken ... cycles
 after the decode result, ... expected``). Both checks were seen to fail, the
 first on a case with a marked result rejected for its DMRS field and the
-second with a testbench that placed the beat one cycle late. Every run checks
+second with a testbench that placed the beat one cycle late. The turnaround
+limit fails on one-layer QPSK (108 cycles in both pools) until the equalizer
+meets it. Every run checks
 the outputs from the first cycle after reset (R7). Findings R9 and R12 are
 covered by the floorplan checks, not by these runs.
 

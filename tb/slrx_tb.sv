@@ -6,6 +6,7 @@ module slrx_tb;
   localparam int MAX_SAMPLES = 131072;
   localparam logic [31:0] ID_VALUE = 32'h534C5258;
   localparam logic [31:0] UNPREDICTED = 32'hFFFFFFFF;
+  localparam int TURNAROUND_LIMIT = 64;
 
   // step codes
   localparam logic [7:0] OP_SYMBOL = 8'h01;
@@ -353,6 +354,7 @@ module slrx_tb;
   logic [63:0] turnaround_result = '0;
   logic [31:0] pool_written = '0;
   int turnaround_cycles = -1;
+  int turnaround_misses = 0;
 
   function automatic string format_name(input logic [1:0] modulation);
     case (modulation)
@@ -385,6 +387,13 @@ module slrx_tb;
       end
       $display("bench: turnaround %s, %s, %s: %0d cycles", pool_name(pool_written),
                format_name(turnaround_result[18:17]), layers, cycles);
+
+      // counted apart from failures, so that the run goes on and prints every figure
+      if (cycles > TURNAROUND_LIMIT) begin
+        $display("BENCH FAIL: turnaround %s, %s, %s: %0d cycles, limit %0d", pool_name(pool_written),
+                 format_name(turnaround_result[18:17]), layers, cycles, TURNAROUND_LIMIT);
+        turnaround_misses++;
+      end
       turnaround_measured <= turnaround_marks;
       if (cycles > turnaround_cycles) begin
         turnaround_cycles <= cycles;
@@ -907,6 +916,7 @@ module slrx_tb;
     if (symbol_cycles >= 0) begin
       $display("FIGURE symbol_cycles %0d", symbol_cycles);
     end
+    failures += turnaround_misses;
     if (failures + llr_errors + record_errors + csr_errors != 0) begin
       forever @(posedge clk);
     end
