@@ -142,9 +142,18 @@ Lowland-SLRX design review.
        job that needs one is dropped. The first two are dropped at once, and
        DROPPED_JOBS is read before the next slot is sent. The third waits
        until slot 0 writes position 7, which also checks the slot wrap from
-       63 to 0. Finally 300 one-beat symbols numbered 15 are sent while a
+       63 to 0. Then 300 one-beat symbols numbered 15 are sent while a
        configuration reset is held, and SYMBOL_ERRORS reads 255 after it.
-     - S Ingest and grid, Jobs and control, Configuration and crossings
+       Five slots of full-scale random samples follow at one beat a cycle
+       with RSSI enabled and full-band pools. In each, POOL is written while
+       a symbol 1 to 12 arrives, first from 24 one-RB subchannels to one
+       24-RB subchannel at beat 79 of symbol 5, then between random
+       subchannel sizes. Last, with one 10-RB subchannel and cfg_clk at
+       129 MHz, a core reset ends at the smp_tlast beat of symbol 0, so the
+       core takes the bank again inside symbol 1. The RSSI records of each
+       following symbol 12 are checked against the observed take.
+     - S Ingest and grid, Jobs and control, Configuration and crossings,
+       Sensing, Clocks, resets and modes
      - R8
 
 The marked figures are compared with the specification's limits by the
@@ -163,6 +172,59 @@ limit fails on one-layer QPSK (108 cycles in both pools) until the equalizer
 meets it. Every run checks
 the outputs from the first cycle after reset (R7). Findings R9 and R12 are
 covered by the floorplan checks, not by these runs.
+
+RSSI after a configuration take
+-------------------------------
+
+The core takes a new configuration whenever no job runs or waits, so a take
+can fall anywhere in a symbol, and each beat adds to the RSSI sum of its
+subchannel under the configuration held when it is written to the grid.
+After a core reset the core holds no configuration until it takes the bank
+again, and the beats written before that take add nothing. The outcome
+therefore depends on the cycle of the take, which the testbench observes.
+
+``make bench`` binds the take probe (``tb/slrx_tb_take_probe.sv``) into the
+top level. It follows the grid writes (word address 144 s + k/2 and parity
+k mod 2 for beat k of symbol s) and, at each watched take, counts the beats
+of the watched symbol written up to and including the cycle of the take.
+Those beats are written under the old configuration, or under none after a
+core reset. A watched step arms the probe when its register write or core
+reset starts, and the probe prints ``configuration take N after K beats of
+symbol S``.
+
+For each watched take, ``takes.hex`` holds the RSSI records of the next
+symbol 12 for every K from 0 to 288. The generator computes them with the
+reference model, which takes the bank after K written beats of that symbol.
+The record sink compares each of those records exactly with the row of the
+observed K. The run fails when a watched take is not seen, falls after its
+symbol or comes earlier than the case needs (the core reset case needs at
+least 13 beats, after the first RB):
+
+* ``rssi record N is ..., expected ... with the take after K beats of symbol S``
+* ``rssi record N is ..., and configuration take E was not seen inside symbol S``
+* ``watched configuration take E not seen``, ``... fell after symbol S`` and
+  ``... after K beats of symbol S, the case needs 13``
+
+The sign-off bench is built without the probe. There the records of a
+watched take must all equal one row of its table, from the earliest K the
+case allows, and the run prints ``no take probe in this build, the rssi
+records after 6 configuration takes matched one take beat each``. This is
+weaker than the exact check, because a wrong sum can equal the sum of
+another take beat.
+
+In the symbols run the takes fall after 86, 222, 34, 146 and 147 beats of
+symbols 5, 5, 4, 6 and 10, and after 23 beats of symbol 1 for the core
+reset. Both checks were seen to fail on an ingest that counts RBs from beat
+to beat under the configuration of each beat's input stage::
+
+    BENCH FAIL: rssi record 0 is 0x2040eada, expected 0x2040ebf2 with the take after 86 beats of symbol 5
+    BENCH FAIL: rssi record 0 is 0x2200dde5, expected 0x2200dee2 with the take after 23 beats of symbol 1
+
+The second line comes from a copy of the case with the core reset alone,
+because a run stops at its first failure. Without the probe the first case
+failed at its third take (``rssi record 2 is 0x2082b87d, which no take
+after 0 to 288 beats of symbol 5 gives ...``), and the core reset case
+passed, because its wrong record equals the sum for a later take.
 
 Resets
 ------
@@ -411,6 +473,11 @@ first line is a comment that names its generator
    * - ``rsrp.hex``, ``rssi.hex``, ``psfch.hex``
      - 32
      - expected records of each kind in order
+   * - ``takes.hex``
+     - 32
+     - number of watched takes, then for each the symbol, the index of its
+       first RSSI record, the record count R, the earliest allowed K and
+       289 rows of R records (section RSSI after a configuration take)
 
 .. list-table::
    :header-rows: 1
@@ -430,7 +497,9 @@ first line is a comment that names its generator
    * - 0x03
      - CSR_WRITE
      - register a[7:0] gets b, alongside later steps when c[0] is set (later
-       register and reset steps wait for it)
+       register and reset steps wait for it), from beat c[47:32] of the next
+       SYMBOL step when c[1] is set, and with its take watched when c[2] is
+       set
    * - 0x04
      - CSR_CHECK
      - register a[7:0] must equal b under mask c[31:0]
@@ -442,7 +511,8 @@ first line is a comment that names its generator
      - rst_n low for a cycles at c[7:0] ps after a clk edge (0 is
        mid-cycle), when b[0] is set starting b[31:8] beats into the next
        SYMBOL step, and alongside later steps when b[1] is set (those start
-       from the fourth edge of the reset and must not start another reset)
+       from the fourth edge of the reset and must not start another reset).
+       The take that follows is watched when b[2] is set
    * - 0x07
      - CFG_RESET
      - cfg_rst_n low for a cfg_clk cycles, alongside later steps when b[1]
@@ -459,6 +529,9 @@ first line is a comment that names its generator
    * - 0x0B
      - WAIT_RECORDS
      - wait for b records in total
+   * - 0x0C
+     - CFG_CLOCK
+     - cfg_clk period of a ps from the next edge on
 
 The mark bit is set on the beat that holds the last LLR of each data symbol of
 a full-band two-layer PSSCH job, in the workload run only. A packet whose
@@ -502,9 +575,11 @@ it produces its first LLR, which is the case for the sweep's delays of at
 most 7 cycles. The model also applies a register write at once and fixes a
 job's configuration when the job starts, while the core takes a new
 configuration only when no job runs or waits. The cases write the
-configuration between jobs, so no case shows the difference.
+configuration between jobs, so no job shows the difference. For a watched
+take the model is told the number of written beats after which the take
+falls, and the generator runs it once for every such number.
 
-The cases take 6.6 MB. The watchdog limit in ``meta.hex`` is twice the
+The cases take 7.1 MB. The watchdog limit in ``meta.hex`` is twice the
 run's length counted at 60 cycles a pair, plus 20,000 cycles.
 
 Sanity check

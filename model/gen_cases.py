@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import copy
 import dataclasses
 import os
 import sys
@@ -29,6 +30,7 @@ OP_WAIT = 0x08
 OP_LLR_STALL = 0x09
 OP_REC_STALL = 0x0A
 OP_WAIT_RECORDS = 0x0B
+OP_CFG_CLOCK = 0x0C
 
 UNPREDICTED = 0xFFFFFFFF
 AMPLITUDE = 2048.0
@@ -47,6 +49,15 @@ CYCLES_PER_PAIR = 60
 CYCLES_PER_JOB = 3000
 CFG_CYCLE = 4
 
+# a take after 0 to 288 written beats of its symbol
+TAKE_ROWS = 289
+FULL_BAND_SIZES = (1, 2, 3, 4, 6, 8, 12, 24)
+CORE_RESET_BEAT = 284
+# the take after a core reset must follow the first RB of its symbol, which a cfg_clk of 129 MHz gives
+WATCHED_RESET_EARLIEST = 13
+SLOW_CFG_PERIOD_PS = 7750
+CFG_PERIOD_PS = 4002
+
 
 def noise_for(snr_db, amplitude=AMPLITUDE):
     return amplitude ** 2 / 10 ** (snr_db / 10)
@@ -62,6 +73,7 @@ class Case:
         self.cycles = 0
         self.pairs_seen = 0
         self.take_results = 0
+        self.takes = []
         self.predict = {"dropped_jobs": True, "zero_det_pairs": True,
                         "symbol_errors": True, "dropped_records": True}
 
@@ -79,6 +91,32 @@ class Case:
     def csr_write(self, address, value, alongside=False):
         self.model.csr_write(address, value)
         self.step(OP_CSR_WRITE, address, value, int(alongside), cycles=4 * CFG_CYCLE)
+
+    def csr_write_watched(self, address, value, beat, symbol, beats):
+        # written at a beat of the next SYMBOL step, symbol, and the bench observes the take.
+        # beats are those of symbol up to the next symbol 12, whose rssi records depend on the take
+        first = len(self.model.records[RECORD_RSSI])
+        rows = self.rssi_rows(lambda model, after: model.csr_write(address, value, take_after=after), beats)
+        self.takes.append((symbol, first, rows, 0))
+        self.model.csr_write(address, value, take_after=beat)
+        self.step(OP_CSR_WRITE, address, value, beat << 32 | 0b110, cycles=4 * CFG_CYCLE)
+
+    def rssi_rows(self, apply, beats):
+        # the rssi records that follow from a take after each count of written beats, on copies of the model
+        saved = (self.model.llr_beats, self.model.records)
+        self.model.llr_beats = []
+        self.model.records = {kind: [] for kind in saved[1]}
+        rows = []
+        for after in range(TAKE_ROWS):
+            model = copy.deepcopy(self.model)
+            apply(model, after)
+            for symbol_beats in beats:
+                model.send_symbol(symbol_beats)
+            rows.append(model.records[RECORD_RSSI])
+        self.model.llr_beats, self.model.records = saved
+        if any(len(row) != len(rows[0]) for row in rows):
+            raise ValueError("the rssi record count depends on the beat of the take")
+        return rows
 
     def csr_check(self, address, expected=None, mask=0xFFFFFFFF):
         if expected is None:
@@ -112,7 +150,9 @@ class Case:
 
     # sample port
 
-    def symbol(self, beats, no_tlast=False, reset_after=None, reset_cycles=0, reset_offset=0):
+    def symbol(self, beats, no_tlast=False, reset_after=None, reset_cycles=0, reset_offset=0, watch=None, gap=0):
+        # watch holds the beats of the symbols after this one up to symbol 12, when the bench observes the
+        # take that follows the reset
         start = len(self.samples)
         self.samples.extend((tuser, tdata) for tdata, tuser, _ in beats)
         if no_tlast:
@@ -120,11 +160,22 @@ class Case:
         if reset_after is None:
             self.model.send_symbol(beats)
         else:
-            self.step(OP_CORE_RESET, reset_cycles, reset_after << 8 | 1, reset_offset, cycles=reset_cycles)
+            watched = 4 if watch is not None else 0
+            self.step(OP_CORE_RESET, reset_cycles, reset_after << 8 | watched | 1, reset_offset, cycles=reset_cycles)
             self.model.send_symbol(beats[:reset_after])
-            self.model.core_reset()
+            if watch is not None:
+                first = len(self.model.records[RECORD_RSSI])
+                rows = self.rssi_rows(lambda model, after: model.core_reset(take_after=after),
+                                      [beats[reset_after:]] + watch)
+                self.takes.append((watch[0][0][1] & 0xF, first, rows, WATCHED_RESET_EARLIEST))
+                self.model.core_reset(take_after=0)
+            else:
+                self.model.core_reset()
             self.model.send_symbol(beats[reset_after:])
-        self.step(OP_SYMBOL, len(beats), start, 2 if no_tlast else 0, cycles=len(beats) + 20)
+        options = 2 if no_tlast else 0
+        if gap:
+            options |= gap << 8 | 1
+        self.step(OP_SYMBOL, len(beats), start, options, cycles=len(beats) * (gap + 1) + 20)
 
     def send_slot(self, slot, symbols=range(14), gap=SYMBOL_GAP):
         for symbol in symbols:
@@ -231,6 +282,12 @@ class Case:
             "rssi.hex": [f"{word:08x}" for word in self.model.records[RECORD_RSSI]],
             "psfch.hex": [f"{word:08x}" for word in self.model.records[RECORD_PSFCH]],
         }
+        if self.takes:
+            words = [len(self.takes)]
+            for symbol, first, rows, earliest in self.takes:
+                words += [symbol, first, len(rows[0]), earliest]
+                words += [record for row in rows for record in row]
+            files["takes.hex"] = [f"{word:08x}" for word in words]
         size = 0
         for file_name, lines in files.items():
             path = os.path.join(folder, file_name)
@@ -796,6 +853,15 @@ def run_backpressure():
     return case
 
 
+def full_scale_beats(rng, slot):
+    values = rng.integers(0, 1 << 16, size=(14, 288, 4))
+    beats = []
+    for symbol in range(14):
+        words = [sum(int(values[symbol, k, i]) << (16 * i) for i in range(4)) for k in range(288)]
+        beats.append([(word, (slot & 0x3F) << 4 | symbol, int(k == 287)) for k, word in enumerate(words)])
+    return beats
+
+
 def run_symbols():
     case = Case("symbols", 110)
     rng = case.rng
@@ -859,6 +925,36 @@ def run_symbols():
     case.saturate_held("symbol_errors")
     case.wait(COUNTER_SETTLE)
     case.csr_check(REG_SYMBOL_ERRORS, 255)
+
+    # pool changes taken inside a symbol, each slot sent at one beat a cycle
+    case.configure(pool_word(1, 24), noise_var, 14, sensing=1)
+    changes = [(24, 5, 79)]
+    size = 24
+    for _ in range(4):
+        size = int(rng.choice([other for other in FULL_BAND_SIZES if other != size]))
+        changes.append((size, int(rng.integers(1, 12)), int(rng.integers(0, 220))))
+    for number, (size, watched_symbol, beat) in enumerate(changes, start=1):
+        beats = full_scale_beats(rng, number)
+        for symbol in range(14):
+            if symbol == watched_symbol:
+                case.csr_write_watched(REG_POOL, pool_word(size, 24 // size), beat, symbol, beats[symbol:13])
+            case.symbol(beats[symbol])
+        case.wait(SHORT_GAP)
+        case.wait_records()
+        case.settle_config()
+
+    # core reset late in symbol 0, so that the core takes the bank inside symbol 1
+    case.csr_write(REG_POOL, pool_word(10, 1))
+    case.settle_config()
+    case.clear_counters()
+    case.step(OP_CFG_CLOCK, SLOW_CFG_PERIOD_PS)
+    beats = full_scale_beats(rng, 8)
+    case.symbol(beats[0], reset_after=CORE_RESET_BEAT, reset_cycles=24, watch=beats[1:13])
+    for symbol in range(1, 14):
+        case.symbol(beats[symbol])
+    case.wait(SHORT_GAP)
+    case.wait_records()
+    case.step(OP_CFG_CLOCK, CFG_PERIOD_PS)
 
     case.check_counters()
     case.finish()

@@ -479,13 +479,19 @@ class SlrxModel:
         self.ingest_slot = 0
         self.ingest_count = 0
         self.pairs_run = 0
+        self.take_after = None
 
     # register port
 
-    def csr_write(self, address, value):
+    # take_after places the core's take of the bank after that many written beats of the next
+    # symbol written, or of the symbol in progress, as the core takes it only when it is idle
+    def csr_write(self, address, value, take_after=None):
         if address in BANK_MASKS:
             self.bank[address] = value & BANK_MASKS[address]
-            self.core_config = CoreConfig.from_bank(self.bank)
+            if take_after is None:
+                self.core_config = CoreConfig.from_bank(self.bank)
+            else:
+                self.take_after = take_after
         elif address in COUNTER_NAMES:
             self.counters[COUNTER_NAMES[address]] = 0
 
@@ -503,7 +509,7 @@ class SlrxModel:
 
     # resets
 
-    def core_reset(self):
+    def core_reset(self, take_after=None):
         self.queue = []
         for state in self.states:
             state.valid = False
@@ -511,7 +517,15 @@ class SlrxModel:
         self.ingest_discard = False
         self.ingest_after_reset = True
         self.rssi_sums = [0] * 32
+        if take_after is None:
+            self.core_config = CoreConfig.from_bank(self.bank)
+        else:
+            self.core_config = CoreConfig()
+            self.take_after = take_after
+
+    def take(self):
         self.core_config = CoreConfig.from_bank(self.bank)
+        self.take_after = None
 
     def cfg_reset(self):
         self.bank = {address: 0 for address in BANK_MASKS}
@@ -559,11 +573,15 @@ class SlrxModel:
             else:
                 self.states[self.ingest_symbol].complete = True
                 self.symbol_complete(self.ingest_symbol, self.ingest_slot)
+            if self.take_after is not None and not self.ingest_discard and self.ingest_count >= self.take_after:
+                self.take()
 
     def write_beat(self, samples):
         symbol = self.ingest_symbol
         subcarrier = self.ingest_count
         self.grid[symbol][subcarrier] = samples
+        if self.take_after is not None and subcarrier >= self.take_after:
+            self.take()
         config = self.core_config
         if 1 <= symbol <= 12 and config.subch_size:
             subchannel = subcarrier // 12 // config.subch_size

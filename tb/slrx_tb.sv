@@ -20,6 +20,7 @@ module slrx_tb;
   localparam logic [7:0] OP_LLR_STALL = 8'h09;
   localparam logic [7:0] OP_REC_STALL = 8'h0A;
   localparam logic [7:0] OP_WAIT_RECORDS = 8'h0B;
+  localparam logic [7:0] OP_CFG_CLOCK = 8'h0C;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -594,6 +595,20 @@ module slrx_tb;
     id_reads = 1'b0;
   endtask
 
+  // configuration takes whose rssi records the record sink checks against the beat of the take
+  int watched_steps = 0;
+
+  function automatic void watch_take();
+    if (watched_steps >= record_sink.watched) begin
+      fail($sformatf("watched take %0d has no entry in takes.hex", watched_steps));
+    end else begin
+      slrx_tb_take_pkg::watch_entry = watched_steps;
+      slrx_tb_take_pkg::watch_symbol = record_sink.take_symbol[watched_steps];
+      slrx_tb_take_pkg::watch_armed = 1'b1;
+    end
+    watched_steps++;
+  endfunction
+
   // a reset that a CORE_RESET or CFG_RESET step leaves to the next SYMBOL step
   logic [127:0] deferred_reset = '0;
   logic reset_running = 1'b0;
@@ -603,6 +618,9 @@ module slrx_tb;
 
     deferred_reset = '0;
     reset_running = 1'b1;
+    if (step[127:120] == OP_CORE_RESET && step[66]) begin
+      watch_take();
+    end
     fork
       begin
         if (step[127:120] == OP_CORE_RESET) begin
@@ -669,8 +687,22 @@ module slrx_tb;
     end
   endtask
 
+  // a register write that a CSR_WRITE step leaves to a beat of the next SYMBOL step
+  logic [127:0] deferred_write = '0;
+
+  task automatic start_deferred_write();
+    logic [127:0] step = deferred_write;
+
+    deferred_write = '0;
+    start_csr_write_alongside(step[103:96], step[95:64]);
+    if (step[2]) begin
+      watch_take();
+    end
+  endtask
+
   task automatic send_symbol(input int count, input int first, input logic [63:0] options);
     int defer_at = int'(deferred_reset[95:72]);
+    int write_at = int'(deferred_write[47:32]);
     logic ready;
 
     align_clk();
@@ -687,6 +719,9 @@ module slrx_tb;
     for (int i = 0; i < count; i++) begin
       if (deferred_reset != '0 && i == defer_at) begin
         start_deferred_reset();
+      end
+      if (deferred_write != '0 && i == write_at) begin
+        start_deferred_write();
       end
       smp_tdata = samples[first + i][63:0];
       smp_tuser = samples[first + i][73:64];
@@ -708,6 +743,9 @@ module slrx_tb;
     smp_tlast = 1'b0;
     if (deferred_reset != '0) begin
       start_deferred_reset();
+    end
+    if (deferred_write != '0) begin
+      start_deferred_write();
     end
     wait (!reset_running);
   endtask
@@ -811,8 +849,13 @@ module slrx_tb;
       OP_CSR_WRITE, OP_CSR_CHECK: begin
         if (cfg_reset_alongside) begin
           fail($sformatf("step %0d uses the register port during a configuration reset", index));
+        end else if (op == OP_CSR_WRITE && c[1]) begin
+          deferred_write = step;
         end else if (op == OP_CSR_WRITE && c[0]) begin
           start_csr_write_alongside(step[103:96], b);
+          if (c[2]) begin
+            watch_take();
+          end
         end else if (op == OP_CSR_WRITE) begin
           csr_access(1'b1, step[103:96], b, unused, keep);
         end else begin
@@ -830,8 +873,14 @@ module slrx_tb;
         end else if (b[0]) begin
           deferred_reset = step;
         end else if (op == OP_CORE_RESET && b[1]) begin
+          if (b[2]) begin
+            watch_take();
+          end
           start_core_reset_alongside(a, offset_ns(c[7:0], clk_period));
         end else if (op == OP_CORE_RESET) begin
+          if (b[2]) begin
+            watch_take();
+          end
           core_reset(a, offset_ns(c[7:0], clk_period), !cfg_reset_alongside);
         end else if (b[1]) begin
           start_cfg_reset_alongside(a, offset_ns(c[7:0], 2.0 * cfg_half_period));
@@ -853,6 +902,7 @@ module slrx_tb;
           clk_fall();
         end
       end
+      OP_CFG_CLOCK: cfg_half_period = real'(a) / 2000.0;
       default: fail($sformatf("step %0d has unknown code 0x%02x", index, op));
     endcase
   endtask
@@ -883,6 +933,9 @@ module slrx_tb;
     if (placed_decode != '0) begin
       fail("a placed decode result found no SYMBOL step after it");
     end
+    if (deferred_write != '0) begin
+      fail("a deferred register write found no SYMBOL step after it");
+    end
     wait (!cfg_reset_alongside && !core_reset_alongside && !csr_write_alongside);
 
     // drain and final counts
@@ -908,6 +961,27 @@ module slrx_tb;
     end else if (take_required > 0) begin
       $display("bench: no take probe in this build, %0d results in the cycle of a configuration take not counted",
                take_required);
+    end
+
+    // watched configuration takes
+    if (watched_steps != record_sink.watched) begin
+      fail($sformatf("%0d steps watch a configuration take, takes.hex holds %0d", watched_steps,
+                     record_sink.watched));
+    end
+    if (slrx_tb_take_pkg::probe_built) begin
+      for (int i = 0; i < record_sink.watched; i++) begin
+        if (slrx_tb_take_pkg::take_beats[i] == slrx_tb_take_pkg::TAKE_PENDING) begin
+          fail($sformatf("watched configuration take %0d not seen", i));
+        end else if (slrx_tb_take_pkg::take_beats[i] == slrx_tb_take_pkg::TAKE_OUTSIDE) begin
+          fail($sformatf("watched configuration take %0d fell after symbol %0d", i, record_sink.take_symbol[i]));
+        end else if (slrx_tb_take_pkg::take_beats[i] < record_sink.take_earliest[i]) begin
+          fail($sformatf("watched configuration take %0d after %0d beats of symbol %0d, the case needs %0d", i,
+                         slrx_tb_take_pkg::take_beats[i], record_sink.take_symbol[i], record_sink.take_earliest[i]));
+        end
+      end
+    end else if (record_sink.watched > 0) begin
+      $display("bench: no take probe in this build, the rssi records after %0d configuration takes matched one take beat each",
+               record_sink.watched);
     end
 
     if (turnaround_cycles >= 0) begin
