@@ -940,7 +940,7 @@ outcome for a result taken in the cycle of the take.
      - the LLRs at LLR_SHIFT 14
 
 The take itself is internal, so ``make bench`` binds a probe
-(``tb/slrx_tb_take_probe.sv``) into ``slrx_control`` that counts the cycles
+(``tb/slrx_tb_take_probe.sv``) into the top level that counts the cycles
 in which dec_valid, dec_ready and core_config_take are all high. Word 11 of
 ``meta.hex`` gives the count that a run requires (3 for drops), and a run
 with fewer fails with ``N decode results taken in the cycle of a
