@@ -12,7 +12,7 @@ module slrx_cmac (
   input logic issue_use_immediate,
   input logic signed [15:0] issue_immediate,
   input logic [4:0] issue_dest,
-  input logic [1:0] issue_slot,
+  input logic [2:0] issue_slot,
   input logic issue_e_update,
   input logic issue_normalize,
   input logic issue_single_constant,
@@ -25,7 +25,7 @@ module slrx_cmac (
   output logic result_valid,
   output logic [4:0] result_dest,
   output logic [31:0] result_data,
-  output logic [1:0] result_slot,
+  output logic [2:0] result_slot,
   output logic result_e_update,
   output logic result_normalize,
   output logic [4:0] result_sd
@@ -41,7 +41,7 @@ module slrx_cmac (
   logic operand_start;
   logic operand_last;
   logic [4:0] operand_dest;
-  logic [1:0] operand_slot;
+  logic [2:0] operand_slot;
   logic operand_e_update;
   logic operand_normalize;
   logic operand_single_constant;
@@ -56,7 +56,7 @@ module slrx_cmac (
   logic signed [39:0] constant_re;
   logic signed [39:0] constant_im;
   logic [4:0] product_dest;
-  logic [1:0] product_slot;
+  logic [2:0] product_slot;
   logic product_e_update;
   logic product_normalize;
   logic product_single_constant;
@@ -80,14 +80,14 @@ module slrx_cmac (
 
   logic narrow_valid;
   logic [4:0] narrow_dest;
-  logic [1:0] narrow_slot;
+  logic [2:0] narrow_slot;
   logic narrow_e_update;
   logic narrow_normalize;
   logic narrow_single_constant;
   logic [5:0] bit_length;
   logic normal_valid;
   logic [4:0] normal_dest;
-  logic [1:0] normal_slot;
+  logic [2:0] normal_slot;
   logic normal_zero;
   logic [4:0] normal_sd;
   logic [38:0] normal_value;

@@ -82,7 +82,7 @@ module slrx_eq_core
   logic [NUM_CMAC-1:0] cmac_use_immediate;
   logic [NUM_CMAC-1:0][15:0] cmac_immediate;
   logic [NUM_CMAC-1:0][4:0] cmac_dest;
-  logic [NUM_CMAC-1:0][1:0] cmac_slot;
+  logic [NUM_CMAC-1:0][2:0] cmac_slot;
   logic [NUM_CMAC-1:0] cmac_e_update;
   logic [NUM_CMAC-1:0] cmac_normalize;
   logic [NUM_CMAC-1:0] cmac_single_constant;
@@ -92,25 +92,34 @@ module slrx_eq_core
   logic [NUM_CMAC-1:0] cmac_result_valid;
   logic [NUM_CMAC-1:0][4:0] cmac_result_dest;
   logic [NUM_CMAC-1:0][31:0] cmac_result_data;
-  logic [NUM_CMAC-1:0][1:0] cmac_result_slot;
+  logic [NUM_CMAC-1:0][2:0] cmac_result_slot;
   logic [NUM_CMAC-1:0] cmac_result_e_update;
 
   logic recip_valid;
   logic [4:0] recip_dest;
   logic [1:0] recip_kind;
-  logic [1:0] recip_slot;
+  logic [2:0] recip_slot;
   logic recip_result_valid;
   logic [4:0] recip_result_dest;
   logic [31:0] recip_result_data;
   logic [3:0] recip_result_shift;
   logic recip_result_nonpositive;
   logic [1:0] recip_result_kind;
-  logic [1:0] recip_result_slot;
+  logic [2:0] recip_result_slot;
 
   logic estimate_valid;
   logic [2:0] estimate_entry;
   logic [4:0] estimate_dest;
   logic estimate_release;
+  logic second_estimate_valid;
+  logic [2:0] second_estimate_entry;
+  logic [4:0] second_estimate_dest;
+  logic second_write_valid;
+  logic [4:0] second_write_address;
+  logic [31:0] second_write_data;
+  logic sample_write_valid;
+  logic [4:0] sample_write_address;
+  logic [31:0] sample_write_data;
   logic sample_valid;
   logic [1:0] sample_entry;
   logic [4:0] sample_dest;
@@ -233,10 +242,16 @@ module slrx_eq_core
     .write_request(estimate_valid),
     .write_entry(estimate_entry),
     .write_request_dest(estimate_dest),
+    .second_request(second_estimate_valid),
+    .second_entry(second_estimate_entry),
+    .second_request_dest(second_estimate_dest),
     .release_buffer(estimate_release),
     .write_valid(write_valid[WRITE_ESTIMATE]),
     .write_address(write_address[WRITE_ESTIMATE]),
-    .write_data(write_data[WRITE_ESTIMATE])
+    .write_data(write_data[WRITE_ESTIMATE]),
+    .second_valid(second_write_valid),
+    .second_address(second_write_address),
+    .second_data(second_write_data)
   );
 
   slrx_grid_loader #(
@@ -267,10 +282,15 @@ module slrx_eq_core
     .write_request_dest(sample_dest),
     .write_buffer(sample_buffer),
     .release_buffer(sample_release),
-    .write_valid(write_valid[WRITE_SAMPLE]),
-    .write_address(write_address[WRITE_SAMPLE]),
-    .write_data(write_data[WRITE_SAMPLE])
+    .write_valid(sample_write_valid),
+    .write_address(sample_write_address),
+    .write_data(sample_write_data)
   );
+
+  // the program never places a sample beside a second estimate word, so the two share a write port
+  assign write_valid[WRITE_SAMPLE] = sample_write_valid || second_write_valid;
+  assign write_address[WRITE_SAMPLE] = second_write_valid ? second_write_address : sample_write_address;
+  assign write_data[WRITE_SAMPLE] = second_write_valid ? second_write_data : sample_write_data;
 
   slrx_eq_sequencer #(
     .NUM_CMAC(NUM_CMAC)
@@ -320,6 +340,9 @@ module slrx_eq_core
     .estimate_entry(estimate_entry),
     .estimate_dest(estimate_dest),
     .estimate_release(estimate_release),
+    .second_estimate_valid(second_estimate_valid),
+    .second_estimate_entry(second_estimate_entry),
+    .second_estimate_dest(second_estimate_dest),
     .sample_valid(sample_valid),
     .sample_entry(sample_entry),
     .sample_dest(sample_dest),

@@ -32,7 +32,7 @@ package slrx_eq_pkg;
 
   typedef struct packed {
     logic valid;
-    logic [1:0] slot;
+    logic [2:0] slot;
     logic [2:0] mode;
     logic negate;
     logic start;
@@ -50,7 +50,7 @@ package slrx_eq_pkg;
 
   typedef struct packed {
     logic valid;
-    logic [1:0] slot;
+    logic [2:0] slot;
     logic [1:0] kind;
     logic [4:0] read;
     logic [4:0] dest;
@@ -58,7 +58,7 @@ package slrx_eq_pkg;
 
   typedef struct packed {
     logic valid;
-    logic [1:0] slot;
+    logic [2:0] slot;
     logic [2:0] entry;
     logic [4:0] dest;
     logic last;
@@ -66,7 +66,7 @@ package slrx_eq_pkg;
 
   typedef struct packed {
     logic valid;
-    logic [1:0] slot;
+    logic [2:0] slot;
     logic [1:0] entry;
     logic [4:0] dest;
     logic last;
@@ -74,7 +74,7 @@ package slrx_eq_pkg;
 
   typedef struct packed {
     logic valid;
-    logic [1:0] slot;
+    logic [2:0] slot;
     logic subcarrier;
     logic layer;
     logic [4:0] read_x;

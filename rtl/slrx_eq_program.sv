@@ -7,6 +7,7 @@ module slrx_eq_program
   input logic [6:0] row,
   // verilator lint_off UNUSEDSIGNAL
   input logic [6:0] solo_row,
+  input logic duo,
   // verilator lint_on UNUSEDSIGNAL
   output cmac_op_t cmac_op [NUM_CMAC],
   output recip_op_t recip_op,
@@ -17,7 +18,8 @@ module slrx_eq_program
   output recip_op_t solo_recip_op,
   output estimate_op_t solo_estimate_op,
   output sample_op_t solo_sample_op,
-  output demap_op_t solo_demap_op
+  output demap_op_t solo_demap_op,
+  output estimate_op_t solo_second_estimate_op
 );
 
   if (NUM_CMAC == 1) begin : g_cmac1
@@ -31,294 +33,294 @@ module slrx_eq_program
       demap_op = '0;
       case (row)
         7'd0: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd3, read_b: 5'd6, dest: 5'd4, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          demap_op = '{valid: 1'b1, slot: 2'd1, subcarrier: 1'b0, layer: 1'b1, read_x: 5'd2, read_d: 5'd0, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd0, entry: 3'd0, dest: 5'd2, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd3, read_b: 5'd6, dest: 5'd4, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          demap_op = '{valid: 1'b1, slot: 3'd1, subcarrier: 1'b0, layer: 1'b1, read_x: 5'd2, read_d: 5'd0, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd0, entry: 3'd0, dest: 5'd2, last: 1'b0, default: '0};
         end
         7'd1: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd2, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd0, entry: 3'd4, dest: 5'd3, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd2, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd0, entry: 3'd4, dest: 5'd3, last: 1'b0, default: '0};
         end
         7'd2: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd3, dest: 5'd1, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd0, entry: 3'd2, dest: 5'd3, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd3, dest: 5'd1, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd0, entry: 3'd2, dest: 5'd3, last: 1'b0, default: '0};
         end
         7'd3: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd3, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd0, entry: 3'd6, dest: 5'd3, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd3, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd0, entry: 3'd6, dest: 5'd3, last: 1'b0, default: '0};
         end
         7'd4: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd3, dest: 5'd0, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
-          demap_op = '{valid: 1'b1, slot: 2'd1, subcarrier: 1'b1, layer: 1'b0, read_x: 5'd4, read_d: 5'd1, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd0, entry: 3'd1, dest: 5'd1, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd3, dest: 5'd0, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
+          demap_op = '{valid: 1'b1, slot: 3'd1, subcarrier: 1'b1, layer: 1'b0, read_x: 5'd4, read_d: 5'd1, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd0, entry: 3'd1, dest: 5'd1, last: 1'b0, default: '0};
         end
         7'd5: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd1, default: '0};
-          demap_op = '{valid: 1'b1, slot: 2'd1, subcarrier: 1'b1, layer: 1'b1, read_x: 5'd2, read_d: 5'd0, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd0, entry: 3'd5, dest: 5'd0, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd1, default: '0};
+          demap_op = '{valid: 1'b1, slot: 3'd1, subcarrier: 1'b1, layer: 1'b1, read_x: 5'd2, read_d: 5'd0, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd0, entry: 3'd5, dest: 5'd0, last: 1'b0, default: '0};
         end
         7'd6: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd0, dest: 5'd3, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd0, entry: 3'd3, dest: 5'd0, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd0, dest: 5'd3, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd0, entry: 3'd3, dest: 5'd0, last: 1'b0, default: '0};
         end
         7'd7: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd0, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd0, entry: 3'd7, dest: 5'd2, last: 1'b1, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd0, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd0, entry: 3'd7, dest: 5'd2, last: 1'b1, default: '0};
         end
         7'd8: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd2, dest: 5'd2, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd2, dest: 5'd2, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
         end
         7'd10: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd1, read_b: 5'd1, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd1, read_b: 5'd1, default: '0};
         end
         7'd11: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b0, immediate: 2'd0, read_a: 5'd0, read_b: 5'd0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b0, immediate: 2'd0, read_a: 5'd0, read_b: 5'd0, default: '0};
         end
         7'd12: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd4, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, dest: 5'd4, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd4, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, dest: 5'd4, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
         end
         7'd13: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd3, read_b: 5'd3, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd3, read_b: 5'd3, default: '0};
         end
         7'd14: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b0, immediate: 2'd0, read_a: 5'd2, read_b: 5'd2, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b0, immediate: 2'd0, read_a: 5'd2, read_b: 5'd2, default: '0};
         end
         7'd15: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd4, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, dest: 5'd6, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b1, e_update: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd4, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, dest: 5'd6, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b1, e_update: 1'b0, default: '0};
         end
         7'd16: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd3, read_b: 5'd1, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd3, read_b: 5'd1, default: '0};
         end
         7'd17: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd2, read_b: 5'd0, dest: 5'd5, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd2, read_b: 5'd0, dest: 5'd5, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
         end
         7'd18: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd3, read_a: 5'd4, dest: 5'd7, shift_source: 3'd0, shift_fixed: 7'sd15, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd3, read_a: 5'd4, dest: 5'd7, shift_source: 3'd0, shift_fixed: 7'sd15, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
         end
         7'd19: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd3, read_a: 5'd6, dest: 5'd7, shift_source: 3'd0, shift_fixed: 7'sd15, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd3, read_a: 5'd6, dest: 5'd7, shift_source: 3'd0, shift_fixed: 7'sd15, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
         end
         7'd20: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd4, read_b: 5'd6, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd4, read_b: 5'd6, default: '0};
         end
         7'd21: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd5, read_b: 5'd5, dest: 5'd7, shift_source: 3'd0, shift_fixed: 7'sd0, normalize: 1'b1, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd5, read_b: 5'd5, dest: 5'd7, shift_source: 3'd0, shift_fixed: 7'sd0, normalize: 1'b1, single_constant: 1'b0, e_update: 1'b0, default: '0};
         end
         7'd22: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd6, read_b: 5'd1, default: '0};
-          recip_op = '{valid: 1'b1, slot: 2'd0, kind: 2'd2, read: 5'd7, dest: 5'd1, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd6, read_b: 5'd1, default: '0};
+          recip_op = '{valid: 1'b1, slot: 3'd0, kind: 2'd2, read: 5'd7, dest: 5'd1, default: '0};
         end
         7'd23: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd5, read_b: 5'd3, dest: 5'd3, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          recip_op = '{valid: 1'b1, slot: 2'd0, kind: 2'd1, read: 5'd7, dest: 5'd1, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd5, read_b: 5'd3, dest: 5'd3, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          recip_op = '{valid: 1'b1, slot: 3'd0, kind: 2'd1, read: 5'd7, dest: 5'd1, default: '0};
         end
         7'd24: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd6, read_b: 5'd0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd6, read_b: 5'd0, default: '0};
         end
         7'd25: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd5, read_b: 5'd2, dest: 5'd6, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd5, read_b: 5'd2, dest: 5'd6, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
         end
         7'd26: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd4, read_b: 5'd3, default: '0};
-          recip_op = '{valid: 1'b1, slot: 2'd0, kind: 2'd0, read: 5'd7, dest: 5'd4, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd4, read_b: 5'd3, default: '0};
+          recip_op = '{valid: 1'b1, slot: 3'd0, kind: 2'd0, read: 5'd7, dest: 5'd4, default: '0};
         end
         7'd27: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd2, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd5, read_b: 5'd1, dest: 5'd2, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd2, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd5, read_b: 5'd1, dest: 5'd2, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
         end
         7'd28: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd7, read_b: 5'd1, dest: 5'd0, shift_source: 3'd6, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd7, read_b: 5'd1, dest: 5'd0, shift_source: 3'd6, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
         end
         7'd29: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd7, read_b: 5'd1, dest: 5'd1, shift_source: 3'd5, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd7, read_b: 5'd1, dest: 5'd1, shift_source: 3'd5, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
         end
         7'd30: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd4, read_b: 5'd2, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd4, read_b: 5'd2, default: '0};
         end
         7'd31: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd2, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd5, read_b: 5'd0, dest: 5'd2, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd2, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd5, read_b: 5'd0, dest: 5'd2, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
         end
         7'd32: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd3, read_b: 5'd4, dest: 5'd2, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd3, read_b: 5'd4, dest: 5'd2, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
         end
         7'd33: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd6, read_b: 5'd4, dest: 5'd3, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd6, read_b: 5'd4, dest: 5'd3, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
         end
         7'd34: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd2, read_b: 5'd4, dest: 5'd6, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd2, read_b: 5'd4, dest: 5'd6, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
         end
         7'd35: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd2, read_b: 5'd4, dest: 5'd4, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          sample_op = '{valid: 1'b1, slot: 2'd0, entry: 2'd0, dest: 5'd4, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd2, read_b: 5'd4, dest: 5'd4, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          sample_op = '{valid: 1'b1, slot: 3'd0, entry: 2'd0, dest: 5'd4, last: 1'b0, default: '0};
         end
         7'd36: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd2, read_b: 5'd4, default: '0};
-          sample_op = '{valid: 1'b1, slot: 2'd0, entry: 2'd1, dest: 5'd5, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd2, read_b: 5'd4, default: '0};
+          sample_op = '{valid: 1'b1, slot: 3'd0, entry: 2'd1, dest: 5'd5, last: 1'b0, default: '0};
         end
         7'd37: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd3, read_b: 5'd5, dest: 5'd7, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd3, read_b: 5'd5, dest: 5'd7, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
         end
         7'd38: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd6, read_b: 5'd4, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd6, read_b: 5'd4, default: '0};
         end
         7'd39: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd4, read_b: 5'd5, dest: 5'd2, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          sample_op = '{valid: 1'b1, slot: 2'd0, entry: 2'd2, dest: 5'd5, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd4, read_b: 5'd5, dest: 5'd2, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          sample_op = '{valid: 1'b1, slot: 3'd0, entry: 2'd2, dest: 5'd5, last: 1'b0, default: '0};
         end
         7'd40: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd6, read_b: 5'd5, default: '0};
-          sample_op = '{valid: 1'b1, slot: 2'd0, entry: 2'd3, dest: 5'd6, last: 1'b1, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd6, read_b: 5'd5, default: '0};
+          sample_op = '{valid: 1'b1, slot: 3'd0, entry: 2'd3, dest: 5'd6, last: 1'b1, default: '0};
         end
         7'd41: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd4, read_b: 5'd6, dest: 5'd2, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          demap_op = '{valid: 1'b1, slot: 2'd0, subcarrier: 1'b0, layer: 1'b0, read_x: 5'd7, read_d: 5'd1, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd4, read_b: 5'd6, dest: 5'd2, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          demap_op = '{valid: 1'b1, slot: 3'd0, subcarrier: 1'b0, layer: 1'b0, read_x: 5'd7, read_d: 5'd1, default: '0};
         end
         7'd42: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd2, read_b: 5'd5, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd2, read_b: 5'd5, default: '0};
         end
         7'd43: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd3, read_b: 5'd6, dest: 5'd4, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          demap_op = '{valid: 1'b1, slot: 2'd0, subcarrier: 1'b0, layer: 1'b1, read_x: 5'd2, read_d: 5'd0, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd1, entry: 3'd0, dest: 5'd2, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd3, read_b: 5'd6, dest: 5'd4, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          demap_op = '{valid: 1'b1, slot: 3'd0, subcarrier: 1'b0, layer: 1'b1, read_x: 5'd2, read_d: 5'd0, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd1, entry: 3'd0, dest: 5'd2, last: 1'b0, default: '0};
         end
         7'd44: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd2, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd1, entry: 3'd4, dest: 5'd3, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd2, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd1, entry: 3'd4, dest: 5'd3, last: 1'b0, default: '0};
         end
         7'd45: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd3, dest: 5'd1, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd1, entry: 3'd2, dest: 5'd3, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd3, dest: 5'd1, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd1, entry: 3'd2, dest: 5'd3, last: 1'b0, default: '0};
         end
         7'd46: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd3, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd1, entry: 3'd6, dest: 5'd3, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd3, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd1, entry: 3'd6, dest: 5'd3, last: 1'b0, default: '0};
         end
         7'd47: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd3, dest: 5'd0, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
-          demap_op = '{valid: 1'b1, slot: 2'd0, subcarrier: 1'b1, layer: 1'b0, read_x: 5'd4, read_d: 5'd1, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd1, entry: 3'd1, dest: 5'd1, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd3, dest: 5'd0, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
+          demap_op = '{valid: 1'b1, slot: 3'd0, subcarrier: 1'b1, layer: 1'b0, read_x: 5'd4, read_d: 5'd1, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd1, entry: 3'd1, dest: 5'd1, last: 1'b0, default: '0};
         end
         7'd48: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd1, default: '0};
-          demap_op = '{valid: 1'b1, slot: 2'd0, subcarrier: 1'b1, layer: 1'b1, read_x: 5'd2, read_d: 5'd0, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd1, entry: 3'd5, dest: 5'd0, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd1, default: '0};
+          demap_op = '{valid: 1'b1, slot: 3'd0, subcarrier: 1'b1, layer: 1'b1, read_x: 5'd2, read_d: 5'd0, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd1, entry: 3'd5, dest: 5'd0, last: 1'b0, default: '0};
         end
         7'd49: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd0, dest: 5'd3, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd1, entry: 3'd3, dest: 5'd0, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd0, dest: 5'd3, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd1, entry: 3'd3, dest: 5'd0, last: 1'b0, default: '0};
         end
         7'd50: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd0, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd1, entry: 3'd7, dest: 5'd2, last: 1'b1, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd0, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd1, entry: 3'd7, dest: 5'd2, last: 1'b1, default: '0};
         end
         7'd51: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd2, dest: 5'd2, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd2, dest: 5'd2, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
         end
         7'd53: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd1, read_b: 5'd1, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd1, read_b: 5'd1, default: '0};
         end
         7'd54: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b0, immediate: 2'd0, read_a: 5'd0, read_b: 5'd0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b0, immediate: 2'd0, read_a: 5'd0, read_b: 5'd0, default: '0};
         end
         7'd55: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd4, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, dest: 5'd4, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd4, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, dest: 5'd4, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
         end
         7'd56: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd3, read_b: 5'd3, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd3, read_b: 5'd3, default: '0};
         end
         7'd57: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b0, immediate: 2'd0, read_a: 5'd2, read_b: 5'd2, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b0, immediate: 2'd0, read_a: 5'd2, read_b: 5'd2, default: '0};
         end
         7'd58: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd4, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, dest: 5'd6, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b1, e_update: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd4, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, dest: 5'd6, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b1, e_update: 1'b0, default: '0};
         end
         7'd59: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd3, read_b: 5'd1, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd3, read_b: 5'd1, default: '0};
         end
         7'd60: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd2, read_b: 5'd0, dest: 5'd5, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd2, read_b: 5'd0, dest: 5'd5, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
         end
         7'd61: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd3, read_a: 5'd4, dest: 5'd7, shift_source: 3'd0, shift_fixed: 7'sd15, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd3, read_a: 5'd4, dest: 5'd7, shift_source: 3'd0, shift_fixed: 7'sd15, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
         end
         7'd62: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd3, read_a: 5'd6, dest: 5'd7, shift_source: 3'd0, shift_fixed: 7'sd15, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd3, read_a: 5'd6, dest: 5'd7, shift_source: 3'd0, shift_fixed: 7'sd15, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
         end
         7'd63: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd4, read_b: 5'd6, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd4, read_b: 5'd6, default: '0};
         end
         7'd64: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd5, read_b: 5'd5, dest: 5'd7, shift_source: 3'd0, shift_fixed: 7'sd0, normalize: 1'b1, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd5, read_b: 5'd5, dest: 5'd7, shift_source: 3'd0, shift_fixed: 7'sd0, normalize: 1'b1, single_constant: 1'b0, e_update: 1'b0, default: '0};
         end
         7'd65: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd6, read_b: 5'd1, default: '0};
-          recip_op = '{valid: 1'b1, slot: 2'd1, kind: 2'd2, read: 5'd7, dest: 5'd1, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd6, read_b: 5'd1, default: '0};
+          recip_op = '{valid: 1'b1, slot: 3'd1, kind: 2'd2, read: 5'd7, dest: 5'd1, default: '0};
         end
         7'd66: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd5, read_b: 5'd3, dest: 5'd3, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          recip_op = '{valid: 1'b1, slot: 2'd1, kind: 2'd1, read: 5'd7, dest: 5'd1, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd5, read_b: 5'd3, dest: 5'd3, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          recip_op = '{valid: 1'b1, slot: 3'd1, kind: 2'd1, read: 5'd7, dest: 5'd1, default: '0};
         end
         7'd67: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd6, read_b: 5'd0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd6, read_b: 5'd0, default: '0};
         end
         7'd68: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd5, read_b: 5'd2, dest: 5'd6, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd5, read_b: 5'd2, dest: 5'd6, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
         end
         7'd69: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd4, read_b: 5'd3, default: '0};
-          recip_op = '{valid: 1'b1, slot: 2'd1, kind: 2'd0, read: 5'd7, dest: 5'd4, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd4, read_b: 5'd3, default: '0};
+          recip_op = '{valid: 1'b1, slot: 3'd1, kind: 2'd0, read: 5'd7, dest: 5'd4, default: '0};
         end
         7'd70: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd2, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd5, read_b: 5'd1, dest: 5'd2, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd2, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd5, read_b: 5'd1, dest: 5'd2, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
         end
         7'd71: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd7, read_b: 5'd1, dest: 5'd0, shift_source: 3'd6, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd7, read_b: 5'd1, dest: 5'd0, shift_source: 3'd6, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
         end
         7'd72: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd7, read_b: 5'd1, dest: 5'd1, shift_source: 3'd5, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd7, read_b: 5'd1, dest: 5'd1, shift_source: 3'd5, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
         end
         7'd73: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd4, read_b: 5'd2, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd4, read_b: 5'd2, default: '0};
         end
         7'd74: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd2, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd5, read_b: 5'd0, dest: 5'd2, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd2, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd5, read_b: 5'd0, dest: 5'd2, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
         end
         7'd75: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd3, read_b: 5'd4, dest: 5'd2, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd3, read_b: 5'd4, dest: 5'd2, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
         end
         7'd76: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd6, read_b: 5'd4, dest: 5'd3, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd6, read_b: 5'd4, dest: 5'd3, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
         end
         7'd77: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd2, read_b: 5'd4, dest: 5'd6, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd2, read_b: 5'd4, dest: 5'd6, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
         end
         7'd78: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd2, read_b: 5'd4, dest: 5'd4, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          sample_op = '{valid: 1'b1, slot: 2'd1, entry: 2'd0, dest: 5'd4, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd2, read_b: 5'd4, dest: 5'd4, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          sample_op = '{valid: 1'b1, slot: 3'd1, entry: 2'd0, dest: 5'd4, last: 1'b0, default: '0};
         end
         7'd79: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd2, read_b: 5'd4, default: '0};
-          sample_op = '{valid: 1'b1, slot: 2'd1, entry: 2'd1, dest: 5'd5, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd2, read_b: 5'd4, default: '0};
+          sample_op = '{valid: 1'b1, slot: 3'd1, entry: 2'd1, dest: 5'd5, last: 1'b0, default: '0};
         end
         7'd80: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd3, read_b: 5'd5, dest: 5'd7, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd3, read_b: 5'd5, dest: 5'd7, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
         end
         7'd81: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd6, read_b: 5'd4, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd6, read_b: 5'd4, default: '0};
         end
         7'd82: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd4, read_b: 5'd5, dest: 5'd2, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          sample_op = '{valid: 1'b1, slot: 2'd1, entry: 2'd2, dest: 5'd5, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd4, read_b: 5'd5, dest: 5'd2, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          sample_op = '{valid: 1'b1, slot: 3'd1, entry: 2'd2, dest: 5'd5, last: 1'b0, default: '0};
         end
         7'd83: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd6, read_b: 5'd5, default: '0};
-          sample_op = '{valid: 1'b1, slot: 2'd1, entry: 2'd3, dest: 5'd6, last: 1'b1, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd6, read_b: 5'd5, default: '0};
+          sample_op = '{valid: 1'b1, slot: 3'd1, entry: 2'd3, dest: 5'd6, last: 1'b1, default: '0};
         end
         7'd84: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd4, read_b: 5'd6, dest: 5'd2, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          demap_op = '{valid: 1'b1, slot: 2'd1, subcarrier: 1'b0, layer: 1'b0, read_x: 5'd7, read_d: 5'd1, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd4, read_b: 5'd6, dest: 5'd2, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          demap_op = '{valid: 1'b1, slot: 3'd1, subcarrier: 1'b0, layer: 1'b0, read_x: 5'd7, read_d: 5'd1, default: '0};
         end
         7'd85: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd2, read_b: 5'd5, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd2, read_b: 5'd5, default: '0};
         end
         default: begin
         end
@@ -332,6 +334,7 @@ module slrx_eq_program
       solo_estimate_op = '0;
       solo_sample_op = '0;
       solo_demap_op = '0;
+      solo_second_estimate_op = '0;
     end
   end else if (NUM_CMAC == 2) begin : g_cmac2
     always_comb begin
@@ -344,319 +347,319 @@ module slrx_eq_program
       demap_op = '0;
       case (row)
         7'd0: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd2, mode: 3'd2, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd7, read_b: 5'd9, dest: 5'd10, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd15, read_b: 5'd2, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd0, entry: 3'd0, dest: 5'd7, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd2, mode: 3'd2, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd7, read_b: 5'd9, dest: 5'd10, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd15, read_b: 5'd2, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd0, entry: 3'd0, dest: 5'd7, last: 1'b0, default: '0};
         end
         7'd1: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd7, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd1, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd13, read_b: 5'd3, dest: 5'd3, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd0, entry: 3'd4, dest: 5'd7, last: 1'b0, default: '0};
-          recip_op = '{valid: 1'b1, slot: 2'd2, kind: 2'd0, read: 5'd9, dest: 5'd11, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd7, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd1, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd13, read_b: 5'd3, dest: 5'd3, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd0, entry: 3'd4, dest: 5'd7, last: 1'b0, default: '0};
+          recip_op = '{valid: 1'b1, slot: 3'd2, kind: 2'd0, read: 5'd9, dest: 5'd11, default: '0};
         end
         7'd2: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd7, dest: 5'd7, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd10, read_b: 5'd2, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd0, entry: 3'd2, dest: 5'd2, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd7, dest: 5'd7, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd10, read_b: 5'd2, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd0, entry: 3'd2, dest: 5'd2, last: 1'b0, default: '0};
         end
         7'd3: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd2, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd1, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd11, read_b: 5'd3, dest: 5'd15, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd0, entry: 3'd6, dest: 5'd2, last: 1'b0, default: '0};
-          recip_op = '{valid: 1'b1, slot: 2'd2, kind: 2'd2, read: 5'd7, dest: 5'd3, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd2, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd1, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd11, read_b: 5'd3, dest: 5'd15, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd0, entry: 3'd6, dest: 5'd2, last: 1'b0, default: '0};
+          recip_op = '{valid: 1'b1, slot: 3'd2, kind: 2'd2, read: 5'd7, dest: 5'd3, default: '0};
         end
         7'd4: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd2, dest: 5'd8, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd2, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd9, read_b: 5'd3, dest: 5'd2, shift_source: 3'd5, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd0, entry: 3'd1, dest: 5'd2, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd2, dest: 5'd8, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd2, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd9, read_b: 5'd3, dest: 5'd2, shift_source: 3'd5, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd0, entry: 3'd1, dest: 5'd2, last: 1'b0, default: '0};
         end
         7'd5: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd2, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd0, entry: 3'd5, dest: 5'd2, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd2, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd0, entry: 3'd5, dest: 5'd2, last: 1'b0, default: '0};
         end
         7'd6: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd2, dest: 5'd0, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd0, entry: 3'd3, dest: 5'd2, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd2, dest: 5'd0, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd0, entry: 3'd3, dest: 5'd2, last: 1'b0, default: '0};
         end
         7'd7: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd2, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd2, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd8, read_b: 5'd11, dest: 5'd10, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          demap_op = '{valid: 1'b1, slot: 2'd1, subcarrier: 1'b1, layer: 1'b0, read_x: 5'd15, read_d: 5'd0, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd0, entry: 3'd7, dest: 5'd0, last: 1'b1, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd2, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd2, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd8, read_b: 5'd11, dest: 5'd10, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          demap_op = '{valid: 1'b1, slot: 3'd1, subcarrier: 1'b1, layer: 1'b0, read_x: 5'd15, read_d: 5'd0, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd0, entry: 3'd7, dest: 5'd0, last: 1'b1, default: '0};
         end
         7'd8: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd0, dest: 5'd14, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd2, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd14, read_b: 5'd11, dest: 5'd11, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          demap_op = '{valid: 1'b1, slot: 2'd1, subcarrier: 1'b1, layer: 1'b1, read_x: 5'd3, read_d: 5'd12, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd0, dest: 5'd14, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd2, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd14, read_b: 5'd11, dest: 5'd11, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          demap_op = '{valid: 1'b1, slot: 3'd1, subcarrier: 1'b1, layer: 1'b1, read_x: 5'd3, read_d: 5'd12, default: '0};
         end
         7'd9: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd2, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd13, read_b: 5'd11, dest: 5'd15, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd2, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd10, read_b: 5'd11, dest: 5'd13, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd2, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd13, read_b: 5'd11, dest: 5'd15, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd2, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd10, read_b: 5'd11, dest: 5'd13, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
         end
         7'd10: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd7, read_b: 5'd7, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd0, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd0, read_b: 5'd0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd7, read_b: 5'd7, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd0, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd0, read_b: 5'd0, default: '0};
         end
         7'd11: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b0, immediate: 2'd0, read_a: 5'd8, read_b: 5'd8, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd0, mode: 3'd4, negate: 1'b0, start: 1'b0, last: 1'b0, immediate: 2'd0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b0, immediate: 2'd0, read_a: 5'd8, read_b: 5'd8, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd0, mode: 3'd4, negate: 1'b0, start: 1'b0, last: 1'b0, immediate: 2'd0, default: '0};
         end
         7'd12: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd4, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, dest: 5'd1, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd0, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd14, read_b: 5'd14, dest: 5'd9, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b1, e_update: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd4, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, dest: 5'd1, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd0, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd14, read_b: 5'd14, dest: 5'd9, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b1, e_update: 1'b0, default: '0};
         end
         7'd13: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd2, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd10, read_b: 5'd1, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd0, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd0, read_b: 5'd7, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd2, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd10, read_b: 5'd1, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd0, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd0, read_b: 5'd7, default: '0};
         end
         7'd14: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd2, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd11, read_b: 5'd6, dest: 5'd3, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd0, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd14, read_b: 5'd8, dest: 5'd16, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd2, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd11, read_b: 5'd6, dest: 5'd3, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd0, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd14, read_b: 5'd8, dest: 5'd16, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
         end
         7'd15: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd2, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd15, read_b: 5'd1, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd2, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd9, read_b: 5'd3, dest: 5'd12, shift_source: 3'd6, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd2, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd15, read_b: 5'd1, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd2, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd9, read_b: 5'd3, dest: 5'd12, shift_source: 3'd6, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
         end
         7'd16: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd2, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd13, read_b: 5'd6, dest: 5'd9, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd0, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd3, read_a: 5'd9, dest: 5'd0, shift_source: 3'd0, shift_fixed: 7'sd15, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd2, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd13, read_b: 5'd6, dest: 5'd9, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd0, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd3, read_a: 5'd9, dest: 5'd0, shift_source: 3'd0, shift_fixed: 7'sd15, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
         end
         7'd17: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd1, read_b: 5'd9, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd0, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd9, read_b: 5'd7, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd1, read_b: 5'd9, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd0, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd9, read_b: 5'd7, default: '0};
         end
         7'd18: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd16, read_b: 5'd16, dest: 5'd7, shift_source: 3'd0, shift_fixed: 7'sd0, normalize: 1'b1, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd0, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd16, read_b: 5'd0, dest: 5'd9, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          demap_op = '{valid: 1'b1, slot: 2'd2, subcarrier: 1'b0, layer: 1'b0, read_x: 5'd3, read_d: 5'd2, default: '0};
-          sample_op = '{valid: 1'b1, slot: 2'd0, entry: 2'd0, dest: 5'd3, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd16, read_b: 5'd16, dest: 5'd7, shift_source: 3'd0, shift_fixed: 7'sd0, normalize: 1'b1, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd0, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd16, read_b: 5'd0, dest: 5'd9, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          demap_op = '{valid: 1'b1, slot: 3'd2, subcarrier: 1'b0, layer: 1'b0, read_x: 5'd3, read_d: 5'd2, default: '0};
+          sample_op = '{valid: 1'b1, slot: 3'd0, entry: 2'd0, dest: 5'd3, last: 1'b0, default: '0};
         end
         7'd19: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd9, read_b: 5'd8, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd0, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd1, read_b: 5'd0, default: '0};
-          sample_op = '{valid: 1'b1, slot: 2'd0, entry: 2'd1, dest: 5'd6, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd9, read_b: 5'd8, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd0, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd1, read_b: 5'd0, default: '0};
+          sample_op = '{valid: 1'b1, slot: 3'd0, entry: 2'd1, dest: 5'd6, last: 1'b0, default: '0};
         end
         7'd20: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd16, read_b: 5'd14, dest: 5'd14, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd0, mode: 3'd2, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd16, read_b: 5'd7, dest: 5'd13, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          demap_op = '{valid: 1'b1, slot: 2'd2, subcarrier: 1'b0, layer: 1'b1, read_x: 5'd9, read_d: 5'd12, default: '0};
-          sample_op = '{valid: 1'b1, slot: 2'd0, entry: 2'd2, dest: 5'd0, last: 1'b0, default: '0};
-          recip_op = '{valid: 1'b1, slot: 2'd0, kind: 2'd1, read: 5'd0, dest: 5'd5, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd16, read_b: 5'd14, dest: 5'd14, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd0, mode: 3'd2, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd16, read_b: 5'd7, dest: 5'd13, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          demap_op = '{valid: 1'b1, slot: 3'd2, subcarrier: 1'b0, layer: 1'b1, read_x: 5'd9, read_d: 5'd12, default: '0};
+          sample_op = '{valid: 1'b1, slot: 3'd0, entry: 2'd2, dest: 5'd0, last: 1'b0, default: '0};
+          recip_op = '{valid: 1'b1, slot: 3'd0, kind: 2'd1, read: 5'd0, dest: 5'd5, default: '0};
         end
         7'd21: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd1, read_b: 5'd14, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd0, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd3, read_a: 5'd1, dest: 5'd8, shift_source: 3'd0, shift_fixed: 7'sd15, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          sample_op = '{valid: 1'b1, slot: 2'd0, entry: 2'd3, dest: 5'd1, last: 1'b1, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd1, read_b: 5'd14, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd0, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd3, read_a: 5'd1, dest: 5'd8, shift_source: 3'd0, shift_fixed: 7'sd15, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          sample_op = '{valid: 1'b1, slot: 3'd0, entry: 2'd3, dest: 5'd1, last: 1'b1, default: '0};
         end
         7'd22: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd2, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd16, read_b: 5'd8, dest: 5'd10, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd2, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd15, read_b: 5'd4, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd1, entry: 3'd0, dest: 5'd8, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd2, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd16, read_b: 5'd8, dest: 5'd10, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd2, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd15, read_b: 5'd4, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd1, entry: 3'd0, dest: 5'd8, last: 1'b0, default: '0};
         end
         7'd23: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd8, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd2, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd13, read_b: 5'd5, dest: 5'd5, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd1, entry: 3'd4, dest: 5'd8, last: 1'b0, default: '0};
-          recip_op = '{valid: 1'b1, slot: 2'd0, kind: 2'd0, read: 5'd7, dest: 5'd11, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd8, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd2, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd13, read_b: 5'd5, dest: 5'd5, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd1, entry: 3'd4, dest: 5'd8, last: 1'b0, default: '0};
+          recip_op = '{valid: 1'b1, slot: 3'd0, kind: 2'd0, read: 5'd7, dest: 5'd11, default: '0};
         end
         7'd24: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd8, dest: 5'd8, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd2, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd10, read_b: 5'd4, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd1, entry: 3'd2, dest: 5'd4, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd8, dest: 5'd8, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd2, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd10, read_b: 5'd4, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd1, entry: 3'd2, dest: 5'd4, last: 1'b0, default: '0};
         end
         7'd25: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd4, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd2, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd11, read_b: 5'd5, dest: 5'd15, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd1, entry: 3'd6, dest: 5'd4, last: 1'b0, default: '0};
-          recip_op = '{valid: 1'b1, slot: 2'd0, kind: 2'd2, read: 5'd8, dest: 5'd5, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd4, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd2, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd11, read_b: 5'd5, dest: 5'd15, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd1, entry: 3'd6, dest: 5'd4, last: 1'b0, default: '0};
+          recip_op = '{valid: 1'b1, slot: 3'd0, kind: 2'd2, read: 5'd8, dest: 5'd5, default: '0};
         end
         7'd26: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd4, dest: 5'd9, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd7, read_b: 5'd5, dest: 5'd4, shift_source: 3'd5, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd1, entry: 3'd1, dest: 5'd4, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd4, dest: 5'd9, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd7, read_b: 5'd5, dest: 5'd4, shift_source: 3'd5, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd1, entry: 3'd1, dest: 5'd4, last: 1'b0, default: '0};
         end
         7'd27: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd4, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd1, entry: 3'd5, dest: 5'd4, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd4, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd1, entry: 3'd5, dest: 5'd4, last: 1'b0, default: '0};
         end
         7'd28: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd4, dest: 5'd2, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd1, entry: 3'd3, dest: 5'd4, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd4, dest: 5'd2, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd1, entry: 3'd3, dest: 5'd4, last: 1'b0, default: '0};
         end
         7'd29: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd4, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd9, read_b: 5'd11, dest: 5'd10, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          demap_op = '{valid: 1'b1, slot: 2'd2, subcarrier: 1'b1, layer: 1'b0, read_x: 5'd15, read_d: 5'd2, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd1, entry: 3'd7, dest: 5'd2, last: 1'b1, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd4, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd9, read_b: 5'd11, dest: 5'd10, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          demap_op = '{valid: 1'b1, slot: 3'd2, subcarrier: 1'b1, layer: 1'b0, read_x: 5'd15, read_d: 5'd2, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd1, entry: 3'd7, dest: 5'd2, last: 1'b1, default: '0};
         end
         7'd30: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd2, dest: 5'd14, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd14, read_b: 5'd11, dest: 5'd11, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          demap_op = '{valid: 1'b1, slot: 2'd2, subcarrier: 1'b1, layer: 1'b1, read_x: 5'd5, read_d: 5'd12, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd2, dest: 5'd14, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd14, read_b: 5'd11, dest: 5'd11, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          demap_op = '{valid: 1'b1, slot: 3'd2, subcarrier: 1'b1, layer: 1'b1, read_x: 5'd5, read_d: 5'd12, default: '0};
         end
         7'd31: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd13, read_b: 5'd11, dest: 5'd15, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd10, read_b: 5'd11, dest: 5'd13, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd13, read_b: 5'd11, dest: 5'd15, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd10, read_b: 5'd11, dest: 5'd13, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
         end
         7'd32: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd8, read_b: 5'd8, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd1, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd2, read_b: 5'd2, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd8, read_b: 5'd8, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd1, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd2, read_b: 5'd2, default: '0};
         end
         7'd33: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b0, immediate: 2'd0, read_a: 5'd9, read_b: 5'd9, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd1, mode: 3'd4, negate: 1'b0, start: 1'b0, last: 1'b0, immediate: 2'd0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b0, immediate: 2'd0, read_a: 5'd9, read_b: 5'd9, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd1, mode: 3'd4, negate: 1'b0, start: 1'b0, last: 1'b0, immediate: 2'd0, default: '0};
         end
         7'd34: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd4, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, dest: 5'd3, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd1, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd14, read_b: 5'd14, dest: 5'd16, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b1, e_update: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd4, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, dest: 5'd3, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd1, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd14, read_b: 5'd14, dest: 5'd16, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b1, e_update: 1'b0, default: '0};
         end
         7'd35: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd10, read_b: 5'd3, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd1, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd2, read_b: 5'd8, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd10, read_b: 5'd3, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd1, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd2, read_b: 5'd8, default: '0};
         end
         7'd36: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd11, read_b: 5'd6, dest: 5'd5, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd1, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd14, read_b: 5'd9, dest: 5'd7, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd11, read_b: 5'd6, dest: 5'd5, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd1, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd14, read_b: 5'd9, dest: 5'd7, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
         end
         7'd37: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd15, read_b: 5'd3, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd7, read_b: 5'd5, dest: 5'd12, shift_source: 3'd6, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd15, read_b: 5'd3, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd7, read_b: 5'd5, dest: 5'd12, shift_source: 3'd6, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
         end
         7'd38: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd13, read_b: 5'd6, dest: 5'd2, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd1, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd3, read_a: 5'd16, dest: 5'd16, shift_source: 3'd0, shift_fixed: 7'sd15, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd13, read_b: 5'd6, dest: 5'd2, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd1, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd3, read_a: 5'd16, dest: 5'd16, shift_source: 3'd0, shift_fixed: 7'sd15, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
         end
         7'd39: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd3, read_b: 5'd16, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd1, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd16, read_b: 5'd8, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd3, read_b: 5'd16, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd1, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd16, read_b: 5'd8, default: '0};
         end
         7'd40: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd7, read_b: 5'd7, dest: 5'd7, shift_source: 3'd0, shift_fixed: 7'sd0, normalize: 1'b1, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd1, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd7, read_b: 5'd2, dest: 5'd14, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          demap_op = '{valid: 1'b1, slot: 2'd0, subcarrier: 1'b0, layer: 1'b0, read_x: 5'd5, read_d: 5'd4, default: '0};
-          sample_op = '{valid: 1'b1, slot: 2'd1, entry: 2'd0, dest: 5'd5, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd7, read_b: 5'd7, dest: 5'd7, shift_source: 3'd0, shift_fixed: 7'sd0, normalize: 1'b1, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd1, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd7, read_b: 5'd2, dest: 5'd14, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          demap_op = '{valid: 1'b1, slot: 3'd0, subcarrier: 1'b0, layer: 1'b0, read_x: 5'd5, read_d: 5'd4, default: '0};
+          sample_op = '{valid: 1'b1, slot: 3'd1, entry: 2'd0, dest: 5'd5, last: 1'b0, default: '0};
         end
         7'd41: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd16, read_b: 5'd9, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd1, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd3, read_b: 5'd2, default: '0};
-          sample_op = '{valid: 1'b1, slot: 2'd1, entry: 2'd1, dest: 5'd6, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd16, read_b: 5'd9, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd1, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd3, read_b: 5'd2, default: '0};
+          sample_op = '{valid: 1'b1, slot: 3'd1, entry: 2'd1, dest: 5'd6, last: 1'b0, default: '0};
         end
         7'd42: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd7, read_b: 5'd14, dest: 5'd15, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd1, mode: 3'd2, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd7, read_b: 5'd8, dest: 5'd13, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          demap_op = '{valid: 1'b1, slot: 2'd0, subcarrier: 1'b0, layer: 1'b1, read_x: 5'd2, read_d: 5'd12, default: '0};
-          sample_op = '{valid: 1'b1, slot: 2'd1, entry: 2'd2, dest: 5'd2, last: 1'b0, default: '0};
-          recip_op = '{valid: 1'b1, slot: 2'd1, kind: 2'd1, read: 5'd16, dest: 5'd1, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd7, read_b: 5'd14, dest: 5'd15, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd1, mode: 3'd2, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd7, read_b: 5'd8, dest: 5'd13, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          demap_op = '{valid: 1'b1, slot: 3'd0, subcarrier: 1'b0, layer: 1'b1, read_x: 5'd2, read_d: 5'd12, default: '0};
+          sample_op = '{valid: 1'b1, slot: 3'd1, entry: 2'd2, dest: 5'd2, last: 1'b0, default: '0};
+          recip_op = '{valid: 1'b1, slot: 3'd1, kind: 2'd1, read: 5'd16, dest: 5'd1, default: '0};
         end
         7'd43: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd3, read_b: 5'd14, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd1, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd3, read_a: 5'd3, dest: 5'd8, shift_source: 3'd0, shift_fixed: 7'sd15, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          sample_op = '{valid: 1'b1, slot: 2'd1, entry: 2'd3, dest: 5'd3, last: 1'b1, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd3, read_b: 5'd14, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd1, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd3, read_a: 5'd3, dest: 5'd8, shift_source: 3'd0, shift_fixed: 7'sd15, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          sample_op = '{valid: 1'b1, slot: 3'd1, entry: 2'd3, dest: 5'd3, last: 1'b1, default: '0};
         end
         7'd44: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd2, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd7, read_b: 5'd9, dest: 5'd10, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd15, read_b: 5'd0, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd2, entry: 3'd0, dest: 5'd8, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd2, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd7, read_b: 5'd9, dest: 5'd10, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd15, read_b: 5'd0, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd2, entry: 3'd0, dest: 5'd8, last: 1'b0, default: '0};
         end
         7'd45: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd2, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd8, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd0, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd13, read_b: 5'd1, dest: 5'd1, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd2, entry: 3'd4, dest: 5'd8, last: 1'b0, default: '0};
-          recip_op = '{valid: 1'b1, slot: 2'd1, kind: 2'd0, read: 5'd7, dest: 5'd11, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd2, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd8, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd0, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd13, read_b: 5'd1, dest: 5'd1, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd2, entry: 3'd4, dest: 5'd8, last: 1'b0, default: '0};
+          recip_op = '{valid: 1'b1, slot: 3'd1, kind: 2'd0, read: 5'd7, dest: 5'd11, default: '0};
         end
         7'd46: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd2, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd8, dest: 5'd8, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd10, read_b: 5'd0, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd2, entry: 3'd2, dest: 5'd0, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd2, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd8, dest: 5'd8, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd10, read_b: 5'd0, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd2, entry: 3'd2, dest: 5'd0, last: 1'b0, default: '0};
         end
         7'd47: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd2, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd0, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd11, read_b: 5'd1, dest: 5'd9, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd2, entry: 3'd6, dest: 5'd0, last: 1'b0, default: '0};
-          recip_op = '{valid: 1'b1, slot: 2'd1, kind: 2'd2, read: 5'd8, dest: 5'd1, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd2, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd0, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd11, read_b: 5'd1, dest: 5'd9, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd2, entry: 3'd6, dest: 5'd0, last: 1'b0, default: '0};
+          recip_op = '{valid: 1'b1, slot: 3'd1, kind: 2'd2, read: 5'd8, dest: 5'd1, default: '0};
         end
         7'd48: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd2, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd0, dest: 5'd9, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd7, read_b: 5'd1, dest: 5'd0, shift_source: 3'd5, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd2, entry: 3'd1, dest: 5'd0, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd2, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd0, dest: 5'd9, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd7, read_b: 5'd1, dest: 5'd0, shift_source: 3'd5, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd2, entry: 3'd1, dest: 5'd0, last: 1'b0, default: '0};
         end
         7'd49: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd2, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd0, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd2, entry: 3'd5, dest: 5'd0, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd2, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd0, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd2, entry: 3'd5, dest: 5'd0, last: 1'b0, default: '0};
         end
         7'd50: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd2, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd0, dest: 5'd4, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd2, entry: 3'd3, dest: 5'd0, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd2, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd0, dest: 5'd4, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd2, entry: 3'd3, dest: 5'd0, last: 1'b0, default: '0};
         end
         7'd51: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd2, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd14, read_b: 5'd11, dest: 5'd10, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          demap_op = '{valid: 1'b1, slot: 2'd0, subcarrier: 1'b1, layer: 1'b0, read_x: 5'd9, read_d: 5'd4, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd2, entry: 3'd7, dest: 5'd4, last: 1'b1, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd2, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd14, read_b: 5'd11, dest: 5'd10, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          demap_op = '{valid: 1'b1, slot: 3'd0, subcarrier: 1'b1, layer: 1'b0, read_x: 5'd9, read_d: 5'd4, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd2, entry: 3'd7, dest: 5'd4, last: 1'b1, default: '0};
         end
         7'd52: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd2, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd4, dest: 5'd14, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd15, read_b: 5'd11, dest: 5'd11, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          demap_op = '{valid: 1'b1, slot: 2'd0, subcarrier: 1'b1, layer: 1'b1, read_x: 5'd1, read_d: 5'd12, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd2, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd4, dest: 5'd14, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd15, read_b: 5'd11, dest: 5'd11, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          demap_op = '{valid: 1'b1, slot: 3'd0, subcarrier: 1'b1, layer: 1'b1, read_x: 5'd1, read_d: 5'd12, default: '0};
         end
         7'd53: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd13, read_b: 5'd11, dest: 5'd15, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd10, read_b: 5'd11, dest: 5'd13, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd13, read_b: 5'd11, dest: 5'd15, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd10, read_b: 5'd11, dest: 5'd13, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
         end
         7'd54: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd2, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd8, read_b: 5'd8, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd2, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd4, read_b: 5'd4, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd2, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd8, read_b: 5'd8, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd2, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd4, read_b: 5'd4, default: '0};
         end
         7'd55: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd2, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b0, immediate: 2'd0, read_a: 5'd9, read_b: 5'd9, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd2, mode: 3'd4, negate: 1'b0, start: 1'b0, last: 1'b0, immediate: 2'd0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd2, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b0, immediate: 2'd0, read_a: 5'd9, read_b: 5'd9, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd2, mode: 3'd4, negate: 1'b0, start: 1'b0, last: 1'b0, immediate: 2'd0, default: '0};
         end
         7'd56: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd2, mode: 3'd4, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, dest: 5'd5, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd2, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd14, read_b: 5'd14, dest: 5'd16, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b1, e_update: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd2, mode: 3'd4, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, dest: 5'd5, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd2, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd14, read_b: 5'd14, dest: 5'd16, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b1, e_update: 1'b0, default: '0};
         end
         7'd57: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd10, read_b: 5'd5, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd2, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd4, read_b: 5'd8, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd10, read_b: 5'd5, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd2, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd4, read_b: 5'd8, default: '0};
         end
         7'd58: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd11, read_b: 5'd6, dest: 5'd1, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd2, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd14, read_b: 5'd9, dest: 5'd7, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd11, read_b: 5'd6, dest: 5'd1, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd2, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd14, read_b: 5'd9, dest: 5'd7, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
         end
         7'd59: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd15, read_b: 5'd5, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd7, read_b: 5'd1, dest: 5'd12, shift_source: 3'd6, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd15, read_b: 5'd5, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd7, read_b: 5'd1, dest: 5'd12, shift_source: 3'd6, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
         end
         7'd60: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd13, read_b: 5'd6, dest: 5'd4, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd2, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd3, read_a: 5'd16, dest: 5'd16, shift_source: 3'd0, shift_fixed: 7'sd15, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd13, read_b: 5'd6, dest: 5'd4, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd2, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd3, read_a: 5'd16, dest: 5'd16, shift_source: 3'd0, shift_fixed: 7'sd15, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
         end
         7'd61: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd2, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd5, read_b: 5'd16, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd2, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd16, read_b: 5'd8, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd2, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd5, read_b: 5'd16, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd2, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd16, read_b: 5'd8, default: '0};
         end
         7'd62: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd2, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd7, read_b: 5'd7, dest: 5'd9, shift_source: 3'd0, shift_fixed: 7'sd0, normalize: 1'b1, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd2, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd7, read_b: 5'd4, dest: 5'd8, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          demap_op = '{valid: 1'b1, slot: 2'd1, subcarrier: 1'b0, layer: 1'b0, read_x: 5'd1, read_d: 5'd0, default: '0};
-          sample_op = '{valid: 1'b1, slot: 2'd2, entry: 2'd0, dest: 5'd1, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd2, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd7, read_b: 5'd7, dest: 5'd9, shift_source: 3'd0, shift_fixed: 7'sd0, normalize: 1'b1, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd2, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd7, read_b: 5'd4, dest: 5'd8, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          demap_op = '{valid: 1'b1, slot: 3'd1, subcarrier: 1'b0, layer: 1'b0, read_x: 5'd1, read_d: 5'd0, default: '0};
+          sample_op = '{valid: 1'b1, slot: 3'd2, entry: 2'd0, dest: 5'd1, last: 1'b0, default: '0};
         end
         7'd63: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd2, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd16, read_b: 5'd9, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd2, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd5, read_b: 5'd4, default: '0};
-          sample_op = '{valid: 1'b1, slot: 2'd2, entry: 2'd1, dest: 5'd6, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd2, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd16, read_b: 5'd9, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd2, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd5, read_b: 5'd4, default: '0};
+          sample_op = '{valid: 1'b1, slot: 3'd2, entry: 2'd1, dest: 5'd6, last: 1'b0, default: '0};
         end
         7'd64: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd2, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd7, read_b: 5'd14, dest: 5'd14, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd2, mode: 3'd2, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd7, read_b: 5'd8, dest: 5'd13, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          demap_op = '{valid: 1'b1, slot: 2'd1, subcarrier: 1'b0, layer: 1'b1, read_x: 5'd4, read_d: 5'd12, default: '0};
-          sample_op = '{valid: 1'b1, slot: 2'd2, entry: 2'd2, dest: 5'd4, last: 1'b0, default: '0};
-          recip_op = '{valid: 1'b1, slot: 2'd2, kind: 2'd1, read: 5'd16, dest: 5'd3, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd2, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd7, read_b: 5'd14, dest: 5'd14, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd2, mode: 3'd2, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd7, read_b: 5'd8, dest: 5'd13, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          demap_op = '{valid: 1'b1, slot: 3'd1, subcarrier: 1'b0, layer: 1'b1, read_x: 5'd4, read_d: 5'd12, default: '0};
+          sample_op = '{valid: 1'b1, slot: 3'd2, entry: 2'd2, dest: 5'd4, last: 1'b0, default: '0};
+          recip_op = '{valid: 1'b1, slot: 3'd2, kind: 2'd1, read: 5'd16, dest: 5'd3, default: '0};
         end
         7'd65: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd2, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd5, read_b: 5'd14, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd2, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd3, read_a: 5'd5, dest: 5'd7, shift_source: 3'd0, shift_fixed: 7'sd15, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          sample_op = '{valid: 1'b1, slot: 2'd2, entry: 2'd3, dest: 5'd5, last: 1'b1, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd2, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd5, read_b: 5'd14, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd2, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd3, read_a: 5'd5, dest: 5'd7, shift_source: 3'd0, shift_fixed: 7'sd15, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          sample_op = '{valid: 1'b1, slot: 3'd2, entry: 2'd3, dest: 5'd5, last: 1'b1, default: '0};
         end
         default: begin
         end
@@ -670,143 +673,327 @@ module slrx_eq_program
       solo_estimate_op = '0;
       solo_sample_op = '0;
       solo_demap_op = '0;
-      case (solo_row)
-        7'd0: begin
-          solo_estimate_op = '{valid: 1'b1, slot: 2'd3, entry: 3'd0, dest: 5'd0, last: 1'b0, default: '0};
-        end
-        7'd1: begin
-          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd0, default: '0};
-          solo_estimate_op = '{valid: 1'b1, slot: 2'd3, entry: 3'd4, dest: 5'd0, last: 1'b0, default: '0};
-        end
-        7'd2: begin
-          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd0, dest: 5'd0, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
-          solo_estimate_op = '{valid: 1'b1, slot: 2'd3, entry: 3'd2, dest: 5'd0, last: 1'b0, default: '0};
-        end
-        7'd3: begin
-          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd0, default: '0};
-          solo_estimate_op = '{valid: 1'b1, slot: 2'd3, entry: 3'd6, dest: 5'd0, last: 1'b0, default: '0};
-        end
-        7'd4: begin
-          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd0, dest: 5'd1, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
-          solo_estimate_op = '{valid: 1'b1, slot: 2'd3, entry: 3'd1, dest: 5'd0, last: 1'b0, default: '0};
-        end
-        7'd5: begin
-          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd0, default: '0};
-          solo_estimate_op = '{valid: 1'b1, slot: 2'd3, entry: 3'd5, dest: 5'd1, last: 1'b0, default: '0};
-        end
-        7'd6: begin
-          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd1, dest: 5'd2, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
-          solo_estimate_op = '{valid: 1'b1, slot: 2'd3, entry: 3'd3, dest: 5'd1, last: 1'b0, default: '0};
-        end
-        7'd7: begin
-          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd1, default: '0};
-          solo_estimate_op = '{valid: 1'b1, slot: 2'd3, entry: 3'd7, dest: 5'd2, last: 1'b1, default: '0};
-        end
-        7'd8: begin
-          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd2, dest: 5'd3, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
-        end
-        7'd10: begin
-          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd0, read_b: 5'd0, default: '0};
-          solo_cmac_op[1] = '{valid: 1'b1, slot: 2'd3, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd2, read_b: 5'd2, default: '0};
-        end
-        7'd11: begin
-          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b0, immediate: 2'd0, read_a: 5'd1, read_b: 5'd1, default: '0};
-          solo_cmac_op[1] = '{valid: 1'b1, slot: 2'd3, mode: 3'd4, negate: 1'b0, start: 1'b0, last: 1'b0, immediate: 2'd0, default: '0};
-        end
-        7'd12: begin
-          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd4, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, dest: 5'd4, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          solo_cmac_op[1] = '{valid: 1'b1, slot: 2'd3, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd3, read_b: 5'd3, dest: 5'd6, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b1, e_update: 1'b0, default: '0};
-        end
-        7'd13: begin
-          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd2, read_b: 5'd0, default: '0};
-        end
-        7'd14: begin
-          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd3, read_b: 5'd1, dest: 5'd5, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-        end
-        7'd16: begin
-          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd3, read_a: 5'd6, dest: 5'd6, shift_source: 3'd0, shift_fixed: 7'sd15, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          solo_cmac_op[1] = '{valid: 1'b1, slot: 2'd3, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd3, read_a: 5'd4, dest: 5'd2, shift_source: 3'd0, shift_fixed: 7'sd15, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-        end
-        7'd17: begin
-          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd4, read_b: 5'd6, default: '0};
-          solo_cmac_op[1] = '{valid: 1'b1, slot: 2'd3, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd6, read_b: 5'd0, default: '0};
-        end
-        7'd18: begin
-          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd5, read_b: 5'd5, dest: 5'd3, shift_source: 3'd0, shift_fixed: 7'sd0, normalize: 1'b1, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          solo_cmac_op[1] = '{valid: 1'b1, slot: 2'd3, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd5, read_b: 5'd2, dest: 5'd0, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-        end
-        7'd19: begin
-          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd6, read_b: 5'd1, default: '0};
-          solo_cmac_op[1] = '{valid: 1'b1, slot: 2'd3, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd4, read_b: 5'd2, default: '0};
-        end
-        7'd20: begin
-          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd5, read_b: 5'd3, dest: 5'd1, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          solo_cmac_op[1] = '{valid: 1'b1, slot: 2'd3, mode: 3'd2, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd5, read_b: 5'd0, dest: 5'd2, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          solo_recip_op = '{valid: 1'b1, slot: 2'd3, kind: 2'd1, read: 5'd6, dest: 5'd5, default: '0};
-        end
-        7'd21: begin
-          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd4, read_b: 5'd3, default: '0};
-          solo_recip_op = '{valid: 1'b1, slot: 2'd3, kind: 2'd2, read: 5'd2, dest: 5'd5, default: '0};
-        end
-        7'd22: begin
-          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd2, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd5, read_b: 5'd1, dest: 5'd4, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-        end
-        7'd23: begin
-          solo_recip_op = '{valid: 1'b1, slot: 2'd3, kind: 2'd0, read: 5'd3, dest: 5'd3, default: '0};
-        end
-        7'd26: begin
-          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd3, read_b: 5'd5, dest: 5'd1, shift_source: 3'd5, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-        end
-        7'd27: begin
-          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd3, read_b: 5'd5, dest: 5'd3, shift_source: 3'd6, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-        end
-        7'd29: begin
-          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd0, read_b: 5'd3, dest: 5'd4, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          solo_cmac_op[1] = '{valid: 1'b1, slot: 2'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd1, read_b: 5'd3, dest: 5'd0, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-        end
-        7'd30: begin
-          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd2, read_b: 5'd3, dest: 5'd5, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          solo_cmac_op[1] = '{valid: 1'b1, slot: 2'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd4, read_b: 5'd3, dest: 5'd2, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-        end
-        7'd32: begin
-          solo_sample_op = '{valid: 1'b1, slot: 2'd3, entry: 2'd0, dest: 5'd6, last: 1'b0, default: '0};
-        end
-        7'd33: begin
-          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd4, read_b: 5'd6, default: '0};
-          solo_sample_op = '{valid: 1'b1, slot: 2'd3, entry: 2'd1, dest: 5'd7, last: 1'b0, default: '0};
-        end
-        7'd34: begin
-          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd0, read_b: 5'd7, dest: 5'd0, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          solo_cmac_op[1] = '{valid: 1'b1, slot: 2'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd5, read_b: 5'd6, default: '0};
-          solo_sample_op = '{valid: 1'b1, slot: 2'd3, entry: 2'd2, dest: 5'd6, last: 1'b0, default: '0};
-        end
-        7'd35: begin
-          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd4, read_b: 5'd6, default: '0};
-          solo_cmac_op[1] = '{valid: 1'b1, slot: 2'd3, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd2, read_b: 5'd7, dest: 5'd5, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          solo_sample_op = '{valid: 1'b1, slot: 2'd3, entry: 2'd3, dest: 5'd4, last: 1'b1, default: '0};
-        end
-        7'd36: begin
-          solo_cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd0, read_b: 5'd4, dest: 5'd5, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          solo_cmac_op[1] = '{valid: 1'b1, slot: 2'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd5, read_b: 5'd6, default: '0};
-        end
-        7'd37: begin
-          solo_cmac_op[1] = '{valid: 1'b1, slot: 2'd3, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd2, read_b: 5'd4, dest: 5'd1, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-        end
-        7'd38: begin
-          solo_demap_op = '{valid: 1'b1, slot: 2'd3, subcarrier: 1'b0, layer: 1'b0, read_x: 5'd0, read_d: 5'd1, default: '0};
-        end
-        7'd39: begin
-          solo_demap_op = '{valid: 1'b1, slot: 2'd3, subcarrier: 1'b0, layer: 1'b1, read_x: 5'd5, read_d: 5'd3, default: '0};
-        end
-        7'd40: begin
-          solo_demap_op = '{valid: 1'b1, slot: 2'd3, subcarrier: 1'b1, layer: 1'b0, read_x: 5'd5, read_d: 5'd1, default: '0};
-        end
-        7'd41: begin
-          solo_demap_op = '{valid: 1'b1, slot: 2'd3, subcarrier: 1'b1, layer: 1'b1, read_x: 5'd1, read_d: 5'd3, default: '0};
-        end
-        default: begin
-        end
-      endcase
+      solo_second_estimate_op = '0;
+      if (duo) begin
+        case (solo_row)
+          7'd0: begin
+            solo_estimate_op = '{valid: 1'b1, slot: 3'd3, entry: 3'd0, dest: 5'd1, last: 1'b0, default: '0};
+            solo_second_estimate_op = '{valid: 1'b1, slot: 3'd3, entry: 3'd4, dest: 5'd0, last: 1'b0, default: '0};
+          end
+          7'd1: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd1, default: '0};
+            solo_estimate_op = '{valid: 1'b1, slot: 3'd3, entry: 3'd2, dest: 5'd2, last: 1'b0, default: '0};
+            solo_second_estimate_op = '{valid: 1'b1, slot: 3'd3, entry: 3'd6, dest: 5'd1, last: 1'b0, default: '0};
+          end
+          7'd2: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd0, dest: 5'd0, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
+            solo_cmac_op[1] = '{valid: 1'b1, slot: 3'd3, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd2, default: '0};
+            solo_estimate_op = '{valid: 1'b1, slot: 3'd3, entry: 3'd1, dest: 5'd2, last: 1'b0, default: '0};
+            solo_second_estimate_op = '{valid: 1'b1, slot: 3'd3, entry: 3'd5, dest: 5'd0, last: 1'b0, default: '0};
+          end
+          7'd3: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd2, default: '0};
+            solo_cmac_op[1] = '{valid: 1'b1, slot: 3'd3, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd1, dest: 5'd2, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
+            solo_estimate_op = '{valid: 1'b1, slot: 3'd3, entry: 3'd3, dest: 5'd2, last: 1'b1, default: '0};
+            solo_second_estimate_op = '{valid: 1'b1, slot: 3'd3, entry: 3'd7, dest: 5'd1, last: 1'b1, default: '0};
+          end
+          7'd4: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd0, dest: 5'd1, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
+            solo_cmac_op[1] = '{valid: 1'b1, slot: 3'd3, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd2, default: '0};
+          end
+          7'd5: begin
+            solo_cmac_op[1] = '{valid: 1'b1, slot: 3'd3, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd1, dest: 5'd4, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
+            solo_estimate_op = '{valid: 1'b1, slot: 3'd4, entry: 3'd0, dest: 5'd2, last: 1'b0, default: '0};
+            solo_second_estimate_op = '{valid: 1'b1, slot: 3'd4, entry: 3'd4, dest: 5'd1, last: 1'b0, default: '0};
+          end
+          7'd6: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd4, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd2, default: '0};
+            solo_estimate_op = '{valid: 1'b1, slot: 3'd4, entry: 3'd2, dest: 5'd4, last: 1'b0, default: '0};
+            solo_second_estimate_op = '{valid: 1'b1, slot: 3'd4, entry: 3'd6, dest: 5'd3, last: 1'b0, default: '0};
+          end
+          7'd7: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd4, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd1, dest: 5'd3, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
+            solo_cmac_op[1] = '{valid: 1'b1, slot: 3'd4, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd4, default: '0};
+            solo_estimate_op = '{valid: 1'b1, slot: 3'd4, entry: 3'd1, dest: 5'd4, last: 1'b0, default: '0};
+            solo_second_estimate_op = '{valid: 1'b1, slot: 3'd4, entry: 3'd5, dest: 5'd5, last: 1'b0, default: '0};
+          end
+          7'd8: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd4, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd4, default: '0};
+            solo_cmac_op[1] = '{valid: 1'b1, slot: 3'd4, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd3, dest: 5'd5, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
+            solo_estimate_op = '{valid: 1'b1, slot: 3'd4, entry: 3'd3, dest: 5'd6, last: 1'b1, default: '0};
+            solo_second_estimate_op = '{valid: 1'b1, slot: 3'd4, entry: 3'd7, dest: 5'd3, last: 1'b1, default: '0};
+          end
+          7'd9: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd4, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd5, dest: 5'd6, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
+            solo_cmac_op[1] = '{valid: 1'b1, slot: 3'd4, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd6, default: '0};
+          end
+          7'd10: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd0, read_b: 5'd0, default: '0};
+            solo_cmac_op[1] = '{valid: 1'b1, slot: 3'd4, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd3, dest: 5'd7, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
+          end
+          7'd11: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b0, immediate: 2'd0, read_a: 5'd2, read_b: 5'd2, default: '0};
+            solo_cmac_op[1] = '{valid: 1'b1, slot: 3'd3, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd1, read_b: 5'd0, default: '0};
+          end
+          7'd12: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd4, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, dest: 5'd9, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+            solo_cmac_op[1] = '{valid: 1'b1, slot: 3'd3, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd4, read_b: 5'd2, dest: 5'd8, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          end
+          7'd13: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd4, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd3, read_b: 5'd3, default: '0};
+            solo_cmac_op[1] = '{valid: 1'b1, slot: 3'd3, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd1, read_b: 5'd1, default: '0};
+          end
+          7'd14: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd4, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b0, immediate: 2'd0, read_a: 5'd5, read_b: 5'd5, default: '0};
+            solo_cmac_op[1] = '{valid: 1'b1, slot: 3'd3, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b0, immediate: 2'd0, read_a: 5'd4, read_b: 5'd4, default: '0};
+          end
+          7'd15: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd4, mode: 3'd4, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, dest: 5'd11, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+            solo_cmac_op[1] = '{valid: 1'b1, slot: 3'd3, mode: 3'd4, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, dest: 5'd10, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b1, e_update: 1'b0, default: '0};
+          end
+          7'd16: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd4, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd6, read_b: 5'd3, default: '0};
+            solo_cmac_op[1] = '{valid: 1'b1, slot: 3'd4, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd6, read_b: 5'd6, default: '0};
+          end
+          7'd17: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd4, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd7, read_b: 5'd5, dest: 5'd0, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+            solo_cmac_op[1] = '{valid: 1'b1, slot: 3'd4, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b0, immediate: 2'd0, read_a: 5'd7, read_b: 5'd7, default: '0};
+          end
+          7'd18: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd1, negate: 1'b1, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd8, read_b: 5'd8, default: '0};
+            solo_cmac_op[1] = '{valid: 1'b1, slot: 3'd4, mode: 3'd4, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, dest: 5'd4, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b1, e_update: 1'b0, default: '0};
+          end
+          7'd19: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd9, read_b: 5'd10, dest: 5'd1, shift_source: 3'd0, shift_fixed: 7'sd0, normalize: 1'b1, single_constant: 1'b0, e_update: 1'b0, default: '0};
+            solo_cmac_op[1] = '{valid: 1'b1, slot: 3'd3, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd10, read_b: 5'd2, default: '0};
+          end
+          7'd20: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd10, read_b: 5'd0, default: '0};
+            solo_cmac_op[1] = '{valid: 1'b1, slot: 3'd3, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd8, read_b: 5'd4, dest: 5'd2, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          end
+          7'd21: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd8, read_b: 5'd1, dest: 5'd3, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+            solo_cmac_op[1] = '{valid: 1'b1, slot: 3'd4, mode: 3'd1, negate: 1'b1, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd0, read_b: 5'd0, default: '0};
+          end
+          7'd22: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd3, read_a: 5'd10, dest: 5'd0, shift_source: 3'd0, shift_fixed: 7'sd15, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+            solo_cmac_op[1] = '{valid: 1'b1, slot: 3'd4, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd11, read_b: 5'd4, dest: 5'd0, shift_source: 3'd0, shift_fixed: 7'sd0, normalize: 1'b1, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          end
+          7'd23: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd4, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd4, read_b: 5'd3, default: '0};
+            solo_cmac_op[1] = '{valid: 1'b1, slot: 3'd4, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd4, read_b: 5'd5, default: '0};
+          end
+          7'd24: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd4, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd0, read_b: 5'd6, dest: 5'd4, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+            solo_cmac_op[1] = '{valid: 1'b1, slot: 3'd4, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd0, read_b: 5'd7, dest: 5'd5, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+            solo_recip_op = '{valid: 1'b1, slot: 3'd3, kind: 2'd0, read: 5'd1, dest: 5'd6, default: '0};
+          end
+          7'd25: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd4, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd3, read_a: 5'd4, dest: 5'd6, shift_source: 3'd0, shift_fixed: 7'sd15, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          end
+          7'd26: begin
+            solo_recip_op = '{valid: 1'b1, slot: 3'd3, kind: 2'd1, read: 5'd0, dest: 5'd6, default: '0};
+          end
+          7'd27: begin
+            solo_recip_op = '{valid: 1'b1, slot: 3'd4, kind: 2'd0, read: 5'd0, dest: 5'd6, default: '0};
+          end
+          7'd29: begin
+            solo_recip_op = '{valid: 1'b1, slot: 3'd4, kind: 2'd1, read: 5'd6, dest: 5'd3, default: '0};
+          end
+          7'd30: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd3, read_b: 5'd6, dest: 5'd6, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+            solo_cmac_op[1] = '{valid: 1'b1, slot: 3'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd2, read_b: 5'd6, dest: 5'd4, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+            solo_sample_op = '{valid: 1'b1, slot: 3'd3, entry: 2'd2, dest: 5'd2, last: 1'b0, default: '0};
+          end
+          7'd31: begin
+            solo_sample_op = '{valid: 1'b1, slot: 3'd3, entry: 2'd0, dest: 5'd3, last: 1'b0, default: '0};
+          end
+          7'd32: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd1, read_b: 5'd6, dest: 5'd1, shift_source: 3'd5, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+            solo_sample_op = '{valid: 1'b1, slot: 3'd3, entry: 2'd3, dest: 5'd1, last: 1'b0, default: '0};
+          end
+          7'd33: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd4, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd5, read_b: 5'd6, dest: 5'd0, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+            solo_cmac_op[1] = '{valid: 1'b1, slot: 3'd4, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd4, read_b: 5'd6, dest: 5'd5, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+            solo_sample_op = '{valid: 1'b1, slot: 3'd3, entry: 2'd1, dest: 5'd5, last: 1'b1, default: '0};
+          end
+          7'd34: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd6, read_b: 5'd2, default: '0};
+            solo_cmac_op[1] = '{valid: 1'b1, slot: 3'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd6, read_b: 5'd3, default: '0};
+            solo_sample_op = '{valid: 1'b1, slot: 3'd4, entry: 2'd2, dest: 5'd2, last: 1'b0, default: '0};
+          end
+          7'd35: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd4, read_b: 5'd1, dest: 5'd0, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+            solo_cmac_op[1] = '{valid: 1'b1, slot: 3'd3, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd4, read_b: 5'd5, dest: 5'd2, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+            solo_sample_op = '{valid: 1'b1, slot: 3'd4, entry: 2'd0, dest: 5'd4, last: 1'b0, default: '0};
+          end
+          7'd36: begin
+            solo_cmac_op[1] = '{valid: 1'b1, slot: 3'd4, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd0, read_b: 5'd3, dest: 5'd3, shift_source: 3'd5, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+            solo_sample_op = '{valid: 1'b1, slot: 3'd4, entry: 2'd3, dest: 5'd3, last: 1'b0, default: '0};
+          end
+          7'd37: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd4, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd5, read_b: 5'd2, default: '0};
+            solo_cmac_op[1] = '{valid: 1'b1, slot: 3'd4, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd5, read_b: 5'd4, default: '0};
+            solo_sample_op = '{valid: 1'b1, slot: 3'd4, entry: 2'd1, dest: 5'd2, last: 1'b1, default: '0};
+          end
+          7'd38: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd4, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd0, read_b: 5'd3, dest: 5'd1, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+            solo_cmac_op[1] = '{valid: 1'b1, slot: 3'd4, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd0, read_b: 5'd2, dest: 5'd5, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          end
+          7'd39: begin
+            solo_demap_op = '{valid: 1'b1, slot: 3'd3, subcarrier: 1'b0, layer: 1'b0, read_x: 5'd2, read_d: 5'd1, default: '0};
+          end
+          7'd40: begin
+            solo_demap_op = '{valid: 1'b1, slot: 3'd3, subcarrier: 1'b1, layer: 1'b0, read_x: 5'd0, read_d: 5'd1, default: '0};
+          end
+          7'd42: begin
+            solo_demap_op = '{valid: 1'b1, slot: 3'd4, subcarrier: 1'b0, layer: 1'b0, read_x: 5'd5, read_d: 5'd3, default: '0};
+          end
+          7'd43: begin
+            solo_demap_op = '{valid: 1'b1, slot: 3'd4, subcarrier: 1'b1, layer: 1'b0, read_x: 5'd1, read_d: 5'd3, default: '0};
+          end
+          default: begin
+          end
+        endcase
+      end else begin
+        case (solo_row)
+          7'd0: begin
+            solo_estimate_op = '{valid: 1'b1, slot: 3'd3, entry: 3'd0, dest: 5'd0, last: 1'b0, default: '0};
+          end
+          7'd1: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd0, default: '0};
+            solo_estimate_op = '{valid: 1'b1, slot: 3'd3, entry: 3'd4, dest: 5'd0, last: 1'b0, default: '0};
+          end
+          7'd2: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd0, dest: 5'd0, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
+            solo_estimate_op = '{valid: 1'b1, slot: 3'd3, entry: 3'd2, dest: 5'd0, last: 1'b0, default: '0};
+          end
+          7'd3: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd0, default: '0};
+            solo_estimate_op = '{valid: 1'b1, slot: 3'd3, entry: 3'd6, dest: 5'd0, last: 1'b0, default: '0};
+          end
+          7'd4: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd0, dest: 5'd1, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
+            solo_estimate_op = '{valid: 1'b1, slot: 3'd3, entry: 3'd1, dest: 5'd0, last: 1'b0, default: '0};
+          end
+          7'd5: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd0, default: '0};
+            solo_estimate_op = '{valid: 1'b1, slot: 3'd3, entry: 3'd5, dest: 5'd1, last: 1'b0, default: '0};
+          end
+          7'd6: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd1, dest: 5'd2, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
+            solo_estimate_op = '{valid: 1'b1, slot: 3'd3, entry: 3'd3, dest: 5'd1, last: 1'b0, default: '0};
+          end
+          7'd7: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd1, default: '0};
+            solo_estimate_op = '{valid: 1'b1, slot: 3'd3, entry: 3'd7, dest: 5'd2, last: 1'b1, default: '0};
+          end
+          7'd8: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd2, dest: 5'd3, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
+          end
+          7'd10: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd0, read_b: 5'd0, default: '0};
+            solo_cmac_op[1] = '{valid: 1'b1, slot: 3'd3, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd2, read_b: 5'd2, default: '0};
+          end
+          7'd11: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b0, immediate: 2'd0, read_a: 5'd1, read_b: 5'd1, default: '0};
+            solo_cmac_op[1] = '{valid: 1'b1, slot: 3'd3, mode: 3'd4, negate: 1'b0, start: 1'b0, last: 1'b0, immediate: 2'd0, default: '0};
+          end
+          7'd12: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd4, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, dest: 5'd4, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+            solo_cmac_op[1] = '{valid: 1'b1, slot: 3'd3, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd3, read_b: 5'd3, dest: 5'd6, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b1, e_update: 1'b0, default: '0};
+          end
+          7'd13: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd2, read_b: 5'd0, default: '0};
+          end
+          7'd14: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd3, read_b: 5'd1, dest: 5'd5, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          end
+          7'd16: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd3, read_a: 5'd6, dest: 5'd6, shift_source: 3'd0, shift_fixed: 7'sd15, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+            solo_cmac_op[1] = '{valid: 1'b1, slot: 3'd3, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd3, read_a: 5'd4, dest: 5'd2, shift_source: 3'd0, shift_fixed: 7'sd15, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          end
+          7'd17: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd4, read_b: 5'd6, default: '0};
+            solo_cmac_op[1] = '{valid: 1'b1, slot: 3'd3, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd6, read_b: 5'd0, default: '0};
+          end
+          7'd18: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd5, read_b: 5'd5, dest: 5'd3, shift_source: 3'd0, shift_fixed: 7'sd0, normalize: 1'b1, single_constant: 1'b0, e_update: 1'b0, default: '0};
+            solo_cmac_op[1] = '{valid: 1'b1, slot: 3'd3, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd5, read_b: 5'd2, dest: 5'd0, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          end
+          7'd19: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd6, read_b: 5'd1, default: '0};
+            solo_cmac_op[1] = '{valid: 1'b1, slot: 3'd3, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd4, read_b: 5'd2, default: '0};
+          end
+          7'd20: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd5, read_b: 5'd3, dest: 5'd1, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+            solo_cmac_op[1] = '{valid: 1'b1, slot: 3'd3, mode: 3'd2, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd5, read_b: 5'd0, dest: 5'd2, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+            solo_recip_op = '{valid: 1'b1, slot: 3'd3, kind: 2'd1, read: 5'd6, dest: 5'd5, default: '0};
+          end
+          7'd21: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd4, read_b: 5'd3, default: '0};
+            solo_recip_op = '{valid: 1'b1, slot: 3'd3, kind: 2'd2, read: 5'd2, dest: 5'd5, default: '0};
+          end
+          7'd22: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd2, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd5, read_b: 5'd1, dest: 5'd4, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          end
+          7'd23: begin
+            solo_recip_op = '{valid: 1'b1, slot: 3'd3, kind: 2'd0, read: 5'd3, dest: 5'd3, default: '0};
+          end
+          7'd26: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd3, read_b: 5'd5, dest: 5'd1, shift_source: 3'd5, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          end
+          7'd27: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd3, read_b: 5'd5, dest: 5'd3, shift_source: 3'd6, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          end
+          7'd29: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd0, read_b: 5'd3, dest: 5'd4, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+            solo_cmac_op[1] = '{valid: 1'b1, slot: 3'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd1, read_b: 5'd3, dest: 5'd0, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          end
+          7'd30: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd2, read_b: 5'd3, dest: 5'd5, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+            solo_cmac_op[1] = '{valid: 1'b1, slot: 3'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd4, read_b: 5'd3, dest: 5'd2, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          end
+          7'd32: begin
+            solo_sample_op = '{valid: 1'b1, slot: 3'd3, entry: 2'd0, dest: 5'd6, last: 1'b0, default: '0};
+          end
+          7'd33: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd4, read_b: 5'd6, default: '0};
+            solo_sample_op = '{valid: 1'b1, slot: 3'd3, entry: 2'd1, dest: 5'd7, last: 1'b0, default: '0};
+          end
+          7'd34: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd0, read_b: 5'd7, dest: 5'd0, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+            solo_cmac_op[1] = '{valid: 1'b1, slot: 3'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd5, read_b: 5'd6, default: '0};
+            solo_sample_op = '{valid: 1'b1, slot: 3'd3, entry: 2'd2, dest: 5'd6, last: 1'b0, default: '0};
+          end
+          7'd35: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd4, read_b: 5'd6, default: '0};
+            solo_cmac_op[1] = '{valid: 1'b1, slot: 3'd3, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd2, read_b: 5'd7, dest: 5'd5, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+            solo_sample_op = '{valid: 1'b1, slot: 3'd3, entry: 2'd3, dest: 5'd4, last: 1'b1, default: '0};
+          end
+          7'd36: begin
+            solo_cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd0, read_b: 5'd4, dest: 5'd5, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+            solo_cmac_op[1] = '{valid: 1'b1, slot: 3'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd5, read_b: 5'd6, default: '0};
+          end
+          7'd37: begin
+            solo_cmac_op[1] = '{valid: 1'b1, slot: 3'd3, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd2, read_b: 5'd4, dest: 5'd1, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          end
+          7'd38: begin
+            solo_demap_op = '{valid: 1'b1, slot: 3'd3, subcarrier: 1'b0, layer: 1'b0, read_x: 5'd0, read_d: 5'd1, default: '0};
+          end
+          7'd39: begin
+            solo_demap_op = '{valid: 1'b1, slot: 3'd3, subcarrier: 1'b0, layer: 1'b1, read_x: 5'd5, read_d: 5'd3, default: '0};
+          end
+          7'd40: begin
+            solo_demap_op = '{valid: 1'b1, slot: 3'd3, subcarrier: 1'b1, layer: 1'b0, read_x: 5'd5, read_d: 5'd1, default: '0};
+          end
+          7'd41: begin
+            solo_demap_op = '{valid: 1'b1, slot: 3'd3, subcarrier: 1'b1, layer: 1'b1, read_x: 5'd1, read_d: 5'd3, default: '0};
+          end
+          default: begin
+          end
+        endcase
+      end
     end
   end else if (NUM_CMAC == 3) begin : g_cmac3
     always_comb begin
@@ -819,360 +1006,360 @@ module slrx_eq_program
       demap_op = '0;
       case (row)
         7'd0: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd2, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd4, read_b: 5'd10, dest: 5'd10, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd1, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd11, read_b: 5'd6, dest: 5'd12, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd1, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd12, read_b: 5'd6, dest: 5'd19, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd0, entry: 3'd0, dest: 5'd4, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd2, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd4, read_b: 5'd10, dest: 5'd10, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd1, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd11, read_b: 5'd6, dest: 5'd12, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd1, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd12, read_b: 5'd6, dest: 5'd19, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd0, entry: 3'd0, dest: 5'd4, last: 1'b0, default: '0};
         end
         7'd1: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd2, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd18, read_b: 5'd10, dest: 5'd11, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd2, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd17, read_b: 5'd10, dest: 5'd16, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd2, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd16, read_b: 5'd10, dest: 5'd12, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd0, entry: 3'd4, dest: 5'd10, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd2, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd18, read_b: 5'd10, dest: 5'd11, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd2, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd17, read_b: 5'd10, dest: 5'd16, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd2, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd16, read_b: 5'd10, dest: 5'd12, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd0, entry: 3'd4, dest: 5'd10, last: 1'b0, default: '0};
         end
         7'd2: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd17, read_b: 5'd18, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd0, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd4, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd3, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd3, read_a: 5'd18, dest: 5'd14, shift_source: 3'd0, shift_fixed: 7'sd15, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd0, entry: 3'd2, dest: 5'd11, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd17, read_b: 5'd18, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd0, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd4, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd3, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd3, read_a: 5'd18, dest: 5'd14, shift_source: 3'd0, shift_fixed: 7'sd15, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd0, entry: 3'd2, dest: 5'd11, last: 1'b0, default: '0};
         end
         7'd3: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd6, read_b: 5'd6, dest: 5'd3, shift_source: 3'd0, shift_fixed: 7'sd0, normalize: 1'b1, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd0, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd10, dest: 5'd2, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd0, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd11, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd0, entry: 3'd6, dest: 5'd11, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd6, read_b: 5'd6, dest: 5'd3, shift_source: 3'd0, shift_fixed: 7'sd0, normalize: 1'b1, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd0, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd10, dest: 5'd2, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd0, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd11, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd0, entry: 3'd6, dest: 5'd11, last: 1'b0, default: '0};
         end
         7'd4: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd2, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd10, read_b: 5'd14, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd3, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd18, read_b: 5'd5, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd0, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd11, dest: 5'd0, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
-          demap_op = '{valid: 1'b1, slot: 2'd1, subcarrier: 1'b1, layer: 1'b0, read_x: 5'd12, read_d: 5'd3, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd0, entry: 3'd1, dest: 5'd3, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd2, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd10, read_b: 5'd14, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd3, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd18, read_b: 5'd5, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd0, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd11, dest: 5'd0, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
+          demap_op = '{valid: 1'b1, slot: 3'd1, subcarrier: 1'b1, layer: 1'b0, read_x: 5'd12, read_d: 5'd3, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd0, entry: 3'd1, dest: 5'd3, last: 1'b0, default: '0};
         end
         7'd5: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd2, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd11, read_b: 5'd15, dest: 5'd13, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd3, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd6, read_b: 5'd0, dest: 5'd5, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd2, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd16, read_b: 5'd14, default: '0};
-          demap_op = '{valid: 1'b1, slot: 2'd1, subcarrier: 1'b1, layer: 1'b1, read_x: 5'd19, read_d: 5'd13, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd0, entry: 3'd5, dest: 5'd13, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd2, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd11, read_b: 5'd15, dest: 5'd13, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd3, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd6, read_b: 5'd0, dest: 5'd5, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd2, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd16, read_b: 5'd14, default: '0};
+          demap_op = '{valid: 1'b1, slot: 3'd1, subcarrier: 1'b1, layer: 1'b1, read_x: 5'd19, read_d: 5'd13, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd0, entry: 3'd5, dest: 5'd13, last: 1'b0, default: '0};
         end
         7'd6: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd2, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd2, read_b: 5'd20, dest: 5'd13, shift_source: 3'd6, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd0, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd3, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd2, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd12, read_b: 5'd15, dest: 5'd9, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd0, entry: 3'd3, dest: 5'd3, last: 1'b0, default: '0};
-          recip_op = '{valid: 1'b1, slot: 2'd3, kind: 2'd1, read: 5'd14, dest: 5'd19, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd2, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd2, read_b: 5'd20, dest: 5'd13, shift_source: 3'd6, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd0, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd3, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd2, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd12, read_b: 5'd15, dest: 5'd9, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd0, entry: 3'd3, dest: 5'd3, last: 1'b0, default: '0};
+          recip_op = '{valid: 1'b1, slot: 3'd3, kind: 2'd1, read: 5'd14, dest: 5'd19, default: '0};
         end
         7'd7: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd3, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd0, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd13, dest: 5'd1, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd3, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd17, read_b: 5'd0, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd0, entry: 3'd7, dest: 5'd13, last: 1'b1, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd3, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd0, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd13, dest: 5'd1, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd3, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd17, read_b: 5'd0, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd0, entry: 3'd7, dest: 5'd13, last: 1'b1, default: '0};
         end
         7'd8: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd13, dest: 5'd6, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd3, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd18, read_b: 5'd1, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd3, mode: 3'd2, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd6, read_b: 5'd5, dest: 5'd17, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          recip_op = '{valid: 1'b1, slot: 2'd3, kind: 2'd0, read: 5'd3, dest: 5'd7, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd13, dest: 5'd6, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd3, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd18, read_b: 5'd1, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd3, mode: 3'd2, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd6, read_b: 5'd5, dest: 5'd17, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          recip_op = '{valid: 1'b1, slot: 3'd3, kind: 2'd0, read: 5'd3, dest: 5'd7, default: '0};
         end
         7'd9: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd3, read_a: 5'd17, dest: 5'd20, shift_source: 3'd0, shift_fixed: 7'sd15, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd3, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd6, read_b: 5'd9, dest: 5'd18, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd3, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd17, read_b: 5'd9, default: '0};
-          demap_op = '{valid: 1'b1, slot: 2'd2, subcarrier: 1'b0, layer: 1'b0, read_x: 5'd13, read_d: 5'd4, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd3, read_a: 5'd17, dest: 5'd20, shift_source: 3'd0, shift_fixed: 7'sd15, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd3, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd6, read_b: 5'd9, dest: 5'd18, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd3, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd17, read_b: 5'd9, default: '0};
+          demap_op = '{valid: 1'b1, slot: 3'd2, subcarrier: 1'b0, layer: 1'b0, read_x: 5'd13, read_d: 5'd4, default: '0};
         end
         7'd10: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd2, read_b: 5'd2, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd0, mode: 3'd4, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd3, mode: 3'd2, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd6, read_b: 5'd1, dest: 5'd16, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          demap_op = '{valid: 1'b1, slot: 2'd2, subcarrier: 1'b0, layer: 1'b1, read_x: 5'd9, read_d: 5'd13, default: '0};
-          sample_op = '{valid: 1'b1, slot: 2'd3, entry: 2'd0, dest: 5'd14, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd2, read_b: 5'd2, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd0, mode: 3'd4, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd3, mode: 3'd2, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd6, read_b: 5'd1, dest: 5'd16, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          demap_op = '{valid: 1'b1, slot: 3'd2, subcarrier: 1'b0, layer: 1'b1, read_x: 5'd9, read_d: 5'd13, default: '0};
+          sample_op = '{valid: 1'b1, slot: 3'd3, entry: 2'd0, dest: 5'd14, last: 1'b0, default: '0};
         end
         7'd11: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b0, immediate: 2'd0, read_a: 5'd0, read_b: 5'd0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd0, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b0, immediate: 2'd0, read_a: 5'd1, read_b: 5'd1, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd0, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd1, read_b: 5'd2, default: '0};
-          sample_op = '{valid: 1'b1, slot: 2'd3, entry: 2'd1, dest: 5'd15, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b0, immediate: 2'd0, read_a: 5'd0, read_b: 5'd0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd0, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b0, immediate: 2'd0, read_a: 5'd1, read_b: 5'd1, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd0, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd1, read_b: 5'd2, default: '0};
+          sample_op = '{valid: 1'b1, slot: 3'd3, entry: 2'd1, dest: 5'd15, last: 1'b0, default: '0};
         end
         7'd12: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd4, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, dest: 5'd17, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd0, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd6, read_b: 5'd6, dest: 5'd18, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b1, e_update: 1'b0, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd0, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd6, read_b: 5'd0, dest: 5'd8, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          sample_op = '{valid: 1'b1, slot: 2'd3, entry: 2'd2, dest: 5'd9, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd4, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, dest: 5'd17, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd0, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd6, read_b: 5'd6, dest: 5'd18, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b1, e_update: 1'b0, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd0, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd6, read_b: 5'd0, dest: 5'd8, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          sample_op = '{valid: 1'b1, slot: 3'd3, entry: 2'd2, dest: 5'd9, last: 1'b0, default: '0};
         end
         7'd13: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd3, read_b: 5'd19, dest: 5'd5, shift_source: 3'd5, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd2, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd10, read_b: 5'd7, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd2, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd16, read_b: 5'd7, default: '0};
-          sample_op = '{valid: 1'b1, slot: 2'd3, entry: 2'd3, dest: 5'd10, last: 1'b1, default: '0};
-          recip_op = '{valid: 1'b1, slot: 2'd3, kind: 2'd2, read: 5'd20, dest: 5'd20, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd3, read_b: 5'd19, dest: 5'd5, shift_source: 3'd5, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd2, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd10, read_b: 5'd7, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd2, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd16, read_b: 5'd7, default: '0};
+          sample_op = '{valid: 1'b1, slot: 3'd3, entry: 2'd3, dest: 5'd10, last: 1'b1, default: '0};
+          recip_op = '{valid: 1'b1, slot: 3'd3, kind: 2'd2, read: 5'd20, dest: 5'd20, default: '0};
         end
         7'd14: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd5, read_b: 5'd7, dest: 5'd7, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd2, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd11, read_b: 5'd8, dest: 5'd12, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd2, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd12, read_b: 5'd8, dest: 5'd19, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd1, entry: 3'd0, dest: 5'd5, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd5, read_b: 5'd7, dest: 5'd7, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd2, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd11, read_b: 5'd8, dest: 5'd12, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd2, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd12, read_b: 5'd8, dest: 5'd19, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd1, entry: 3'd0, dest: 5'd5, last: 1'b0, default: '0};
         end
         7'd15: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd18, read_b: 5'd7, dest: 5'd11, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd17, read_b: 5'd7, dest: 5'd16, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd16, read_b: 5'd7, dest: 5'd12, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd1, entry: 3'd4, dest: 5'd7, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd18, read_b: 5'd7, dest: 5'd11, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd17, read_b: 5'd7, dest: 5'd16, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd16, read_b: 5'd7, dest: 5'd12, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd1, entry: 3'd4, dest: 5'd7, last: 1'b0, default: '0};
         end
         7'd16: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd17, read_b: 5'd18, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd1, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd5, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd0, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd3, read_a: 5'd18, dest: 5'd14, shift_source: 3'd0, shift_fixed: 7'sd15, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd1, entry: 3'd2, dest: 5'd11, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd17, read_b: 5'd18, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd1, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd5, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd0, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd3, read_a: 5'd18, dest: 5'd14, shift_source: 3'd0, shift_fixed: 7'sd15, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd1, entry: 3'd2, dest: 5'd11, last: 1'b0, default: '0};
         end
         7'd17: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd8, read_b: 5'd8, dest: 5'd4, shift_source: 3'd0, shift_fixed: 7'sd0, normalize: 1'b1, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd1, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd7, dest: 5'd3, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd1, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd11, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd1, entry: 3'd6, dest: 5'd11, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd8, read_b: 5'd8, dest: 5'd4, shift_source: 3'd0, shift_fixed: 7'sd0, normalize: 1'b1, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd1, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd7, dest: 5'd3, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd1, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd11, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd1, entry: 3'd6, dest: 5'd11, last: 1'b0, default: '0};
         end
         7'd18: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd7, read_b: 5'd14, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd0, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd18, read_b: 5'd2, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd1, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd11, dest: 5'd1, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
-          demap_op = '{valid: 1'b1, slot: 2'd2, subcarrier: 1'b1, layer: 1'b0, read_x: 5'd12, read_d: 5'd4, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd1, entry: 3'd1, dest: 5'd4, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd7, read_b: 5'd14, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd0, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd18, read_b: 5'd2, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd1, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd11, dest: 5'd1, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
+          demap_op = '{valid: 1'b1, slot: 3'd2, subcarrier: 1'b1, layer: 1'b0, read_x: 5'd12, read_d: 5'd4, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd1, entry: 3'd1, dest: 5'd4, last: 1'b0, default: '0};
         end
         7'd19: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd11, read_b: 5'd15, dest: 5'd13, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd0, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd8, read_b: 5'd1, dest: 5'd2, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd16, read_b: 5'd14, default: '0};
-          demap_op = '{valid: 1'b1, slot: 2'd2, subcarrier: 1'b1, layer: 1'b1, read_x: 5'd19, read_d: 5'd13, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd1, entry: 3'd5, dest: 5'd13, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd11, read_b: 5'd15, dest: 5'd13, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd0, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd8, read_b: 5'd1, dest: 5'd2, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd16, read_b: 5'd14, default: '0};
+          demap_op = '{valid: 1'b1, slot: 3'd2, subcarrier: 1'b1, layer: 1'b1, read_x: 5'd19, read_d: 5'd13, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd1, entry: 3'd5, dest: 5'd13, last: 1'b0, default: '0};
         end
         7'd20: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd3, read_b: 5'd20, dest: 5'd13, shift_source: 3'd6, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd1, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd4, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd3, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd12, read_b: 5'd15, dest: 5'd6, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd1, entry: 3'd3, dest: 5'd4, last: 1'b0, default: '0};
-          recip_op = '{valid: 1'b1, slot: 2'd0, kind: 2'd1, read: 5'd14, dest: 5'd19, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd3, read_b: 5'd20, dest: 5'd13, shift_source: 3'd6, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd1, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd4, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd3, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd12, read_b: 5'd15, dest: 5'd6, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd1, entry: 3'd3, dest: 5'd4, last: 1'b0, default: '0};
+          recip_op = '{valid: 1'b1, slot: 3'd0, kind: 2'd1, read: 5'd14, dest: 5'd19, default: '0};
         end
         7'd21: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd4, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd1, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd13, dest: 5'd0, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd0, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd17, read_b: 5'd1, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd1, entry: 3'd7, dest: 5'd13, last: 1'b1, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd4, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd1, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd13, dest: 5'd0, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd0, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd17, read_b: 5'd1, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd1, entry: 3'd7, dest: 5'd13, last: 1'b1, default: '0};
         end
         7'd22: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd13, dest: 5'd8, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd0, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd18, read_b: 5'd0, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd0, mode: 3'd2, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd8, read_b: 5'd2, dest: 5'd17, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          recip_op = '{valid: 1'b1, slot: 2'd0, kind: 2'd0, read: 5'd4, dest: 5'd9, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd13, dest: 5'd8, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd0, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd18, read_b: 5'd0, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd0, mode: 3'd2, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd8, read_b: 5'd2, dest: 5'd17, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          recip_op = '{valid: 1'b1, slot: 3'd0, kind: 2'd0, read: 5'd4, dest: 5'd9, default: '0};
         end
         7'd23: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd3, read_a: 5'd17, dest: 5'd20, shift_source: 3'd0, shift_fixed: 7'sd15, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd0, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd8, read_b: 5'd6, dest: 5'd18, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd0, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd17, read_b: 5'd6, default: '0};
-          demap_op = '{valid: 1'b1, slot: 2'd3, subcarrier: 1'b0, layer: 1'b0, read_x: 5'd13, read_d: 5'd5, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd3, read_a: 5'd17, dest: 5'd20, shift_source: 3'd0, shift_fixed: 7'sd15, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd0, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd8, read_b: 5'd6, dest: 5'd18, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd0, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd17, read_b: 5'd6, default: '0};
+          demap_op = '{valid: 1'b1, slot: 3'd3, subcarrier: 1'b0, layer: 1'b0, read_x: 5'd13, read_d: 5'd5, default: '0};
         end
         7'd24: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd3, read_b: 5'd3, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd1, mode: 3'd4, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd0, mode: 3'd2, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd8, read_b: 5'd0, dest: 5'd16, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          demap_op = '{valid: 1'b1, slot: 2'd3, subcarrier: 1'b0, layer: 1'b1, read_x: 5'd6, read_d: 5'd13, default: '0};
-          sample_op = '{valid: 1'b1, slot: 2'd0, entry: 2'd0, dest: 5'd14, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd3, read_b: 5'd3, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd1, mode: 3'd4, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd0, mode: 3'd2, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd8, read_b: 5'd0, dest: 5'd16, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          demap_op = '{valid: 1'b1, slot: 3'd3, subcarrier: 1'b0, layer: 1'b1, read_x: 5'd6, read_d: 5'd13, default: '0};
+          sample_op = '{valid: 1'b1, slot: 3'd0, entry: 2'd0, dest: 5'd14, last: 1'b0, default: '0};
         end
         7'd25: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b0, immediate: 2'd0, read_a: 5'd1, read_b: 5'd1, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd1, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b0, immediate: 2'd0, read_a: 5'd0, read_b: 5'd0, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd1, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd0, read_b: 5'd3, default: '0};
-          sample_op = '{valid: 1'b1, slot: 2'd0, entry: 2'd1, dest: 5'd15, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b0, immediate: 2'd0, read_a: 5'd1, read_b: 5'd1, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd1, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b0, immediate: 2'd0, read_a: 5'd0, read_b: 5'd0, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd1, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd0, read_b: 5'd3, default: '0};
+          sample_op = '{valid: 1'b1, slot: 3'd0, entry: 2'd1, dest: 5'd15, last: 1'b0, default: '0};
         end
         7'd26: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd4, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, dest: 5'd17, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd1, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd8, read_b: 5'd8, dest: 5'd18, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b1, e_update: 1'b0, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd1, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd8, read_b: 5'd1, dest: 5'd9, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          sample_op = '{valid: 1'b1, slot: 2'd0, entry: 2'd2, dest: 5'd6, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd4, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, dest: 5'd17, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd1, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd8, read_b: 5'd8, dest: 5'd18, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b1, e_update: 1'b0, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd1, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd8, read_b: 5'd1, dest: 5'd9, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          sample_op = '{valid: 1'b1, slot: 3'd0, entry: 2'd2, dest: 5'd6, last: 1'b0, default: '0};
         end
         7'd27: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd4, read_b: 5'd19, dest: 5'd2, shift_source: 3'd5, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd7, read_b: 5'd9, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd16, read_b: 5'd9, default: '0};
-          sample_op = '{valid: 1'b1, slot: 2'd0, entry: 2'd3, dest: 5'd7, last: 1'b1, default: '0};
-          recip_op = '{valid: 1'b1, slot: 2'd0, kind: 2'd2, read: 5'd20, dest: 5'd19, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd4, read_b: 5'd19, dest: 5'd2, shift_source: 3'd5, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd7, read_b: 5'd9, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd3, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd16, read_b: 5'd9, default: '0};
+          sample_op = '{valid: 1'b1, slot: 3'd0, entry: 2'd3, dest: 5'd7, last: 1'b1, default: '0};
+          recip_op = '{valid: 1'b1, slot: 3'd0, kind: 2'd2, read: 5'd20, dest: 5'd19, default: '0};
         end
         7'd28: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd2, read_b: 5'd9, dest: 5'd10, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd3, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd11, read_b: 5'd10, dest: 5'd12, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd3, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd12, read_b: 5'd10, dest: 5'd20, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd2, entry: 3'd0, dest: 5'd2, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd2, read_b: 5'd9, dest: 5'd10, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd3, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd11, read_b: 5'd10, dest: 5'd12, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd3, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd12, read_b: 5'd10, dest: 5'd20, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd2, entry: 3'd0, dest: 5'd2, last: 1'b0, default: '0};
         end
         7'd29: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd18, read_b: 5'd9, dest: 5'd11, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd17, read_b: 5'd9, dest: 5'd16, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd16, read_b: 5'd9, dest: 5'd12, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd2, entry: 3'd4, dest: 5'd10, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd18, read_b: 5'd9, dest: 5'd11, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd17, read_b: 5'd9, dest: 5'd16, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd16, read_b: 5'd9, dest: 5'd12, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd2, entry: 3'd4, dest: 5'd10, last: 1'b0, default: '0};
         end
         7'd30: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd17, read_b: 5'd18, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd2, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd2, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd1, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd3, read_a: 5'd18, dest: 5'd14, shift_source: 3'd0, shift_fixed: 7'sd15, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd2, entry: 3'd2, dest: 5'd11, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd17, read_b: 5'd18, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd2, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd2, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd1, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd3, read_a: 5'd18, dest: 5'd14, shift_source: 3'd0, shift_fixed: 7'sd15, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd2, entry: 3'd2, dest: 5'd11, last: 1'b0, default: '0};
         end
         7'd31: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd9, read_b: 5'd9, dest: 5'd5, shift_source: 3'd0, shift_fixed: 7'sd0, normalize: 1'b1, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd2, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd10, dest: 5'd4, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd2, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd11, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd2, entry: 3'd6, dest: 5'd11, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd9, read_b: 5'd9, dest: 5'd5, shift_source: 3'd0, shift_fixed: 7'sd0, normalize: 1'b1, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd2, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd10, dest: 5'd4, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd2, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd11, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd2, entry: 3'd6, dest: 5'd11, last: 1'b0, default: '0};
         end
         7'd32: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd10, read_b: 5'd14, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd1, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd18, read_b: 5'd3, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd2, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd11, dest: 5'd0, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
-          demap_op = '{valid: 1'b1, slot: 2'd3, subcarrier: 1'b1, layer: 1'b0, read_x: 5'd12, read_d: 5'd5, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd2, entry: 3'd1, dest: 5'd5, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd10, read_b: 5'd14, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd1, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd18, read_b: 5'd3, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd2, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd11, dest: 5'd0, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
+          demap_op = '{valid: 1'b1, slot: 3'd3, subcarrier: 1'b1, layer: 1'b0, read_x: 5'd12, read_d: 5'd5, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd2, entry: 3'd1, dest: 5'd5, last: 1'b0, default: '0};
         end
         7'd33: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd11, read_b: 5'd15, dest: 5'd13, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd1, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd9, read_b: 5'd0, dest: 5'd3, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd16, read_b: 5'd14, default: '0};
-          demap_op = '{valid: 1'b1, slot: 2'd3, subcarrier: 1'b1, layer: 1'b1, read_x: 5'd20, read_d: 5'd13, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd2, entry: 3'd5, dest: 5'd13, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd11, read_b: 5'd15, dest: 5'd13, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd1, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd9, read_b: 5'd0, dest: 5'd3, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd16, read_b: 5'd14, default: '0};
+          demap_op = '{valid: 1'b1, slot: 3'd3, subcarrier: 1'b1, layer: 1'b1, read_x: 5'd20, read_d: 5'd13, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd2, entry: 3'd5, dest: 5'd13, last: 1'b0, default: '0};
         end
         7'd34: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd4, read_b: 5'd19, dest: 5'd13, shift_source: 3'd6, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd2, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd5, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd0, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd12, read_b: 5'd15, dest: 5'd8, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd2, entry: 3'd3, dest: 5'd5, last: 1'b0, default: '0};
-          recip_op = '{valid: 1'b1, slot: 2'd1, kind: 2'd1, read: 5'd14, dest: 5'd19, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd4, read_b: 5'd19, dest: 5'd13, shift_source: 3'd6, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd2, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd5, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd0, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd12, read_b: 5'd15, dest: 5'd8, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd2, entry: 3'd3, dest: 5'd5, last: 1'b0, default: '0};
+          recip_op = '{valid: 1'b1, slot: 3'd1, kind: 2'd1, read: 5'd14, dest: 5'd19, default: '0};
         end
         7'd35: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd2, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd5, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd2, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd13, dest: 5'd1, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd1, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd17, read_b: 5'd0, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd2, entry: 3'd7, dest: 5'd13, last: 1'b1, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd2, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd5, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd2, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd13, dest: 5'd1, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd1, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd17, read_b: 5'd0, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd2, entry: 3'd7, dest: 5'd13, last: 1'b1, default: '0};
         end
         7'd36: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd2, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd13, dest: 5'd9, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd1, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd18, read_b: 5'd1, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd1, mode: 3'd2, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd9, read_b: 5'd3, dest: 5'd17, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          recip_op = '{valid: 1'b1, slot: 2'd1, kind: 2'd0, read: 5'd5, dest: 5'd10, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd2, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd13, dest: 5'd9, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd1, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd18, read_b: 5'd1, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd1, mode: 3'd2, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd9, read_b: 5'd3, dest: 5'd17, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          recip_op = '{valid: 1'b1, slot: 3'd1, kind: 2'd0, read: 5'd5, dest: 5'd10, default: '0};
         end
         7'd37: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd3, read_a: 5'd17, dest: 5'd20, shift_source: 3'd0, shift_fixed: 7'sd15, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd1, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd9, read_b: 5'd8, dest: 5'd18, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd1, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd17, read_b: 5'd8, default: '0};
-          demap_op = '{valid: 1'b1, slot: 2'd0, subcarrier: 1'b0, layer: 1'b0, read_x: 5'd13, read_d: 5'd2, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd3, read_a: 5'd17, dest: 5'd20, shift_source: 3'd0, shift_fixed: 7'sd15, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd1, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd9, read_b: 5'd8, dest: 5'd18, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd1, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd17, read_b: 5'd8, default: '0};
+          demap_op = '{valid: 1'b1, slot: 3'd0, subcarrier: 1'b0, layer: 1'b0, read_x: 5'd13, read_d: 5'd2, default: '0};
         end
         7'd38: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd2, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd4, read_b: 5'd4, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd2, mode: 3'd4, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd1, mode: 3'd2, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd9, read_b: 5'd1, dest: 5'd16, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          demap_op = '{valid: 1'b1, slot: 2'd0, subcarrier: 1'b0, layer: 1'b1, read_x: 5'd8, read_d: 5'd13, default: '0};
-          sample_op = '{valid: 1'b1, slot: 2'd1, entry: 2'd0, dest: 5'd14, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd2, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd4, read_b: 5'd4, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd2, mode: 3'd4, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd1, mode: 3'd2, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd9, read_b: 5'd1, dest: 5'd16, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          demap_op = '{valid: 1'b1, slot: 3'd0, subcarrier: 1'b0, layer: 1'b1, read_x: 5'd8, read_d: 5'd13, default: '0};
+          sample_op = '{valid: 1'b1, slot: 3'd1, entry: 2'd0, dest: 5'd14, last: 1'b0, default: '0};
         end
         7'd39: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd2, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b0, immediate: 2'd0, read_a: 5'd0, read_b: 5'd0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd2, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b0, immediate: 2'd0, read_a: 5'd1, read_b: 5'd1, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd2, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd1, read_b: 5'd4, default: '0};
-          sample_op = '{valid: 1'b1, slot: 2'd1, entry: 2'd1, dest: 5'd15, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd2, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b0, immediate: 2'd0, read_a: 5'd0, read_b: 5'd0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd2, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b0, immediate: 2'd0, read_a: 5'd1, read_b: 5'd1, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd2, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd1, read_b: 5'd4, default: '0};
+          sample_op = '{valid: 1'b1, slot: 3'd1, entry: 2'd1, dest: 5'd15, last: 1'b0, default: '0};
         end
         7'd40: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd2, mode: 3'd4, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, dest: 5'd17, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd2, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd9, read_b: 5'd9, dest: 5'd18, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b1, e_update: 1'b0, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd2, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd9, read_b: 5'd0, dest: 5'd7, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          sample_op = '{valid: 1'b1, slot: 2'd1, entry: 2'd2, dest: 5'd8, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd2, mode: 3'd4, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, dest: 5'd17, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd2, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd9, read_b: 5'd9, dest: 5'd18, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b1, e_update: 1'b0, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd2, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd9, read_b: 5'd0, dest: 5'd7, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          sample_op = '{valid: 1'b1, slot: 3'd1, entry: 2'd2, dest: 5'd8, last: 1'b0, default: '0};
         end
         7'd41: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd5, read_b: 5'd19, dest: 5'd3, shift_source: 3'd5, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd10, read_b: 5'd6, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd16, read_b: 5'd6, default: '0};
-          sample_op = '{valid: 1'b1, slot: 2'd1, entry: 2'd3, dest: 5'd6, last: 1'b1, default: '0};
-          recip_op = '{valid: 1'b1, slot: 2'd1, kind: 2'd2, read: 5'd20, dest: 5'd20, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd5, read_b: 5'd19, dest: 5'd3, shift_source: 3'd5, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd10, read_b: 5'd6, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd0, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd16, read_b: 5'd6, default: '0};
+          sample_op = '{valid: 1'b1, slot: 3'd1, entry: 2'd3, dest: 5'd6, last: 1'b1, default: '0};
+          recip_op = '{valid: 1'b1, slot: 3'd1, kind: 2'd2, read: 5'd20, dest: 5'd20, default: '0};
         end
         7'd42: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd3, read_b: 5'd10, dest: 5'd10, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd0, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd11, read_b: 5'd7, dest: 5'd12, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd0, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd12, read_b: 5'd7, dest: 5'd19, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd3, entry: 3'd0, dest: 5'd3, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd3, read_b: 5'd10, dest: 5'd10, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd0, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd11, read_b: 5'd7, dest: 5'd12, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd0, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd12, read_b: 5'd7, dest: 5'd19, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd3, entry: 3'd0, dest: 5'd3, last: 1'b0, default: '0};
         end
         7'd43: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd18, read_b: 5'd10, dest: 5'd11, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd17, read_b: 5'd10, dest: 5'd16, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd16, read_b: 5'd10, dest: 5'd12, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd3, entry: 3'd4, dest: 5'd10, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd18, read_b: 5'd10, dest: 5'd11, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd17, read_b: 5'd10, dest: 5'd16, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd16, read_b: 5'd10, dest: 5'd12, shift_source: 3'd4, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd3, entry: 3'd4, dest: 5'd10, last: 1'b0, default: '0};
         end
         7'd44: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd2, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd17, read_b: 5'd18, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd3, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd3, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd2, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd3, read_a: 5'd18, dest: 5'd14, shift_source: 3'd0, shift_fixed: 7'sd15, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd3, entry: 3'd2, dest: 5'd11, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd2, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd17, read_b: 5'd18, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd3, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd3, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd2, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd3, read_a: 5'd18, dest: 5'd14, shift_source: 3'd0, shift_fixed: 7'sd15, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd3, entry: 3'd2, dest: 5'd11, last: 1'b0, default: '0};
         end
         7'd45: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd2, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd7, read_b: 5'd7, dest: 5'd2, shift_source: 3'd0, shift_fixed: 7'sd0, normalize: 1'b1, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd3, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd10, dest: 5'd5, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd3, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd11, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd3, entry: 3'd6, dest: 5'd11, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd2, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd7, read_b: 5'd7, dest: 5'd2, shift_source: 3'd0, shift_fixed: 7'sd0, normalize: 1'b1, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd3, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd10, dest: 5'd5, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd3, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd11, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd3, entry: 3'd6, dest: 5'd11, last: 1'b0, default: '0};
         end
         7'd46: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd10, read_b: 5'd14, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd2, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd18, read_b: 5'd4, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd3, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd11, dest: 5'd1, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
-          demap_op = '{valid: 1'b1, slot: 2'd0, subcarrier: 1'b1, layer: 1'b0, read_x: 5'd12, read_d: 5'd2, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd3, entry: 3'd1, dest: 5'd2, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd10, read_b: 5'd14, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd2, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd18, read_b: 5'd4, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd3, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd11, dest: 5'd1, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
+          demap_op = '{valid: 1'b1, slot: 3'd0, subcarrier: 1'b1, layer: 1'b0, read_x: 5'd12, read_d: 5'd2, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd3, entry: 3'd1, dest: 5'd2, last: 1'b0, default: '0};
         end
         7'd47: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd11, read_b: 5'd15, dest: 5'd13, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd2, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd7, read_b: 5'd1, dest: 5'd4, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd16, read_b: 5'd14, default: '0};
-          demap_op = '{valid: 1'b1, slot: 2'd0, subcarrier: 1'b1, layer: 1'b1, read_x: 5'd19, read_d: 5'd13, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd3, entry: 3'd5, dest: 5'd13, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd11, read_b: 5'd15, dest: 5'd13, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd2, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd7, read_b: 5'd1, dest: 5'd4, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd16, read_b: 5'd14, default: '0};
+          demap_op = '{valid: 1'b1, slot: 3'd0, subcarrier: 1'b1, layer: 1'b1, read_x: 5'd19, read_d: 5'd13, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd3, entry: 3'd5, dest: 5'd13, last: 1'b0, default: '0};
         end
         7'd48: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd5, read_b: 5'd20, dest: 5'd13, shift_source: 3'd6, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd3, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd2, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd1, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd12, read_b: 5'd15, dest: 5'd9, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd3, entry: 3'd3, dest: 5'd2, last: 1'b0, default: '0};
-          recip_op = '{valid: 1'b1, slot: 2'd2, kind: 2'd1, read: 5'd14, dest: 5'd19, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd5, read_b: 5'd20, dest: 5'd13, shift_source: 3'd6, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd3, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd2, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd1, mode: 3'd0, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd12, read_b: 5'd15, dest: 5'd9, shift_source: 3'd3, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd3, entry: 3'd3, dest: 5'd2, last: 1'b0, default: '0};
+          recip_op = '{valid: 1'b1, slot: 3'd2, kind: 2'd1, read: 5'd14, dest: 5'd19, default: '0};
         end
         7'd49: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd2, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd3, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd13, dest: 5'd0, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd2, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd17, read_b: 5'd1, default: '0};
-          estimate_op = '{valid: 1'b1, slot: 2'd3, entry: 3'd7, dest: 5'd13, last: 1'b1, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd1, read_a: 5'd2, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd3, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd13, dest: 5'd0, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd2, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd17, read_b: 5'd1, default: '0};
+          estimate_op = '{valid: 1'b1, slot: 3'd3, entry: 3'd7, dest: 5'd13, last: 1'b1, default: '0};
         end
         7'd50: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd13, dest: 5'd9, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd2, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd18, read_b: 5'd0, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd2, mode: 3'd2, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd7, read_b: 5'd4, dest: 5'd17, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          recip_op = '{valid: 1'b1, slot: 2'd2, kind: 2'd0, read: 5'd2, dest: 5'd10, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd3, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd2, read_a: 5'd13, dest: 5'd9, shift_source: 3'd0, shift_fixed: 7'sd12, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b1, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd2, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd18, read_b: 5'd0, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd2, mode: 3'd2, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd7, read_b: 5'd4, dest: 5'd17, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          recip_op = '{valid: 1'b1, slot: 3'd2, kind: 2'd0, read: 5'd2, dest: 5'd10, default: '0};
         end
         7'd51: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd2, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd3, read_a: 5'd17, dest: 5'd20, shift_source: 3'd0, shift_fixed: 7'sd15, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd2, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd7, read_b: 5'd9, dest: 5'd18, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd2, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd17, read_b: 5'd9, default: '0};
-          demap_op = '{valid: 1'b1, slot: 2'd1, subcarrier: 1'b0, layer: 1'b0, read_x: 5'd13, read_d: 5'd3, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd2, mode: 3'd3, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd3, read_a: 5'd17, dest: 5'd20, shift_source: 3'd0, shift_fixed: 7'sd15, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd2, mode: 3'd1, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd7, read_b: 5'd9, dest: 5'd18, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd2, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd17, read_b: 5'd9, default: '0};
+          demap_op = '{valid: 1'b1, slot: 3'd1, subcarrier: 1'b0, layer: 1'b0, read_x: 5'd13, read_d: 5'd3, default: '0};
         end
         7'd52: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd5, read_b: 5'd5, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd3, mode: 3'd4, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd2, mode: 3'd2, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd7, read_b: 5'd0, dest: 5'd16, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          demap_op = '{valid: 1'b1, slot: 2'd1, subcarrier: 1'b0, layer: 1'b1, read_x: 5'd9, read_d: 5'd13, default: '0};
-          sample_op = '{valid: 1'b1, slot: 2'd2, entry: 2'd0, dest: 5'd14, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd5, read_b: 5'd5, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd3, mode: 3'd4, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd2, mode: 3'd2, negate: 1'b1, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd7, read_b: 5'd0, dest: 5'd16, shift_source: 3'd2, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          demap_op = '{valid: 1'b1, slot: 3'd1, subcarrier: 1'b0, layer: 1'b1, read_x: 5'd9, read_d: 5'd13, default: '0};
+          sample_op = '{valid: 1'b1, slot: 3'd2, entry: 2'd0, dest: 5'd14, last: 1'b0, default: '0};
         end
         7'd53: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b0, immediate: 2'd0, read_a: 5'd1, read_b: 5'd1, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd3, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b0, immediate: 2'd0, read_a: 5'd0, read_b: 5'd0, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd3, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd0, read_b: 5'd5, default: '0};
-          sample_op = '{valid: 1'b1, slot: 2'd2, entry: 2'd1, dest: 5'd15, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b0, immediate: 2'd0, read_a: 5'd1, read_b: 5'd1, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd3, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b0, immediate: 2'd0, read_a: 5'd0, read_b: 5'd0, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd3, mode: 3'd1, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd0, read_b: 5'd5, default: '0};
+          sample_op = '{valid: 1'b1, slot: 3'd2, entry: 2'd1, dest: 5'd15, last: 1'b0, default: '0};
         end
         7'd54: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd3, mode: 3'd4, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, dest: 5'd17, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd3, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd9, read_b: 5'd9, dest: 5'd18, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b1, e_update: 1'b0, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd3, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd9, read_b: 5'd1, dest: 5'd6, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          sample_op = '{valid: 1'b1, slot: 2'd2, entry: 2'd2, dest: 5'd7, last: 1'b0, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd3, mode: 3'd4, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, dest: 5'd17, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd3, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd9, read_b: 5'd9, dest: 5'd18, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b1, e_update: 1'b0, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd3, mode: 3'd1, negate: 1'b0, start: 1'b0, last: 1'b1, immediate: 2'd0, read_a: 5'd9, read_b: 5'd1, dest: 5'd6, shift_source: 3'd1, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          sample_op = '{valid: 1'b1, slot: 3'd2, entry: 2'd2, dest: 5'd7, last: 1'b0, default: '0};
         end
         7'd55: begin
-          cmac_op[0] = '{valid: 1'b1, slot: 2'd2, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd2, read_b: 5'd19, dest: 5'd4, shift_source: 3'd5, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
-          cmac_op[1] = '{valid: 1'b1, slot: 2'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd10, read_b: 5'd8, default: '0};
-          cmac_op[2] = '{valid: 1'b1, slot: 2'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd16, read_b: 5'd8, default: '0};
-          sample_op = '{valid: 1'b1, slot: 2'd2, entry: 2'd3, dest: 5'd8, last: 1'b1, default: '0};
-          recip_op = '{valid: 1'b1, slot: 2'd2, kind: 2'd2, read: 5'd20, dest: 5'd20, default: '0};
+          cmac_op[0] = '{valid: 1'b1, slot: 3'd2, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b1, immediate: 2'd0, read_a: 5'd2, read_b: 5'd19, dest: 5'd4, shift_source: 3'd5, shift_fixed: 7'sd0, normalize: 1'b0, single_constant: 1'b0, e_update: 1'b0, default: '0};
+          cmac_op[1] = '{valid: 1'b1, slot: 3'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd10, read_b: 5'd8, default: '0};
+          cmac_op[2] = '{valid: 1'b1, slot: 3'd1, mode: 3'd0, negate: 1'b0, start: 1'b1, last: 1'b0, immediate: 2'd0, read_a: 5'd16, read_b: 5'd8, default: '0};
+          sample_op = '{valid: 1'b1, slot: 3'd2, entry: 2'd3, dest: 5'd8, last: 1'b1, default: '0};
+          recip_op = '{valid: 1'b1, slot: 3'd2, kind: 2'd2, read: 5'd20, dest: 5'd20, default: '0};
         end
         default: begin
         end
@@ -1186,6 +1373,7 @@ module slrx_eq_program
       solo_estimate_op = '0;
       solo_sample_op = '0;
       solo_demap_op = '0;
+      solo_second_estimate_op = '0;
     end
   end
 

@@ -57,4 +57,28 @@ package slrx_eq_program_pkg;
     endcase
   endfunction
 
+  function automatic int program_duo_length(int num_cmac);
+    case (num_cmac)
+      1: return 0;
+      3: return 0;
+      default: return 44;
+    endcase
+  endfunction
+
+  function automatic int program_duo_delay(int num_cmac);
+    case (num_cmac)
+      1: return 0;
+      3: return 0;
+      default: return 38;
+    endcase
+  endfunction
+
+  function automatic int program_duo_join(int num_cmac);
+    case (num_cmac)
+      1: return 0;
+      3: return 0;
+      default: return 5;
+    endcase
+  endfunction
+
 endpackage

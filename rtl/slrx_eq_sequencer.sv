@@ -33,7 +33,7 @@ module slrx_eq_sequencer
   output logic [NUM_CMAC-1:0] cmac_use_immediate,
   output logic [NUM_CMAC-1:0][15:0] cmac_immediate,
   output logic [NUM_CMAC-1:0][4:0] cmac_dest,
-  output logic [NUM_CMAC-1:0][1:0] cmac_slot,
+  output logic [NUM_CMAC-1:0][2:0] cmac_slot,
   output logic [NUM_CMAC-1:0] cmac_e_update,
   output logic [NUM_CMAC-1:0] cmac_normalize,
   output logic [NUM_CMAC-1:0] cmac_single_constant,
@@ -41,7 +41,7 @@ module slrx_eq_sequencer
 
   input logic [NUM_CMAC-1:0] cmac_result_valid,
   input logic [NUM_CMAC-1:0][31:0] cmac_result_data,
-  input logic [NUM_CMAC-1:0][1:0] cmac_result_slot,
+  input logic [NUM_CMAC-1:0][2:0] cmac_result_slot,
   input logic [NUM_CMAC-1:0] cmac_result_e_update,
   input logic [NUM_CMAC-1:0] cmac_result_normalize,
   input logic [NUM_CMAC-1:0][4:0] cmac_result_sd,
@@ -49,18 +49,21 @@ module slrx_eq_sequencer
   output logic recip_valid,
   output logic [4:0] recip_dest,
   output logic [1:0] recip_kind,
-  output logic [1:0] recip_slot,
+  output logic [2:0] recip_slot,
 
   input logic recip_result_valid,
   input logic [3:0] recip_result_shift,
   input logic recip_result_nonpositive,
   input logic [1:0] recip_result_kind,
-  input logic [1:0] recip_result_slot,
+  input logic [2:0] recip_result_slot,
 
   output logic estimate_valid,
   output logic [2:0] estimate_entry,
   output logic [4:0] estimate_dest,
   output logic estimate_release,
+  output logic second_estimate_valid,
+  output logic [2:0] second_estimate_entry,
+  output logic [4:0] second_estimate_dest,
 
   output logic sample_valid,
   output logic [1:0] sample_entry,
@@ -85,9 +88,13 @@ module slrx_eq_sequencer
   localparam int LENGTH = program_length(NUM_CMAC);
   localparam int SOLO_LENGTH = program_solo_length(NUM_CMAC);
   localparam int SOLO_DELAY = program_solo_delay(NUM_CMAC);
+  localparam int DUO_LENGTH = program_duo_length(NUM_CMAC);
+  localparam int DUO_DELAY = program_duo_delay(NUM_CMAC);
+  localparam int DUO_JOIN = program_duo_join(NUM_CMAC);
   localparam int SOLO = SLOTS;
-  localparam int CONTEXTS = SOLO_LENGTH > 0 ? SLOTS + 1 : SLOTS;
-  localparam int SLOT_WIDTH = CONTEXTS > 2 ? 2 : 1;
+  localparam int DUO = SLOTS + 1;
+  localparam int CONTEXTS = DUO_LENGTH > 0 ? SLOTS + 2 : SOLO_LENGTH > 0 ? SLOTS + 1 : SLOTS;
+  localparam int SLOT_WIDTH = CONTEXTS > 4 ? 3 : CONTEXTS > 2 ? 2 : 1;
 
   logic [6:0] row;
   logic [SLOTS-1:0] slot_active;
@@ -101,6 +108,10 @@ module slrx_eq_sequencer
   logic solo_open;
   logic solo_start;
   logic solo_live;
+  logic duo_mode;
+  logic duo_select;
+  logic duo_join;
+  logic duo_active;
   logic [CONTEXTS-1:0] starting;
 
   cmac_op_t rom_cmac [NUM_CMAC];
@@ -113,17 +124,22 @@ module slrx_eq_sequencer
   estimate_op_t solo_estimate;
   sample_op_t solo_sample;
   demap_op_t solo_demap;
+  estimate_op_t solo_second_estimate;
   cmac_op_t next_cmac [NUM_CMAC];
   recip_op_t next_recip;
   logic next_estimate_valid;
   logic [2:0] next_estimate_entry;
   logic [4:0] next_estimate_dest;
   logic next_estimate_last;
+  logic next_second_valid;
+  logic [2:0] next_second_entry;
+  logic [4:0] next_second_dest;
+  logic next_second_last;
   sample_op_t next_sample;
   demap_op_t next_demap;
 
   typedef struct packed {
-    logic [1:0] slot;
+    logic [2:0] slot;
     logic [2:0] shift_source;
     logic signed [6:0] shift_fixed;
   } shift_op_t;
@@ -138,8 +154,12 @@ module slrx_eq_sequencer
   logic [2:0] issue_estimate_entry;
   logic [4:0] issue_estimate_dest;
   logic issue_estimate_last;
+  logic issue_second_valid;
+  logic [2:0] issue_second_entry;
+  logic [4:0] issue_second_dest;
+  logic issue_second_last;
   logic issue_recip_valid;
-  logic [1:0] issue_recip_slot;
+  logic [2:0] issue_recip_slot;
   logic [1:0] issue_recip_kind;
   logic [4:0] issue_recip_dest;
 
@@ -171,6 +191,7 @@ module slrx_eq_sequencer
   ) u_program (
     .row(row),
     .solo_row(solo_row),
+    .duo(duo_select),
     .cmac_op(rom_cmac),
     .recip_op(rom_recip),
     .estimate_op(rom_estimate),
@@ -180,7 +201,8 @@ module slrx_eq_sequencer
     .solo_recip_op(solo_recip),
     .solo_estimate_op(solo_estimate),
     .solo_sample_op(solo_sample),
-    .solo_demap_op(solo_demap)
+    .solo_demap_op(solo_demap),
+    .solo_second_estimate_op(solo_second_estimate)
   );
 
   // pair exponent of one 16-bit part: largest k up to 7 with abs(v) 2^k <= 32768
@@ -206,6 +228,8 @@ module slrx_eq_sequencer
     end
     start_ready = run && pair_ready && group_space;
     solo_start = SOLO_LENGTH > 0 && start_ready && !(|slot_active) && !solo_active;
+    duo_select = solo_start ? DUO_LENGTH > 0 && !pair_info.two_layers : duo_mode;
+    duo_join = DUO_LENGTH > 0 && solo_active && duo_mode && solo_row == 7'(DUO_JOIN) && start_ready;
     start_now = 1'b0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (boundary[slot] && !slot_active[slot] && start_ready && !solo_start && solo_open) begin
@@ -222,9 +246,12 @@ module slrx_eq_sequencer
     if (SOLO_LENGTH > 0) begin
       starting[SOLO] = solo_start;
     end
+    if (DUO_LENGTH > 0) begin
+      starting[DUO] = duo_join;
+    end
   end
 
-  assign pair_start = start_now || solo_start;
+  assign pair_start = start_now || solo_start || duo_join;
   assign busy = |slot_active || solo_active || issue_demap_valid;
 
   always_ff @(posedge clk) begin
@@ -246,24 +273,33 @@ module slrx_eq_sequencer
     end
   end
 
-  // solo row counter, at row 0 while idle, and whether modulo pairs may start beside it
+  // solo row counter, at row 0 while idle, and whether modulo pairs may start beside it. A one-layer
+  // pair runs the duo program instead, which the next pair joins at row DUO_JOIN when it is ready then.
   always_ff @(posedge clk) begin
     if (rst) begin
       solo_active <= 1'b0;
       solo_open <= 1'b1;
       solo_row <= '0;
+      duo_mode <= 1'b0;
+      duo_active <= 1'b0;
     end else if (solo_start) begin
       solo_active <= 1'b1;
-      solo_open <= (SOLO_DELAY <= 1);
+      solo_open <= duo_select ? DUO_DELAY <= 1 : SOLO_DELAY <= 1;
       solo_row <= 7'd1;
+      duo_mode <= duo_select;
     end else if (solo_active) begin
-      if (solo_row == 7'(SOLO_DELAY - 1)) begin
+      if (duo_join) begin
+        duo_active <= 1'b1;
+      end
+      if (solo_row == 7'(duo_mode ? DUO_DELAY - 1 : SOLO_DELAY - 1)) begin
         solo_open <= 1'b1;
       end
-      if (solo_row == 7'(SOLO_LENGTH - 1)) begin
+      if (solo_row == 7'(duo_mode ? DUO_LENGTH - 1 : SOLO_LENGTH - 1)) begin
         solo_active <= 1'b0;
         solo_open <= 1'b1;
         solo_row <= '0;
+        duo_mode <= 1'b0;
+        duo_active <= 1'b0;
       end else begin
         solo_row <= solo_row + 7'd1;
       end
@@ -279,6 +315,9 @@ module slrx_eq_sequencer
     context_live[SLOTS-1:0] = live;
     if (SOLO_LENGTH > 0) begin
       context_live[SOLO] = solo_live;
+    end
+    if (DUO_LENGTH > 0) begin
+      context_live[DUO] = duo_active || duo_join;
     end
     for (int unit = 0; unit < NUM_CMAC; unit++) begin
       rom_valid = rom_cmac[unit].valid && context_live[rom_cmac[unit].slot[SLOT_WIDTH-1:0]];
@@ -296,6 +335,10 @@ module slrx_eq_sequencer
     next_estimate_entry = rom_valid ? rom_estimate.entry : solo_estimate.entry;
     next_estimate_dest = rom_valid ? rom_estimate.dest : solo_estimate.dest;
     next_estimate_last = rom_valid ? rom_estimate.last : solo_estimate.last;
+    next_second_valid = solo_second_estimate.valid && context_live[solo_second_estimate.slot[SLOT_WIDTH-1:0]];
+    next_second_entry = solo_second_estimate.entry;
+    next_second_dest = solo_second_estimate.dest;
+    next_second_last = solo_second_estimate.last;
     rom_valid = rom_sample.valid && context_live[rom_sample.slot[SLOT_WIDTH-1:0]];
     solo_valid = solo_sample.valid && context_live[solo_sample.slot[SLOT_WIDTH-1:0]];
     next_sample = rom_valid ? rom_sample : solo_sample;
@@ -339,6 +382,10 @@ module slrx_eq_sequencer
       issue_estimate_entry <= '0;
       issue_estimate_dest <= '0;
       issue_estimate_last <= 1'b0;
+      issue_second_valid <= 1'b0;
+      issue_second_entry <= '0;
+      issue_second_dest <= '0;
+      issue_second_last <= 1'b0;
       issue_recip_valid <= 1'b0;
       issue_recip_slot <= '0;
       issue_recip_kind <= '0;
@@ -358,6 +405,10 @@ module slrx_eq_sequencer
       issue_estimate_entry <= next_estimate_entry;
       issue_estimate_dest <= next_estimate_dest;
       issue_estimate_last <= next_estimate_last;
+      issue_second_valid <= next_second_valid;
+      issue_second_entry <= next_second_entry;
+      issue_second_dest <= next_second_dest;
+      issue_second_last <= next_second_last;
       issue_recip_valid <= next_recip.valid;
       issue_recip_slot <= next_recip.slot;
       issue_recip_kind <= next_recip.kind;
@@ -413,7 +464,10 @@ module slrx_eq_sequencer
   assign estimate_valid = issue_estimate_valid;
   assign estimate_entry = issue_estimate_entry;
   assign estimate_dest = issue_estimate_dest;
-  assign estimate_release = issue_estimate_valid && issue_estimate_last;
+  assign estimate_release = (issue_estimate_valid && issue_estimate_last) || (issue_second_valid && issue_second_last);
+  assign second_estimate_valid = issue_second_valid;
+  assign second_estimate_entry = issue_second_entry;
+  assign second_estimate_dest = issue_second_dest;
 
   assign sample_valid = issue_sample.valid;
   assign sample_entry = issue_sample.entry;
@@ -445,7 +499,7 @@ module slrx_eq_sequencer
     for (int slot = 0; slot < CONTEXTS; slot++) begin
       e_candidate[slot] = context_e[slot];
       for (int unit = 0; unit < NUM_CMAC; unit++) begin
-        if (cmac_result_valid[unit] && cmac_result_e_update[unit] && cmac_result_slot[unit] == 2'(slot)) begin
+        if (cmac_result_valid[unit] && cmac_result_e_update[unit] && cmac_result_slot[unit] == 3'(slot)) begin
           if (part_exponent(cmac_result_data[unit][15:0]) < e_candidate[slot]) begin
             e_candidate[slot] = part_exponent(cmac_result_data[unit][15:0]);
           end
@@ -463,14 +517,14 @@ module slrx_eq_sequencer
       e_next[slot] = starting[slot] ? 3'd7 : e_candidate[slot];
       sd_next[slot] = context_sd[slot];
       for (int unit = 0; unit < NUM_CMAC; unit++) begin
-        if (cmac_result_valid[unit] && cmac_result_normalize[unit] && cmac_result_slot[unit] == 2'(slot)) begin
+        if (cmac_result_valid[unit] && cmac_result_normalize[unit] && cmac_result_slot[unit] == 3'(slot)) begin
           sd_next[slot] = cmac_result_sd[unit];
         end
       end
       nd_next[slot] = context_nd[slot];
       nt0_next[slot] = context_nt0[slot];
       nt1_next[slot] = context_nt1[slot];
-      if (recip_result_valid && recip_result_slot == 2'(slot)) begin
+      if (recip_result_valid && recip_result_slot == 3'(slot)) begin
         case (recip_result_kind)
           RECIP_DET: nd_next[slot] = recip_result_shift;
           RECIP_P0: nt0_next[slot] = recip_result_shift;
@@ -512,7 +566,7 @@ module slrx_eq_sequencer
           context_buffer[slot] <= pair_buffer;
           context_zero[slot] <= 1'b0;
         end
-        if (recip_result_valid && recip_result_slot == 2'(slot) && recip_result_kind == RECIP_DET) begin
+        if (recip_result_valid && recip_result_slot == 3'(slot) && recip_result_kind == RECIP_DET) begin
           context_zero[slot] <= recip_result_nonpositive;
         end
         context_e[slot] <= e_next[slot];

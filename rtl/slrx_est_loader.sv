@@ -26,11 +26,17 @@ module slrx_est_loader (
   input logic write_request,
   input logic [2:0] write_entry,
   input logic [4:0] write_request_dest,
+  input logic second_request,
+  input logic [2:0] second_entry,
+  input logic [4:0] second_request_dest,
   input logic release_buffer,
 
   output logic write_valid,
   output logic [4:0] write_address,
-  output logic [31:0] write_data
+  output logic [31:0] write_data,
+  output logic second_valid,
+  output logic [4:0] second_address,
+  output logic [31:0] second_data
 );
 
   typedef enum logic [1:0] {
@@ -126,8 +132,18 @@ module slrx_est_loader (
             state <= BUFFER_IN_USE;
           end
         end
+        // the next pair's fetch may begin in the cycle of the release
         default: begin
-          if (release_buffer) begin
+          if (release_buffer && fetch && !flush) begin
+            state <= BUFFER_LOADING;
+            load_req <= 1'b1;
+            load_addr <= fetch_address;
+            load_sel_a <= fetch_sel_a;
+            load_sel_b <= fetch_sel_b;
+            layout_pscch <= fetch_pscch;
+            layout_half <= fetch_half;
+            layout_two_layers <= fetch_two_layers && !fetch_pscch;
+          end else if (release_buffer) begin
             state <= BUFFER_EMPTY;
           end
         end
@@ -142,16 +158,22 @@ module slrx_est_loader (
     end
   end
 
-  // write port register
+  // write port registers, the second one for the words that the duo program writes two a cycle
   always_ff @(posedge clk) begin
     if (rst) begin
       write_valid <= 1'b0;
       write_address <= '0;
       write_data <= '0;
+      second_valid <= 1'b0;
+      second_address <= '0;
+      second_data <= '0;
     end else begin
       write_valid <= write_request;
       write_address <= write_request_dest;
       write_data <= capture ? incoming[write_entry] : buffer[write_entry];
+      second_valid <= second_request;
+      second_address <= second_request_dest;
+      second_data <= capture ? incoming[second_entry] : buffer[second_entry];
     end
   end
 

@@ -54,6 +54,7 @@ module slrx_grid_loader
   logic [1:0] arrived;
   logic waiting;
   logic waiting_parity;
+  logic chained;
   logic [BUFFERS-1:0][3:0][31:0] buffer;
   logic [1:0] check;
 
@@ -83,21 +84,38 @@ module slrx_grid_loader
       arrived <= '0;
       waiting <= 1'b0;
       waiting_parity <= 1'b0;
+      chained <= 1'b0;
       read_req <= 1'b0;
       read_parity <= 1'b0;
       read_addr <= '0;
     end else begin
       waiting <= read_req && read_grant;
       waiting_parity <= read_parity;
+      if (state == FETCH_IDLE) begin
+        chained <= 1'b0;
+      end
       if (release_buffer) begin
         buffer_busy[write_buffer] <= 1'b0;
       end
       case (state)
+        // a fetch that follows a pair start is checked here, a cycle sooner, because the next pair
+        // may join the duo program. A first fetch keeps its check cycle, so that its reads stay
+        // clear of the estimator's at the start of a job.
         FETCH_IDLE: begin
           if (fetch && any_free && !flush) begin
-            state <= FETCH_CHECK;
             target <= free_buffer;
             buffer_busy[free_buffer] <= 1'b1;
+            if (chained && check == SYMBOL_GO) begin
+              state <= FETCH_READ;
+              read_req <= 1'b1;
+              read_parity <= 1'b0;
+              read_addr <= fetch_address;
+              arrived <= '0;
+            end else if (chained && check == SYMBOL_DROP) begin
+              state <= FETCH_DROPPED;
+            end else begin
+              state <= FETCH_CHECK;
+            end
           end
         end
         FETCH_CHECK: begin
@@ -129,6 +147,7 @@ module slrx_grid_loader
         FETCH_FULL: begin
           if (pair_start) begin
             state <= FETCH_IDLE;
+            chained <= 1'b1;
           end
         end
         default: begin

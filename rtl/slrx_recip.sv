@@ -7,7 +7,7 @@ module slrx_recip (
   input logic issue_valid,
   input logic [4:0] issue_dest,
   input logic [1:0] issue_kind,
-  input logic [1:0] issue_slot,
+  input logic [2:0] issue_slot,
   // verilator lint_off UNUSEDSIGNAL
   input logic [31:0] read_data,
   // verilator lint_on UNUSEDSIGNAL
@@ -18,7 +18,7 @@ module slrx_recip (
   output logic [3:0] result_shift,
   output logic result_nonpositive,
   output logic [1:0] result_kind,
-  output logic [1:0] result_slot
+  output logic [2:0] result_slot
 );
 
   localparam int STAGES = 4;
@@ -27,13 +27,13 @@ module slrx_recip (
   logic operand_valid;
   logic [4:0] operand_dest;
   logic [1:0] operand_kind;
-  logic [1:0] operand_slot;
+  logic [2:0] operand_slot;
   logic signed [15:0] operand;
 
   logic [STAGES-1:0] stage_valid;
   logic [STAGES-1:0][4:0] stage_dest;
   logic [STAGES-1:0][1:0] stage_kind;
-  logic [STAGES-1:0][1:0] stage_slot;
+  logic [STAGES-1:0][2:0] stage_slot;
   logic [STAGES-1:0] stage_nonpositive;
   logic [STAGES-1:0][3:0] stage_shift;
 

@@ -21,6 +21,13 @@ LOADER_LATENCY = 1
 NODE_LIMIT = 100000
 SOLUTION_LIMIT = 50
 
+# row of the duo program at which the second pair joins, the earliest at which its estimate and
+# samples are fetched without contention
+DUO_JOIN = 5
+
+# list scheduling trials for one deadline of the duo program
+DUO_TRIALS = 5000
+
 # a reservation circle longer than any pair, for the program of a pair that runs alone
 SOLO_CIRCLE = 256
 
@@ -59,7 +66,8 @@ class Term:
 class Chain:
     def __init__(self, value, terms, shift_base, source="fixed", shift_e=0, shift_nd=False,
                  shift_nt=None, shift_nv=False, e_update=False, shift_sd=0, normalize=False,
-                 single_constant=False):
+                 single_constant=False, suffix=""):
+        self.suffix = suffix
         self.value = value
         self.source = source
         self.shift_sd = shift_sd
@@ -84,7 +92,7 @@ class Chain:
             needs.append("det")
         if self.shift_nt is not None:
             needs.append(f"r{self.shift_nt}")
-        return needs
+        return [name + self.suffix for name in needs]
 
     def shift_text(self):
         if self.normalize:
@@ -203,8 +211,8 @@ class Search:
     CMAC cycles can no longer hold the accumulations still to be placed.
     """
 
-    def __init__(self, num_cmac, ii, deadline, node_limit=NODE_LIMIT):
-        chains, recips, estimates, samples, demaps = pair_program()
+    def __init__(self, num_cmac, ii, deadline, node_limit=NODE_LIMIT, program=None):
+        chains, recips, estimates, samples, demaps = program or pair_program()
         self.chains, self.recips, self.estimates, self.samples, self.demaps = (chains, recips, estimates,
                                                                                samples, demaps)
         self.num_cmac = num_cmac
@@ -239,10 +247,14 @@ class Search:
                     key = (name, value)
                     self.last_position[key] = max(self.last_position.get(key, 0), position)
         self.load_order = ["Ha00", "Hb00", "Ha10", "Hb10", "Ha01", "Hb01", "Ha11", "Hb11"]
-        self.loaded = {name: time + LOADER_LATENCY for time, name in enumerate(self.load_order)}
-        # subcarrier 0 by the deadline, and the whole pair within one II of its first group
-        self.deadline = {"x00": deadline - 1, "D0": deadline - 1, "x01": deadline, "D1": deadline,
-                         "x10": deadline + ii - 3, "x11": deadline + ii - 2}
+        if program:
+            self.loaded = {name: time + LOADER_LATENCY for time, name in program.estimate_times}
+            self.deadline = program.deadlines(deadline)
+        else:
+            self.loaded = {name: time + LOADER_LATENCY for time, name in enumerate(self.load_order)}
+            # subcarrier 0 by the deadline, and the whole pair within one II of its first group
+            self.deadline = {"x00": deadline - 1, "D0": deadline - 1, "x01": deadline, "D1": deadline,
+                             "x10": deadline + ii - 3, "x11": deadline + ii - 2}
         self.span = {}
         for name in self.items:
             if name in self.chain_of:
@@ -315,6 +327,7 @@ class Search:
         self.write = [0] * self.num_cmac
         self.recip_busy = 0
         self.placed = {}
+        self.issue_after, self.write_after, self.recip_after = [], [], []
         yield from self.step()
 
     def step(self):
@@ -326,6 +339,10 @@ class Search:
             return
         pending = [name for name in self.items if name not in self.placed]
         if not pending:
+            if hasattr(self, "issue_after"):
+                self.issue_after.append(list(self.issue))
+                self.write_after.append(list(self.write))
+                self.recip_after.append(self.recip_busy)
             yield dict(self.placed)
             return
         name = min(pending, key=lambda item: (late[item] - early[item], early[item]))
@@ -535,6 +552,7 @@ def build(num_cmac):
             if sched is not None:
                 sched.bound = bound
                 sched.solo = solo_program(num_cmac, sched)
+                sched.duo = duo_program(num_cmac, sched, DUO_JOIN)
                 return sched
     raise SystemExit(f"no schedule for NUM_CMAC = {num_cmac} within II {II_LIMIT[num_cmac]}")
 
@@ -611,6 +629,225 @@ def solo_program(num_cmac, sched):
     return None
 
 
+# values of one pair that the layer 0 groups need
+LAYER0_VALUES = ["H00", "H01", "H10", "H11", "G00", "G11", "G01", "det", "A00", "A01", "W00", "W01",
+                 "x00", "x10", "P0", "D0"]
+
+
+def renamed(chain, suffix):
+    terms = [Term(term.mode, term.a and term.a + suffix, term.b and term.b + suffix, term.immediate,
+                  term.negate) for term in chain.terms]
+    copy = Chain(chain.value + suffix, terms, chain.shift_base, chain.source, chain.shift_e, chain.shift_nd,
+                 chain.shift_nt, chain.shift_nv, chain.e_update, chain.shift_sd, chain.normalize,
+                 chain.single_constant, suffix)
+    return copy
+
+
+class DuoProgram:
+    """The layer 0 operations of a job's first two pairs, the second joining at a fixed row, with the
+    estimate words written two a cycle on the estimate port and the grid port."""
+
+    def __init__(self, join, pairs=(0, 1)):
+        chains, recips, estimates, samples, _ = pair_program()
+        self.join = join
+        self.pairs = pairs
+        self.chains, self.recips, self.estimates, self.samples, self.demaps = [], [], [], [], []
+        self.estimate_times = []
+        self.estimate_port = {}
+        self.pair_of = {}
+        for pair in pairs:
+            suffix = f"_{pair}"
+            start = join if pair else 0
+            for chain in chains:
+                if chain.value in LAYER0_VALUES:
+                    self.chains.append(renamed(chain, suffix))
+            for value, source in recips:
+                if value in ("rd", "r0"):
+                    self.recips.append((value + suffix, source + suffix))
+            for name in estimates:
+                self.estimates.append(name + suffix)
+            for step, (r, t) in enumerate([(0, 0), (1, 0), (0, 1), (1, 1)]):
+                for port, side in enumerate("ab"):
+                    name = f"H{side}{r}{t}{suffix}"
+                    self.estimate_times.append((start + step, name))
+                    self.estimate_port[name] = port
+            self.samples += [name + suffix for name in samples]
+            self.demaps += [(pair, 0, 0), (pair, 1, 0)]
+            for name in [chain.value for chain in chains] + [value for value, _ in recips] + estimates + samples:
+                self.pair_of[name + suffix] = pair
+
+    def __iter__(self):
+        return iter((self.chains, self.recips, self.estimates, self.samples, self.demaps))
+
+    def deadlines(self, deadline):
+        # the four layer 0 groups leave one a cycle, the second pair's subcarrier 1 last
+        limits = {"x00_0": deadline - 3, "D0_0": deadline - 3, "x10_0": deadline - 2,
+                  "x00_1": deadline - 1, "D0_1": deadline - 1, "x10_1": deadline}
+        return {name: limit for name, limit in limits.items() if int(name[-1]) in self.pairs}
+
+
+def duo_search(num_cmac, join, deadline, trials):
+    """Placements of both pairs by list scheduling. In each cycle every free unit takes the ready
+    operation with the earliest latest start. Over the trials the priorities get a random offset of
+    up to two cycles, the units are tried in random order, and an operation with slack is held back
+    at random, so that a unit can wait for a more urgent one."""
+    program = DuoProgram(join)
+    search = Search(num_cmac, SOLO_CIRCLE, deadline, program=program)
+    search.placed = {}
+    _, late = search.windows()
+    latest = {name: late[name] - search.span[name] for name in search.items}
+    rng = random.Random(1)
+    for _ in range(trials):
+        offset = {name: rng.random() * rng.choice([0, 1, 2]) for name in search.items}
+        hold = rng.random() * 0.6
+        slack = rng.choice([1, 2, 3, 4])
+        written = dict(search.loaded)
+        placed = {}
+        issue_busy = [set() for _ in range(num_cmac)]
+        write_busy = [set() for _ in range(num_cmac)]
+        recip_busy = set()
+        time = 0
+        while len(placed) < len(search.items) and time < SOLO_CIRCLE:
+            pending = sorted((name for name in search.items if name not in placed),
+                             key=lambda name: latest[name] + offset[name])
+            for name in pending:
+                if latest[name] - time >= slack and rng.random() < hold:
+                    continue
+                if name in search.recip_of:
+                    if time not in recip_busy and written.get(search.recip_of[name], 1 << 20) <= time:
+                        recip_busy.add(time)
+                        placed[name] = (time, time + RECIP_LATENCY)
+                        written[name] = time + RECIP_LATENCY
+                    continue
+                chain = search.chain_of[name]
+                length = len(chain.terms)
+                write = time + length - 1 + chain.latency
+                units = list(range(num_cmac))
+                rng.shuffle(units)
+                for order, reads in search.options[name]:
+                    if any(written.get(value, 1 << 20) > time + position for value, position in reads):
+                        continue
+                    unit = next((unit for unit in units
+                                 if not any(time + k in issue_busy[unit] for k in range(length))
+                                 and write not in write_busy[unit]), None)
+                    if unit is None:
+                        break
+                    issue_busy[unit].update(time + k for k in range(length))
+                    write_busy[unit].add(write)
+                    placed[name] = (time, unit, reads, order, write)
+                    written[name] = write
+                    break
+            time += 1
+        if len(placed) == len(search.items) \
+                and all(written[name] <= limit for name, limit in search.deadline.items()):
+            yield placed
+
+
+def finish_duo(search, placed, program):
+    """The duo schedule of a complete placement, with its demapper reads and samples, or None."""
+    sched = Schedule()
+    sched.num_cmac = search.num_cmac
+    sched.ii = SOLO_CIRCLE
+    sched.program = program
+    sched.chain_time, sched.chain_order, sched.chain_unit = {}, {}, {}
+    sched.recip_time, sched.sample_time, sched.demap_time = {}, {}, {}
+    sched.estimate_time = {name: time for time, name in program.estimate_times}
+    written = dict(search.loaded)
+    for name, place in placed.items():
+        written[name] = place[-1]
+        if name in search.recip_of:
+            sched.recip_time[name] = place[0]
+        else:
+            sched.chain_time[name] = place[0]
+            sched.chain_unit[name] = place[1]
+            sched.chain_order[name] = place[3]
+
+    # demapper reads in output order
+    time = 0
+    for pair, c, t in program.demaps:
+        suffix = f"_{pair}"
+        time = max(time, written[f"x{c}{t}{suffix}"], written[f"D{t}{suffix}"])
+        sched.demap_time[(pair, c, t)] = time
+        time += 1
+
+    # samples as late as their first reader allows, on the grid port beside the second estimate words
+    readers = {name: [] for name in program.samples}
+    for chain in program.chains:
+        for position, index in enumerate(sched.chain_order[chain.value]):
+            for value in chain.terms[index].reads():
+                if value in readers:
+                    readers[value].append(sched.chain_time[chain.value] + position)
+    busy = {time for time, name in program.estimate_times if program.estimate_port[name] == 1}
+    for name in sorted(program.samples, key=lambda item: -min(readers[item])):
+        time = min(readers[name]) - LOADER_LATENCY
+        while time in busy:
+            time -= 1
+        if time < (program.join if program.pair_of[name] else 0):
+            return None
+        busy.add(time)
+        sched.sample_time[name] = time
+        written[name] = time + LOADER_LATENCY
+
+    sched.written = written
+    sched.chains, sched.recips, sched.estimates = program.chains, program.recips, program.estimates
+    sched.samples, sched.demaps = program.samples, program.demaps
+    return sched
+
+
+def duo_ops(sched):
+    program = sched.program
+    ops = []
+    for chain in sched.chains:
+        for position, index in enumerate(sched.chain_order[chain.value]):
+            term = chain.terms[index]
+            ops.append({"time": sched.chain_time[chain.value] + position,
+                        "unit": f"cmac{sched.chain_unit[chain.value]}",
+                        "kind": "cmac", "chain": chain, "term": term,
+                        "start": position == 0, "last": position == len(chain.terms) - 1,
+                        "reads": term.reads(), "pair": program.pair_of[chain.value]})
+    for value, source in sched.recips:
+        ops.append({"time": sched.recip_time[value], "unit": "recip", "kind": "recip",
+                    "value": value, "reads": [source], "pair": program.pair_of[value]})
+    for name in sched.estimates:
+        pair = program.pair_of[name]
+        last = sched.estimate_time[name] == max(time for other, time in sched.estimate_time.items()
+                                                if program.pair_of[other] == pair)
+        ops.append({"time": sched.estimate_time[name], "unit": "grid" if program.estimate_port[name] else "est",
+                    "kind": "est", "value": name, "reads": [], "pair": pair, "release": last})
+    for name in sched.samples:
+        pair = program.pair_of[name]
+        last = sched.sample_time[name] == max(time for other, time in sched.sample_time.items()
+                                              if program.pair_of[other] == pair)
+        ops.append({"time": sched.sample_time[name], "unit": "grid", "kind": "grid",
+                    "value": name, "reads": [], "pair": pair, "release": last})
+    for (pair, c, t), time in sched.demap_time.items():
+        ops.append({"time": time, "unit": "demap", "kind": "demap", "subcarrier": c,
+                    "layer": t, "reads": [f"x{c}{t}_{pair}", f"D{t}_{pair}"], "pair": pair})
+    return ops
+
+
+def duo_program(num_cmac, sched, join):
+    """The program of a one-layer job's first two pairs, or None when it would not reach the second
+    pair's groups by the deadline that the solo program gives the first pair's."""
+    if not sched.solo:
+        return None
+    program = DuoProgram(join)
+    for deadline in range(sched.solo.demap_time[(0, 1)] - 4, sched.solo.demap_time[(1, 1)] + 3):
+        search = Search(num_cmac, SOLO_CIRCLE, deadline, program=program)
+        for placed in duo_search(num_cmac, join, deadline, DUO_TRIALS):
+            duo = finish_duo(search, placed, program)
+            if duo is None:
+                continue
+            duo.ops = duo_ops(duo)
+            duo.length = max(op["time"] for op in duo.ops) + 1
+            duo.deadline = deadline
+            duo.join = join
+            duo.slot = sched.slots
+            if place_solo(duo, sched):
+                return duo
+    return None
+
+
 def row_entries(sched):
     """ROM rows: for each row and unit, the op instance with its slot."""
     rows = [dict() for _ in range(sched.rows)]
@@ -622,16 +859,22 @@ def row_entries(sched):
     return rows
 
 
-def simulate(sched, pairs=40, seed=1):
+def simulate(sched, pairs=40, seed=1, duo_share=0.0):
     """Cycle model of overlapped pairs that start at random: every read must see its own pair's
     value, no unit or write port is taken twice in a cycle, and groups leave in pair order. A
-    pair that starts with nothing in flight runs the solo program when there is one."""
+    pair that starts with nothing in flight runs the solo program when there is one, or with the
+    given share the duo program, which the next pair joins at its row when it is ready then."""
     rng = random.Random(seed)
     rows = row_entries(sched)
-    solo = sched.solo
-    solo_rows = [dict() for _ in range(solo.length)] if solo else []
-    for op in solo.ops if solo else []:
-        solo_rows[op["time"]][op["unit"]] = op
+    programs = {"solo": sched.solo, "duo": sched.duo if duo_share else None}
+    program_rows = {}
+    for mode, program in programs.items():
+        if program:
+            program_rows[mode] = [dict() for _ in range(program.length)]
+            for op in program.ops:
+                program_rows[mode][op["time"]][op["unit"]] = op
+    solo = None
+    solo_second = None
     storage = [None] * ENTRIES
     pending = []
     active = [None] * sched.slots
@@ -647,9 +890,16 @@ def simulate(sched, pairs=40, seed=1):
         slot, offset = divmod(row, sched.ii)
         idle = solo_pair is None and all(item is None for item in active)
         want = started < pairs and rng.random() < 0.8
-        if solo and idle and want:
+        if sched.solo and idle and want:
+            mode = "duo" if programs["duo"] and rng.random() < duo_share else "solo"
+            solo = programs[mode]
+            solo_rows = program_rows[mode]
             solo_pair = started
+            solo_second = None
             solo_age = 0
+            started += 1
+        elif solo_pair is not None and mode == "duo" and solo_age == solo.join and want:
+            solo_second = started
             started += 1
         elif offset == 0 and active[slot] is None and want and (solo_pair is None or solo_age >= solo.delay):
             active[slot] = started
@@ -658,8 +908,10 @@ def simulate(sched, pairs=40, seed=1):
         issued = [(unit, op, active[op_slot], lambda value, op_slot=op_slot: sched.entry[(value, op_slot)])
                   for unit, (op, op_slot) in rows[row].items() if active[op_slot] is not None]
         if solo_pair is not None:
-            issued += [(unit, op, solo_pair, lambda value: solo.entry[value])
-                       for unit, op in solo_rows[solo_age].items()]
+            for unit, op in solo_rows[solo_age].items():
+                pair = solo_second if op.get("pair") == 1 else solo_pair
+                if pair is not None:
+                    issued.append((unit, op, pair, lambda value, solo=solo: solo.entry[value]))
         units = [unit for unit, _, _, _ in issued]
         assert len(units) == len(set(units)), ("unit taken twice", cycle, units)
         writes_now = [item for item in pending if item[0] == cycle]
@@ -697,7 +949,7 @@ def simulate(sched, pairs=40, seed=1):
             solo_age += 1
             if solo_age == solo.length:
                 solo_pair = None
-                finished += 1
+                finished += 1 if solo_second is None else 2
         if any(item is not None for item in active) or row % sched.ii != 0:
             row = (row + 1) % sched.rows
         cycle += 1
@@ -730,7 +982,7 @@ def rom_case(sched, rows, entry_of, indent, prefix):
             def entry(key):
                 return entry_of(key[0], key[1])
 
-            fields = [("valid", "1'b1"), ("slot", field(slot, 2))]
+            fields = [("valid", "1'b1"), ("slot", field(slot, 3))]
             if op["kind"] == "cmac":
                 chain, term = op["chain"], op["term"]
                 target = f"{prefix}cmac_op[{int(unit[4:])}]"
@@ -752,17 +1004,17 @@ def rom_case(sched, rows, entry_of, indent, prefix):
                                ("e_update", f"1'b{int(chain.e_update)}")]
             elif op["kind"] == "recip":
                 target = f"{prefix}recip_op"
-                fields += [("kind", field(RECIP_KIND[op["value"]], 2)),
+                fields += [("kind", field(RECIP_KIND[op["value"].split("_")[0]], 2)),
                            ("read", field(entry((op["reads"][0], slot)), 5)),
                            ("dest", field(entry((op["value"], slot)), 5))]
             elif op["kind"] == "est":
-                target = f"{prefix}estimate_op"
-                last = op["time"] == max(sched.estimate_time.values())
+                target = f"{prefix}second_estimate_op" if op["unit"] == "grid" else f"{prefix}estimate_op"
+                last = op.get("release", op["time"] == max(sched.estimate_time.values()))
                 fields += [("entry", field(estimate_entry(op["value"]), 3)),
                            ("dest", field(entry((op["value"], slot)), 5)), ("last", f"1'b{int(last)}")]
             elif op["kind"] == "grid":
                 target = f"{prefix}sample_op"
-                last = op["time"] == max(sched.sample_time.values())
+                last = op.get("release", op["time"] == max(sched.sample_time.values()))
                 fields += [("entry", field(sample_entry(op["value"]), 2)),
                            ("dest", field(entry((op["value"], slot)), 5)), ("last", f"1'b{int(last)}")]
             else:
@@ -786,11 +1038,14 @@ def write_package(schedules, path):
     for name, attribute in [("program_ii", "ii"), ("program_slots", "slots"),
                             ("program_rows", "rows"), ("program_length", "length"),
                             ("program_sample_buffers", "sample_buffers"), ("program_solo_length", "length"),
-                            ("program_solo_delay", "delay")]:
+                            ("program_solo_delay", "delay"), ("program_duo_length", "length"),
+                            ("program_duo_delay", "delay"), ("program_duo_join", "join")]:
 
         def value(sched):
             if name.startswith("program_solo"):
                 return getattr(sched.solo, attribute) if sched.solo else 0
+            if name.startswith("program_duo"):
+                return getattr(sched.duo, attribute) if sched.duo else 0
             return getattr(sched, attribute)
 
         lines.append(f"  function automatic int {name}(int num_cmac);")
@@ -811,6 +1066,7 @@ def write_rom(schedules, path):
              "  input logic [6:0] row,",
              "  // verilator lint_off UNUSEDSIGNAL",
              "  input logic [6:0] solo_row,",
+             "  input logic duo,",
              "  // verilator lint_on UNUSEDSIGNAL",
              "  output cmac_op_t cmac_op [NUM_CMAC],",
              "  output recip_op_t recip_op,",
@@ -821,7 +1077,8 @@ def write_rom(schedules, path):
              "  output recip_op_t solo_recip_op,",
              "  output estimate_op_t solo_estimate_op,",
              "  output sample_op_t solo_sample_op,",
-             "  output demap_op_t solo_demap_op",
+             "  output demap_op_t solo_demap_op,",
+             "  output estimate_op_t solo_second_estimate_op",
              ");", ""]
     for index, num_cmac in enumerate((1, 2, 3)):
         keyword = "if" if index == 0 else "end else if"
@@ -835,24 +1092,44 @@ def write_rom(schedules, path):
             programs.append(("solo_", "solo_row", solo_rows,
                              lambda value, slot, solo=sched.solo: solo.entry[value]))
         for prefix, index, rows, entry_of in programs:
+            names = ["recip_op", "estimate_op", "sample_op", "demap_op"] + (["second_estimate_op"] if prefix else [])
             lines.append("    always_comb begin")
             lines.append(f"      for (int unit = 0; unit < {num_cmac}; unit++) begin")
             lines.append(f"        {prefix}cmac_op[unit] = '0;")
             lines.append("      end")
-            for name in ("recip_op", "estimate_op", "sample_op", "demap_op"):
+            for name in names:
                 lines.append(f"      {prefix}{name} = '0;")
-            lines.append(f"      case ({index})")
-            lines += rom_case(sched.solo if prefix else sched, rows, entry_of, 8, prefix)
-            lines.append("        default: begin")
-            lines.append("        end")
-            lines.append("      endcase")
+            if prefix and sched.duo:
+                duo_rows = [dict() for _ in range(sched.duo.length)]
+                for op in sched.duo.ops:
+                    duo_rows[op["time"]][op["unit"]] = (op, sched.duo.slot + op["pair"])
+                lines.append("      if (duo) begin")
+                lines.append(f"        case ({index})")
+                lines += rom_case(sched.duo, duo_rows, lambda value, slot, duo=sched.duo: duo.entry[value], 10,
+                                  prefix)
+                lines.append("          default: begin")
+                lines.append("          end")
+                lines.append("        endcase")
+                lines.append("      end else begin")
+                lines.append(f"        case ({index})")
+                lines += rom_case(sched.solo, rows, entry_of, 10, prefix)
+                lines.append("          default: begin")
+                lines.append("          end")
+                lines.append("        endcase")
+                lines.append("      end")
+            else:
+                lines.append(f"      case ({index})")
+                lines += rom_case(sched.solo if prefix else sched, rows, entry_of, 8, prefix)
+                lines.append("        default: begin")
+                lines.append("        end")
+                lines.append("      endcase")
             lines.append("    end")
         if not sched.solo:
             lines.append("    always_comb begin")
             lines.append(f"      for (int unit = 0; unit < {num_cmac}; unit++) begin")
             lines.append("        solo_cmac_op[unit] = '0;")
             lines.append("      end")
-            for name in ("recip_op", "estimate_op", "sample_op", "demap_op"):
+            for name in ("recip_op", "estimate_op", "sample_op", "demap_op", "second_estimate_op"):
                 lines.append(f"      solo_{name} = '0;")
             lines.append("    end")
     lines.append("  end")
@@ -1015,11 +1292,14 @@ def main():
     for num_cmac in (1, 2, 3):
         sched = build(num_cmac)
         cycles = simulate(sched)
+        if sched.duo:
+            simulate(sched, pairs=200, seed=2, duo_share=0.7)
         schedules[num_cmac] = sched
         print(f"NUM_CMAC {num_cmac}: II {sched.ii}, length {sched.length}, slots {sched.slots}, "
               f"entries {sched.used}, first demap {min(sched.demap_time.values())}, "
               f"layer 1 demap {sched.demap_time[(0, 1)]} (bound {sched.bound}), "
               f"solo {'none' if not sched.solo else f'layer 1 demap {sched.solo.demap_time[(0, 1)]}, length {sched.solo.length}, delay {sched.solo.delay}'}, "
+              f"duo {'none' if not sched.duo else f'demap {sorted(sched.duo.demap_time.values())}, length {sched.duo.length}, delay {sched.duo.delay}, join {sched.duo.join}'}, "
               f"sample buffers {sched.sample_buffers}, "
               f"check {cycles} cycles")
     if arguments.summary:
