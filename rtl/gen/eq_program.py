@@ -1189,6 +1189,22 @@ def write_doc(schedules, path):
     out.append("therefore reaches its groups sooner, and its second pair starts later than")
     out.append("it would in the modulo program.")
     out.append("")
+    out.append("A one-layer job needs the first two pairs for its first LLR beat, so its")
+    out.append("first pair runs the duo program instead of the solo program, where one is")
+    out.append("given below. It holds the operations that the layer 0 groups of two pairs")
+    out.append("need (the layer 1 values of a one-layer pair are never read), for the first")
+    out.append("pair in slot SLOTS and for the second in slot SLOTS + 1. The second pair")
+    out.append(f"joins at row {DUO_JOIN} if it is ready in that cycle, and otherwise starts in")
+    out.append("the modulo program after the delay. Each pair's eight estimate words are")
+    out.append("written two a cycle, the second word of each cycle through the grid loader's")
+    out.append("write port, which no sample takes in those cycles. The generator places the")
+    out.append("operations by list scheduling: in each cycle every free unit takes the ready")
+    out.append("operation whose latest start is earliest, and over up to")
+    out.append(f"{DUO_TRIALS} trials the priorities get random offsets and operations with")
+    out.append("slack are held back at random. It takes the first placement that reads the")
+    out.append("four groups one a cycle by the earliest deadline, and checks it with the same")
+    out.append("delay and entry rules as the solo program and in the cycle model.")
+    out.append("")
     out.append("Times are cycles of the issue register after the pair's first row. A CMAC")
     out.append(f"result is written {CMAC_LATENCY} cycles after the issue of the last")
     out.append(f"operation of its accumulation, a reciprocal {RECIP_LATENCY} cycles after")
@@ -1213,6 +1229,9 @@ def write_doc(schedules, path):
     out.append("     - solo layer 1 read of subcarrier 0 (cycle)")
     out.append("     - solo length (cycles)")
     out.append("     - solo delay (cycles)")
+    out.append("     - duo layer 0 reads (cycles)")
+    out.append("     - duo length (cycles)")
+    out.append("     - duo delay (cycles)")
     for num_cmac in (1, 2, 3):
         sched = schedules[num_cmac]
         out.append(f"   * - {num_cmac}")
@@ -1228,6 +1247,9 @@ def write_doc(schedules, path):
         out.append(f"     - {sched.solo.demap_time[(0, 1)] if sched.solo else 'none'}")
         out.append(f"     - {sched.solo.length if sched.solo else ''}")
         out.append(f"     - {sched.solo.delay if sched.solo else ''}")
+        out.append(f"     - {', '.join(str(time) for time in sorted(sched.duo.demap_time.values())) if sched.duo else 'none'}")
+        out.append(f"     - {sched.duo.length if sched.duo else ''}")
+        out.append(f"     - {sched.duo.delay if sched.duo else ''}")
     out.append("")
     for num_cmac in (1, 2, 3):
         sched = schedules[num_cmac]
@@ -1243,6 +1265,12 @@ def write_doc(schedules, path):
             out.append("-" * len(title))
             out.append("")
             out += listing(sched.solo.ops, "entries", lambda name, solo=sched.solo: str(solo.entry[name]))
+        if sched.duo:
+            title = f"Duo program, NUM_CMAC = {num_cmac}"
+            out.append(title)
+            out.append("-" * len(title))
+            out.append("")
+            out += listing(sched.duo.ops, "entries", lambda name, duo=sched.duo: str(duo.entry[name]))
     path.write_text("\n".join(line.rstrip() for line in out) + "\n")
 
 
@@ -1263,11 +1291,15 @@ def listing(ops, entries_title, entries_of):
             names = op["reads"] + [op["value"]]
         elif op["kind"] in ("est", "grid"):
             text = "estimate word" if op["kind"] == "est" else "grid sample"
+            if op["kind"] == "est" and op["unit"] == "grid":
+                text = "estimate word, grid port"
             shift = ""
             result = op["value"]
             names = [op["value"]]
         else:
             text = f"demap subcarrier {op['subcarrier']}, layer {op['layer']}"
+            if "pair" in op:
+                text = f"demap pair {op['pair']}, subcarrier {op['subcarrier']}, layer {op['layer']}"
             shift = ""
             result = ""
             names = op["reads"]
