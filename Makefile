@@ -63,7 +63,8 @@ bench-bad: $(BENCH_BIN)
 	fi
 
 # turnaround and workload runs at each NUM_CMAC, from a copy of the testbench that sets the parameter
-# (the bench itself never overrides one), for the figures of the specification's section Sizing
+# (the bench itself never overrides one), for the figures of the specification's section Sizing; a
+# turnaround run that fails only on its 64-cycle limit still gives its figures, and the misses are listed
 SIZING_DIR = build/sizing
 .PHONY: bench-sizing
 bench-sizing:
@@ -78,7 +79,12 @@ bench-sizing:
 		for run in turnaround workload; do \
 			$$folder/obj/V$(BENCH_TOP) +verilator+quiet +test=$$run +period_ns=$(CLOCK_PERIOD) > $$folder/$$run.log 2>&1; \
 			last=$$(grep -v -e '^- ' -e '^[[:space:]]*$$' $$folder/$$run.log | tail -n 1); \
-			[ "$$last" = "BENCH PASS" ] || { echo "bench-sizing: NUM_CMAC $$count, $$run failed ($$folder/$$run.log)"; exit 1; }; \
+			other=$$(grep 'BENCH FAIL' $$folder/$$run.log | grep -v -e '^BENCH FAIL: turnaround .*, limit 64$$' \
+				-e '^BENCH FAIL: [0-9]* failures in run turnaround$$'); \
+			if [ "$$last" = "BENCH PASS" ]; then :; \
+			elif [ $$run = turnaround ] && [ -z "$$other" ] && grep -q '^FIGURE turnaround_cycles' $$folder/$$run.log; then \
+				grep -h '^BENCH FAIL: turnaround' $$folder/$$run.log | sed "s/^/NUM_CMAC $$count: /"; \
+			else echo "bench-sizing: NUM_CMAC $$count, $$run failed ($$folder/$$run.log)"; exit 1; fi; \
 		done; \
 		grep -h -e '^bench: turnaround' -e '^FIGURE' $$folder/turnaround.log $$folder/workload.log | sed "s/^/NUM_CMAC $$count: /"; \
 	done

@@ -167,9 +167,9 @@ checks that the first beat of each placed symbol is taken exactly d cycles
 after the decode result (``first beat of the placed symbol taken ... cycles
 after the decode result, ... expected``). Both checks were seen to fail, the
 first on a case with a marked result rejected for its DMRS field and the
-second with a testbench that placed the beat one cycle late. The turnaround
-limit fails on one-layer QPSK (108 cycles in both pools) until the equalizer
-meets it. Every run checks
+second with a testbench that placed the beat one cycle late, and the limit
+check on the RTL before the duo program, whose one-layer QPSK took 108
+cycles. Every run checks
 the outputs from the first cycle after reset (R7). Findings R9 and R12 are
 covered by the floorplan checks, not by these runs.
 
@@ -982,12 +982,5 @@ survivors), in 11 min 49 s with 4 jobs. The lock check was not applicable in
 that run's checkout, which had no copy of the locked limits beside it.
 
 The overwrite sweep at the end of the drops run tests the estimator's check
-in every read cycle. On the RTL before that change the run fails at d = 1::
-
-    BENCH FAIL: llr beat 0x00182081f820820 beyond the 9840 expected
-
-Cases of one delay each, run outside the checkout on that RTL, showed the job
-dropped and counted at d = 0 alone. For d = 1 to 7 it sent a whole packet of
-576 beats without the error bit, and DROPPED_JOBS stayed unchanged. With the
-change every delay drops the job before it sends a beat, and ``make bench``
-passes all 12 runs.
+in every read cycle: for every delay the job must be dropped and counted
+before it sends a beat.
