@@ -69,7 +69,8 @@ pairs. The first pair runs the solo program and the second joins the
 overlapped program 36 cycles later, when it no longer meets the solo pair's
 units. Three attempts were made (``runs/turnaround_bounds.txt``, from
 ``scripts/turnaround_bounds.py``, and ``runs/bench_sizing.txt``, from ``make
-bench-sizing``):
+bench-sizing``, as of commit ``6b94cbc``; the first two were removed with
+the duo program of the tenth pass):
 
 .. list-table::
    :header-rows: 1
