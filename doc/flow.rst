@@ -645,7 +645,13 @@ still times them without their wires.
     faster within the SLVT share, and the swap is undone where it takes hold
     slack below the target.
 
-* Buffers, where no swap is left. An endpoint still under the hold target
+* Buffers, where no swap is left. On the worst path to each endpoint still
+  under zero at the slow corner, a net whose driver lies more than 100 um
+  from the path's pin (``SLRX_ECO_FIX_SETUP_SPAN``) gets a BUFx6f SLVT
+  halfway between the two, driving the net's loads within 50 um of that pin.
+  A wire's delay grows with the square of its length, so the two halves and
+  the buffer take less than the whole. The paths are all read before the
+  first buffer. An endpoint still under the hold target
   gets up to four BUFx2 RVT cells (``SLRX_ECO_FIX_HOLD_BUFFERS``) in front of
   its pin, one at a time until it reaches the target; a buffer that leaves the
   endpoint's setup slack under 15 ps is taken out again. A net with a pin
@@ -671,7 +677,10 @@ differ from shift mode's, which is why the fifth pass's miss from
 Each session lists its swaps, buffers and changed nets in
 ``eco_fix_flow.txt`` and ``eco_fix_shift.txt`` in the objects folder.
 
-``flow/eco_route.tcl`` then routes the nets without wires. A global route
+``flow/eco_route.tcl`` then routes the nets without wires. A changed net that
+the held wiring leaves no room for ends with a routing marker; that route lets
+the markers through (FLW-0942 alone), and the check that follows releases the
+held net at each marker, so that both nets are routed again. A global route
 gives them guides: the global router routes only nets that have no wires (12
 nets in 10 seconds on the fifth pass's block); an incremental global route
 (``-start_incremental``, then ``-end_incremental``) in a session that changes

@@ -60,7 +60,15 @@ if {[llength $unrouted] > 0} {
   }
   set held [eco_hold_wires $routed]
   eco_clear_pin_access
-  set violations [eco_detailed_route eco_route]
+  # a changed net that the held wiring leaves no room for ends with a marker, and the check that follows
+  # releases the held net at it, so that both are routed again; only that error (FLW-0942) is let through
+  if {[catch {eco_detailed_route eco_route} message]} {
+    if {![string match "*FLW-0942*" $message]} {
+      error $message
+    }
+    set violations [drt::detailed_route_num_drvs]
+    puts "eco route: $violations routing violations left to the check"
+  }
   eco_release_wires $held
   if {![design_is_routed]} {
     utl::error FLW 945 "nets are left unrouted once the held wires are back"
