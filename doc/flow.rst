@@ -645,13 +645,7 @@ still times them without their wires.
     faster within the SLVT share, and the swap is undone where it takes hold
     slack below the target.
 
-* Buffers, where no swap is left. On the worst path to each endpoint still
-  under zero at the slow corner, a net whose driver lies more than 100 um
-  from the path's pin (``SLRX_ECO_FIX_SETUP_SPAN``) gets a BUFx6f SLVT
-  halfway between the two, driving the net's loads within 50 um of that pin.
-  A wire's delay grows with the square of its length, so the two halves and
-  the buffer take less than the whole. The paths are all read before the
-  first buffer. An endpoint still under the hold target
+* Buffers, where no swap is left. An endpoint still under the hold target
   gets up to four BUFx2 RVT cells (``SLRX_ECO_FIX_HOLD_BUFFERS``) in front of
   its pin, one at a time until it reaches the target; a buffer that leaves the
   endpoint's setup slack under 15 ps is taken out again. A net with a pin

@@ -365,62 +365,6 @@ proc iterm_xy {iterm} {
   return [list $x $y]
 }
 
-# setup: on the worst path to each endpoint still under zero at the slow corner, a net whose driver lies more
-# than SLRX_ECO_FIX_SETUP_SPAN um from the path's pin gets a buffer halfway between the two, which drives the
-# net's loads within half that span of the pin; a wire's delay grows with the square of its length, so its two
-# halves and the buffer take less than the whole; the paths are all read before the first buffer
-set setup_span [eco_setting SLRX_ECO_FIX_SETUP_SPAN 100]
-set setup_buffer_master [eco_setting SLRX_ECO_FIX_SETUP_BUFFER BUFx6f_ASAP7_75t_SL]
-set span [expr {$setup_span * [$block getDbUnitsPerMicron]}]
-set setup_splits {}
-if {$::sdc_mode eq "flow"} {
-  foreach path_end [find_timing_paths -path_delay max -corner $slow_corner -group_path_count 10000 \
-      -endpoint_path_count 1 -slack_max 0] {
-    foreach pin [[$path_end path] pins] {
-      if {[$pin is_top_level_port] || [$pin is_driver]} {
-        continue
-      }
-      set iterm [sta::sta_to_db_pin $pin]
-      set net [$iterm getNet]
-      if {[$net getSigType] eq "CLOCK" || [dict exists $setup_splits [$net getName]]} {
-        continue
-      }
-      set driver ""
-      foreach other [$net getITerms] {
-        if {[$other isOutputSignal]} {
-          set driver $other
-        }
-      }
-      if {$driver eq ""} {
-        continue
-      }
-      lassign [iterm_xy $driver] dx dy
-      lassign [iterm_xy $iterm] px py
-      if {abs($px - $dx) + abs($py - $dy) > $span} {
-        dict set setup_splits [$net getName] [list $iterm $dx $dy $px $py]
-      }
-    }
-  }
-}
-set setup_buffers 0
-dict for {net_name split} $setup_splits {
-  lassign $split iterm dx dy px py
-  set loads {}
-  foreach other [[$iterm getNet] getITerms] {
-    if {[$other isInputSignal]} {
-      lassign [iterm_xy $other] x y
-      if {abs($x - $px) + abs($y - $py) <= $span / 2} {
-        lappend loads $other
-      }
-    }
-  }
-  puts [format "eco fix: setup buffer on %s, %d loads, %.1f um from the driver" $net_name [llength $loads] \
-    [expr {(abs($px - $dx) + abs($py - $dy)) / [$block getDbUnitsPerMicron]}]]
-  buffer_loads $setup_buffer_master eco_fix_setup_[incr setup_buffers] $loads [expr {($dx + $px) / 2.0}] \
-    [expr {($dy + $py) / 2.0}]
-}
-puts "eco fix: $setup_buffers setup buffers"
-
 # hold: a chain of up to SLRX_ECO_FIX_HOLD_BUFFERS buffers in front of each endpoint still under the target,
 # one at a time until the endpoint reaches it; a buffer that leaves the endpoint's setup slack under the margin
 # is taken out again; an output port is left as it is
@@ -551,6 +495,6 @@ foreach name [lsort [dict keys $changed_nets]] {
   puts $stream "net $name"
 }
 close $stream
-puts "eco fix: [llength $setup_swaps] cells made faster for setup, [llength $hold_swaps] slowed for hold, [llength $slew_swaps] drivers made faster for slew, $setup_buffers setup buffers, $hold_buffers hold buffers, $slew_buffers slew buffers, [dict size $changed_nets] nets to route"
+puts "eco fix: [llength $setup_swaps] cells made faster for setup, [llength $hold_swaps] slowed for hold, [llength $slew_swaps] drivers made faster for slew, $hold_buffers hold buffers, $slew_buffers slew buffers, [dict size $changed_nets] nets to route"
 
 write_db $::env(SLRX_ECO_RESULT)
