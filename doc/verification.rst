@@ -658,7 +658,12 @@ sign-off runs of release 1.0 and of the ninth pass (run records of the
 eighth and ninth passes) the same draw caught 29 of 30 and 19 of 20: the check set the estimate loader's address
 mutant aside (a verdict that the check gives to a change seen only at a
 RAM's pins; why the earlier draws kept it as a survivor was not looked
-into), and the other two survived. The table lists these and the
+into), and the other two survived. On the RTL with the duo program and the
+RSSI subchannel at the grid write (commit ``af89d9c``),
+``signoff run signoff/slrx.toml --only lock,design,bench,coverage,mutants``
+drew 30 mutants over all modules and caught all of them, and caught 19 of 20
+in control logic; the survivor is the RSSI write of last_result, and the
+check set one more aside. The table lists these and the
 other survivors of recent draws, with the run that now catches each or the
 reason why no run at the ports can. An unobservable mutant changes no output
 in any reachable state, but its equivalence proof does not finish within the

@@ -175,3 +175,12 @@ Runs
      - 0
      - SIGNOFF OPEN: only the turnaround goals (108 cycles, one-layer QPSK), 0 router violations, 0 DRC markers
      - 14,593 um2 of cells, 111,598 cells, 52.71%
+   * - tenth pass, duo program and RSSI subchannel, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout (``full_10.rst``)
+     - ``af89d9c``, fix stage at ``db181c6`` and ``1a6c059``
+     - every stage from an empty ``build/`` to the fix stage, about 2 h 25 min; stopped in the fix stage's route
+     - -25.9 (route extraction, SS)
+     - 0 (repair stage)
+     - -4.6 ps at FF (route extraction)
+     - not run
+     - not signed off: setup and hold open in ``signoff/pending``
+     - synthesis 97,949 cells

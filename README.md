@@ -10,120 +10,123 @@ OpenROAD-flow-scripts with the project's own Tcl hooks.
 
 ![routed layout](runs/layout.png)
 
-The block is not signed off. Its layout was rebuilt by `make flow-gds
-flow-abstract views THREADS=8 FLOW_THREADS=8` from a clean checkout with an
-empty `build/` at commit ``184ebc2`` (run record `runs/full_09.rst`) in
-2 h 32 min 14 s on a machine of 15 cores and 47 GB. On that build, at commit
-``fd73532`` (no input of a stage changed), `make signoff THREADS=8
-FLOW_THREADS=8 SIGNOFF_ARGS=--record` found every stage current and ran the
-whole `signoff run signoff/slrx.toml --record` and the project's own checks
-in 29 min 5 s. Sign-off ended SIGNOFF OPEN, 27 checks passed, and the only
-open item is the turnaround of one-layer QPSK: 108 cycles from a decode
-result to the first LLR beat, against the limit of 64. The own checks
-passed. The figures are recorded in `runs/signoff.csv`.
+The block is not signed off, and the RTL at this commit has no finished
+layout. The RTL mends two faults of the ninth pass's RTL: a one-layer QPSK
+job's first LLR beat now comes 64 cycles after its decode result (108
+before), since the job's first two pairs run a new duo program, and each
+beat's RSSI subchannel now follows the configuration held at its grid write,
+so a POOL take inside a symbol or after a core reset no longer moves the
+beats that follow it. On this RTL `signoff run signoff/slrx.toml --only
+lock,design,bench,coverage,mutants` passed at commit ``af89d9c``, and
+`.ci/run` passed at ``1a6c059``.
 
-Release 1.0 (commit ``39ded29``, tag `v1.0`) was signed off with SIGNOFF PASS, but its bench
-measured the turnaround of two-layer 64QAM only, and its estimator used a
-DMRS symbol that the FFT had started to overwrite. The RTL now checks the
-symbols' states in every cycle of the estimator's reads (commit
-``184ebc2``), and the turnaround run measures every modulation with one and
-two layers. Each RTL change since the freeze at commit ``5be8a30`` is listed
-in the specification, section RTL freeze.
+Its layout, the tenth pass (`runs/full_10.rst`), was not finished: `make
+signoff SIGNOFF_ARGS=--record` from an empty `build/` at ``af89d9c`` routed
+the block with 0 violations, and the fix stage found setup at -20.0 ps at SS
+on one clock-gate enable in the estimator, whose logic placement spread over
+three block-heights; after its repairs hold stood at -4.6 ps at FF on three
+sequencer registers.
+Two fix-stage changes followed (buffers on that path, taken out again since
+they made it -25.9 ps; markers of the fix stage's route left to its check),
+and the run was stopped before the final stage and sign-off. Both misses
+stand in `signoff/pending`. The last whole sign-off is the ninth pass's, on
+the RTL of commit ``184ebc2`` (`runs/full_09.rst`): SIGNOFF OPEN with only
+the turnaround goals open.
 
-The picture is the routed layout of the ninth pass's final database, without
-the supply straps.
+Each RTL change since the freeze at commit ``5be8a30`` is listed in the
+specification, section RTL freeze, and the run records in `runs/` give the
+story of each pass (`runs/full_10.rst` for this one).
+
+The picture is the routed layout of the ninth pass's final database (RTL of
+commit ``184ebc2``), without the supply straps.
 
 ## Targets and results
 
-Figures come from the whole sign-off run with `--record` on the build of
-the ninth pass (flow at commit ``184ebc2``, sign-off at ``fd73532``, run
-record `runs/full_09.rst`, recorded in `runs/signoff.csv`) and from the
-project's own checks on that build. Timing figures rest on the kit's SRAM
-views, which are typical only and are read at every corner, so slack on
-paths through the SRAMs is an estimate (integration notes, section Views).
+Figures of the function come from `signoff run signoff/slrx.toml --only
+lock,design,bench,coverage,mutants` on this RTL (commit ``af89d9c``). This
+RTL has no finished layout, so the layout figures are the ninth pass's, on
+the RTL of commit ``184ebc2`` (whole sign-off with `--record`, run record
+`runs/full_09.rst`, recorded in `runs/signoff.csv`), with the tenth pass's
+own measurements where it reached them (`runs/full_10.rst`). Timing figures
+rest on the kit's SRAM views, which are typical only and are read at every
+corner, so slack on paths through the SRAMs is an estimate (integration
+notes, section Views).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench, bit-exact to the model | 12 runs | 12 pass, with the reset checks at every port, a decode result taken in the cycle of a configuration take, and a DMRS symbol overwritten 0 to 7 cycles after a decode result | sign-off bench |
-| gate-level simulation, synthesized and final netlists | every run | pass | sign-off gatesim |
-| line and branch coverage | 90% | 99.24%, 97.80% | sign-off coverage |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (the estimate loader's address mutant set aside by the check in this draw; survivors listed in `doc/verification.rst`) | sign-off mutants |
+| bench, bit-exact to the model | 12 runs | 12 pass on this RTL, with the reset checks at every port, a decode result taken in the cycle of a configuration take, a DMRS symbol overwritten 0 to 7 cycles after a decode result, and POOL takes inside a symbol and after a core reset checked against the RSSI records | sign-off bench |
+| gate-level simulation, synthesized and final netlists | every run | not run on this RTL (needs its final netlist); ninth pass: pass | sign-off gatesim |
+| line and branch coverage | 90% | 99.29%, 98.01% | sign-off coverage |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (survivors listed in `doc/verification.rst`) | sign-off mutants |
 | cycles for a full-band two-layer symbol | 3,500 | 3,168 | sign-off goals |
-| turnaround, decode result to first LLR beat, worst format | 64 cycles | 108, one-layer QPSK (59 to 62 for every other format), open | sign-off goals, `signoff/pending` |
-| equivalence with the synthesized netlist and the RTL | proved | pass | sign-off equiv, rtl |
-| outline | 4:1, long axis north-south, 66,000 to 68,100 um2 | 130.41 x 521.64 um, 68,027 um2 | sign-off goals, `make targets-check` |
-| utilization, routed | 52% within one point | 52.71% | `make targets-check` |
-| placed cells | about 50,000 (estimate) | 111,598, taps aside (miss of the estimate, see Status) | `make targets-check` |
-| SLVT share of cells | 25% | 0.61% | `make targets-check` |
-| setup at SS, func, extracted, 5% OCV | no violation | +30.9 ps (+163.5 ps at TT, +222.4 ps at FF) | sign-off slack |
-| hold at SS, TT and FF, func | no violation | +12.3, +8.1 and +3.0 ps | sign-off slack |
-| setup and hold in shift | no violation | setup +482.6 ps at SS, hold worst +3.0 ps at FF | sign-off slack |
-| register file read slack per port at SS | positive | every port, worst 114.6 ps on port 3 | `make regfile-report`, `runs/regfile_ports.rpt` |
-| port-register skew | 5% of the period | 44.2 ps at SS | sign-off clocks |
-| clock latency, mean arrival of `clk` at SS | stated | 466 ps (342 ps at TT, 273 ps at FF) | sign-off clocks |
-| clock pin slew | 60 ps | 50.6 ps, worst pin (`scan_lockup_7_26/CLK`) | sign-off clocks |
-| slew and capacitance | Liberty limits | pass | sign-off electrical |
-| static IR drop | 3% a rail | 0.76% (5.30 mV) | sign-off ir |
-| power, workload at TT | stated | 60.5 mW (60.483 mW), activity of the bench run `+test=workload` on the final netlist: three full-band two-layer 256QAM PSSCH slots, a PSCCH, RSSI and RSRP records and a PSFCH slot, 321.3 us | sign-off power |
-| DRC | no class beyond a stock block's | pass, 0 markers of the project's layout | sign-off drc |
-| routing | clean | pass, 0 router violations | sign-off routing |
-| LVS, grid, macros, crossings, structure | clean | pass | sign-off |
-| scan chains flushed | 16 | 16 pass on the final netlist | `make scan-sim` |
-| control outputs known after reset, four-state | 6 | 6 on the final netlist | `make reset-sim` |
-| hand-off views | SS, TT, FF each from its own session | pass | `make views`, `make views-check` |
+| turnaround, decode result to first LLR beat, worst format | 64 cycles | 64, one-layer QPSK (59 to 62 for every other format) | sign-off goals |
+| equivalence with the synthesized netlist and the RTL | proved | not run on this RTL; ninth pass: pass | sign-off equiv, rtl |
+| outline | 4:1, long axis north-south, 66,000 to 68,100 um2 | 130.41 x 521.64 um, 68,027 um2 (the same floorplan in both passes) | sign-off goals, `make targets-check` |
+| utilization, routed | 52% within one point | ninth pass: 52.71% | `make targets-check` |
+| placed cells | about 50,000 (estimate) | ninth pass: 111,598; synthesis of this RTL: 97,949, taps aside (miss of the estimate, see Status) | `make targets-check` |
+| SLVT share of cells | 25% | ninth pass: 0.61%; tenth pass's fix stage: 1.55% | `make targets-check` |
+| setup at SS, func, extracted, 5% OCV | no violation | open: -25.9 ps at SS on the estimator's word gate enable, from the tenth pass's fix-stage route, not sign-off (ninth pass: +30.9 ps) | sign-off slack |
+| hold at SS, TT and FF, func | no violation | open: -4.6 ps at FF on three sequencer registers, from the tenth pass's fix-stage route, not sign-off (ninth pass: +12.3, +8.1 and +3.0 ps) | sign-off slack |
+| setup and hold in shift | no violation | ninth pass: setup +482.6 ps at SS, hold worst +3.0 ps at FF | sign-off slack |
+| register file read slack per port at SS | positive | ninth pass: every port, worst 114.6 ps on port 3 | `make regfile-report`, `runs/regfile_ports.rpt` |
+| port-register skew | 5% of the period | ninth pass: 44.2 ps at SS | sign-off clocks |
+| clock latency, mean arrival of `clk` at SS | stated | ninth pass: 466 ps (342 ps at TT, 273 ps at FF) | sign-off clocks |
+| clock pin slew | 60 ps | ninth pass: 50.6 ps | sign-off clocks |
+| slew and capacitance | Liberty limits | ninth pass: pass | sign-off electrical |
+| static IR drop | 3% a rail | ninth pass: 0.76% (5.30 mV) | sign-off ir |
+| power, workload at TT | stated | ninth pass: 60.5 mW, activity of the bench run `+test=workload` on the final netlist: three full-band two-layer 256QAM PSSCH slots, a PSCCH, RSSI and RSRP records and a PSFCH slot | sign-off power |
+| DRC | no class beyond a stock block's | ninth pass: pass, 0 markers of the project's layout | sign-off drc |
+| routing | clean | ninth pass: pass; tenth pass's repair stage: 0 router violations | sign-off routing |
+| LVS, grid, macros, crossings, structure | clean | ninth pass: pass | sign-off |
+| scan chains flushed | 16 | ninth pass: 16 pass on the final netlist | `make scan-sim` |
+| control outputs known after reset, four-state | 6 | ninth pass: 6 on the final netlist | `make reset-sim` |
+| hand-off views | SS, TT, FF each from its own session | ninth pass: pass | `make views`, `make views-check` |
 
 ## Status
 
-- Open in sign-off (`signoff/pending`): the turnaround of one-layer QPSK,
-  108 cycles against 64 (goals `bench_turnaround_cycles` and
-  `bench_max_turnaround_cycles`). Its first beat of eight LLRs needs the
-  first two pairs, and the second pair starts in the overlapped program 36
-  cycles after the first. Three attempts missed it (exact reservation check
-  of the second pair: delay 36; search of solo placements: best 106 cycles;
-  NUM_CMAC = 3: 81 cycles and three more formats over the limit), and with
-  one estimate entry written a cycle the dependences alone give 67 cycles
-  with any number of CMACs (`runs/full_09.rst`, `runs/turnaround_bounds.txt`).
-  Meeting the limit needs a wider estimate path and more CMAC cycles in the
-  first 40 cycles of a job. Every other format takes 59 to 62 cycles.
-- Closed in the ninth pass (`runs/full_09.rst`): every other sign-off check
-  (bench with the DMRS overwrite sweep, gate-level simulation, coverage,
-  mutants, equivalence, crossings, structure, placement, macros, grid,
-  routing, IR drop, power, DRC, LVS, corners, parasitics, slack in both
-  modes at every corner, clocks, electrical, SDC, constraints, exceptions)
-  and the own checks (scan flush of 16 chains, reset unknowns, register file
-  ports, targets, views).
+- Open (`signoff/pending`), from the tenth pass's fix-stage route, not
+  from sign-off: setup at SS, -25.9 ps on the clock-gate enable of the
+  estimator's word gate (`u_estimator.is_pscch` to `u_word_gate`), a path
+  that crosses the block three times with every cell already SLVT; and hold
+  at FF, -4.6 ps on `u_eq_core.u_sequencer.sinr0_shift[3]`. The next pass
+  needs that enable logic placed together (a region or weight, or a register
+  in the enable path) and a hold margin at those registers.
+- Not run on this RTL: the final stage, the hand-off views, the whole
+  sign-off with `--record`, gate-level simulation, equivalence and the own
+  checks on a layout.
+- Closed on this RTL (function checks and bench): the one-layer QPSK
+  turnaround (64 cycles, every format at most 64) and the RSSI subchannel
+  after a configuration take inside a symbol or after a core reset
+  (symbols run, checked against the observed take).
 - Listed misses and weaknesses:
-  - One `make signoff SIGNOFF_ARGS=--record` that runs from an empty
-    `build/` to its verdict in a single call has not been seen: the flow and
-    views came from one call at ``184ebc2``, and the sign-off from a second
-    call on that build at ``fd73532``.
+  - A single `make signoff SIGNOFF_ARGS=--record` from an empty `build/` to
+    its verdict has not been seen; the tenth pass's call from empty stopped in
+    the fix stage.
+  - At NUM_CMAC = 1 and 3 the generator finds no solo or duo program, and
+    one-layer QPSK takes 111 and 81 cycles (`make bench-sizing`); at 1 a duo
+    program could not come within 84 cycles, since its 60 CMAC operations on
+    one CMAC put the last group at 85 cycles or later.
+  - One-layer QPSK meets the turnaround with no cycle to spare, and a second
+    pair that is not ready at row 5 of the duo program (a grid write at that
+    time, for example) starts in the modulo program 38 rows later.
+  - The duo program is placed by list scheduling with random priorities; the
+    generator's depth-first search found none within its node limit.
+  - The sign-off bench has no take probe, so there the RSSI records after a
+    take must only match one of the take beats its table allows; `make bench`
+    checks them against the observed take (`doc/verification.rst`).
   - Detailed routing of the whole block takes about an hour with 8 threads
-    and a peak of 30.8 GB, over half the machine's 47 GB. The first two
-    iterations route every net, and their violations are end-of-line
-    keep-outs on M2 at the cells' pins.
-  - The fix stage's check (flow notes, section Fix stage) prints markers of
-    the router's own check near the routed nets that name no net of the
-    stage (18 in the ninth pass), on wiring that the repair stage's route
-    left and that sign-off's routing and DRC checks pass; why the router's
-    check reports them was not looked into.
+    and a peak of about 30.7 GB, over half the machine's 47 GB.
+  - The fix stage's check printed markers of the router's own check on nets
+    outside the stage in the ninth pass (18), which were not looked into.
   - The fix stage's route holds the other wires as special wiring, which
     carries no non-default rule, so a new wire may pass a clock net at the
-    layer's normal spacing rather than the clock rule's double spacing; no
-    layout rule asks for more (reasoned, not measured).
-  - Until the fix stage, every session of the flow times the nets that the
-    scan stitch names after their driving instance without their wires,
-    because their SPEF nodes read as instance pins; the fix stage renames
-    them first, as the final stage does.
-  - One mutant of all and one of the control mutants survive, and the
-    check set aside one more; each is listed with its reason in
-    `doc/verification.rst`.
-  - The reference model has no notion of time, so the overwrite sweep gives
-    it the overwriting beat before the decode result, which holds only while
-    the drop comes before the first LLR; and it applies a register write at
-    once, while the core takes a configuration only with no job running or
-    waiting (`doc/verification.rst`, section Generation).
-  - Synthesis gave 1,713 more cells than for release 1.0 after a change of
-    a few gates in the estimator; where they went was not looked into.
+    layer's normal spacing (reasoned, not measured).
+  - One control mutant survives (the RSSI write of last_result,
+    unobservable), and the check set one more aside (`doc/verification.rst`).
+  - The reference model has no notion of time: the overwrite sweep gives it
+    the overwriting beat before the decode result, it applies a register
+    write at once while the core takes a configuration only with no job
+    running or waiting, and the RSSI take cases tell it the take beat.
   - Slack on paths through the SRAMs rests on their typical-only views and
     is an estimate.
 - The block has about twice the cells of the plan's estimate of 50,000, for
@@ -160,10 +163,10 @@ and the ASAP7 kit of the flow.
 | command | what it does |
 |---|---|
 | `make ci` | the test command (`.ci/run` calls it): lint, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check and `signoff run --early` on the placed database, about 30 minutes |
-| `make signoff` | every result from a clean checkout: the flow to GDS and LEF through the repair and fix stages, the hand-off views, the whole `signoff run signoff/slrx.toml` (`SIGNOFF_ARGS=--record` records `runs/signoff.csv`), then the project's own checks (`scan-sim`, `reset-sim`, `regfile-report`, `targets-check`, `views-check`); an own check that misses passes only when `signoff/pending` lists its key; from a clean checkout the flow and views took 2 h 32 min 14 s with 8 threads on the current machine (commit ``184ebc2``, `runs/full_09.rst`), and the sign-off with `--record` and own checks on that build 29 min 5 s; `SIGNOFF_ARGS=--release` runs the release bars, which compare the figures with `runs/signoff.csv`, and the Makefile refuses `--release` with `--record`; `FLOW_ECO=0` skips the repair and fix stages and routes with ORFS's own detailed route step |
+| `make signoff` | every result from a clean checkout: the flow to GDS and LEF through the repair and fix stages, the hand-off views, the whole `signoff run signoff/slrx.toml` (`SIGNOFF_ARGS=--record` records `runs/signoff.csv`), then the project's own checks (`scan-sim`, `reset-sim`, `regfile-report`, `targets-check`, `views-check`); an own check that misses passes only when `signoff/pending` lists its key; from a clean checkout the flow and views took 2 h 32 min 14 s with 8 threads on the current machine (commit ``184ebc2``, `runs/full_09.rst`), and the sign-off with `--record` and own checks on that build 29 min 5 s; on the tenth pass's RTL the flow reached the fix stage in about 2 h 25 min (`runs/full_10.rst`); `SIGNOFF_ARGS=--release` runs the release bars, which compare the figures with `runs/signoff.csv`, and the Makefile refuses `--release` with `--record`; `FLOW_ECO=0` skips the repair and fix stages and routes with ORFS's own detailed route step |
 | `make bench`, `make bench-bad` | the testbench outside sign-off, every run, with a probe that counts decode results taken in the cycle of a configuration take; and its failure on a case that misses that cycle |
-| `make bench-sizing` | the turnaround and workload runs at NUM_CMAC 1, 2 and 3, from a copy of the testbench that sets the parameter; the figures of the specification's section Sizing (`runs/bench_sizing.txt`) |
-| `python3 scripts/turnaround_bounds.py` | the second pair's start beside the solo program and the dependence bound of a one-layer QPSK job's first beat (`runs/turnaround_bounds.txt`), about 3 minutes |
+| `make bench-sizing` | the turnaround and workload runs at NUM_CMAC 1, 2 and 3, from a copy of the testbench that sets the parameter, with the misses of the 64-cycle limit listed; the figures of the specification's section Sizing (`runs/bench_sizing.txt`) |
+| `python3 rtl/gen/eq_program.py` | regenerates the equalizer program ROM, its package and the program listing, about 2 minutes |
 | `make lint` | Verilator lint of the RTL |
 | `make flow-synth`, `flow-floorplan`, `flow-global`, `flow-place`, `flow-cts`, `flow-grt`, `flow-final`, `flow-gds`, `flow-abstract` | the flow stage by stage, each database in `build/flow`; a stage reruns when the content of its inputs changes; `flow-grt` ends with the global route and its repairs |
 | `make flow-eco` | the repair stage between the global route and the fix stage: port register clock lifts in a session of their own, clock pin slew, slew and load with `scan_mode` free, setup and hold repair on the global router's estimates, and the detailed route of the whole block, written to `build/flow/eco_routed.odb` |
