@@ -127,7 +127,8 @@ Layout
 ------
 
 ``make signoff THREADS=8 FLOW_THREADS=8 SIGNOFF_ARGS=--record`` ran from an
-empty ``build/`` in a clean checkout at commit ``af89d9c``, from 02:40 UTC.
+empty ``build/`` in a clean checkout at commit ``af89d9c``, from 02:40 UTC,
+and wrote the repair stage's routed database at 04:41 UTC (2 h 2 min).
 The RTL change moved synthesis to 97,949 cells (103,512 in the ninth pass);
 the flip-flops rose by 241 for the fifth pair context and the second estimate
 port, and the rest is a different mix of gates from ABC.
@@ -180,7 +181,7 @@ between hold-buffer nets and held nets (one a clock leaf net) near (31 to 39,
 nets. Commit ``1a6c059`` lets that route end with markers, which the check
 after it releases for another route. A third call at that commit reached the
 route's extraction (setup -25.9 ps at SS, hold -4.6 ps at FF on
-``u_eq_core.u_sequencer.sinr0_shift[3]``) and was stopped at 06:50 UTC, before
+``u_eq_core.u_sequencer.sinr0_shift[3]``) and was stopped at about 06:45 UTC, before
 the check rounds, the final stage and sign-off.
 
 Not run on this RTL: the final stage, the hand-off views, the whole

@@ -177,7 +177,7 @@ Runs
      - 14,593 um2 of cells, 111,598 cells, 52.71%
    * - tenth pass, duo program and RSSI subchannel, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout (``full_10.rst``)
      - ``af89d9c``, fix stage at ``db181c6`` and ``1a6c059``
-     - every stage from an empty ``build/`` to the fix stage, about 2 h 25 min; stopped in the fix stage's route
+     - every stage from an empty ``build/`` to the routed database of the repair stage, 2 h 2 min; stopped in the fix stage's route
      - -25.9 (route extraction, SS)
      - 0 (repair stage)
      - -4.6 ps at FF (route extraction)

@@ -163,7 +163,7 @@ and the ASAP7 kit of the flow.
 | command | what it does |
 |---|---|
 | `make ci` | the test command (`.ci/run` calls it): lint, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check and `signoff run --early` on the placed database, about 30 minutes |
-| `make signoff` | every result from a clean checkout: the flow to GDS and LEF through the repair and fix stages, the hand-off views, the whole `signoff run signoff/slrx.toml` (`SIGNOFF_ARGS=--record` records `runs/signoff.csv`), then the project's own checks (`scan-sim`, `reset-sim`, `regfile-report`, `targets-check`, `views-check`); an own check that misses passes only when `signoff/pending` lists its key; from a clean checkout the flow and views took 2 h 32 min 14 s with 8 threads on the current machine (commit ``184ebc2``, `runs/full_09.rst`), and the sign-off with `--record` and own checks on that build 29 min 5 s; on the tenth pass's RTL the flow reached the fix stage in about 2 h 25 min (`runs/full_10.rst`); `SIGNOFF_ARGS=--release` runs the release bars, which compare the figures with `runs/signoff.csv`, and the Makefile refuses `--release` with `--record`; `FLOW_ECO=0` skips the repair and fix stages and routes with ORFS's own detailed route step |
+| `make signoff` | every result from a clean checkout: the flow to GDS and LEF through the repair and fix stages, the hand-off views, the whole `signoff run signoff/slrx.toml` (`SIGNOFF_ARGS=--record` records `runs/signoff.csv`), then the project's own checks (`scan-sim`, `reset-sim`, `regfile-report`, `targets-check`, `views-check`); an own check that misses passes only when `signoff/pending` lists its key; from a clean checkout the flow and views took 2 h 32 min 14 s with 8 threads on the current machine (commit ``184ebc2``, `runs/full_09.rst`), and the sign-off with `--record` and own checks on that build 29 min 5 s; on the tenth pass's RTL the flow reached the routed database of the repair stage in 2 h 2 min (`runs/full_10.rst`); `SIGNOFF_ARGS=--release` runs the release bars, which compare the figures with `runs/signoff.csv`, and the Makefile refuses `--release` with `--record`; `FLOW_ECO=0` skips the repair and fix stages and routes with ORFS's own detailed route step |
 | `make bench`, `make bench-bad` | the testbench outside sign-off, every run, with a probe that counts decode results taken in the cycle of a configuration take; and its failure on a case that misses that cycle |
 | `make bench-sizing` | the turnaround and workload runs at NUM_CMAC 1, 2 and 3, from a copy of the testbench that sets the parameter, with the misses of the 64-cycle limit listed; the figures of the specification's section Sizing (`runs/bench_sizing.txt`) |
 | `python3 rtl/gen/eq_program.py` | regenerates the equalizer program ROM, its package and the program listing, about 2 minutes |
