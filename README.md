@@ -63,7 +63,7 @@ notes, section Views).
 | equivalence with the synthesized netlist and the RTL | proved | not run on this RTL; ninth pass: pass | sign-off equiv, rtl |
 | outline | 4:1, long axis north-south, 66,000 to 68,100 um2 | 130.41 x 521.64 um, 68,027 um2 (the same floorplan in both passes) | sign-off goals, `make targets-check` |
 | utilization, routed | 52% within one point | ninth pass: 52.71% | `make targets-check` |
-| placed cells | about 50,000 (estimate) | ninth pass: 111,598; synthesis of this RTL: 97,949, taps aside (miss of the estimate, see Status) | `make targets-check` |
+| placed cells | about 50,000 (estimate) | ninth pass: 111,598, taps aside; synthesis of this RTL: 97,949 (miss of the estimate, see Status) | `make targets-check` |
 | SLVT share of cells | 25% | ninth pass: 0.61%; tenth pass's fix stage: 1.55% | `make targets-check` |
 | setup at SS, func, extracted, 5% OCV | no violation | open: -25.9 ps at SS on the estimator's word gate enable, from the tenth pass's fix-stage route, not sign-off (ninth pass: +30.9 ps) | sign-off slack |
 | hold at SS, TT and FF, func | no violation | open: -4.6 ps at FF on three sequencer registers, from the tenth pass's fix-stage route, not sign-off (ninth pass: +12.3, +8.1 and +3.0 ps) | sign-off slack |
@@ -92,7 +92,8 @@ notes, section Views).
   needs that enable logic placed together (a region or weight, or a register
   in the enable path) and a hold margin at those registers.
 - Not run on this RTL: the final stage, the hand-off views, the whole
-  sign-off with `--record`, gate-level simulation, equivalence and the own
+  sign-off with `--record`, gate-level simulation, equivalence, the register
+  file port report and the other own
   checks on a layout.
 - Closed on this RTL (function checks and bench): the one-layer QPSK
   turnaround (64 cycles, every format at most 64) and the RSSI subchannel
