@@ -391,6 +391,60 @@ foreach {endpoint cells} [hold_endpoints $hold_target] {
   }
 }
 puts "eco fix: $hold_buffers hold buffers"
+
+# hold on a side branch: an endpoint left under the target sits on a tight setup path too, so a buffer at the
+# endpoint delays that path as well; the buffer goes instead at the input pin nearest the endpoint on its worst
+# hold path whose own setup slack stays at the margin with the buffer, and so delays only the paths through
+# that pin; the path is read again after each buffer, up to SLRX_ECO_FIX_BRANCH_BUFFERS an endpoint
+set max_branch_buffers [eco_setting SLRX_ECO_FIX_BRANCH_BUFFERS 6]
+set branch_buffers 0
+set branch_left {}
+foreach endpoint $hold_left {
+  if {[$endpoint is_top_level_port] || ($scan_only && ![is_scan_endpoint $endpoint])} {
+    lappend branch_left $endpoint
+    continue
+  }
+  set refused {}
+  set added 0
+  while {$added < $max_branch_buffers && [get_property $endpoint slack_min] < $hold_target} {
+    set path_end [lindex [find_timing_paths -path_delay min -to $endpoint -group_path_count 1 \
+      -endpoint_path_count 1] 0]
+    set target ""
+    foreach pin [[$path_end path] pins] {
+      if {$pin eq $endpoint || [$pin is_top_level_port]} {
+        continue
+      }
+      set name [cell_name $pin]
+      if {[is_register [master_of $name]]} {
+        break
+      }
+      if {![$pin is_driver] && [get_full_name $pin] ni $refused && [get_property $pin slack_max] >= $setup_keep} {
+        set target $pin
+        break
+      }
+    }
+    if {$target eq ""} {
+      break
+    }
+    set iterm [sta::sta_to_db_pin $target]
+    lassign [iterm_xy $iterm] x y
+    set inst [buffer_loads $hold_buffer_master ${prefix}_branch_[incr count] [list $iterm] $x $y]
+    if {[get_property $target slack_max] < $setup_keep} {
+      unbuffer $inst
+      lappend refused [get_full_name $target]
+      continue
+    }
+    puts [format "eco fix: branch buffer at %s for %s, hold %.1f ps" [get_full_name $target] \
+      [get_full_name $endpoint] [get_property $endpoint slack_min]]
+    incr added
+    incr branch_buffers
+  }
+  if {[get_property $endpoint slack_min] < $hold_target} {
+    lappend branch_left $endpoint
+  }
+}
+set hold_left $branch_left
+puts "eco fix: $branch_buffers branch buffers"
 report_vt_figures buffers
 
 # slew: a net with a pin over its limit less SLRX_ECO_FIX_SLEW_MARGIN percent gets one buffer halfway between its

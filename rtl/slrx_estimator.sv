@@ -772,8 +772,19 @@ module slrx_estimator
   logic write_final;
   logic [7:0] progress_next;
 
-  assign early_write = e_valid && !is_pscch && e_tag.even && !e_tag.odd;
-  assign late_write = e_valid && (e_tag.odd || (is_pscch && e_tag.even));
+  // the two write kinds are registered beside e_valid from the z stage, so that the word gate's enable comes
+  // from registers alone; is_pscch takes a new value only at job_start, which flushes the pipeline, and in
+  // the one PREPARE cycle that follows, in which z_valid is still low, so it is the same in both stages
+  // whenever z_valid is high
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      early_write <= 1'b0;
+      late_write <= 1'b0;
+    end else begin
+      early_write <= z_valid && !is_pscch && z_tag.even && !z_tag.odd;
+      late_write <= z_valid && (z_tag.odd || (is_pscch && z_tag.even));
+    end
+  end
 
   slrx_clock_gate u_word_gate (
     .clk(clk),
