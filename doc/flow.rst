@@ -648,7 +648,13 @@ still times them without their wires.
 * Buffers, where no swap is left. An endpoint still under the hold target
   gets up to four BUFx2 RVT cells (``SLRX_ECO_FIX_HOLD_BUFFERS``) in front of
   its pin, one at a time until it reaches the target; a buffer that leaves the
-  endpoint's setup slack under 15 ps is taken out again. A net with a pin
+  endpoint's setup slack under 15 ps is taken out again. An endpoint left
+  under the target then lies on a tight setup path as well, so its buffers
+  go on a side branch instead: at the input pin nearest the endpoint on its
+  worst hold path whose own setup slack stays at 15 ps or more with the
+  buffer, which delays only the paths through that pin. The path is read
+  again after each buffer, up to six an endpoint
+  (``SLRX_ECO_FIX_BRANCH_BUFFERS``). A net with a pin
   over its slew limit less 3% (``SLRX_ECO_FIX_SLEW_MARGIN``) gets a BUFx4f at
   the midpoint between its driver and the centroid of its loads, driving
   every load; the nets are all taken before the first buffer, so that a

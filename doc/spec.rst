@@ -1071,6 +1071,16 @@ reason from a report, a review or a failing test. Changes since the freeze:
        to the first LLR beat against the limit of 64, since its second pair
        started 36 cycles after the first in the overlapped program
        (turnaround run)
+   * - ``slrx_estimator.sv`` registers the estimate store's early and late
+       write strobes beside ``e_valid`` from the stage before, so that the
+       word gate's enable is an OR of three registers; the strobes are the
+       same in every cycle, since ``is_pscch`` changes only in the flush of a
+       job start and the one cycle after it, while no word is in the stage
+     - the tenth pass's fix stage: setup at SS, -20.0 ps on the clock-gate
+       check of the word gate, whose enable came from ``is_pscch`` through
+       gates placed about 260 um apart, against a gate clock 267 ps earlier
+       than the register's, with every cell on the path already SLVT (run
+       record of the tenth pass)
 
 The frozen RTL was placed on the 128 x 512 um outline by the first full pass
 of the flow, which measured the areas below after placement repair.

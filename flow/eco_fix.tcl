@@ -353,6 +353,10 @@ proc unbuffer {inst} {
   dict unset ::changed_nets [$out getName]
   odb::dbNet_destroy $out
   set ::new_cells [lsearch -all -inline -not -exact $::new_cells $name]
+  # the timer is brought up to date at once: on the tenth pass's block, a buffer taken out on a side branch and
+  # the next one placed without an update between them left the session reading -1,088.5 ps of setup at SS,
+  # where a new session on the same result read -19.9 ps, and so did this session with the update
+  sta::worst_slack -max -corner [lindex $::env(CORNERS) 0]
 }
 
 proc iterm_xy {iterm} {
