@@ -736,8 +736,11 @@ stage's. If the list is not empty, ``flow/eco_route.tcl`` runs again with
 ``SLRX_ECO_RELEASE``: it removes those nets' wires and guides, and routes
 them, with every other wire held as before, so that both sides of each
 marker are now routed nets and the router checks the rule at both line
-ends. Check and route alternate up to three times
-(``FLOW_ECO_MEND_ROUNDS``); markers of listed nets after the last route stop
+ends. Check and route alternate up to six times
+(``FLOW_ECO_MEND_ROUNDS``); in the eleventh pass three rounds left 10, 4, 3
+and 1 markers of listed nets (corner spacing on M3 around one net, ``net6074``,
+that each route moved against another neighbour) and the stage stopped, so
+the rounds went from three to six; markers of listed nets after the last route stop
 the stage (FLW-0947), and a report line of an unknown form, a listed net
 without a wire, or a check that writes no report stops it too (FLW-0950,
 FLW-0948, FLW-0949). The stage's result is the last route's database, with
