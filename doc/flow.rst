@@ -740,7 +740,11 @@ ends. Check and route alternate up to six times
 (``FLOW_ECO_MEND_ROUNDS``); in the eleventh pass three rounds left 10, 4, 3
 and 1 markers of listed nets (corner spacing on M3 around one net, ``net6074``,
 that each route moved against another neighbour) and the stage stopped, so
-the rounds went from three to six; markers of listed nets after the last route stop
+the rounds went from three to six, which left one marker in every round
+from the fourth, moving between ``net6074`` and its neighbours as each round
+routed only the two nets of its marker. While markers of listed nets remain,
+the check therefore releases the nets of the earlier rounds' lists together
+with those of its own markers. Markers of listed nets after the last route stop
 the stage (FLW-0947), and a report line of an unknown form, a listed net
 without a wire, or a check that writes no report stops it too (FLW-0950,
 FLW-0948, FLW-0949). The stage's result is the last route's database, with

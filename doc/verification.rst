@@ -663,7 +663,9 @@ RSSI subchannel at the grid write (commit ``af89d9c``),
 ``signoff run signoff/slrx.toml --only lock,design,bench,coverage,mutants``
 drew 30 mutants over all modules and caught all of them, and caught 19 of 20
 in control logic; the survivor is the RSSI write of last_result, and the
-check set one more aside. The table lists these and the
+check set one more aside. The same run on the RTL with the registered write
+strobes of the estimate store (commit ``933ae2f``) gave the same counts and
+the same survivor. The table lists these and the
 other survivors of recent draws, with the run that now catches each or the
 reason why no run at the ports can. An unobservable mutant changes no output
 in any reachable state, but its equivalence proof does not finish within the

@@ -110,7 +110,27 @@ foreach marker [lsort [dict keys $markers]] {
     puts "eco check: not of a routed net: $type, $srcs, $where"
   }
 }
-puts "eco check: $checked nets checked, $ours markers of routed nets, $others markers of other nets only, [dict size $release] nets to route again"
+# while markers of routed nets remain, the nets released in the earlier rounds are released again with this
+# round's: in the eleventh pass one M3 corner spacing marker moved between net6074 and two neighbours in turn
+# (_054715_, then _014813_, then _054715_ again) while each round routed only the pair of its own marker
+set earlier 0
+if {$ours > 0} {
+  foreach file [lsort [glob -nocomplain -directory [file dirname $::env(SLRX_ECO_RELEASE)] eco_release_*.nets]] {
+    if {[file normalize $file] eq [file normalize $::env(SLRX_ECO_RELEASE)]} {
+      continue
+    }
+    set channel [open $file]
+    foreach name [split [string trim [read $channel]]] {
+      set net [$block findNet $name]
+      if {$name ne "" && $net ne "NULL" && ![$net isSpecial] && ![dict exists $release $name]} {
+        dict set release $name 1
+        incr earlier
+      }
+    }
+    close $channel
+  }
+}
+puts "eco check: $checked nets checked, $ours markers of routed nets, $others markers of other nets only, [dict size $release] nets to route again ($earlier of them from earlier rounds)"
 
 set channel [open $::env(SLRX_ECO_RELEASE) w]
 puts $channel [join [lsort [dict keys $release]] "\n"]

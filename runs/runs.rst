@@ -184,3 +184,12 @@ Runs
      - not run
      - not signed off: setup and hold open in ``signoff/pending``
      - synthesis 97,949 cells
+   * - eleventh pass, registered word gate strobes and side-branch hold buffers, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout (``full_11.rst``)
+     - ``933ae2f``, fix stage at ``7d9b63b`` and ``cb398fa``
+     - every stage from an empty ``build/`` to the fix stage, which stopped on one marker of the router's check after three rounds (2 h 53 min) and, in a second call, after six (1 h 33 min)
+     - +0.7 (fix stage's route extraction, SS)
+     - 0
+     - +3.0 ps at FF (fix stage's route extraction)
+     - 0 (global route)
+     - not signed off, sign-off not run; 0 router violations after the repair stage, 1 marker of the router's check left by the fix stage
+     - synthesis 97,894 cells

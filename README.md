@@ -16,26 +16,28 @@ job's first LLR beat now comes 64 cycles after its decode result (108
 before), since the job's first two pairs run a new duo program, and each
 beat's RSSI subchannel now follows the configuration held at its grid write,
 so a POOL take inside a symbol or after a core reset no longer moves the
-beats that follow it. On this RTL `signoff run signoff/slrx.toml --only
-lock,design,bench,coverage,mutants` passed at commit ``af89d9c``, and
-`.ci/run` passed at ``1a6c059``.
+beats that follow it. Since then the estimate store's write strobes are
+registered (commit ``933ae2f``), so that the estimator's word gate has its
+enable from registers. On this RTL `signoff run signoff/slrx.toml --only
+lock,design,bench,coverage,mutants` passed at ``933ae2f``, and `.ci/run`
+passed at ``cb398fa``.
 
-Its layout, the tenth pass (`runs/full_10.rst`), was not finished: `make
-signoff SIGNOFF_ARGS=--record` from an empty `build/` at ``af89d9c`` routed
-the block with 0 violations, and the fix stage found setup at -20.0 ps at SS
-on one clock-gate enable in the estimator, whose logic placement spread over
-three block-heights; after its repairs hold stood at -4.6 ps at FF on three
-sequencer registers.
-Two fix-stage changes followed (buffers on that path, taken out again since
-they made it -25.9 ps; markers of the fix stage's route left to its check),
-and the run was stopped before the final stage and sign-off. Both misses
-stand in `signoff/pending`. The last whole sign-off is the ninth pass's, on
-the RTL of commit ``184ebc2`` (`runs/full_09.rst`): SIGNOFF OPEN with only
-the turnaround goals open.
+Its layout, the eleventh pass (`runs/full_11.rst`), is not finished: `make
+signoff SIGNOFF_ARGS=--record` from an empty `build/` routed the block with 0
+violations, and the fix stage's repairs and route met setup (+0.7 ps at SS)
+and hold (+3.0 ps at FF) on its own extraction, but the router's check around
+the stage's routed nets left one corner spacing marker after every round,
+moving between the same three nets, and the stage stopped (FLW-0947) with
+three rounds and again with six. The final stage, the views, the whole
+sign-off and the own checks did not run on this RTL. The fix stage's check
+now releases the earlier rounds' nets together with each round's; a trial
+of it on that build still left one marker after each of three more rounds. The last whole sign-off is the ninth
+pass's, on the RTL of commit ``184ebc2`` (`runs/full_09.rst`): SIGNOFF OPEN
+with only the turnaround goals open.
 
 Each RTL change since the freeze at commit ``5be8a30`` is listed in the
 specification, section RTL freeze, and the run records in `runs/` give the
-story of each pass (`runs/full_10.rst` for this one).
+story of each pass.
 
 The picture is the routed layout of the ninth pass's final database (RTL of
 commit ``184ebc2``), without the supply straps.
@@ -43,11 +45,12 @@ commit ``184ebc2``), without the supply straps.
 ## Targets and results
 
 Figures of the function come from `signoff run signoff/slrx.toml --only
-lock,design,bench,coverage,mutants` on this RTL (commit ``af89d9c``). This
+lock,design,bench,coverage,mutants` on this RTL (commit ``933ae2f``). This
 RTL has no finished layout, so the layout figures are the ninth pass's, on
 the RTL of commit ``184ebc2`` (whole sign-off with `--record`, run record
-`runs/full_09.rst`, recorded in `runs/signoff.csv`), with the tenth pass's
-own measurements where it reached them (`runs/full_10.rst`). Timing figures
+`runs/full_09.rst`, recorded in `runs/signoff.csv`), with the eleventh pass's
+own measurements where it reached them (`runs/full_11.rst`), which are the
+flow's and not sign-off's. Timing figures
 rest on the kit's SRAM views, which are typical only and are read at every
 corner, so slack on paths through the SRAMs is an estimate (integration
 notes, section Views).
@@ -56,7 +59,7 @@ notes, section Views).
 |---|---|---|---|
 | bench, bit-exact to the model | 12 runs | 12 pass on this RTL, with the reset checks at every port, a decode result taken in the cycle of a configuration take, a DMRS symbol overwritten 0 to 7 cycles after a decode result, and POOL takes inside a symbol and after a core reset checked against the RSSI records | sign-off bench |
 | gate-level simulation, synthesized and final netlists | every run | not run on this RTL (needs its final netlist); ninth pass: pass | sign-off gatesim |
-| line and branch coverage | 90% | 99.29%, 98.01% | sign-off coverage |
+| line and branch coverage | 90% | 99.29%, 98.02% | sign-off coverage |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (survivors listed in `doc/verification.rst`) | sign-off mutants |
 | cycles for a full-band two-layer symbol | 3,500 | 3,168 | sign-off goals |
 | turnaround, decode result to first LLR beat, worst format | 64 cycles | 64, one-layer QPSK (59 to 62 for every other format) | sign-off goals |
@@ -64,9 +67,9 @@ notes, section Views).
 | outline | 4:1, long axis north-south, 66,000 to 68,100 um2 | 130.41 x 521.64 um, 68,027 um2 (the same floorplan in both passes) | sign-off goals, `make targets-check` |
 | utilization, routed | 52% within one point | ninth pass: 52.71% | `make targets-check` |
 | placed cells | about 50,000 (estimate) | ninth pass: 111,598, taps aside; synthesis of this RTL: 97,949 (miss of the estimate, see Status) | `make targets-check` |
-| SLVT share of cells | 25% | ninth pass: 0.61%; tenth pass's fix stage: 1.55% | `make targets-check` |
-| setup at SS, func, extracted, 5% OCV | no violation | open: -25.9 ps at SS on the estimator's word gate enable, from the tenth pass's fix-stage route, not sign-off (ninth pass: +30.9 ps) | sign-off slack |
-| hold at SS, TT and FF, func | no violation | open: -4.6 ps at FF on three sequencer registers, from the tenth pass's fix-stage route, not sign-off (ninth pass: +12.3, +8.1 and +3.0 ps) | sign-off slack |
+| SLVT share of cells | 25% | ninth pass: 0.61%; eleventh pass's fix stage: 1.26% | `make targets-check` |
+| setup at SS, func, extracted, 5% OCV | no violation | not judged on this RTL; eleventh pass's fix-stage route: +0.7 ps at SS (ninth pass, sign-off: +30.9 ps) | sign-off slack |
+| hold at SS, TT and FF, func | no violation | not judged on this RTL; eleventh pass's fix-stage route: +12.7, +8.8 and +3.0 ps (ninth pass, sign-off: +12.3, +8.1 and +3.0 ps) | sign-off slack |
 | setup and hold in shift | no violation | ninth pass: setup +482.6 ps at SS, hold worst +3.0 ps at FF | sign-off slack |
 | register file read slack per port at SS | positive | ninth pass: every port, worst 114.6 ps on port 3 | `make regfile-report`, `runs/regfile_ports.rpt` |
 | port-register skew | 5% of the period | ninth pass: 44.2 ps at SS | sign-off clocks |
@@ -76,7 +79,7 @@ notes, section Views).
 | static IR drop | 3% a rail | ninth pass: 0.76% (5.30 mV) | sign-off ir |
 | power, workload at TT | stated | ninth pass: 60.5 mW, activity of the bench run `+test=workload` on the final netlist: three full-band two-layer 256QAM PSSCH slots, a PSCCH, RSSI and RSRP records and a PSFCH slot | sign-off power |
 | DRC | no class beyond a stock block's | ninth pass: pass, 0 markers of the project's layout | sign-off drc |
-| routing | clean | ninth pass: pass; tenth pass's repair stage: 0 router violations | sign-off routing |
+| routing | clean | ninth pass: pass; eleventh pass: 0 router violations after the repair stage, and 1 marker of the router's check left by the fix stage (see Status) | sign-off routing |
 | LVS, grid, macros, crossings, structure | clean | ninth pass: pass | sign-off |
 | scan chains flushed | 16 | ninth pass: 16 pass on the final netlist | `make scan-sim` |
 | control outputs known after reset, four-state | 6 | ninth pass: 6 on the final netlist | `make reset-sim` |
@@ -84,25 +87,33 @@ notes, section Views).
 
 ## Status
 
-- Open (`signoff/pending`), from the tenth pass's fix-stage route, not
-  from sign-off: setup at SS, -25.9 ps on the clock-gate enable of the
-  estimator's word gate (`u_estimator.is_pscch` to `u_word_gate`), a path
-  that crosses the block three times with every cell already SLVT; and hold
-  at FF, -4.6 ps on `u_eq_core.u_sequencer.sinr0_shift[3]`. The next pass
-  needs that enable logic placed together (a region or weight, or a register
-  in the enable path) and a hold margin at those registers.
+- Open: the fix stage of the eleventh pass stopped on one corner spacing
+  marker of the router's check (M3 between `net6074` and `_054715_`, or M2
+  between `_014813_` and `net6074`, in turn), which neither three nor six
+  rounds of check and route removed, since each round routed only the two
+  nets of its marker. The check now releases the nets of the earlier rounds
+  as well; a trial of that on the same build (three more rounds, outside
+  `make`) cleared that marker but left one elsewhere in each round, so the
+  route still does not converge. `signoff/pending` is empty,
+  since no sign-off ran on this RTL to list a failing item under.
 - Not run on this RTL: the final stage, the hand-off views, the whole
   sign-off with `--record`, gate-level simulation, equivalence, the register
-  file port report and the other own
-  checks on a layout.
+  file port report and the other own checks on a layout.
+- Closed on this RTL by flow figures, to be judged by sign-off: setup at the
+  estimator's word gate (the tenth pass's -20.0 ps at SS; after the tree of
+  the eleventh pass +1.3 ps over the block, and the word gate no longer among
+  the fix stage's endpoints under zero) and hold at the sequencer's SINR shift
+  registers (the fix stage now puts hold buffers on a side branch where the
+  endpoint has no setup room; none were needed in the eleventh pass, and a
+  trial on the tenth pass's block took hold at FF to +3.0 ps with five).
 - Closed on this RTL (function checks and bench): the one-layer QPSK
   turnaround (64 cycles, every format at most 64) and the RSSI subchannel
   after a configuration take inside a symbol or after a core reset
   (symbols run, checked against the observed take).
 - Listed misses and weaknesses:
   - A single `make signoff SIGNOFF_ARGS=--record` from an empty `build/` to
-    its verdict has not been seen; the tenth pass's call from empty stopped in
-    the fix stage.
+    its verdict has not been seen; the tenth and eleventh passes' calls from
+    empty stopped in the fix stage.
   - At NUM_CMAC = 1 and 3 the generator finds no solo or duo program, and
     one-layer QPSK takes 111 and 81 cycles (`make bench-sizing`); at 1 a duo
     program could not come within 84 cycles, since its 60 CMAC operations on
@@ -164,7 +175,7 @@ and the ASAP7 kit of the flow.
 | command | what it does |
 |---|---|
 | `make ci` | the test command (`.ci/run` calls it): lint, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check and `signoff run --early` on the placed database, about 30 minutes |
-| `make signoff` | every result from a clean checkout: the flow to GDS and LEF through the repair and fix stages, the hand-off views, the whole `signoff run signoff/slrx.toml` (`SIGNOFF_ARGS=--record` records `runs/signoff.csv`), then the project's own checks (`scan-sim`, `reset-sim`, `regfile-report`, `targets-check`, `views-check`); an own check that misses passes only when `signoff/pending` lists its key; from a clean checkout the flow and views took 2 h 32 min 14 s with 8 threads on the current machine (commit ``184ebc2``, `runs/full_09.rst`), and the sign-off with `--record` and own checks on that build 29 min 5 s; on the tenth pass's RTL the flow reached the routed database of the repair stage in 2 h 2 min (`runs/full_10.rst`); `SIGNOFF_ARGS=--release` runs the release bars, which compare the figures with `runs/signoff.csv`, and the Makefile refuses `--release` with `--record`; `FLOW_ECO=0` skips the repair and fix stages and routes with ORFS's own detailed route step |
+| `make signoff` | every result from a clean checkout: the flow to GDS and LEF through the repair and fix stages, the hand-off views, the whole `signoff run signoff/slrx.toml` (`SIGNOFF_ARGS=--record` records `runs/signoff.csv`), then the project's own checks (`scan-sim`, `reset-sim`, `regfile-report`, `targets-check`, `views-check`); an own check that misses passes only when `signoff/pending` lists its key; from a clean checkout the flow and views took 2 h 32 min 14 s with 8 threads on the current machine (commit ``184ebc2``, `runs/full_09.rst`), and the sign-off with `--record` and own checks on that build 29 min 5 s; on the eleventh pass's RTL the flow reached the routed database of the repair stage in 1 h 47 min (`runs/full_11.rst`); `SIGNOFF_ARGS=--release` runs the release bars, which compare the figures with `runs/signoff.csv`, and the Makefile refuses `--release` with `--record`; `FLOW_ECO=0` skips the repair and fix stages and routes with ORFS's own detailed route step |
 | `make bench`, `make bench-bad` | the testbench outside sign-off, every run, with a probe that counts decode results taken in the cycle of a configuration take; and its failure on a case that misses that cycle |
 | `make bench-sizing` | the turnaround and workload runs at NUM_CMAC 1, 2 and 3, from a copy of the testbench that sets the parameter, with the misses of the 64-cycle limit listed; the figures of the specification's section Sizing (`runs/bench_sizing.txt`) |
 | `python3 rtl/gen/eq_program.py` | regenerates the equalizer program ROM, its package and the program listing, about 2 minutes |
