@@ -20,7 +20,7 @@ beats that follow it. Since then the estimate store's write strobes are
 registered (commit ``933ae2f``), so that the estimator's word gate has its
 enable from registers. On this RTL `signoff run signoff/slrx.toml --only
 lock,design,bench,coverage,mutants` passed at ``933ae2f``, and `.ci/run`
-passed at ``cb398fa``.
+passed at ``084e06d`` (11 min 45 s).
 
 Its layout, the eleventh pass (`runs/full_11.rst`), is not finished: `make
 signoff SIGNOFF_ARGS=--record` from an empty `build/` routed the block with 0
