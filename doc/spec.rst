@@ -389,8 +389,12 @@ data. It has none when the PSCCH covers the whole allocation. The estimator
 starts at the first pair that carries PSSCH data in the first data symbol, works upward through the allocation pair group by
 pair group and then wraps to the groups below. For each group it estimates
 first the two DMRS symbols that the first data symbol uses (section Equalizer
-program) and then the other DMRS symbols in ascending order. It writes each
-pair to the estimate store and tells the equalizer which pairs are done.
+program) and then the other DMRS symbols in ascending order. With three or
+four DMRS symbols the first two groups are the exception: both are estimated
+in the first data symbol's two DMRS symbols before either is estimated in
+the others, so that the first two pairs are written as early as with two DMRS
+symbols. It writes each pair to the estimate store and tells the equalizer
+which pairs are done.
 
 DMRS power for RSRP is
 
@@ -399,7 +403,9 @@ DMRS power for RSRP is
 over both antennas and every DMRS resource element of the allocation in the
 first DMRS symbol of the job. It is reported in an RSRP record when the
 estimator has finished, even if the job is dropped later, when RSRP is
-enabled.
+enabled. The squarer takes one value a cycle and buffers
+four grid reads, and a read of the first DMRS symbol waits only while the
+buffer could overflow, so the first two groups are read at full rate.
 
 PSCCH estimate
 ~~~~~~~~~~~~~~
@@ -1081,6 +1087,16 @@ reason from a report, a review or a failing test. Changes since the freeze:
        gates placed about 260 um apart, against a gate clock 267 ps earlier
        than the register's, with every cell on the path already SLVT (run
        record of the tenth pass)
+   * - ``slrx_estimator.sv`` estimates the first two groups of a job with
+       three or four DMRS symbols in the first data symbol's two DMRS symbols
+       before the others, returning the Gold x1 state to the first group
+       (``slrx_gold.sv``), and the DMRS power squarer buffers four reads in
+       place of two, with the estimator counting the reads that it has not yet
+       squared in place of a fixed five-cycle wait (section PSSCH estimate)
+     - a failing test: one-layer QPSK took 110 cycles from the decode result
+       to the first LLR beat with three or four DMRS symbols or with RSRP
+       enabled, because the second pair's estimate was written after row 5,
+       where the second pair joins the duo program (turnaround run)
 
 The frozen RTL was placed on the 128 x 512 um outline by the first full pass
 of the flow, which measured the areas below after placement repair.

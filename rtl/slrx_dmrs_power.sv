@@ -10,30 +10,30 @@ module slrx_dmrs_power (
   input  logic finish,
   input  logic [7:0] source,
   output logic busy,
+  output logic pop,
   output logic rsrp_valid,
   output logic [31:0] rsrp_record,
   input  logic rsrp_ready
 );
 
-  // two reads wait here, each giving four values to the squarer
-  logic [127:0] entries;
-  logic [1:0] entry_clk;
-  logic write_pointer;
-  logic read_pointer;
-  logic [1:0] entry_count;
+  // four reads wait here, each giving four values to the squarer
+  logic [255:0] entries;
+  logic [3:0] entry_clk;
+  logic [1:0] write_pointer;
+  logic [1:0] read_pointer;
+  logic [2:0] entry_count;
   logic [1:0] value_index;
   logic take;
-  logic pop;
 
-  assign take = entry_count != 2'd0;
+  assign take = entry_count != 3'd0;
   assign pop = take && value_index == 2'd3;
 
-  for (genvar i = 0; i < 2; i++) begin : g_entry
+  for (genvar i = 0; i < 4; i++) begin : g_entry
     logic [63:0] data;
 
     slrx_clock_gate u_gate (
       .clk(clk),
-      .enable(sample_valid && write_pointer == 1'(i)),
+      .enable(sample_valid && write_pointer == 2'(i)),
       .rst(rst),
       .scan_en(scan_en),
       .gated_clk(entry_clk[i])
@@ -48,21 +48,21 @@ module slrx_dmrs_power (
 
   always_ff @(posedge clk) begin
     if (rst || clear || cancel) begin
-      write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
-      entry_count <= 2'd0;
+      write_pointer <= 2'd0;
+      read_pointer <= 2'd0;
+      entry_count <= 3'd0;
       value_index <= 2'd0;
     end else begin
       if (sample_valid) begin
-        write_pointer <= !write_pointer;
+        write_pointer <= write_pointer + 2'd1;
       end
       if (take) begin
         value_index <= value_index + 2'd1;
       end
       if (pop) begin
-        read_pointer <= !read_pointer;
+        read_pointer <= read_pointer + 2'd1;
       end
-      entry_count <= entry_count + 2'(sample_valid) - 2'(pop);
+      entry_count <= entry_count + 3'(sample_valid) - 3'(pop);
     end
   end
 

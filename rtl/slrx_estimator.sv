@@ -53,6 +53,8 @@ module slrx_estimator
     logic pair_end;
     logic unit_end;
     logic group_step;
+    logic group_save;
+    logic group_return;
     logic rsrp;
     write_tag_t write;
   } tag_t;
@@ -295,6 +297,9 @@ module slrx_estimator
   logic [1:0] cursor_slot;
   logic cursor_position;
   logic cursor_paired;
+  logic cursor_low;
+  logic cursor_high;
+  logic [1:0] visit_first;
   logic [7:0] cursor_word;
   logic cursor_done;
   logic [1:0] next_slot;
@@ -310,7 +315,8 @@ module slrx_estimator
   logic group_last;
   logic segment_end;
   logic rsrp_item;
-  logic [2:0] power_wait;
+  logic [2:0] power_reads;
+  logic power_pop;
   logic first_read;
   logic [10:0] first_read_addr;
   logic load_request;
@@ -322,7 +328,7 @@ module slrx_estimator
 
   assign top_unit = cursor_group == segment_last && !segment_wrap;
   assign tail_unit = cursor_group == segment_last && segment_wrap;
-  assign slot_last = 3'(cursor_slot) == slot_count - 3'd1;
+  assign slot_last = cursor_low ? cursor_slot == 2'd1 : 3'(cursor_slot) == slot_count - 3'd1;
   assign unit_last = is_pscch && top_unit ? !cursor_position : cursor_position;
   assign group_last = unit_last && slot_last;
   assign segment_end = group_last && cursor_group == segment_last;
@@ -334,7 +340,9 @@ module slrx_estimator
     item_tag.position = cursor_position;
     item_tag.pair_end = is_pscch || cursor_position;
     item_tag.unit_end = unit_last;
-    item_tag.group_step = group_last;
+    item_tag.group_step = group_last && !(cursor_low && !cursor_paired);
+    item_tag.group_save = group_last && cursor_low && cursor_paired;
+    item_tag.group_return = group_last && cursor_low && !cursor_paired;
     item_tag.rsrp = first_read ? core_config.rsrp_enable && first_slot_rsrp[covers_pscch] : rsrp_item;
     item_tag.write.slot = cursor_slot;
     item_tag.write.final_write = segment_end && segment_final;
@@ -355,14 +363,18 @@ module slrx_estimator
 
   assign item_gap = !is_pscch && unit_last && (slot_last || top_unit);
 
-  // the first group of a segment interleaves two slots, because the second slot's gold state comes a cycle
-  // after the first one's and its pair would otherwise wait for it
+  // With more than two dmrs symbols, the first two groups of the first segment are visited in the two slots
+  // of the first data symbol first and in the other slots afterwards, so that the first two pairs are written
+  // as early as with two dmrs symbols. The first group of a segment interleaves two slots, because the second
+  // slot's gold state comes a cycle after the first one's and its pair would otherwise wait for it.
+  assign visit_first = (cursor_low && !cursor_paired) || (cursor_high && cursor_paired) ? 2'd2 : 2'd0;
+
   always_comb begin
     next_slot = cursor_slot;
     next_position = !cursor_position;
     if (is_pscch || !cursor_paired) begin
       if (unit_last) begin
-        next_slot = slot_last ? 2'd0 : cursor_slot + 2'd1;
+        next_slot = slot_last ? visit_first : cursor_slot + 2'd1;
         next_position = 1'b0;
       end
     end else if (!cursor_position) begin
@@ -377,7 +389,7 @@ module slrx_estimator
       next_slot = cursor_slot + 2'd1;
       next_position = 1'b1;
     end else begin
-      next_slot = slot_last ? 2'd0 : cursor_slot + 2'd1;
+      next_slot = slot_last ? visit_first : cursor_slot + 2'd1;
       next_position = 1'b0;
     end
   end
@@ -386,13 +398,14 @@ module slrx_estimator
   assign first_read_addr = {first_slot_base[covers_pscch], 4'd0} + 11'(start_rb) * 11'd6;
   assign first_read = state == STATE_PREPARE && !is_pscch && first_read_go;
 
-  // the dmrs power squarer takes one value a cycle, so a read pair of the first dmrs symbol is held until six
-  // cycles after the last one. Each group and each top unit ends with an idle read cycle, which leaves the
-  // loader a free cycle at the estimate store and gives the top pair room for its third write.
+  // The dmrs power squarer takes one value a cycle and buffers four reads, so a read pair of the first dmrs
+  // symbol waits while more than two of its reads are requested and not yet squared. Each visit of a group
+  // and each top unit ends with an idle read cycle, which leaves the loader a free cycle at the estimate
+  // store and gives the top pair room for its third write.
   assign load_request = first_read
                         || (state == STATE_RUN && segment_ready && !cursor_done
                             && (!read_req || (read_grant && !request_gap))
-                            && !(rsrp_item && !cursor_position && power_wait != 3'd0));
+                            && !(rsrp_item && !cursor_position && power_reads > 3'd2));
   assign next_segment = state == STATE_RUN && cursor_done && read_req && read_grant;
 
   always_ff @(posedge clk) begin
@@ -403,15 +416,13 @@ module slrx_estimator
       jump_valid <= 1'b0;
       segment_ready <= 1'b0;
       cursor_done <= 1'b0;
-      power_wait <= 3'd0;
+      power_reads <= 3'd0;
+      cursor_low <= 1'b0;
+      cursor_high <= 1'b0;
     end else begin
       est_drop <= 1'b0;
 
-      if (read_req && read_grant && request_tag.rsrp && request_tag.position) begin
-        power_wait <= 3'd5;
-      end else if (power_wait != 3'd0) begin
-        power_wait <= power_wait - 3'd1;
-      end
+      power_reads <= power_reads + 3'(load_request && item_tag.rsrp) - 3'(power_pop);
 
       if (jump_valid) begin
         segment_ready <= 1'b1;
@@ -435,9 +446,15 @@ module slrx_estimator
         cursor_slot <= next_slot;
         cursor_position <= next_position;
         if (group_last) begin
-          cursor_group <= cursor_group + 7'd1;
+          cursor_group <= cursor_low && !cursor_paired ? cursor_group - 7'd1 : cursor_group + 7'd1;
           cursor_word <= cursor_word + 8'd1;
-          cursor_paired <= 1'b0;
+          cursor_paired <= cursor_low && !cursor_paired;
+          if (cursor_low && !cursor_paired) begin
+            cursor_low <= 1'b0;
+            cursor_high <= 1'b1;
+          end else if (cursor_high && !cursor_paired) begin
+            cursor_high <= 1'b0;
+          end
         end
         if (segment_end) begin
           cursor_done <= 1'b1;
@@ -455,6 +472,7 @@ module slrx_estimator
           candidate <= 5'd0;
           candidate_rb <= 5'd0;
           segment_wrap <= 1'b0;
+          cursor_low <= !is_pscch && slot_count > 3'd2;
           if (is_pscch) begin
             segment_last <= 7'(core_config.pscch_rbs * 2'd3) - 7'd1;
             segment_offset <= 6'd0;
@@ -524,7 +542,9 @@ module slrx_estimator
         read_req <= 1'b0;
         jump_valid <= 1'b0;
         segment_ready <= 1'b0;
-        power_wait <= 3'd0;
+        power_reads <= 3'd0;
+        cursor_low <= 1'b0;
+        cursor_high <= 1'b0;
         cursor_done <= 1'b0;
         cursor_slot <= 2'd0;
         cursor_position <= 1'b0;
@@ -566,6 +586,8 @@ module slrx_estimator
     .step_valid(y_valid && y_tag.unit_end),
     .step_index(y_tag.write.slot),
     .step_group(y_tag.group_step),
+    .step_save(y_tag.group_save),
+    .step_return(y_tag.group_return),
     .step_half(is_pscch),
     .read_index(pending_tag.write.slot),
     .sequence_bits(sequence_bits)
@@ -861,6 +883,7 @@ module slrx_estimator
     .finish(est_done && !is_pscch && core_config.rsrp_enable),
     .source(job.source),
     .busy(power_busy),
+    .pop(power_pop),
     .rsrp_valid(rsrp_valid),
     .rsrp_record(rsrp_record),
     .rsrp_ready(rsrp_ready)

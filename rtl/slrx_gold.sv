@@ -13,6 +13,8 @@ module slrx_gold
   input  logic step_valid,
   input  logic [1:0] step_index,
   input  logic step_group,
+  input  logic step_save,
+  input  logic step_return,
   input  logic step_half,
   input  logic [1:0] read_index,
   output logic [3:0] sequence_bits
@@ -155,14 +157,19 @@ module slrx_gold
     assign x2_next_bits[q] = load ? jump_result[3:0] : step ? stepped[3:0] : state[3:0];
   end
 
-  // x1 is common to every symbol and restarts with slot 0 of a jump
+  // x1 is common to every symbol and restarts with slot 0 of a jump. A group that is visited twice saves
+  // its state at the end of the first visit and returns to it after the next group's first visit.
   logic [30:0] x1_state;
   logic [30:0] x1_next;
+  logic [30:0] x1_saved;
+  logic save_clk;
 
   always_comb begin
     x1_next = x1_state;
     if (stage3_valid && stage3_index == 2'd0) begin
       x1_next = x1_start(stage3_offset);
+    end else if (step_valid && step_return) begin
+      x1_next = x1_saved;
     end else if (step_valid && step_group) begin
       x1_next = step_half ? x1_power_2(x1_state) : x1_power_4(x1_state);
     end
@@ -170,6 +177,18 @@ module slrx_gold
 
   always_ff @(posedge clk) begin
     x1_state <= x1_next;
+  end
+
+  slrx_clock_gate u_save_gate (
+    .clk(clk),
+    .enable(step_valid && step_save),
+    .rst(rst),
+    .scan_en(scan_en),
+    .gated_clk(save_clk)
+  );
+
+  always_ff @(posedge save_clk) begin
+    x1_saved <= x1_state;
   end
 
   // read_index comes a cycle ahead, so the bits are taken from the next state
