@@ -41,17 +41,24 @@ Lowland-SLRX design review.
        detector, Sensing
      - R4, R10, D2
    * - turnaround
-     - QPSK, 16QAM, 64QAM and 256QAM with one and with two layers, each in a
-       slot of its own, in two pools. The first has two 12-RB subchannels
-       with a 12-RB 3-symbol PSCCH at the bottom of a full-band allocation.
-       The second has six 4-RB subchannels without PSCCH and a job in
-       subchannel 0 with 2 DMRS symbols. Each marked decode result is sent
-       500 cycles after the whole slot is in the grid and the slot's PSCCH
-       job has finished, and the next slot follows only when its packet has
-       ended. The two-layer 64QAM job of the first pool comes first. Each
-       result prints its turnaround, and ``FIGURE turnaround_cycles`` gives
-       the worst.
-     - S Turnaround, Estimator (start pair and order), LLR order and packing
+     - QPSK, 16QAM, 64QAM and 256QAM with one and with two layers, in two
+       pools, 60 measurements in all. The first pool has two 12-RB
+       subchannels with a 12-RB 3-symbol PSCCH. Each format has a slot of
+       its own with a full-band job and 2 DMRS symbols, the two-layer 64QAM
+       job first. One more slot holds one-layer QPSK jobs in subchannel 0
+       with 3 DMRS symbols and in subchannel 1 with 4. It arrives with RSSI
+       and RSRP enabled, and each job is measured with both enabled and then
+       with both disabled. The second pool has six 4-RB subchannels without
+       PSCCH. Each format has a slot with jobs in subchannels 0, 1 and 2
+       with 2, 3 and 4 DMRS symbols, and each job is measured with RSRP
+       disabled and then enabled. Each marked decode result is sent 500
+       cycles after the whole slot is in the grid, the slot's PSCCH job has
+       finished and the packet of the previous result has ended. Each result
+       prints its turnaround with the pool, allocation, format, DMRS count
+       and sensing setting, and ``FIGURE turnaround_cycles`` gives the
+       worst.
+     - S Turnaround, Estimator (start pair and order), LLR order and
+       packing, Sensing
      - R3, R11
    * - pscch
      - A 20-RB PSCCH in a 20-RB subchannel (120 pairs a symbol), then, after
@@ -160,9 +167,9 @@ The marked figures are compared with the specification's limits by the
 sign-off configuration. The turnaround run also fails when a marked result
 gets no LLR beat (``marked decode result N got no llr beat``) and when any
 measured turnaround exceeds the limit of 64 cycles (``turnaround POOL,
-FORMAT, LAYERS: N cycles, limit 64``). A turnaround over the limit does not
-stop the run, so every format is still measured and the figure is printed
-before the run fails. In the drops run the testbench
+ALLOCATION, FORMAT, LAYERS, DMRS, SENSING: N cycles, limit 64``). A
+turnaround over the limit does not stop the run, so every format is still
+measured and the figure is printed before the run fails. In the drops run the testbench
 checks that the first beat of each placed symbol is taken exactly d cycles
 after the decode result (``first beat of the placed symbol taken ... cycles
 after the decode result, ... expected``). Both checks were seen to fail, the
@@ -579,7 +586,7 @@ configuration between jobs, so no job shows the difference. For a watched
 take the model is told the number of written beats after which the take
 falls, and the generator runs it once for every such number.
 
-The cases take 7.1 MB. The watchdog limit in ``meta.hex`` is twice the
+The cases take 7.5 MB. The watchdog limit in ``meta.hex`` is twice the
 run's length counted at 60 cycles a pair, plus 20,000 cycles.
 
 Sanity check

@@ -374,17 +374,26 @@ def run_workload():
     return case
 
 
-def measure_turnaround(case, decode, noise_var):
-    slot = case.slot(decode.slot, noise_var)
-    slot.pssch(case.model.core_config, decode, multipath_channel(case.rng))
+def send_turnaround_slot(case, decodes, noise_var):
+    slot = case.slot(decodes[0].slot, noise_var)
+    for decode in decodes:
+        slot.pssch(case.model.core_config, decode, multipath_channel(case.rng))
 
     # the turnaround limit holds without contention, so the whole slot is in the grid and the slot's own
-    # PSCCH job has finished before the decode result
+    # PSCCH job has finished before the first decode result
     case.send_slot(slot, gap=SHORT_GAP)
     case.wait_llr()
+
+
+def measure_turnaround(case, decode):
     case.wait(500)
     case.decode(decode, turnaround=True)
     case.wait_llr()
+
+
+def set_sensing(case, sensing):
+    case.csr_write(REG_SENSING, sensing)
+    case.settle_config()
 
 
 def run_turnaround():
@@ -401,23 +410,43 @@ def run_turnaround():
     case.wait_llr()
 
     # full band above a 12-RB PSCCH
-    measure_turnaround(case, DecodeResult(1, 0, 2, 2, QAM64, 0, n_id=0x3A0F, source=0x11, tag=0x5), noise_var)
+    first = DecodeResult(1, 0, 2, 2, QAM64, 0, n_id=0x3A0F, source=0x11, tag=0x5)
+    send_turnaround_slot(case, [first], noise_var)
+    measure_turnaround(case, first)
     number = 2
     for modulation, layers in FORMATS:
         if (modulation, layers) != (QAM64, 2):
             decode = DecodeResult(number, 0, 2, layers, modulation, 0, n_id=0x3A00 | number, source=number,
                                   tag=number)
-            measure_turnaround(case, decode, noise_var)
+            send_turnaround_slot(case, [decode], noise_var)
+            measure_turnaround(case, decode)
             number += 1
 
-    # one 4-RB subchannel without PSCCH
+    # one-layer QPSK in each subchannel, 3 and 4 DMRS symbols, with RSSI and RSRP and then without
+    decodes = [DecodeResult(number, subchannel, 1, 1, QPSK, subchannel + 1,
+                            n_id=0x3A00 | number << 2 | subchannel, source=number << 2 | subchannel, tag=number)
+               for subchannel in range(2)]
+    set_sensing(case, 3)
+    send_turnaround_slot(case, decodes, noise_var)
+    for decode in decodes:
+        measure_turnaround(case, decode)
+    set_sensing(case, 0)
+    for decode in decodes:
+        measure_turnaround(case, decode)
+    number += 1
+
+    # 4-RB subchannels without PSCCH, 2, 3 and 4 DMRS symbols in subchannels 0, 1 and 2, RSRP off and on
     case.csr_write(REG_POOL, pool_word(4, 6))
     case.csr_write(REG_LLR_SCALE, 2)
     case.settle_config()
     for modulation, layers in FORMATS:
-        decode = DecodeResult(number, 0, 1, layers, modulation, 0, n_id=0x3A00 | number, source=number,
-                              tag=number)
-        measure_turnaround(case, decode, noise_var)
+        decodes = [DecodeResult(number, dmrs, 1, layers, modulation, dmrs, n_id=0x3A00 | number << 2 | dmrs,
+                                source=number << 2 | dmrs, tag=number) for dmrs in range(3)]
+        send_turnaround_slot(case, decodes, noise_var)
+        for sensing in (0, 2):
+            set_sensing(case, sensing)
+            for decode in decodes:
+                measure_turnaround(case, decode)
         number += 1
 
     case.check_counters()

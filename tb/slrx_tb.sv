@@ -354,6 +354,7 @@ module slrx_tb;
   longint unsigned turnaround_start = 0;
   logic [63:0] turnaround_result = '0;
   logic [31:0] pool_written = '0;
+  logic [1:0] sensing_written = '0;
   int turnaround_cycles = -1;
   int turnaround_misses = 0;
 
@@ -375,24 +376,39 @@ module slrx_tb;
     return {name, ", no PSCCH"};
   endfunction
 
+  function automatic string sensing_name(input logic [1:0] sensing);
+    case (sensing)
+      2'd0: return "no sensing";
+      2'd1: return "RSSI";
+      2'd2: return "RSRP";
+      default: return "RSSI and RSRP";
+    endcase
+  endfunction
+
+  function automatic string job_name(input logic [63:0] result, input logic [1:0] sensing);
+    string subchannels = $sformatf("subchannel %0d", result[10:6]);
+    string layers = result[16] ? "2 layers" : "1 layer";
+
+    if (result[15:11] > 5'd1) begin
+      subchannels = $sformatf("subchannels %0d to %0d", result[10:6], int'(result[10:6]) + int'(result[15:11]) - 1);
+    end
+    return $sformatf("%s, %s, %s, %0d DMRS, %s", subchannels, format_name(result[18:17]), layers,
+                     int'(result[20:19]) + 2, sensing_name(sensing));
+  endfunction
+
   always @(posedge clk) begin
     int cycles;
-    string layers;
+    string job;
 
     if (turnaround_measured < turnaround_marks && llr_tvalid && llr_tuser[0] && !llr_tuser[1]
         && llr_tuser[7:4] == turnaround_result[48:45]) begin
       cycles = int'(cycle - turnaround_start);
-      layers = "1 layer";
-      if (turnaround_result[16]) begin
-        layers = "2 layers";
-      end
-      $display("bench: turnaround %s, %s, %s: %0d cycles", pool_name(pool_written),
-               format_name(turnaround_result[18:17]), layers, cycles);
+      job = {pool_name(pool_written), ", ", job_name(turnaround_result, sensing_written)};
+      $display("bench: turnaround %s: %0d cycles", job, cycles);
 
       // counted apart from failures, so that the run goes on and prints every figure
       if (cycles > TURNAROUND_LIMIT) begin
-        $display("BENCH FAIL: turnaround %s, %s, %s: %0d cycles, limit %0d", pool_name(pool_written),
-                 format_name(turnaround_result[18:17]), layers, cycles, TURNAROUND_LIMIT);
+        $display("BENCH FAIL: turnaround %s: %0d cycles, limit %0d", job, cycles, TURNAROUND_LIMIT);
         turnaround_misses++;
       end
       turnaround_measured <= turnaround_marks;
@@ -829,6 +845,9 @@ module slrx_tb;
     end
     if (op == OP_CSR_WRITE && step[103:96] == 8'h01) begin
       pool_written = b;
+    end
+    if (op == OP_CSR_WRITE && step[103:96] == 8'h07) begin
+      sensing_written = b[1:0];
     end
 
     case (op)
