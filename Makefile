@@ -63,15 +63,22 @@ bench-bad: $(BENCH_BIN)
 	fi
 
 # turnaround and workload runs at each NUM_CMAC, from a copy of the testbench that sets the parameter
-# (the bench itself never overrides one), for the figures of the specification's section Sizing; a
-# turnaround run that fails only on its 64-cycle limit still gives its figures, and the misses are listed
+# (the bench itself never overrides one), for the figures of the specification's section Sizing. At 2 and 3
+# a turnaround run that fails only on its 64-cycle limit still gives its figures, and the misses are listed.
+# At 1 the copy holds every format to the 84 cycles of the trial synthesis instead, and a miss fails the
+# target once every figure is printed.
 SIZING_DIR = build/sizing
+SIZING_ONE_LIMIT = 84
 .PHONY: bench-sizing
 bench-sizing:
-	@for count in 1 2 3; do \
+	@status=0; \
+	for count in 1 2 3; do \
 		folder=$(SIZING_DIR)/$$count; mkdir -p $$folder; \
-		sed 's/^  slrx dut (/  slrx #(.NUM_CMAC('$$count')) dut (/' tb/slrx_tb.sv > $$folder/slrx_tb.sv; \
+		limit=64; if [ $$count = 1 ]; then limit=$(SIZING_ONE_LIMIT); fi; \
+		sed -e 's/^  slrx dut (/  slrx #(.NUM_CMAC('$$count')) dut (/' \
+			-e 's/TURNAROUND_LIMIT = 64;/TURNAROUND_LIMIT = '$$limit';/' tb/slrx_tb.sv > $$folder/slrx_tb.sv; \
 		grep -q "NUM_CMAC($$count)" $$folder/slrx_tb.sv || { echo "bench-sizing: no dut instance in tb/slrx_tb.sv"; exit 1; }; \
+		grep -q "TURNAROUND_LIMIT = $$limit;" $$folder/slrx_tb.sv || { echo "bench-sizing: no turnaround limit in tb/slrx_tb.sv"; exit 1; }; \
 		$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
 			--timescale 1ns/1ps --top-module $(BENCH_TOP) -Mdir $$folder/obj \
 			$(RTL) $(MODELS) $(filter-out tb/slrx_tb.sv,$(BENCH_FILES)) $$folder/slrx_tb.sv $(TAKE_PROBE) \
@@ -79,15 +86,18 @@ bench-sizing:
 		for run in turnaround workload; do \
 			$$folder/obj/V$(BENCH_TOP) +verilator+quiet +test=$$run +period_ns=$(CLOCK_PERIOD) > $$folder/$$run.log 2>&1; \
 			last=$$(grep -v -e '^- ' -e '^[[:space:]]*$$' $$folder/$$run.log | tail -n 1); \
-			other=$$(grep 'BENCH FAIL' $$folder/$$run.log | grep -v -e '^BENCH FAIL: turnaround .*, limit 64$$' \
+			other=$$(grep 'BENCH FAIL' $$folder/$$run.log | grep -v -e "^BENCH FAIL: turnaround .*, limit $$limit\$$" \
 				-e '^BENCH FAIL: [0-9]* failures in run turnaround$$'); \
 			if [ "$$last" = "BENCH PASS" ]; then :; \
 			elif [ $$run = turnaround ] && [ -z "$$other" ] && grep -q '^FIGURE turnaround_cycles' $$folder/$$run.log; then \
 				grep -h '^BENCH FAIL: turnaround' $$folder/$$run.log | sed "s/^/NUM_CMAC $$count: /"; \
+				if [ $$count = 1 ]; then status=1; fi; \
 			else echo "bench-sizing: NUM_CMAC $$count, $$run failed ($$folder/$$run.log)"; exit 1; fi; \
 		done; \
 		grep -h -e '^bench: turnaround' -e '^FIGURE' $$folder/turnaround.log $$folder/workload.log | sed "s/^/NUM_CMAC $$count: /"; \
-	done
+	done; \
+	if [ $$status != 0 ]; then echo "bench-sizing: FAIL, a turnaround at NUM_CMAC 1 is over $(SIZING_ONE_LIMIT) cycles"; fi; \
+	exit $$status
 
 check-design:
 	signoff run signoff/slrx.toml -j $(THREADS) --only lock,design,bench --out build/signoff/design
