@@ -169,7 +169,8 @@ about 82,000 are estimated at NUM_CMAC = 1, both well above the plan's
 estimate of 50,000 placed cells. The generator finds a solo and a duo program
 at NUM_CMAC = 2 only, so at 1 and 3 every job starts in the modulo program.
 The figures below come from ``make bench-sizing``, which runs the turnaround
-and workload runs at each value.
+and workload runs at each value and fails when a turnaround at NUM_CMAC = 1
+is above 84 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -181,7 +182,7 @@ and workload runs at each value.
    * - 1
      - 6,192
      - 111 (one-layer QPSK)
-     - 4
+     - 4 (the others up to 69)
    * - 2
      - 3,168
      - 64 (one-layer QPSK)
@@ -189,14 +190,17 @@ and workload runs at each value.
    * - 3
      - 2,016
      - 81 (one-layer QPSK)
-     - 4
+     - 4 (the others up to 68)
 
 NUM_CMAC = 1 would come nearer the cell estimate, but it misses the
 turnaround with four formats, and its symbol time is above the 3,500 cycles
-that the sign-off limits hold. Its one-layer QPSK cannot come within 84
-cycles with these operations either: a duo program would issue 60 CMAC
-operations on one CMAC from row 1, so its last group is read at row 64 or
-later, 85 cycles after the decode result. NUM_CMAC = 2 meets every target.
+that the sign-off limits hold. Its one-layer QPSK takes 111 cycles, above
+the 84 cycles to which NUM_CMAC = 1 is held, so ``make bench-sizing`` fails.
+A duo program of the present operations would not mend that: it would issue
+60 CMAC operations on one CMAC from row 1, so its last group would be read at
+row 64 or later, 85 cycles after the decode result. A mend needs fewer
+operations for the first two pairs of a one-layer job, and none is made.
+NUM_CMAC = 2 meets every target.
 The run record of the trial synthesis gives the unit counts.
 
 Memories
@@ -924,9 +928,10 @@ path is:
    * - total
      - 64
 
-The bench run ``test=turnaround`` measures every format, with and without a
-PSCCH below the allocation, and fails on a turnaround above 64 cycles. Both
-pools give the same figures:
+The bench run ``test=turnaround`` measures every format with two, three and
+four DMRS symbols, with RSRP off and on, and with and without a PSCCH below
+the allocation, and fails on a turnaround above 64 cycles. The DMRS count, the
+sensing setting and the pool change no figure:
 
 .. list-table::
    :header-rows: 1
@@ -950,7 +955,10 @@ pools give the same figures:
 One-layer QPSK meets the limit with no cycle to spare. The estimator writes
 the odd second pair 4 cycles after the first pair, because it interpolates an
 odd pair from its even neighbours, so the second pair cannot join the duo
-program before row 5. From there its layer 0 operations, on the two CMACs
+program before row 5. With three or four DMRS symbols the first two groups
+are read in the first data symbol's two DMRS symbols first, and the RSRP
+squarer's buffer takes their reads at full rate, so neither delays that
+write (section PSSCH estimate). From there its layer 0 operations, on the two CMACs
 beside those of the first pair, read its last group at row 43. A grid write
 or any other contention that delays the second pair past row 5 sends it to
 the modulo program, 38 rows later.
