@@ -742,10 +742,22 @@ and 1 markers of listed nets (corner spacing on M3 around one net, ``net6074``,
 that each route moved against another neighbour) and the stage stopped, so
 the rounds went from three to six, which left one marker in every round
 from the fourth, moving between ``net6074`` and its neighbours as each round
-routed only the two nets of its marker. While markers of listed nets remain,
-the check therefore releases the nets of the earlier rounds' lists together
-with those of its own markers. Markers of listed nets after the last route stop
-the stage (FLW-0947), and a report line of an unknown form, a listed net
+routed only the two nets of its marker. In rounds 5 to 7 the router routed
+both nets of the same M2 corner spacing marker at one cell's pins again and
+counted no violation, and the check found the marker again each time.
+Releasing the earlier rounds' nets as well, or every signal net within
+0.2 um of a marker, gave new markers in every round (1 and 14 after the
+second round). The check therefore also writes each marker of a listed net
+to ``eco_keepout_N.boxes``, and every later route puts a routing obstruction
+on the marker's layer over each box of the earlier rounds while the router
+runs, so that no route puts metal in a gap where an earlier one broke a rule,
+and removes the obstructions before the database is written. On the eleventh
+pass's fourth route, the marker moved once to a place where it had been
+before, and with both boxes blocked the next check found no marker of a
+listed net (rounds 5 to 7, outside ``make``). Markers of listed nets after the last route stop
+the stage (FLW-0947), and a report line of an unknown form, a marker box or
+obstruction line of an unknown form (FLW-0952, FLW-0953), an unknown layer
+(FLW-0954), a listed net
 without a wire, or a check that writes no report stops it too (FLW-0950,
 FLW-0948, FLW-0949). The stage's result is the last route's database, with
 its constraints and figures.

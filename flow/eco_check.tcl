@@ -110,27 +110,31 @@ foreach marker [lsort [dict keys $markers]] {
     puts "eco check: not of a routed net: $type, $srcs, $where"
   }
 }
-# while markers of routed nets remain, the nets released in the earlier rounds are released again with this
-# round's: in the eleventh pass one M3 corner spacing marker moved between net6074 and two neighbours in turn
-# (_054715_, then _014813_, then _054715_ again) while each round routed only the pair of its own marker
-set earlier 0
-if {$ours > 0} {
-  foreach file [lsort [glob -nocomplain -directory [file dirname $::env(SLRX_ECO_RELEASE)] eco_release_*.nets]] {
-    if {[file normalize $file] eq [file normalize $::env(SLRX_ECO_RELEASE)]} {
-      continue
+# each marker of a routed net also becomes a routing obstruction on its layer for every later route
+# (flow/eco_route.tcl), so that no later route puts metal at a gap where this one broke a rule; in the eleventh
+# pass the router ended three rounds in a row with the same M2 corner spacing marker between net6074 and
+# _014813_ at one cell's pins, although both nets were routed again in each round and the router counted no
+# violation
+set keepout [open $::env(SLRX_ECO_KEEPOUT) w]
+foreach marker [dict keys $markers] {
+  lassign $marker type srcs where
+  set mine 0
+  foreach src $srcs {
+    if {[regexp {^net:(.+)$} $src -> name] && [dict exists $routed $name]} {
+      set mine 1
     }
-    set channel [open $file]
-    foreach name [split [string trim [read $channel]]] {
-      set net [$block findNet $name]
-      if {$name ne "" && $net ne "NULL" && ![$net isSpecial] && ![dict exists $release $name]} {
-        dict set release $name 1
-        incr earlier
-      }
-    }
-    close $channel
   }
+  if {!$mine} {
+    continue
+  }
+  if {![regexp {^\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} $where -> x1 y1 x2 y2 layer]} {
+    utl::error FLW 952 "unparsed marker box: $where"
+  }
+  puts $keepout [list $layer [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] \
+    [expr {round($y2 * $dbu)}]]
 }
-puts "eco check: $checked nets checked, $ours markers of routed nets, $others markers of other nets only, [dict size $release] nets to route again ($earlier of them from earlier rounds)"
+close $keepout
+puts "eco check: $checked nets checked, $ours markers of routed nets, $others markers of other nets only, [dict size $release] nets to route again"
 
 set channel [open $::env(SLRX_ECO_RELEASE) w]
 puts $channel [join [lsort [dict keys $release]] "\n"]

@@ -35,7 +35,7 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco_routed.odb $(FLOW_BUILD)/eco_fix.inputs
 	$(FLOW_ECO_FIX_ORFS) SLRX_MODE=shift SLRX_ECO_FIX_SWAPS=0 SLRX_ECO_FIX_SCAN_ONLY=1 SLRX_ECO_FIX_PREFIX=eco_fix_shift \
 		SLRX_ECO_DB=$(abspath $(FLOW_BUILD)/eco_fix_flow.odb) SLRX_ECO_SPEF=$(abspath $(FLOW_BUILD)/eco_fix_flow.spef) \
 		SLRX_ECO_RESULT=$(abspath $(FLOW_BUILD)/eco_fix_shift.odb) RUN_SCRIPT=$(abspath flow/eco_fix.tcl) RUN_LOG_NAME_STEM=eco_fix_shift run
-	rm -f $(FLOW_BUILD)/eco_route_*.odb $(FLOW_BUILD)/eco_route_*.sdc $(FLOW_BUILD)/eco_route.nets $(FLOW_BUILD)/eco_release_*.nets
+	rm -f $(FLOW_BUILD)/eco_route_*.odb $(FLOW_BUILD)/eco_route_*.sdc $(FLOW_BUILD)/eco_route.nets $(FLOW_BUILD)/eco_release_*.nets $(FLOW_BUILD)/eco_keepout_*.boxes
 	$(FLOW_ECO_FIX_ORFS) SLRX_MODE=flow \
 		SLRX_ECO_DB=$(abspath $(FLOW_BUILD)/eco_fix_shift.odb) SLRX_ECO_ROUTED_NETS=$(abspath $(FLOW_BUILD)/eco_route.nets) \
 		SLRX_ECO_RESULT=$(abspath $(FLOW_BUILD)/eco_route_0.odb) RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=eco_route run
@@ -43,7 +43,8 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco_routed.odb $(FLOW_BUILD)/eco_fix.inputs
 		next=$$((round + 1)); \
 		$(FLOW_ECO_FIX_ORFS) SLRX_ECO_DB=$(abspath $(FLOW_BUILD))/eco_route_$$round.odb \
 			SLRX_ECO_ROUTED_NETS=$(abspath $(FLOW_BUILD)/eco_route.nets) SLRX_ECO_CHECK_MARGIN=$(FLOW_ECO_CHECK_MARGIN) \
-			SLRX_ECO_RELEASE=$(abspath $(FLOW_BUILD))/eco_release_$$next.nets SLRX_ECO_CHECK_STEM=eco_check_$$next \
+			SLRX_ECO_RELEASE=$(abspath $(FLOW_BUILD))/eco_release_$$next.nets SLRX_ECO_KEEPOUT=$(abspath $(FLOW_BUILD))/eco_keepout_$$next.boxes \
+			SLRX_ECO_CHECK_STEM=eco_check_$$next \
 			SLRX_ECO_CHECK_LAST=$$((round == $(FLOW_ECO_MEND_ROUNDS))) \
 			RUN_SCRIPT=$(abspath flow/eco_check.tcl) RUN_LOG_NAME_STEM=eco_check_$$next run || exit 1; \
 		test -f $(FLOW_BUILD)/eco_release_$$next.nets || exit 1; \
