@@ -757,7 +757,7 @@ before, and with both boxes blocked the next check found no marker of a
 listed net (rounds 5 to 7, outside ``make``). Markers of listed nets after the last route stop
 the stage (FLW-0947), and a report line of an unknown form, a marker box or
 obstruction line of an unknown form (FLW-0952, FLW-0953), an unknown layer
-(FLW-0954), a listed net
+(FLW-0954), a release list whose name gives no obstruction file (FLW-0955), a listed net
 without a wire, or a check that writes no report stops it too (FLW-0950,
 FLW-0948, FLW-0949). The stage's result is the last route's database, with
 its constraints and figures.

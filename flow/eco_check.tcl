@@ -110,12 +110,18 @@ foreach marker [lsort [dict keys $markers]] {
     puts "eco check: not of a routed net: $type, $srcs, $where"
   }
 }
-# each marker of a routed net also becomes a routing obstruction on its layer for every later route
+# each marker of a routed net also becomes a routing obstruction on its layer for every later route, listed in
+# eco_keepout_N.boxes beside eco_release_N.nets
 # (flow/eco_route.tcl), so that no later route puts metal at a gap where this one broke a rule; in the eleventh
 # pass the router ended three rounds in a row with the same M2 corner spacing marker between net6074 and
 # _014813_ at one cell's pins, although both nets were routed again in each round and the router counted no
 # violation
-set keepout [open $::env(SLRX_ECO_KEEPOUT) w]
+set keepout_file [file join [file dirname $::env(SLRX_ECO_RELEASE)] \
+  [string map {eco_release_ eco_keepout_ .nets .boxes} [file tail $::env(SLRX_ECO_RELEASE)]]]
+if {$keepout_file eq $::env(SLRX_ECO_RELEASE)} {
+  utl::error FLW 955 "no obstruction file name for $::env(SLRX_ECO_RELEASE)"
+}
+set keepout [open $keepout_file w]
 foreach marker [dict keys $markers] {
   lassign $marker type srcs where
   set mine 0

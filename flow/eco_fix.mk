@@ -43,8 +43,7 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco_routed.odb $(FLOW_BUILD)/eco_fix.inputs
 		next=$$((round + 1)); \
 		$(FLOW_ECO_FIX_ORFS) SLRX_ECO_DB=$(abspath $(FLOW_BUILD))/eco_route_$$round.odb \
 			SLRX_ECO_ROUTED_NETS=$(abspath $(FLOW_BUILD)/eco_route.nets) SLRX_ECO_CHECK_MARGIN=$(FLOW_ECO_CHECK_MARGIN) \
-			SLRX_ECO_RELEASE=$(abspath $(FLOW_BUILD))/eco_release_$$next.nets SLRX_ECO_KEEPOUT=$(abspath $(FLOW_BUILD))/eco_keepout_$$next.boxes \
-			SLRX_ECO_CHECK_STEM=eco_check_$$next \
+			SLRX_ECO_RELEASE=$(abspath $(FLOW_BUILD))/eco_release_$$next.nets SLRX_ECO_CHECK_STEM=eco_check_$$next \
 			SLRX_ECO_CHECK_LAST=$$((round == $(FLOW_ECO_MEND_ROUNDS))) \
 			RUN_SCRIPT=$(abspath flow/eco_check.tcl) RUN_LOG_NAME_STEM=eco_check_$$next run || exit 1; \
 		test -f $(FLOW_BUILD)/eco_release_$$next.nets || exit 1; \
