@@ -110,12 +110,12 @@ foreach marker [lsort [dict keys $markers]] {
     puts "eco check: not of a routed net: $type, $srcs, $where"
   }
 }
-# each marker of a routed net also becomes a routing obstruction on its layer for every later route, listed in
-# eco_keepout_N.boxes beside eco_release_N.nets
-# (flow/eco_route.tcl), so that no later route puts metal at a gap where this one broke a rule; in the eleventh
-# pass the router ended three rounds in a row with the same M2 corner spacing marker between net6074 and
-# _014813_ at one cell's pins, although both nets were routed again in each round and the router counted no
-# violation
+# each marker of a routed net is listed in eco_keepout_N.boxes beside eco_release_N.nets, and a box that a later
+# check finds again becomes a routing obstruction on its layer in every route after that (flow/eco_route.tcl),
+# so that no route puts metal again in a gap where two broke a rule; in the eleventh pass the router ended
+# three rounds in a row with the same M2 corner spacing marker between net6074 and _014813_ at one cell's pins,
+# although both nets were routed again in each round and the router counted no violation; obstructions at
+# every marker from the first round on kept 24 nets of the twelfth pass from routing at an SRAM's pins
 set keepout_file [file join [file dirname $::env(SLRX_ECO_RELEASE)] \
   [string map {eco_release_ eco_keepout_ .nets .boxes} [file tail $::env(SLRX_ECO_RELEASE)]]]
 if {$keepout_file eq $::env(SLRX_ECO_RELEASE)} {

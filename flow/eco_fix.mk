@@ -10,7 +10,7 @@ $(eval $(call flow_inputs,eco_fix,$(FLOW_ECO_FIX_INPUTS)))
 # the check after the route of the changed nets (flow/eco_check.tcl): its margin around each routed net's wires,
 # in um, and the number of routes of the nets at its markers before markers left stop the stage
 FLOW_ECO_CHECK_MARGIN ?= 1.0
-FLOW_ECO_MEND_ROUNDS ?= 6
+FLOW_ECO_MEND_ROUNDS ?= 8
 
 FLOW_ECO_FIX_ORFS = timeout $(FLOW_ECO_TIMEOUT) $(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	CORNERS="slow typical fast" TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
