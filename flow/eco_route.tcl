@@ -60,41 +60,6 @@ if {[llength $unrouted] > 0} {
   }
   set held [eco_hold_wires $routed]
   eco_clear_pin_access
-
-  # the boxes that two or more of the check's earlier rounds found (flow/eco_check.tcl), as obstructions while
-  # the router runs
-  set keepouts {}
-  if {[info exists ::env(SLRX_ECO_RELEASE)] && $::env(SLRX_ECO_RELEASE) ne ""} {
-    set tech [[ord::get_db] getTech]
-    set seen [dict create]
-    foreach file [lsort [glob -nocomplain -directory [file dirname $::env(SLRX_ECO_RELEASE)] eco_keepout_*.boxes]] {
-      set channel [open $file]
-      foreach line [lsort -unique [split [string trim [read $channel]] "\n"]] {
-        if {$line eq ""} {
-          continue
-        }
-        if {[llength $line] != 5} {
-          utl::error FLW 953 "unparsed obstruction line in $file: $line"
-        }
-        dict incr seen $line
-      }
-      close $channel
-    }
-    dict for {line rounds} $seen {
-      if {$rounds < 2} {
-        continue
-      }
-      lassign $line name x1 y1 x2 y2
-      set layer [$tech findLayer $name]
-      if {$layer eq "NULL"} {
-        utl::error FLW 954 "no layer $name for an obstruction"
-      }
-      lappend keepouts [odb::dbObstruction_create $block $layer $x1 $y1 [expr {max($x2, $x1 + 1)}] \
-        [expr {max($y2, $y1 + 1)}]]
-    }
-    puts "eco route: [llength $keepouts] obstructions at markers found again"
-  }
-
   # a changed net that the held wiring leaves no room for ends with a marker, and the check that follows
   # releases the held net at it, so that both are routed again; only that error (FLW-0942) is let through
   if {[catch {eco_detailed_route eco_route} message]} {
@@ -103,9 +68,6 @@ if {[llength $unrouted] > 0} {
     }
     set violations [drt::detailed_route_num_drvs]
     puts "eco route: $violations routing violations left to the check"
-  }
-  foreach obstruction $keepouts {
-    odb::dbObstruction_destroy $obstruction
   }
   eco_release_wires $held
   if {![design_is_routed]} {
