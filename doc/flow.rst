@@ -736,31 +736,28 @@ stage's. If the list is not empty, ``flow/eco_route.tcl`` runs again with
 ``SLRX_ECO_RELEASE``: it removes those nets' wires and guides, and routes
 them, with every other wire held as before, so that both sides of each
 marker are now routed nets and the router checks the rule at both line
-ends. Check and route alternate up to six times
-(``FLOW_ECO_MEND_ROUNDS``); in the eleventh pass three rounds left 10, 4, 3
-and 1 markers of listed nets (corner spacing on M3 around one net, ``net6074``,
-that each route moved against another neighbour) and the stage stopped, so
-the rounds went from three to six, which left one marker in every round
-from the fourth, moving between ``net6074`` and its neighbours as each round
-routed only the two nets of its marker. In rounds 5 to 7 the router routed
-both nets of the same M2 corner spacing marker at one cell's pins again and
-counted no violation, and the check found the marker again each time.
-Releasing the earlier rounds' nets as well, or every signal net within
-0.2 um of a marker, gave new markers in every round (1 and 14 after the
-second round). The check therefore also writes each marker of a listed net
-to ``eco_keepout_N.boxes``, and every later route puts a routing obstruction
-on the marker's layer over each box of the earlier rounds while the router
-runs, so that no route puts metal in a gap where an earlier one broke a rule,
-and removes the obstructions before the database is written. On the eleventh
-pass's fourth route, the marker moved once to a place where it had been
-before, and with both boxes blocked the next check found no marker of a
-listed net (rounds 5 to 7, outside ``make``). Markers of listed nets after the last route stop
-the stage (FLW-0947), and a report line of an unknown form, a marker box or
-obstruction line of an unknown form (FLW-0952, FLW-0953), an unknown layer
-(FLW-0954), a release list whose name gives no obstruction file (FLW-0955), a listed net
-without a wire, or a check that writes no report stops it too (FLW-0950,
-FLW-0948, FLW-0949). The stage's result is the last route's database, with
-its constraints and figures.
+ends. The check then runs once more (``FLOW_ECO_MEND_ROUNDS``, one round),
+prints the markers of listed nets that are left as a warning (FLW-0947) and
+leaves them to sign-off's routing and DRC checks. A report line of an
+unknown form, a listed net without a wire, or a check that writes no report
+stops the stage (FLW-0950, FLW-0948, FLW-0949). The stage's result is the
+last route's database, with its constraints and figures.
+
+More rounds did not serve. In the eleventh pass rounds of check and route
+left 10, 4, 3 and then 1 marker of listed nets in every round up to the
+seventh, moving between ``net6074`` and its neighbours; three times in a row
+the router routed both nets of the same M2 corner spacing marker at one
+cell's pins again, counted no violation, and the check found the marker
+again. Releasing the earlier rounds' nets as well, or every signal net
+within 0.2 um of a marker, gave new markers in every round (1 in each of
+three more rounds, and 14 after the second round). A routing obstruction
+over each marker's gap in every later route cleared that block's last
+marker in a trial, but on the twelfth pass's block, whose first check found
+36 markers around a slew buffer's net among the estimate store's read data
+nets at an SRAM's pins, the route kept 28 violations with obstructions at all
+of them, and 15 with obstructions only at the 7 boxes that two checks had
+found. Those routes were stopped, and the obstructions were taken out of the
+stage.
 
 On the seventh pass's fix result (the same database as the clean run at
 ``5d72077`` gives), the first check, over 12 nets, found exactly sign-off's item (3 Lef58EolKeepOut and 1
@@ -774,7 +771,8 @@ spacing, 6 Lef58SpacingEndOfLine, 1 minimum width, on M2 to M4), on wiring
 that the repair stage's route left and that sign-off's routing and DRC
 checks pass; they are printed in the stage's log and not acted on. Run with
 ``SLRX_ECO_CHECK_LAST=1`` on the first route's database, the check stopped
-with FLW-0947 on the four M5 markers, as it should; that session, over 13
+with FLW-0947 on the four M5 markers, as it then did (an error until the
+twelfth pass, a warning since); that session, over 13
 nets at 8 threads, took 63 s and 5.6 GB. The clean run of the eighth pass
 at ``f818aea`` repeated these steps exactly, and its whole sign-off passed
 routing and DRC with no open item; the check and the second route add about
