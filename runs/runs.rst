@@ -193,3 +193,12 @@ Runs
      - 0 (global route)
      - not signed off, sign-off not run; 0 router violations after the repair stage, 1 marker of the router's check left by the fix stage
      - synthesis 97,894 cells
+   * - twelfth pass, estimator order and RSRP buffer, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout, fix stage rounds by hand and a second call from the final stage (``full_12.rst``)
+     - ``26960bc``, flow at ``66919c1``
+     - every stage and the whole sign-off with own checks; SIGNOFF FAIL (routing and DRC rows added after it)
+     - -22.3 (sign-off, SS)
+     - -0.72
+     - +2.3 ps at FF (sign-off)
+     - 0 (global route)
+     - 2 markers (M2.S.6, M3.S.6), 15 routing corner spacing markers
+     - 14,263 um2 of cells, 106,336 cells, 52.20%
