@@ -30,6 +30,9 @@ subchannel rule and the registered estimate store strobes. At NUM_CMAC = 1
 one-layer QPSK still takes 111 cycles against that value's 84, so `make
 bench-sizing` fails (specification, section Sizing).
 
+`.ci/run` with an empty HOME on a fresh clone passed at ``8c5307e`` in 15 min
+20 s.
+
 Each RTL change since the freeze at commit ``5be8a30`` is listed in the
 specification, section RTL freeze, and the run records in `runs/` give the
 story of each pass.
